@@ -1,0 +1,283 @@
+Shelduck-SCL specification
+==========================
+
+Shelduck-SCL is the stream scaler and compositor of a docking-splitter DisplayPort MST hub. It receives the four-lane HBR main link after the receive link layer, separates up to four MST streams, converts each to YCbCr 4:2:2, scales it horizontally and vertically to the native raster of its monitor, places it on that raster with a border colour and sends it on one of four pixel outputs, two pixels per pixel clock. There is no frame store, so every output is frame-locked to its source.
+
+The block is built in IHP SG13G2 as two levels. The top, ``shelduck_scl``, holds the link-side logic in a strip along the west edge. The partition, ``scaler_partition``, is hardened once and placed four times (``u_partition0`` to ``u_partition3``), stacked east of the strip, one for each output. The ports, registers and word formats are given in the Shelduck-SCL interface document, and the arithmetic, the read-phase loop and frame lock in the Shelduck-SCL processing rules.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Signed off at
+     - Source
+     - Domain
+   * - ``lclk``
+     - 135 MHz, 81 MHz at the lower link rate
+     - 7.407 ns
+     - receive PHY, stops during link training
+     - framer, slot map, unpackers, arbiter, FIFO write side
+   * - ``cclk``
+     - 100 MHz
+     - 10.0 ns
+     - clock generator, never stops
+     - FIFO read side, demux, registers, partition front end, scaler, line-buffer write, coefficient banks
+   * - ``pclk0`` to ``pclk3``
+     - 12.5 to 80 MHz
+     - 12.5 ns
+     - one synthesizer per output, stops on unplug or mode change
+     - output pipeline and line-buffer read of partition N
+
+All clocks are mutually asynchronous. In the functional mode (``func``) they run as above. In the scan shift mode (``shift``) every clock port carries a 25 MHz tester clock (40 ns) and ``scan_en`` and ``test_mode`` are 1. Setup uncertainty is 3% of each period (0.223 ns on lclk, 0.300 ns on cclk, 0.375 ns on pclk, 1.2 ns in shift) and hold uncertainty 50 ps. Timing is signed off at the slow corner (1.08 V, 125 C) with 5% on-chip variation, and hold also at the fast corner.
+
+Data flow
+---------
+
+Link side
+~~~~~~~~~
+
+``link_framer`` counts time slots over valid link cycles. An MTP is 64 slots and two slots arrive a cycle, so an MTP lasts 32 cycles. The scrambler-reset symbol in slot 0 aligns the count, and the framer reports an allocation change trigger (ACT) found in an MTP header. ``slot_map`` keeps the active table of 63 stream numbers, one for each slot after the header, and tags each slot of a cycle with its owner.
+
+``stream_unpacker``, one for each stream, takes its stream's four-byte symbol groups in slot order. It follows BS, VB-ID, BE and fill, reverses the DisplayPort four-lane pixel mapping (pixel n on lane n mod 4, its R, G and B in three successive groups), and packs pixels into five-pixel words with a pixel count and the frame and line marks. Each unpacker can hold two finished words. ``word_arbiter`` serves the unpackers round robin and writes at most one word a cycle into ``link_fifo``.
+
+Core side of the top
+~~~~~~~~~~~~~~~~~~~~
+
+``link_fifo`` carries words from lclk to cclk. ``stream_demux`` reads one word a cclk cycle and drives it on a registered bus that is broadcast to all four partitions, with one valid for each. A partition accepts every word addressed to it and never stalls the FIFO, so a stopped output leaves the link and the other outputs untouched. ``reg_port`` serves the register port, holds the top registers and forwards partition accesses over the broadcast cfg bus. Read data returns on one bus that is ORed with each partition's return at its height.
+
+Partition, core clock
+~~~~~~~~~~~~~~~~~~~~~
+
+``input_buffer`` absorbs the bursts of a slot allocation. ``pixel_gearbox`` turns five-pixel words into pixel pairs and drops pixels beyond the source width. ``rgb_to_ycbcr`` converts each pixel and averages chroma over the pair. ``horizontal_scaler`` produces up to two output pixels a cycle with ``TAPS`` luma taps and two chroma taps at 32 phases, reading one coefficient word for each output pixel from ``coefficient_bank``. ``line_writer`` writes each scaled line into the next of three line buffers and publishes its progress as a Gray-coded word count.
+
+Partition, pixel clock
+~~~~~~~~~~~~~~~~~~~~~~
+
+``raster_timing`` counts the native raster and locks its frame to the source. ``read_phase_loop`` chooses the pair of source lines for each picture line. ``line_reader`` reads one word of each line of the pair every cycle, ``vertical_interp`` blends them, ``ycbcr_to_rgb`` restores 4:4:4 and converts back, and ``picture_placer`` puts the picture at its offset with the border colour and registers the port.
+
+Rates and bounds
+----------------
+
+The bounds below follow from the link and from the 100 MHz core clock. Verification uses them as stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Bound
+     - Derivation
+   * - link payload
+     - 8 bytes a lclk cycle, 1.08 Gbyte/s at 135 MHz
+     - two slots of four lanes
+   * - slots for one stream
+     - at most 33 of 63
+     - 33 x 4 bytes an MTP of 32 cycles is 4.125 bytes a cycle, 186 Mpixel/s of 24-bit pixels
+   * - words into ``link_fifo``
+     - at most 8/15 a lclk cycle on average, 72 M words/s
+     - 15 bytes a word
+   * - words out of ``link_fifo``
+     - 100 M words/s
+     - one a cclk cycle
+   * - source and output widths
+     - even, at most 1920 pixels
+     - a scaled line is at most 960 words of a 1024-word buffer
+   * - heights
+     - at most 2048 lines
+     - 11-bit line counters and a 22-bit word count
+   * - horizontal scale factor Wout/Win
+     - 1/2 to 4
+     - HSTEP from 0.25 to 2.0
+   * - scaled pixel rate
+     - at most 190 Mpixel/s
+     - the source rate times Wout/Win must stay within the scaler's two pixels a cclk cycle
+   * - vertical scale factor
+     - 1/2 to 4
+     - VSTEP from 0.25 to 2.0
+   * - ``input_buffer`` occupancy
+     - about 20 pixels at the largest burst
+     - 8 words of 5 pixels
+
+``link_fifo`` is 16 words deep. A burst of the arbiter writes up to eight held words on successive lclk cycles (7.4 ns apart) while the core side reads one every 10 ns, which leaves at most three words. The write side sees the read pointer after two lclk synchronizer stages plus the read side's two cclk stages and its registers, a round trip of at most 60 ns, so it may count up to six words that are already read. Sixteen words cover both with margin.
+
+Line-period rule
+~~~~~~~~~~~~~~~~
+
+Three line buffers let the reader trail the writer by little more than one source line, and frame lock acts only once a frame. A picture therefore fits only if the picture height times the output line period equals the source active height times the source line period, within half a source line. For example, 1080p60 shown unscaled on a 1920x1200 reduced-blanking raster (13.506 us lines) would gain 95 source lines a frame, so only a picture of 1184 or 1185 lines can be shown there. The vertical scale factor and the vertical border follow from the two timings. A setting outside the bound is flagged (RATE_MISMATCH in STATUS), and the output then shows the border colour only.
+
+Read-phase loop and frame lock
+------------------------------
+
+The writer fills buffer k mod 3 with source line k. For each picture line the loop picks source lines s and s + 1 and checks, in one pclk cycle, that the number of words of line s + 1 already written lies in the window that software programs: high enough that the reader stays behind the writer in line s + 1 for the whole read, and low enough that the writer of line s + 3 stays behind the reader in the buffer of line s. A pair that is not yet safe is held (the previous pair is repeated), and a reader that has fallen behind steps past the lost line. The exact rule and the derivation of the window are in the Shelduck-SCL processing rules, sections Vertical scaling and the read-phase loop, and Window and lock settings.
+
+The output frame ends, and the next frame starts, in the cycle in which the source frame that started since the last lock reaches LOCK_WORDS words, once the frame has at least V_TOTAL.min lines, or after V_TOTAL.max lines. Frame lock thus adds or drops front-porch lines and shortens the last one to the pclk cycle. A downscale in which an output line lasts two source lines has a safe start window of only about one source line, and a lock in whole output lines would drift through it, so the lock is made exact to one cycle. If no source frame starts for two output frames, the output shows the border colour only until a source frame starts again (SOURCE_MISSING).
+
+Output latency
+~~~~~~~~~~~~~~
+
+Data enable is fixed at 11 pclk cycles from ``raster_timing`` to the port, within the limit of 12, and hsync and vsync pass through a matching 11-stage delay line. The stages are listed in the processing rules, section Output latency.
+
+Resets, stop and restart
+------------------------
+
+Every reset is active low, asserted asynchronously and released through a two-stage synchronizer in each level that has registers in its domain. A synchronizer drives one local reset register for each unit, all at the same depth, so every register of a domain leaves reset on the same edge and recovery and removal close at 80 MHz across a partition. In ``test_mode`` the synchronizers are bypassed by their reset ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect of this reset alone
+   * - ``lrst_n``
+     - 4 lclk cycles, or 4 cclk cycles while lclk is stopped
+     - The framer loses alignment and waits for SR, the active slot table is cleared, partial words are dropped, ``link_fifo`` is emptied on both sides, ARM is cleared. The link input is ignored. The partitions and the register port keep running, and each partition finishes its current line with padding.
+   * - ``crst_n``
+     - 4 cclk cycles
+     - Every cclk register of the top and the partitions returns to its reset value, STOP becomes 1 and so every pixel domain is held in reset, ``link_fifo`` is emptied on both sides. ``reg_ack`` stays low until the synchronized release.
+   * - ``prstN_n``
+     - 4 cycles of pclkN, or 4 cclk cycles while pclkN is stopped
+     - Output N drives DE, syncs and pixels low and its raster restarts after the reset, after loading the shadow set. The link, the core side of partition N and the other outputs are unaffected.
+
+The pixel reset of output N is ``prstN_n`` AND (NOT STOP OR ``test_mode``), taken ahead of the pixel reset synchronizer, so a stopped output is held in reset whether or not its clock runs, and in test mode only the port resets the pixel domain. Status of a pixel domain is synchronized into cclk continuously, so a register read never waits for a clock that may be stopped.
+
+Stop and restart of an output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To change the mode of output N, software sets STOP, after which the synthesizer may stop or change pclkN and ``prstN_n`` may fall. While STOP is 1 every UPDATE is accepted at once, so software writes the new raster and requests UPDATE. It clears STOP once pclkN runs at the new rate and ``prstN_n`` is high. The pixel domain then loads the shadow set before its raster starts, and UPDATE_PENDING stays set until that load is seen on cclk. The first output frame starts at the lock point of the next source frame, so a correct frame follows within three source frames. The link and the other outputs are never affected.
+
+Link loss and return
+~~~~~~~~~~~~~~~~~~~~
+
+During link training lclk stops and ``lrst_n`` is low. The line being received is cut short, and the partition pads it, so later lines keep their places in the word count. The frame origin register restores the count's origin at the next frame start. After the link returns, the framer aligns at the next SR and words flow once the slot table is armed and applied by ACT. An output without source frames shows the border after two frames.
+
+ACT handling
+~~~~~~~~~~~~
+
+Software writes the pending slot table, which is held in cclk flops, and sets ARM. ARM freezes the table and crosses to lclk as a toggle. The next ACT copies the frozen table into the active table at the following MTP boundary and returns an acknowledge that clears ARM. Writes while armed are refused and flagged, so the copy is never torn. Because the table lives on cclk, a slot-table write never waits for lclk and ``reg_ack`` comes even while the link trains.
+
+Memories
+--------
+
+Each partition holds five two-port macros, twenty in the block, each behind a wrapper that ties ``A_DLY`` and ``B_DLY`` to 1 and the BIST pins off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Port A
+     - Port B
+   * - ``u_line_buffer0`` to ``u_line_buffer2``
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - 685.49 x 385.37
+     - write, cclk
+     - read, pclk
+   * - ``u_coefficient_bank.u_ram0``, ``u_ram1``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - register write and read, cclk
+     - scaler read, cclk
+
+A line-buffer word holds one pixel pair of 4:2:2 (Y0, Y1, Cb, Cr). Both coefficient macros hold the same two banks of 32 phase words, macro 0 for the even output pixel and macro 1 for the odd one. The slow-corner clock-to-output is 7.4 ns for the line buffers and 5.3 ns for the coefficients, so every read is captured in flops placed at the macro's pins.
+
+Floorplan
+---------
+
+Utilization at each level is its standard cells and SRAM macros over its own core. For the top the own core is the strip, and the partitions and channels are left out. The first synthesis rederives these figures, and the run records give the measured ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - cells (estimate)
+     - 18,000
+     - 16,000
+   * - standard-cell area
+     - 360,000 um2 (20 um2 a cell)
+     - about 370,000 um2 (3,400 flops at 63.5 um2 after the scan swap)
+   * - SRAM area
+     - 985,035 um2
+     - none
+   * - starting utilization
+     - 53%
+     - 58%
+   * - core
+     - 2,260 x 1,125 um, 2.54 mm2
+     - strip of about 638,000 um2, 140 x 4,620 um
+
+In a partition the three line buffers stand in a row along the north edge in R0, pins facing south, flush with the core's north, west and east edges. Three macros of 685.49 um with two gaps of about 40 um make a row of 2,137 um, so the partition is at least 2,200 um wide. The two coefficient macros stand side by side along the south edge from the west corner in MX, pins facing north, spanning 1,406 um. The logic lies in the band of about 600 um between the rows (1,125 - 385 - 137 um), with the cclk units in the west under the writer and the pclk units in the east toward the output pins, including the south-east corner beside the coefficient macros. Halos are 40 um.
+
+The partitions are stacked east of the strip with channels of 20 um (at most 40 um), four heights of 1,125 um and three channels making 4,560 um. The die is about 2,440 x 4,620 um. In the strip the lclk units sit at mid-height beside the link pins, ``stream_demux`` at the same height drives the broadcast bus north and south, and ``reg_port`` sits at the north end under the register pins. About 250 wires run the length of the strip on Metal2 and Metal4, under half of the tracks of a 140 um strip. If global routing of the strip overflows, the strip is widened and the new utilization is recorded with its cause.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Budget
+   * - link input, ``lclk``, ``lrst_n``
+     - west, middle
+     - input 3.3 ns
+   * - register port
+     - north, over the strip
+     - 5.0 ns in and out
+   * - output N, ``pclkN``, ``prstN_n``
+     - east, beside partition N
+     - output 5.6 ns
+   * - ``cclk``, ``crst_n``
+     - west
+     -
+   * - scan
+     - west, south of the link
+     - 25% of the period
+
+Port budgets count from the mean clock arrival at the port registers, so the insertion delay is not spent from them. Each port register must lie within 300 ps of its domain's mean arrival. Ports are driven by ``sg13g2_buf_4`` and loaded with 20 fF.
+
+Power grid
+----------
+
+Partitions route signals on Metal1 to Metal5. Their grid is Metal1 rails, Metal5 straps across the SRAMs to reach the macros' Metal4 supply pins, and TopMetal1 stripes, which are the partition's supply pins. The top routes signals on Metal1 to Metal5, has TopMetal1 stripes over the strip and channels, and adds TopMetal2 over the whole die, joined to the partitions' TopMetal1 pins. Its supply pins are on TopMetal2. The static IR drop limit of 3% per rail is shared out as 2.0% inside a partition and 1.0% in the top, because the drops of the two levels add.
+
+Clock trees
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion from the block port
+     - Skew
+     - Sinks
+   * - cclk
+     - 5.1 ns at most, planned 4.0 ns
+     - 0.6 ns
+     - top strip, four partitions, 20 SRAM clock pins
+   * - pclkN
+     - 4.6 ns at most
+     - 0.6 ns
+     - partition N and its three line-buffer read clocks
+   * - lclk
+     - 2.7 ns at most
+     - 0.6 ns
+     - top strip only
+
+cclk enters at the middle of the west edge. A placed trunk in the strip reaches the four partitions' ``cclk`` pins, which lie at the same place on each copy, and the strip's own registers are delayed to the latency that the partition views give. SRAM clock pins hang on the register tree. The trees are planned for about 4 ns of cclk insertion at every sink, which leaves 1.1 ns of the ceiling for hold fixes and repair after the tree. pclkN enters on the east edge next to its partition's ``pclk`` pin. Buffers keep the IHP fanout limit of 8, and trunk nets take a double-width, double-spacing rule. Skew and insertion are measured flat across both levels by the project's own script.
+
+Scan
+----
+
+Flops are swapped for mux-D scan flops after the floorplan, and chains are stitched by location after the first global placement. Each chain stays in one clock domain and holds about 1,000 flops at most, and no chain ends on a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with the test enable driven by ``scan_en``. A partition has eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, declared in its RTL, and the top passes them to its own ports at bits 8N to 8N+7, with six chains of its own at bits 32 to 37, 38 chains in all.
+
+Sizing
+------
+
+The sizing parameter is ``TAPS``, the number of luma filter taps, planned 4 and accepted 3 to 5. It is set once from the first synthesis so that the four partitions and the top come nearest 88,000 placed cells. The run record of the first synthesis gives the counts and the choice.

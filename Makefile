@@ -1,0 +1,87 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := ci
+
+include tools/tools.mk
+include tools/partition_bench.mk
+
+TAPS ?= 4
+
+PARTITION_DIR := build/scaler_partition
+TOP_DIR := build/shelduck_scl
+EQUIV_DIR := build/equiv/scaler_partition
+
+# sources by level
+TOP_ONLY_RTL := rtl/shelduck_scl.sv rtl/link_framer.sv rtl/slot_map.sv rtl/stream_unpacker.sv \
+  rtl/word_arbiter.sv rtl/link_fifo.sv rtl/stream_demux.sv rtl/reg_port.sv
+ALL_RTL := $(sort $(wildcard rtl/*.sv))
+PARTITION_RTL := $(filter-out $(TOP_ONLY_RTL),$(ALL_RTL))
+
+# content stamps
+# A stamp holds the checksums of a stage's inputs and settings. It is
+# rewritten, and so gets a new date, only when they change, so a stage is
+# redone when the content of its inputs changes and never for a date alone.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# synthesis of the partition
+$(PARTITION_DIR)/synth.stamp: $(PARTITION_RTL) constraints/scaler_partition.func.sdc tools/synth.tcl FORCE
+	$(call content_stamp,"$(SYNTH_VERSION)" TAPS=$(TAPS) threads=$(SYNTH_THREADS))
+
+$(PARTITION_DIR)/synth.v: $(PARTITION_DIR)/synth.stamp
+	$(call synthesize,scaler_partition,$(PARTITION_DIR),constraints/scaler_partition.func.sdc,$(PARTITION_RTL),TAPS=$(TAPS),)
+
+# synthesis of the top, with the hardened partition as a black box
+$(TOP_DIR)/synth.stamp: $(ALL_RTL) constraints/shelduck_scl.func.sdc tools/synth.tcl FORCE
+	$(call content_stamp,"$(SYNTH_VERSION)" threads=$(SYNTH_THREADS))
+
+$(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
+	$(call synthesize,shelduck_scl,$(TOP_DIR),constraints/shelduck_scl.func.sdc,$(ALL_RTL),,scaler_partition)
+
+.PHONY: synth-partition synth-top
+synth-partition: $(PARTITION_DIR)/synth.v
+synth-top: $(TOP_DIR)/synth.v
+
+# floorplan, power grid, scan and placement of the partition
+include flow/flow.mk
+
+.PHONY: place-partition
+place-partition: $(PARTITION_DIR)/placed.odb
+
+$(PARTITION_DIR)/placed.def $(PARTITION_DIR)/placed.v: $(PARTITION_DIR)/placed.odb
+	@test -f $@
+
+# equivalence of the placed partition with its RTL
+$(EQUIV_DIR)/equiv.stamp: $(PARTITION_DIR)/placed.v $(PARTITION_RTL) $(PARTITION_DIR)/synth.v \
+    tools/equiv_job.py FORCE
+	$(call content_stamp,"$(SYNTH_VERSION)" "$(EQUIV_VERSION)" TAPS=$(TAPS))
+
+$(EQUIV_DIR)/equiv.pass: $(EQUIV_DIR)/equiv.stamp
+	$(call prove_equivalence,scaler_partition,$(EQUIV_DIR)/job,$(PARTITION_DIR)/placed.v,$(PARTITION_RTL),TAPS=$(TAPS),$(PARTITION_DIR)/synth.stages)
+	@touch $@
+
+.PHONY: equiv-partition
+equiv-partition: $(EQUIV_DIR)/equiv.pass
+
+# constraints and taps before routing, on each level
+.PHONY: early early-partition early-top
+early: early-partition early-top
+
+early-partition: $(PARTITION_DIR)/placed.def
+	signoff run signoff/scaler_partition.toml --early $<
+
+early-top: $(TOP_DIR)/synth.v
+	signoff run signoff/shelduck_scl.toml --early $<
+
+# continuous integration
+.PHONY: ci signoff-bench
+signoff-bench:
+	signoff run signoff/scaler_partition.toml --only lock,design,bench
+	signoff run signoff/shelduck_scl.toml --only lock,design,bench
+
+ci: signoff-bench synth-partition synth-top place-partition equiv-partition early

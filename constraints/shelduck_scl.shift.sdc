@@ -1,0 +1,157 @@
+# link clock, carrying the tester clock
+create_clock -name lclk -period 40.0 [get_ports lclk]
+set_clock_uncertainty -setup 1.2 [get_clocks lclk]
+set_clock_uncertainty -hold 0.05 [get_clocks lclk]
+
+# core clock, carrying the tester clock
+create_clock -name cclk -period 40.0 [get_ports cclk]
+set_clock_uncertainty -setup 1.2 [get_clocks cclk]
+set_clock_uncertainty -hold 0.05 [get_clocks cclk]
+
+# pixel clocks, carrying the tester clock
+foreach output {0 1 2 3} {
+  create_clock -name pclk$output -period 40.0 [get_ports pclk$output]
+  set_clock_uncertainty -setup 1.2 [get_clocks pclk$output]
+  set_clock_uncertainty -hold 0.05 [get_clocks pclk$output]
+}
+
+# on-chip variation
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# scan shift mode
+# scan muxes select the chain and clock gates are open while shifting
+set_case_analysis 1 [get_ports scan_en]
+# reset synchronizers are bypassed, so the reset ports alone control the flops
+set_case_analysis 1 [get_ports test_mode]
+
+# port drive and load
+set_max_fanout 8 [current_design]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.02 [all_inputs]
+set_load 0.02 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside(lclk) [at_mean_arrival lclk]
+set outside(cclk) [at_mean_arrival cclk]
+foreach output {0 1 2 3} {
+  set outside(pclk$output) [at_mean_arrival pclk$output]
+}
+
+# link domain ports
+set link_inputs [get_ports {link_data[*] link_k[*] link_valid}]
+set_input_delay {*}$outside(lclk) -max 10.0 $link_inputs
+set_input_delay {*}$outside(lclk) -min 0.0 $link_inputs
+
+# core domain ports
+set core_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$outside(cclk) -max 10.0 $core_inputs
+set_input_delay {*}$outside(cclk) -min 0.0 $core_inputs
+set core_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$outside(cclk) -max 10.0 $core_outputs
+set_output_delay {*}$outside(cclk) -min 0.0 $core_outputs
+
+# pixel domain ports
+foreach output {0 1 2 3} {
+  set pixel_outputs [get_ports "out${output}_pixel[*] out${output}_de out${output}_hsync out${output}_vsync"]
+  set_output_delay {*}$outside(pclk$output) -max 10.0 $pixel_outputs
+  set_output_delay {*}$outside(pclk$output) -min 0.0 $pixel_outputs
+}
+
+# scan chains
+# Each chain stays in one domain, so its ports are timed against the clock of
+# the registers they reach. Ports of a chain that is not stitched yet reach no
+# register and get no delay.
+proc chain_clocks {port} {
+  global register_data_clock register_clock_clock
+  if {![info exists register_data_clock]} {
+    set register_data_clock [dict create]
+    set register_clock_clock [dict create]
+    foreach clock [all_clocks] {
+      foreach pin [all_registers -clock $clock -data_pins] {
+        dict lappend register_data_clock [get_full_name $pin] [get_name $clock]
+      }
+      foreach pin [all_registers -clock $clock -clock_pins] {
+        dict lappend register_clock_clock [get_full_name $pin] [get_name $clock]
+      }
+    }
+  }
+  set clocks {}
+  if {[get_property $port direction] eq "input"} {
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      if {[dict exists $register_data_clock [get_full_name $pin]]} {
+        lappend clocks {*}[dict get $register_data_clock [get_full_name $pin]]
+      }
+    }
+  } else {
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+      if {[dict exists $register_clock_clock [get_full_name $pin]]} {
+        lappend clocks {*}[dict get $register_clock_clock [get_full_name $pin]]
+      }
+    }
+  }
+  return [lsort -unique $clocks]
+}
+
+foreach port [get_ports {scan_in[*]}] {
+  foreach clock [chain_clocks $port] {
+    set_input_delay {*}$outside($clock) -max 10.0 $port
+    set_input_delay {*}$outside($clock) -min 0.0 $port
+  }
+}
+foreach port [get_ports {scan_out[*]}] {
+  foreach clock [chain_clocks $port] {
+    set_output_delay {*}$outside($clock) -max 10.0 $port
+    set_output_delay {*}$outside($clock) -min 0.0 $port
+  }
+}
+
+# resets
+# In test mode the resets pass the synchronizers and are timed like data of
+# their domain. lrst_n and crst_n also reach synchronizers in the other link
+# FIFO domain, which take their 10 ns budget and the 7.407 ns crossing bound.
+set_input_delay {*}$outside(lclk) -max 10.0 [get_ports lrst_n]
+set_input_delay {*}$outside(lclk) -min 0.0 [get_ports lrst_n]
+# port budget plus the crossing bound
+set_max_delay 17.407 -ignore_clock_latency -from [get_ports lrst_n] -to [get_clocks cclk]
+# no hold check on a crossing into a synchronizer
+set_false_path -hold -from [get_ports lrst_n] -to [get_clocks cclk]
+set_input_delay {*}$outside(cclk) -max 10.0 [get_ports crst_n]
+set_input_delay {*}$outside(cclk) -min 0.0 [get_ports crst_n]
+# port budget plus the crossing bound
+set_max_delay 17.407 -ignore_clock_latency -from [get_ports crst_n] -to [get_clocks lclk]
+# no hold check on a crossing into a synchronizer
+set_false_path -hold -from [get_ports crst_n] -to [get_clocks lclk]
+foreach output {0 1 2 3} {
+  set_input_delay {*}$outside(pclk$output) -max 10.0 [get_ports prst${output}_n]
+  set_input_delay {*}$outside(pclk$output) -min 0.0 [get_ports prst${output}_n]
+}
+
+# crossings between lclk and cclk
+# The tester clocks are not related, and shift mode keeps the functional
+# crossings of the netlist. They take the functional bound, since the wires
+# are the same, and have no hold check.
+set_max_delay 7.407 -ignore_clock_latency -from [get_clocks lclk] -to [get_clocks cclk]
+# no hold check between asynchronous clocks
+set_false_path -hold -from [get_clocks lclk] -to [get_clocks cclk]
+# read pointer, ARM toggle and slot table to lclk, bounded alike
+set_max_delay 7.407 -ignore_clock_latency -from [get_clocks cclk] -to [get_clocks lclk]
+# no hold check between asynchronous clocks
+set_false_path -hold -from [get_clocks cclk] -to [get_clocks lclk]
+
+# crossings inside the partitions
+# Sign-off times each partition by its own views, which hold no path between
+# its clocks, so these bounds would match nothing. Flat timing across both
+# levels sets flat_timing to 1 and gets the partition's bounds for each copy.
+if {[info exists flat_timing] && $flat_timing} {
+  foreach output {0 1 2 3} {
+    # write count, frame toggle and shadow settings to the pixel domain
+    set_max_delay 10.0 -ignore_clock_latency -from [get_clocks cclk] -to [get_clocks pclk$output]
+    # no hold check between asynchronous clocks
+    set_false_path -hold -from [get_clocks cclk] -to [get_clocks pclk$output]
+    # status and acknowledge toggles back to cclk
+    set_max_delay 10.0 -ignore_clock_latency -from [get_clocks pclk$output] -to [get_clocks cclk]
+    # no hold check between asynchronous clocks
+    set_false_path -hold -from [get_clocks pclk$output] -to [get_clocks cclk]
+  }
+}

@@ -4,7 +4,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include tools/partition_bench.mk
 
-TAPS ?= 4
+TAPS ?= 3
 
 PARTITION_DIR := build/scaler_partition
 TOP_DIR := build/shelduck_scl

@@ -564,6 +564,12 @@ Offsets are within the partition's window. Core-side settings are taken at the n
      - RW, staged
      - 0
      - border color, R in 23:16
+   * - 0x07C
+     - LOCK
+     - 31, 19:0
+     - RW, staged
+     - 0
+     - LOCK.next (bit 31) and LOCK.delay, pclk cycles from P reaching LOCK_WORDS to the lock
    * - 0x800 + 4 (32 b + p)
      - COEF[b][p]
      - 31:0

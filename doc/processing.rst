@@ -73,12 +73,16 @@ Horizontal counts are in pclk cycles. A line starts with its H_ACTIVE active cyc
 Frame lock
 ----------
 
-An output frame is: vsync lines, back porch, V_ACTIVE active lines starting at V_START, and a front porch whose length the loop sets. The frame ends, and the next one starts with its line 0, when either:
+An output frame is counted from its line 0. It holds the vsync lines, the back porch, V_ACTIVE active lines starting at V_START, and a front porch whose length the lock sets. A source frame is the reference of one lock, from its start until the next source frame starts. The frame ends, and the next one starts with its line 0, when either:
 
-* at least V_TOTAL.min lines have passed, a source frame has started since the last lock, and its progress P has reached LOCK_WORDS; the line in progress then ends in that cycle, so the lock is exact to one pclk cycle; or
+* at least V_TOTAL.min lines have passed, a source frame has started since the last lock, its progress P has reached LOCK_WORDS, and LOCK.delay pclk cycles have passed since then; the line in progress then ends in that cycle, so the lock is exact to one pclk cycle; or
 * V_TOTAL.max lines have passed.
 
-So blanking lines are added or dropped, within the V_TOTAL limits, to keep the first picture line a programmed distance behind the source frame start. If no source frame starts during two output frames in a row, SOURCE_MISSING is set and the output shows the border only until a source frame starts again.
+So blanking lines are added or dropped, within the V_TOTAL limits, to keep the first picture line a programmed distance from the source frame start. Progress advances only while source lines are written, and LOCK.delay carries the lock into the source's vertical blanking.
+
+With LOCK.next = 0 the picture of an output frame comes from the source frame that locked it, which suits a short back porch. With LOCK.next = 1 it comes from the next source frame: the lock is then taken late in one source frame, the output's vsync and back porch run while the source is in vertical blanking, and the read-phase loop holds every decision until a source frame has started after the output frame start. This serves rasters whose back porch is longer than the time from the source frame start to the first picture line.
+
+After a pixel reset, once the shadow set is loaded, the raster starts in the front porch with V_TOTAL.min lines taken as passed, so its first frame begins at the first lock. A frame that starts without a lock (at V_TOTAL.max) does not set RATE_MISMATCH, because its picture is not expected to be correct. If no source frame starts during two output frames in a row, SOURCE_MISSING is set and the output shows the border only until a source frame starts again.
 
 Bounds
 ------
@@ -111,3 +115,48 @@ Data enable, hsync and vsync leave the port exactly 11 pclk cycles after the ras
      - 1
    * - port register
      - 1
+
+Window and lock settings
+------------------------
+
+Software derives WINDOW, LOCK_WORDS and V_TOTAL from the source timing, the raster, the clock periods and the scale. The reference model derives them as described here, and every test case uses its values. T\ :sub:`l`, T\ :sub:`c` and T\ :sub:`p` are the lclk, cclk and pclk periods, the source line period is T\ :sub:`s` = SRC_LINE T\ :sub:`l`, and L = Wout/2.
+
+Write times
+~~~~~~~~~~~
+
+The derivation needs the earliest and latest time, lo(j) and hi(j), at which word j of a line is written, counted from the blanking end that starts the line. A source line of G data groups is spread over A lclk cycles, so group g is due ``floor(g A / G)`` cycles after the line start. With gap the largest distance in lclk cycles between two successive slots of the stream, a group arrives no earlier than gap cycles before it is due and no later than gap + 2 cycles after. A five-pixel word is complete no earlier than the group that carries the blue of its last pixel, and no later than the blue group of the next pixel, or the blanking start for the last word of the line.
+
+Word j depends on source pixels up to the larger of ``n + TAPS - 1 - ((TAPS - 1) >> 1)`` for output pixel 2j + 1 and ``2 (m + 1) + 1`` for the chroma of pair j, limited to Win - 1. hi(j) adds the following to the completion of the word holding that pixel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Allowance
+     - Value
+   * - gearbox rate
+     - one pixel pair a cclk
+   * - writer rate
+     - one word a cclk
+   * - variation of the write latency from word to word
+     - 10 cclk
+
+lo(j) takes the earliest completion and the writer rate only. The constant part of the write latency is left out, because the window and the lock both compare the reader with the same writer, so it cancels. Word x counted from the start of a reference line, in any later or earlier line, is written at ``floor(x / L) T_s + lo(x mod L)`` at the earliest, and hi alike.
+
+Window
+~~~~~~
+
+The count seen at a decision was true at some time from 0 to Δ = 2 T\ :sub:`p` + T\ :sub:`c` before it. Word j of the line is read between (PIC_POS.cycle + 1 + j) T\ :sub:`p` and (PIC_POS.cycle + 3 + j) T\ :sub:`p` after the decision, and a margin of one T\ :sub:`c` either way covers the line-buffer write. Times are taken from the start of line s1, and a decision that sees D lies between lo(D - 1) and hi(D) + Δ.
+
+* WINDOW.low is the least D for which ``hi(j) + T_c - (PIC_POS.cycle + 1 + j) T_p <= lo(D - 1)`` for every j from max(D, 0) to L - 1. The reader then never passes the writer of line s1.
+* WINDOW.high is one more than the greatest D for which ``hi(D) + Δ <= lo(2 L + j) - T_c - (PIC_POS.cycle + 3 + j) T_p`` for every j from 0 to L - 1. The writer of line s + 3 then never reaches a word of line s before it is read.
+
+Both bounds are limited to 0 to 2L. The window then holds every D from which a start is safe for any write and read times within the allowances.
+
+Frame lock
+~~~~~~~~~~
+
+Progress advances only while source lines are written, so a lock can only follow the source frame start. With LOCK_WORDS = X, line 0 begins one pclk after the cycle that sees P reach X, which is between lo(X - 1) and hi(X - 1) + Δ + T\ :sub:`p` after the frame's first line starts. Picture line k is decided (V_START + PIC_POS.line + k) H_TOTAL T\ :sub:`p` later, and from the write times the model finds the least and greatest D that the decision can see. Software takes the X from 1 to SRC_HEIGHT L that keeps every picture line in the window with the largest margin. A line that reads the last source line after the whole frame is written always sees D = L, so it does not steer the choice. The last picture line must also be read before the next source frame writes its first word.
+
+V_TOTAL.min is the source frame period SRC_LINES T\ :sub:`s` in output lines, rounded down, less one, and V_TOTAL.max is that figure rounded up, plus one. V_START + V_ACTIVE must not exceed V_TOTAL.min, and with V_START = 0 it must stay below it, to leave a line for vsync.
+
+As a consequence, the first picture line must be decided within about two source lines of the frame start, so V_START + PIC_POS.line output lines must fit in that time. A raster with a long back porch cannot be locked. Where an output line lasts longer than a source line, as in a 2:1 vertical downscale, V_START is 0 and vsync goes on line V_TOTAL.min - 1, which every frame has.

@@ -104,7 +104,7 @@ module link_fifo (
   );
 
   // storage, one clock gate per entry
-  logic [DEPTH-1:0][127:0] entry;
+  logic [127:0] entry [DEPTH];
   logic [DEPTH-1:0] entry_clk;
 
   for (genvar index = 0; index < DEPTH; index++) begin : gen_entry
@@ -115,9 +115,13 @@ module link_fifo (
       .gated_clk   (entry_clk[index])
     );
 
+    logic [127:0] stored;
+
     always_ff @(posedge entry_clk[index]) begin
-      entry[index] <= write_word;
+      stored <= write_word;
     end
+
+    assign entry[index] = stored;
   end
 
   // read pointer

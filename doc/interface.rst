@@ -109,7 +109,7 @@ Top ports
 Partition ports
 ---------------
 
-``scaler_partition`` has the parameter ``TAPS`` (luma taps, 3 to 5, default 4), which the top does not override.
+``scaler_partition`` has the parameter ``TAPS`` (luma taps, 3 to 5, default 3), which the top does not override.
 
 .. list-table::
    :header-rows: 1

@@ -17,14 +17,15 @@ LCLK_PS = 7407
 CCLK_PS = 10000
 PERIODS = {"lclk": LCLK_PS, "cclk": CCLK_PS}
 RATE_MISMATCH = 0x40
+DEFAULT_TAPS = 3
 
 
 def output(pclk_ps, h_total, h_active, v_active, v_start, pic_cycle, pic_line,
-           out_width, pic_height, border):
+           out_width, pic_height, border, v_sync_end=1):
     return {
         "pclk_ps": pclk_ps, "h_total": h_total, "h_active": h_active,
         "h_sync_start": h_active + 1, "h_sync_end": min(h_active + 3, h_total),
-        "v_active": v_active, "v_start": v_start, "v_sync_start": 0, "v_sync_end": 1,
+        "v_active": v_active, "v_start": v_start, "v_sync_start": 0, "v_sync_end": v_sync_end,
         "pic_cycle": pic_cycle, "pic_line": pic_line,
         "out_width": out_width, "pic_height": pic_height, "border": border,
     }
@@ -53,7 +54,7 @@ def contiguous(count, first=1):
     return table
 
 
-def single(src, out, slots, frames=5, check_from=2, **extra):
+def single(src, out, slots, frames=5, check_from=0, **extra):
     case = {"streams": [dict(src, **out)], "slots": slots, "frames": frames,
             "check_from": check_from, "expect_status": 0}
     case.update(extra)
@@ -70,7 +71,7 @@ CASES = {
             dict(WORKLOAD_SOURCE, **output(12500, 196, 40, 17, 1, 4, 0, 64, 16, 0xC02060)),
             dict(WORKLOAD_SOURCE, **output(12500, 87, 72, 36, 2, 0, 0, 144, 36, 0x808080)),
         ],
-        "slots": interleaved(4), "frames": 5, "check_from": 2, "expect_status": 0,
+        "slots": interleaved(4), "frames": 5, "check_from": 0, "expect_status": 0,
     },
     "restart_12m5": single(source(32, 12, 324, 280, 17),
                            output(80000, 30, 24, 12, 1, 4, 0, 32, 12, 0x0040C0),
@@ -98,11 +99,14 @@ CASES = {
                                  spread(12)),
     "mismatch": single(source(96, 31, 400, 350, 35),
                        output(50000, 54, 50, 36, 0, 1, 2, 96, 31, 0x808000),
-                       spread(12),
+                       spread(12), check_from=1,
                        expect_status=RATE_MISMATCH, allow_mismatch=True),
     "downscale_half": single(source(64, 24, 200, 175, 30),
                              output(40000, 74, 64, 12, 0, 0, 0, 128, 12, 0x008080),
                              spread(20)),
+    "native_backporch": single(source(64, 24, 300, 240, 32),
+                               output(12500, 178, 40, 24, 6, 4, 0, 64, 24, 0x206020, v_sync_end=2),
+                               spread(12), frames=6, check_from=1),
 }
 
 
@@ -176,6 +180,16 @@ def build_case(name, case, root, taps):
         if max(lateness) > gap + settings.LINK_LATE_EXTRA_LCLK or min(lateness) < -gap:
             raise settings.SettingError("%s stream %d: link groups outside the assumed spread" % (name, stream))
 
+        # the output starts before the link is driven, so the first lock decides CHECK_FROM
+        starts = frame_starts(sources[stream])
+        d["first_locked"] = settings.lock_sequence(d, PERIODS, starts, 0)
+        if d["first_locked"] is None or d["first_locked"] > case["check_from"]:
+            raise RuntimeError("%s stream %d: first locked frame %s is after CHECK_FROM %d"
+                               % (name, stream, d["first_locked"], case["check_from"]))
+        earliest, latest = settings.first_active_span(d, PERIODS)
+        if earliest <= 0 or latest >= settings.source_frame_period(d, PERIODS):
+            raise RuntimeError("%s stream %d: first active line outside its source frame" % (name, stream))
+
     words = link.decode_link(symbols, k_flags, case["slots"])
     write_hex(os.path.join(directory, "params.hex"),
               params_block(case, derived_streams, len(symbols), taps), 8)
@@ -212,12 +226,18 @@ def build_case(name, case, root, taps):
     return time.time() - started, len(symbols)
 
 
+def frame_starts(stream_source):
+    """Nominal start of each source frame's first line on the link, in ps."""
+    return [stream_source.line_start(frame * stream_source.lines_per_frame + stream_source.blank_lines) * LCLK_PS
+            for frame in range(len(stream_source.frames))]
+
+
 def stream_summary(d):
     keys = ("src_width", "src_height", "src_line", "src_active", "src_lines", "slots", "pclk_ps",
             "h_total", "h_active", "v_active", "v_start", "v_total_min", "v_total_max",
             "pic_line", "pic_cycle", "out_width", "pic_height", "border", "hstep", "hinit",
-            "vstep", "vinit", "lock_words", "window_low", "window_high", "lock_margin_words",
-            "lines_outside_window", "lines_surely_outside")
+            "vstep", "vinit", "lock_words", "lock_delay", "lock_next", "window_low", "window_high",
+            "lock_margin_words", "lines_outside_window", "lines_surely_outside", "first_locked")
     summary = {key: int(d[key]) for key in keys}
     summary["line_period_error_lines"] = round(float(d["line_period_error"]), 4)
     summary["coefficients"] = ["%08x" % w for w in d["coefficients"]]
@@ -233,7 +253,7 @@ def main():
     parser.add_argument("names", nargs="*", help="cases to write, all when none is given")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                       "..", "tests", "cases"))
-    parser.add_argument("--taps", type=int, default=4)
+    parser.add_argument("--taps", type=int, default=DEFAULT_TAPS)
     args = parser.parse_args()
 
     names = args.names or list(CASES)

@@ -18,8 +18,10 @@ REGISTERS = {
     "H_TOTAL": 0x040, "H_ACTIVE": 0x044, "H_SYNC": 0x048, "V_ACTIVE": 0x04C, "V_SYNC": 0x050,
     "V_START": 0x054, "V_TOTAL": 0x058, "PIC_POS": 0x05C, "PIC_SIZE": 0x060,
     "SRC_HEIGHT": 0x064, "VSTEP": 0x068, "VINIT": 0x06C, "LOCK_WORDS": 0x070,
-    "WINDOW": 0x074, "BORDER": 0x078,
+    "WINDOW": 0x074, "BORDER": 0x078, "LOCK": 0x07C,
 }
+LOCK_NEXT = 1 << 31
+LOCK_DELAY_LIMIT = (1 << 20) - 1
 COEF_BANK1 = 0x880
 
 
@@ -156,8 +158,16 @@ def picture_lines(setting):
     return np.minimum(s + 1, setting["src_height"] - 1)
 
 
-def lock_analysis(lock_words, timeline, setting, periods):
-    """Range of D seen at each picture line's decision when the frame locks at lock_words."""
+def source_frame_period(setting, periods):
+    return setting["src_lines"] * setting["src_line"] * periods["lclk"]
+
+
+def lock_analysis(lock, timeline, setting, periods):
+    """Range of D seen at each picture line's decision for a lock (words, delay, next).
+
+    Times are counted from the start of the first line of the source frame that the
+    picture comes from, so with LOCK.next = 1 the lock lies one source frame earlier.
+    """
     words = timeline.words
     frame_words = setting["src_height"] * words
     pclk = setting["pclk_ps"]
@@ -167,22 +177,36 @@ def lock_analysis(lock_words, timeline, setting, periods):
     early_curve = np.maximum.accumulate(timeline.lo(index))
     late_curve = np.maximum.accumulate(timeline.hi(index))
 
+    earliest, latest = lock_time(lock, timeline, setting, periods)
+    if lock[2]:
+        earliest -= source_frame_period(setting, periods)
+        latest -= source_frame_period(setting, periods)
     rows = setting["v_start"] + setting["pic_line"] + np.arange(setting["pic_height"], dtype=np.int64)
     second = picture_lines(setting)
-    decide_first = timeline.lo(lock_words - 1) + rows * output_line
-    decide_last = timeline.hi(lock_words - 1) + sync + pclk + rows * output_line
+    decide_first = earliest + rows * output_line
+    decide_last = latest + rows * output_line
     seen_least = np.searchsorted(late_curve, decide_first - sync, side="right") - second * words
     seen_most = np.searchsorted(early_curve, decide_last, side="right") - second * words
     return seen_least, seen_most, decide_last
 
 
-def frame_margin(lock_words, timeline, window, setting, periods, lines=None):
+def lock_time(lock, timeline, setting, periods):
+    """Earliest and latest start of line 0, from the first line of the locking source frame."""
+    lock_words, delay, _ = lock
+    pclk = setting["pclk_ps"]
+    sync = 2 * pclk + periods["cclk"]
+    earliest = timeline.lo(lock_words - 1) + delay * pclk
+    latest = timeline.hi(lock_words - 1) + sync + pclk + delay * pclk
+    return earliest, latest
+
+
+def frame_margin(lock, timeline, window, setting, periods, lines=None):
     """Least distance in words from a seen D to the window edges, over the picture lines.
 
     A line read after the whole frame is written always sees D = L, which lies in
     every window, so it does not steer the choice of lock point.
     """
-    seen_least, seen_most, decide_last = lock_analysis(lock_words, timeline, setting, periods)
+    seen_least, seen_most, decide_last = lock_analysis(lock, timeline, setting, periods)
     complete = setting["src_height"] * timeline.words - picture_lines(setting) * timeline.words
     moving = (seen_least != complete) | (seen_most != complete)
     if lines is not None:
@@ -192,6 +216,81 @@ def frame_margin(lock_words, timeline, window, setting, periods, lines=None):
         moving[:] = True
     seen_least, seen_most = seen_least[moving], seen_most[moving]
     return min((seen_least - window[0]).min(), (window[1] - 1 - seen_most).min()), decide_last
+
+
+def lock_candidates(timeline, setting, periods, following):
+    """Lock points to try: any word with a delay below one word's spacing, or late in the frame."""
+    words = timeline.words
+    frame_words = setting["src_height"] * words
+    pclk = setting["pclk_ps"]
+    if not following:
+        spacing = -(-int(timeline.line_period) // (words * pclk))
+        for lock_words in range(1, frame_words + 1):
+            for delay in range(spacing):
+                yield lock_words, delay, 0
+        return
+
+    # the lock must come before the next source frame starts, with two synchronizer delays to spare
+    sync = 2 * pclk + periods["cclk"]
+    frame_end = source_frame_period(setting, periods) + timeline.lo(0) - 2 * sync
+    for lock_words in range(max(frame_words - words, 0) + 1, frame_words + 1):
+        _, latest = lock_time((lock_words, 0, 1), timeline, setting, periods)
+        last_delay = min(int((frame_end - latest) // pclk), LOCK_DELAY_LIMIT)
+        for delay in range(last_delay + 1):
+            yield lock_words, delay, 1
+
+
+def choose_lock(timeline, window, setting, periods, following, allow_mismatch):
+    """Usable lock with the largest margin, as (margin, lock), or None."""
+    next_frame = source_frame_period(setting, periods) + timeline.lo(0)
+    read_end = (setting["pic_cycle"] + READ_LAST + timeline.words) * setting["pclk_ps"]
+    lines = [0] if allow_mismatch else None
+    best = None
+    for lock in lock_candidates(timeline, setting, periods, following):
+        margin, decide_last = frame_margin(lock, timeline, window, setting, periods, lines)
+        if not allow_mismatch and decide_last[-1] + read_end >= next_frame - periods["cclk"]:
+            continue
+        if best is None or margin > best[0]:
+            best = (margin, lock)
+    return best
+
+
+def first_active_span(derived, periods):
+    """Earliest and latest start of the first active line, from the start of its source frame."""
+    lock = (derived["lock_words"], derived["lock_delay"], derived["lock_next"])
+    earliest, latest = lock_time(lock, derived["timeline"], derived, periods)
+    if derived["lock_next"]:
+        earliest -= source_frame_period(derived, periods)
+        latest -= source_frame_period(derived, periods)
+    offset = derived["v_start"] * derived["h_total"] * derived["pclk_ps"] + derived["pclk_ps"]
+    return earliest + offset, latest + offset
+
+
+def lock_sequence(derived, periods, frame_starts, start):
+    """First source frame shown by a locked output frame when the output starts at start.
+
+    frame_starts holds the start of each source frame's first line, in ps. After a
+    pixel reset the raster waits in the front porch for the first lock, which only a
+    source frame that starts after the reset can give. Every later lock must fall
+    between V_TOTAL.min and V_TOTAL.max lines after the one before, for the earliest
+    and the latest lock time alike, or None is returned.
+    """
+    timeline = derived["timeline"]
+    lock = (derived["lock_words"], derived["lock_delay"], derived["lock_next"])
+    earliest, latest = lock_time(lock, timeline, derived, periods)
+    output_line = derived["h_total"] * derived["pclk_ps"]
+    sync = 2 * derived["pclk_ps"] + periods["cclk"]
+
+    later = [frame for frame, begin in enumerate(frame_starts) if begin - sync > start]
+    if not later:
+        return None
+    first = later[0]
+    for frame in range(first + 1, len(frame_starts)):
+        shortest = frame_starts[frame] + earliest - (frame_starts[frame - 1] + latest)
+        longest = frame_starts[frame] + latest - (frame_starts[frame - 1] + earliest)
+        if shortest < derived["v_total_min"] * output_line or longest > derived["v_total_max"] * output_line:
+            return None
+    return first + derived["lock_next"]
 
 
 def derive(setting, slot_table, periods, taps, allow_mismatch=False):
@@ -234,24 +333,22 @@ def derive(setting, slot_table, periods, taps, allow_mismatch=False):
     window = safe_window(timeline, derived, periods)
     derived["window_low"], derived["window_high"] = window
 
-    frame_words = setting["src_height"] * timeline.words
-    next_frame = source_frame + timeline.lo(0)
-    read_end = (setting["pic_cycle"] + READ_LAST + timeline.words) * setting["pclk_ps"]
-    best = None
-    for lock_words in range(1, frame_words + 1):
-        lines = [0] if allow_mismatch else None
-        margin, decide_last = frame_margin(lock_words, timeline, window, derived, periods, lines)
-        if not allow_mismatch and decide_last[-1] + read_end >= next_frame - periods["cclk"]:
-            continue
-        if best is None or margin > best[0]:
-            best = (margin, lock_words)
+    # LOCK.next = 1 only where no lock in the source frame itself keeps the picture in the window
+    best = choose_lock(timeline, window, derived, periods, 0, allow_mismatch)
+    if not allow_mismatch and (best is None or best[0] < 0):
+        following = choose_lock(timeline, window, derived, periods, 1, allow_mismatch)
+        if following is not None and (best is None or following[0] > best[0]):
+            best = following
     if best is None or best[0] < 0:
-        detail = "" if best is None else ", best margin %d words at %d" % best
+        detail = "" if best is None else ", best margin %d words at %s" % best
         raise SettingError("no lock point keeps every picture line in window %d to %d%s"
                            % (window[0], window[1], detail))
-    derived["lock_margin_words"], derived["lock_words"] = best
+    derived["lock_margin_words"] = best[0]
+    derived["lock_words"], derived["lock_delay"], derived["lock_next"] = best[1]
+    derived["timeline"] = timeline
 
-    seen_least, seen_most, _ = lock_analysis(derived["lock_words"], timeline, derived, periods)
+    lock = (derived["lock_words"], derived["lock_delay"], derived["lock_next"])
+    seen_least, seen_most, _ = lock_analysis(lock, timeline, derived, periods)
     outside = (seen_least < window[0]) | (seen_most >= window[1])
     derived["lines_outside_window"] = int(outside.sum())
     surely = (seen_most < window[0]) | (seen_least >= window[1])
@@ -285,6 +382,7 @@ def register_writes(derived):
         ("LOCK_WORDS", d["lock_words"]),
         ("WINDOW", (d["window_high"] << 16) | d["window_low"]),
         ("BORDER", d["border"]),
+        ("LOCK", (LOCK_NEXT if d["lock_next"] else 0) | d["lock_delay"]),
     ]
     writes = [(REGISTERS[name], value) for name, value in values]
     writes += [(COEF_BANK1 + 4 * phase, word) for phase, word in enumerate(d["coefficients"])]

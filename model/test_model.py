@@ -130,6 +130,8 @@ def test_cases_meet_line_period_rule():
 
 def test_cases_match_generator_settings():
     for name, case in make_cases.CASES.items():
+        assert read_params(name)[2] == make_cases.DEFAULT_TAPS, name
+        assert read_params(name)[7] == case["check_from"], name
         derived = make_cases.derive_case(case, read_params(name)[2])
         for stream, d in enumerate(derived):
             path = os.path.join(CASES_DIR, name, "regs_%d.hex" % stream)
@@ -137,6 +139,8 @@ def test_cases_match_generator_settings():
                 writes = {int(line[:3], 16): int(line[3:], 16) for line in handle if line.strip()}
             assert writes[settings.REGISTERS["LOCK_WORDS"]] == d["lock_words"], name
             assert writes[settings.REGISTERS["WINDOW"]] == (d["window_high"] << 16) | d["window_low"], name
+            lock = (d["lock_next"] << 31) | d["lock_delay"]
+            assert writes[settings.REGISTERS["LOCK"]] == lock, name
             if not case["expect_status"]:
                 assert d["lines_outside_window"] == 0, name
 
@@ -178,9 +182,10 @@ def test_window_holds_exactly_the_safe_starts():
                          ("hscale_3to2", 0)):
         case = make_cases.CASES[name]
         spec = dict(case["streams"][stream], stream=stream, slots=case["slots"].count(stream))
-        d = settings.derive(spec, case["slots"], make_cases.PERIODS, 4)
+        taps = make_cases.DEFAULT_TAPS
+        d = settings.derive(spec, case["slots"], make_cases.PERIODS, taps)
         gap = link.largest_gap(case["slots"], stream)
-        early, late = settings.write_timeline(d, gap, make_cases.PERIODS, 4)
+        early, late = settings.write_timeline(d, gap, make_cases.PERIODS, taps)
         words = early.size
         low, high = d["window_low"], d["window_high"]
         assert 0 <= low < high <= 2 * words, name
@@ -192,6 +197,89 @@ def test_window_holds_exactly_the_safe_starts():
             assert not worst_reads(d, early, late, low - 1, behind=True), (name, low - 1)
         if high < 2 * words:
             assert not worst_reads(d, early, late, high, behind=False), (name, high)
+
+
+def derive_stream(name, stream=0):
+    case = make_cases.CASES[name]
+    spec = dict(case["streams"][stream], stream=stream, slots=case["slots"].count(stream))
+    taps = make_cases.DEFAULT_TAPS
+    d = settings.derive(spec, case["slots"], make_cases.PERIODS, taps)
+    gap = link.largest_gap(case["slots"], stream)
+    early, late = settings.write_timeline(d, gap, make_cases.PERIODS, taps)
+    return d, early, late
+
+
+def seen_distances(d, early, late):
+    """Least and greatest D at each picture line's decision, from the extreme write and lock times.
+
+    The least D comes with the earliest lock and the latest writes of the picture's
+    frame, seen a whole synchronizer delay late. The greatest comes with the latest
+    lock and the earliest writes, seen at once.
+    """
+    words = early.size
+    pclk, cclk, lclk = d["pclk_ps"], make_cases.CCLK_PS, make_cases.LCLK_PS
+    sync = 2 * pclk + cclk
+    source_line = d["src_line"] * lclk
+    index = np.arange(d["src_height"] * words)
+    start = (index // words) * source_line
+    written_early = np.maximum.accumulate(start + early[index % words])
+    written_late = np.maximum.accumulate(start + late[index % words])
+
+    # line 0 begins one pclk after the cycle that sees P reach LOCK_WORDS, plus LOCK.delay
+    lock_first = written_early[d["lock_words"] - 1] + d["lock_delay"] * pclk
+    lock_last = written_late[d["lock_words"] - 1] + sync + pclk + d["lock_delay"] * pclk
+    if d["lock_next"]:
+        lock_first -= d["src_lines"] * source_line
+        lock_last -= d["src_lines"] * source_line
+
+    position = d["vinit"] + np.arange(d["pic_height"]) * d["vstep"]
+    second = np.minimum((position >> 16) + 1, d["src_height"] - 1)
+    row = d["v_start"] + d["pic_line"] + np.arange(d["pic_height"])
+    output_line = d["h_total"] * pclk
+    least = np.searchsorted(written_late, lock_first + row * output_line - sync, side="right")
+    most = np.searchsorted(written_early, lock_last + row * output_line, side="right")
+    return least - second * words, most - second * words
+
+
+def test_backporch_lock_decides_inside_window():
+    d, early, late = derive_stream("native_backporch")
+    words = early.size
+    assert d["lock_next"] == 1 and d["lock_delay"] > 0
+    assert d["lock_words"] > (d["src_height"] - 1) * words
+
+    # the back porch is longer than the time from the frame start to the window
+    output_line = d["h_total"] * d["pclk_ps"]
+    source_line = d["src_line"] * make_cases.LCLK_PS
+    assert (d["v_start"] + d["pic_line"]) * output_line > 2 * source_line
+
+    least, most = seen_distances(d, early, late)
+    low, high = d["window_low"], d["window_high"]
+    assert (least >= low).all(), least.tolist()
+    assert (most < high).all(), most.tolist()
+    assert least[0] - low >= d["lock_margin_words"] and high - 1 - most[0] >= d["lock_margin_words"]
+
+
+def test_short_porch_locks_in_own_frame():
+    for name in ("restart_80m", "ratio_1080to720", "downscale_half"):
+        d, early, late = derive_stream(name)
+        assert d["lock_next"] == 0, name
+        least, most = seen_distances(d, early, late)
+        assert (least >= d["window_low"]).all() and (most < d["window_high"]).all(), name
+
+
+def test_restart_locks_on_next_source_frame():
+    for name in ("restart_12m5", "restart_40m", "restart_80m", "native_backporch"):
+        case = make_cases.CASES[name]
+        spec = dict(case["streams"][0], stream=0, slots=case["slots"].count(0))
+        d = settings.derive(spec, case["slots"], make_cases.PERIODS, make_cases.DEFAULT_TAPS)
+        period = settings.source_frame_period(d, make_cases.PERIODS)
+        starts = [1000000 + n * period for n in range(8)]
+        for step in range(16):
+            restart = starts[2] + step * period // 16
+            first = settings.lock_sequence(d, make_cases.PERIODS, starts, restart)
+            following = 3 if restart < starts[3] - 2 * d["pclk_ps"] - make_cases.CCLK_PS else 4
+            assert first == following + d["lock_next"], (name, step, first)
+            assert first - 2 <= 3, (name, step)
 
 
 def main():

@@ -63,7 +63,7 @@ Picture line k (0 to PIC_HEIGHT - 1) has the source position ``y = VINIT + k VST
 
 for each of Y0, Y1, Cb and Cr of the word, where A is from line s and B from line s1.
 
-The loop decides each picture line in the last cycle of the raster line before it. With L = Wout/2 words a line and P the source progress, the distance is ``D = P - s1 L``, the signed count of words of line s1 already written (it exceeds L once the writer has moved on). The pair is safe when ``WINDOW.low <= D < WINDOW.high``, where the window lies within 0 to 2L because line s + 3 overwrites the buffer of line s from ``D = 2L`` on when s1 = s + 1. Software sets the window from the read rate, the write rate and a margin for the synchronizer, so that for the whole read the reader stays behind the writer in line s1 and ahead of the writer of line s + 3 in the buffer of line s. When the pair is safe it is read. When D is below the window the loop repeats the previous pair, and when D is at or above the window it steps s forward by one line. The loop keeps deciding in every frame. At the end of each output frame RATE_MISMATCH is set if the loop held or stepped in that frame and cleared if it did neither, and while it is set the output shows the border only.
+The loop decides each picture line in the last cycle of the raster line before it. With L = Wout/2 words a line and P the source progress, the distance is ``D = P - s1 L``, the signed count of words of line s1 already written (it exceeds L once the writer has moved on). The pair is safe when ``WINDOW.low <= D < WINDOW.high``, where the window lies within 0 to 2L because line s + 3 overwrites the buffer of line s from ``D = 2L`` on when s1 = s + 1. Software sets the window from the read rate, the write rate and a margin for the synchronizer, so that for the whole read the reader stays behind the writer in line s1 and ahead of the writer of line s + 3 in the buffer of line s. A pair whose line s1 is the last source line is also safe once that line is complete (D at least L), whatever WINDOW.high, because no later line of the frame overwrites a buffer of the pair. When the pair is safe it is read. When D is below the window the loop repeats the previous pair, and when D is at or above the window it steps s forward by one line. The loop keeps deciding in every frame. At the end of each output frame RATE_MISMATCH is set if the loop held or stepped in that frame and cleared if it did neither, and while it is set the output shows the border only.
 
 Raster
 ------
@@ -82,12 +82,12 @@ So blanking lines are added or dropped, within the V_TOTAL limits, to keep the f
 
 With LOCK.next = 0 the picture of an output frame comes from the source frame that locked it, which suits a short back porch. With LOCK.next = 1 it comes from the next source frame: the lock is then taken late in one source frame, the output's vsync and back porch run while the source is in vertical blanking, and the read-phase loop holds every decision until a source frame has started after the output frame start. This serves rasters whose back porch is longer than the time from the source frame start to the first picture line.
 
-After a pixel reset, once the shadow set is loaded, the raster starts in the front porch with V_TOTAL.min lines taken as passed, so its first frame begins at the first lock. A frame that starts without a lock (at V_TOTAL.max) does not set RATE_MISMATCH, because its picture is not expected to be correct. If no source frame starts during two output frames in a row, SOURCE_MISSING is set and the output shows the border only until a source frame starts again.
+After a pixel reset, once the shadow set is loaded, the raster starts in the front porch with V_TOTAL.min lines taken as passed, so its first frame begins at the first lock. It waits for that lock for at most V_TOTAL.max lines, and then runs free without a lock, so a monitor receives syncs even without a source. A lock that comes late, for example after a pixel clock pause without a reset, is made up by at most the difference between the source frame and V_TOTAL.min lines in each frame, and the picture is correct again from the first frame whose lock falls inside the window. A frame that starts without a lock (at V_TOTAL.max) does not set RATE_MISMATCH, because its picture is not expected to be correct. If no source frame starts during two output frames in a row, SOURCE_MISSING is set and the output shows the border only until a source frame starts again.
 
 Bounds
 ------
 
-A loaded setting is invalid, sets SETTING_INVALID and shows only the border, if VSTEP lies outside 0x04000 to 0x20000, PIC_SIZE.width is odd, 0 or over 1920, the picture does not fit inside the active area, or SRC_HEIGHT is 0. HSTEP outside 0x04000 to 0x20000 is not checked by hardware; software must not set it.
+A loaded setting is invalid, sets SETTING_INVALID and shows only the border, if VSTEP lies outside 0x04000 to 0x20000, PIC_SIZE.width is odd, 0 or over 1920, the picture does not fit inside the active area, SRC_HEIGHT is 0, or H_TOTAL is below 4. The last bound holds because the read-phase loop decides once a line and needs four pclk cycles from one decision to the next. While the loaded setting is invalid the loop makes no decisions, so RATE_MISMATCH is clear at the end of every frame. HSTEP outside 0x04000 to 0x20000 is not checked by hardware; software must not set it.
 
 Output latency
 --------------
@@ -119,7 +119,7 @@ Data enable, hsync and vsync leave the port exactly 11 pclk cycles after the ras
 Window and lock settings
 ------------------------
 
-Software derives WINDOW, LOCK_WORDS and V_TOTAL from the source timing, the raster, the clock periods and the scale. The reference model derives them as described here, and every test case uses its values. T\ :sub:`l`, T\ :sub:`c` and T\ :sub:`p` are the lclk, cclk and pclk periods, the source line period is T\ :sub:`s` = SRC_LINE T\ :sub:`l`, and L = Wout/2.
+Software derives WINDOW, LOCK_WORDS, LOCK and V_TOTAL from the source timing, the raster, the clock periods and the scale. The reference model derives them as described here, and every test case uses its values. T\ :sub:`l`, T\ :sub:`c` and T\ :sub:`p` are the lclk, cclk and pclk periods, the source line period is T\ :sub:`s` = SRC_LINE T\ :sub:`l`, and L = Wout/2.
 
 Write times
 ~~~~~~~~~~~
@@ -155,8 +155,30 @@ Both bounds are limited to 0 to 2L. The window then holds every D from which a s
 Frame lock
 ~~~~~~~~~~
 
-Progress advances only while source lines are written, so a lock can only follow the source frame start. With LOCK_WORDS = X, line 0 begins one pclk after the cycle that sees P reach X, which is between lo(X - 1) and hi(X - 1) + Δ + T\ :sub:`p` after the frame's first line starts. Picture line k is decided (V_START + PIC_POS.line + k) H_TOTAL T\ :sub:`p` later, and from the write times the model finds the least and greatest D that the decision can see. Software takes the X from 1 to SRC_HEIGHT L that keeps every picture line in the window with the largest margin. A line that reads the last source line after the whole frame is written always sees D = L, so it does not steer the choice. The last picture line must also be read before the next source frame writes its first word.
+With LOCK_WORDS = X, line 0 begins one pclk after the cycle that sees P reach X, plus LOCK.delay pclk cycles. That is between lo(X - 1) + LOCK.delay T\ :sub:`p` and hi(X - 1) + Δ + (LOCK.delay + 1) T\ :sub:`p` after the first line of the locking source frame starts. With LOCK.next = 1 the picture comes from the next source frame, so its times are counted from that frame's first line, one source frame period (SRC_LINES T\ :sub:`s`) later. Picture line k is decided (V_START + PIC_POS.line + k) H_TOTAL T\ :sub:`p` after line 0 begins. The least D that the decision can see comes with the earliest line 0 and the latest writes, seen Δ late, and the greatest D with the latest line 0 and the earliest writes. The margin of a lock is the least distance in words from these D to the window edges, over the picture lines. A line that reads the last source line after the whole frame is written always sees D = L, so it does not steer the choice.
 
-V_TOTAL.min is the source frame period SRC_LINES T\ :sub:`s` in output lines, rounded down, less one, and V_TOTAL.max is that figure rounded up, plus one. V_START + V_ACTIVE must not exceed V_TOTAL.min, and with V_START = 0 it must stay below it, to leave a line for vsync.
+Software takes the lock with the largest margin from two sets, in this order:
 
-As a consequence, the first picture line must be decided within about two source lines of the frame start, so V_START + PIC_POS.line output lines must fit in that time. A raster with a long back porch cannot be locked. Where an output line lasts longer than a source line, as in a 2:1 vertical downscale, V_START is 0 and vsync goes on line V_TOTAL.min - 1, which every frame has.
+.. list-table::
+   :header-rows: 1
+
+   * - LOCK.next
+     - LOCK_WORDS
+     - LOCK.delay
+     - Used when
+   * - 0
+     - 1 to SRC_HEIGHT L
+     - 0 up to one word's spacing, T\ :sub:`s` / (L T\ :sub:`p`) rounded up, less one
+     - its best margin is 0 or more
+   * - 1
+     - (SRC_HEIGHT - 1) L + 1 to SRC_HEIGHT L
+     - 0 up to the last value whose latest lock is 2 Δ before the next source frame's first word
+     - no lock with LOCK.next = 0 has a margin of 0 or more
+
+So a lock with LOCK.next = 1 is taken on the last source line and carried by LOCK.delay into the source's vertical blanking, and the output's vsync and back porch run while the source is blanked. Among locks of equal margin the smallest LOCK_WORDS and then the smallest LOCK.delay is taken. The last picture line must also be read before the source frame after the picture's own writes its first word. A setting for which no lock reaches a margin of 0 is refused.
+
+V_TOTAL.min is the source frame period SRC_LINES T\ :sub:`s` in output lines, rounded down, less one, and V_TOTAL.max is that figure rounded up, plus one. V_START + V_ACTIVE must not exceed V_TOTAL.min, and with V_START = 0 it must stay below it, to leave a line for vsync. With V_START = 0, vsync goes on line V_TOTAL.min - 1, which every frame has.
+
+With LOCK.next = 0 the first picture line is decided within about two source lines of the frame start, so this serves only a raster whose V_START + PIC_POS.line output lines fit in that time. A raster with a long back porch, as every standard raster has, takes LOCK.next = 1, which needs a source vertical blanking of at least about the output's vsync and back porch less two source lines.
+
+After a pixel reset the first lock comes from the first source frame that starts after the reset, so the first correct output frame shows that source frame with LOCK.next = 0 and the one after it with LOCK.next = 1. The model takes the first frame to begin at that lock, as the section Frame lock states, even where the lock comes more than V_TOTAL.max - V_TOTAL.min lines after the raster starts, which is the usual case, because the wait for the first lock is bounded by V_TOTAL.max lines on its own. It also checks that every later lock, at its earliest and latest time, comes between V_TOTAL.min and V_TOTAL.max lines after the one before.

@@ -25,6 +25,8 @@ module pixel_settings (
   input  logic [11:0] shadow_window_low,
   input  logic [11:0] shadow_window_high,
   input  logic [23:0] shadow_border,
+  input  logic        shadow_lock_next,
+  input  logic [19:0] shadow_lock_delay,
   output logic        update_ack_toggle,
   output logic        loaded,
   output logic        running,
@@ -43,6 +45,8 @@ module pixel_settings (
   output logic [11:0] window_low,
   output logic [11:0] window_high,
   output logic [23:0] border,
+  output logic        lock_next,
+  output logic [19:0] lock_delay,
   output logic [9:0]  line_words,
   output logic [10:0] h_total_last,
   output logic [10:0] h_total_request,
@@ -73,7 +77,7 @@ module pixel_settings (
   logic        step_bad;
   logic        width_bad;
   logic        fit_bad;
-  logic        first_line_bad;
+  logic        line_bad;
 
   // load sequence
   // the first load waits two cycles after reset so the toggle synchronizer holds its settled value
@@ -133,6 +137,8 @@ module pixel_settings (
       window_low <= '0;
       window_high <= '0;
       border <= '0;
+      lock_next <= 1'b0;
+      lock_delay <= '0;
     end else begin
       h_total <= shadow_h_total;
       h_active <= shadow_h_active;
@@ -155,6 +161,8 @@ module pixel_settings (
       window_low <= shadow_window_low;
       window_high <= shadow_window_high;
       border <= shadow_border;
+      lock_next <= shadow_lock_next;
+      lock_delay <= shadow_lock_delay;
     end
   end
 
@@ -167,8 +175,8 @@ module pixel_settings (
   assign width_bad = pic_width[0] | (pic_width == 11'd0) | (pic_width > 11'd1920);
   assign fit_bad = (picture_right > {1'b0, h_active}) | (picture_bottom > {1'b0, v_active});
 
-  // a picture on raster line 0 would be decided in the previous frame, before its settings and position reset
-  assign first_line_bad = (v_start == 12'd0) & (pic_y == 11'd0) & (pic_height != 12'd0);
+  // one decision a line, and the candidate pipeline takes four cycles from one to the next
+  assign line_bad = (h_total < 11'd4);
 
   // derived set, one cycle after the load
   clock_gate u_derive_gate (
@@ -196,7 +204,7 @@ module pixel_settings (
       active_end <= {1'b0, v_start} + {1'b0, v_active};
       picture_first <= {1'b0, v_start} + {2'b00, pic_y};
       picture_end <= {2'b00, v_start} + {3'b000, pic_y} + {2'b00, pic_height};
-      setting_invalid <= step_bad | width_bad | fit_bad | first_line_bad | (src_height == 12'd0);
+      setting_invalid <= step_bad | width_bad | fit_bad | line_bad | (src_height == 12'd0);
     end
   end
 

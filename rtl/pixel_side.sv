@@ -34,6 +34,8 @@ module pixel_side (
   input  logic [11:0] window_low,
   input  logic [11:0] window_high,
   input  logic [23:0] border,
+  input  logic        lock_next,
+  input  logic [19:0] lock_delay,
   output logic        update_ack_toggle,
   output logic        loaded,
   output logic        setting_invalid,
@@ -72,6 +74,7 @@ module pixel_side (
   logic        frame_toggle_sync;
   logic [1:0]  frame_toggle_delay;
   logic        frame_toggle_seen;
+  logic        toggle_settled;
   logic        source_frame_start;
   logic        update_toggle_sync;
 
@@ -90,6 +93,8 @@ module pixel_side (
   logic [11:0] loaded_window_low;
   logic [11:0] loaded_window_high;
   logic [23:0] loaded_border;
+  logic        loaded_lock_next;
+  logic [19:0] loaded_lock_delay;
   logic [9:0]  line_words;
   logic [10:0] h_total_last;
   logic [10:0] h_total_request;
@@ -102,9 +107,11 @@ module pixel_side (
   logic [10:0] h_count;
   logic        picture_line;
   logic        decide;
+  logic        loop_decide;
   logic        frame_request;
-  logic        frame_first;
+  logic        frame_prepare;
   logic        frame_last;
+  logic        frame_locked;
   logic        raster_de;
   logic        raster_hsync;
   logic        raster_vsync;
@@ -188,6 +195,9 @@ module pixel_side (
   );
 
   // the origin is taken two cycles after the toggle is seen, so the decoded count has caught up with it
+  // after a reset the toggle may already be high, so its settled level is taken as seen and gives no frame start
+  assign toggle_settled = (count_settle == 3'd4);
+
   always_ff @(posedge pclk or negedge unit_reset_n[CROSSING]) begin
     if (!unit_reset_n[CROSSING]) begin
       frame_toggle_delay <= '0;
@@ -196,9 +206,13 @@ module pixel_side (
       source_frame_start <= 1'b0;
     end else begin
       frame_toggle_delay <= {frame_toggle_delay[0], frame_toggle_sync};
-      frame_toggle_seen <= frame_toggle_delay[1];
-      source_frame_start <= (frame_toggle_delay[1] != frame_toggle_seen);
-      if (frame_toggle_delay[1] != frame_toggle_seen) begin
+      if (!toggle_settled) begin
+        frame_toggle_seen <= frame_toggle_delay[0];
+      end else begin
+        frame_toggle_seen <= frame_toggle_delay[1];
+      end
+      source_frame_start <= toggle_settled & (frame_toggle_delay[1] != frame_toggle_seen);
+      if (toggle_settled && frame_toggle_delay[1] != frame_toggle_seen) begin
         frame_origin_captured <= frame_origin;
       end
     end
@@ -254,6 +268,8 @@ module pixel_side (
     .shadow_window_low   (window_low),
     .shadow_window_high  (window_high),
     .shadow_border       (border),
+    .shadow_lock_next    (lock_next),
+    .shadow_lock_delay   (lock_delay),
     .update_ack_toggle   (update_ack_toggle),
     .loaded              (loaded),
     .running             (running),
@@ -272,6 +288,8 @@ module pixel_side (
     .window_low          (loaded_window_low),
     .window_high         (loaded_window_high),
     .border              (loaded_border),
+    .lock_next           (loaded_lock_next),
+    .lock_delay          (loaded_lock_delay),
     .line_words          (line_words),
     .h_total_last        (h_total_last),
     .h_total_request     (h_total_request),
@@ -301,37 +319,45 @@ module pixel_side (
     .v_total_min        (loaded_v_total_min),
     .v_total_max_last   (v_total_max_last),
     .lock_words         (loaded_lock_words),
+    .lock_delay         (loaded_lock_delay),
     .source_progress    (source_progress),
     .source_frame_start (source_frame_start),
     .h_count            (h_count),
     .picture_line       (picture_line),
     .decide             (decide),
     .frame_request      (frame_request),
-    .frame_first        (frame_first),
+    .frame_prepare      (frame_prepare),
     .frame_last         (frame_last),
+    .frame_locked       (frame_locked),
     .de                 (raster_de),
     .hsync              (raster_hsync),
     .vsync              (raster_vsync),
     .source_missing     (source_missing)
   );
 
+  // an invalid setting shows the border only, and its lines may be too short for the loop
+  assign loop_decide = decide & ~setting_invalid;
+
   read_phase_loop u_read_phase_loop (
-    .clk             (pclk),
-    .rst_n           (unit_reset_n[LOOP]),
-    .vinit           (loaded_vinit),
-    .vstep           (loaded_vstep),
-    .src_height      (loaded_src_height),
-    .line_words      (line_words),
-    .window_low      (loaded_window_low),
-    .window_high     (loaded_window_high),
-    .frame_first     (frame_first),
-    .frame_last      (frame_last),
-    .decide          (decide),
-    .source_progress (source_progress),
-    .buffer_a        (buffer_a),
-    .buffer_b        (buffer_b),
-    .phase           (phase),
-    .rate_mismatch   (rate_mismatch)
+    .clk                (pclk),
+    .rst_n              (unit_reset_n[LOOP]),
+    .vinit              (loaded_vinit),
+    .vstep              (loaded_vstep),
+    .src_height         (loaded_src_height),
+    .line_words         (line_words),
+    .window_low         (loaded_window_low),
+    .window_high        (loaded_window_high),
+    .lock_next          (loaded_lock_next),
+    .frame_prepare      (frame_prepare),
+    .frame_last         (frame_last),
+    .frame_locked       (frame_locked),
+    .decide             (loop_decide),
+    .source_frame_start (source_frame_start),
+    .source_progress    (source_progress),
+    .buffer_a           (buffer_a),
+    .buffer_b           (buffer_b),
+    .phase              (phase),
+    .rate_mismatch      (rate_mismatch)
   );
 
   // picture path

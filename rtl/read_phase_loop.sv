@@ -7,9 +7,12 @@ module read_phase_loop (
   input  logic [9:0]  line_words,
   input  logic [11:0] window_low,
   input  logic [11:0] window_high,
-  input  logic        frame_first,
+  input  logic        lock_next,
+  input  logic        frame_prepare,
   input  logic        frame_last,
+  input  logic        frame_locked,
   input  logic        decide,
+  input  logic        source_frame_start,
   input  logic [21:0] source_progress,
   output logic [1:0]  buffer_a,
   output logic [1:0]  buffer_b,
@@ -50,6 +53,7 @@ module read_phase_loop (
   logic [11:0] blend_line;
 
   logic [11:0] stage1_blend_line;
+  logic        stage1_blend_last;
   logic [1:0]  stage1_buffer;
   logic        stage1_blend_moves;
   logic        stage1_step_moves;
@@ -58,13 +62,24 @@ module read_phase_loop (
   logic [30:0] stage1_next_step;
 
   logic [21:0] stage2_blend_words;
+  logic        stage2_blend_last;
   logic [1:0]  stage2_buffer_a;
   logic [1:0]  stage2_buffer_b;
   logic [1:0]  stage2_buffer_step;
 
   logic [22:0] threshold_low;
   logic [22:0] threshold_high;
+  logic [22:0] threshold_complete;
+  logic        threshold_last;
 
+  logic        first_blend_moves;
+  logic        first_step_moves;
+  logic [9:0]  first_blend_words;
+  logic [30:0] first_next_safe;
+
+  logic        origin_wait;
+  logic        origin_missing;
+  logic        frame_complete;
   logic        below_window;
   logic        above_window;
   logic        mismatch_in_frame;
@@ -78,17 +93,35 @@ module read_phase_loop (
   assign read_line = line_at_end ? last_line : line_index[11:0];
   assign blend_line = line_at_end ? last_line : line_index[11:0] + 12'd1;
 
+  // candidate of picture line 0, loaded straight into every stage ahead of the lock cycle
+  // the position of line 0 lies in source line 0, so its pair needs no multiply
+  assign first_blend_moves = (last_line != 12'd0);
+  assign first_step_moves = (last_line > 12'd1);
+  assign first_blend_words = first_blend_moves ? line_words : 10'd0;
+  assign first_next_safe = {15'd0, vinit} + {13'd0, vstep};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_blend_line <= '0;
+      stage1_blend_last <= 1'b0;
       stage1_buffer <= '0;
       stage1_blend_moves <= 1'b0;
       stage1_step_moves <= 1'b0;
       stage1_phase <= '0;
       stage1_next_safe <= '0;
       stage1_next_step <= '0;
+    end else if (frame_prepare) begin
+      stage1_blend_line <= first_blend_moves ? 12'd1 : 12'd0;
+      stage1_blend_last <= (last_line <= 12'd1);
+      stage1_buffer <= 2'd0;
+      stage1_blend_moves <= first_blend_moves;
+      stage1_step_moves <= first_step_moves;
+      stage1_phase <= vinit[15:11];
+      stage1_next_safe <= first_next_safe;
+      stage1_next_step <= first_next_safe + 31'h10000;
     end else begin
       stage1_blend_line <= blend_line;
+      stage1_blend_last <= (blend_line == last_line);
       stage1_buffer <= modulo3(read_line);
       stage1_blend_moves <= ~line_at_end;
       stage1_step_moves <= ~next_at_end;
@@ -101,11 +134,25 @@ module read_phase_loop (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage2_blend_words <= '0;
+      stage2_blend_last <= 1'b0;
       stage2_buffer_a <= '0;
       stage2_buffer_b <= '0;
       stage2_buffer_step <= '0;
+    end else if (frame_prepare) begin
+      stage2_blend_words <= {12'd0, first_blend_words};
+      stage2_blend_last <= (last_line <= 12'd1);
+      stage2_buffer_a <= 2'd0;
+      stage2_buffer_b <= first_blend_moves ? 2'd1 : 2'd0;
+      if (first_blend_moves && first_step_moves) begin
+        stage2_buffer_step <= 2'd2;
+      end else if (first_blend_moves || first_step_moves) begin
+        stage2_buffer_step <= 2'd1;
+      end else begin
+        stage2_buffer_step <= 2'd0;
+      end
     end else begin
       stage2_blend_words <= stage1_blend_line * line_words;
+      stage2_blend_last <= stage1_blend_last;
       stage2_buffer_a <= stage1_buffer;
       if (stage1_blend_moves) begin
         stage2_buffer_b <= next_buffer(stage1_buffer);
@@ -126,15 +173,40 @@ module read_phase_loop (
     if (!rst_n) begin
       threshold_low <= '0;
       threshold_high <= '0;
+      threshold_complete <= '0;
+      threshold_last <= 1'b0;
+    end else if (frame_prepare) begin
+      threshold_low <= {13'd0, first_blend_words} + {11'd0, window_low};
+      threshold_high <= {13'd0, first_blend_words} + {11'd0, window_high};
+      threshold_complete <= {13'd0, first_blend_words} + {13'd0, line_words};
+      threshold_last <= (last_line <= 12'd1);
     end else begin
       threshold_low <= {1'b0, stage2_blend_words} + {11'd0, window_low};
       threshold_high <= {1'b0, stage2_blend_words} + {11'd0, window_high};
+      threshold_complete <= {1'b0, stage2_blend_words} + {13'd0, line_words};
+      threshold_last <= stage2_blend_last;
     end
   end
 
+  // source frame of the picture
+  // with LOCK.next set the new frame reads from a source frame that starts after it, so its decisions hold until then
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      origin_wait <= 1'b0;
+    end else if (frame_last) begin
+      origin_wait <= lock_next;
+    end else if (source_frame_start) begin
+      origin_wait <= 1'b0;
+    end
+  end
+
+  assign origin_missing = lock_next & (frame_last | origin_wait);
+
   // window decision, D = P - s1 L against the window
-  assign below_window = ({1'b0, source_progress} < threshold_low);
-  assign above_window = ({1'b0, source_progress} >= threshold_high);
+  // a pair ending on the last source line is safe once the whole frame is written, because no line s + 3 follows
+  assign frame_complete = threshold_last & ({1'b0, source_progress} >= threshold_complete);
+  assign below_window = origin_missing | ({1'b0, source_progress} < threshold_low);
+  assign above_window = ~origin_missing & ~frame_complete & ({1'b0, source_progress} >= threshold_high);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -149,9 +221,9 @@ module read_phase_loop (
         assert (candidate_age == 2'd3);
       end
 
-      if (frame_first) begin
+      if (frame_prepare) begin
         position <= {15'd0, vinit};
-        candidate_age <= '0;
+        candidate_age <= 2'd3;
       end else if (decide && !below_window && !above_window) begin
         position <= stage1_next_safe;
         candidate_age <= '0;
@@ -171,13 +243,14 @@ module read_phase_loop (
   end
 
   // mismatch per output frame
+  // a frame that started without a lock is not expected to be right, so it never sets the flag
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mismatch_in_frame <= 1'b0;
       rate_mismatch <= 1'b0;
     end else if (frame_last) begin
-      mismatch_in_frame <= 1'b0;
-      rate_mismatch <= mismatch_in_frame;
+      mismatch_in_frame <= decide & (below_window | above_window);
+      rate_mismatch <= mismatch_in_frame & frame_locked;
     end else if (decide && (below_window || above_window)) begin
       mismatch_in_frame <= 1'b1;
     end

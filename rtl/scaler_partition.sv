@@ -420,6 +420,8 @@ module scaler_partition #(
     .window_low        (window_low),
     .window_high       (window_high),
     .border            (border),
+    .lock_next         (lock_next),
+    .lock_delay        (lock_delay),
     .update_ack_toggle (update_ack_toggle),
     .loaded            (loaded),
     .setting_invalid   (setting_invalid),

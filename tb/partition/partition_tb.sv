@@ -51,7 +51,7 @@ module partition_tb;
 
   localparam int MAX_REG_WRITES = 4096;
   localparam int MAX_PIXELS = 1 << 21;
-  localparam int TAPS = 4;
+  localparam int TAPS = 3;
 
   // one whole pixel-side setting, as far as the bench varies it
   typedef struct {

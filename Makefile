@@ -49,6 +49,7 @@ synth-top: $(TOP_DIR)/synth.v
 
 # floorplan, power grid, scan and placement of the partition
 include flow/flow.mk
+include flow/top.mk
 
 .PHONY: place-partition
 place-partition: $(PARTITION_DIR)/placed.odb
@@ -75,7 +76,7 @@ early: early-partition early-top
 early-partition: $(PARTITION_DIR)/placed.def
 	signoff run signoff/scaler_partition.toml --early $<
 
-early-top: $(TOP_DIR)/synth.v
+early-top: $(TOP_DIR)/placed.def
 	signoff run signoff/shelduck_scl.toml --early $<
 
 # continuous integration

@@ -1,6 +1,7 @@
 PARTITION_BUILD := build/scaler_partition
 PARTITION_SDC := constraints/scaler_partition.func.sdc
 PARTITION_SETTINGS := flow/partition/design.tcl flow/common/kit.tcl
+PARTITION_TIMING := $(PARTITION_SDC) flow/partition/corners.tcl flow/partition/clock_tree.tcl
 
 $(PARTITION_BUILD)/floorplan.odb: $(PARTITION_BUILD)/synth.v $(PARTITION_SDC) $(PARTITION_SETTINGS) \
     flow/partition/floorplan.tcl flow/common/scan_swap.tcl
@@ -17,10 +18,52 @@ $(PARTITION_BUILD)/placed.png: $(PARTITION_BUILD)/placed.odb flow/common/picture
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PARTITION_BUILD)/placed.def PICTURE_PNG=$@ \
 	  openroad -no_splash -exit flow/common/picture.tcl
 
+$(PARTITION_BUILD)/cts.odb: $(PARTITION_BUILD)/placed.odb $(PARTITION_TIMING) $(PARTITION_SETTINGS) flow/partition/cts.tcl
+	$(PNR) -threads $(PNR_THREADS) -log $(PARTITION_BUILD)/cts.log -exit flow/partition/cts.tcl
+
+$(PARTITION_BUILD)/groute.odb: $(PARTITION_BUILD)/cts.odb $(PARTITION_TIMING) $(PARTITION_SETTINGS) flow/partition/groute.tcl
+	$(PNR) -threads $(PNR_THREADS) -log $(PARTITION_BUILD)/groute.log -exit flow/partition/groute.tcl
+
+$(PARTITION_BUILD)/routed.odb: $(PARTITION_BUILD)/groute.odb $(PARTITION_TIMING) $(PARTITION_SETTINGS) flow/partition/route.tcl
+	$(PNR) -threads $(PNR_THREADS) -log $(PARTITION_BUILD)/route.log -exit flow/partition/route.tcl
+
+$(PARTITION_BUILD)/final.odb: $(PARTITION_BUILD)/routed.odb $(PARTITION_TIMING) $(PARTITION_SETTINGS) flow/partition/finish.tcl
+	$(PNR) -threads $(PNR_THREADS) -log $(PARTITION_BUILD)/finish.log -exit flow/partition/finish.tcl
+
+$(PARTITION_BUILD)/final.def $(PARTITION_BUILD)/final.v: $(PARTITION_BUILD)/final.odb
+	@test -f $@
+
+# layout of the cells and SRAMs from the kit's GDS
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PARTITION_SRAMS := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+PARTITION_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(foreach sram,$(PARTITION_SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(sram).lef)
+PARTITION_CELL_GDS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach sram,$(PARTITION_SRAMS),$(KIT_REF)/sg13g2_sram/gds/$(sram).gds)
+
+$(PARTITION_BUILD)/final.gds: $(PARTITION_BUILD)/final.def flow/partition/stream_gds.py
+	klayout -b -r flow/partition/stream_gds.py -rd design=scaler_partition -rd source_def=$< -rd target_gds=$@ \
+	  -rd lef_files="$(PARTITION_LEFS)" -rd cell_layouts="$(PARTITION_CELL_GDS)" > $(PARTITION_BUILD)/gds.log 2>&1 \
+	  || { tail -n 20 $(PARTITION_BUILD)/gds.log; exit 1; }
+
+$(PARTITION_BUILD)/routed.png: $(PARTITION_BUILD)/final.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PARTITION_BUILD)/final.def PICTURE_PNG=$@ \
+	  openroad -no_splash -exit flow/common/picture.tcl
+
 .PHONY: partition-floorplan partition-pdn partition-place partition-picture partition-check
+.PHONY: partition-cts partition-groute partition-route partition-final partition-gds partition-routed-picture
 partition-floorplan: $(PARTITION_BUILD)/floorplan.odb
 partition-pdn: $(PARTITION_BUILD)/pdn.odb
 partition-place: $(PARTITION_BUILD)/placed.odb
+partition-cts: $(PARTITION_BUILD)/cts.odb
+partition-groute: $(PARTITION_BUILD)/groute.odb
+partition-route: $(PARTITION_BUILD)/routed.odb
+partition-final: $(PARTITION_BUILD)/final.odb
+partition-gds: $(PARTITION_BUILD)/final.gds
+
+partition-routed-picture: $(PARTITION_BUILD)/routed.png
+	mkdir -p doc/images
+	cp $< doc/images/scaler_partition_routed.png
 
 partition-picture: $(PARTITION_BUILD)/placed.png
 	mkdir -p doc/images

@@ -2,13 +2,9 @@ source flow/partition/design.tcl
 
 set view $::env(ABSTRACT_VIEW)
 set view_dir build/views
-set source_db $build_dir/placed.odb
-if {[info exists ::env(ABSTRACT_SOURCE)]} {
-  set source_db $::env(ABSTRACT_SOURCE)
-}
 file mkdir $view_dir
 
-read_db $source_db
+read_db $build_dir/placed.odb
 
 # physical abstract
 # Every layer that the partition uses is blocked over its whole outline, so

@@ -9,12 +9,6 @@ set func_sdc constraints/shelduck_scl.func.sdc
 if {[info exists ::env(TOP_BUILD)]} {
   set build_dir $::env(TOP_BUILD)
 }
-if {[info exists ::env(TOP_VIEWS)]} {
-  set view_dir $::env(TOP_VIEWS)
-}
-if {[info exists ::env(TOP_NETLIST)]} {
-  set netlist $::env(TOP_NETLIST)
-}
 file mkdir $build_dir
 
 source flow/common/kit.tcl

@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
 }
-set partitions [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $partitions]
+set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $partitions]
 if {[lmap inst $partitions {$inst getName}] ne {u_partition0 u_partition1 u_partition2 u_partition3}} {
   error "expected u_partition0 to u_partition3, found [lmap inst $partitions {$inst getName}]"
 }
@@ -41,12 +41,16 @@ set partition_height [expr {double([$partition_cell getHeight]) / $dbu}]
 
 # die size
 # The partitions are stacked at a whole number of rows, so their pins stay
-# on the top's tracks. The strip takes the top's cells at 58% over the full
-# height of the stack.
+# on the top's tracks, and the strip runs the full height of the stack.
 proc round_up {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
 }
-set utilization 0.58
+
+# The strip is sized at 30% rather than the starting 58%. At 58% (157 um)
+# global routing asked 174% of the Metal2 and 83% of the Metal4 capacity,
+# because the 128-bit word buses and the partition buses run along the
+# strip, and only its width adds vertical tracks.
+set utilization 0.30
 set channel_x [round_up 20.0 $site_width]
 set channel_y [round_up 20.0 $row_height]
 set core_height [expr {4 * $partition_height + 3 * $channel_y}]

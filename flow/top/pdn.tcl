@@ -27,11 +27,10 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# strip and west channel
-# The strip's rows span it from the core's west edge, and the TopMetal1
-# stripes keep the partitions' 100 um pitch so that no rail runs more than
-# about 25 um to a stripe. They stop at the west channel, since every layer
-# below TopMetal2 is blocked over the partitions.
+# strip
+# The TopMetal1 stripes keep the partitions' 5 um every 100 um, so no rail
+# runs more than 50 um to a stripe of its net. They stop short of the
+# partitions, whose abstracts block every layer below TopMetal2.
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set strip_right 0.0

@@ -11,50 +11,6 @@ set_dont_use $kit_dont_use
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# link front end and broadcast register at mid height
-# Left alone, the placer pulls the slot map north toward the pending table in
-# reg_port, which makes slot_owner to the unpackers the worst lclk path, and
-# it pulls the broadcast register south, away from the middle of the four
-# partitions. A band level with the link pins keeps the registers of these
-# units there, at a third of its rows, and their logic follows them freely.
-set banded_units {u_link_framer u_slot_map u_stream_demux}
-set link_sum 0.0
-set link_count 0
-foreach bterm [$block getBTerms] {
-  if {[string match link_* [$bterm getName]]} {
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set link_sum [expr {$link_sum + ([$box yMin] + [$box yMax]) / 2.0}]
-    incr link_count
-  }
-}
-set link_y [expr {$link_sum / $link_count}]
-set strip_left Inf
-set strip_right 0
-foreach row [$block getRows] {
-  set strip_left [expr {min($strip_left, [[$row getBBox] xMin])}]
-  set strip_right [expr {max($strip_right, [[$row getBBox] xMax])}]
-}
-set banded {}
-set banded_area 0.0
-foreach inst [$block getInsts] {
-  if {[lindex [split [$inst getName] .] 0] in $banded_units && [$inst findITerm CLK] ne "NULL"} {
-    lappend banded $inst
-    set master [$inst getMaster]
-    set banded_area [expr {$banded_area + double([$master getWidth]) * [$master getHeight]}]
-  }
-}
-set row_dbu [expr {round($row_height * $dbu)}]
-set band_rows [expr {int(ceil(3.0 * $banded_area / ($strip_right - $strip_left) / $row_dbu))}]
-set band_bottom [expr {(round($link_y / $row_dbu) - $band_rows / 2) * $row_dbu}]
-set band_top [expr {$band_bottom + $band_rows * $row_dbu}]
-set band [odb::dbRegion_create $block link_band]
-odb::dbBox_create $band $strip_left $band_bottom $strip_right $band_top
-foreach inst $banded {
-  $band addInst $inst
-}
-puts [format "link band: %d registers of %s from y %.1f to %.1f um" [llength $banded] $banded_units \
-  [expr {$band_bottom / double($dbu)}] [expr {$band_top / double($dbu)}]]
-
 # first placement
 set placement_density 0.65
 global_placement -timing_driven -density $placement_density
@@ -70,8 +26,8 @@ source flow/top/scan_stitch.tcl
 read_sdc $func_sdc
 
 # placement with the chains
-# scan_en and test_mode are held by case analysis in this mode, and their
-# nets are buffered all the same, since they reach every flop of the strip.
+# scan_en and test_mode are held by case analysis in this mode, and repair
+# buffers their nets all the same, since scan_en reaches every flop.
 global_placement -incremental -density $placement_density
 estimate_parasitics -placement
 repair_design -case_ports
@@ -90,8 +46,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set unit [regsub {\[\d+\]$} [lindex [split [$inst getName] .] 0] {}]
-  lassign [center $inst] x y
-  dict lappend units $unit $y
+  set box [$inst getBBox]
+  dict lappend units $unit [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 foreach unit [lsort [dict keys $units]] {
   set ys [lsort -integer [dict get $units $unit]]
@@ -121,6 +77,9 @@ puts [format "strip utilization %.1f%% (%.0f um2 of cells over %.0f um2 of rows)
 # constraint gaps
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops > $build_dir/place_checks.rpt
 report_floating_nets -verbose >> $build_dir/place_checks.rpt
+set report [open $build_dir/place_checks.rpt]
+puts "constraint or connection gaps: [regexp -all -line {^Warning} [read $report]], see $build_dir/place_checks.rpt"
+close $report
 
 # timing at the slow corner, with the partitions' slow views
 estimate_parasitics -placement
@@ -140,3 +99,14 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_di
 write_db $build_dir/placed.odb
 write_def $build_dir/placed.def
 write_verilog $build_dir/placed.v
+
+# routability
+# Global routing is run on the saved placement only to judge the strip's
+# vertical capacity, with the adjustments that keep Metal2 mostly for cell
+# pins and detailed routing fast on this kit.
+set_routing_layers -signal Metal1-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -allow_congestion -verbose -congestion_report_file $build_dir/place_congestion.rpt

@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/partition_bench.mk
+include tools/checks.mk
 
 TAPS ?= 3
 

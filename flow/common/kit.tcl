@@ -1,8 +1,10 @@
 set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set kit_platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
-set tech_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lefs [list $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef]
+# the platform's technology LEF, because sign-off reads the database against it and
+# the kit's copy names supply via rules (viaTop1Array) that the platform's lacks
+set tech_lef $kit_platform/lef/sg13g2_tech.lef
+set cell_lefs [list $kit_platform/lef/sg13g2_stdcell.lef]
 set slow_libs [list $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach master $sram_masters {
   lappend cell_lefs $kit_ref/sg13g2_sram/lef/$master.lef

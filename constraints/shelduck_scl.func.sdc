@@ -93,18 +93,34 @@ proc chain_clocks {port} {
   return [lsort -unique $clocks]
 }
 
-foreach port [get_ports {scan_in[*]}] {
-  foreach clock [chain_clocks $port] {
+# partitions' chains
+# Chains 0 to 5 of each partition shift on cclk and chains 6 and 7 on its
+# pixel clock, so top ports 8N to 8N+7 take those clocks. The partition's
+# timing view names both clocks at every scan pin, which would time a cclk
+# chain against the pixel clock.
+foreach output {0 1 2 3} {
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set bit [expr {8 * $output + $chain}]
+    set clock [expr {$chain < 6 ? "cclk" : "pclk$output"}]
     set budget [expr {0.25 * [get_property [get_clocks $clock] period]}]
-    set_input_delay {*}$outside($clock) -max $budget $port
-    set_input_delay {*}$outside($clock) -min 0.0 $port
+    set_input_delay {*}$outside($clock) -max $budget [get_ports "scan_in[$bit]"]
+    set_input_delay {*}$outside($clock) -min 0.0 [get_ports "scan_in[$bit]"]
+    set_output_delay {*}$outside($clock) -max $budget [get_ports "scan_out[$bit]"]
+    set_output_delay {*}$outside($clock) -min 0.0 [get_ports "scan_out[$bit]"]
   }
 }
-foreach port [get_ports {scan_out[*]}] {
-  foreach clock [chain_clocks $port] {
+
+# top's own chains, on ports 32 to 37
+for {set bit 32} {$bit < 38} {incr bit} {
+  foreach clock [chain_clocks [get_ports "scan_in[$bit]"]] {
     set budget [expr {0.25 * [get_property [get_clocks $clock] period]}]
-    set_output_delay {*}$outside($clock) -max $budget $port
-    set_output_delay {*}$outside($clock) -min 0.0 $port
+    set_input_delay {*}$outside($clock) -max $budget [get_ports "scan_in[$bit]"]
+    set_input_delay {*}$outside($clock) -min 0.0 [get_ports "scan_in[$bit]"]
+  }
+  foreach clock [chain_clocks [get_ports "scan_out[$bit]"]] {
+    set budget [expr {0.25 * [get_property [get_clocks $clock] period]}]
+    set_output_delay {*}$outside($clock) -max $budget [get_ports "scan_out[$bit]"]
+    set_output_delay {*}$outside($clock) -min 0.0 [get_ports "scan_out[$bit]"]
   }
 }
 

@@ -191,7 +191,7 @@ Partition ports
      - 8
      - chain's clock
      - west
-     - the partition's scan chains
+     - the partition's scan chains, 0 to 5 shifting on cclk and 6 and 7 on pclk
    * - ``pclk``, ``prst_n``
      - in
      - 1

@@ -101,6 +101,21 @@ dict for {root flops} $domains {
 if {$used > $chain_count} {
   error "$flop_count flops need $used chains of at most $scan_max_length, and there are $chain_count"
 }
+# a level may fix the split, so that its integrator can time each scan port by its chain's clock
+if {[info exists scan_chains_per_domain]} {
+  set chains_of [dict create]
+  dict for {root flops} $domains {
+    if {![dict exists $scan_chains_per_domain $root]} {
+      error "domain $root has no chains in scan_chains_per_domain"
+    }
+    set count [dict get $scan_chains_per_domain $root]
+    if {[llength $flops] > $count * $scan_max_length} {
+      error "domain $root has [llength $flops] flops, more than $count chains of $scan_max_length"
+    }
+    dict set chains_of $root $count
+  }
+  set used $chain_count
+}
 while {$used < $chain_count} {
   set longest ""
   dict for {root flops} $domains {

@@ -4,6 +4,9 @@ set coefficient_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set sram_masters [list $line_buffer_master $coefficient_master]
 set macro_halo 40.0
 
+# chains 0 to 5 on cclk, 6 and 7 on pclk, as the interface states
+set scan_chains_per_domain {cclk 6 pclk 2}
+
 set build_dir build/scaler_partition
 set netlist $build_dir/synth.v
 set func_sdc constraints/scaler_partition.func.sdc

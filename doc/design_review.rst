@@ -16,32 +16,32 @@ The plan was reviewed before design work by working concrete cases through it: o
      - 720p60 to 1080p60: the reader is faster than the writer, and one output line in three started outside the old start window and read an unwritten line. 1080p60 to 720p60 could not lock at a quarter of its start phases, and 1080p60 to 1920x1200 RB failed on 71% of lines.
      - high
      - A start on (s, s+1) is legal only if the reader stays behind the writer in line s+1 and ahead of the writer of line s+3 for the whole read, judged from the synchronized word count, both rates and a synchronizer margin. A late reader steps forward.
-     - partition bench, runs ``dr1_*`` with the line-buffer port monitor at the three ratios and several start phases
+     - partition testbench, runs ``dr1_720to1080_*``, ``dr1_1080to720_*`` and ``dr1_1080to1200rb_*`` (four start phases each) with the line-buffer port monitor
    * - DR-2
      - 1080p60 unscaled on 1920x1200 RB: the reader gains 95 lines a frame, so a full-height picture cannot stay within three buffers.
      - high
      - The line-period rule binds the picture height. A setting outside it is flagged and shows the border only.
-     - partition bench, run ``dr2_mismatch`` and a matched run
+     - partition testbench, runs ``dr2_mismatch_*``; the matched cases of every other run
    * - DR-3
      - The stop bit, shifted through a cclk chain, cleared the pclk flops on every second shift clock through the pixel reset.
      - high
      - Pixel reset = ``prst_n`` AND (NOT stop OR ``test_mode``).
-     - scan shift simulation through every chain (not built yet), crossings check in shift mode
+     - scan shift simulation through every chain (``make scan-shift-partition``, seen to fail with the old reset term put back); the crossings check in shift mode has not run yet
    * - DR-4
      - Two register writes that move the picture straddle a frame start, and a frame shows offset 320 with width 1920; a write near the pclk edge loads a torn setting.
      - high
      - Staging and shadow sets, an update toggle through a synchronizer, a load at the next pixel frame start and an acknowledge toggle; a second update while pending is refused and flagged.
-     - partition bench, run ``dr4_updates``, with the pixel clock also stopped
+     - partition testbench, runs ``dr4_settings_*``, with the pixel clock also stopped
    * - DR-5
      - A line count and address pair changes several bits at a line end, and a pclk sample can read a line as complete while its buffer still holds an older line.
      - medium
      - One free-running word count, Gray-coded; frame start as a separate toggle; line ends found by counting Wout/2 words.
-     - partition bench, run ``dr5_count`` with the decoded-count assertion at varying clock phases
+     - partition testbench, the decoded-count assertions in every run, at a random pclk phase
    * - DR-6
      - 1920 to 1280: the chroma weight taken from the luma phase puts every second pair's chroma one source pixel off.
      - medium
      - Chroma weights come from the chroma position's own phase. The coefficient word holds luma taps only.
-     - partition bench, runs ``dr6_3to2`` and ``dr6_3to4`` against the reference model
+     - partition testbench, runs ``dr6_hscale_3to2_*`` and ``dr6_hscale_3to4_*`` against the reference model
    * - DR-7
      - A 125 um strip gives 520 vertical tracks on Metal2 and Metal4, and the long buses took about 350 before any cell routed. The top's flops need about 370,000 um2.
      - medium
@@ -61,34 +61,34 @@ The plan was reviewed before design work by working concrete cases through it: o
      - At TAPS = 5 a word holding TAPS - 1 luma taps and a chroma weight leaves 6 bits a field.
      - medium
      - Merged into DR-6: four stored 8-bit luma taps serve TAPS 3 to 5.
-     - coefficient format in the interface document, bench runs at the chosen TAPS
+     - coefficient format in the interface document; every testbench run at the chosen TAPS of 3
    * - R2-1
      - 1920x1080 to 960x540 picture: an output line lasts two source lines and the safe start window is about 1.1 lines, while frame lock in whole output lines moves the start by two lines, so the correct pair was unsafe at over 40% of phases.
      - high
      - Frame lock ends the last front-porch line in the cycle in which the source reaches LOCK_WORDS, so the first picture line starts within one pclk cycle plus the synchronizer delay of the programmed point.
-     - partition bench, run ``downscale_half`` from several start phases
+     - partition testbench, runs ``lock_downscale_half_*`` from four start phases
    * - R2-2
      - Unpacking in slot and lane order builds (R0, R1, R2) instead of DisplayPort's pixel-to-lane mapping, and a bench written from the same sentence agrees with it.
      - high
      - Pixel n of a line is on lane n mod 4, with its R, G and B in successive groups of its stream. The testbench's link source is written from that mapping.
-     - every top bench run, the reference model's round-trip test
+     - every top testbench run, and the reference model's round-trip test
    * - R2-3
      - With the pending slot table in lclk, a host write during link training waits for a stopped clock and hangs the register port; with it in cclk, a copy at ACT can tear.
      - high
      - The pending table is in cclk flops. ARM freezes it and crosses as a toggle, ``slot_map`` copies it at ACT only when armed, and the acknowledge or ``lrst_n`` clears ARM. Writes while armed are refused and flagged.
-     - top bench, runs for ACT change and for a table armed while lclk is stopped
+     - top testbench, runs ``act_change`` and ``link_loss`` (a table armed while lclk is stopped)
    * - R2-4
      - A pixel reset that clears the pending state loses the update that a restart needs, and loading at the end of the reset lets a second update tear the shadow set.
      - high
      - While STOP is 1 updates are accepted at once. Leaving reset leaves a load pending, the pixel domain loads before its raster starts, and updates are refused until the load is seen.
-     - partition bench, run ``stop_update``; top bench stop and restart runs
+     - partition testbench, runs ``stop_update_*``; top testbench restart runs
    * - R2-5
      - A line cut short by link training shifts every later line end of the word count, and a mid-frame restart has no origin at all.
      - high
      - Short lines are padded to Wout/2 words, and the count before each frame's first word is saved in an origin register that the pixel side loads with the frame toggle.
-     - partition bench, run ``stop_update`` (short line then a new frame); top bench link-loss run
+     - partition testbench, runs ``stop_update_*`` (a short line, then a new frame); top testbench link-loss run
    * - R2-6
      - Slots 1-10 to stream B, 11 to C, 12 to D and 13-45 to A: four words finish within two cycles and A's second word finishes while its first is still held, so one is lost.
      - medium
      - Each unpacker holds two finished words and the arbiter is round robin.
-     - top bench, the directed slot-map run
+     - top testbench, run ``slot_map``

@@ -7,6 +7,8 @@ PTB_MODELS := $(PTB_SRAM)/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
               $(PTB_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 PTB_JOBS ?= 4
 PTB_RUN_SECONDS ?= 170
+# added to every run's seed, for runs beyond the fixed set
+PTB_SEED_OFFSET ?= 0
 
 # run name, case, kind of run, seed
 PTB_RUNS := \
@@ -39,11 +41,17 @@ PTB_RUNS := \
   stop_update_a:downscale_half:stop_update:81 \
   stop_update_b:ratio_720to1080:stop_update:82 \
   stop_update_c:hscale_3to4:stop_update:83 \
-  stop_update_d:ratio_1080to720:stop_update:84
+  stop_update_d:ratio_1080to720:stop_update:84 \
+  lock_native_backporch_a:native_backporch:picture:91 \
+  lock_native_backporch_b:native_backporch:picture:92
 
 # the settings and stop runs replay the case's frames to run longer
 $(foreach r,dr4_settings_a dr4_settings_b dr4_settings_c dr4_settings_d,$(eval PTB_EXTRA_$(r) := +frames=24))
 $(foreach r,stop_update_a stop_update_b stop_update_c stop_update_d,$(eval PTB_EXTRA_$(r) := +frames=16))
+
+# the lock late in the frame leaves a short span of start phases, taken early and late in it
+PTB_EXTRA_lock_native_backporch_a := +source_phase=100
+PTB_EXTRA_lock_native_backporch_b := +source_phase=900
 
 PTB_NAMES := $(foreach r,$(PTB_RUNS),$(word 1,$(subst :, ,$(r))))
 
@@ -69,7 +77,7 @@ define PTB_RULE
 ptb-$(word 1,$(1)):
 	@mkdir -p $(PTB_DIR)
 	@timeout $(PTB_RUN_SECONDS) poppy sim -f tb/partition/partition_bench.f $(PTB_MODELS) --top partition_tb \
-	  --seed $(word 4,$(1)) +case=$(PTB_CASES)/$(word 2,$(1)) +run=$(word 3,$(1)) $$(PTB_EXTRA_$(word 1,$(1))) \
+	  --seed $$$$(($(word 4,$(1)) + $$(PTB_SEED_OFFSET))) +case=$(PTB_CASES)/$(word 2,$(1)) +run=$(word 3,$(1)) $$(PTB_EXTRA_$(word 1,$(1))) \
 	  > $(PTB_DIR)/$(word 1,$(1)).log 2>&1; echo $$$$? > $(PTB_DIR)/$(word 1,$(1)).rc
 endef
 

@@ -17,7 +17,9 @@ module partition_tb;
   localparam int SRC_HEIGHT_ADDR = 'h064;
   localparam int VSTEP_ADDR = 'h068;
   localparam int VINIT_ADDR = 'h06C;
+  localparam int LOCK_WORDS_ADDR = 'h070;
   localparam int BORDER_ADDR = 'h078;
+  localparam int LOCK_ADDR = 'h07C;
 
   // control and status bits
   localparam logic [31:0] STOP = 32'h1;
@@ -70,6 +72,7 @@ module partition_tb;
   int           cclk_ps = 10000;
   int           pclk_ps = 10000;
   int           pclk_phase_ps;
+  realtime      pclk_last_rise;
 
   // partition ports
   logic         in_valid = 1'b0;
@@ -104,6 +107,7 @@ module partition_tb;
   logic [23:0]  expected [];
   int           frame_first_word [];
   int           frame_word_count [];
+  int           word_spread;
 
   // case figures
   int           frames;
@@ -122,6 +126,9 @@ module partition_tb;
   int           src_height;
   int           vinit;
   int           vstep;
+  int           lock_words;
+  int           lock_delay;
+  bit           lock_next;
   real          lclk_ps;
   longint       frame_period_lclk;
 
@@ -129,6 +136,7 @@ module partition_tb;
   int           total_frames;
   int           sof_driven;
   realtime      sof_times [$];
+  real          source_base_ps;
   int           cut_frame = -1;
   int           cut_words;
   bit           source_done = 0;
@@ -251,6 +259,7 @@ module partition_tb;
       if (!pclk_enable)
         wait (pclk_enable);
       pclk = 1'b1;
+      pclk_last_rise = $realtime;
       #(pclk_ps / 2000.0);
       pclk = 1'b0;
       #((pclk_ps - pclk_ps / 2) / 1000.0);
@@ -339,9 +348,10 @@ module partition_tb;
     return int'(params[16 + 16 * stream + item]);
   endfunction
 
-  localparam int setting_registers [15] = '{OUT_WIDTH_ADDR, H_TOTAL_ADDR, H_ACTIVE_ADDR, H_SYNC_ADDR, V_ACTIVE_ADDR,
+  localparam int setting_registers [17] = '{OUT_WIDTH_ADDR, H_TOTAL_ADDR, H_ACTIVE_ADDR, H_SYNC_ADDR, V_ACTIVE_ADDR,
                                             V_SYNC_ADDR, V_START_ADDR, V_TOTAL_ADDR, PIC_POS_ADDR, PIC_SIZE_ADDR,
-                                            SRC_HEIGHT_ADDR, VSTEP_ADDR, VINIT_ADDR, BORDER_ADDR, CONTROL_ADDR};
+                                            SRC_HEIGHT_ADDR, VSTEP_ADDR, VINIT_ADDR, LOCK_WORDS_ADDR, BORDER_ADDR,
+                                            LOCK_ADDR, CONTROL_ADDR};
 
   task automatic load_case();
     int pixels;
@@ -394,6 +404,9 @@ module partition_tb;
     src_height = reg_value[SRC_HEIGHT_ADDR][11:0];
     vinit = reg_value[VINIT_ADDR][15:0];
     vstep = reg_value[VSTEP_ADDR][17:0];
+    lock_words = reg_value[LOCK_WORDS_ADDR][20:0];
+    lock_delay = reg_value[LOCK_ADDR][19:0];
+    lock_next = reg_value[LOCK_ADDR][31];
     if (h_active != stream_param(8) || v_active != stream_param(9) || frame_pixels != 2 * h_active * v_active)
       fail("params.hex and the register writes disagree on the raster");
     settings.push_back('{reg_value[BORDER_ADDR], reg_value[PIC_POS_ADDR], reg_value[H_SYNC_ADDR], reg_value[V_SYNC_ADDR]});
@@ -424,6 +437,26 @@ module partition_tb;
     if (frame + 1 != frames)
       $fatal(1, "case %s: %0d frame starts in the words of stream %0d, params say %0d", case_dir, frame + 1, stream, frames);
 
+    // how far a word's time from its frame start differs between frames
+    word_spread = 0;
+    for (int i = 0; i < frame_word_count[0]; i++) begin
+      longint earliest;
+      longint latest;
+      longint offset;
+
+      earliest = 1 << 40;
+      latest = -(1 << 40);
+      for (int n = 0; n < frames; n++) begin
+        if (i >= frame_word_count[n])
+          continue;
+        offset = longint'(word_list[frame_first_word[n] + i][159:128]) - longint'(word_list[frame_first_word[n]][159:128]);
+        earliest = (offset < earliest) ? offset : earliest;
+        latest = (offset > latest) ? offset : latest;
+      end
+      if (int'(latest - earliest) > word_spread)
+        word_spread = int'(latest - earliest);
+    end
+
     sof_list = new[frames];
     $readmemh({case_dir, $sformatf("/sof_%0d.hex", stream)}, sof_list);
     // frame starts fall on MTP boundaries, so they wander by up to one MTP around the frame period
@@ -448,6 +481,7 @@ module partition_tb;
     $display("case %s stream %0d: %0dx%0d source, %0d frames, %0d words, raster %0d/%0d cycles x %0d/%0d-%0d lines, pclk %0d ps",
              case_dir, stream, stream_param(S_SRC_WIDTH), stream_param(S_SRC_HEIGHT), frames, word_count,
              h_active, h_total, v_active, v_total_min, v_total_max, pclk_ps);
+    $display("lock at %0d words and %0d cycles, LOCK.next %0d", lock_words, lock_delay, lock_next);
   endtask
 
   // expected pixel of a setting, derived from the case's own setting by moving its picture
@@ -547,21 +581,28 @@ module partition_tb;
   // frame checks
   int allowed_ids [$];
   int frame_source;
+  realtime frame_line0;
   int vsync_errors_seen = 0;
   int output_frames = 0;
 
   always @(u_output_monitor.frame_begun) begin
-    realtime line0_time;
+    realtime active_time;
 
     allowed_ids = {confirmed_id};
     if (pending_id >= 0 && pending_id != confirmed_id)
       allowed_ids.push_back(pending_id);
-    // the source frame last started before line 0 of this frame, 11 cycles and V_START lines before its first DE
-    line0_time = $realtime - (11.0 + v_start * h_total) * pclk_ps / 1000.0;
+    // the source frame last started before the first active line, 11 cycles ahead of its first DE at the port
+    active_time = $realtime - 11.0 * pclk_ps / 1000.0;
     frame_source = -1;
     foreach (sof_times[i])
-      if (sof_times[i] < line0_time)
+      if (sof_times[i] < active_time)
         frame_source = i;
+
+    frame_line0 = $realtime - (11.0 + v_start * h_total) * pclk_ps / 1000.0;
+
+    // a frame more than a source frame period after the last source frame shows none
+    if (source_done && frame_source == total_frames - 1 && active_time - sof_times[frame_source] > source_period_ns())
+      frame_source = total_frames;
     if (u_output_monitor.last_frame_cycles >= 0 && output_frames > 0) begin
       if (u_output_monitor.last_frame_cycles < v_total_min * h_total || u_output_monitor.last_frame_cycles > v_total_max * h_total)
         fail($sformatf("output frame of %0d cycles, outside %0d to %0d lines of %0d", u_output_monitor.last_frame_cycles,
@@ -655,7 +696,6 @@ module partition_tb;
 
   // source words at the case's timing, at most one a cclk cycle
   task automatic drive_source(realtime start_time);
-    real base_ps;
     real word_ps;
     int content;
     int pass;
@@ -664,7 +704,7 @@ module partition_tb;
     int last_eol;
     logic [159:0] entry;
 
-    base_ps = start_time * 1000.0 - real'(word_list[frame_first_word[0]][159:128]) * lclk_ps;
+    source_base_ps = start_time * 1000.0 - real'(word_list[frame_first_word[0]][159:128]) * lclk_ps;
     for (int n = 0; n < total_frames; n++) begin
       content = n % frames;
       pass = n / frames;
@@ -683,7 +723,7 @@ module partition_tb;
 
       for (int i = first; i < first + count; i++) begin
         entry = word_list[i];
-        word_ps = base_ps + (real'(entry[159:128]) + real'(pass) * frames * frame_period_lclk) * lclk_ps;
+        word_ps = source_base_ps + (real'(entry[159:128]) + real'(pass) * frames * frame_period_lclk) * lclk_ps;
         while ($realtime * 1000.0 < word_ps)
           @(posedge cclk);
         in_valid <= 1'b1;
@@ -770,6 +810,24 @@ module partition_tb;
       fail($sformatf("UPDATE_PENDING still set after %0d cycles", timeout_cycles));
   endtask
 
+  function automatic real source_period_ns();
+    return frame_period_lclk * lclk_ps / 1000.0;
+  endfunction
+
+  function automatic real output_line_ns();
+    return h_total * pclk_ps / 1000.0;
+  endfunction
+
+  // latest lock after the start of its source frame: the line that holds LOCK_WORDS complete, the delay, the
+  // synchronizer (two pclk and one cclk) and the write latency, taken as 16 cclk
+  function automatic real lock_latest_ns();
+    int lines;
+
+    lines = (words_per_line > 0) ? (lock_words + words_per_line - 1) / words_per_line : 0;
+    return lines * stream_param(S_SRC_LINE) * lclk_ps / 1000.0 + (lock_delay + 3.0) * pclk_ps / 1000.0
+           + 17.0 * cclk_ps / 1000.0;
+  endfunction
+
   function automatic int pclk_to_cclk(int pclk_cycles);
     return int'(longint'(pclk_cycles) * pclk_ps / cclk_ps);
   endfunction
@@ -805,7 +863,69 @@ module partition_tb;
     wait (sof_driven >= target || source_done);
   endtask
 
+  // time at which source frame n starts as driven, replays included
+  function automatic real planned_sof_ns(int n);
+    longint cycle;
+
+    cycle = longint'(word_list[frame_first_word[n % frames]][159:128]) + longint'(n / frames) * frames * frame_period_lclk;
+    return (source_base_ps + cycle * lclk_ps) / 1000.0;
+  endfunction
+
+  // A pause of the pixel clock without a reset makes the next lock late. Every late frame then ends after
+  // V_TOTAL.min lines, so each one makes up the difference between the source frame and V_TOTAL.min lines, until a
+  // lock falls inside the window. The frame that locks first is allowed to show the border, because the late or
+  // paused frame before it may have held or stepped and so set RATE_MISMATCH for it.
+  task automatic expect_recovery(realtime pause_last_rise, realtime line0_before_pause, int source_before_pause);
+    real lost;
+    real jitter;
+    real earliest_end;
+    real line0;
+    real lock_offset;
+    real lag;
+    realtime restart;
+    int paused_source;
+    int frames_late;
+
+    restart = $realtime;
+    lost = restart - pause_last_rise - pclk_ps / 1000.0;
+
+    // the paused frame is the last one whose line 0 came before the pause
+    @(u_output_monitor.frame_begun);
+    line0 = $realtime - (11.0 + v_start * h_total) * pclk_ps / 1000.0;
+    if (line0 < restart) begin
+      line0 -= lost;
+      paused_source = source_before_pause + 1;
+    end else begin
+      line0 = line0_before_pause;
+      paused_source = source_before_pause;
+    end
+
+    // A lock keeps its place in the source frame to within the spread of the word times between frames, one cclk
+    // for the driven word's clock edge and one pclk for the edge at which the synchronizer shows the new count.
+    lock_offset = line0 - planned_sof_ns(paused_source);
+    jitter = word_spread * lclk_ps / 1000.0 + (pclk_ps + cclk_ps) / 1000.0;
+    earliest_end = line0 + v_total_min * output_line_ns() + lost;
+    if (earliest_end < restart)
+      earliest_end = restart;
+    frames_late = 0;
+    do begin
+      frames_late++;
+      lag = earliest_end + (frames_late - 1) * v_total_min * output_line_ns() + jitter
+            - (planned_sof_ns(paused_source + frames_late) + lock_offset);
+    end while (lag > 0.0 && frames_late < 64);
+    if (lag > 0.0)
+      fail($sformatf("a pause of %0.1f ns is never made up in %0d lines a frame", lost, v_total_min));
+    settle_from = paused_source + frames_late + 1;
+    $display("%0t: raster paused %0.1f ns in the frame of source frame %0d, locks again in the frame of source frame %0d",
+             $realtime, lost, paused_source, paused_source + frames_late);
+    $display("  (a frame makes up %0.1f ns, jitter %0.1f ns), frames from source frame %0d checked",
+             source_period_ns() - v_total_min * output_line_ns(), jitter, settle_from);
+  endtask
+
   task automatic settings_run();
+    realtime pause_last_rise;
+    realtime line0_before_pause;
+    int source_before_pause;
     int dx;
     int target;
     int frame_cycles;
@@ -846,6 +966,9 @@ module partition_tb;
         stopped_once = 1;
         repeat ($urandom_range(frame_cycles)) @(posedge pclk);
         pclk_enable = 0;
+        pause_last_rise = pclk_last_rise;
+        line0_before_pause = frame_line0;
+        source_before_pause = frame_source;
         disrupted_frames.push_back(sof_driven - 1);
         $display("%0t: pclk stopped", $realtime);
         repeat ($urandom_range(300, 20)) @(posedge cclk);
@@ -856,9 +979,9 @@ module partition_tb;
         if (accepted)
           fail("second UPDATE accepted while the pixel clock is stopped");
         repeat ($urandom_range(300, 20)) @(posedge cclk);
-        settle_from = sof_driven + 2;
+        settle_from = total_frames;
         pclk_enable = 1;
-        $display("%0t: pclk restarted, frames from source frame %0d checked", $realtime, settle_from);
+        expect_recovery(pause_last_rise, line0_before_pause, source_before_pause);
       end
       poll_pending(pclk_to_cclk(4 * frame_cycles), 1);
     end
@@ -979,7 +1102,10 @@ module partition_tb;
 
   // run
   initial begin
+    realtime raster_start;
     realtime source_start;
+    real start_span;
+    int source_phase;
     int timeout_frames;
     logic [31:0] status;
     bit accepted;
@@ -1019,6 +1145,7 @@ module partition_tb;
     staged_id = 0;
     request_update(accepted);
     write_reg(CONTROL_ADDR, 32'h0);
+    raster_start = $realtime;
     stop_set = 0;
     confirmed_id = 0;
     pending_id = -1;
@@ -1034,8 +1161,22 @@ module partition_tb;
       end
     join_none
 
-    // the first source frame starts somewhere in a source frame period
-    source_start = $realtime + ($urandom_range(1000) / 1000.0) * frame_period_lclk * lclk_ps / 1000.0;
+    // The first source frame starts somewhere in a source frame period, but early enough for its lock to come within
+    // the V_TOTAL.max lines that the raster waits from its start. A lock late in the frame (LOCK.next = 1) leaves
+    // only the first part of the period.
+    start_span = v_total_max * output_line_ns() - lock_latest_ns() - ($realtime - raster_start);
+    if (start_span > source_period_ns())
+      start_span = source_period_ns();
+    if (start_span < 0.0) begin
+      fail($sformatf("the first lock comes %0.1f ns after its source frame starts, after the raster's wait of %0d lines",
+                     lock_latest_ns(), v_total_max));
+      start_span = 0.0;
+    end
+    if (!$value$plusargs("source_phase=%d", source_phase))
+      source_phase = $urandom_range(1000);
+    source_start = $realtime + (source_phase / 1000.0) * start_span;
+    $display("%0t: first source frame at %0t, %0d/1000 of a span of %0.1f ns", $realtime, source_start, source_phase,
+             start_span);
     fork
       drive_source(source_start);
     join_none

@@ -63,7 +63,7 @@ Picture line k (0 to PIC_HEIGHT - 1) has the source position ``y = VINIT + k VST
 
 for each of Y0, Y1, Cb and Cr of the word, where A is from line s and B from line s1.
 
-The loop decides each picture line in the last cycle of the raster line before it. With L = Wout/2 words a line and P the source progress, the distance is ``D = P - s1 L``, the signed count of words of line s1 already written (it exceeds L once the writer has moved on). The pair is safe when ``WINDOW.low <= D < WINDOW.high``, where the window lies within 0 to 2L because line s + 3 overwrites the buffer of line s from ``D = 2L`` on when s1 = s + 1. Software sets the window from the read rate, the write rate and a margin for the synchronizer, so that for the whole read the reader stays behind the writer in line s1 and ahead of the writer of line s + 3 in the buffer of line s. A pair whose line s1 is the last source line is also safe once that line is complete (D at least L), whatever WINDOW.high, because no later line of the frame overwrites a buffer of the pair. When the pair is safe it is read. When D is below the window the loop repeats the previous pair, and when D is at or above the window it steps s forward by one line. The loop keeps deciding in every frame. At the end of each output frame RATE_MISMATCH is set if the loop held or stepped in that frame and cleared if it did neither, and while it is set the output shows the border only.
+The loop decides each picture line in the last cycle of the raster line before it. With L = Wout/2 words a line and P the source progress, the distance is ``D = P - s1 L``, the signed count of words of line s1 already written (it exceeds L once the writer has moved on). The pair is safe when ``WINDOW.low <= D < WINDOW.high``, where the window lies within 0 to 2L because line s + 3 overwrites the buffer of line s from ``D = 2L`` on when s1 = s + 1. Software sets the window from the read rate, the write rate and a margin for the synchronizer, so that for the whole read the reader stays behind the writer in line s1 and ahead of the writer of line s + 3 in the buffer of line s. A pair whose line s lies among the last three source lines (s + 3 beyond the last line) is also safe once the whole frame is written (P at least SRC_HEIGHT L), whatever WINDOW.high, because no later line of the frame overwrites a buffer of the pair. This covers a frame whose last line was cut short and padded early. When the pair is safe it is read. When D is below the window the loop repeats the previous pair, and when D is at or above the window it steps s forward by one line. The loop keeps deciding in every frame. At the end of each output frame RATE_MISMATCH is set if the loop held or stepped in that frame and cleared if it did neither, and while it is set the output shows the border only.
 
 Raster
 ------

@@ -33,10 +33,12 @@ $(PARTITION_BUILD)/final.odb: $(PARTITION_BUILD)/routed.odb $(PARTITION_TIMING) 
 $(PARTITION_BUILD)/final.def $(PARTITION_BUILD)/final.v: $(PARTITION_BUILD)/final.odb
 	@test -f $@
 
-# layout of the cells and SRAMs from the kit's GDS
+# layout of the cells and SRAMs from the kit's GDS, read with the LEF files
+# that the database was made with
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 PARTITION_SRAMS := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
-PARTITION_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+PARTITION_LEFS := $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(foreach sram,$(PARTITION_SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(sram).lef)
 PARTITION_CELL_GDS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(foreach sram,$(PARTITION_SRAMS),$(KIT_REF)/sg13g2_sram/gds/$(sram).gds)
@@ -46,9 +48,11 @@ $(PARTITION_BUILD)/final.gds: $(PARTITION_BUILD)/final.def flow/partition/stream
 	  -rd lef_files="$(PARTITION_LEFS)" -rd cell_layouts="$(PARTITION_CELL_GDS)" > $(PARTITION_BUILD)/gds.log 2>&1 \
 	  || { tail -n 20 $(PARTITION_BUILD)/gds.log; exit 1; }
 
-$(PARTITION_BUILD)/routed.png: $(PARTITION_BUILD)/final.def flow/common/picture.tcl
+# The picture reads the LEF files that the flow's settings name, since the
+# shared picture script reads the kit's own technology LEF.
+$(PARTITION_BUILD)/routed.png: $(PARTITION_BUILD)/final.def $(PARTITION_SETTINGS) flow/partition/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PARTITION_BUILD)/final.def PICTURE_PNG=$@ \
-	  openroad -no_splash -exit flow/common/picture.tcl
+	  openroad -no_splash -exit flow/partition/picture.tcl
 
 .PHONY: partition-floorplan partition-pdn partition-place partition-picture partition-check
 .PHONY: partition-cts partition-groute partition-route partition-final partition-gds partition-routed-picture

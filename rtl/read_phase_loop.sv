@@ -69,7 +69,8 @@ module read_phase_loop (
 
   logic [22:0] threshold_low;
   logic [22:0] threshold_high;
-  logic [22:0] threshold_complete;
+  logic [21:0] frame_words;
+  logic        first_tail;
   logic        threshold_last;
 
   logic        first_blend_moves;
@@ -99,6 +100,7 @@ module read_phase_loop (
   assign first_step_moves = (last_line > 12'd1);
   assign first_blend_words = first_blend_moves ? line_words : 10'd0;
   assign first_next_safe = {15'd0, vinit} + {13'd0, vstep};
+  assign first_tail = first_blend_moves ? (last_line <= 12'd2) : (last_line <= 12'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -112,7 +114,7 @@ module read_phase_loop (
       stage1_next_step <= '0;
     end else if (frame_prepare) begin
       stage1_blend_line <= first_blend_moves ? 12'd1 : 12'd0;
-      stage1_blend_last <= (last_line <= 12'd1);
+      stage1_blend_last <= first_tail;
       stage1_buffer <= 2'd0;
       stage1_blend_moves <= first_blend_moves;
       stage1_step_moves <= first_step_moves;
@@ -121,7 +123,7 @@ module read_phase_loop (
       stage1_next_step <= first_next_safe + 31'h10000;
     end else begin
       stage1_blend_line <= blend_line;
-      stage1_blend_last <= (blend_line == last_line);
+      stage1_blend_last <= ({1'b0, blend_line} + 13'd1 >= {1'b0, last_line});
       stage1_buffer <= modulo3(read_line);
       stage1_blend_moves <= ~line_at_end;
       stage1_step_moves <= ~next_at_end;
@@ -140,7 +142,7 @@ module read_phase_loop (
       stage2_buffer_step <= '0;
     end else if (frame_prepare) begin
       stage2_blend_words <= {12'd0, first_blend_words};
-      stage2_blend_last <= (last_line <= 12'd1);
+      stage2_blend_last <= first_tail;
       stage2_buffer_a <= 2'd0;
       stage2_buffer_b <= first_blend_moves ? 2'd1 : 2'd0;
       if (first_blend_moves && first_step_moves) begin
@@ -173,17 +175,14 @@ module read_phase_loop (
     if (!rst_n) begin
       threshold_low <= '0;
       threshold_high <= '0;
-      threshold_complete <= '0;
       threshold_last <= 1'b0;
     end else if (frame_prepare) begin
       threshold_low <= {13'd0, first_blend_words} + {11'd0, window_low};
       threshold_high <= {13'd0, first_blend_words} + {11'd0, window_high};
-      threshold_complete <= {13'd0, first_blend_words} + {13'd0, line_words};
-      threshold_last <= (last_line <= 12'd1);
+      threshold_last <= first_tail;
     end else begin
       threshold_low <= {1'b0, stage2_blend_words} + {11'd0, window_low};
       threshold_high <= {1'b0, stage2_blend_words} + {11'd0, window_high};
-      threshold_complete <= {1'b0, stage2_blend_words} + {13'd0, line_words};
       threshold_last <= stage2_blend_last;
     end
   end
@@ -202,9 +201,18 @@ module read_phase_loop (
 
   assign origin_missing = lock_next & (frame_last | origin_wait);
 
+  // words of a whole frame
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_words <= '0;
+    end else begin
+      frame_words <= src_height * line_words;
+    end
+  end
+
   // window decision, D = P - s1 L against the window
-  // a pair ending on the last source line is safe once the whole frame is written, because no line s + 3 follows
-  assign frame_complete = threshold_last & ({1'b0, source_progress} >= threshold_complete);
+  // a pair among the last three source lines is safe once the whole frame is written, because no line s + 3 follows
+  assign frame_complete = threshold_last & (source_progress >= frame_words);
   assign below_window = origin_missing | ({1'b0, source_progress} < threshold_low);
   assign above_window = ~origin_missing & ~frame_complete & ({1'b0, source_progress} >= threshold_high);
 

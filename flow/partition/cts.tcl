@@ -8,6 +8,29 @@ source $kit_platform/setRC.tcl
 set_dont_use $kit_dont_use
 set block [ord::get_db_block]
 
+# port buffers
+# Sign-off wants a buffer between every switching port and the logic. The
+# inputs are buffered where none stands yet. The outputs are buffered only
+# while some lacks one, since a second call would stack more buffers on all.
+buffer_ports -inputs
+set bare_outputs 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {[llength [$net getBTerms]] > 1 || [llength [$net getITerms]] > 1 || $driver eq "NULL"
+      || [tree_cell_kind [$driver getInst]] ne "buf"} {
+    incr bare_outputs
+  }
+}
+if {$bare_outputs > 0} {
+  puts "$bare_outputs output ports without a buffer of their own"
+  buffer_ports -outputs
+}
+detailed_placement
+
 # SRAM clock pins
 # The tree builder would give the macros leaf buffers of their own, balanced
 # apart from the registers, so their clock pins leave the tree while it is
@@ -29,10 +52,11 @@ foreach entry $sram_clock_pins {
 
 # clock trees
 # IHP's Liberty limits every fanout to 8, clock nets included, so sink
-# clusters hold at most 8 and the trunk is buffered at least every 200 um.
-# The skew bound keeps the builder from spending skew on data paths.
+# clusters hold at most 8. Trunk buffers stand up to 400 um apart, which
+# gave 0.5 ns less insertion and less skew than 150 or 200 um. The skew
+# bound keeps the builder from spending skew on data paths.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 200 -max_skew 0.3 -apply_ndr none
+clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 400 -max_skew 0.3 -apply_ndr none
 
 # SRAM clock pins onto the register leaf that passes nearest
 # A leaf with room for one more load is taken, and distance counts to its
@@ -85,8 +109,8 @@ report_clock_figures tree
 report_slack_figures tree
 
 # repair
-# Hold is padded to 0.1 ns, because less left misses into the SRAMs at
-# sign-off.
+# Hold is padded to 0.1 ns, because the SRAMs' hold times rise with the slew
+# at their inputs, which routing changes.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
@@ -94,6 +118,7 @@ detailed_placement
 check_placement -verbose
 
 # scan enable tree
+# Repair buffers scan_en into a tree, which must keep the fanout limit too.
 set scan_nets [list [[$block findBTerm scan_en] getNet]]
 set scan_depth 0
 set scan_fanout 0

@@ -7,8 +7,8 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 source $kit_platform/setRC.tcl
 
-# Only plain fill goes into the rows, because the decap cells break the
-# Metal1 spacing rule M1.b next to the routed wires.
+# Only plain fill goes into the rows, since IHP's decap cells can break
+# the Metal1 spacing rule M1.b.
 filler_placement sg13g2_fill_*
 global_connect
 check_placement -verbose

@@ -70,8 +70,10 @@ if unlabelled:
     sys.exit(f"ports without a label: {' '.join(unlabelled)}")
 print(f"{len(ports)} ports labelled, {copied} pin shapes copied to datatype 2")
 
+# no time stamps, so an unchanged layout streams to the same bytes
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
+save.gds2_write_timestamps = False
 save.select_cell(top.cell_index())
 layout.write(target_gds, save)
 print(f"wrote {target_gds}")

@@ -13,6 +13,9 @@ $(PARTITION_BUILD)/pdn.odb: $(PARTITION_BUILD)/floorplan.odb $(PARTITION_SETTING
 $(PARTITION_BUILD)/placed.odb: $(PARTITION_BUILD)/pdn.odb $(PARTITION_SDC) $(PARTITION_SETTINGS) \
     flow/partition/place.tcl flow/partition/macro_capture.tcl flow/common/scan_stitch.tcl
 	$(PNR) -threads $(PNR_THREADS) -log $(PARTITION_BUILD)/place.log -exit flow/partition/place.tcl
+	@# a constraint that matches nothing only warns, so the log is read for it
+	@if grep -E 'STA-0(363|366|367|368|471)' $(PARTITION_BUILD)/place.log $(PARTITION_BUILD)/floorplan.log; then \
+	  echo "constraints name objects that do not exist"; rm -f $@; exit 1; fi
 
 $(PARTITION_BUILD)/placed.png: $(PARTITION_BUILD)/placed.odb flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PARTITION_BUILD)/placed.def PICTURE_PNG=$@ \

@@ -71,19 +71,32 @@ $(EQUIV_DIR)/equiv.pass: $(EQUIV_DIR)/equiv.stamp
 equiv-partition: $(EQUIV_DIR)/equiv.pass
 
 # constraints and taps before routing, on each level
-.PHONY: early early-partition early-top
+# CI places only the partition, so the top is judged on its synthesized netlist there
+.PHONY: early early-partition early-top early-top-synth
 early: early-partition early-top
 
 early-partition: $(PARTITION_DIR)/placed.def
-	signoff run signoff/scaler_partition.toml --early $<
+	signoff run signoff/scaler_partition.toml --early $< --out build/signoff/scaler_partition.early
 
 early-top: $(TOP_DIR)/placed.def
-	signoff run signoff/shelduck_scl.toml --early $<
+	signoff run signoff/shelduck_scl.toml --early $< --out build/signoff/shelduck_scl.early
+
+early-top-synth: $(TOP_DIR)/synth.v
+	signoff run signoff/shelduck_scl.toml --early $< --out build/signoff/shelduck_scl.early
+
+# reference model
+.PHONY: model-test
+model-test:
+	python3 model/test_model.py
+
+# sign-off's function checks that need only the sources
+SIGNOFF_FUNCTION ?= lock,design,bench
+.PHONY: signoff-bench
+signoff-bench:
+	signoff run signoff/scaler_partition.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/ci_scaler_partition
+	signoff run signoff/shelduck_scl.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/ci_shelduck_scl
 
 # continuous integration
-.PHONY: ci signoff-bench
-signoff-bench:
-	signoff run signoff/scaler_partition.toml --only lock,design,bench
-	signoff run signoff/shelduck_scl.toml --only lock,design,bench
-
-ci: signoff-bench synth-partition synth-top place-partition equiv-partition early
+.PHONY: ci
+ci: model-test partition-bench signoff-bench synth-partition synth-top place-partition partition-check \
+    equiv-partition early-partition early-top-synth

@@ -89,3 +89,6 @@ name = "*"
 modes = ["shift"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
+
+[decks]
+extra_rules = false

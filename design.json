@@ -115,7 +115,7 @@
       "+test=restart +outputs=5",
       "+test=restart +outputs=a",
       "+test=resets",
-      "+test=reset_min",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+8",
       "+test=act_change",
       "+test=link_loss",
       "+test=bank_swap",

@@ -107,9 +107,10 @@ module pixel_settings (
   end
 
   // loaded set
+  // the gates stay open in reset, so the gated flops clear from any start state in simulation as well
   clock_gate u_load_gate (
     .clk         (clk),
-    .enable      (load_strobe),
+    .enable      (load_strobe | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (load_clk)
   );
@@ -181,7 +182,7 @@ module pixel_settings (
   // derived set, one cycle after the load
   clock_gate u_derive_gate (
     .clk         (clk),
-    .enable      (derive_strobe),
+    .enable      (derive_strobe | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (derive_clk)
   );

@@ -4,7 +4,7 @@ TOP_SETTINGS := flow/top/design.tcl flow/common/kit.tcl
 TOP_THREADS := 8
 
 VIEW_DIR := build/views
-PARTITION_DB := build/scaler_partition/placed.odb
+PARTITION_DB := build/scaler_partition/final.odb
 PARTITION_LEF := $(VIEW_DIR)/scaler_partition.lef
 PARTITION_LIBS := $(foreach corner,slow typ fast,$(VIEW_DIR)/scaler_partition_$(corner).lib)
 ABSTRACT_INPUTS := $(PARTITION_DB) flow/partition/abstract.tcl flow/partition/design.tcl flow/common/kit.tcl
@@ -12,11 +12,11 @@ ABSTRACT_INPUTS := $(PARTITION_DB) flow/partition/abstract.tcl flow/partition/de
 # partition abstract and timing views, one corner a session
 $(PARTITION_LEF): $(ABSTRACT_INPUTS)
 	@mkdir -p $(VIEW_DIR)
-	ABSTRACT_VIEW=lef $(PNR) -threads $(TOP_THREADS) -log $(VIEW_DIR)/abstract_lef.log -exit flow/partition/abstract.tcl
+	ABSTRACT_VIEW=lef PARTITION_DB=$(PARTITION_DB) $(PNR) -threads $(TOP_THREADS) -log $(VIEW_DIR)/abstract_lef.log -exit flow/partition/abstract.tcl
 
 $(VIEW_DIR)/scaler_partition_%.lib: $(ABSTRACT_INPUTS) constraints/scaler_partition.func.sdc
 	@mkdir -p $(VIEW_DIR)
-	ABSTRACT_VIEW=$* $(PNR) -threads $(TOP_THREADS) -log $(VIEW_DIR)/abstract_$*.log -exit flow/partition/abstract.tcl
+	ABSTRACT_VIEW=$* PARTITION_DB=$(PARTITION_DB) $(PNR) -threads $(TOP_THREADS) -log $(VIEW_DIR)/abstract_$*.log -exit flow/partition/abstract.tcl
 
 # floorplan, power grid, scan and placement of the top
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_SDC) $(PARTITION_LEF) $(VIEW_DIR)/scaler_partition_slow.lib \
@@ -33,15 +33,121 @@ $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/pdn.odb $(TOP_SDC) $(VIEW_DIR)/scaler_part
 $(TOP_BUILD)/placed.def $(TOP_BUILD)/placed.v $(TOP_BUILD)/scan_chains.txt: $(TOP_BUILD)/placed.odb
 	@test -f $@
 
-$(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def $(PARTITION_LEF) flow/top/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_BUILD)/placed.def PICTURE_PARTITION_LEF=$(PARTITION_LEF) \
-	  PICTURE_PNG=$@ openroad -no_splash -exit flow/top/picture.tcl
+# clock trees, routing and the final database
+TOP_TIMING := $(TOP_SDC) $(PARTITION_LIBS) flow/top/corners.tcl flow/top/clock_tree.tcl
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.odb $(TOP_TIMING) $(TOP_SETTINGS) flow/top/cts.tcl
+	$(PNR) -threads $(TOP_THREADS) -log $(TOP_BUILD)/cts.log -exit flow/top/cts.tcl
+
+$(TOP_BUILD)/groute.odb: $(TOP_BUILD)/cts.odb $(TOP_TIMING) $(TOP_SETTINGS) flow/top/groute.tcl
+	$(PNR) -threads $(TOP_THREADS) -log $(TOP_BUILD)/groute.log -exit flow/top/groute.tcl
+
+$(TOP_BUILD)/routed.odb: $(TOP_BUILD)/groute.odb $(TOP_TIMING) $(TOP_SETTINGS) flow/top/route.tcl
+	$(PNR) -threads $(TOP_THREADS) -log $(TOP_BUILD)/route.log -exit flow/top/route.tcl
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/routed.odb $(TOP_TIMING) $(TOP_SETTINGS) flow/top/finish.tcl
+	$(PNR) -threads $(TOP_THREADS) -log $(TOP_BUILD)/finish.log -exit flow/top/finish.tcl
+
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb
+	@test -f $@
+
+# layout of the top with the partition's routed GDS in each copy, and the
+# kit's cells and SRAMs, read with the LEF files that the databases used
+TOP_LEFS := $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(foreach sram,$(PARTITION_SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(sram).lef) $(PARTITION_LEF)
+TOP_CELL_GDS := $(PARTITION_CELL_GDS) $(PARTITION_BUILD)/final.gds
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(PARTITION_BUILD)/final.gds flow/top/stream_gds.py
+	klayout -b -r flow/top/stream_gds.py -rd design=shelduck_scl -rd block_name=scaler_partition \
+	  -rd source_def=$< -rd target_gds=$@ -rd lef_files="$(abspath $(TOP_LEFS))" -rd cell_layouts="$(abspath $(TOP_CELL_GDS))" \
+	  > $(TOP_BUILD)/gds.log 2>&1 || { tail -n 20 $(TOP_BUILD)/gds.log; exit 1; }
+	@cat $(TOP_BUILD)/gds.log
+
+$(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def $(PARTITION_LEF) $(TOP_SETTINGS) flow/top/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_BUILD)/placed.def PICTURE_PNG=$@ \
+	  openroad -no_splash -exit flow/top/picture.tcl
+
+# The die is about twice as tall as wide, so 390 px of width give a
+# picture about 800 px high.
+$(TOP_BUILD)/routed.png: $(TOP_BUILD)/final.def $(PARTITION_LEF) $(TOP_SETTINGS) flow/top/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=390 \
+	  openroad -no_splash -exit flow/top/picture.tcl
 
 .PHONY: partition-abstract top-floorplan top-pdn top-place top-picture
+.PHONY: top-cts top-groute top-route top-final top-gds top-routed-picture
 partition-abstract: $(PARTITION_LEF) $(PARTITION_LIBS)
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-pdn: $(TOP_BUILD)/pdn.odb
 top-place: $(TOP_BUILD)/placed.odb
+top-cts: $(TOP_BUILD)/cts.odb
+top-groute: $(TOP_BUILD)/groute.odb
+top-route: $(TOP_BUILD)/routed.odb
+top-final: $(TOP_BUILD)/final.odb
+top-gds: $(TOP_BUILD)/final.gds
 
 top-picture: $(TOP_BUILD)/placed.png
 	cp $< doc/images/shelduck_scl_placed.png
+
+top-routed-picture: $(TOP_BUILD)/routed.png
+	mkdir -p doc/images
+	cp $< doc/images/shelduck_scl_routed.png
+
+# flat measurements across both levels
+# The partition's netlist and parasitics stand in every copy, so paths and
+# clock arrivals are timed through the partitions' own gates and wires.
+FLAT_DIR := build/flat
+FLAT_THREADS := 4
+FLAT_SPEFS := $(FLAT_DIR)/shelduck_scl.spef $(FLAT_DIR)/scaler_partition.spef
+FLAT_INPUTS := $(TOP_BUILD)/final.v $(PARTITION_BUILD)/final.v $(FLAT_SPEFS)
+FLAT_ENV := FLAT_TOP_NETLIST=$(TOP_BUILD)/final.v FLAT_PARTITION_NETLIST=$(PARTITION_BUILD)/final.v \
+  FLAT_TOP_SPEF=$(FLAT_DIR)/shelduck_scl.spef FLAT_PARTITION_SPEF=$(FLAT_DIR)/scaler_partition.spef
+
+$(FLAT_DIR)/shelduck_scl.spef: $(TOP_BUILD)/final.odb scripts/write_spef.tcl
+	@mkdir -p $(FLAT_DIR)
+	SPEF_DB=$< SPEF_OUT=$@ $(PNR) -threads $(FLAT_THREADS) -log $(FLAT_DIR)/spef_top.log -exit scripts/write_spef.tcl > /dev/null
+
+$(FLAT_DIR)/scaler_partition.spef: $(PARTITION_BUILD)/final.odb scripts/write_spef.tcl
+	@mkdir -p $(FLAT_DIR)
+	SPEF_DB=$< SPEF_OUT=$@ $(PNR) -threads $(FLAT_THREADS) -log $(FLAT_DIR)/spef_partition.log -exit scripts/write_spef.tcl > /dev/null
+
+# A tighter figure on the command line shows a check fail, for example
+# FLAT_SLACK_LIMIT=0.5, SKEW_LIMIT=0.1 or TOP_UTILIZATION_LIMIT=20.
+FLAT_SLACK_LIMIT ?= 0.0
+SKEW_LIMIT ?= 0.6
+PARTITION_UTILIZATION_LIMIT ?= 60.0
+TOP_UTILIZATION_LIMIT ?= 58.0
+
+.PHONY: flat-timing flat-clocks utilization
+flat-timing: $(FLAT_INPUTS) scripts/flat_timing.tcl
+	@status=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	  log=$(FLAT_DIR)/timing_$${mode}_$${corner}.log; \
+	  $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SLACK_LIMIT=$(FLAT_SLACK_LIMIT) \
+	    FLAT_REPORT=$(FLAT_DIR)/timing_$${mode}_$${corner}.rpt \
+	    $(PNR) -threads $(FLAT_THREADS) -log $$log -exit scripts/flat_timing.tcl > /dev/null 2>&1 || status=1; \
+	  grep -E '^(flat |Error)' $$log || { echo "flat timing $$mode $$corner: no result, see $$log"; status=1; }; \
+	done; done; \
+	exit $$status
+
+flat-clocks: $(FLAT_INPUTS) scripts/clock_figures.tcl
+	@status=0; \
+	for corner in slow fast; do \
+	  log=$(FLAT_DIR)/clocks_$$corner.log; \
+	  $(FLAT_ENV) FLAT_CORNER=$$corner SKEW_LIMIT=$(SKEW_LIMIT) \
+	    $(PNR) -threads $(FLAT_THREADS) -log $$log -exit scripts/clock_figures.tcl > /dev/null 2>&1 || status=1; \
+	  grep -E '^(clock |  u_|  strip|Error)' $$log || { echo "clock figures $$corner: no result, see $$log"; status=1; }; \
+	done; \
+	exit $$status
+
+utilization: $(TOP_BUILD)/final.odb $(PARTITION_BUILD)/final.odb scripts/utilization.tcl
+	@status=0; \
+	for level in partition top; do \
+	  if [ $$level = top ]; then db=$(TOP_BUILD)/final.odb; limit=$(TOP_UTILIZATION_LIMIT); \
+	  else db=$(PARTITION_BUILD)/final.odb; limit=$(PARTITION_UTILIZATION_LIMIT); fi; \
+	  log=$(FLAT_DIR)/utilization_$$level.log; \
+	  mkdir -p $(FLAT_DIR); \
+	  UTIL_LEVEL=$$level UTIL_DB=$$db UTIL_LIMIT=$$limit \
+	    $(PNR) -threads $(FLAT_THREADS) -log $$log -exit scripts/utilization.tcl > /dev/null 2>&1 || status=1; \
+	  grep -E '^(partition|top|utilization|Error)' $$log || { echo "utilization $$level: no result, see $$log"; status=1; }; \
+	done; \
+	exit $$status

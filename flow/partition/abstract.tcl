@@ -4,7 +4,19 @@ set view $::env(ABSTRACT_VIEW)
 set view_dir build/views
 file mkdir $view_dir
 
-read_db $build_dir/placed.odb
+read_db $::env(PARTITION_DB)
+
+# A routed database carries its clock trees and wires, so the views then
+# hold the trees' latencies and extracted delays, which the top balances
+# its own tree against.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+puts "partition database [expr {$routed ? "routed" : "placed"}]"
 
 # physical abstract
 # Every layer that the partition uses is blocked over its whole outline, so
@@ -45,9 +57,16 @@ foreach line [split [read $sdc_in] \n] {
 }
 close $sdc_in
 close $sdc_out
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_sdc $view_sdc
 
 source $kit_platform/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules -for_timing
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design}_$view -cell_name $design $view_dir/${design}_$view.lib

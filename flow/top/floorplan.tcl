@@ -55,7 +55,12 @@ set channel_x [round_up 20.0 $site_width]
 set channel_y [round_up 20.0 $row_height]
 set core_height [expr {4 * $partition_height + 3 * $channel_y}]
 set strip_width [round_up [expr {$cell_area / $utilization / $core_height}] $site_width]
-set core_width [expr {$strip_width + $channel_x + $partition_width}]
+# A column of rows east of the partitions holds the buffers of the east
+# ports, so that each port meets its partition pin through a buffer of its
+# own, a few microns from both.
+set east_gap [round_up 3.0 $site_width]
+set east_width [round_up 15.0 $site_width]
+set core_width [expr {$strip_width + $channel_x + $partition_width + $east_gap + $east_width}]
 set margin_x [expr {16 * $site_width}]
 set margin_y [expr {2 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -105,6 +110,21 @@ foreach row [$block getRows] {
   }
 }
 puts "[llength [$block getRows]] rows in the strip"
+
+# east column, row for row beside the strip's rows, kept free of cells
+# until the port buffers are placed
+set east_left [expr {$partition_x + $partition_width + $east_gap}]
+set east_sites [expr {int(round($east_width / $site_width))}]
+set east_rows 0
+foreach row [$block getRows] {
+  set site [$row getSite]
+  odb::dbRow_create $block east_row_$east_rows $site [expr {round($east_left * $dbu)}] [[$row getBBox] yMin] \
+    [$row getOrient] HORIZONTAL $east_sites [$site getWidth]
+  incr east_rows
+}
+odb::dbBlockage_create $block [expr {round($east_left * $dbu)}] [expr {round($margin_y * $dbu)}] \
+  [expr {round(($east_left + $east_width) * $dbu)}] [expr {round(($margin_y + $core_height) * $dbu)}]
+puts [format "%d rows in the east column from %.2f um, %.2f um wide" $east_rows $east_left $east_width]
 
 # pins
 proc port_bits {base} {

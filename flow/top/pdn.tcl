@@ -33,14 +33,24 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # partitions, whose abstracts block every layer below TopMetal2.
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
-set strip_right 0.0
-foreach row [$block getRows] {
-  set strip_right [expr {max($strip_right, [[$row getBBox] xMax] / double($dbu))}]
-}
 set partition_left Inf
+set partition_right 0.0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set partition_left [expr {min($partition_left, [[$inst getBBox] xMin] / double($dbu))}]
+    set partition_right [expr {max($partition_right, [[$inst getBBox] xMax] / double($dbu))}]
+  }
+}
+set strip_right 0.0
+set east_left Inf
+set east_right 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] / double($dbu) < $partition_left} {
+    set strip_right [expr {max($strip_right, [$box xMax] / double($dbu))}]
+  } else {
+    set east_left [expr {min($east_left, [$box xMin] / double($dbu))}]
+    set east_right [expr {max($east_right, [$box xMax] / double($dbu))}]
   }
 }
 set stripe_width 5.0
@@ -57,6 +67,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $stripe_width -pitch $stripe_pitch \
   -spacing [expr {$stripe_pitch / 2 - $stripe_width}] -offset $stripe_offset -number_of_straps $stripe_count
+# One VDD and one VSS stripe over the east column join its rails to the
+# TopMetal2 straps.
+set column_stripe 4.0
+set column_spacing [expr {$east_right - $east_left - 2 * $column_stripe - 3.0}]
+add_pdn_stripe -grid core -layer TopMetal1 -width $column_stripe -pitch $stripe_pitch -spacing $column_spacing \
+  -offset [expr {$east_left + 1.5 - $core_left}] -number_of_straps 1
 add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 100.0 -spacing 40.0 -offset 40.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

@@ -1,6 +1,10 @@
-set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $::env(PICTURE_PARTITION_LEF)
+source flow/top/design.tcl
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
 read_def $::env(PICTURE_DEF)
-save_image -width 2000 $::env(PICTURE_PNG)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 2000}]
+save_image -width $width -display_option {Misc/Instances/Pins false} -display_option {Layers/TopMetal1 false} \
+  -display_option {Layers/TopMetal2 false} $::env(PICTURE_PNG)

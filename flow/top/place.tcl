@@ -59,9 +59,18 @@ foreach unit [lsort [dict keys $units]] {
 }
 
 # strip utilization
+set partition_left Inf
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set partition_left [expr {min($partition_left, [[$inst getBBox] xMin])}]
+  }
+}
 set row_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
+  if {[$box xMax] > $partition_left} {
+    continue
+  }
   set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
 }
 set cell_area 0.0

@@ -1,0 +1,65 @@
+Runs
+====
+
+Each row is one run that decided something. The records beside this file give the report lines, the diagnosis and the fix. Slacks are the worst over the clocks of the level at the slow corner unless noted. Before the clock tree they use ideal clocks and estimated wires and are estimates. Sign-off figures are marked as such.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 10 8 10 10 8 22
+
+   * - Run (record)
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - first synthesis, partition at TAPS 4 (synthesis)
+     - synthesis
+     - -0.56 (cclk)
+     - 
+     - 
+     - 
+     - 
+     - 1,412,334 um2 with macros, 24,693 cells
+   * - first synthesis, top (synthesis)
+     - synthesis
+     - +0.38 (lclk)
+     - 
+     - 
+     - 
+     - 
+     - 389,178 um2, 19,265 cells
+   * - partition placement, TAPS 4 (partition_place)
+     - detailed placement
+     - +2.312 (cclk)
+     - 0
+     - 
+     - 1 track at a probe global route
+     - 
+     - core 2,136.48 x 1,251.18 um, 56.7%
+   * - top placement, strip at 58% (top_place)
+     - global route probe, failed
+     - -0.190 (lclk)
+     - 
+     - 
+     - Metal2 173.8%
+     - 
+     - strip 157.44 um wide
+   * - top placement, strip at 30% (top_place)
+     - detailed placement
+     - +1.720 (lclk); -2.607 (cclk, scan port constraints)
+     - -116.74
+     - 
+     - none over 100%
+     - 
+     - die 2,491.20 x 5,148.36 um, strip 32.3%
+   * - partition route, TAPS 3 (partition_route)
+     - GDS
+     - +2.659 (sign-off)
+     - 0
+     - +0.074 (sign-off)
+     - 0
+     - 0 router markers; KLayout DRC and LVS pass
+     - cells 560,910 um2, core 1,768,600 um2

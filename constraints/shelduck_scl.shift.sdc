@@ -167,5 +167,9 @@ if {[info exists flat_timing] && $flat_timing} {
     set_max_delay 10.0 -ignore_clock_latency -from [get_clocks pclk$output] -to [get_clocks cclk]
     # no hold check between asynchronous clocks
     set_false_path -hold -from [get_clocks pclk$output] -to [get_clocks cclk]
+    # prstN_n also reaches the PIXEL_RESET synchronizer on cclk: port budget plus the crossing bound
+    set_max_delay 20.0 -ignore_clock_latency -from [get_ports prst${output}_n] -to [get_clocks cclk]
+    # no hold check on a crossing into a synchronizer
+    set_false_path -hold -from [get_ports prst${output}_n] -to [get_clocks cclk]
   }
 }

@@ -139,7 +139,15 @@ module reg_port (
   logic [2:0] table_entry;
 
   assign arm_state = arm_pending | arm_request | echo_sync;
-  assign table_entry = (table_index == 6'd0) ? 3'b000 : pending_table[3*(table_index-6'd1) +: 3];
+  // entry i of the pending table is slot i + 1, slot 0 reads 0
+  always_comb begin
+    table_entry = 3'b000;
+    for (int slot = 1; slot < 64; slot++) begin
+      if (table_index == 6'(slot)) begin
+        table_entry = pending_table[3*(slot-1) +: 3];
+      end
+    end
+  end
 
   logic [31:0] top_rdata;
 
@@ -238,8 +246,10 @@ module reg_port (
         overflow_flag <= 1'b0;
       end
 
-      if (top_write && table_hit && table_index != 6'd0 && !arm_state) begin
-        pending_table[3*(table_index-6'd1) +: 3] <= wdata_q[2:0];
+      for (int slot = 1; slot < 64; slot++) begin
+        if (top_write && table_hit && table_index == 6'(slot) && !arm_state) begin
+          pending_table[3*(slot-1) +: 3] <= wdata_q[2:0];
+        end
       end
     end
   end

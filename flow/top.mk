@@ -114,6 +114,10 @@ $(FLAT_DIR)/scaler_partition.spef: $(PARTITION_BUILD)/final.odb scripts/write_sp
 # FLAT_SLACK_LIMIT=0.5, SKEW_LIMIT=0.1 or TOP_UTILIZATION_LIMIT=20.
 FLAT_SLACK_LIMIT ?= 0.0
 SKEW_LIMIT ?= 0.6
+# Utilization is held below a ceiling, not at the starting figures. The
+# partition starts at 53% and grows with its trees, hold and port buffers, so
+# it gets the 60% bound of the floorplan check. The strip starts at 30% since
+# it was widened for routing, and must stay below its specified 58%.
 PARTITION_UTILIZATION_LIMIT ?= 60.0
 TOP_UTILIZATION_LIMIT ?= 58.0
 

@@ -8,7 +8,7 @@ The flow's own figures use the slow corner (cells 1.08 V 125 C, SRAMs slow) and 
 Clock trees
 -----------
 
-The two SRAM clock pins of each coefficient macro and the write clock of each line buffer belong to cclk, and the three line-buffer read clocks to pclk. In a first build with the SRAM pins among the sinks, they got leaf buffers of their own, arrived 0.2 to 0.3 ns before the latest registers and raised the skew of the cclk tree from 57 to 214 ps. They are now taken off the clock nets for the tree build and then joined to the register leaf net that passes nearest, with room for one more load. Nine of the ten pins are 29 to 126 um from that leaf, and the write clock of ``u_line_buffer2`` is 395 um away, because few cclk registers stand under the east line buffer. After routing every SRAM clock pin arrives 0.03 to 0.09 ns after the mean of its clock's registers (slow corner, mean 1.371 ns on cclk and 1.298 ns on pclk).
+The two SRAM clock pins of each coefficient macro and the write clock of each line buffer belong to cclk, and the three line-buffer read clocks to pclk. In a first build with the SRAM pins among the sinks, they got leaf buffers of their own, arrived 0.2 to 0.3 ns before the latest registers and raised the skew of the cclk tree from 57 to 214 ps. They are therefore taken off the clock nets for the tree build and hung on the register tree afterwards. In this run each pin was joined to the register leaf net that passed nearest with room for one more load. That join later put three pins 0.6 ns ahead of the registers and was replaced, as described under SRAM clock pins below.
 
 Leaves drive 8 sinks at most, the skew bound is 0.3 ns, and the 174 trunk nets (122 on cclk, 52 on pclk), which drive tree buffers alone, carry a rule of double width and spacing. The trees hold 898 buffers on cclk and 334 on pclk.
 
@@ -83,6 +83,79 @@ Insertion here runs from the earliest early arrival to the latest late one over 
      - 0.106
 
 ``scan_en`` reaches every scan flop through a buffer tree of 20 levels with a largest fanout of 8.
+
+SRAM clock pins
+---------------
+
+The flat clock figures of the top missed the cclk skew at the slow corner, 0.770 ns against the limit of 0.6 ns. The write clock of ``u_line_buffer0`` and both clocks of each coefficient macro arrived at 2.152 to 2.200 ns in the four partition copies, against 2.620 to 2.905 ns for the partitions' registers. The partition timed alone showed the same. An earlier version of this record said that every SRAM clock pin arrives 0.03 to 0.09 ns after the mean of its clock's registers. That was measured on the layout of the run above and was not measured again when the partition was synthesized and routed anew. In the new tree the builder had filled 333 of the 336 cclk leaf nets to the fanout limit of 8, so the join found room only on a few nets far from the pins (402 to 1,332 um). Three pins went onto ``clknet_leaf_1_cclk``, which the join took for a leaf because it drives a clock gate, although it also drives a tree buffer and sits high in the tree:
+
+.. code-block:: none
+
+   u_line_buffer0.u_macro/A_CLK net clknet_leaf_1_cclk arrival 0.853436 loads ... sg13g2_buf_8 sg13g2_slgcp_1
+   u_line_buffer1.u_macro/A_CLK net clknet_leaf_139_cclk arrival 1.521972 loads ... sg13g2_sdfrbpq_1
+
+The write clock of ``u_line_buffer2`` went onto a leaf 1,332 um away, and that wire also failed the sign-off clock slew (``slew/func/typ_1p20V_25C: 168.94 ps (at most 150)``, 7 registers on ``clknet_leaf_140_cclk``).
+
+Each SRAM clock pin now gets a buffer of its own (``sram_clock_cclk_N``, ``sram_clock_pclk_N``). It copies the buffer of a register leaf, is driven by that leaf's parent net and stands beside it, so the pin sees the same tree down to the last stage. The leaf is the nearest one whose loads are all registers, whose mean arrival lies within a quarter of the registers' spread of their mean, and whose parent drives fewer than 8 loads. The wires to the pins run 111 to 509 um. The buffer then takes the size, from the leaf buffer's own up, that brings its pin nearest the registers' mean, counted in shares of their spread at both corners, whichever is larger. Four buffers became ``sg13g2_buf_8`` or ``sg13g2_buf_16``. The clock tree stage stops if an SRAM clock pin arrives outside the spread of its clock's registers after the tree or after repair, late at the slow corner and early at the fast one, and the finishing stage checks the same on extracted wires.
+
+A first version sized the buffers by the slow corner alone. It met the check there, but in the flat figures the SRAM pins of ``u_partition1`` arrived at 1.135 ns at the fast corner, 5 ps ahead of the earliest cclk register (1.140 ns), so both corners are now counted. The flat figures of the final layout still put one write clock per copy 0.5 ps ahead of the earliest register at the fast corner (Top clock trees and routing, Flat clock figures), because they take the midpoint of early and late arrival where the partition's check takes the early one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition alone, routed
+     - Before (ns)
+     - After (ns)
+   * - cclk registers, late at the slow corner
+     - 
+     - 1.366 to 1.479, mean 1.409
+   * - ``u_line_buffer0`` write clock and coefficient A clocks, same
+     - 0.853 to 0.871
+     - 1.378 to 1.415
+   * - other cclk SRAM pins, same
+     - 1.514 to 1.616
+     - 1.383 to 1.420
+   * - cclk registers and SRAM pins, early at the fast corner
+     - 
+     - 0.501 to 0.556 and 0.512 to 0.530
+   * - pclk registers, late at the slow corner
+     - 
+     - 1.121 to 1.264, mean 1.156
+   * - line-buffer read clocks, same
+     - 1.219 to 1.288
+     - 1.186 to 1.247
+   * - pclk registers and SRAM pins, early at the fast corner
+     - 
+     - 0.411 to 0.470 and 0.443 to 0.465
+   * - cclk insertion and skew, slow (earliest early to latest late)
+     - 0.744 to 1.616, 0.872
+     - 1.151 to 1.479, 0.328
+   * - cclk insertion and skew, fast
+     - 0.328 to 0.708, 0.380
+     - 0.501 to 0.642, 0.141
+   * - pclk insertion and skew, slow
+     - 0.964 to 1.288, 0.324
+     - 0.962 to 1.264, 0.302
+   * - pclk insertion and skew, fast
+     - 0.412 to 0.540, 0.128
+     - 0.411 to 0.530, 0.119
+   * - setup and hold WNS, cclk slow
+     - 2.992, 0.293
+     - 3.379, 0.169
+   * - setup and hold WNS, cclk fast
+     - 4.140, 0.080
+     - 4.263, 0.076
+   * - setup and hold WNS, pclk slow
+     - 3.489, 0.332
+     - 3.572, 0.282
+   * - setup and hold WNS, pclk fast
+     - 5.223, 0.102
+     - 5.266, 0.085
+   * - hold buffers, tree and guides
+     - 512 and 102
+     - 307 and 127
+
+The SRAM clocks of the early branch now arrive about 0.55 ns later, so hold into those macros is harder and setup out of them easier. Hold is still repaired with a margin of 0.1 ns after the tree and on the guides. On the final layout the worst hold into an SRAM is 0.076 ns at the fast corner (both coefficient macros) by the flow's extraction, and 0.064 ns by sign-off, on ``u_registers.request_wdata[19]`` to ``u_coefficient_bank.u_ram0.u_macro/A_DIN[19]``, which is now the partition's worst hold path. Setup out of the macros has at least 3.38 ns. The routed partition keeps its size (2,151.84 x 1,270.08 um) and routes at 57.6% utilization.
 
 Timing
 ------
@@ -220,6 +293,47 @@ Every input port now gets a buffer at the start of the clock tree stage, and eve
      - 0.074
 
 The worst setup slack fell by 0.58 ns with the Metal2 change, on the register read path named above, and 2.66 ns remain. The shift mode passed too, with at least 6.63 ns of setup slack and 0.074 ns of hold slack, although the flow repairs the functional mode alone.
+
+After the SRAM clock change the same five groups were run on the rebuilt partition (``--out build/signoff/p_phys2``). Before it, the rebuilt partition had failed the clock slew:
+
+.. code-block:: none
+
+   FAIL  clocks       14 of 16 items passed, 106 s
+           fail slew/func/typ_1p20V_25C: 168.94 ps (at most 150), u_rgb_to_ycbcr.g_pixel[1].cr_shifted[0]$_DFFE_PP_/CLK; 7 of 5129 pins over
+   figures: wire_length_um=1.6501e+06 period_ns=10 setup_slack_ns=2.9748 hold_slack_ns=0.085598
+
+and after it:
+
+.. code-block:: none
+
+   PASS  antenna      1 of 1 items passed, 34 s
+   PASS  electrical   19 of 19 items passed, 61 s
+   PASS  slack        42 of 42 items passed, 61 s
+   PASS  clocks       16 of 16 items passed, 120 s
+   PASS  routing      6 of 6 items passed, 120 s
+   figures: wire_length_um=1.6445e+06 period_ns=10 setup_slack_ns=3.4036 hold_slack_ns=0.064208
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Before the change
+     - After
+   * - setup slack, func slow (ns)
+     - 2.975
+     - 3.404
+   * - hold slack, func fast (ns)
+     - 0.086
+     - 0.064
+   * - clock skew (ns)
+     - 0.259
+     - 0.137
+   * - port registers from their mean (ns)
+     - 0.214
+     - 0.103
+   * - largest clock slew, typical (ps)
+     - 168.9 (fail)
+     - 60.5
 
 Stage times
 -----------

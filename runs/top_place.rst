@@ -33,24 +33,33 @@ The partitions are stacked at a pitch of a whole number of rows, so their Metal3
    * - Figure
      - Specification
      - This run
+     - Current layout
    * - partition
      - 2,260 x 1,125 um
      - 2,151.84 x 1,266.30 um
+     - 2,151.84 x 1,270.08 um (routed)
    * - own cell area, synthesized
      - 
      - 389,178 um2
+     - 388,853 um2
    * - own cell area after the scan swap
      - about 370,000 um2
      - 467,431 um2
+     - 467,108 um2
    * - strip
      - 140 x 4,620 um at 58%
      - 303.84 x 5,133.24 um at 30.0%
+     - 302.88 x 5,148.36 um at 30.0%
    * - die
      - about 2,440 x 4,620 um
      - 2,491.20 x 5,148.36 um (12.83 mm2)
+     - 2,508.96 x 5,163.48 um (12.95 mm2)
    * - strip utilization after placement
      - 
      - 32.3%
+     - 32.0% (34.8% routed)
+
+The current layout is the one that the clock tree and routing runs use (Top clock trees and routing). It places the routed partition, which is one row taller than the placed one, and has a column of rows for the east port buffers, and the die is 17.76 um wider and 15.12 um taller than in this run. The top was synthesized again before it, because its inputs had changed.
 
 The die is taller than planned because each partition is 141 um taller than planned. It is wider because the strip holds 5,380 flip-flops against the 3,400 of the estimate and was widened for routing, as described below.
 
@@ -300,4 +309,4 @@ Run times
 Not done
 --------
 
-``signoff run signoff/shelduck_scl.toml --early build/shelduck_scl/placed.def`` failed before its checks, because the configuration names ``design.json`` and the file does not exist yet. The static IR drop of the top's grid, hold, clock trees and detailed routing were not run. The partition views carry ideal clocks until the partition has a clock tree. No script holds the top's floorplan and chains to their targets yet, and the strip utilization of 30% no longer matches the starting 58% of the specification (Floorplan).
+``signoff run signoff/shelduck_scl.toml --early build/shelduck_scl/placed.def`` failed before its checks, because the configuration names ``design.json`` and the file does not exist yet. The static IR drop of the top's grid was not run, and the clock trees and routing are recorded in Top clock trees and routing. No script holds the top's floorplan and chains to their targets yet. The strip starts at 30% in place of the specification's 58% for the routing reason above, and ``make utilization`` holds it below 58%.

@@ -103,3 +103,71 @@ proc report_slack_figures {stage} {
     }
   }
 }
+
+# Rising arrival at a pin, max for the late one and min for the early one.
+# With both corners loaded the timer gives the extremes over them, so max
+# is the slow corner's late arrival and min the fast corner's early one.
+proc clock_arrival {pin side} {
+  set arrival [get_property $pin arrival_${side}_rise]
+  if {![string is double -strict $arrival] || abs($arrival) == Inf} {
+    error "no rising arrival at [get_full_name $pin]"
+  }
+  return $arrival
+}
+
+proc is_sram_pin {pin} {
+  return [expr {[get_property [get_property $pin instance] ref_name] in $::sram_masters}]
+}
+
+# arrivals at the register clock pins of a clock, SRAMs left out, as a dict
+# by the database's pin
+proc register_arrivals {clock side} {
+  set arrivals [dict create]
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[is_sram_pin $pin] || $clock ni [lmap c [get_property $pin clocks] {get_name $c}]} {
+      continue
+    }
+    dict set arrivals [sta::sta_to_db_pin $pin] [clock_arrival $pin $side]
+  }
+  return $arrivals
+}
+
+proc sram_clock_pins {clock} {
+  set pins {}
+  foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {$clock in [lmap c [get_property $pin clocks] {get_name $c}]} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+# Every SRAM clock pin must arrive within the spread of its clock's
+# registers, late at the slow corner and early at the fast one. Returns the
+# number of misses.
+proc check_sram_clock_arrivals {stage} {
+  set misses 0
+  foreach clock {cclk pclk} {
+    foreach {side corner} {max slow min fast} {
+      set arrivals [dict values [register_arrivals $clock $side]]
+      set earliest [tcl::mathfunc::min {*}$arrivals]
+      set latest [tcl::mathfunc::max {*}$arrivals]
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      puts [format "%s %s %s registers: arrival %.3f to %.3f ns, mean %.3f ns" $stage $clock $corner \
+        $earliest $latest $mean]
+      foreach pin [sram_clock_pins $clock] {
+        set arrival [clock_arrival $pin $side]
+        set verdict within
+        if {$arrival < $earliest || $arrival > $latest} {
+          set verdict OUTSIDE
+          incr misses
+        }
+        puts [format "%s %s %s %s: arrival %.3f ns, %+.3f ns from the mean, %s the registers' spread" \
+          $stage $clock $corner [get_full_name $pin] $arrival [expr {$arrival - $mean}] $verdict]
+      }
+    }
+  }
+  return $misses
+}

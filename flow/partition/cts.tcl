@@ -32,9 +32,9 @@ if {$bare_outputs > 0} {
 detailed_placement
 
 # SRAM clock pins
-# The tree builder would give the macros leaf buffers of their own, balanced
-# apart from the registers, so their clock pins leave the tree while it is
-# built and join a register leaf net afterwards.
+# The tree builder would balance the macros apart from the registers, so
+# their clock pins leave the tree while it is built and join the register
+# tree afterwards.
 set sram_clock_pins {}
 foreach port {cclk pclk} {
   set net [[$block findBTerm $port] getNet]
@@ -58,35 +58,151 @@ foreach entry $sram_clock_pins {
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 400 -max_skew 0.3 -apply_ndr none
 
-# SRAM clock pins onto the register leaf that passes nearest
-# A leaf with room for one more load is taken, and distance counts to its
-# nearest pin, since the new branch starts there.
-foreach entry $sram_clock_pins {
-  lassign $entry port iterm
+# The port budgets count from the mean arrival at the registers, which now
+# exists, so the constraints are read again before any repair.
+set ::clock_tree_built 1
+read_sdc $func_sdc
+
+# SRAM clock pins on leaf buffers of their own
+# The builder fills register leaves to the fanout limit, and the nets left
+# with room can sit high in the tree where they drive clock gates, which put
+# three pins 0.6 ns ahead of the registers. Each pin gets a copy of a
+# register leaf's buffer on the same parent net, beside it, so it arrives
+# with that leaf. The leaf is the nearest one whose latency lies within a
+# quarter of the registers' spread of their mean and whose parent has room
+# for one more load.
+detailed_placement
+estimate_parasitics -placement
+set units [$block getDefUnits]
+set sram_buffers {}
+foreach port {cclk pclk} {
+  set arrivals [register_arrivals $port max]
+  set values [dict values $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set window [expr {([tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]) / 4.0}]
+
   lassign [clock_tree_nets $port] trunk leaves
-  lassign [$iterm getAvgXY] - pin_x pin_y
-  set best NULL
-  set best_distance 0
+  set candidates {}
   foreach net $leaves {
-    if {[llength [net_loads $net]] >= 8} {
+    set latencies {}
+    foreach load [net_loads $net] {
+      if {![dict exists $arrivals $load]} {
+        set latencies {}
+        break
+      }
+      lappend latencies [dict get $arrivals $load]
+    }
+    if {[llength $latencies] == 0} {
       continue
     }
-    foreach other [$net getITerms] {
-      lassign [$other getAvgXY] - x y
+    set latency [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    if {abs($latency - $mean) <= $window} {
+      lappend candidates [list $net $latency]
+    }
+  }
+  puts [format "%s: %d register leaves within %.3f ns of the mean arrival %.3f ns" $port \
+    [llength $candidates] $window $mean]
+
+  set index 0
+  foreach entry $sram_clock_pins {
+    lassign $entry pin_port iterm
+    if {$pin_port ne $port} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    set best NULL
+    foreach candidate $candidates {
+      lassign $candidate net latency
+      set driver [[net_driver $net] getInst]
+      set parent NULL
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal]} {
+          set parent [$input getNet]
+        }
+      }
+      if {$parent eq "NULL" || [llength [net_loads $parent]] >= 8} {
+        continue
+      }
+      lassign [$driver getLocation] x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$best eq "NULL" || $distance < $best_distance} {
         set best $net
+        set best_driver $driver
+        set best_parent $parent
+        set best_latency $latency
         set best_distance $distance
       }
     }
+    if {$best eq "NULL"} {
+      error "no register leaf of $port near its mean latency for [[$iterm getInst] getName]"
+    }
+
+    set name sram_clock_${port}_$index
+    incr index
+    set buffer [odb::dbInst_create $block [$best_driver getMaster] $name]
+    set leaf [odb::dbNet_create $block $name]
+    $leaf setSigType CLOCK
+    foreach buffer_pin [$buffer getITerms] {
+      if {[$buffer_pin isInputSignal]} {
+        $buffer_pin connect $best_parent
+      } elseif {[$buffer_pin isOutputSignal]} {
+        $buffer_pin connect $leaf
+      }
+    }
+    $iterm connect $leaf
+    lappend sram_buffers [list $port $buffer $iterm]
+    $buffer setLocation {*}[$best_driver getLocation]
+    $buffer setOrient [$best_driver getOrient]
+    $buffer setPlacementStatus PLACED
+    puts [format "%s/%s on %s, beside %s on %s (leaf at %.3f ns), %.1f um away" \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name [$best_driver getName] \
+      [$best_parent getName] $best_latency [expr {double($best_distance) / $units}]]
   }
-  if {$best eq "NULL"} {
-    error "no leaf net of $port with room for [[$iterm getInst] getName]"
-  }
-  $iterm connect $best
-  puts [format "%s/%s on %s, %.1f um from its nearest pin" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / [$block getDefUnits]}]]
 }
+detailed_placement
+
+# A long wire to the pin makes it late, so each buffer takes the size, from
+# the leaf's own up, that brings its pin nearest the registers' mean. The
+# offset counts in shares of the registers' spread, at the slow corner and
+# at the fast one, whichever is larger.
+set buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+estimate_parasitics -placement
+foreach port {cclk pclk} {
+  set register_figures {}
+  foreach side {max min} {
+    set values [dict values [register_arrivals $port $side]]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+    lappend register_figures $side $mean $spread
+  }
+  foreach entry $sram_buffers {
+    lassign $entry buffer_port buffer iterm
+    if {$buffer_port ne $port} {
+      continue
+    }
+    set pin [sta::db_to_sta_pin $iterm]
+    set first [lsearch $buffer_sizes [[$buffer getMaster] getName]]
+    if {$first < 0} {
+      continue
+    }
+    set best_size ""
+    foreach size [lrange $buffer_sizes $first end] {
+      $buffer swapMaster [[ord::get_db] findMaster $size]
+      set offset 0.0
+      foreach {side mean spread} $register_figures {
+        set offset [expr {max($offset, abs([clock_arrival $pin $side] - $mean) / $spread)}]
+      }
+      if {$best_size eq "" || $offset < $best_offset} {
+        set best_size $size
+        set best_offset $offset
+      }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $best_size]
+    puts [format "%s: %s, %.2f of the registers' spread from their mean at %s" [$buffer getName] \
+      $best_size $best_offset [[$iterm getInst] getName]]
+  }
+}
+detailed_placement
 
 # trunk rule
 # Every net of the tree that drives only tree buffers gets double width and
@@ -100,13 +216,12 @@ foreach port {cclk pclk} {
   puts "$port: [llength $trunk] trunk nets with the double rule, [llength $leaves] leaf nets"
 }
 
-# The port budgets count from the mean arrival at the registers, which now
-# exists, so the constraints are read again before any repair.
-set ::clock_tree_built 1
-read_sdc $func_sdc
 estimate_parasitics -placement
 report_clock_figures tree
 report_slack_figures tree
+if {[check_sram_clock_arrivals tree] > 0} {
+  error "SRAM clock pins arrive outside the registers' spread after the tree"
+}
 
 # repair
 # Hold is padded to 0.1 ns, because the SRAMs' hold times rise with the slew
@@ -148,6 +263,7 @@ if {$scan_fanout > 8} {
 estimate_parasitics -placement
 report_clock_figures repaired
 report_slack_figures repaired
+set sram_misses [check_sram_clock_arrivals repaired]
 report_clock_skew -digits 3 > $build_dir/cts_skew.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $build_dir/cts_setup.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 > $build_dir/cts_hold.rpt
@@ -155,3 +271,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_di
 report_cts -out_file $build_dir/cts.rpt
 
 write_db $build_dir/cts.odb
+if {$sram_misses > 0} {
+  error "SRAM clock pins arrive outside the registers' spread after repair"
+}

@@ -28,6 +28,7 @@ write_verilog $build_dir/final.v
 extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules -for_timing
 report_clock_figures routed
 report_slack_figures routed
+set sram_misses [check_sram_clock_arrivals routed]
 report_clock_skew -digits 3 > $build_dir/final_skew.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $build_dir/final_setup.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 > $build_dir/final_hold.rpt
@@ -37,4 +38,7 @@ report_design_area
 
 if {$antenna_nets > 0} {
   error "$antenna_nets nets break the antenna rules, see $build_dir/antenna.rpt"
+}
+if {$sram_misses > 0} {
+  error "$sram_misses SRAM clock pins arrive outside the registers' spread after routing"
 }

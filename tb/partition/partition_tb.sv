@@ -217,6 +217,16 @@ module partition_tb;
     .vstep          (vstep)
   );
 
+  // DE leaves the port exactly 11 pclk cycles after the raster counter makes it
+  latency_checker #(
+    .LATENCY (11)
+  ) u_latency_checker (
+    .pclk        (pclk),
+    .pixel_reset (pixel_reset),
+    .raster_de   (dut.u_pixel_side.raster_de),
+    .out_de      (out_de)
+  );
+
   write_count_checker u_write_count_checker (
     .pclk             (pclk),
     .crst_n           (crst_n),

@@ -10,7 +10,24 @@ The specification is in `doc/` (reStructuredText): `specification.rst` (the plan
 
 Figures are from commit STATUS_COMMIT unless a row says otherwise, and from the runs named (records in `runs/`). Slow corner is 1.08 V, 125 C with 5% OCV; hold also at the fast corner.
 
-STATUS_TABLE
+| Target (specification) | Limit | Measured | Run |
+|---|---|---|---|
+| core clock cclk, slow corner with OCV | 10.0 ns | partition setup slack +3.404 ns, top +0.376 ns (sign-off); flat +2.180 ns | partition and top route, flat timing |
+| pixel clocks pclk0 to pclk3 | 12.5 ns | met (sign-off slack check passes at both levels) | partition route |
+| link clock lclk | 7.407 ns | met (sign-off), flat setup included above | top route |
+| hold, fast corner | 0 ns with 50 ps uncertainty | partition +0.064 ns, top +0.059 ns (sign-off); flat +0.016 ns | partition and top route, flat timing |
+| recovery and removal, both modes, both corners | met | flat: func slow 3.763 / 0.622 ns, shift slow 0.552 / 0.884 ns, fast corners met | flat timing |
+| skew within each domain, SRAM clock pins counted | 0.6 ns | cclk 0.176, pclk 0.153, lclk 0.161 ns (slow, flat) | flat clocks |
+| insertion from the block port | cclk 5.1, pclk 4.6, lclk 2.7 ns | cclk 2.951, pclk 1.345, lclk 1.767 ns (slow, flat) | flat clocks |
+| output pixels per DE cycle, workload | at least 2.0 | 2.0 | top testbench, `+test=workload` |
+| pixel errors on running outputs, stop and restart | 0 | 0 | top testbench, restart runs |
+| source frames to a correct restarted frame | at most 3 | 1 | top testbench, restart runs |
+| DE to east port | at most 12 pclk | 11 pclk, checked every cycle | partition testbench, every run (latency checker, seen to fail when set to 12) |
+| static IR drop, 2.0% partition + 1.0% top | 3% | not run yet | |
+| utilization, partition / strip (starting) | 53% / 58% | 52.8% start, 57.6% routed / 30% start, 34.8% routed (strip widened for routing) | partition and top placement |
+| placed cells (estimate) | about 88,000 | 150,667 (4 x 30,947 + 26,879) at TAPS 3 | utilization |
+| locked cell ceilings | 36,000 partition, 32,000 top | 24,592 and 19,269 synthesized | synthesis |
+
 
 ## Status
 

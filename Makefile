@@ -100,3 +100,39 @@ signoff-bench:
 .PHONY: ci
 ci: model-test partition-bench signoff-bench synth-partition synth-top place-partition partition-check \
     equiv-partition early-partition early-top-synth
+
+# hand-off views of both levels
+HANDOFF_DIR := build/views/handoff
+TOP_VIEW_INPUTS := $(TOP_DIR)/final.odb $(PARTITION_LIBS) flow/top/abstract.tcl flow/top/design.tcl flow/common/kit.tcl
+
+build/views/shelduck_scl.lef: $(TOP_VIEW_INPUTS)
+	ABSTRACT_VIEW=lef $(PNR) -threads $(PNR_THREADS) -log build/views/top_abstract_lef.log -exit flow/top/abstract.tcl
+
+build/views/shelduck_scl_%.lib: $(TOP_VIEW_INPUTS) constraints/shelduck_scl.func.sdc
+	ABSTRACT_VIEW=$* $(PNR) -threads $(PNR_THREADS) -log build/views/top_abstract_$*.log -exit flow/top/abstract.tcl
+
+.PHONY: views
+views: $(PARTITION_LEF) $(PARTITION_LIBS) build/views/shelduck_scl.lef \
+    $(foreach corner,slow typ fast,build/views/shelduck_scl_$(corner).lib) \
+    $(PARTITION_DIR)/final.gds $(TOP_DIR)/final.gds $(PARTITION_DIR)/final.v $(TOP_DIR)/final.v $(FLAT_SPEFS)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(PARTITION_DIR)/final.gds $(HANDOFF_DIR)/scaler_partition.gds
+	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/shelduck_scl.gds
+	cp $(PARTITION_DIR)/final.v $(HANDOFF_DIR)/scaler_partition.v
+	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/shelduck_scl.v
+	cp $(FLAT_SPEFS) $(HANDOFF_DIR)/
+	cp $(PARTITION_LEF) $(PARTITION_LIBS) build/views/shelduck_scl.lef build/views/shelduck_scl_*.lib $(HANDOFF_DIR)/
+	cp constraints/*.sdc $(HANDOFF_DIR)/
+	@ls $(HANDOFF_DIR)
+
+# every level from a clean checkout to GDS, the sign-off command at each level, then the project's own checks
+.PHONY: signoff
+signoff: partition-gds top-gds
+	@status=0; \
+	signoff run signoff/scaler_partition.toml || status=1; \
+	signoff run signoff/shelduck_scl.toml || status=1; \
+	for check in scan-shift-partition scan-shift-top reset-x-partition reset-x-top \
+	    flat-timing flat-clocks utilization partition-bench partition-check; do \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
+	done; \
+	exit $$status

@@ -137,9 +137,10 @@ foreach port {cclk pclk} {
       error "no register leaf of $port near its mean latency for [[$iterm getInst] getName]"
     }
 
+    # the buffer and its net get different names, since a netlist reader refuses a cell and a wire of one name
     set name sram_clock_${port}_$index
     incr index
-    set buffer [odb::dbInst_create $block [$best_driver getMaster] $name]
+    set buffer [odb::dbInst_create $block [$best_driver getMaster] ${name}_buffer]
     set leaf [odb::dbNet_create $block $name]
     $leaf setSigType CLOCK
     foreach buffer_pin [$buffer getITerms] {

@@ -63,3 +63,44 @@ Each row is one run that decided something. The records beside this file give th
      - 0
      - 0 router markers; KLayout DRC and LVS pass
      - cells 560,910 um2, core 1,768,600 um2
+   * - partition route, SRAM clocks on own leaf buffers (partition_route)
+     - GDS
+     - +3.404 (sign-off)
+     - 0
+     - +0.064 (sign-off)
+     - 0
+     - 0 router markers
+     - cells 558,800 um2, 57.6%
+   * - top route, first (top_route)
+     - GDS
+     - +1.563 (sign-off, partition views)
+     - 0
+     - +0.086 (sign-off)
+     - 0 short of tracks, tightest 117%
+     - 0 router markers
+     - die 2,508.96 x 5,163.48 um, strip 34.8%
+   * - flat timing and clocks after the SRAM clock fix (top_route)
+     - flat checks
+     - +2.180 (lclk, flat)
+     - 0
+     - +0.016 (flat, fast)
+     - 
+     - 
+     - cclk skew 0.770 to 0.176 ns with SRAM pins
+   * - top route, rebuilt on the fixed partition (top_route)
+     - GDS
+     - +0.376 (sign-off, shift recovery)
+     - 0
+     - +0.059 (sign-off)
+     - 0 short of tracks
+     - 0 router markers
+     - die 2,508.96 x 5,163.48 um
+   * - whole sign-off of the partition (partition_signoff)
+     - sign-off
+     - +3.393 (sign-off)
+     - 0
+     - +0.058 (sign-off)
+     - 0
+     - DRC and LVS pass
+     - 26 checks pass; gatesim and record fail; mutants open
+

@@ -31,7 +31,34 @@ Figures are from commit STATUS_COMMIT unless a row says otherwise, and from the 
 
 ## Status
 
-STATUS_TEXT
+Closed:
+
+* Specification, interface, processing rules and the review table, with both rounds of review cases settled in the specification (`doc/`).
+* Bit-exact reference model and twelve generated test cases (`model/`, `tests/cases/`).
+* Full-size RTL of both levels at `TAPS` = 3, the accepted value nearest the cell estimate (`rtl/`). RTL freeze is declared at commit `5ddfcf8`; later RTL changes need a report, a review or a failing test.
+* Top testbench, ten runs under 40 s in Verilator and passing in Poppy too, and the partition testbench with 32 runs for the review cases (line-buffer port monitor, decoded-count assertions, DE-to-port latency).
+* Constraints of both modes at both levels; sign-off's early checks pass on the placed partition and on the top.
+* Both levels from synthesis to GDS. On the partition the whole sign-off passes 26 checks, among them DRC, LVS, equivalence, crossings, slack in both modes at both corners, clocks, electrical, power (22.8 mW) and static IR drop (`runs/partition_signoff.rst`). On the top, slack, electrical, clocks, routing and antenna pass.
+* The project's own checks pass: flat timing across both levels in both modes at both corners (setup, hold, recovery, removal), skew and insertion with SRAM clock pins, utilization, the scan shift simulation through all 38 chains, the four-state reset check at both levels, and the floorplan and scan check.
+
+Open (each row of `signoff/pending` gives its figure):
+
+* Mutants: the partition's draw catches 21 of 30 over all modules (26 needed); the top's draw is being answered with directed tests in the same way.
+* Gate-level simulation: the directed slot-map run fails on both netlists from random start states, because it checks one computed link cycle whose position depends on bring-up timing; every other run passes.
+* The top's whole sign-off (DRC and LVS of the merged GDS, IR drop, gate-level simulation, levels) TOP_WHOLE.
+* Placed cells: 150,667 against the estimate of about 88,000 (4 x 30,947 in the partitions and 26,879 at the top). `TAPS` at its smallest accepted value is the only lever the specification allows.
+* The block is not signed off: no level has given SIGNOFF PASS yet.
+
+## RTL freeze and outline
+
+RTL freeze is at commit `5ddfcf8`. The outline of each level, from the routed layouts of commit `94d3f91`:
+
+| Level | Die (um) | Own core (um) | Utilization of the own core |
+|---|---|---|---|
+| `scaler_partition` | 2,151.84 x 1,270.08 (2.733 mm2) | 2,136.48 x 1,254.96 (2.681 mm2) | 52.8% at the start, 57.6% routed |
+| `shelduck_scl` | 2,508.96 x 5,163.48 (12.955 mm2) | strip 302.88 x 5,148.36 (1.559 mm2) | 30.0% at the start, 34.8% routed |
+
+The strip was widened from the planned 58% to 30% because global routing at 58% asked for 174% of Metal2 along it (`runs/top_place.rst`).
 
 ## Build and test
 

@@ -1,0 +1,13 @@
+name,figure,value
+scaler_partition,bench_output_pixels_per_clock,2
+scaler_partition,bench_restart_source_frames,1
+scaler_partition,bench_running_pixel_errors,0
+scaler_partition,cell_area_um2,558799
+scaler_partition,core_area_um2,1.76862e+06
+scaler_partition,die_area_um2,2.73301e+06
+scaler_partition,hold_slack_ns,0.057943
+scaler_partition,period_ns,10
+scaler_partition,power_mw,22.8064
+scaler_partition,setup_slack_ns,3.39312
+scaler_partition,synth_cells,25153
+scaler_partition,wire_length_um,1.64453e+06

@@ -119,8 +119,9 @@
       "+test=act_change",
       "+test=link_loss",
       "+test=bank_swap",
-      "+test=collisions",
-      "+test=slot_map"
+      "+test=collisions +base=long_frame",
+      "+test=slot_map",
+      "+test=settings +base=ratio_1080to720"
     ],
     "timescale": "1ns/1ps"
   },

@@ -107,6 +107,9 @@ CASES = {
     "native_backporch": single(source(64, 24, 300, 240, 32),
                                output(12500, 178, 40, 24, 6, 4, 0, 64, 24, 0x206020, v_sync_end=2),
                                spread(12), frames=6, check_from=1),
+    "long_frame": single(source(32, 12, 324, 280, 66),
+                         output(12500, 96, 40, 24, 0, 4, 0, 40, 24, 0x4080C0),
+                         spread(8), frames=5),
 }
 
 

@@ -113,7 +113,7 @@ Read-phase loop and frame lock
 
 The writer fills buffer k mod 3 with source line k. For each picture line the loop picks source lines s and s + 1 and checks, in one pclk cycle, that the number of words of line s + 1 already written lies in the window that software programs: high enough that the reader stays behind the writer in line s + 1 for the whole read, and low enough that the writer of line s + 3 stays behind the reader in the buffer of line s. A pair that is not yet safe is held (the previous pair is repeated), and a reader that has fallen behind steps past the lost line. The exact rule and the derivation of the window are in the Shelduck-SCL processing rules, sections Vertical scaling and the read-phase loop, and Window and lock settings.
 
-The output frame ends, and the next frame starts, in the cycle in which the source frame that started since the last lock reaches LOCK_WORDS words, once the frame has at least V_TOTAL.min lines, or after V_TOTAL.max lines. Frame lock thus adds or drops front-porch lines and shortens the last one to the pclk cycle. A downscale in which an output line lasts two source lines has a safe start window of only about one source line, and a lock in whole output lines would drift through it, so the lock is made exact to one cycle. If no source frame starts for two output frames, the output shows the border colour only until a source frame starts again (SOURCE_MISSING).
+The output frame ends, and the next frame starts, LOCK.delay cycles after the source frame that started since the last lock reaches LOCK_WORDS words, once the frame has at least V_TOTAL.min lines, or after V_TOTAL.max lines. With LOCK.next set the lock is taken late in one source frame and the picture comes from the next, which serves monitor rasters whose vsync and back porch outlast the source's first lines. Frame lock thus adds or drops front-porch lines and shortens the last one to the pclk cycle. A downscale in which an output line lasts two source lines has a safe start window of only about one source line, and a lock in whole output lines would drift through it, so the lock is made exact to one cycle. If no source frame starts for two output frames, the output shows the border colour only until a source frame starts again (SOURCE_MISSING).
 
 Output latency
 ~~~~~~~~~~~~~~
@@ -211,6 +211,27 @@ Utilization at each level is its standard cells and SRAM macros over its own cor
      - 2,260 x 1,125 um, 2.54 mm2
      - strip of about 638,000 um2, 140 x 4,620 um
 
+The layout departs from these starting figures as follows, for the reasons that the run records give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - cells, synthesized at ``TAPS`` = 3
+     - 25,153
+     - 19,269
+   * - die
+     - 2,151.84 x 1,270.08 um
+     - 2,508.96 x 5,163.48 um
+   * - own core
+     - 2,136.48 x 1,254.96 um, three line buffers and two 40 um gaps wide
+     - strip of 302.88 x 5,148.36 um
+   * - utilization, start and routed
+     - 52.8% and 57.6%
+     - 30.0% and 34.8%, widened from 58% because global routing asked for 174% of Metal2 along the strip
+
 In a partition the three line buffers stand in a row along the north edge in R0, pins facing south, flush with the core's north, west and east edges. Three macros of 685.49 um with two gaps of about 40 um make a row of 2,137 um, so the partition is at least 2,200 um wide. The two coefficient macros stand side by side along the south edge from the west corner in MX, pins facing north, spanning 1,406 um. The logic lies in the band of about 600 um between the rows (1,125 - 385 - 137 um), with the cclk units in the west under the writer and the pclk units in the east toward the output pins, including the south-east corner beside the coefficient macros. Halos are 40 um.
 
 The partitions are stacked east of the strip with channels of 20 um (at most 40 um), four heights of 1,125 um and three channels making 4,560 um. The die is about 2,440 x 4,620 um. In the strip the lclk units sit at mid-height beside the link pins, ``stream_demux`` at the same height drives the broadcast bus north and south, and ``reg_port`` sits at the north end under the register pins. About 250 wires run the length of the strip on Metal2 and Metal4, under half of the tracks of a 140 um strip. If global routing of the strip overflows, the strip is widened and the new utilization is recorded with its cause.
@@ -280,4 +301,4 @@ Flops are swapped for mux-D scan flops after the floorplan, and chains are stitc
 Sizing
 ------
 
-The sizing parameter is ``TAPS``, the number of luma filter taps, planned 4 and accepted 3 to 5. It is set once from the first synthesis so that the four partitions and the top come nearest 88,000 placed cells. The run record of the first synthesis gives the counts and the choice.
+The sizing parameter is ``TAPS``, the number of luma filter taps, planned 4 and accepted 3 to 5. It is set once from the first synthesis so that the four partitions and the top come nearest 88,000 placed cells. The first synthesis counted 111,309 cells at ``TAPS`` = 3, 118,037 at 4 and 123,757 at 5, so ``TAPS`` is 3. The estimate is not reached at any accepted value.

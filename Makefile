@@ -90,11 +90,13 @@ model-test:
 	python3 model/test_model.py
 
 # sign-off's function checks that need only the sources
-SIGNOFF_FUNCTION ?= lock,design,bench
+# coverage joined at RTL freeze, mutants once the testbench passed
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
+SIGNOFF_JOBS ?= 12
 .PHONY: signoff-bench
 signoff-bench:
-	signoff run signoff/scaler_partition.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/ci_scaler_partition
-	signoff run signoff/shelduck_scl.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/ci_shelduck_scl
+	signoff run signoff/scaler_partition.toml -j $(SIGNOFF_JOBS) --only $(SIGNOFF_FUNCTION) --out build/signoff/ci_scaler_partition
+	signoff run signoff/shelduck_scl.toml -j $(SIGNOFF_JOBS) --only $(SIGNOFF_FUNCTION) --out build/signoff/ci_shelduck_scl
 
 # continuous integration
 .PHONY: ci

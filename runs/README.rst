@@ -103,4 +103,12 @@ Each row is one run that decided something. The records beside this file give th
      - 0
      - DRC and LVS pass
      - 26 checks pass; gatesim and record fail; mutants open
+   * - whole sign-off of the partition, passing (partition_signoff)
+     - sign-off
+     - +3.393 (sign-off)
+     - 0
+     - +0.058 (sign-off)
+     - 0
+     - DRC and LVS pass
+     - SIGNOFF PASS, 29 checks
 

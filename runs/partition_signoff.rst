@@ -30,3 +30,44 @@ Twenty-six checks pass, among them DRC and LVS on the GDS (the kit's main rules,
 * record: runs/signoff.csv held no row yet. A run with ``--record`` writes it.
 
 Not run here: the kit's extra DRC rules and density, which the configuration leaves out for a design of over 10,000 cells.
+
+Passing run
+-----------
+
+After the directed tests for the surviving mutants, the long_frame case, the slot-map run's tolerance of bring-up timing and a record of every main figure, the whole sign-off of the partition was run again by ``signoff run signoff/scaler_partition.toml -j 10`` on the same layout, in 10 minutes:
+
+.. code-block:: none
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 3 s
+   PASS  structure    7 of 7 items passed, 14 s
+   PASS  antenna      1 of 1 items passed, 31 s
+   PASS  parasitics   3 of 3 items passed, 56 s
+   PASS  crossings    7 of 7 items passed, 58 s
+   PASS  electrical   19 of 19 items passed, 59 s
+   PASS  corners      12 of 12 items passed, 59 s
+   PASS  slack        42 of 42 items passed, 61 s
+   PASS  grid         7 of 7 items passed, 62 s
+   PASS  placement    3 of 3 items passed, 79 s
+   PASS  equiv        6 of 6 items passed, 80 s
+   PASS  constrained  19 of 19 items passed, 173 s
+   PASS  clocks       16 of 16 items passed, 173 s
+   PASS  exceptions   3 of 3 items passed, 178 s
+   PASS  sdc          21 of 21 items passed, 180 s
+   PASS  bench        15 of 15 items passed, 194 s
+   PASS  routing      6 of 6 items passed, 208 s
+   PASS  coverage     3 of 3 items passed, 251 s
+   PASS  power        4 of 4 items passed, 312 s
+   PASS  macros       11 of 11 items passed, 313 s
+   PASS  ir           2 of 2 items passed, 381 s
+   PASS  gatesim      22 of 22 items passed, 391 s
+   PASS  drc          3 of 3 items passed, 434 s
+   PASS  rtl          7 of 7 items passed, 440 s
+   PASS  lvs          11 of 11 items passed, 486 s
+   PASS  mutants      2 of 2 items passed, 607 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: bench_output_pixels_per_clock=2 bench_running_pixel_errors=0 bench_restart_source_frames=1 synth_cells=25153 die_area_um2=2.733e+06 core_area_um2=1.768
+   SIGNOFF PASS scaler_partition: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+The mutants check caught 26 of 30 over all modules (86.7%) and 16 of 20 in control logic (80%); its remaining survivors are listed in its report (the next-frame lock bit, whose holds match a step in every valid setting; the input buffer's full flag, which the link rates cannot reach; the settings clock gate's enable; stages that reset flushes within a few cycles; the frame origin condition and the gearbox's HINIT capture, whose effect stays inside the lock margin or a few cycles of a frame start). Not run: the kit's extra DRC rules and the density rules.

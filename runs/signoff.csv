@@ -26,7 +26,7 @@ shelduck_scl,exceptions,22
 shelduck_scl,hold_slack_ns,0.058887
 shelduck_scl,max_delays_ns,47.314
 shelduck_scl,period_ns,10
-shelduck_scl,power_mw,29.2425
+shelduck_scl,power_mw,120.468
 shelduck_scl,setup_slack_ns,0.376193
 shelduck_scl,synth_cells,19100
 shelduck_scl,timed_endpoints,25037

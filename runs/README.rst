@@ -111,4 +111,20 @@ Each row is one run that decided something. The records beside this file give th
      - 0
      - DRC and LVS pass
      - SIGNOFF PASS, 29 checks
+   * - whole sign-off of the top, first and second runs (top_signoff)
+     - sign-off
+     - +0.376 (sign-off)
+     - 0
+     - +0.059 (sign-off)
+     - 0
+     - DRC and LVS pass
+     - 25, then 30 checks pass
+   * - whole sign-off of the top, passing (top_signoff)
+     - sign-off
+     - +0.376 (sign-off)
+     - 0
+     - +0.059 (sign-off)
+     - 0
+     - DRC and LVS pass
+     - SIGNOFF PASS, 31 checks
 

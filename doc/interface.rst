@@ -356,7 +356,7 @@ Top registers
      - 0
      - pending owner of time slot i (i = 1 to 63): bit 2 set means allocated, bits 1:0 the stream; slot 0 reads 0 and ignores writes
 
-The pending table is held in cclk flops. ARM freezes it and sends a toggle to the link domain. At the next ACT, ``slot_map`` copies the 63 entries into its active table, which is stable on cclk while it is copied, and returns an acknowledge toggle that clears ARM and counts in ACT_COUNT. An ACT that finds no armed table changes nothing. A write to SLOT_TABLE while ARM is 1 is dropped and sets WRITE_REFUSED. Writing ARM while the link is in reset leaves ARM at 0. ``lrst_n`` clears the active table (no slot allocated) and ARM.
+The pending table is held in cclk flops. ARM freezes it and sends a toggle to the link domain. At the next ACT, ``slot_map`` copies the 63 entries into its active table, which is stable on cclk while it is copied, and returns an acknowledge toggle that clears ARM and counts in ACT_COUNT. An ACT that finds no armed table changes nothing. A write to SLOT_TABLE while ARM is 1 is dropped and sets WRITE_REFUSED. Writing ARM while the link is in reset leaves ARM at 0. ``lrst_n`` clears the active table (no slot allocated) and ARM. ``crst_n`` clears the pending table, ARM, ACT_COUNT and the active table, so after ``crst_n`` no slot is allocated until software writes the table and arms it again.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
@@ -607,7 +607,7 @@ Resets
      - framer, slot map (no slot allocated), unpackers, arbiter, ``link_fifo`` on both sides, ARM
    * - ``crst_n``
      - 4 cclk cycles
-     - every cclk register of the top and partitions, ``link_fifo`` on both sides, and through STOP every pixel domain
+     - every cclk register of the top and partitions, ``link_fifo`` on both sides, the slot map (no slot allocated), unpackers and arbiter, and through STOP every pixel domain; the framer keeps its alignment
    * - ``prstN_n``
      - 4 cycles of pclkN, or 4 cclk cycles while pclkN is stopped
      - the pixel domain of output N, which then drives its outputs low

@@ -125,6 +125,8 @@ Resets, stop and restart
 
 Every reset is active low, asserted asynchronously and released through a two-stage synchronizer in each level that has registers in its domain. A synchronizer drives one local reset register for each unit, all at the same depth, so every register of a domain leaves reset on the same edge and recovery and removal close at 80 MHz across a partition. In ``test_mode`` the synchronizers are bypassed by their reset ports.
 
+The link-side stream logic (``slot_map``, the unpackers and ``word_arbiter``) is reset by ``lrst_n`` AND ``crst_n`` through its own lclk synchronizer, and the framer by ``lrst_n`` alone. The active slot table is copied from the pending table, which ``crst_n`` clears, so the copy must be cleared by the same reset. Otherwise a copy in the two lclk cycles in which the synchronized ARM request still stands after ``crst_n`` falls takes a cleared or partly cleared table, and the link keeps it until the next ARM is applied.
+
 .. list-table::
    :header-rows: 1
 
@@ -136,7 +138,7 @@ Every reset is active low, asserted asynchronously and released through a two-st
      - The framer loses alignment and waits for SR, the active slot table is cleared, partial words are dropped, ``link_fifo`` is emptied on both sides, ARM is cleared. The link input is ignored. The partitions and the register port keep running, and each partition finishes its current line with padding.
    * - ``crst_n``
      - 4 cclk cycles
-     - Every cclk register of the top and the partitions returns to its reset value, STOP becomes 1 and so every pixel domain is held in reset, ``link_fifo`` is emptied on both sides. ``reg_ack`` stays low until the synchronized release.
+     - Every cclk register of the top and the partitions returns to its reset value, STOP becomes 1 and so every pixel domain is held in reset, ``link_fifo`` is emptied on both sides. On the link side the active slot table is cleared (no slot allocated), an ARM in progress is cancelled, and the unpackers and the arbiter drop their words. The framer keeps its alignment. ``reg_ack`` stays low until the synchronized release.
    * - ``prstN_n``
      - 4 cycles of pclkN, or 4 cclk cycles while pclkN is stopped
      - Output N drives DE, syncs and pixels low and its raster restarts after the reset, after loading the shadow set. The link, the core side of partition N and the other outputs are unaffected.

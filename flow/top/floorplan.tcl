@@ -51,6 +51,9 @@ proc round_up {value step} {
 # because the 128-bit word buses and the partition buses run along the
 # strip, and only its width adds vertical tracks.
 set utilization 0.30
+if {[info exists ::env(STRIP_UTILIZATION)]} {
+  set utilization $::env(STRIP_UTILIZATION)
+}
 set channel_x [round_up 20.0 $site_width]
 set channel_y [round_up 20.0 $row_height]
 set core_height [expr {4 * $partition_height + 3 * $channel_y}]

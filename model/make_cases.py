@@ -110,6 +110,9 @@ CASES = {
     "long_frame": single(source(32, 12, 324, 280, 66),
                          output(12500, 96, 40, 24, 0, 4, 0, 40, 24, 0x4080C0),
                          spread(8), frames=5),
+    "short_frame": single(source(32, 4, 100, 75, 6),
+                          output(12500, 59, 32, 4, 1, 0, 0, 64, 4, 0x4080C0),
+                          spread(15), frames=5),
 }
 
 

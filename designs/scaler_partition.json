@@ -75,11 +75,11 @@
       "+test=workload",
       "+test=restart +outputs=5",
       "+test=restart +outputs=a",
-      "+test=resets",
-      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=act_change",
-      "+test=link_loss",
-      "+test=bank_swap",
+      "+test=resets +base=short_frame",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+8 +base=short_frame",
+      "+test=act_change +base=short_frame",
+      "+test=link_loss +base=short_frame",
+      "+test=bank_swap +base=short_frame",
       "+test=collisions +base=long_frame",
       "+test=slot_map",
       "+test=settings +base=ratio_1080to720"

@@ -318,7 +318,7 @@ Top registers
      - 0
      - RO
      - 1
-     - LINK_RESET: the link domain is in reset (synchronized)
+     - LINK_RESET: the link's stream logic is in reset by ``lrst_n`` or ``crst_n`` (synchronized)
    * -
      -
      - 1
@@ -356,7 +356,7 @@ Top registers
      - 0
      - pending owner of time slot i (i = 1 to 63): bit 2 set means allocated, bits 1:0 the stream; slot 0 reads 0 and ignores writes
 
-The pending table is held in cclk flops. ARM freezes it and sends a toggle to the link domain. At the next ACT, ``slot_map`` copies the 63 entries into its active table, which is stable on cclk while it is copied, and returns an acknowledge toggle that clears ARM and counts in ACT_COUNT. An ACT that finds no armed table changes nothing. A write to SLOT_TABLE while ARM is 1 is dropped and sets WRITE_REFUSED. Writing ARM while the link is in reset leaves ARM at 0. ``lrst_n`` clears the active table (no slot allocated) and ARM. ``crst_n`` clears the pending table, ARM, ACT_COUNT and the active table, so after ``crst_n`` no slot is allocated until software writes the table and arms it again.
+The pending table is held in cclk flops. ARM freezes it and raises a request level to the link domain, which ``slot_map`` echoes back. At the next ACT, ``slot_map`` copies the 63 entries into its active table, which is stable on cclk while it is copied, and returns an apply toggle that clears ARM and counts in ACT_COUNT. The request falls with ARM, and ARM reads 1 until the echo of the request has fallen too. A change of the apply toggle counts only while the link's stream logic is out of reset, so the toggle's own reset is never taken for an ACT. An ACT that finds no armed table changes nothing. A write to SLOT_TABLE while ARM is 1 is dropped and sets WRITE_REFUSED. Writing ARM while the link is in reset leaves ARM at 0. ``lrst_n`` clears the active table (no slot allocated) and ARM. ``crst_n`` clears the pending table, ARM, ACT_COUNT and the active table, so after ``crst_n`` no slot is allocated until software writes the table and arms it again.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~

@@ -60,6 +60,22 @@ module shelduck_scl (
     .rst_out_n (core_rst_n)
   );
 
+  // The active slot table is a copy of the pending table, which crst_n
+  // clears, so the stream side of the link clears with either reset. The
+  // link reset reaches it through the framer's synchronizer, so that both
+  // leave an lrst_n on the same lclk edge.
+  logic link_core_rst_n;
+  logic stream_rst_n;
+
+  reset_sync u_reset_sync2 (
+    .clk       (lclk),
+    .rst_in_n  (crst_n),
+    .test_mode (test_mode),
+    .rst_out_n (link_core_rst_n)
+  );
+
+  assign stream_rst_n = link_rst_n & link_core_rst_n;
+
   // framing
   logic        frame_valid;
   logic [4:0]  frame_index;
@@ -107,7 +123,7 @@ module shelduck_scl (
 
   slot_map u_slot_map (
     .lclk          (lclk),
-    .rst_n         (link_rst_n),
+    .rst_n         (stream_rst_n),
     .frame_valid   (frame_valid),
     .frame_index   (frame_index),
     .frame_act     (frame_act),
@@ -142,7 +158,7 @@ module shelduck_scl (
     .STREAM (2'd0)
   ) u_stream_unpacker0 (
     .lclk         (lclk),
-    .rst_n        (link_rst_n),
+    .rst_n        (stream_rst_n),
     .slot_valid   (slot_valid),
     .slot_data    (slot_data),
     .slot_k       (slot_k),
@@ -162,7 +178,7 @@ module shelduck_scl (
     .STREAM (2'd1)
   ) u_stream_unpacker1 (
     .lclk         (lclk),
-    .rst_n        (link_rst_n),
+    .rst_n        (stream_rst_n),
     .slot_valid   (slot_valid),
     .slot_data    (slot_data),
     .slot_k       (slot_k),
@@ -182,7 +198,7 @@ module shelduck_scl (
     .STREAM (2'd2)
   ) u_stream_unpacker2 (
     .lclk         (lclk),
-    .rst_n        (link_rst_n),
+    .rst_n        (stream_rst_n),
     .slot_valid   (slot_valid),
     .slot_data    (slot_data),
     .slot_k       (slot_k),
@@ -202,7 +218,7 @@ module shelduck_scl (
     .STREAM (2'd3)
   ) u_stream_unpacker3 (
     .lclk         (lclk),
-    .rst_n        (link_rst_n),
+    .rst_n        (stream_rst_n),
     .slot_valid   (slot_valid),
     .slot_data    (slot_data),
     .slot_k       (slot_k),
@@ -224,7 +240,7 @@ module shelduck_scl (
 
   word_arbiter u_word_arbiter (
     .lclk         (lclk),
-    .rst_n        (link_rst_n),
+    .rst_n        (stream_rst_n),
     .word_valid   (word_valid),
     .words        (words),
     .word_dropped (word_dropped),
@@ -301,7 +317,7 @@ module shelduck_scl (
     .cfg_wdata     (cfg_wdata),
     .cfg_ack       (cfg_ack),
     .cfg_rdata     (cfg_rdata),
-    .link_running  (link_rst_n),
+    .link_running  (stream_rst_n),
     .link_aligned  (aligned),
     .arm_echo      (arm_echo),
     .apply_toggle  (apply_toggle),

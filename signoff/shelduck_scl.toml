@@ -51,9 +51,9 @@ reason = "Gray pointers of the link FIFO, the overflow toggle and its echo, the 
 [[crossing]]
 scheme = "reset"
 from = ["crst_n"]
-to = ["u_link_fifo.u_reset_sync*.stage*", "u_reset_sync1.stage1", "u_reset_sync1.stage2"]
+to = ["u_link_fifo.u_reset_sync*.stage*", "u_reset_sync1.stage1", "u_reset_sync1.stage2", "u_reset_sync2.stage1", "u_reset_sync2.stage2"]
 modes = ["func"]
-reason = "system reset, asserted asynchronously and released through the cclk synchronizer and the link FIFO's synchronizers on both sides"
+reason = "system reset, asserted asynchronously and released through the cclk synchronizer, its lclk synchronizer for the stream side of the link and the link FIFO's synchronizers on both sides"
 
 [[crossing]]
 scheme = "reset"

@@ -116,6 +116,7 @@
       "+test=restart +outputs=a",
       "+test=resets +base=short_frame",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+8 +base=short_frame",
+      "+test=reset_sweep +base=short_frame",
       "+test=act_change +base=short_frame",
       "+test=link_loss +base=short_frame",
       "+test=bank_swap +base=short_frame",

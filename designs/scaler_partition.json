@@ -74,7 +74,7 @@
     "plusargs": [
       "+test=workload",
       "+test=restart +outputs=5",
-      "+test=restart +outputs=a",
+      "+test=restart +outputs=a +cut_line",
       "+test=resets +base=short_frame",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+8 +base=short_frame",
       "+test=reset_sweep +base=short_frame",

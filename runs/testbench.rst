@@ -1,0 +1,200 @@
+Top testbench: run time and reset sweeps
+========================================
+
+Sign-off allows the top testbench 40 s of simulation for all runs together (``bench.seconds`` in the design description). It measures the sum of the runs' CPU times as Verilator reports them, and the figure was 26.4 to 42.0 s at the top with eleven runs, depending on the load, so a loaded machine could fail sign-off on a time-out. This record covers the work that brought it to 16.6 s with a twelfth run added, the reset sweeps across the clock crossings, and the case for the link-side stream reset.
+
+Every CPU time below is from ``signoff run CONFIG -j 4 --only bench``, each run with its own ``--out`` folder. The "before" runs used an export of the commit before this work, taken back to back with the "after" runs.
+
+Where the time went
+-------------------
+
+A profile of ``reset_min`` (``perf record`` on a build of the bench) put about 45% of the time in Verilator's trigger evaluation and active region, 21% in its coroutine scheduler and under 3% in the bench's own processes. The runs are long in simulated time rather than costly per cycle: the simulation runs at 380 to 500 us of simulated time a second, and the reset runs spend most of it waiting for frames of ``restart_80m``, whose source frame lasts 40.8 us.
+
+The causes, in the order they were fixed:
+
+* Waits on an output's clock, vsync or DE were written with the output's number as an index. Verilator inlines every task into the process, and each inlined copy of such a wait became a trigger of its own, 83 in all, each evaluated at every time step. Waits on fixed signals, chosen by a case on the output's number, leave 25. This took about a fifth off every run (``reset_min`` 4.9 s to 3.9 s on one build).
+* The reset, ACT, link-loss and bank-swap runs waited for 40.8 us frames. A new case, ``short_frame``, gives a four-line picture from a 4.4 us source frame (32 by 4 pixels, scaled by two to 64, at 80 MHz, over 15 spread slots, lock margin 13 words), and those five runs use it. Bring-up now gives each output the case's own slots moved up by its number, so every stream keeps the slot spacing its window was derived for.
+* Six clock processes woke the scheduler once for each edge, four of them together for outputs of equal period. One process now makes every edge (``reset_sweep`` 3.9 s to 3.5 s).
+* A register access that follows another at once keeps ``reg_req`` high and starts in the cycle after ``reg_ack``, which saves a cycle of each access (``settings`` 1,455 us to 1,320 us of simulated time).
+
+Sign-off builds the bench's one long process without optimisation. The bench before this work, compiled wholly at ``-O1``, ran ``reset_min`` in 4.87 s against 5.00 s in sign-off's build, so that was left alone.
+
+Shorter frames exposed two races in the bench. After a link outage an output can show a whole frame from before the outage and then a broken one, so the checkers now hold off locking until two source frames have started after the table is armed again. And a frame that starts after V_TOTAL.max lines, without a lock, can show a correct picture by chance while the raster is still converging, so the checkers no longer lock on such a frame. Bring-up also writes every partition before the table is armed: with faster register accesses a source frame of ``restart_80m`` started while partition 3 was being written, and its output needed 17 source frames to converge (first restart at 917 us instead of 225 us).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - CPU before (s)
+     - CPU after (s)
+     - Simulated before (us)
+     - Simulated after (us)
+   * - ``workload``
+     - 0.762
+     - 0.579
+     - 279
+     - 274
+   * - ``restart`` outputs 0 and 2
+     - 1.878
+     - 1.517
+     - 673
+     - 642
+   * - ``restart`` outputs 1 and 3, with the cut line after
+     - 1.822
+     - 1.702
+     - 672
+     - 766
+   * - ``resets``
+     - 2.408
+     - 0.317
+     - 919
+     - 155
+   * - ``reset_min``
+     - 5.226
+     - 2.848
+     - 1,939
+     - 1,310
+   * - ``reset_sweep`` (new)
+     -
+     - 3.102
+     -
+     - 1,501
+   * - ``act_change``
+     - 1.077
+     - 0.153
+     - 307
+     - 66
+   * - ``link_loss``
+     - 3.950
+     - 0.361
+     - 1,517
+     - 150
+   * - ``bank_swap``
+     - 1.661
+     - 0.260
+     - 592
+     - 128
+   * - ``collisions``
+     - 3.736
+     - 2.731
+     - 1,445
+     - 1,455
+   * - ``slot_map``
+     - 1.536
+     - 1.058
+     - 525
+     - 535
+   * - ``settings``
+     - 2.986
+     - 1.935
+     - 1,455
+     - 1,320
+   * - all runs
+     - 27.042
+     - 16.563
+     - 10,323
+     - 8,302
+
+The table is one pair of top-level runs, ``so_before_1`` and ``so_after_1``, taken back to back on a quiet machine (``rtl_simulation_s`` in the report is the CPU sum). The CPU times move by up to 60% with the load of the host: over four such pairs, the first without the cut line, the top gave 26.4 to 42.0 s before and 16.3 to 23.0 s after, the after-state between 0.49 and 0.62 of the before-state of its pair, and one of the before runs exceeded the 40 s limit. The partition level gave 39.8 s before and 18.6 s after in one pair under load, and 26.9 s and 16.3 s in a quiet pair without the cut line. Simulated time does not depend on the load. ``reset_min`` and ``reset_sweep`` hold 5.9 s of the 16.6 s.
+
+Link-side stream reset
+----------------------
+
+``reset_min`` asserts ``crst_n`` for 4 cclk cycles starting in each cclk cycle of the ARM and apply handshake. The bench writes ARM ten lclk cycles ahead of the MTP header that carries ACT, so the request has crossed to lclk when ACT arrives and the copy follows at the end of that MTP. It measures the handshake first, arming once and reading ARM until it clears (42 cclk cycles in the run above), and sweeps from the return of the ARM write to that point. After each step ACT_COUNT and ACT_CONTROL must read 0, the partitions are written again with their coefficient bank swap requested, the slot table is written, and after more than a source frame every swap must still be pending, so no source frame has reached a partition. Then the table is armed, ACT_COUNT must read 1 and every output must show the next frame.
+
+On the RTL before the fix (``rtl/shelduck_scl.sv`` and ``rtl/slot_map.sv`` of the commit before it, in a scratch copy of the tree) the run fails 164 checks:
+
+.. code-block:: none
+
+   538620000 check failed: partition 0 got a source frame before the table was armed: address 1004 read 00000105, expected 00000008 under mask 0000000c
+   546520000 reset in cycle 0 of the ARM handshake: 4 checks failed
+   ...
+   1044090000 reset in cycle 28 of the ARM handshake: 4 checks failed
+   1097730000 reset in cycle 31 of the ARM handshake: 4 checks failed
+   ...
+   1293180000 reset in cycle 42 of the ARM handshake: 4 checks failed
+   BENCH FAIL 164 checks failed, first: partition 0 got a source frame before the table was armed
+
+Steps 0 to 28 and 31 to 42 fail on every partition: the link keeps the table that was active before ``crst_n``, or the one being armed, and every partition swaps its bank at the next source frame. Steps 29 and 30 pass, because there the copy took the cleared pending table. After the merge of the fix all 43 steps pass.
+
+Reset sweeps
+------------
+
+The sweeps, their windows and the checks after each step are listed in the verification document, section Resets across clock crossings. The windows around a frame's first word come from a scratch copy of the bench that printed the internal events for stream 0 on ``short_frame``: the word is written into the FIFO 40 ns after its last symbol leaves the link, read 68 ns after, the writer flips its frame toggle at 218 ns, the toggle reaches pclk at 232 to 246 ns and the pixel side takes the frame start at 270 to 275 ns. An UPDATE written at a frame's first word reads as loaded 86 pclk cycles later. ACT_COUNT counted the ACT for link resets from lclk cycle 42 to 44 of the 59-cycle handshake on, depending on the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sweep
+     - Steps
+     - Simulated (us)
+   * - ``reset_min``: ``prst1_n`` across the update toggle and across its load
+     - 9 and 12
+     - 244
+   * - ``reset_min``: ``lrst_n`` across the ARM handshake
+     - 59
+     - 89
+   * - ``reset_min``: ``crst_n`` across the ARM handshake
+     - 43
+     - 764
+   * - ``reset_sweep``: ``lrst_n`` across a FIFO word, and across the FIFO start
+     - 10 and 11
+     - 204 and 196
+   * - ``reset_sweep``: ``crst_n`` across a FIFO word, and across the FIFO start
+     - 8 and 9
+     - 178 and 160
+   * - ``reset_sweep``: every reset across a FIFO word
+     - 8
+     - 178
+   * - ``reset_sweep``: ``crst_n`` and every reset across the frame start, partition 2
+     - 12 and 12
+     - 160 and 178
+   * - ``reset_sweep``: ``prst2_n`` across the frame start, ``prst3_n`` across a release
+     - 10 and 9
+     - 133 and 80
+
+Each new kind of check was seen to fail once, on a scratch copy that was not committed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Change
+     - Report
+   * - no source frame before the table is armed again
+     - the RTL before the link-side stream reset
+     - ``partition 0 got a source frame before the table was armed``, 41 of 43 steps
+   * - ACT_COUNT over a link reset in the ARM handshake
+     - ``apply_event`` without ``running_sync`` in ``reg_port``
+     - ``ACT_COUNT went from 3 to 4 over a link reset 1 lclk cycles into the ARM handshake``. The first form of this check, which accepted a rise of one at any step, passed this change, and was tightened.
+   * - UPDATE not refused in the load window
+     - the bench told that no refusal is allowed in the toggle window
+     - ``output 1 refused UPDATE with a pixel reset 0 cycles after the frame's first word``
+   * - PIXEL_RESET after a pixel reset
+     - the bench expecting PIXEL_RESET 1
+     - ``PIXEL_RESET after the pixel reset ended: address 4004 read 00000004, expected 00000100``
+
+Both levels pass ``--only bench`` after the changes. The top also passed ``--only bench,coverage,mutants`` (``so_top_bcm_final``): lines 98.6%, branches 95.3%, 27 of 30 mutants caught over all modules and 16 of 20 in control logic, the same as the bench before this work on the same RTL. A first run of that check without the cut line caught 15 of 20 in control logic. The mutant it missed, ``'~frame_complete' stuck at 1`` in the read-phase loop's ``above_window``, had been caught by the cut line of ``link_loss`` on ``restart_80m``. On ``short_frame`` every pair of the last three lines is decided before a cut frame is complete, so the cut line moved into the second restart run, which fails with that mutant on a scratch copy:
+
+.. code-block:: none
+
+   806420000 check failed: output 0: the last line of source frame 16 was cut, and the first correct frame after it shows source frame 18
+
+The survivors are the same as before: over all modules a bit of a luma product, a bit of the constant that clears ``source_progress`` and ``test_mode`` stuck at 1 in the scaler's local reset, and in control logic ``u_stream_unpacker1.active`` never reset and three mutants of the horizontal scaler's stall.
+
+Not checked
+-----------
+
+The FIFO overflow toggle and its echo are not exercised by any run: a word meets a full FIFO only when the core side reads slower than the link writes, which the stated clock periods exclude. Coverage lists the overflow lines of ``link_fifo`` and ``reg_port`` as not reached. Every reset together is swept only across the FIFO word and the frame start, and ``crst_n`` is not swept across the update and status transfers, whose two ends it clears at once. The rise of ALIGNED at SR is not swept. All twelve runs of the final state also passed in the four-state simulator, ``reset_min`` there from unknown values instead of random ones.
+
+``reset_min`` starts from random register values with Verilator seed 8, and passed with seeds 1 to 3, 5 to 7, 9 and 10. With seed 4 the write-progress assertion in ``pixel_side`` fails on the first pclk edge, before the pixel reset, low from time 0, has reached the unit reset registers through the synchronizer. The same happens with the bench before this work.
+
+Observations on the design
+--------------------------
+
+These were seen while the bench was changed. None is fixed here.
+
+* A partition register read requested in the first cycle after ``crst_n`` rises took four cycles longer than in steady state, and the register monitor reported ``no reg_ack within 9 cycles at address 1004`` (scratch run of a probe on ``short_frame``). ``reg_port`` takes no request until four cycles after its two-stage synchronizer has released, and the partition's answer takes five more. The interface document promises at most 8 cycles once the synchronized release is over but does not say how long that release lasts, while the monitor allows 3 cycles. The bench's set-up after ``crst_n`` starts with top register reads, as before this work, so no run meets the case.
+* A source frame that starts while a partition's core-side settings are being written takes some of them and not others. On ``restart_80m`` the output then ran border frames with RATE_MISMATCH for 17 source frames before its lock converged. This follows the specification (core-side settings are taken at the next source frame start, and a late lock is made up by the difference between the source frame and V_TOTAL.min lines in each frame), so the bench now writes the partitions before it arms the table. The integration notes do not yet state that order.
+* The write-progress assertion in ``pixel_side`` fires from some random starts (Verilator seed 4) on the first pclk edge, as noted above. Hardware resets the unit registers by level, so this concerns simulation only.
+

@@ -232,11 +232,13 @@ The layout departs from these starting figures as follows, for the reasons that 
      - strip of 302.88 x 5,148.36 um
    * - utilization, start and routed
      - 52.8% and 57.6%
-     - 30.0% and 34.8%, widened from 58% because global routing asked for 174% of Metal2 along the strip
+     - 58% specified; the current layout stands at 30.0% and 34.8% (see below)
 
 In a partition the three line buffers stand in a row along the north edge in R0, pins facing south, flush with the core's north, west and east edges. Three macros of 685.49 um with two gaps of about 40 um make a row of 2,137 um, so the partition is at least 2,200 um wide. The two coefficient macros stand side by side along the south edge from the west corner in MX, pins facing north, spanning 1,406 um. The logic lies in the band of about 600 um between the rows (1,125 - 385 - 137 um), with the cclk units in the west under the writer and the pclk units in the east toward the output pins, including the south-east corner beside the coefficient macros. Halos are 40 um.
 
-The partitions are stacked east of the strip with channels of 20 um (at most 40 um), four heights of 1,125 um and three channels making 4,560 um. The die is about 2,440 x 4,620 um. In the strip the lclk units sit at mid-height beside the link pins, ``stream_demux`` at the same height drives the broadcast bus north and south, and ``reg_port`` sits at the north end under the register pins. About 250 wires run the length of the strip on Metal2 and Metal4, under half of the tracks of a 140 um strip. If global routing of the strip overflows, the strip is widened and the new utilization is recorded with its cause.
+The partitions are stacked east of the strip with channels of 20 um (at most 40 um), four heights of 1,125 um and three channels making 4,560 um. The die is about 2,440 x 4,620 um. In the strip the lclk units sit at mid-height beside the link pins, ``stream_demux`` at the same height drives the broadcast bus north and south, and ``reg_port`` sits at the north end under the register pins. The strip is sized at 58% starting utilization. Widening it is not a fix for congestion: if global routing of the strip overflows, the cause is fixed in the order of the datapath along the strip, the depth and storage of ``link_fifo``, the word buses between the units, or the split of the vertical wiring between Metal2 and Metal4.
+
+At 58% the strip is 156.5 um wide and has about 650 vertical tracks on Metal2 and Metal4 together, part of which the cell pins take. Measured on placements of the synthesized netlist, about 700 nets cross the strip's middle: the broadcast word bus (about 130 wires) and the configuration buses (about 100) run from the south partition to the north one, the four unpackers' 128-bit words converge on ``word_arbiter``, and the slot data reaches all four unpackers. Four placement and wiring studies did not bring global routing at 58% under capacity (run record Strip studies). The current layout therefore keeps a strip of 30%, which routes, and the die area of the outline at RTL freeze is not met. A word bus that passes from unpacker to unpacker, selecting at each, would cut the converging words to one 128-bit bus, and is the next change of the architecture to study.
 
 Pins
 ~~~~

@@ -155,3 +155,22 @@ utilization: $(TOP_BUILD)/final.odb $(PARTITION_BUILD)/final.odb scripts/utiliza
 	  grep -E '^(partition|top|utilization|Error)' $$log || { echo "utilization $$level: no result, see $$log"; status=1; }; \
 	done; \
 	exit $$status
+
+# studies of the strip at the specification's 58%, judged at global route
+# make strip-study STUDY=name [STUDY_PLACE=file] [STUDY_LAYERS=file] [STUDY_LINK_HEIGHT=um]
+STUDY ?= base
+STUDY_DIR := build/strip_studies/$(STUDY)
+STUDY_ENV := TOP_BUILD=$(STUDY_DIR) STRIP_UTILIZATION=0.58 \
+  $(if $(STUDY_PLACE),STRIP_STUDY_PLACE=$(STUDY_PLACE)) $(if $(STUDY_LAYERS),STRIP_STUDY_LAYERS=$(STUDY_LAYERS)) \
+  $(if $(STUDY_LINK_HEIGHT),LINK_PIN_HEIGHT=$(STUDY_LINK_HEIGHT))
+
+.PHONY: strip-study
+strip-study: $(TOP_BUILD)/synth.v $(PARTITION_LEF) $(PARTITION_LIBS)
+	mkdir -p $(STUDY_DIR)
+	cp $(TOP_BUILD)/synth.v $(STUDY_DIR)/synth.v
+	for stage in floorplan pdn place; do \
+	  $(STUDY_ENV) $(PNR) -threads $(TOP_THREADS) -log $(STUDY_DIR)/$$stage.log -exit flow/top/$$stage.tcl > /dev/null || exit 1; \
+	done
+	python3 scripts/strip_map.py --def $(STUDY_DIR)/placed.def --congestion $(STUDY_DIR)/place_congestion.rpt \
+	  --strip-right 180 --height 5163.48 --bands 6 --scale 0.7 --png $(STUDY_DIR)/strip.png
+	grep -E '^Metal[2-5] |GRT-9011|worst setup slack (lclk|cclk)' $(STUDY_DIR)/place.log | tail -7

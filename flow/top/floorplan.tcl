@@ -157,7 +157,11 @@ set core_group [list cclk crst_n]
 set scan_group [concat scan_en test_mode [port_bits scan_in] [port_bits scan_out]]
 set group_gap 8
 check_ports [concat $core_group $link_group $scan_group]
-set mid_track [expr {int($die_height / 2 / $horizontal_pitch)}]
+set link_height [expr {$die_height / 2}]
+if {[info exists ::env(LINK_PIN_HEIGHT)]} {
+  set link_height $::env(LINK_PIN_HEIGHT)
+}
+set mid_track [expr {int($link_height / $horizontal_pitch)}]
 set track [expr {$mid_track + $pin_step * ([llength $link_group] / 2 + $group_gap + [llength $core_group])}]
 foreach group [list $core_group $link_group $scan_group] {
   foreach name $group {

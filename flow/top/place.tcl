@@ -12,6 +12,11 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # first placement
+# A study of the strip's congestion places regions before the first
+# placement (runs/strip_studies.rst).
+if {[info exists ::env(STRIP_STUDY_PLACE)]} {
+  source $::env(STRIP_STUDY_PLACE)
+}
 set placement_density 0.65
 global_placement -timing_driven -density $placement_density
 
@@ -113,9 +118,9 @@ write_verilog $build_dir/placed.v
 # Global routing is run on the saved placement only to judge the strip's
 # vertical capacity, with the adjustments that keep Metal2 mostly for cell
 # pins and detailed routing fast on this kit.
-set_routing_layers -signal Metal1-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+if {[info exists ::env(STRIP_STUDY_LAYERS)]} {
+  source $::env(STRIP_STUDY_LAYERS)
+} else {
+  source flow/top/routing_layers.tcl
+}
 global_route -allow_congestion -verbose -congestion_report_file $build_dir/place_congestion.rpt

@@ -75,7 +75,7 @@ The plan was reviewed before design work by working concrete cases through it: o
    * - R2-3
      - With the pending slot table in lclk, a host write during link training waits for a stopped clock and hangs the register port; with it in cclk, a copy at ACT can tear.
      - high
-     - The pending table is in cclk flops. ARM freezes it and crosses as a toggle, ``slot_map`` copies it at ACT only when armed, and the acknowledge or ``lrst_n`` clears ARM. Writes while armed are refused and flagged.
+     - The pending table is in cclk flops. ARM freezes it and raises a request level that ``slot_map`` echoes, ``slot_map`` copies it at ACT only when armed, and the acknowledge or ``lrst_n`` clears ARM. Writes while armed are refused and flagged.
      - top testbench, runs ``act_change`` and ``link_loss`` (a table armed while lclk is stopped)
    * - R2-4
      - A pixel reset that clears the pending state loses the update that a restart needs, and loading at the end of the reset lets a second update tear the shadow set.

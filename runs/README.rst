@@ -127,4 +127,11 @@ Each row is one run that decided something. The records beside this file give th
      - 0
      - DRC and LVS pass
      - SIGNOFF PASS, 31 checks
-
+   * - strip studies at 58%, reference and four studies (strip_studies)
+     - global route
+     - +0.789 to -8.559 (lclk, estimate)
+     - 
+     - 
+     - 3.2% to 18.8% of the die over capacity
+     - 
+     - die 2,362.56 x 5,163.48 um, strip 156.48 um

@@ -131,8 +131,8 @@ views: $(PARTITION_LEF) $(PARTITION_LIBS) build/views/shelduck_scl.lef \
 .PHONY: signoff
 signoff: partition-gds top-gds
 	@status=0; \
-	signoff run signoff/scaler_partition.toml || status=1; \
-	signoff run signoff/shelduck_scl.toml || status=1; \
+	signoff run signoff/scaler_partition.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run signoff/shelduck_scl.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	for check in scan-shift-partition scan-shift-top reset-x-partition reset-x-top \
 	    flat-timing flat-clocks utilization partition-bench partition-check; do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \

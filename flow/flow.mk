@@ -79,3 +79,6 @@ partition-picture: $(PARTITION_BUILD)/placed.png
 partition-check: $(PARTITION_BUILD)/placed.odb
 	python3 scripts/check_floorplan.py --def $(PARTITION_BUILD)/placed.def \
 	  --chains $(PARTITION_BUILD)/scan_chains.txt --flow flow/partition
+
+# The reset and test trees are built in placement and checked after repair and at the end.
+$(PARTITION_BUILD)/placed.odb $(PARTITION_BUILD)/cts.odb $(PARTITION_BUILD)/final.odb: flow/common/reset_tree.tcl

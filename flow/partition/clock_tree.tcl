@@ -171,3 +171,26 @@ proc check_sram_clock_arrivals {stage} {
   }
   return $misses
 }
+
+# mean and spread of a clock's register arrivals, late at the slow corner
+# and early at the fast one
+proc register_figures {clock} {
+  set figures {}
+  foreach side {max min} {
+    set values [dict values [register_arrivals $clock $side]]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+    lappend figures $side $mean $spread
+  }
+  return $figures
+}
+
+# distance of a pin's arrival from the registers' mean in shares of their
+# spread, the larger of the two corners
+proc mean_offset {pin figures} {
+  set offset 0.0
+  foreach {side mean spread} $figures {
+    set offset [expr {max($offset, abs([clock_arrival $pin $side] - $mean) / $spread)}]
+  }
+  return $offset
+}

@@ -1,5 +1,6 @@
 source flow/partition/design.tcl
 source flow/partition/clock_tree.tcl
+source flow/common/reset_tree.tcl
 
 read_db $build_dir/placed.odb
 source flow/partition/corners.tcl
@@ -63,23 +64,54 @@ clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 400 -max_
 set ::clock_tree_built 1
 read_sdc $func_sdc
 
+# reset and test trees
+# The tree builder moves clock gates toward their registers, away from the
+# scan enable buffers that placement gave them, so the trees are built
+# again on the sinks' final places. They are built before the SRAM clock
+# buffers, which are sized on the final placement.
+build_trees $build_dir/reset_trees.txt
+
+# trunk rule
+# Every net of the tree that drives only tree buffers gets double width and
+# spacing.
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach port {cclk pclk} {
+  lassign [clock_tree_nets $port] trunk leaves
+  foreach net $trunk {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+  puts "$port: [llength $trunk] trunk nets with the double rule, [llength $leaves] leaf nets"
+}
+
 # SRAM clock pins on leaf buffers of their own
 # The builder fills register leaves to the fanout limit, and the nets left
 # with room can sit high in the tree where they drive clock gates, which put
 # three pins 0.6 ns ahead of the registers. Each pin gets a copy of a
 # register leaf's buffer on the same parent net, beside it, so it arrives
-# with that leaf. The leaf is the nearest one whose latency lies within a
-# quarter of the registers' spread of their mean and whose parent has room
-# for one more load.
+# with that leaf. The leaves whose latency lies within a quarter of the
+# registers' spread of their mean and whose parent has room for one more
+# load are tried, the nearest first.
 detailed_placement
 estimate_parasitics -placement
 set units [$block getDefUnits]
 set sram_buffers {}
+
+# A long wire to the pin makes it late and a small buffer makes it early,
+# so each of the nearest leaves is tried with the buffer beside it and
+# partway toward the pin, in every size, and the choice that brings the pin
+# nearest the registers' mean is kept. The offset counts in shares of the
+# registers' spread, at the slow corner and at the fast one, whichever is
+# larger. A buffer beside the nearest leaf with room, 520 um from its pin,
+# left one write clock 29 ps after the latest register at the fast corner.
+set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set buffer_shares {0.0 0.25 0.5 0.75}
+set leaves_tried 8
 foreach port {cclk pclk} {
   set arrivals [register_arrivals $port max]
   set values [dict values $arrivals]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   set window [expr {([tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]) / 4.0}]
+  set figures [register_figures $port]
 
   lassign [clock_tree_nets $port] trunk leaves
   set candidates {}
@@ -110,7 +142,7 @@ foreach port {cclk pclk} {
       continue
     }
     lassign [$iterm getAvgXY] - pin_x pin_y
-    set best NULL
+    set near {}
     foreach candidate $candidates {
       lassign $candidate net latency
       set driver [[net_driver $net] getInst]
@@ -124,97 +156,82 @@ foreach port {cclk pclk} {
         continue
       }
       lassign [$driver getLocation] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best eq "NULL" || $distance < $best_distance} {
-        set best $net
-        set best_driver $driver
-        set best_parent $parent
-        set best_latency $latency
-        set best_distance $distance
-      }
+      lappend near [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net $driver $parent $latency]
     }
-    if {$best eq "NULL"} {
+    if {[llength $near] == 0} {
       error "no register leaf of $port near its mean latency for [[$iterm getInst] getName]"
     }
 
     # the buffer and its net get different names, since a netlist reader refuses a cell and a wire of one name
     set name sram_clock_${port}_$index
     incr index
-    set buffer [odb::dbInst_create $block [$best_driver getMaster] ${name}_buffer]
+    set buffer [odb::dbInst_create $block [[lindex $near 0 2] getMaster] ${name}_buffer]
     set leaf [odb::dbNet_create $block $name]
     $leaf setSigType CLOCK
-    foreach buffer_pin [$buffer getITerms] {
-      if {[$buffer_pin isInputSignal]} {
-        $buffer_pin connect $best_parent
-      } elseif {[$buffer_pin isOutputSignal]} {
-        $buffer_pin connect $leaf
+    [output_iterm $buffer] connect $leaf
+    $iterm connect $leaf
+    set pin [sta::db_to_sta_pin $iterm]
+    set best ""
+    foreach candidate [lrange [lsort -integer -index 0 $near] 0 [expr {$leaves_tried - 1}]] {
+      lassign $candidate distance net driver parent latency
+      set input [input_iterm $buffer]
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect $parent
+      lassign [$driver getLocation] leaf_x leaf_y
+      foreach share $buffer_shares {
+        set x [expr {int($leaf_x + ($pin_x - $leaf_x) * $share)}]
+        set y [expr {int($leaf_y + ($pin_y - $leaf_y) * $share)}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        estimate_parasitics -placement
+        foreach size $buffer_sizes {
+          $buffer swapMaster [[ord::get_db] findMaster $size]
+          set offset [mean_offset $pin $figures]
+          if {$best eq "" || $offset < [lindex $best 0]} {
+            set best [list $offset $size $share $x $y $candidate]
+          }
+        }
       }
     }
-    $iterm connect $leaf
+    lassign $best offset size share x y candidate
+    lassign $candidate distance net driver parent latency
+    [input_iterm $buffer] disconnect
+    [input_iterm $buffer] connect $parent
+    $buffer swapMaster [[ord::get_db] findMaster $size]
+    $buffer setLocation $x $y
     lappend sram_buffers [list $port $buffer $iterm]
-    $buffer setLocation {*}[$best_driver getLocation]
-    $buffer setOrient [$best_driver getOrient]
-    $buffer setPlacementStatus PLACED
-    puts [format "%s/%s on %s, beside %s on %s (leaf at %.3f ns), %.1f um away" \
-      [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name [$best_driver getName] \
-      [$best_parent getName] $best_latency [expr {double($best_distance) / $units}]]
+    puts [format "%s/%s on %s, %s at %.0f%% of the way from %s on %s (leaf at %.3f ns), %.1f um away, %.2f of the registers' spread from their mean" \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name $size [expr {100 * $share}] [$driver getName] \
+      [$parent getName] $latency [expr {double($distance) / $units}] $offset]
   }
 }
 detailed_placement
 
-# A long wire to the pin makes it late, so each buffer takes the size, from
-# the leaf's own up, that brings its pin nearest the registers' mean. The
-# offset counts in shares of the registers' spread, at the slow corner and
-# at the fast one, whichever is larger.
-set buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Legalization can move a buffer that stood partway toward its pin, so the
+# size is chosen again on the legal places.
 estimate_parasitics -placement
 foreach port {cclk pclk} {
-  set register_figures {}
-  foreach side {max min} {
-    set values [dict values [register_arrivals $port $side]]
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
-    lappend register_figures $side $mean $spread
-  }
+  set figures [register_figures $port]
   foreach entry $sram_buffers {
     lassign $entry buffer_port buffer iterm
     if {$buffer_port ne $port} {
       continue
     }
     set pin [sta::db_to_sta_pin $iterm]
-    set first [lsearch $buffer_sizes [[$buffer getMaster] getName]]
-    if {$first < 0} {
-      continue
-    }
-    set best_size ""
-    foreach size [lrange $buffer_sizes $first end] {
+    set best ""
+    foreach size $buffer_sizes {
       $buffer swapMaster [[ord::get_db] findMaster $size]
-      set offset 0.0
-      foreach {side mean spread} $register_figures {
-        set offset [expr {max($offset, abs([clock_arrival $pin $side] - $mean) / $spread)}]
-      }
-      if {$best_size eq "" || $offset < $best_offset} {
-        set best_size $size
-        set best_offset $offset
+      set offset [mean_offset $pin $figures]
+      if {$best eq "" || $offset < [lindex $best 0]} {
+        set best [list $offset $size]
       }
     }
-    $buffer swapMaster [[ord::get_db] findMaster $best_size]
-    puts [format "%s: %s, %.2f of the registers' spread from their mean at %s" [$buffer getName] \
-      $best_size $best_offset [[$iterm getInst] getName]]
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    puts [format "%s: %s on its legal place, %.2f of the registers' spread from their mean" \
+      [$buffer getName] [lindex $best 1] [lindex $best 0]]
   }
-}
-detailed_placement
-
-# trunk rule
-# Every net of the tree that drives only tree buffers gets double width and
-# spacing.
-create_ndr -name clock_trunk -width *2 -spacing *2
-foreach port {cclk pclk} {
-  lassign [clock_tree_nets $port] trunk leaves
-  foreach net $trunk {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-  }
-  puts "$port: [llength $trunk] trunk nets with the double rule, [llength $leaves] leaf nets"
 }
 
 estimate_parasitics -placement
@@ -233,32 +250,9 @@ repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose
 
-# scan enable tree
-# Repair buffers scan_en into a tree, which must keep the fanout limit too.
-set scan_nets [list [[$block findBTerm scan_en] getNet]]
-set scan_depth 0
-set scan_fanout 0
-while {[llength $scan_nets] > 0} {
-  set next {}
-  foreach net $scan_nets {
-    set scan_fanout [expr {max($scan_fanout, [llength [net_loads $net]])}]
-    foreach load [net_loads $net] {
-      set inst [$load getInst]
-      if {[tree_cell_kind $inst] ne ""} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend next [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  set scan_nets $next
-  incr scan_depth
-}
-puts "scan_en: tree of $scan_depth levels, largest fanout $scan_fanout"
-if {$scan_fanout > 8} {
-  error "scan_en drives $scan_fanout loads on one net"
+# Repair must have left the reset and test trees as they were built.
+if {[check_trees repaired] > 0} {
+  error "a reset or test tree lost its balance or the fanout limit in repair"
 }
 
 estimate_parasitics -placement

@@ -33,6 +33,12 @@ read_sdc $func_sdc
 
 # placement with the chains
 global_placement -incremental -density $placement_density
+
+# reset, scan enable and test mode trees
+# They are built on the placed sinks ahead of repair, which would otherwise
+# chain buffers along these nets.
+source flow/common/reset_tree.tcl
+build_trees $build_dir/reset_trees.txt
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement

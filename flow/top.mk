@@ -155,3 +155,8 @@ utilization: $(TOP_BUILD)/final.odb $(PARTITION_BUILD)/final.odb scripts/utiliza
 	  grep -E '^(partition|top|utilization|Error)' $$log || { echo "utilization $$level: no result, see $$log"; status=1; }; \
 	done; \
 	exit $$status
+
+# The top builds its reset and test trees anew with its clock trees and
+# holds them again before detailed routing.
+$(TOP_BUILD)/cts.odb $(TOP_BUILD)/routed.odb $(TOP_BUILD)/final.odb: flow/common/reset_tree.tcl
+

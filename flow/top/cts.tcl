@@ -286,6 +286,14 @@ foreach name [concat $trunk_insts $delay_insts $pclk_insts] {
   set_dont_touch [get_cells $name]
 }
 
+# reset, scan enable and test mode trees
+# Placement's repair chained buffers along these nets, and the tree builder
+# moved clock gates toward their registers, away from their scan enable
+# buffers. The trees are taken out and built anew on the sinks' final
+# places, which replaces the port buffers of these nets too.
+source flow/common/reset_tree.tcl
+build_trees $build_dir/reset_trees.txt
+
 # trunk rule
 # Every net that drives tree buffers alone, and every net of the cclk trunk
 # down to the partition pins, gets double width and spacing.
@@ -327,5 +335,10 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 > $build_dir/cts_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/cts_electrical.rpt
 report_cts -out_file $build_dir/cts.rpt
+
+# The partition diodes join the tree nets that reach partition pins at
+# global routing, so these nets are released here and held again before
+# detailed routing.
+puts "tree nets released for the partition diodes: [release_block_nets]"
 
 write_db $build_dir/cts.odb

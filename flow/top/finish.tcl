@@ -18,6 +18,9 @@ foreach net {VDD VSS} {
 
 set antenna_nets [check_antennas -report_file $build_dir/antenna.rpt]
 
+source flow/common/reset_tree.tcl
+set tree_faults [check_trees final]
+
 # The database and DEF are written before extraction, which drops the
 # router's patches.
 write_db $build_dir/final.odb
@@ -37,4 +40,7 @@ report_design_area
 
 if {$antenna_nets > 0} {
   error "$antenna_nets nets break the antenna rules, see $build_dir/antenna.rpt"
+}
+if {$tree_faults > 0} {
+  error "$tree_faults reset or test trees lost their balance or the fanout limit"
 }

@@ -7,6 +7,10 @@ read_sdc $func_sdc
 source $kit_platform/setRC.tcl
 set_dont_use $kit_dont_use
 
+# reset and test trees, released at global routing for the partition diodes
+source flow/common/reset_tree.tcl
+puts "reset and test trees: [hold_trees] nets and cells held as built"
+
 set route_options [list -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1]
 detailed_route -output_drc $build_dir/route_drc.rpt {*}$route_options
 

@@ -160,3 +160,26 @@ utilization: $(TOP_BUILD)/final.odb $(PARTITION_BUILD)/final.odb scripts/utiliza
 # holds them again before detailed routing.
 $(TOP_BUILD)/cts.odb $(TOP_BUILD)/routed.odb $(TOP_BUILD)/final.odb: flow/common/reset_tree.tcl
 
+# reset and test trees of both levels, on each final database with
+# extracted wires, in both modes at both corners
+# The stage limit is one over the deepest tree, scan_en of the partition at
+# 11 stages. A tighter figure shows the check fail, for example
+# RESET_STAGE_LIMIT=6 or RESET_SLACK_LIMIT=1.0.
+RESET_STAGE_LIMIT ?= 12
+RESET_SLACK_LIMIT ?= 0.0
+
+.PHONY: reset-trees
+reset-trees: $(PARTITION_BUILD)/final.odb $(TOP_BUILD)/final.odb $(PARTITION_LIBS) scripts/reset_trees.tcl \
+    flow/common/reset_tree.tcl
+	@mkdir -p $(FLAT_DIR)
+	@status=0; \
+	for level in partition top; do for mode in func shift; do for corner in slow fast; do \
+	  if [ $$level = top ]; then db=$(TOP_BUILD)/final.odb; else db=$(PARTITION_BUILD)/final.odb; fi; \
+	  log=$(FLAT_DIR)/reset_trees_$${level}_$${mode}_$${corner}.log; \
+	  RESET_LEVEL=$$level RESET_DB=$$db RESET_MODE=$$mode RESET_CORNER=$$corner RESET_VIEW_DIR=$(VIEW_DIR) \
+	    RESET_STAGE_LIMIT=$(RESET_STAGE_LIMIT) RESET_SLACK_LIMIT=$(RESET_SLACK_LIMIT) \
+	    $(PNR) -threads $(FLAT_THREADS) -log $$log -exit scripts/reset_trees.tcl > /dev/null 2>&1 || status=1; \
+	  grep -E '^(reset |  from |  recovery |domain |test |Error)' $$log \
+	    || { echo "reset trees $$level $$mode $$corner: no result, see $$log"; status=1; }; \
+	done; done; done; \
+	exit $$status

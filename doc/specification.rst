@@ -145,6 +145,11 @@ The link-side stream logic (``slot_map``, the unpackers and ``word_arbiter``) is
 
 The pixel reset of output N is ``prstN_n`` AND (NOT STOP OR ``test_mode``), taken ahead of the pixel reset synchronizer, so a stopped output is held in reset whether or not its clock runs, and in test mode only the port resets the pixel domain. Status of a pixel domain is synchronized into cclk continuously, so a register read never waits for a clock that may be stopped.
 
+Reset trees
+~~~~~~~~~~~
+
+Every net that reaches an asynchronous reset pin through buffers is a tree built by script after the clock trees and left as built by repair. These are the outputs of the synchronizers and of the unit reset registers, and the nets that feed the synchronizers. Leaf buffers serve at most eight loads within 250 um, each level above serves at most eight buffers, a buffer stands beside the driver, and a level whose longest branch exceeds 400 um gets the same number of repeaters on every branch. Every register of a tree therefore passes the same number of stages, and the release reaches a tree's registers within 0.21 ns at the slow corner. ``scan_en`` and ``test_mode`` get trees of the same shape with repeaters on their long branches only, because both are constant in both timed modes. The stages and figures of each tree are in the run record Reset and test trees.
+
 Stop and restart of an output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -128,3 +128,11 @@ Each row is one run that decided something. The records beside this file give th
      - DRC and LVS pass
      - SIGNOFF PASS, 31 checks
 
+   * - reset and test trees, both levels rebuilt (reset_trees)
+     - GDS
+     - +3.363 partition, +1.052 top (sign-off slack only)
+     - 0
+     - +0.048 partition, +0.039 top (sign-off slack only)
+     - 0
+     - 0 router markers
+     - partition 58.0%, strip 35.6%; reset trees 2 to 9 stages in the partition, release spread within a tree 0.21 ns at most

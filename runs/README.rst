@@ -135,3 +135,12 @@ Each row is one run that decided something. The records beside this file give th
      - 3.2% to 18.8% of the die over capacity
      - 
      - die 2,362.56 x 5,163.48 um, strip 156.48 um
+
+   * - reset and test trees, both levels rebuilt (reset_trees)
+     - GDS
+     - +3.363 partition, +1.052 top (sign-off slack only)
+     - 0
+     - +0.048 partition, +0.039 top (sign-off slack only)
+     - 0
+     - 0 router markers
+     - partition 58.0%, strip 35.6%; reset trees 2 to 9 stages in the partition, release spread within a tree 0.21 ns at most

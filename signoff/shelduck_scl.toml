@@ -64,9 +64,9 @@ reason = "link reset, asserted asynchronously and released through the lclk sync
 
 [[crossing]]
 scheme = "reset"
-from = ["u_link_fifo.u_sync_2ff0.stage2", "u_link_fifo.write_alive", "u_reset_sync0.stage2"]
+from = ["u_link_fifo.u_sync_2ff0.stage2", "u_link_fifo.write_alive", "u_reset_sync0.stage2", "u_reset_sync2.stage2"]
 modes = ["func"]
-reason = "the link FIFO clears each side when the other side is reset, through that side's reset synchronizer"
+reason = "the link FIFO clears each side when the other side is reset, through that side's reset synchronizer; the stream side's reset state reaches the register port as LINK_RESET through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"

@@ -14,14 +14,14 @@ CHECKS_MODELS := $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 # timing checks, so they run only with -nospecify, at zero delay.
 CHECKS_SIM := $(SIM) sim -nospecify --threads 4 --timescale 1ns/1ps --seed $(CHECKS_SEED)
 
-# netlists under check, later stages by override on the command line
-SCAN_PARTITION_NETLIST ?= build/scaler_partition/placed.v
+# netlists under check: the routed ones, other stages by override on the command line
+SCAN_PARTITION_NETLIST ?= build/scaler_partition/final.v
 SCAN_PARTITION_CHAINS ?= build/scaler_partition/scan_chains.txt
-SCAN_TOP_NETLIST ?= build/shelduck_scl/placed.v
+SCAN_TOP_NETLIST ?= build/shelduck_scl/final.v
 SCAN_TOP_CHAINS ?= build/shelduck_scl/scan_chains.txt
 RESET_RTL ?= rtl
-RESET_PARTITION_NETLIST ?= build/scaler_partition/synth.v
-RESET_TOP_NETLIST ?= build/shelduck_scl/synth.v
+RESET_PARTITION_NETLIST ?= build/scaler_partition/final.v
+RESET_TOP_NETLIST ?= build/shelduck_scl/final.v
 
 # a simulation that must end with "N passed, 0 failed": $(1) file list,
 # $(2) bench, $(3) log

@@ -113,8 +113,25 @@ build/views/shelduck_scl.lef: $(TOP_VIEW_INPUTS)
 build/views/shelduck_scl_%.lib: $(TOP_VIEW_INPUTS) constraints/shelduck_scl.func.sdc
 	ABSTRACT_VIEW=$* $(PNR) -threads $(PNR_THREADS) -log build/views/top_abstract_$*.log -exit flow/top/abstract.tcl
 
+# constraints with the port budgets resolved against the routed trees, one
+# file for each level, mode and corner
+HANDOFF_SDCS := $(foreach level,scaler_partition shelduck_scl,$(foreach mode,func shift,$(foreach corner,slow fast,\
+  $(HANDOFF_DIR)/$(level).$(mode).$(corner).sdc)))
+
+$(HANDOFF_DIR)/scaler_partition.%.sdc: $(PARTITION_DIR)/final.odb constraints/scaler_partition.func.sdc \
+    constraints/scaler_partition.shift.sdc flow/common/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	HANDOFF_LEVEL=partition HANDOFF_MODE=$(word 1,$(subst ., ,$*)) HANDOFF_CORNER=$(word 2,$(subst ., ,$*)) HANDOFF_SDC=$@ \
+	  $(PNR) -threads $(PNR_THREADS) -log $(VIEW_DIR)/handoff_scaler_partition.$*.log -exit flow/common/handoff_sdc.tcl > /dev/null
+
+$(HANDOFF_DIR)/shelduck_scl.%.sdc: $(TOP_DIR)/final.odb $(PARTITION_LIBS) constraints/shelduck_scl.func.sdc \
+    constraints/shelduck_scl.shift.sdc flow/common/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	HANDOFF_LEVEL=top HANDOFF_MODE=$(word 1,$(subst ., ,$*)) HANDOFF_CORNER=$(word 2,$(subst ., ,$*)) HANDOFF_SDC=$@ \
+	  $(PNR) -threads $(PNR_THREADS) -log $(VIEW_DIR)/handoff_shelduck_scl.$*.log -exit flow/common/handoff_sdc.tcl > /dev/null
+
 .PHONY: views
-views: $(PARTITION_LEF) $(PARTITION_LIBS) build/views/shelduck_scl.lef \
+views: $(HANDOFF_SDCS) $(PARTITION_LEF) $(PARTITION_LIBS) build/views/shelduck_scl.lef \
     $(foreach corner,slow typ fast,build/views/shelduck_scl_$(corner).lib) \
     $(PARTITION_DIR)/final.gds $(TOP_DIR)/final.gds $(PARTITION_DIR)/final.v $(TOP_DIR)/final.v $(FLAT_SPEFS)
 	@mkdir -p $(HANDOFF_DIR)
@@ -124,7 +141,8 @@ views: $(PARTITION_LEF) $(PARTITION_LIBS) build/views/shelduck_scl.lef \
 	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/shelduck_scl.v
 	cp $(FLAT_SPEFS) $(HANDOFF_DIR)/
 	cp $(PARTITION_LEF) $(PARTITION_LIBS) build/views/shelduck_scl.lef build/views/shelduck_scl_*.lib $(HANDOFF_DIR)/
-	cp constraints/*.sdc $(HANDOFF_DIR)/
+	mkdir -p $(HANDOFF_DIR)/source_constraints
+	cp constraints/*.sdc $(HANDOFF_DIR)/source_constraints/
 	@ls $(HANDOFF_DIR)
 
 # every level from a clean checkout to GDS, the sign-off command at each level, then the project's own checks

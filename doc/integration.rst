@@ -1,7 +1,9 @@
 Integration notes
 =================
 
-Shelduck-SCL is delivered as one hard block, ``shelduck_scl``, which contains four copies of the hardened partition ``scaler_partition``. The chip sees only the top's ports, listed in the Shelduck-SCL interface document. This note covers what the integrator must provide around the block: clocks, resets, the clock-stop sequence, scan and the views.
+Shelduck-SCL is delivered as one hard block, ``shelduck_scl``, of 2,508.96 x 5,163.48 um, which contains four copies of the hardened partition ``scaler_partition``. The chip connects only to the top's signal ports (Shelduck-SCL interface, Top ports) and to its TopMetal2 supply straps. This note gives what the chip must provide around the block and what the hand-off views hold.
+
+Unless a figure says otherwise, it comes from the layouts of commit ``94d3f91``, both levels rebuilt to GDS, and from the whole sign-off runs of both levels on those layouts, which passed. These layouts predate the link-side stream reset of ``crst_n`` described under Resets. In their netlists the slot map, the unpackers and the arbiter are still reset by ``lrst_n`` alone, and LINK_RESET shows ``lrst_n`` alone. The release layouts will contain the change, and each figure below names the run that produces it.
 
 Clocks
 ------
@@ -13,59 +15,378 @@ Clocks
      - Frequency
      - Requirement
    * - ``lclk``
-     - 135 MHz or 81 MHz
-     - may stop at any time while ``lrst_n`` is low
+     - 135 MHz, or 81 MHz at the lower link rate
+     - may stop while ``lrst_n`` is low
    * - ``cclk``
      - 100 MHz
-     - must run whenever the register port or any output is used
+     - never stops while the block is in use
    * - ``pclk0`` to ``pclk3``
      - 12.5 to 80 MHz
      - may stop, or change rate, only while STOP of that output is 1
 
-The clocks need no phase relation. A clock may stop glitch-free at any level. The block has no clock mux and no divider, and every gated clock inside it comes from a ``sg13g2_slgcp_1`` whose test enable is ``scan_en``.
+The clocks need no phase relation to each other. A clock may stop high or low, as long as it stops without a glitch. The block has no clock mux and no divider, and every gated clock inside it comes from a ``sg13g2_slgcp_1`` whose test enable is ``scan_en``.
 
-Reset scheme
-------------
+The chip's clock tree balances against the arrivals below. They are the flat clock figures of the layout of commit ``94d3f91`` (``make flat-clocks``), which time both levels as one netlist with each partition copy's own gates and extracted wires. An arrival is the rising edge at a register or SRAM clock pin, midway between its early and late arrival with the 5% derates, counted from the block port with ``sg13g2_buf_4`` driving it. Skew is the spread of the arrivals in a domain, and insertion is the latest late arrival. The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C (SRAMs at -55 C). Both corners use the platform's single RC rule set, so these figures are estimates beside sign-off's extraction.
 
-Each domain has its own active-low reset port, asserted asynchronously and released through a two-stage synchronizer in each level that holds registers of that domain. The synchronizer drives one reset register for each unit, so all registers of a domain leave reset on the same clock edge. The minimum lengths and the effect of each reset alone are given in the Shelduck-SCL specification, section Resets, stop and restart.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Arrival, slow (ns)
+     - Insertion, slow (ns)
+     - Skew, slow (ns)
+     - Arrival, fast (ns)
+     - Insertion, fast (ns)
+     - Skew, fast (ns)
+   * - ``lclk``
+     - 4,873 registers
+     - 1.497 to 1.658
+     - 1.767
+     - 0.161
+     - 0.626 to 0.698
+     - 0.746
+     - 0.072
+   * - ``cclk``
+     - 15,207 registers, 28 SRAM clock pins
+     - 2.606 to 2.782
+     - 2.951
+     - 0.176
+     - 1.111 to 1.186
+     - 1.262
+     - 0.076
+   * - ``pclk0`` to ``pclk3``, each
+     - 1,454 registers, 3 SRAM clock pins
+     - 1.118 to 1.271
+     - 1.344 to 1.345
+     - 0.153
+     - 0.480 to 0.535
+     - 0.567
+     - 0.054
+
+Every figure lies within the insertion ceilings and the 0.6 ns skew limit of the Shelduck-SCL specification, section Clock trees. In ``cclk`` the strip's 507 registers arrive at 2.726 to 2.782 ns at the slow corner and each partition's registers within 2.606 to 2.766 ns.
+
+The top's Liberty views of the same layout (``make views``) hold the trees as minimum and maximum clock tree path tables on each clock port, which a chip's clock tree synthesis reads. At a 0 ns input transition the rising edge reads as follows. These figures differ from the flat ones, which start from the edge of the driving cell and take the midpoint of early and late arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``lclk``
+     - 1.347 to 1.547
+     - 0.850 to 0.984
+     - 0.567 to 0.659
+   * - ``cclk``
+     - 2.472 to 2.731
+     - 1.570 to 1.728
+     - 1.057 to 1.172
+   * - ``pclk0`` to ``pclk3``
+     - 1.011 to 1.201
+     - 0.648 to 0.760
+     - 0.439 to 0.511
+
+Resets
+------
+
+Every reset is active low, asserted asynchronously and released through a two-stage synchronizer in each domain that it clears. Each synchronizer drives one reset register for each unit, so all registers of a domain leave reset on the same edge. ``crst_n`` has a synchronizer on cclk and one on lclk. The lclk one resets the link-side stream logic (``slot_map``, the unpackers and ``word_arbiter``) together with the framer's synchronized ``lrst_n``. Both sides of ``link_fifo`` are reset by ``lrst_n`` AND ``crst_n``, each through its own synchronizer.
 
 .. list-table::
    :header-rows: 1
 
    * - Port
      - Driven by
-     - Clears
+     - Minimum length
+     - Clears when asserted alone
    * - ``lrst_n``
      - receive PHY, low while the link trains
-     - link domain, ``link_fifo`` on both sides, ARM
+     - 4 lclk cycles, or 4 cclk cycles while lclk is stopped
+     - The framer loses alignment, the active slot table is cleared, partial words are dropped, ``link_fifo`` is emptied on both sides and ARM is cleared. The partitions and the register port keep running.
    * - ``crst_n``
      - system reset
-     - core domain of the top and every partition, ``link_fifo``, and every pixel domain through STOP
+     - 4 cclk cycles
+     - Every cclk register of the top and the partitions returns to its reset value, STOP becomes 1 and holds every pixel domain in reset, and ``link_fifo`` is emptied on both sides. On the link side the active slot table is cleared, an ARM in progress is cancelled, and the unpackers and the arbiter drop their words. The framer keeps its alignment.
    * - ``prstN_n``
-     - output N's clock synthesizer, low while it is not locked
-     - pixel domain of output N
+     - clock synthesizer of output N, low while it is not locked
+     - 4 pclkN cycles, or 4 cclk cycles while pclkN is stopped
+     - The pixel domain of output N, which drives its outputs low. The link, the core side of partition N and the other outputs keep running.
+
+No port accepts a transfer while the logic behind it is in reset. ``reg_ack`` stays low until the synchronized release of ``crst_n``, the link input is ignored during ``lrst_n``, and an output in reset drives its pixels, DE and syncs low.
 
 The pixel domain of output N is reset by ``prstN_n`` AND (NOT STOP OR ``test_mode``), combined ahead of its reset synchronizer. STOP is a cclk register whose reset value is 1, so after ``crst_n`` every output is held in reset until software has loaded a raster and cleared STOP. In ``test_mode`` every synchronizer passes its reset port straight through, and STOP no longer reaches the pixel domain, so scan shift and capture are controlled from the reset ports alone.
 
+After ``crst_n`` no slot is allocated and every output is stopped. To start the link side, software writes SLOT_TABLE, waits until LINK_RESET in LINK_STATUS reads 0 and then sets ARM, and the next ACT applies the table. LINK_RESET falls only once the lclk release has crossed back to cclk, so it needs a running lclk, and an ARM written while it reads 1 stays 0. After ``lrst_n`` alone the pending table is kept, and software sets ARM again once LINK_RESET reads 0. Each output is started by steps 3 to 5 of the sequence below.
+
 Clock-stop sequence
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 A mode change or an unplug of output N follows this order:
 
 1. Software sets STOP of partition N. The pixel domain enters reset at once, whether pclkN runs or not, and output N drives DE, syncs and pixels low.
 2. The synthesizer may now stop pclkN, change its rate and hold ``prstN_n`` low while it relocks.
-3. Software writes the new raster into the staging registers and sets UPDATE, which is accepted at once while STOP is 1.
+3. Software writes the new raster into the staging registers and sets UPDATE, which is accepted at once while STOP is 1, however often it is written.
 4. Once pclkN runs at the new rate and ``prstN_n`` is high, software clears STOP.
-5. The pixel domain loads the shadow set before its raster starts and locks its first frame to the next source frame. UPDATE_PENDING reads 1 until the load is seen on cclk.
+5. The pixel domain loads the shadow set before its raster starts and locks its first frame to the next source frame. PIXEL_RESET in STATUS reads 0 once the domain has left reset, and UPDATE_PENDING reads 1 until the load is seen on cclk.
 
-The link, the core side of every partition and the other outputs are not affected by any step, because a partition never stalls the link FIFO and no register access waits for a pixel clock.
+Between steps 1 and 4 software may also change the core-side settings of partition N (SRC_WIDTH, OUT_WIDTH, HSTEP and HINIT) and swap its coefficient banks. These take effect at the next source frame start whatever STOP is. The link, the core side of every partition and the other outputs are not affected by any step, because a partition never stalls the link FIFO and no register access waits for a pixel clock. In the top testbench's restart runs, which stop each output mid-frame three times and restart it at 12.5, 40 and 80 MHz, the running outputs showed 0 pixel errors and every restarted output gave a correct frame after 1 source frame (bench figures of the sign-off runs of both levels).
+
+Power
+-----
+
+The block's supply pins are its own TopMetal2 straps, VDD and VSS, each 10 um wide at a pitch of 100 um for each net. They run east to west over the full width of the block and alternate, with 40 um between neighbouring VDD and VSS straps. Measured from the south-west corner of the top's LEF view, the 52 VSS straps are centred at 47.56 um plus multiples of 100 um (up to 5,147.56 um) and the 51 VDD straps at 97.56 um plus multiples of 100 um (up to 5,097.56 um). The centre of the first VSS strap lies 40 um above the core's south edge (7.56 um), the offset that the grid script sets. The LEF view obstructs every layer up to TopMetal2 over the whole outline, so the chip's grid can neither cross the block nor reach it from above. It joins the straps where they end at the west and east edges, at the same positions.
+
+Below the straps the top has Metal1 rails and TopMetal1 stripes of 5 um every 100 um for each net over the strip, and one VDD and one VSS stripe over the column of port buffers east of the partitions. Each partition has Metal1 rails, Metal5 straps over its SRAMs and TopMetal1 stripes of 5 um every 100 um for each net, which are its supply pins. The top's TopMetal2 straps land on those stripes wherever they cross.
+
+The specification shares the static IR-drop limit of 3% per rail as 2.0% inside a partition and 1.0% in the top, because the drops of the two levels add. The sign-off runs measured the following at the workload's power and the typical corner (1.20 V). Each level is fed with its supply pins held at the ideal supply, the TopMetal2 straps over their whole length at the top and the TopMetal1 stripes in the partition, and the top's run counts each partition at the power of the partition's own run. The drop in the chip's grid up to the straps, and along the straps from where the chip feeds them, is therefore not included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - VDD drop
+     - VSS drop
+   * - ``scaler_partition``
+     - 2.0%
+     - 0.031% (0.374 mV)
+     - 0.026% (0.306 mV)
+   * - ``shelduck_scl``
+     - 1.0%
+     - 0.124% (1.492 mV), at a port buffer on the west edge
+     - 0.076% (0.908 mV)
+   * - both levels
+     - 3%
+     - 0.155%
+     - 0.102%
+
+The top's sign-off power check gives 120.5 mW for the workload run of the top testbench, in the functional mode at the typical corner (1.20 V, 25 C), about 100 mA from the supply. The workload carries four streams that share all 63 slots, with every output at 80 MHz and a different scale on each, lclk at 135 MHz and cclk at 100 MHz, for 279 us. Its activity comes from a zero-delay simulation of the final netlist, so glitch power is left out. Each partition counts with the 22.81 mW of its own sign-off run (5.77 mW of it in the clock network and 1.30 mW in the SRAMs), which makes 91.2 mW for the four, and the top's own cells take 29.2 mW. Power at the slow and fast corners was not measured.
+
+Pins
+----
+
+The top's LEF view is the reference for every pin. Signal pins are 0.2 um wide and reach 1 um into the block from its edge. Positions are the pin centres measured from the south-west corner, along the edge named. No pin stands on the south edge. Budgets are given under Constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge
+     - Layer
+     - Position (um)
+     - Pitch (um)
+   * - core clock
+     - ``cclk``, ``crst_n``
+     - west
+     - Metal3
+     - 2,700.18 and 2,697.66
+     - 2.52
+   * - link input
+     - ``lclk``, ``lrst_n``, ``link_valid``, ``link_k``, ``link_data``
+     - west
+     - Metal3
+     - 2,488.50 to 2,674.98
+     - 2.52
+   * - scan
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - west
+     - Metal3
+     - 2,271.78 to 2,465.82
+     - 2.52
+   * - register port
+     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - north, over the strip
+     - Metal4
+     - 39.36 to 275.52
+     - 2.88
+   * - output 0
+     - ``pclk0``, ``prst0_n``, ``out0_*``
+     - east
+     - Metal3
+     - 4,322.22 to 4,473.42
+     - level with the partition's pins
+   * - output 1
+     - ``pclk1``, ``prst1_n``, ``out1_*``
+     - east
+     - Metal3
+     - 3,029.46 to 3,180.66
+     - level with the partition's pins
+   * - output 2
+     - ``pclk2``, ``prst2_n``, ``out2_*``
+     - east
+     - Metal3
+     - 1,736.70 to 1,887.90
+     - level with the partition's pins
+   * - output 3
+     - ``pclk3``, ``prst3_n``, ``out3_*``
+     - east
+     - Metal3
+     - 443.94 to 595.14
+     - level with the partition's pins
+
+Output 0 is the northmost, beside ``u_partition0``. Every east port meets its partition's pin through one buffer in the column east of the partitions, and each ``pclkN`` through one ``sg13g2_buf_8`` there. The block does not read ``link_k[7:5]`` and ``reg_addr[1:0]``, but their pins must still be driven or tied.
 
 Scan
 ----
 
-The block has 38 scan chains on ``scan_in[37:0]`` and ``scan_out[37:0]``: partition N's eight chains at bits 8N to 8N+7 and the top's six chains at bits 32 to 37. Each chain is in one clock domain, whose clock port carries the 25 MHz tester clock in shift mode. ``scan_en`` and ``test_mode`` must be held at 0 in functional use.
+The block has 38 scan chains on ``scan_in[37:0]`` and ``scan_out[37:0]``. Each chain is in one clock domain, whose clock port carries the 25 MHz tester clock in shift mode, and no chain inverts its data. The lengths below are those of the layouts of commit ``94d3f91``, traced from each ``scan_in`` to its ``scan_out`` through the final netlists of both levels. The longest chain sets a load of 975 shift clocks, 39 us at 25 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Chains
+     - Clock
+     - Flops
+   * - 8N to 8N+5
+     - partition N, chains 0 to 5
+     - ``cclk``
+     - 612, 613, 612, 613, 612, 613
+   * - 8N+6, 8N+7
+     - partition N, chains 6 and 7
+     - ``pclkN``
+     - 727 each
+   * - 32
+     - top
+     - ``cclk``
+     - 507
+   * - 33 to 37
+     - top
+     - ``lclk``
+     - 974, 975, 974, 975, 975
+
+``scan_en`` and ``test_mode`` must be held at 0 in functional use. In shift both are 1, every clock port carries the 40 ns tester clock, and the resets are held inactive. The shift constraints give every port, ``scan_in`` and ``scan_out`` included, a budget of 10 ns against the clock of its chain, with a setup uncertainty of 1.2 ns. The functional constraints time the scan ports too, with 25% of the period of the chain's clock. The top's sign-off met the shift mode with 0.376 ns of slack at the slow corner, on the bounded path from ``crst_n`` into the link FIFO's overflow toggle, and 0.059 ns of hold slack at the fast corner.
+
+Constraints
+-----------
+
+The top is timed with ``constraints/shelduck_scl.func.sdc`` in functional use and ``constraints/shelduck_scl.shift.sdc`` in scan shift. The partition's two files serve the partition alone. The Timing constraints document gives the derivation of every budget and the partition's budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Functional
+     - Shift
+   * - ``link_data``, ``link_k``, ``link_valid``
+     - ``lclk``
+     - 3.3 ns in
+     - 10 ns in
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``cclk``
+     - 5.0 ns in
+     - 10 ns in
+   * - ``reg_ack``, ``reg_rdata``
+     - ``cclk``
+     - 5.0 ns out
+     - 10 ns out
+   * - ``outN_pixel``, ``outN_de``, ``outN_hsync``, ``outN_vsync``
+     - ``pclkN``
+     - 5.6 ns out
+     - 10 ns out
+   * - ``scan_in``, ``scan_out``
+     - the chain's clock
+     - 25% of the period
+     - 10 ns
+   * - ``lrst_n``, ``crst_n``, ``prstN_n``
+     - own domain
+     - asynchronous, at most one period of the domain
+     - 10 ns in
+
+Outside the block both files assume the following:
+
+* Every clock is created on its port, asynchronous to every other clock, at its fastest rate (lclk at 135 MHz, pclk at 80 MHz) or at 40 ns in shift.
+* Setup uncertainty is 3% of the period, hold uncertainty 50 ps, and cells and nets are derated by 5% early and late.
+* Every input, clock ports included, is driven by ``sg13g2_buf_4``, and every port, inputs included, is loaded with 20 fF.
+* The minimum input and output delay of every port is 0.
+* In the functional mode ``scan_en`` and ``test_mode`` are 0 by case analysis, and in shift they are 1.
+
+A budget counts from the mean clock arrival at the domain's registers, so the insertion delay is not spent from it. The chip's clock tree must therefore balance the block's insertion, so that the chip's launching and capturing registers see the same edge as the block's registers. The files take the reference from the procedure ``at_mean_arrival``, which they source from the sign-off installation and which a chip flow must provide when it reads them. With propagated clocks it names the clock pin of the register nearest the mean arrival, counting no register inside a hard block. While the clocks are ideal (the Tcl variable ``clock_tree_built`` is not 1), the reference is the plain clock at the port. In the top's own sign-off, which timed the partitions by their views, the reference was therefore near the mean over the strip's registers (lclk 1.627 ns and cclk 2.788 ns at the slow corner, 0.676 and 1.190 ns at the fast corner). The pixel outputs have no register at the top level, so there their 5.6 ns counted from the pclkN edge at the block port.
+
+In the functional mode a reset port has a maximum delay of one period of its domain with clock latency ignored and no hold check, which keeps every synchronizer of a domain within one cycle of the others. In shift the reset ports are timed like other inputs of their domain. Paths between clocks inside the block end on synchronizers or on data qualified by a synchronized toggle and carry their own bounds. The top's file adds the partitions' bounds between cclk and each pclk only when the Tcl variable ``flat_timing`` is 1, which a chip flow that times the block flat from its netlists must set before it reads the file.
 
 Views
 -----
 
-``make views`` builds the hand-off views of both levels under ``build/views/``: GDS, LEF, Liberty for the slow, typical and fast corners, the netlist, SPEF and the SDC of both modes. The partition's Liberty views are written one corner per session, from an SDC without driving cells, so that the fast view carries the fast clock-to-output.
+``make views`` builds the views of both levels and copies them, with the four constraint files, into ``build/views/handoff/``. Each file was made by the target named. The slow corner is 1.08 V and 125 C, the typical 1.20 V and 25 C, and the fast 1.32 V and -40 C, with the SRAMs of the fast partition view at 1.32 V and -55 C. The partition's LEF and Liberty views are the ones that the top's floorplan, routing and sign-off read. The top's sign-off report lists them among its inputs with the checksums of the hand-off copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Level
+     - Corner or mode
+     - Holds
+     - Leaves out
+     - Made by
+   * - ``shelduck_scl.gds``
+     - top
+     - layout
+     - The whole block, with the partition's routed GDS in every copy and the kit's cells and SRAMs. Pin shapes are on datatype 2 of their layer and their labels on datatype 25.
+     - Metal fill. The kit's density rules were not run.
+     - ``make top-gds``
+   * - ``scaler_partition.gds``
+     - partition
+     - layout
+     - One partition alone, in the same form. The top's GDS already contains it.
+     - Metal fill.
+     - ``make partition-gds``
+   * - ``shelduck_scl.lef``
+     - top
+     - abstract
+     - Outline, signal pins on Metal3 and Metal4 with their antenna figures (gate and diffusion areas, partial metal areas and the largest ratios), and the VDD and VSS straps on TopMetal2.
+     - All wiring, hidden by one obstruction over the whole outline on every layer from Metal1 to TopMetal2.
+     - ``make views`` (``flow/top/abstract.tcl``)
+   * - ``scaler_partition.lef``
+     - partition
+     - abstract
+     - Outline, 279 signal pins on Metal3 with their antenna figures, and the supply pins on TopMetal1.
+     - All wiring, hidden by one obstruction from Metal1 to TopMetal1. ``cfg_addr[1:0]``, which nothing reads, carry no antenna figures.
+     - ``make partition-abstract``
+   * - ``shelduck_scl_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - top
+     - functional, one corner a file
+     - Setup and hold of the inputs against their clocks, clock to output of every output, clock tree paths, minimum pulse widths, and the minimum period of lclk and cclk. The partitions are timed inside by their own views.
+     - The shift mode, where ``scan_en`` and ``test_mode`` have no arc. The unread inputs. Hold and removal of the resets, which appear as setup arcs alone. Paths between clocks. The driving cells of the ports.
+     - ``make views`` (``flow/top/abstract.tcl``)
+   * - ``scaler_partition_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - partition
+     - functional, one corner a file
+     - The same arcs, from the routed database with extracted wires and propagated clocks, so the top sees the partition's tree latency at its pins. One corner a session, so the fast view carries the fast clock to output.
+     - As for the top, and the bounds between cclk and pclk.
+     - ``make partition-abstract``
+   * - ``shelduck_scl.v``
+     - top
+     - netlist
+     - The final netlist with scan, clock trees, port buffers, fill cells and antenna diodes.
+     - Supply nets, and the partition's module, which it instantiates four times.
+     - ``make top-final``
+   * - ``scaler_partition.v``
+     - partition
+     - netlist
+     - The final netlist, in the same form.
+     - Supply nets.
+     - ``make partition-final``
+   * - ``shelduck_scl.spef``
+     - top
+     - extracted wires
+     - The top's own nets, extracted from its final database with the platform's RC rules.
+     - The partitions' nets, and any corner. Sign-off extracts maximum RC at the slow corner and minimum RC at the fast one.
+     - ``make build/flat/shelduck_scl.spef`` (``scripts/write_spef.tcl``)
+   * - ``scaler_partition.spef``
+     - partition
+     - extracted wires
+     - The partition's nets, to be read once for each copy under its instance path (``read_spef -path u_partitionN``).
+     - Any corner.
+     - ``make build/flat/scaler_partition.spef`` (``scripts/write_spef.tcl``)
+   * - ``shelduck_scl.func.sdc``, ``shelduck_scl.shift.sdc``, ``scaler_partition.func.sdc``, ``scaler_partition.shift.sdc``
+     - both
+     - functional and shift
+     - The constraints of each level in each mode, as described under Constraints.
+     - The procedure ``at_mean_arrival``, which they source.
+     - copied from ``constraints/``
+
+There is no Liberty view of the shift mode, so scan shift at the chip level is timed from the netlists and SPEF files with the shift constraints. Every Liberty view and both SPEF files rest on the platform's single RC rule set, and the views were not compared with sign-off's own extraction. The kit's extra DRC rules and its density rules were not run on either GDS.

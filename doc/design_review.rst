@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the area, timing and power budgets. Each finding below was shown with a failing case, and the plan was fixed where a fix is listed. A second round of cases on the plan (R2 rows) was taken into the specification before the units concerned were written. The last column names the test or run that covers the finding, or says that none exists yet.
+The plan was reviewed before design work by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the area, timing and power budgets. Each finding below was shown with a failing case, and the plan was fixed where a fix is listed. A second round of cases on the plan (R2 rows) was taken into the specification before the units concerned were written. A third round (R3-1 to R3-4) was taken on the signed-off design, and the specification change that R3-1 needed was reviewed on its own from the requirements and the changed text (R3-5 to R3-8). The last column names the test or run that covers the finding, or says that none exists yet.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +92,43 @@ The plan was reviewed before design work by working concrete cases through it: o
      - medium
      - Each unpacker holds two finished words and the arbiter is round robin.
      - top testbench, run ``slot_map``
+   * - R3-1
+     - ``crst_n`` alone cleared the pending slot table at once, but the ARM request already synchronized into lclk stood for two more lclk cycles, so an ACT in those cycles copied a cleared or partly cleared table, which the link kept until the next ARM was applied.
+     - high
+     - ``crst_n`` also clears the link's stream side (slot map, unpackers, arbiter) through its own lclk synchronizer, so the active table is cleared with the pending one and no copy can follow. After ``crst_n`` no slot is allocated until software arms a table again.
+     - top testbench, run ``reset_min`` (``crst_n`` for four cclk cycles in each of the 43 cycles of the ARM and apply handshake; 41 of the 43 steps failed on the RTL before the fix)
+   * - R3-2
+     - The resets were tested at their minimum length, but not in each cycle of every transfer between clocks.
+     - high
+     - The verification plan lists every transfer between clocks and, for each reset, the run that asserts it at its minimum length in each cycle of that transfer.
+     - top testbench, runs ``reset_min`` and ``reset_sweep``; Shelduck-SCL verification plan, section Resets across clock crossings
+   * - R3-3
+     - The reset networks were left to repair, which built a chain of about 20 buffers on ``u_line_writer.reset_hold_n`` and took ``scan_en`` through 16 levels; the release of one domain spread over up to 3.1 ns.
+     - medium
+     - Every reset, ``scan_en`` and ``test_mode`` tree is built by script from its sinks' locations, at most eight loads a buffer and the same stage count on every branch of a reset tree, and held through repair.
+     - ``make reset-trees`` at both levels, both modes and both corners (run record Reset trees)
+   * - R3-4
+     - The top testbench took 30 to 37 s of the 40 s allowed for all runs, so a loaded machine could fail sign-off on a time-out.
+     - medium
+     - Bring-up, waits and cases were shortened without dropping a check or a case.
+     - run record Top testbench times; sign-off bench check at both levels
+   * - R3-5
+     - The change for R3-1 named the stream side but not the link FIFO's write side, so the text allowed a stale write pointer after ``crst_n``.
+     - medium
+     - The specification states that both sides of ``link_fifo`` are reset by ``lrst_n`` AND ``crst_n``, synchronized on each side, which the RTL already did.
+     - top testbench, run ``reset_sweep`` (every reset in each cycle of a word's crossing of the FIFO)
+   * - R3-6
+     - Read as a toggle, ARM could be taken for a new request after ``lrst_n`` reset the link side's copy.
+     - none
+     - No change to the design. ARM is a request level with an echo, and an apply toggle counts only while the stream side is out of reset. The interface text said "toggle" and was corrected.
+     - top testbench, runs ``link_loss`` and ``reset_min`` (``lrst_n`` in each cycle of the handshake)
+   * - R3-7
+     - After ``crst_n`` the stream side leaves reset up to three lclk cycles after the register port, so LINK_RESET and an ARM write in those cycles had no stated outcome.
+     - low
+     - LINK_RESET shows the stream side's reset, so ARM stays 0 and LINK_RESET reads 1 until the lclk release has crossed back.
+     - top testbench, run ``reset_min``
+   * - R3-8
+     - With a second lclk synchronizer on ``lrst_n``, the framer and the stream side could leave an ``lrst_n`` one edge apart.
+     - low
+     - The stream side's reset is the framer's synchronized ``lrst_n`` AND ``crst_n`` synchronized into lclk, so an ``lrst_n`` release reaches both through one synchronizer.
+     - sign-off crossings check at the top

@@ -1,0 +1,146 @@
+Verification
+============
+
+The block is verified at the top by one self-checking testbench, ``shelduck_scl_tb``, written from the Shelduck-SCL specification, the Shelduck-SCL interface document and the Shelduck-SCL processing rules. Sign-off builds it in Verilator and runs it once for each entry of the bench list in the design description, at both levels: the partition is tested where it stands in the top. Every run must end with ``BENCH PASS``. The same bench also runs in the four-state simulator. The partition also has a testbench of its own, run outside sign-off, which this document does not cover.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Role
+   * - ``shelduck_scl_tb``
+     - clocks at the stated periods, the four resets, the register driver, bring-up and the runs
+   * - ``link_source``
+     - the main link: either a recorded link of a case, or MST streams generated from a case's source pictures with the four-lane pixel mapping, fill, SR and ACT headers, line timers and cut lines
+   * - ``register_monitor``
+     - the register port protocol: one acknowledge for each request, a request held until it is answered, ``reg_rdata`` zero outside ``reg_ack``, no ``reg_ack`` during ``crst_n`` and an answer within 8 cycles (3 more in the first cycles after ``crst_n``)
+   * - ``output_checker``, one for each output
+     - raster timing against the loaded setting and every active pixel against the reference model's expected frames
+   * - ``shelduck_scl_tb_pkg``
+     - register map, reset values and sizes
+
+The reference model writes every case (source pictures, link, register writes and expected frames) into the case folders, and the bench reads them with ``$readmemh``. A generated run gives all four outputs stream 0 of one case. Each output takes the case's own slots moved up by the output's number, so every stream keeps the slot spacing that its window was derived for.
+
+An output checker compares each output frame with every source frame of the case and locks on the first one that matches exactly. From then on each frame must show the next source frame, and every pixel that differs counts as an error. A checker does not lock on a frame that started after V_TOTAL.max lines, because such a frame starts without a lock and its picture is not expected to be correct. While the bench holds an output it does not lock at all. A link outage holds every output until two source frames have started after the table is armed again, since a frame shown in the meantime may be a whole one from before the outage. Raster timing is checked in every frame, locked or not.
+
+Every run ends by requiring no raster error and no pixel error after lock on any output, no register protocol error, no line that the link source could not start in time and at least one compared frame. Between resets the bench checks that an output in reset drives its pixels, DE and syncs low.
+
+Runs
+----
+
+Generated runs bring the block up in the same order. Every reset is applied, the register map is read back against its reset values, each partition is written with STOP still set, the slot table is written and armed, ACT is sent, the outputs are started and every output must show two correct frames.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - Content
+   * - ``workload``
+     - ``workload``
+     - the recorded link of four streams at four scales, sustained, with the throughput figure
+   * - ``restart`` (outputs 0 and 2, then 1 and 3)
+     - ``restart_80m``
+     - each output stopped mid-frame in three orders and restarted at 12.5, 40 and 80 MHz, while the others stay exact
+   * - ``resets``
+     - ``short_frame``
+     - each reset alone in mid-traffic at 8 cycles, and an access held from inside ``crst_n`` into its first cycle after
+   * - ``reset_min``
+     - ``short_frame``, random start
+     - each reset alone at its minimum, the update, ARM and apply handshakes swept, every reset together
+   * - ``reset_sweep``
+     - ``short_frame``
+     - resets swept across the link FIFO, its start and the frame start's crossing into pclk
+   * - ``act_change``
+     - ``short_frame``
+     - the table rearranged by ACT, ACT with nothing armed, ACT without K on one lane, gaps in ``link_valid``
+   * - ``link_loss``
+     - ``short_frame``
+     - ``lclk`` stopped in ``lrst_n``, border frames, SR without K on one lane, ARM while ``lclk`` is stopped, a last line cut short
+   * - ``bank_swap``
+     - ``short_frame``
+     - coefficient banks read back, swapped, written while active or pending
+   * - ``collisions``
+     - ``long_frame``
+     - UPDATE while pending, a coefficient write to the active bank, a table write while armed, UPDATE while stopped, back-to-back requests
+   * - ``slot_map``
+     - ``restart_80m``
+     - four streams that finish words in the same two link cycles
+   * - ``settings``
+     - ``ratio_1080to720``
+     - every setting bit written both ways, staging without UPDATE, UPDATE of the border, an invalid H_TOTAL
+
+``short_frame`` is a four-line picture from a source frame of 4.4 us, a ninth of ``restart_80m``'s, so that a step of a reset sweep recovers in a few microseconds. Sign-off allows the runs 40 s of simulation together. The Testbench run record gives the time of each run.
+
+Resets across clock crossings
+-----------------------------
+
+Each reset is asserted at its minimum length (4 cycles of its clock) in each cycle of every transfer between clocks. A sweep starts from an event that the bench sees at the ports and steps the assertion by one cycle of the reset's own clock. The reference events are the ARM write and the last symbol on the link of the first word of a frame. The ARM handshake is measured in each run by arming once and reading ARM until it clears (42 to 44 cclk cycles, 59 to 61 lclk cycles), and every step of those sweeps comes after an ARM write that is issued ten lclk cycles ahead of the MTP header that carries ACT. The update sweep measures when an UPDATE written at a frame's first word reads as loaded, and covers the 12 cycles before that. The windows around a frame's first word cover the cycles from its write into the FIFO until the read pointer is back, and from the writer's frame toggle until the pixel side has taken the origin, as measured on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer (synchronizer)
+     - ``lrst_n``
+     - ``crst_n``
+     - ``prstN_n``
+     - all together
+   * - link FIFO entries and write pointer, lclk to cclk (``u_sync_2ff3``), and read pointer, cclk to lclk (``u_sync_2ff2``)
+     - ``reset_sweep``, lclk 4 to 13 after the word
+     - ``reset_sweep``, cclk 3 to 10 after the word
+     - no end in pclk
+     - ``reset_sweep``, cclk 3 to 10 after the word
+   * - link FIFO start: ``write_alive`` to cclk and back (``u_sync_2ff0``, ``u_sync_2ff1``), and the FIFO's reset synchronizers
+     - ``reset_sweep``, a second pulse lclk 0 to 10 after the first ends
+     - ``reset_sweep``, a second pulse cclk 0 to 8 after the first ends
+     - no end in pclk
+     - not swept
+   * - FIFO overflow toggle to cclk and its echo (``u_sync_2ff4``, ``u_sync_2ff5``)
+     - not swept
+     - not swept
+     - no end in pclk
+     - not swept
+   * - ARM request to lclk (``u_slot_map.u_sync_2ff``), pending table copied at ACT, apply toggle and ARM echo to cclk (``u_reg_port.u_sync_2ff``)
+     - ``reset_min``, every lclk cycle of the handshake
+     - ``reset_min``, every cclk cycle of the handshake
+     - no end in pclk
+     - not swept
+   * - LINK_RESET and ALIGNED to cclk (``u_reg_port.u_sync_2ff``), and the stream and framer reset synchronizers
+     - ``reset_sweep``, the FIFO start sweep, whose second pulse meets the first one's release on its way to cclk (the rise of ALIGNED at SR is not swept)
+     - ``reset_sweep``, the FIFO start sweep
+     - no end in pclk
+     - not swept
+   * - frame toggle, frame origin and the first word's step of the Gray write count, cclk to pclk (``u_frame_toggle_sync``, ``u_write_count_sync``)
+     - no end in lclk
+     - ``reset_sweep``, cclk 18 to 29 after the word, partition 2
+     - ``reset_sweep``, pclk 15 to 24 after the word, output 2
+     - ``reset_sweep``, cclk 18 to 29 after the word, partition 2
+   * - update toggle to pclk (``u_update_toggle_sync``) and shadow set, loaded at the frame start
+     - no end in lclk
+     - not swept
+     - ``reset_min``, pclk 0 to 8 after the word at which UPDATE is written, and the 12 cycles before the load reads back, output 1
+     - not swept
+   * - acknowledge toggle, loaded, PIXEL_RESET and the status levels to cclk (``u_status_sync``), and the pixel reset synchronizer
+     - no end in lclk
+     - not swept
+     - ``reset_min``, the load window above, and ``reset_sweep``, a second pulse pclk 0 to 8 after the first ends, output 3
+     - not swept
+
+Each step is judged as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Checked after each step
+   * - ``lrst_n``
+     - ARM reads 0. In the ARM handshake, ACT_COUNT does not move for a reset in its first half, counts the ACT for a reset after ARM has cleared, and rises by one at most in between. The next ARM is applied and counted once. Outside the handshake sweep, every output shows the next frame once the table is armed again, and LINK_STATUS reads aligned and without FIFO_OVERFLOW at the end.
+   * - ``crst_n``, all together
+     - ACT_COUNT and ACT_CONTROL read 0. The partitions are set up again with their coefficient bank swap requested, the slot table is written, and after more than a source frame every swap must still be pending, so no source frame has reached a partition with no table armed. The table is armed, ACT_COUNT reads 1 and every output shows the next frame. In the frame start sweeps only partition 2 is set up again and checked.
+   * - ``prstN_n``
+     - UPDATE_PENDING clears, an UPDATE written before the reset has been taken (in the window after the UPDATE write a reset that reaches cclk first may refuse it), PIXEL_RESET reads 0, and the output shows the next frame. The other outputs are checked throughout.
+
+Cells marked not swept are open. The overflow toggle moves only when a word meets a full FIFO, which the link's word rate cannot cause at the stated clock periods, so no run exercises it. Every reset together clears both ends of the ARM, update and status transfers in the same instant, and ``crst_n`` clears both ends of the update and status transfers at once, the pixel end through STOP, so the cycle it falls in leaves no state behind. These cells are asserted in mid-traffic by ``reset_min`` and ``resets`` but not swept. The four partitions are copies of one block, so each pixel sweep runs on one output. ``reset_min`` starts from random register values with Verilator seed 8. From some other seeds (4 among 1 to 10) the write-progress assertion in ``pixel_side`` fires on the first pclk edge, because a reset that is low from time 0 reaches the unit reset registers only through clock edges in simulation.

@@ -6,7 +6,7 @@ The top testbench runs at both levels, and sign-off allows 40 s for all of its r
 Cause and fix
 -------------
 
-Most of the time went into bring-up and idle waits on full-size pictures: every reset run built a full frame before its first reset, and many waits stepped cycle by cycle on signals that change only at known edges. The reset runs now use the four-line ``short_frame`` case (a 4.4 us source frame, from the reference model), waits are made on the edges of fixed signals, and one process makes every clock edge. No check and no case was removed. The twelfth run, ``reset_sweep``, was added for the reset sweeps below.
+The reset, link and bank runs now start from the four-line ``short_frame`` case (a 4.4 us source frame, from the reference model) in place of full-size pictures, waits are made on the edges of fixed signals instead of cycle by cycle, the cases' slots are spaced as each stream's window was derived for, and one process makes every clock edge. The per-run times before the change were not kept, so only the total is compared. No check and no case was removed. The twelfth run, ``reset_sweep``, was added for the reset sweeps below.
 
 Times of each run in Verilator, from sign-off's bench check at the top (``signoff run signoff/shelduck_scl.toml --only bench``) on commit ``5fe81ec``, with no other large job on the machine:
 

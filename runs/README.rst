@@ -144,3 +144,11 @@ Each row is one run that decided something. The records beside this file give th
      - 0
      - 0 router markers
      - partition 58.0%, strip 35.6%; reset trees 2 to 9 stages in the partition, release spread within a tree 0.21 ns at most
+   * - final make signoff, clean clone of 5fe81ec (final_signoff)
+     - sign-off
+     - +3.363 partition, +0.243 top (sign-off)
+     - 0
+     - +0.048, +0.047 (sign-off)
+     - 0
+     - DRC and LVS pass
+     - partition SIGNOFF PASS; top SIGNOFF OPEN (die area goal)

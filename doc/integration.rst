@@ -3,7 +3,7 @@ Integration notes
 
 Shelduck-SCL is delivered as one hard block, ``shelduck_scl``, of 2,508.96 x 5,163.48 um, which contains four copies of the hardened partition ``scaler_partition``. The chip connects only to the top's signal ports (Shelduck-SCL interface, Top ports) and to its TopMetal2 supply straps. This note gives what the chip must provide around the block and what the hand-off views hold.
 
-Unless a figure says otherwise, it comes from the layouts of commit ``94d3f91``, both levels rebuilt to GDS, and from the whole sign-off runs of both levels on those layouts, which passed. These layouts predate the link-side stream reset of ``crst_n`` described under Resets. In their netlists the slot map, the unpackers and the arbiter are still reset by ``lrst_n`` alone, and LINK_RESET shows ``lrst_n`` alone. The release layouts will contain the change, and each figure below names the run that produces it.
+The clock figures below come from the final ``make signoff`` run on a clean clone of commit ``5fe81ec`` (run record Final sign-off), whose layouts contain the link-side stream reset and the designed reset trees. Unless a figure says otherwise, the other figures come from the layouts of commit ``94d3f91`` and the whole sign-off runs of both levels on them, which predate both changes; in those netlists the slot map, the unpackers and the arbiter are still reset by ``lrst_n`` alone. Each figure names the run that produced it.
 
 Clocks
 ------
@@ -26,7 +26,7 @@ Clocks
 
 The clocks need no phase relation to each other. A clock may stop high or low, as long as it stops without a glitch. The block has no clock mux and no divider, and every gated clock inside it comes from a ``sg13g2_slgcp_1`` whose test enable is ``scan_en``.
 
-The chip's clock tree balances against the arrivals below. They are the flat clock figures of the layout of commit ``94d3f91`` (``make flat-clocks``), which time both levels as one netlist with each partition copy's own gates and extracted wires. An arrival is the rising edge at a register or SRAM clock pin, midway between its early and late arrival with the 5% derates, counted from the block port with ``sg13g2_buf_4`` driving it. Skew is the spread of the arrivals in a domain, and insertion is the latest late arrival. The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C (SRAMs at -55 C). Both corners use the platform's single RC rule set, so these figures are estimates beside sign-off's extraction.
+The chip's clock tree balances against the arrivals below. They are the flat clock figures of the final run's layouts (``make flat-clocks`` within ``make signoff``, commit ``5fe81ec``), which time both levels as one netlist with each partition copy's own gates and extracted wires. An arrival is the rising edge at a register or SRAM clock pin, midway between its early and late arrival with the 5% derates, counted from the block port with ``sg13g2_buf_4`` driving it. Skew is the spread of the arrivals in a domain, and insertion is the latest late arrival. The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C (SRAMs at -55 C). Both corners use the platform's single RC rule set, so these figures are estimates beside sign-off's extraction.
 
 .. list-table::
    :header-rows: 1
@@ -40,31 +40,31 @@ The chip's clock tree balances against the arrivals below. They are the flat clo
      - Insertion, fast (ns)
      - Skew, fast (ns)
    * - ``lclk``
-     - 4,873 registers
-     - 1.497 to 1.658
-     - 1.767
-     - 0.161
-     - 0.626 to 0.698
-     - 0.746
-     - 0.072
+     - 4,875 registers
+     - 1.575 to 1.731
+     - 1.834
+     - 0.156
+     - 0.660 to 0.729
+     - 0.775
+     - 0.069
    * - ``cclk``
      - 15,207 registers, 28 SRAM clock pins
-     - 2.606 to 2.782
-     - 2.951
-     - 0.176
-     - 1.111 to 1.186
-     - 1.262
-     - 0.076
+     - 2.821 to 2.961
+     - 3.142
+     - 0.140
+     - 1.176 to 1.238
+     - 1.318
+     - 0.062
    * - ``pclk0`` to ``pclk3``, each
      - 1,454 registers, 3 SRAM clock pins
-     - 1.118 to 1.271
-     - 1.344 to 1.345
-     - 0.153
-     - 0.480 to 0.535
-     - 0.567
+     - 1.284 to 1.425
+     - 1.507 to 1.508
+     - 0.141
+     - 0.538 to 0.592
+     - 0.627
      - 0.054
 
-Every figure lies within the insertion ceilings and the 0.6 ns skew limit of the Shelduck-SCL specification, section Clock trees. In ``cclk`` the strip's 507 registers arrive at 2.726 to 2.782 ns at the slow corner and each partition's registers within 2.606 to 2.766 ns.
+Every figure lies within the insertion ceilings and the 0.6 ns skew limit of the Shelduck-SCL specification, section Clock trees. The strip and partition ranges of ``cclk`` at the slow corner were measured on the layouts of commit ``94d3f91`` and were not measured again on the final layouts.
 
 The top's Liberty views of the same layout (``make views``) hold the trees as minimum and maximum clock tree path tables on each clock port, which a chip's clock tree synthesis reads. At a 0 ns input transition the rising edge reads as follows. These figures differ from the flat ones, which start from the edge of the driving cell and take the midpoint of early and late arrival.
 
@@ -311,7 +311,7 @@ In the functional mode a reset port has a maximum delay of one period of its dom
 Views
 -----
 
-``make views`` builds the views of both levels and copies them, with the four constraint files, into ``build/views/handoff/``. Each file was made by the target named. The slow corner is 1.08 V and 125 C, the typical 1.20 V and 25 C, and the fast 1.32 V and -40 C, with the SRAMs of the fast partition view at 1.32 V and -55 C. The partition's LEF and Liberty views are the ones that the top's floorplan, routing and sign-off read. The top's sign-off report lists them among its inputs with the checksums of the hand-off copies.
+``make views`` builds the views of both levels and copies them into ``build/views/handoff/``, with the source constraint files and the resolved constraints of each level, mode and corner. Each file was made by the target named. The slow corner is 1.08 V and 125 C, the typical 1.20 V and 25 C, and the fast 1.32 V and -40 C, with the SRAMs of the fast partition view at 1.32 V and -55 C. The partition's LEF and Liberty views are the ones that the top's floorplan, routing and sign-off read. The top's sign-off report lists them among its inputs with the checksums of the hand-off copies.
 
 .. list-table::
    :header-rows: 1
@@ -382,11 +382,17 @@ Views
      - The partition's nets, to be read once for each copy under its instance path (``read_spef -path u_partitionN``).
      - Any corner.
      - ``make build/flat/scaler_partition.spef`` (``scripts/write_spef.tcl``)
-   * - ``shelduck_scl.func.sdc``, ``shelduck_scl.shift.sdc``, ``scaler_partition.func.sdc``, ``scaler_partition.shift.sdc``
+   * - ``source_constraints/*.sdc`` (``shelduck_scl.func.sdc``, ``shelduck_scl.shift.sdc``, ``scaler_partition.func.sdc``, ``scaler_partition.shift.sdc``)
      - both
      - functional and shift
      - The constraints of each level in each mode, as described under Constraints.
-     - The procedure ``at_mean_arrival``, which they source.
+     - They source the sign-off command's helper for ``at_mean_arrival``, so a chip flow without it cannot read them.
      - copied from ``constraints/``
+   * - ``LEVEL.MODE.CORNER.sdc``, eight files (level ``shelduck_scl`` or ``scaler_partition``, mode ``func`` or ``shift``, corner ``slow`` or ``fast``)
+     - both
+     - each mode at the slow and fast corners
+     - The same constraints written out by the timer after reading them on the routed database with extracted wires, so each port budget refers to a register clock pin at its clock's mean arrival (``-reference_pin``). Plain SDC, readable without the helper.
+     - The reference pins were chosen at the corner named, so the file of the corner being timed must be used.
+     - ``make views`` (``flow/common/handoff_sdc.tcl``)
 
 There is no Liberty view of the shift mode, so scan shift at the chip level is timed from the netlists and SPEF files with the shift constraints. Every Liberty view and both SPEF files rest on the platform's single RC rule set, and the views were not compared with sign-off's own extraction. The kit's extra DRC rules and its density rules were not run on either GDS.

@@ -38,7 +38,7 @@ Main figures:
      - 12,954,905 um2 (goal at most 12,210,000, open)
    * - mutants caught
      - 26 of 30 and 16 of 20
-     - passed (see its report)
+     - 27 of 30 and 15 of 20
 
 The project's own checks all passed: flat timing (worst setup +2.103 ns on lclk, worst hold +0.019 ns on cclk at the fast corner, recovery and removal at least 0.408 and 0.185 ns in shift mode), flat clocks (skew at most 0.156 ns, insertion cclk 3.142, pclk 1.508 and lclk 1.834 ns at the slow corner), utilization (partition 58.0%, strip 35.1%), reset trees, the scan shift simulation through all 38 chains of the routed netlists, the four-state reset check of the routed netlists at both levels, the partition testbench and the floorplan check.
 

@@ -43,3 +43,14 @@ Main figures:
 The project's own checks all passed: flat timing (worst setup +2.103 ns on lclk, worst hold +0.019 ns on cclk at the fast corner, recovery and removal at least 0.408 and 0.185 ns in shift mode), flat clocks (skew at most 0.156 ns, insertion cclk 3.142, pclk 1.508 and lclk 1.834 ns at the slow corner), utilization (partition 58.0%, strip 35.1%), reset trees, the scan shift simulation through all 38 chains of the routed netlists, the four-state reset check of the routed netlists at both levels, the partition testbench and the floorplan check.
 
 The figures in ``runs/signoff.csv`` were written by this run. Not run: the kit's extra DRC rules and its density rules (``decks.extra_rules = false``).
+
+Release run
+-----------
+
+``signoff run signoff/scaler_partition.toml --release`` on the same clone and layouts gave:
+
+.. code-block:: none
+
+   SIGNOFF PASS scaler_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The release run of ``shelduck_scl`` cannot pass while its die-area item is open.

@@ -29,7 +29,7 @@ Layout and sign-off figures are from `make signoff` run in a clean checkout of c
 
 ## Status
 
-`scaler_partition` is signed off: the whole sign-off run of the final `make signoff` gave SIGNOFF PASS (28 checks passed). `shelduck_scl` is not signed off: its run gave SIGNOFF OPEN, with 28 checks passed (the levels check among them, which read the partition's passing run on the same GDS and RTL) and one open item, the die area goal, which stands in `signoff/pending`. The stop-restart figures hold.
+`scaler_partition` is signed off: the whole sign-off run of the final `make signoff` gave SIGNOFF PASS (28 checks passed), and its release run (`--release`) gave SIGNOFF PASS with 29. `shelduck_scl` is not signed off: its run gave SIGNOFF OPEN, with 28 checks passed (the levels check among them, which read the partition's passing run on the same GDS and RTL) and one open item, the die area goal, which stands in `signoff/pending`. The stop-restart figures hold.
 
 Closed in this round:
 

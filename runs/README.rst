@@ -127,4 +127,28 @@ Each row is one run that decided something. The records beside this file give th
      - 0
      - DRC and LVS pass
      - SIGNOFF PASS, 31 checks
+   * - strip studies at 58%, reference and four studies (strip_studies)
+     - global route
+     - +0.789 to -8.559 (lclk, estimate)
+     - 
+     - 
+     - 3.2% to 18.8% of the die over capacity
+     - 
+     - die 2,362.56 x 5,163.48 um, strip 156.48 um
 
+   * - reset and test trees, both levels rebuilt (reset_trees)
+     - GDS
+     - +3.363 partition, +1.052 top (sign-off slack only)
+     - 0
+     - +0.048 partition, +0.039 top (sign-off slack only)
+     - 0
+     - 0 router markers
+     - partition 58.0%, strip 35.6%; reset trees 2 to 9 stages in the partition, release spread within a tree 0.21 ns at most
+   * - final make signoff, clean clone of 5fe81ec (final_signoff)
+     - sign-off
+     - +3.363 partition, +0.243 top (sign-off)
+     - 0
+     - +0.048, +0.047 (sign-off)
+     - 0
+     - DRC and LVS pass
+     - partition SIGNOFF PASS; top SIGNOFF OPEN (die area goal)

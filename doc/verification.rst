@@ -1,7 +1,7 @@
-Verification
-============
+Verification plan
+=================
 
-The block is verified at the top by one self-checking testbench, ``shelduck_scl_tb``, written from the Shelduck-SCL specification, the Shelduck-SCL interface document and the Shelduck-SCL processing rules. Sign-off builds it in Verilator and runs it once for each entry of the bench list in the design description, at both levels: the partition is tested where it stands in the top. Every run must end with ``BENCH PASS``. The bench also runs in the four-state simulator, and the Testbench run record says which runs were tried there. The partition also has a testbench of its own, run outside sign-off, which this document does not cover.
+The block is verified at the top by one self-checking testbench, ``shelduck_scl_tb``, written from the Shelduck-SCL specification, the Shelduck-SCL interface document and the Shelduck-SCL processing rules. Sign-off builds it in Verilator and runs it once for each entry of the bench list in the design description, at both levels: the partition is tested where it stands in the top. Every run must end with ``BENCH PASS``. The bench also runs in the four-state simulator, and the run record Top testbench times and reset sweeps says which runs were tried there. The partition also has a testbench of its own, run outside sign-off, which this document does not cover.
 
 Testbench
 ---------
@@ -73,7 +73,7 @@ Generated runs bring the block up in the same order. Every reset is applied, the
      - ``ratio_1080to720``
      - every setting bit written both ways, staging without UPDATE, UPDATE of the border, an invalid H_TOTAL
 
-``short_frame`` is a four-line picture from a source frame of 4.4 us, a ninth of ``restart_80m``'s, so that a step of a reset sweep recovers in a few microseconds. Sign-off allows the runs 40 s of simulation together. The Testbench run record gives the time of each run.
+``short_frame`` is a four-line picture from a source frame of 4.4 us, a ninth of ``restart_80m``'s, so that a step of a reset sweep recovers in a few microseconds. Sign-off allows the runs 40 s of simulation together. The run record Top testbench times and reset sweeps gives the time of each run.
 
 Resets across clock crossings
 -----------------------------

@@ -1,5 +1,5 @@
-Top testbench: run time and reset sweeps
-========================================
+Top testbench times and reset sweeps
+====================================
 
 Sign-off allows the top testbench 40 s of simulation for all runs together (``bench.seconds`` in the design description). It measures the sum of the runs' CPU times as Verilator reports them, and the figure was 26.4 to 42.0 s at the top with eleven runs, depending on the load, so a loaded machine could fail sign-off on a time-out. This record covers the work that brought it to 16.6 s with a twelfth run added, the reset sweeps across the clock crossings, and the case for the link-side stream reset.
 
@@ -120,7 +120,7 @@ Steps 0 to 28 and 31 to 42 fail on every partition: the link keeps the table tha
 Reset sweeps
 ------------
 
-The sweeps, their windows and the checks after each step are listed in the verification document, section Resets across clock crossings. The windows around a frame's first word come from a scratch copy of the bench that printed the internal events for stream 0 on ``short_frame``: the word is written into the FIFO 40 ns after its last symbol leaves the link, read 68 ns after, the writer flips its frame toggle at 218 ns, the toggle reaches pclk at 232 to 246 ns and the pixel side takes the frame start at 270 to 275 ns. An UPDATE written at a frame's first word reads as loaded 86 pclk cycles later. ACT_COUNT counted the ACT for link resets from lclk cycle 42 to 44 of the 59-cycle handshake on, depending on the run.
+The sweeps, their windows and the checks after each step are listed in the Shelduck-SCL verification plan, section Resets across clock crossings. The windows around a frame's first word come from a scratch copy of the bench that printed the internal events for stream 0 on ``short_frame``: the word is written into the FIFO 40 ns after its last symbol leaves the link, read 68 ns after, the writer flips its frame toggle at 218 ns, the toggle reaches pclk at 232 to 246 ns and the pixel side takes the frame start at 270 to 275 ns. An UPDATE written at a frame's first word reads as loaded 86 pclk cycles later. ACT_COUNT counted the ACT for link resets from lclk cycle 42 to 44 of the 59-cycle handshake on, depending on the run.
 
 .. list-table::
    :header-rows: 1
@@ -174,7 +174,7 @@ Each new kind of check was seen to fail once, on a scratch copy that was not com
      - the bench expecting PIXEL_RESET 1
      - ``PIXEL_RESET after the pixel reset ended: address 4004 read 00000004, expected 00000100``
 
-Both levels pass ``--only bench`` after the changes. The top also passed ``--only bench,coverage,mutants`` (``so_top_bcm_final``): lines 98.6%, branches 95.3%, 27 of 30 mutants caught over all modules and 16 of 20 in control logic, the same as the bench before this work on the same RTL. A first run of that check without the cut line caught 15 of 20 in control logic. The mutant it missed, ``'~frame_complete' stuck at 1`` in the read-phase loop's ``above_window``, had been caught by the cut line of ``link_loss`` on ``restart_80m``. On ``short_frame`` every pair of the last three lines is decided before a cut frame is complete, so the cut line moved into the second restart run, which fails with that mutant on a scratch copy:
+Both levels pass ``--only bench`` after the changes, and again after the last merge of the main branch (``so_bench_merged``, 16.3 s at the top, and ``so_bench_partition_merged2``, 16.2 s at the partition level; a partition run a minute earlier took 27.9 s, every run about twice as long). The top also passed ``--only bench,coverage,mutants`` (``so_top_bcm_final``): lines 98.6%, branches 95.3%, 27 of 30 mutants caught over all modules and 16 of 20 in control logic, the same as the bench before this work on the same RTL. A first run of that check without the cut line caught 15 of 20 in control logic. The mutant it missed, ``'~frame_complete' stuck at 1`` in the read-phase loop's ``above_window``, had been caught by the cut line of ``link_loss`` on ``restart_80m``. On ``short_frame`` every pair of the last three lines is decided before a cut frame is complete, so the cut line moved into the second restart run, which fails with that mutant on a scratch copy:
 
 .. code-block:: none
 

@@ -3,7 +3,7 @@ Integration notes
 
 Shelduck-SCL is delivered as one hard block, ``shelduck_scl``, of 2,508.96 x 5,163.48 um, which contains four copies of the hardened partition ``scaler_partition``. The chip connects only to the top's signal ports (Shelduck-SCL interface, Top ports) and to its TopMetal2 supply straps. This note gives what the chip must provide around the block and what the hand-off views hold.
 
-The clock figures below come from the final ``make signoff`` run on a clean clone of commit ``5fe81ec`` (run record Final sign-off), whose layouts contain the link-side stream reset and the designed reset trees. Unless a figure says otherwise, the other figures come from the layouts of commit ``94d3f91`` and the whole sign-off runs of both levels on them, which predate both changes; in those netlists the slot map, the unpackers and the arbiter are still reset by ``lrst_n`` alone. Each figure names the run that produced it.
+Unless a figure names another run, the figures below come from the release's ``make signoff`` run on a clean clone, whose commit the run record Final sign-off and the README name. Each figure names the run that produced it.
 
 Clocks
 ------
@@ -26,7 +26,7 @@ Clocks
 
 The clocks need no phase relation to each other. A clock may stop high or low, as long as it stops without a glitch. The block has no clock mux and no divider, and every gated clock inside it comes from a ``sg13g2_slgcp_1`` whose test enable is ``scan_en``.
 
-The chip's clock tree balances against the arrivals below. They are the flat clock figures of the final run's layouts (``make flat-clocks`` within ``make signoff``, commit ``5fe81ec``), which time both levels as one netlist with each partition copy's own gates and extracted wires. An arrival is the rising edge at a register or SRAM clock pin, midway between its early and late arrival with the 5% derates, counted from the block port with ``sg13g2_buf_4`` driving it. Skew is the spread of the arrivals in a domain, and insertion is the latest late arrival. The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C (SRAMs at -55 C). Both corners use the platform's single RC rule set, so these figures are estimates beside sign-off's extraction.
+The chip's clock tree balances against the arrivals below. They are the flat clock figures of the release layouts (``make flat-clocks`` within ``make signoff``), which time both levels as one netlist with each partition copy's own gates and extracted wires. An arrival is the rising edge at a register or SRAM clock pin, midway between its early and late arrival with the 5% derates, counted from the block port with ``sg13g2_buf_4`` driving it. Skew is the spread of the arrivals in a domain, and insertion is the latest late arrival. The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C (SRAMs at -55 C). Both corners use the platform's single RC rule set, so these figures are estimates beside sign-off's extraction.
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +64,7 @@ The chip's clock tree balances against the arrivals below. They are the flat clo
      - 0.627
      - 0.054
 
-Every figure lies within the insertion ceilings and the 0.6 ns skew limit of the Shelduck-SCL specification, section Clock trees. The strip and partition ranges of ``cclk`` at the slow corner were measured on the layouts of commit ``94d3f91`` and were not measured again on the final layouts.
+Every figure lies within the insertion ceilings and the 0.6 ns skew limit of the Shelduck-SCL specification, section Clock trees. At the slow corner the strip's ``cclk`` registers arrive at 2.822 to 2.922 ns, each partition's at 2.821 to 2.961 ns and the partitions' SRAM clock pins at 2.832 to 2.910 ns.
 
 The top's Liberty views of the same layout (``make views``) hold the trees as minimum and maximum clock tree path tables on each clock port, which a chip's clock tree synthesis reads. At a 0 ns input transition the rising edge reads as follows. These figures differ from the flat ones, which start from the edge of the driving cell and take the midpoint of early and late arrival.
 
@@ -130,7 +130,7 @@ A mode change or an unplug of output N follows this order:
 4. Once pclkN runs at the new rate and ``prstN_n`` is high, software clears STOP.
 5. The pixel domain loads the shadow set before its raster starts and locks its first frame to the next source frame. PIXEL_RESET in STATUS reads 0 once the domain has left reset, and UPDATE_PENDING reads 1 until the load is seen on cclk.
 
-Between steps 1 and 4 software may also change the core-side settings of partition N (SRC_WIDTH, OUT_WIDTH, HSTEP and HINIT) and swap its coefficient banks. These take effect at the next source frame start whatever STOP is. The link, the core side of every partition and the other outputs are not affected by any step, because a partition never stalls the link FIFO and no register access waits for a pixel clock. In the top testbench's restart runs, which stop each output mid-frame three times and restart it at 12.5, 40 and 80 MHz, the running outputs showed 0 pixel errors and every restarted output gave a correct frame after 1 source frame (bench figures of the sign-off runs of both levels).
+Between steps 1 and 4 software may also change the core-side settings of partition N (SRC_WIDTH, OUT_WIDTH, HSTEP and HINIT) and swap its coefficient banks. These take effect at the next source frame start whatever STOP is, so a source frame that starts while they are being written takes part of the new set. Software must therefore write them only while output N is stopped, and at start-up write every partition before it clears STOP, whether the slot table is armed already or not. The link, the core side of every partition and the other outputs are not affected by any step, because a partition never stalls the link FIFO and no register access waits for a pixel clock. In the top testbench's restart runs, which stop each output mid-frame three times and restart it at 12.5, 40 and 80 MHz, the running outputs showed 0 pixel errors and every restarted output gave a correct frame after 1 source frame (bench figures of the sign-off runs of both levels).
 
 Power
 -----
@@ -150,18 +150,18 @@ The specification shares the static IR-drop limit of 3% per rail as 2.0% inside 
      - VSS drop
    * - ``scaler_partition``
      - 2.0%
-     - 0.031% (0.374 mV)
-     - 0.026% (0.306 mV)
+     - 0.049% (0.592 mV)
+     - 0.024% (0.291 mV)
    * - ``shelduck_scl``
      - 1.0%
-     - 0.124% (1.492 mV), at a port buffer on the west edge
-     - 0.076% (0.908 mV)
+     - 0.091% (1.094 mV), at an lclk leaf buffer near the west edge
+     - 0.074% (0.893 mV)
    * - both levels
      - 3%
-     - 0.155%
-     - 0.102%
+     - 0.140%
+     - 0.098%
 
-The top's sign-off power check gives 120.5 mW for the workload run of the top testbench, in the functional mode at the typical corner (1.20 V, 25 C), about 100 mA from the supply. The workload carries four streams that share all 63 slots, with every output at 80 MHz and a different scale on each, lclk at 135 MHz and cclk at 100 MHz, for 279 us. Its activity comes from a zero-delay simulation of the final netlist, so glitch power is left out. Each partition counts with the 22.81 mW of its own sign-off run (5.77 mW of it in the clock network and 1.30 mW in the SRAMs), which makes 91.2 mW for the four, and the top's own cells take 29.2 mW. Power at the slow and fast corners was not measured.
+The top's sign-off power check gives 120.0 mW for the workload run of the top testbench, in the functional mode at the typical corner (1.20 V, 25 C), about 100 mA from the supply. The workload carries four streams that share all 63 slots, with every output at 80 MHz and a different scale on each, lclk at 135 MHz and cclk at 100 MHz, for 274 us. Its activity comes from a zero-delay simulation of the final netlist, so glitch power is left out. Each partition counts with the 22.71 mW of its own sign-off run (5.60 mW of it in the clock network and 1.34 mW in the SRAMs), which makes 90.8 mW for the four, and the top's own cells take 29.2 mW. Power at the slow and fast corners was not measured.
 
 Pins
 ----
@@ -231,7 +231,7 @@ Output 0 is the northmost, beside ``u_partition0``. Every east port meets its pa
 Scan
 ----
 
-The block has 38 scan chains on ``scan_in[37:0]`` and ``scan_out[37:0]``. Each chain is in one clock domain, whose clock port carries the 25 MHz tester clock in shift mode, and no chain inverts its data. The lengths below are those of the layouts of commit ``94d3f91``, traced from each ``scan_in`` to its ``scan_out`` through the final netlists of both levels. The longest chain sets a load of 975 shift clocks, 39 us at 25 MHz.
+The block has 38 scan chains on ``scan_in[37:0]`` and ``scan_out[37:0]``. Each chain is in one clock domain, whose clock port carries the 25 MHz tester clock in shift mode, and no chain inverts its data. The lengths below were traced from each ``scan_in`` to its ``scan_out`` through the routed netlists of both levels by ``make scan-shift-top`` in the release run. The longest chain sets a load of 975 shift clocks, 39 us at 25 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -255,9 +255,9 @@ The block has 38 scan chains on ``scan_in[37:0]`` and ``scan_out[37:0]``. Each c
    * - 33 to 37
      - top
      - ``lclk``
-     - 974, 975, 974, 975, 975
+     - 975 each
 
-``scan_en`` and ``test_mode`` must be held at 0 in functional use. In shift both are 1, every clock port carries the 40 ns tester clock, and the resets are held inactive. The shift constraints give every port, ``scan_in`` and ``scan_out`` included, a budget of 10 ns against the clock of its chain, with a setup uncertainty of 1.2 ns. The functional constraints time the scan ports too, with 25% of the period of the chain's clock. The top's sign-off met the shift mode with 0.376 ns of slack at the slow corner, on the bounded path from ``crst_n`` into the link FIFO's overflow toggle, and 0.059 ns of hold slack at the fast corner.
+``scan_en`` and ``test_mode`` must be held at 0 in functional use. In shift both are 1, every clock port carries the 40 ns tester clock, and the resets are held inactive. The shift constraints give every port, ``scan_in`` and ``scan_out`` included, a budget of 10 ns against the clock of its chain, with a setup uncertainty of 1.2 ns. The functional constraints time the scan ports too, with 25% of the period of the chain's clock. The top's sign-off in the release run met the shift mode with 0.243 ns of setup slack at the slow corner, on the bounded path from ``crst_n`` into the link FIFO's overflow toggle, and 0.047 ns of hold slack at the fast corner. The partition's own sign-off met it with 6.201 ns and 0.048 ns.
 
 Constraints
 -----------

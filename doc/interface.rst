@@ -277,7 +277,7 @@ In every pclk cycle with ``out_de`` high the port carries two pixels of the same
 Register port
 -------------
 
-The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` held until it samples ``reg_ack`` high. In the cycle after ``reg_ack`` the host may start the next request or lower ``reg_req``. The block answers every request with exactly one cycle of ``reg_ack``; a read returns its data in that cycle. Only one request is outstanding. No access waits for lclk or a pixel clock, so the latency is a few cclk cycles in every state of the other clocks (at most 8 cycles, coefficient reads included). While ``crst_n`` is low, and until its synchronized release, ``reg_ack`` stays low and requests are not taken.
+The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` held until it samples ``reg_ack`` high. In the cycle after ``reg_ack`` the host may start the next request or lower ``reg_req``. The block answers every request with exactly one cycle of ``reg_ack``; a read returns its data in that cycle. Only one request is outstanding. No access waits for lclk or a pixel clock, so the latency is a few cclk cycles in every state of the other clocks (at most 8 cycles, coefficient reads included). While ``crst_n`` is low, and until its synchronized release, ``reg_ack`` stays low and requests are not taken. After ``crst_n`` rises the port takes its first request no earlier than the seventh rising cclk edge: two edges release its reset synchronizer, and four more let its status synchronizers settle, so that the first read of LINK_STATUS does not return their reset state. A request raised in that time waits, so it is answered up to five cycles later than in steady state: a read of a top register held across the release is acknowledged at the seventh edge, against the second edge after the request in steady state.
 
 .. list-table::
    :header-rows: 1

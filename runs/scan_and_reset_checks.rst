@@ -1,7 +1,7 @@
 Scan shift and reset checks
 ===========================
 
-The sign-off command does not trace scan chains and does not look for unknown values after reset, so two short simulations of the project's own cover them. Both run in the simulator with the kit's cell and SRAM models. The kit's cell models drive their internal clock and data nets only through their timing checks, so the netlists run with timing checks and path delays off, at zero delay. The recipes are in ``tools/checks.mk``, with the targets ``scan-shift-partition``, ``scan-shift-top``, ``reset-x-partition`` and ``reset-x-top``. The main Makefile does not include that file yet, so every run below was started as ``make -f tools/checks.mk TARGET``.
+The sign-off command does not trace scan chains and does not look for unknown values after reset, so two short simulations of the project's own cover them. Both run in the simulator with the kit's cell and SRAM models. The kit's cell models drive their internal clock and data nets only through their timing checks, so the netlists run with timing checks and path delays off, at zero delay. The recipes are in ``tools/checks.mk``, with the targets ``scan-shift-partition``, ``scan-shift-top``, ``reset-x-partition`` and ``reset-x-top``. The runs in the first tables below were started as ``make -f tools/checks.mk TARGET`` on the placed netlists, before the Makefile included that file. ``make signoff`` now runs all four on the routed netlists (``final.v``), and the section Final run gives their results there.
 
 Scan shift
 ----------
@@ -128,3 +128,32 @@ Not covered
 * The reset benches assert all resets together. A reset alone, a random start state and a reset in mid-traffic are left to the partition and top testbenches.
 * The reset benches never clear STOP, so the pixel pipeline is checked only while it is held in reset.
 * The top's scan run used the placement of the top that existed at the time of the run. The top's final netlist has not been checked yet.
+
+Final run
+---------
+
+The final ``make signoff`` in a clean clone (run record Final sign-off) ran the four targets on the routed netlists of both levels, ``build/scaler_partition/final.v`` and ``build/shelduck_scl/final.v`` with four copies of the partition's. Scan shift traced every chain at its routed length, and the four-state reset check passed at both levels on the RTL and on the routed netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Level
+     - Chains or outputs
+     - Result
+   * - scan shift
+     - ``scaler_partition``
+     - chains 0 to 5 on cclk with 612 or 613 flops, chains 6 and 7 on pclk with 727
+     - 8 passed, 0 failed
+   * - scan shift
+     - ``shelduck_scl``
+     - the partition's chains for each copy, chain 32 on cclk with 507 flops, chains 33 to 37 on lclk with 975 each
+     - 38 passed, 0 failed
+   * - reset from an unknown state
+     - ``scaler_partition``, RTL and routed netlist
+     - as listed above
+     - 9 passed, 0 failed each
+   * - reset from an unknown state
+     - ``shelduck_scl``, RTL and routed netlists
+     - as listed above
+     - 27 passed, 0 failed each

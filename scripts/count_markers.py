@@ -18,7 +18,7 @@ def main():
         print(f"FAIL cannot read {args.report}: {error}")
         return 1
 
-    categories = [c.findtext("name") for c in root.iter("category")]
+    categories = [c.findtext("name") for c in root.iterfind("categories/category")]
     if len(categories) < args.min_categories:
         print(f"FAIL {args.report}: {len(categories)} rule categories, expected at least {args.min_categories}")
         return 1

@@ -76,7 +76,7 @@
       "+test=restart +outputs=5",
       "+test=restart +outputs=a +cut_line",
       "+test=resets +base=short_frame",
-      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+8 +base=short_frame",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+8 +base=short_frame +low_lclk_ns=12.346",
       "+test=reset_sweep +base=short_frame",
       "+test=act_change +base=short_frame",
       "+test=link_loss +base=short_frame",

@@ -16,7 +16,7 @@ Testbench
    * - ``link_source``
      - the main link: either a recorded link of a case, or MST streams generated from a case's source pictures with the four-lane pixel mapping, fill, SR and ACT headers, line timers and cut lines
    * - ``register_monitor``
-     - the register port protocol: one acknowledge for each request, a request held until it is answered, ``reg_rdata`` zero outside ``reg_ack``, no ``reg_ack`` during ``crst_n`` and an answer within 8 cycles (3 more in the first cycles after ``crst_n``)
+     - the register port protocol: one acknowledge for each request, a request held until it is answered, ``reg_rdata`` zero outside ``reg_ack``, no ``reg_ack`` during ``crst_n`` and an answer within 8 cycles, with up to 5 more for a request raised before the port takes requests after ``crst_n`` (see `Register port after crst_n`_)
    * - ``output_checker``, one for each output
      - raster timing against the loaded setting and every active pixel against the reference model's expected frames
    * - ``shelduck_scl_tb_pkg``
@@ -47,10 +47,10 @@ Generated runs bring the block up in the same order. Every reset is applied, the
      - each output stopped mid-frame in three orders and restarted at 12.5, 40 and 80 MHz, while the others stay exact, and in the second run a last source line cut short, so that the pairs of the last three lines are decided after the frame is complete
    * - ``resets``
      - ``short_frame``
-     - each reset alone in mid-traffic at 8 cycles, and an access held from inside ``crst_n`` into its first cycle after
+     - each reset alone in mid-traffic at 8 cycles, and three reads held from inside ``crst_n`` across its release
    * - ``reset_min``
      - ``short_frame``, random start
-     - each reset alone at its minimum, the update, ARM and apply handshakes swept, every reset together
+     - each reset alone at its minimum, the update, ARM and apply handshakes swept, every reset together, and ``crst_n`` at its minimum with lclk at 81 MHz (``+low_lclk_ns=12.346``)
    * - ``reset_sweep``
      - ``short_frame``
      - resets swept across the link FIFO, its start and the frame start's crossing into pclk
@@ -74,6 +74,30 @@ Generated runs bring the block up in the same order. Every reset is applied, the
      - every setting bit written both ways, staging without UPDATE, UPDATE of the border, an invalid H_TOTAL
 
 ``short_frame`` is a four-line picture from a source frame of 4.4 us, a ninth of ``restart_80m``'s, so that a step of a reset sweep recovers in a few microseconds. Sign-off allows the runs 40 s of simulation together. The run record Top testbench times and reset sweeps gives the time of each run.
+
+Register port after crst_n
+--------------------------
+
+The interface document (section Register port) gives the port's first request after ``crst_n`` as taken at the seventh rising cclk edge, so a request raised before then is answered up to 5 cycles later than in steady state. The register monitor allows exactly that: a request first seen at edge k after the release (k = 1 for one raised during ``crst_n``) gets 8 cycles plus 6 - k, and none more from edge 6 on.
+
+Each ``crst_n`` of ``resets`` and of ``reset_min`` is three pulses, each with one read raised inside it and held across its release. The same read is then repeated in steady state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read held across the release
+     - Answer required (rising cclk edges after the release)
+   * - ID
+     - exactly 7, and ID_VALUE. The steady-state read must be answered at the second edge.
+   * - CONTROL of partition 0
+     - exactly 5 later than the steady-state read (the take at edge 7 is 5 cycles late, which is also the most allowed), and its reset value 1
+   * - COEF[1][0] of partition 0
+     - exactly 5 later than the steady-state read, with the same data. This is the slowest access, so it meets the monitor's bound exactly.
+
+Lower link rate
+---------------
+
+At 81 MHz the minimum ``crst_n`` of 4 cclk cycles spans about 3.2 lclk cycles, and only the asynchronous assertion of the lclk-side synchronizer (``u_reset_sync2``) clears the stream side of the link. At the end of ``reset_min`` the link retrains: ``lrst_n`` is asserted, lclk is stopped, restarted at 12.346 ns and released, the table is armed once LINK_RESET reads 0 and ACT_COUNT must count it. After the next first word of stream 0, ``crst_n`` is held for exactly 40 ns from 0.5 ns after an lclk edge, so it spans 3 lclk edges. The link side must then be cleared and recover, judged as in the table below for ``crst_n``: ACT_COUNT and ACT_CONTROL read 0, no partition receives a source frame while no table is armed, and after the table is armed ACT_COUNT reads 1 and every partition takes its coefficient bank swap at a source frame within two source frames. LINK_STATUS must read aligned, out of reset and without FIFO_OVERFLOW before and after. The source frame of ``short_frame`` at 81 MHz (7.4 us) is longer than V_TOTAL.max lines (5.9 us), so the outputs stay stopped in this step and no picture is compared at 81 MHz.
 
 Resets across clock crossings
 -----------------------------

@@ -182,10 +182,114 @@ Both levels pass ``--only bench`` after the changes, and again after the last me
 
 The survivors are the same as before: over all modules a bit of a luma product, a bit of the constant that clears ``source_progress`` and ``test_mode`` stuck at 1 in the scaler's local reset, and in control logic ``u_stream_unpacker1.active`` never reset and three mutants of the horizontal scaler's stall.
 
+Register port after crst_n and the lower link rate
+--------------------------------------------------
+
+The interface document (section Register port) now states when the port takes its first request after ``crst_n``. The bench holds the RTL to it, and covers ``crst_n`` at its minimum with lclk at 81 MHz, which no run did before. The checks are listed in the Shelduck-SCL verification plan, sections Register port after crst_n and Lower link rate. No run was added, because sign-off allows twelve: the reads are part of every ``crst_n`` of ``resets`` and ``reset_min``, and the 81 MHz step ends ``reset_min`` when ``+low_lclk_ns=12.346`` is given, as it is in the bench list of both levels.
+
+The RTL gives the documented figures in both runs:
+
+.. code-block:: none
+
+   123720000 reads across crst_n of 4 cycles: CONTROL at edge 10, 5 in steady state
+   124020000 reads across crst_n of 4 cycles: COEF[1][0] at edge 12, 7 in steady state
+   1322209000 crst_n for 4 cclk cycles at lclk 12.346 ns, over 3 lclk edges
+
+ID is answered at edge 7 after the release and at edge 2 in steady state. The coefficient read waits 13 cycles as the monitor counts them, which is its bound after the release exactly (8 plus 5), and the longest wait of both runs.
+
+The register monitor used to allow 3 cycles more after ``crst_n``, falling by one each cycle. It now allows the 5 cycles that the document gives, falling by one each cycle until the seventh edge. The old allowance is narrower than the 4 cycles of the scratch run below, which already fails the coefficient read, and a partition read raised in the first cycles after the release failed it too, as noted below under Observations on the design.
+
+The first form of the 81 MHz step wrote ARM before LINK_RESET had cleared on cclk, so the write was dropped and the link carried no stream when ``crst_n`` fell. A scratch RTL that ignores a ``crst_n`` shorter than four lclk edges on the link side passed it. The step now waits for LINK_RESET to read 0 and requires ACT_COUNT to count the ACT, and the same scratch RTL fails it.
+
+Every run passes at both levels on commit 1e6449e. The table gives the top level from ``signoff run signoff/shelduck_scl.toml -j 4 --only bench``, ``so_tb2_top2`` for this commit and, right before it, a run of an export of commit 14a39a1, the commit before this work. The host was loaded during both, so the CPU times are higher than the 16.6 s above and move by up to half between runs: the top gave 17.8 s before the coefficient read was added, 21.6 s on commit fff87ad, and 25.1 s and 24.6 s on commit 1e6449e. The partition level gave 18.6 s (``so_tb2_partition``, every run ``BENCH PASS``). Simulated time does not depend on the load. The reads and the 81 MHz step add 42 us to ``reset_min`` (1,310 us before), and ``resets`` stays at 155 us.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - CPU before (s)
+     - CPU after (s)
+     - Simulated after (us)
+   * - ``workload``
+     - 0.754
+     - 1.129
+     - 274.3
+   * - ``restart`` outputs 0 and 2
+     - 2.252
+     - 2.983
+     - 642.0
+   * - ``restart`` outputs 1 and 3, with the cut line
+     - 2.947
+     - 2.364
+     - 765.9
+   * - ``resets``
+     - 0.578
+     - 0.563
+     - 155.1
+   * - ``reset_min``, with the 81 MHz step after
+     - 3.755
+     - 3.683
+     - 1,351.6
+   * - ``reset_sweep``
+     - 4.522
+     - 4.658
+     - 1,501.2
+   * - ``act_change``
+     - 0.145
+     - 0.194
+     - 66.1
+   * - ``link_loss``
+     - 0.570
+     - 0.593
+     - 150.5
+   * - ``bank_swap``
+     - 0.395
+     - 0.436
+     - 128.4
+   * - ``collisions``
+     - 3.742
+     - 3.742
+     - 1,455.0
+   * - ``slot_map``
+     - 2.082
+     - 1.911
+     - 535.2
+   * - ``settings``
+     - 2.271
+     - 2.378
+     - 1,319.9
+   * - all runs
+     - 24.013
+     - 24.634
+     - 8,345.2
+
+Each new check was seen to fail once on a scratch copy that was not committed (bench of commit fff87ad for the first two rows, 1e6449e for the third; ``resets`` and ``reset_min`` only):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Change
+     - Report
+   * - ID held across the release, and in steady state
+     - the bench expecting edge 6 and edge 1
+     - ``ID read held across crst_n answered at edge 7 after the release, expected 7`` (the message names the documented edge) and ``ID read in steady state answered at edge 2 after the request, expected 2``
+   * - CONTROL and COEF[1][0] held across the release, their data, and the 81 MHz recovery
+     - the bench expecting 4 cycles late instead of 5, CONTROL 0, the coefficient word with bit 0 inverted, ACTIVE_BANK 0 after recovery, and LINK_STATUS 0 and 3
+     - ``CONTROL read held across crst_n answered at edge 10 after the release, 5 in steady state``, ``coefficient read held across crst_n answered at edge 12 after the release, 7 in steady state``, ``partition 0 CONTROL read 00000001 across the release of crst_n``, ``partition 0 COEF[1][0] read 00004000 across the release of crst_n, 00004000 in steady state``, ``partition 0 got no source frame at the lower link rate`` (each partition), ``LINK_STATUS at the lower link rate`` and ``LINK_STATUS after crst_n at the lower link rate``
+   * - the monitor's allowance after ``crst_n``
+     - the monitor allowing 4 cycles more instead of 5
+     - ``register port: no reg_ack within 12 cycles at address 1880`` in both runs
+   * - the link side cleared by ``crst_n`` at 81 MHz
+     - RTL with the lclk side of ``crst_n`` asserted only after four lclk edges low
+     - ``partition 0 got a source frame before the table was armed: address 1004 read 00000105, expected 00000008 under mask 0000000c`` for every partition, at 81 MHz only. ``resets`` and the rest of ``reset_min`` pass with this RTL.
+
+The ACT_COUNT check after the table is armed at 81 MHz was added after these runs and has not been seen to fail.
+
 Not checked
 -----------
 
-The FIFO overflow toggle and its echo are not exercised by any run: a word meets a full FIFO only when the core side reads slower than the link writes, which the stated clock periods exclude. Coverage lists the overflow lines of ``link_fifo`` and ``reg_port`` as not reached. Every reset together is swept only across the FIFO word and the frame start, and ``crst_n`` is not swept across the update and status transfers, whose two ends it clears at once. The rise of ALIGNED at SR is not swept. All twelve runs of the final state also passed in the four-state simulator, ``reset_min`` there from unknown values instead of random ones.
+The FIFO overflow toggle and its echo are not exercised by any run: a word meets a full FIFO only when the core side reads slower than the link writes, which the stated clock periods exclude. Coverage lists the overflow lines of ``link_fifo`` and ``reg_port`` as not reached. Every reset together is swept only across the FIFO word and the frame start, and ``crst_n`` is not swept across the update and status transfers, whose two ends it clears at once. The rise of ALIGNED at SR is not swept. All twelve runs of the final state also passed in the four-state simulator, ``reset_min`` there from unknown values instead of random ones. The reads across ``crst_n`` and the 81 MHz step were run in Verilator only. At 81 MHz only ``crst_n`` is applied, once, at one phase to lclk, and no picture is compared, because the source frame of ``short_frame`` is then longer than V_TOTAL.max lines.
 
 ``reset_min`` starts from random register values with Verilator seed 8, and passed with seeds 1 to 3, 5 to 7, 9 and 10. With seed 4 the write-progress assertion in ``pixel_side`` fails on the first pclk edge, before the pixel reset, low from time 0, has reached the unit reset registers through the synchronizer. The same happens with the bench before this work.
 
@@ -194,7 +298,7 @@ Observations on the design
 
 These were seen while the bench was changed. None is fixed here.
 
-* A partition register read requested in the first cycle after ``crst_n`` rises took four cycles longer than in steady state, and the register monitor reported ``no reg_ack within 9 cycles at address 1004`` (scratch run of a probe on ``short_frame``). ``reg_port`` takes no request until four cycles after its two-stage synchronizer has released, and the partition's answer takes five more. The interface document promises at most 8 cycles once the synchronized release is over but does not say how long that release lasts, while the monitor allows 3 cycles. The bench's set-up after ``crst_n`` starts with top register reads, as before this work, so no run meets the case.
+* A partition register read requested in the first cycle after ``crst_n`` rises took four cycles longer than in steady state, and the register monitor reported ``no reg_ack within 9 cycles at address 1004`` (scratch run of a probe on ``short_frame``). ``reg_port`` takes no request until four cycles after its two-stage synchronizer has released, and the partition's answer takes five more. The interface document has since given this delay, and the bench checks it (section Register port after crst_n and the lower link rate).
 * A source frame that starts while a partition's core-side settings are being written takes some of them and not others. On ``restart_80m`` the output then ran border frames with RATE_MISMATCH for 17 source frames before its lock converged. This follows the specification (core-side settings are taken at the next source frame start, and a late lock is made up by the difference between the source frame and V_TOTAL.min lines in each frame), so the bench now writes the partitions before it arms the table. The integration notes do not yet state that order.
 * The write-progress assertion in ``pixel_side`` fires from some random starts (Verilator seed 4) on the first pclk edge, as noted above. Hardware resets the unit registers by level, so this concerns simulation only.
 

@@ -24,6 +24,7 @@
     "rtl/scaler_partition.sv",
     "rtl/link_framer.sv",
     "rtl/slot_map.sv",
+    "rtl/word_bus_stage.sv",
     "rtl/stream_unpacker.sv",
     "rtl/word_arbiter.sv",
     "rtl/link_fifo.sv",

@@ -149,10 +149,12 @@ module shelduck_scl (
   );
 
   // unpackers
+  // The word bus runs from unpacker 0 through unpacker 3 to the arbiter, in
+  // the order in which they are placed along the strip.
   logic [3:0]   word_pop;
   logic [3:0]   word_valid;
-  logic [511:0] words;
   logic [3:0]   word_dropped;
+  logic [511:0] bus_words;
 
   stream_unpacker #(
     .STREAM (2'd0)
@@ -170,8 +172,9 @@ module shelduck_scl (
     .slot_owner1  (slot_owner1),
     .word_pop     (word_pop[0]),
     .word_valid   (word_valid[0]),
-    .word         (words[127:0]),
-    .word_dropped (word_dropped[0])
+    .word_dropped (word_dropped[0]),
+    .word_in      ('0),
+    .word_out     (bus_words[127:0])
   );
 
   stream_unpacker #(
@@ -190,8 +193,9 @@ module shelduck_scl (
     .slot_owner1  (slot_owner1),
     .word_pop     (word_pop[1]),
     .word_valid   (word_valid[1]),
-    .word         (words[255:128]),
-    .word_dropped (word_dropped[1])
+    .word_dropped (word_dropped[1]),
+    .word_in      (bus_words[127:0]),
+    .word_out     (bus_words[255:128])
   );
 
   stream_unpacker #(
@@ -210,8 +214,9 @@ module shelduck_scl (
     .slot_owner1  (slot_owner1),
     .word_pop     (word_pop[2]),
     .word_valid   (word_valid[2]),
-    .word         (words[383:256]),
-    .word_dropped (word_dropped[2])
+    .word_dropped (word_dropped[2]),
+    .word_in      (bus_words[255:128]),
+    .word_out     (bus_words[383:256])
   );
 
   stream_unpacker #(
@@ -230,8 +235,9 @@ module shelduck_scl (
     .slot_owner1  (slot_owner1),
     .word_pop     (word_pop[3]),
     .word_valid   (word_valid[3]),
-    .word         (words[511:384]),
-    .word_dropped (word_dropped[3])
+    .word_dropped (word_dropped[3]),
+    .word_in      (bus_words[383:256]),
+    .word_out     (bus_words[511:384])
   );
 
   logic         write_valid;
@@ -242,7 +248,7 @@ module shelduck_scl (
     .lclk         (lclk),
     .rst_n        (stream_rst_n),
     .word_valid   (word_valid),
-    .words        (words),
+    .bus_word     (bus_words[511:384]),
     .word_dropped (word_dropped),
     .word_pop     (word_pop),
     .write_valid  (write_valid),

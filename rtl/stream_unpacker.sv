@@ -14,8 +14,9 @@ module stream_unpacker #(
   input  logic [2:0]   slot_owner1,
   input  logic         word_pop,
   output logic         word_valid,
-  output logic [127:0] word,
-  output logic         word_dropped
+  output logic         word_dropped,
+  input  logic [127:0] word_in,
+  output logic [127:0] word_out
 );
 
   // groups of this stream
@@ -328,6 +329,17 @@ module stream_unpacker #(
   end
 
   assign word_valid = (queue_count != 2'd0);
-  assign word = entry0;
+
+  // word bus
+  // The granted unpacker puts its word on the bus and the others pass on
+  // the word from their neighbour, so one word crosses each unpacker. The
+  // stage is a module of its own so that synthesis keeps the chain and does
+  // not gather the four words into one select tree.
+  word_bus_stage u_word_bus_stage (
+    .select   (word_pop),
+    .own_word (entry0),
+    .word_in  (word_in),
+    .word_out (word_out)
+  );
 
 endmodule

@@ -2,7 +2,7 @@ module word_arbiter (
   input  logic         lclk,
   input  logic         rst_n,
   input  logic [3:0]   word_valid,
-  input  logic [511:0] words,
+  input  logic [127:0] bus_word,
   input  logic [3:0]   word_dropped,
   output logic [3:0]   word_pop,
   output logic         write_valid,
@@ -45,9 +45,10 @@ module word_arbiter (
     end
   end
 
+  // word_pop selects the word on the bus
   always_ff @(posedge lclk) begin
     if (any) begin
-      write_word <= words[128*pick +: 128];
+      write_word <= bus_word;
     end
   end
 

@@ -158,11 +158,13 @@ utilization: $(TOP_BUILD)/final.odb $(PARTITION_BUILD)/final.odb scripts/utiliza
 
 # studies of the strip at the specification's 58%, judged at global route
 # make strip-study STUDY=name [STUDY_PLACE=file] [STUDY_LAYERS=file] [STUDY_LINK_HEIGHT=um]
+#   [STUDY_REPAIR=file] [STUDY_SCAN_BESIDE=1]
 STUDY ?= base
 STUDY_DIR := build/strip_studies/$(STUDY)
 STUDY_ENV := TOP_BUILD=$(STUDY_DIR) STRIP_UTILIZATION=0.58 \
   $(if $(STUDY_PLACE),STRIP_STUDY_PLACE=$(STUDY_PLACE)) $(if $(STUDY_LAYERS),STRIP_STUDY_LAYERS=$(STUDY_LAYERS)) \
-  $(if $(STUDY_LINK_HEIGHT),LINK_PIN_HEIGHT=$(STUDY_LINK_HEIGHT))
+  $(if $(STUDY_LINK_HEIGHT),LINK_PIN_HEIGHT=$(STUDY_LINK_HEIGHT)) \
+  $(if $(STUDY_REPAIR),STRIP_STUDY_REPAIR=$(STUDY_REPAIR)) $(if $(STUDY_SCAN_BESIDE),STRIP_STUDY_SCAN_BESIDE=1)
 
 .PHONY: strip-study
 strip-study: $(TOP_BUILD)/synth.v $(PARTITION_LEF) $(PARTITION_LIBS)

@@ -151,10 +151,31 @@ proc check_ports {names} {
 set pin_length 1.0
 set pin_step 6
 
+# scan ports of the partitions' chains, found by the partition pin on their
+# net, beside their partitions in a strip study that asks for it
+set partition_chains {}
+set top_chains {}
+foreach name [concat [port_bits scan_in] [port_bits scan_out]] {
+  set net [[$block findBTerm $name] getNet]
+  set partition_iterm ""
+  if {[info exists ::env(STRIP_STUDY_SCAN_BESIDE)] && $net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set partition_iterm $iterm
+      }
+    }
+  }
+  if {$partition_iterm eq ""} {
+    lappend top_chains $name
+  } else {
+    lappend partition_chains [list $name $partition_iterm]
+  }
+}
+
 # west edge, north to south: core clock, link at mid height, then scan
 set link_group [concat lclk lrst_n link_valid [port_bits link_k] [port_bits link_data]]
 set core_group [list cclk crst_n]
-set scan_group [concat scan_en test_mode [port_bits scan_in] [port_bits scan_out]]
+set scan_group [concat scan_en test_mode $top_chains]
 set group_gap 8
 check_ports [concat $core_group $link_group $scan_group]
 set link_height [expr {$die_height / 2}]
@@ -171,6 +192,22 @@ foreach group [list $core_group $link_group $scan_group] {
   }
   incr track [expr {-$pin_step * $group_gap}]
 }
+
+# Each partition's chain ports sit level with its own scan pins, so that
+# these wires cross the strip and do not run along it.
+set chain_tracks {}
+foreach chain $partition_chains {
+  lassign $chain name iterm
+  lassign [$iterm getAvgXY] found x y
+  set chain_track [expr {int(round(double($y) / $dbu / $horizontal_pitch))}]
+  if {$chain_track in $chain_tracks} {
+    error "scan port $name shares track $chain_track with another"
+  }
+  lappend chain_tracks $chain_track
+  place_pin -pin_name $name -layer Metal3 -location [list [expr {$pin_length / 2}] [expr {$chain_track * $horizontal_pitch}]] \
+    -pin_size [list $pin_length 0.2] -force_to_die_boundary
+}
+puts "[llength $partition_chains] scan ports beside the partitions, [llength $top_chains] south of the link"
 
 # north edge over the strip
 set register_group [concat reg_req reg_write [port_bits reg_addr] [port_bits reg_wdata] reg_ack [port_bits reg_rdata]]

@@ -36,6 +36,9 @@ read_sdc $func_sdc
 global_placement -incremental -density $placement_density
 estimate_parasitics -placement
 repair_design -case_ports
+if {[info exists ::env(STRIP_STUDY_REPAIR)]} {
+  source $::env(STRIP_STUDY_REPAIR)
+}
 detailed_placement
 improve_placement
 check_placement -verbose

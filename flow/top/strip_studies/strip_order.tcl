@@ -132,7 +132,7 @@ set region_right [expr {$strip_left + round(($strip_right - $strip_left) * $stri
 # north to south
 set y [$core yMax]
 foreach step $strip_order {
-  lassign $step kind value
+  lassign $step kind value least
   if {$kind eq "free"} {
     set height [expr {round($value * $dbu)}]
     puts [format "free band y %.1f to %.1f um" [expr {double($y - $height) / $dbu}] [expr {double($y) / $dbu}]]
@@ -144,7 +144,14 @@ foreach step $strip_order {
     set master [$inst getMaster]
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
-  set height [expr {round($area / $strip_region_utilization / ($region_right - $strip_left))}]
+  set utilization $strip_region_utilization
+  if {[info exists strip_unit_utilization($value)]} {
+    set utilization $strip_unit_utilization($value)
+  }
+  set height [expr {round($area / $utilization / ($region_right - $strip_left))}]
+  if {$least ne ""} {
+    set height [expr {max($height, round($least * $dbu))}]
+  }
   set region [odb::dbRegion_create $block strip_$value]
   odb::dbBox_create $region $strip_left [expr {$y - $height}] $region_right $y
   set group [odb::dbGroup_create $region strip_$value]

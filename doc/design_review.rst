@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the area, timing and power budgets. Each finding below was shown with a failing case, and the plan was fixed where a fix is listed. A second round of cases on the plan (R2 rows) was taken into the specification before the units concerned were written. A third round (R3-1 to R3-4) was taken on the signed-off design, and the specification change that R3-1 needed was reviewed on its own from the requirements and the changed text (R3-5 to R3-8). The last column names the test or run that covers the finding, or says that none exists yet.
+The plan was reviewed before design work by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the area, timing and power budgets. Each finding below was shown with a failing case, and the plan was fixed where a fix is listed. A second round of cases on the plan (R2 rows) was taken into the specification before the units concerned were written. A third round (R3-1 to R3-4) was taken on the signed-off design, and the specification change that R3-1 needed was reviewed on its own from the requirements and the changed text (R3-5 to R3-8). The last column names the test or run that covers the finding, or says that none exists yet. Row R4-1 records the chained word bus, a change of the architecture made after the third round, with the case that called for it and its checks. It has not had a review round of its own.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +132,8 @@ The plan was reviewed before design work by working concrete cases through it: o
      - low
      - The stream side's reset is the framer's synchronized ``lrst_n`` AND ``crst_n`` synchronized into lclk, so an ``lrst_n`` release reaches both through one synchronizer.
      - sign-off crossings check at the top
+   * - R4-1
+     - At the specified 58% strip the four unpackers' 128-bit words converged on the arbiter's 4:1 select, so 773 to 836 nets crossed the unpacker stack against about 650 vertical tracks, and global routing left 4.4% of the die over capacity (tightest gcell 324%).
+     - medium
+     - Chained word bus: each unpacker puts its own word on the bus when granted and otherwise passes on its neighbour's, ending at ``write_word``. The arbiter's grant, the registers and the contents of ``write_word`` are unchanged. The worst crossing fell to 668 nets and the tightest gcell to 125%, which still overflows, so the layout keeps the 30% strip.
+     - equivalence of the synthesized netlist with the old and the new RTL (top with the partitions as black boxes, and the unpackers with the arbiter, seen to fail on a bus with two bits swapped); top testbench in the sign-off bench check at both levels; run record Strip studies, section Chained word bus

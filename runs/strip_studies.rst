@@ -97,4 +97,125 @@ Pictures of each placement at 58% are in ``runs/images/strip58_*.png`` (made by 
 Result
 ------
 
-None of the four brings global routing at 58% under capacity, so the top keeps the 30% strip of the current layout and the die area stands in ``signoff/pending`` with its figure. Study 4 shows where the rest of the demand lies: the tree that selects one of four unpacker words. A chained word bus, in which each unpacker passes the word from its neighbour or puts its own, would leave one 128-bit word at every cut of the unpacker stack, about 500 nets in all at the worst cut, still close to the tracks that the cells leave free. It changes the architecture and needs the review, tests and equivalence of such a change, and it was not made.
+None of the four brings global routing at 58% under capacity, so the top keeps the 30% strip of the current layout and the die area stands in ``signoff/pending`` with its figure. Study 4 shows where the rest of the demand lies: the tree that selects one of four unpacker words. A chained word bus, in which each unpacker passes the word from its neighbour or puts its own, would leave one 128-bit word at every cut of the unpacker stack, about 500 nets in all at the worst cut, still close to the tracks that the cells leave free. It changes the architecture and needs the review, tests and equivalence of such a change. It was made later, and the section Chained word bus gives its checks and studies.
+
+Chained word bus
+----------------
+
+The RTL now passes the unpackers' words along a chain in the order of study 4. Each unpacker holds a ``word_bus_stage`` that puts its queue head on the bus when ``word_pop`` grants it and otherwise passes on the word from the unpacker north of it. Unpacker 0 starts the bus and unpacker 3 hands it to ``write_word`` in ``word_arbiter``, which still computes the grant from the four ``word_valid`` bits. The grant is one-hot, so the bus carries the word that the 4:1 select took before, and the registers, the round-robin order and the contents of ``write_word`` are unchanged. The stage keeps its hierarchy in synthesis, and the netlist holds its four instances (``u_stream_unpackerN.u_word_bus_stage``) wired in a chain. Synthesis gives 19,891 cells and 393,049 um2 against 19,183 cells and 388,926 um2 before, so the strip at 58% is 157.92 um wide and the die 2,364.00 x 5,163.48 um (12,206,000 um2, inside the goal).
+
+The change was checked as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Check
+     - Result
+     - Note
+   * - equivalence, synthesized netlist of the new RTL against the old RTL, top with the partitions as black boxes
+     - equivalent
+     - registers free, replace mode
+   * - equivalence, the same netlist against the new RTL
+     - equivalent
+     - as above
+   * - equivalence, the four unpackers and the arbiter in one wrapper, new netlist against the old RTL
+     - equivalent
+     - as above
+   * - the wrapper with bits 0 and 1 of the bus swapped between unpackers 1 and 2
+     - not equivalent
+     - difference found at ``write_word[0]``
+   * - sign-off lock, design and bench of the top, and of the partition with the top testbench
+     - pass, 20 of 20 and 16 of 16
+     - 0 pixel errors, 2 pixels a clock
+
+The swapped variant checked on the whole top ended without an answer after 10 minutes, with and without a reset in the job, so only the wrapper shows the check fail. Runs that pair registers by name ended without an answer at both scopes, because the reference names some registers by cell, so no figure rests on them.
+
+The studies below ran on this netlist with the partition views of the routed partition, as the studies above. The settings of each row add to those of the row before it unless it says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 10 10 10 10 10 12
+
+   * - Study (settings)
+     - Metal2 use
+     - Metal4 use
+     - Die over 100%
+     - Tightest gcell
+     - lclk slack (ns)
+     - cclk slack (ns)
+     - Most nets across a cut
+   * - 5, chained bus with the placement of 4 and the layers of 1 (``chain_order``)
+     - 68.5%
+     - 67.4%
+     - 3.1%
+     - 141%
+     - -2.371
+     - +1.751
+     - 673
+   * - 6, grant between unpackers 1 and 2, unpackers at 66% (``STUDY_PLACE=flow/top/strip_studies/chain_place.tcl``, ``chain_grant``)
+     - 69.7%
+     - 68.8%
+     - 3.0%
+     - 133%
+     - -0.977
+     - +1.772
+     - 714
+   * - 7, partition scan ports beside their partitions (``STUDY_SCAN_BESIDE=1``) and ``repair_timing -setup`` after the placement's design repair (``chain_scan``)
+     - 64.9%
+     - 66.3%
+     - 2.4%
+     - 124%
+     - +0.047
+     - -4.251
+     - 662
+   * - 8, repair by sizing and pin swaps only (``STUDY_REPAIR=flow/top/strip_studies/bus_sizing.tcl``, ``chain``)
+     - 65.8%
+     - 66.8%
+     - 2.5%
+     - 125%
+     - +0.292
+     - +2.815
+     - 668
+   * - 9, the placement of 8 with 85% of Metal2 for global routing (``STUDY_LAYERS=flow/top/strip_studies/layers_metal2.tcl``, ``chain_m2``)
+     - 57.3%
+     - 64.9%
+     - 2.9%
+     - 124%
+     - +0.292
+     - +2.815
+     - 668
+   * - 10, the stack of 8 turned over with the link at the south end (``STUDY_PLACE=flow/top/strip_studies/chain_south_place.tcl STUDY_LINK_HEIGHT=300``, ``chain_south``)
+     - 71.1%
+     - 69.8%
+     - 4.2%
+     - 132%
+     - +0.479
+     - +2.327
+     - 718
+
+Study 8 is ``make strip-study STUDY=chain STUDY_PLACE=flow/top/strip_studies/chain_place.tcl STUDY_LINK_HEIGHT=4650 STUDY_LAYERS=flow/top/strip_studies/layers.tcl STUDY_REPAIR=flow/top/strip_studies/bus_sizing.tcl STUDY_SCAN_BESIDE=1``, and its picture is ``runs/images/strip58_chain.png``.
+
+5. The bus cut the worst crossing from 836 to 673 and the tightest gcell from 324% to 141%, but lclk missed by 2.371 ns. The path ran from ``queue_count`` of unpacker 1 to the arbiter south of the stack, back north as the grant, and down three stages to ``write_word``, so the grant crossed the stack twice. The bus hops of about 600 um were driven by the cells that synthesis chose (``sg13g2_a22oi_1`` into 0.085 pF, 0.94 ns).
+6. The arbiter's ``last`` register got a region of its own between unpackers 1 and 2, and its grant logic followed it, so valid bits and grants run half the stack. The unpackers took the 355 um that the 0.75 regions had left free at the south end, because their cuts carry the most nets. The miss fell to 0.977 ns, all of it in the bus hops.
+7. The 48 wires of the partitions' scan chains ran along the strip to the pins south of the link. With each partition's scan ports placed level with its own scan pins they cross the strip instead and left the cut counts. Setup repair with buffers met lclk, but its buffers join no region and were legalized up to 3.5 mm from their nets, so a ``sg13g2_buf_1`` drove 0.77 pF into ``u_partition0/in_data[56]`` and cclk missed by 4.251 ns.
+8. Repair by sizing and pin swaps alone (displacement at most 137 um) met both clocks at the placement estimate.
+9. More Metal2 for global routing lowered its use but not the share of the die that detailed routing can fill, so the setting was not kept.
+10. With the unpackers in the south the configuration wires past them fell, but the pending slot table (189 wires from ``reg_port`` to ``slot_map``) then ran the length of the strip, and the north end rose to 718 nets.
+
+The cut counts of study 8:
+
+.. code-block:: none
+
+   source>sinks                    600  1300  1950  2600  3250  3900  4550
+   demux>part                       65   137   136   132   130   127    65
+   part>reg_port                    33    33    66    66    99    99   132
+   reg_port>part                    46    46    47    47    51    50    24
+   slot_map>many                     0     0     0    31    80   106     6
+   unpacker3>unpacker3               0     0   138     0     0     0     0
+   unpacker0>unpacker0               0     0     0     0     1   126     0
+   unpacker2>unpacker3               0     0    47    76     0     0     0
+   unpacker1>unpacker2               0     0     0    34    76     0     0
+   total                           444   433   526   593   668   631   364
+
+At the worst cut (668 nets in unpacker 1) the broadcast bus, the configuration buses and the slot data take about 390 nets, the chained word about 110, and unpacker 1's own logic about 100, against about 650 tracks less the share of the pins. Global routing at 58% therefore still leaves 2.5% of the die over capacity, with a tightest gcell of 125%, and the rest of the flow was not run on it. The default flow keeps the 30% strip, and the settings of studies 6 to 8 stay study settings. The routed 30% layout of the other records predates the chained bus and was not rebuilt. With the new netlist its floorplan gives a strip of 305.28 um in place of 302.88 um.

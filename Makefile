@@ -13,7 +13,8 @@ EQUIV_DIR := build/equiv/scaler_partition
 
 # sources by level
 TOP_ONLY_RTL := rtl/shelduck_scl.sv rtl/link_framer.sv rtl/slot_map.sv rtl/word_bus_stage.sv \
-  rtl/stream_unpacker.sv rtl/word_arbiter.sv rtl/link_fifo.sv rtl/stream_demux.sv rtl/reg_port.sv
+  rtl/stream_unpacker.sv rtl/word_arbiter.sv rtl/link_fifo.sv rtl/stream_demux.sv rtl/read_return_stage.sv \
+  rtl/reg_port.sv
 ALL_RTL := $(sort $(wildcard rtl/*.sv))
 PARTITION_RTL := $(filter-out $(TOP_ONLY_RTL),$(ALL_RTL))
 

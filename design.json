@@ -29,6 +29,7 @@
     "rtl/word_arbiter.sv",
     "rtl/link_fifo.sv",
     "rtl/stream_demux.sv",
+    "rtl/read_return_stage.sv",
     "rtl/reg_port.sv",
     "rtl/shelduck_scl.sv"
   ],

@@ -11,8 +11,8 @@ module reg_port (
   output logic         cfg_write,
   output logic [11:0]  cfg_addr,
   output logic [31:0]  cfg_wdata,
-  input  logic [3:0]   cfg_ack,
-  input  logic [127:0] cfg_rdata,
+  input  logic         cfg_ack,
+  input  logic [31:0]  cfg_rdata,
   input  logic         link_running,
   input  logic         link_aligned,
   input  logic         arm_echo,
@@ -106,15 +106,11 @@ module reg_port (
   logic       top_window;
   logic       partition_window;
   logic [1:0] partition;
-  logic       cfg_ack_any;
-  logic [31:0] cfg_rdata_any;
 
   assign accept = req_q & ~busy & (quiet == 2'd0) & settled;
   assign top_window = (addr_q[15:12] == 4'h0);
   assign partition_window = (addr_q[15:12] >= 4'h1) & (addr_q[15:12] <= 4'h4);
   assign partition = 2'(addr_q[15:12] - 4'h1);
-  assign cfg_ack_any = |cfg_ack;
-  assign cfg_rdata_any = cfg_rdata[31:0] | cfg_rdata[63:32] | cfg_rdata[95:64] | cfg_rdata[127:96];
 
   // top register decode
   logic       id_hit;
@@ -199,10 +195,10 @@ module reg_port (
         reg_ack <= 1'b1;
         reg_rdata <= write_q ? 32'd0 : top_rdata;
         quiet <= 2'd2;
-      end else if (busy && cfg_ack_any) begin
+      end else if (busy && cfg_ack) begin
         busy <= 1'b0;
         reg_ack <= 1'b1;
-        reg_rdata <= cfg_write ? 32'd0 : cfg_rdata_any;
+        reg_rdata <= cfg_write ? 32'd0 : cfg_rdata;
         quiet <= 2'd2;
       end
     end

@@ -307,6 +307,8 @@ module shelduck_scl (
   logic [31:0]  cfg_wdata;
   logic [3:0]   cfg_ack;
   logic [127:0] cfg_rdata;
+  logic [3:0]   return_ack;
+  logic [127:0] return_rdata;
 
   reg_port u_reg_port (
     .cclk          (cclk),
@@ -321,8 +323,8 @@ module shelduck_scl (
     .cfg_write     (cfg_write),
     .cfg_addr      (cfg_addr),
     .cfg_wdata     (cfg_wdata),
-    .cfg_ack       (cfg_ack),
-    .cfg_rdata     (cfg_rdata),
+    .cfg_ack       (return_ack[0]),
+    .cfg_rdata     (return_rdata[31:0]),
     .link_running  (stream_rst_n),
     .link_aligned  (aligned),
     .arm_echo      (arm_echo),
@@ -330,6 +332,48 @@ module shelduck_scl (
     .fifo_overflow (fifo_overflow),
     .pending_table (pending_table),
     .arm_request   (arm_request)
+  );
+
+  // read return
+  // Each partition's return is ORed into the bus beside that partition,
+  // from partition 3 in the south to reg_port in the north, so that one
+  // 32-bit bus runs along the strip. The stages keep their hierarchy for
+  // the same reason as the word bus stages.
+
+  read_return_stage u_read_return0 (
+    .ack       (cfg_ack[0]),
+    .rdata     (cfg_rdata[31:0]),
+    .ack_in    (return_ack[1]),
+    .rdata_in  (return_rdata[63:32]),
+    .ack_out   (return_ack[0]),
+    .rdata_out (return_rdata[31:0])
+  );
+
+  read_return_stage u_read_return1 (
+    .ack       (cfg_ack[1]),
+    .rdata     (cfg_rdata[63:32]),
+    .ack_in    (return_ack[2]),
+    .rdata_in  (return_rdata[95:64]),
+    .ack_out   (return_ack[1]),
+    .rdata_out (return_rdata[63:32])
+  );
+
+  read_return_stage u_read_return2 (
+    .ack       (cfg_ack[2]),
+    .rdata     (cfg_rdata[95:64]),
+    .ack_in    (return_ack[3]),
+    .rdata_in  (return_rdata[127:96]),
+    .ack_out   (return_ack[2]),
+    .rdata_out (return_rdata[95:64])
+  );
+
+  read_return_stage u_read_return3 (
+    .ack       (cfg_ack[3]),
+    .rdata     (cfg_rdata[127:96]),
+    .ack_in    (1'b0),
+    .rdata_in  ('0),
+    .ack_out   (return_ack[3]),
+    .rdata_out (return_rdata[127:96])
   );
 
   // partitions

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the area, timing and power budgets. Each finding below was shown with a failing case, and the plan was fixed where a fix is listed. A second round of cases on the plan (R2 rows) was taken into the specification before the units concerned were written. A third round (R3-1 to R3-4) was taken on the signed-off design, and the specification change that R3-1 needed was reviewed on its own from the requirements and the changed text (R3-5 to R3-8). The last column names the test or run that covers the finding, or says that none exists yet. Row R4-1 records the chained word bus, a change of the architecture made after the third round, with the case that called for it and its checks. It has not had a review round of its own.
+The plan was reviewed before design work by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the area, timing and power budgets. Each finding below was shown with a failing case, and the plan was fixed where a fix is listed. A second round of cases on the plan (R2 rows) was taken into the specification before the units concerned were written. A third round (R3-1 to R3-4) was taken on the signed-off design, and the specification change that R3-1 needed was reviewed on its own from the requirements and the changed text (R3-5 to R3-8). The last column names the test or run that covers the finding, or says that none exists yet. Rows R4-1 and R4-2 record the chained word bus and the read return bus, changes of the architecture made after the third round, with the cases that called for them and their checks. They have not had a review round of their own.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,8 @@ The plan was reviewed before design work by working concrete cases through it: o
      - medium
      - Chained word bus: each unpacker puts its own word on the bus when granted and otherwise passes on its neighbour's, ending at ``write_word``. The arbiter's grant, the registers and the contents of ``write_word`` are unchanged. The worst crossing fell to 668 nets and the tightest gcell to 125%, which still overflows, so the layout keeps the 30% strip.
      - equivalence of the synthesized netlist with the old and the new RTL (top with the partitions as black boxes, and the unpackers with the arbiter, seen to fail on a bus with two bits swapped); top testbench in the sign-off bench check at both levels; run record Strip studies, section Chained word bus
+   * - R4-2
+     - With the chained word bus at 58%, the four partitions' 32-bit read data still ran to ``reg_port`` in the north and was ORed there, 99 nets at the worst cut of the unpacker stack.
+     - low
+     - A ``read_return_stage`` beside each partition ORs its read data and acknowledge into one bus that runs from partition 3 to ``reg_port``, as the data-flow text of the specification already described. The worst cut fell from 668 to 605 nets and the tightest gcell from 125% to 122%, which still overflows.
+     - equivalence of the synthesized netlist with the RTL before the change, and of ``reg_port`` with its stages (seen to fail with one stage left out); top testbench in the sign-off bench check at both levels; run record Strip studies, study 11

@@ -243,9 +243,9 @@ In a partition the three line buffers stand in a row along the north edge in R0,
 
 The partitions are stacked east of the strip with channels of 20 um (at most 40 um), four heights of 1,125 um and three channels making 4,560 um. The die is about 2,440 x 4,620 um. In the strip the lclk units sit at mid-height beside the link pins, ``stream_demux`` at the same height drives the broadcast bus north and south, and ``reg_port`` sits at the north end under the register pins. The strip is sized at 58% starting utilization. Widening it is not a fix for congestion: if global routing of the strip overflows, the cause is fixed in the order of the datapath along the strip, the depth and storage of ``link_fifo``, the word buses between the units, or the split of the vertical wiring between Metal2 and Metal4.
 
-At 58% the strip is about 157 um wide and has about 650 vertical tracks on Metal2 and Metal4 together, part of which the cell pins take. The broadcast word bus (about 130 wires) and the configuration buses (about 150) run along the strip between the partitions and ``reg_port``, and the slot data reaches all four unpackers. The unpackers pass their words on a chained word bus: each unpacker puts its own word on the bus when ``word_arbiter`` grants it and otherwise passes on the word of the unpacker north of it, and the bus ends at the arbiter's word register south of unpacker 3. Only one 128-bit word therefore crosses each unpacker, where four words converged on the arbiter before.
+At 58% the strip is about 157 um wide and has about 650 vertical tracks on Metal2 and Metal4 together, part of which the cell pins take. The broadcast word bus (about 130 wires) and the configuration buses run along the strip between the partitions and ``reg_port``: about 50 write wires and the 32-bit read return, which a stage beside each partition ORs with that partition's read data. The slot data reaches all four unpackers. The unpackers pass their words on a chained word bus: each unpacker puts its own word on the bus when ``word_arbiter`` grants it and otherwise passes on the word of the unpacker north of it, and the bus ends at the arbiter's word register south of unpacker 3. Only one 128-bit word therefore crosses each unpacker, where four words converged on the arbiter before.
 
-With the chained bus, the units stacked in data-flow order and the arbiter's grant logic between unpackers 1 and 2, a placement at 58% met both link and core clocks at the placement estimate, and at most 668 nets crossed the strip, against 836 before. Global routing still left 2.5% of the die over capacity, with a tightest gcell of 125% (run record Strip studies, section Chained word bus). The current layout therefore keeps a strip of 30%, which routes, and the die area of the outline at RTL freeze is not met. The chained bus adds about 700 cells (19,891 synthesized), and the layout figures in the table above come from the routed layout, which predates it.
+With both buses, the units stacked in data-flow order and the arbiter's grant logic between unpackers 1 and 2, a placement at 58% met both link and core clocks at the placement estimate, and at most 605 nets crossed the strip, against 836 before. Global routing still left 2.6% of the die over capacity, with a tightest gcell of 122% (run record Strip studies, section Chained word bus). The current layout therefore keeps a strip of 30%, which routes, and the die area of the outline at RTL freeze is not met. The two buses bring the top's synthesized netlist to 19,828 cells, and the layout figures in the table above come from the routed layout, which predates them.
 
 Pins
 ~~~~

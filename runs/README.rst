@@ -135,14 +135,14 @@ Each row is one run that decided something. The records beside this file give th
      - 3.2% to 18.8% of the die over capacity
      - 
      - die 2,362.56 x 5,163.48 um, strip 156.48 um
-   * - strip studies at 58% with the chained word bus, six studies (strip_studies)
+   * - strip studies at 58% with the chained word bus and the read return bus, seven studies (strip_studies)
      - global route
-     - +0.292 (lclk, estimate) in study 8; -4.251 (cclk) at worst, in study 7
+     - +0.476 (lclk, estimate) in study 11; -4.251 (cclk) at worst, in study 7
      - 
      - 
-     - 2.4% to 4.2% of the die over capacity, 2.5% in study 8
+     - 2.4% to 4.2% of the die over capacity, 2.6% in study 11
      - 
-     - die 2,364.00 x 5,163.48 um, strip 157.92 um, 19,891 cells synthesized
+     - die 2,364.00 x 5,163.48 um, strip 157.92 um, 19,828 cells synthesized
 
    * - reset and test trees, both levels rebuilt (reset_trees)
      - GDS

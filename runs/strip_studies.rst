@@ -102,7 +102,7 @@ None of the four brings global routing at 58% under capacity, so the top keeps t
 Chained word bus
 ----------------
 
-The RTL now passes the unpackers' words along a chain in the order of study 4. Each unpacker holds a ``word_bus_stage`` that puts its queue head on the bus when ``word_pop`` grants it and otherwise passes on the word from the unpacker north of it. Unpacker 0 starts the bus and unpacker 3 hands it to ``write_word`` in ``word_arbiter``, which still computes the grant from the four ``word_valid`` bits. The grant is one-hot, so the bus carries the word that the 4:1 select took before, and the registers, the round-robin order and the contents of ``write_word`` are unchanged. The stage keeps its hierarchy in synthesis, and the netlist holds its four instances (``u_stream_unpackerN.u_word_bus_stage``) wired in a chain. Synthesis gives 19,891 cells and 393,049 um2 against 19,183 cells and 388,926 um2 before, so the strip at 58% is 157.92 um wide and the die 2,364.00 x 5,163.48 um (12,206,000 um2, inside the goal).
+The RTL now passes the unpackers' words along a chain in the order of study 4. Each unpacker holds a ``word_bus_stage`` that puts its queue head on the bus when ``word_pop`` grants it and otherwise passes on the word from the unpacker north of it. Unpacker 0 starts the bus and unpacker 3 hands it to ``write_word`` in ``word_arbiter``, which still computes the grant from the four ``word_valid`` bits. The grant is one-hot, so the bus carries the word that the 4:1 select took before, and the registers, the round-robin order and the contents of ``write_word`` are unchanged. The stage keeps its hierarchy in synthesis, and the netlist holds its four instances (``u_stream_unpackerN.u_word_bus_stage``) wired in a chain. Synthesis gave 19,891 cells and 393,049 um2 against 19,183 cells and 388,926 um2 before (19,828 cells and 392,778 um2 with the read return bus of study 11), so the strip at 58% is 157.92 um wide and the die 2,364.00 x 5,163.48 um (12,206,000 um2, inside the goal).
 
 The change was checked as follows.
 
@@ -131,7 +131,7 @@ The change was checked as follows.
 
 The swapped variant checked on the whole top ended without an answer after 10 minutes, with and without a reset in the job, so only the wrapper shows the check fail. Runs that pair registers by name ended without an answer at both scopes, because the reference names some registers by cell, so no figure rests on them.
 
-The studies below ran on this netlist with the partition views of the routed partition, as the studies above. The settings of each row add to those of the row before it unless it says otherwise.
+The studies below ran on this netlist with the partition views of the routed partition, as the studies above. The settings of each row add to those of the row before it unless it says otherwise. Study 11 adds the read return bus below to the RTL and takes the other settings of study 8.
 
 .. list-table::
    :header-rows: 1
@@ -193,8 +193,16 @@ The studies below ran on this netlist with the partition views of the routed par
      - +0.479
      - +2.327
      - 718
+   * - 11, read return bus ORed beside each partition, its stages held there (``STUDY_PLACE=flow/top/strip_studies/chain_return_place.tcl``, ``chain_return``)
+     - 66.5%
+     - 67.9%
+     - 2.6%
+     - 122%
+     - +0.476
+     - +3.163
+     - 605
 
-Study 8 is ``make strip-study STUDY=chain STUDY_PLACE=flow/top/strip_studies/chain_place.tcl STUDY_LINK_HEIGHT=4650 STUDY_LAYERS=flow/top/strip_studies/layers.tcl STUDY_REPAIR=flow/top/strip_studies/bus_sizing.tcl STUDY_SCAN_BESIDE=1``, and its picture is ``runs/images/strip58_chain.png``.
+Study 11 is ``make strip-study STUDY=chain_return STUDY_PLACE=flow/top/strip_studies/chain_return_place.tcl STUDY_LINK_HEIGHT=4650 STUDY_LAYERS=flow/top/strip_studies/layers.tcl STUDY_REPAIR=flow/top/strip_studies/bus_sizing.tcl STUDY_SCAN_BESIDE=1``, and its picture is ``runs/images/strip58_chain.png``. Study 8 was ``make strip-study STUDY=chain STUDY_PLACE=flow/top/strip_studies/chain_place.tcl STUDY_LINK_HEIGHT=4650 STUDY_LAYERS=flow/top/strip_studies/layers.tcl STUDY_REPAIR=flow/top/strip_studies/bus_sizing.tcl STUDY_SCAN_BESIDE=1`` on the RTL of the word bus alone.
 
 5. The bus cut the worst crossing from 836 to 673 and the tightest gcell from 324% to 141%, but lclk missed by 2.371 ns. The path ran from ``queue_count`` of unpacker 1 to the arbiter south of the stack, back north as the grant, and down three stages to ``write_word``, so the grant crossed the stack twice. The bus hops of about 600 um were driven by the cells that synthesis chose (``sg13g2_a22oi_1`` into 0.085 pF, 0.94 ns).
 6. The arbiter's ``last`` register got a region of its own between unpackers 1 and 2, and its grant logic followed it, so valid bits and grants run half the stack. The unpackers took the 355 um that the 0.75 regions had left free at the south end, because their cuts carry the most nets. The miss fell to 0.977 ns, all of it in the bus hops.
@@ -202,6 +210,7 @@ Study 8 is ``make strip-study STUDY=chain STUDY_PLACE=flow/top/strip_studies/cha
 8. Repair by sizing and pin swaps alone (displacement at most 137 um) met both clocks at the placement estimate.
 9. More Metal2 for global routing lowered its use but not the share of the die that detailed routing can fill, so the setting was not kept.
 10. With the unpackers in the south the configuration wires past them fell, but the pending slot table (189 wires from ``reg_port`` to ``slot_map``) then ran the length of the strip, and the north end rose to 718 nets.
+11. In study 8 the four partitions' read data (99 nets at the worst cut) ran to ``reg_port``, which ORed them in the north. The RTL now ORs each partition's return into one 32-bit bus in a ``read_return_stage`` beside that partition, from partition 3 to ``reg_port``. The equivalence check proved the new netlist equal to the RTL before the change (top with the partitions as black boxes) and a wrapper of ``reg_port`` and the stages equal to the old ``reg_port``, and failed at ``reg_rdata[10]`` with partition 2's stage left out of the chain. Placed freely, the stages joined ``reg_port`` through the cone search and sat in the north, so the cuts did not change (669 nets, 2.9% of the die over). Held in the east column beside their partitions' read data pins (``flow/top/strip_studies/return_regions.tcl``), the stages left one read bus along the strip, and the worst cut fell to 605 nets. The top testbench passed in the sign-off bench check at both levels on this RTL.
 
 The cut counts of study 8:
 
@@ -218,4 +227,20 @@ The cut counts of study 8:
    unpacker1>unpacker2               0     0     0    34    76     0     0
    total                           444   433   526   593   668   631   364
 
-At the worst cut (668 nets in unpacker 1) the broadcast bus, the configuration buses and the slot data take about 390 nets, the chained word about 110, and unpacker 1's own logic about 100, against about 650 tracks less the share of the pins. Global routing at 58% therefore still leaves 2.5% of the die over capacity, with a tightest gcell of 125%, and the rest of the flow was not run on it. The default flow keeps the 30% strip, and the settings of studies 6 to 8 stay study settings. The routed 30% layout of the other records predates the chained bus and was not rebuilt. With the new netlist its floorplan gives a strip of 305.28 um in place of 302.88 um.
+The cut counts of study 11, where the read data of study 8 (``part>reg_port``) has become one bus between the stages:
+
+.. code-block:: none
+
+   source>sinks                    600  1300  1950  2600  3250  3900  4550
+   demux>part                       52   133   133   130   128   127    65
+   reg_port>part                    46    46    47    47    50    50    25
+   slot_map>many                     0     0     0    29    79    90     2
+   unpacker2>unpacker3               0     0    53    64     0     0     0
+   unpacker1>unpacker2               0     0     0    35    70     0     0
+   part>read_return2                33    33     0     0     0     0     0
+   read_return2>read_return1         0     0    33    33     0     0     0
+   read_return1>read_return0         0     0     0     0    33    33     0
+   read_return0>reg_port             0     0     0     0     0     0    33
+   total                           427   460   503   580   605   541   258
+
+At the worst cut of study 8 (668 nets in unpacker 1) the broadcast bus, the configuration buses and the slot data take about 390 nets, the chained word about 110, and unpacker 1's own logic about 100, against about 650 tracks less the share of the pins. Study 11 took 63 of them away, but the gcells over capacity stay in unpackers 1 to 3, where each cut still carries 580 to 605 nets beside the unpackers' own pins, while unpacker 0 at 541 nets is nearly clear. Global routing at 58% therefore still leaves 2.6% of the die over capacity, with a tightest gcell of 122%, and the rest of the flow was not run on it. The default flow keeps the 30% strip, and the settings of studies 6, 7, 8 and 11 stay study settings. The routed 30% layout of the other records predates the chained bus and was not rebuilt. With the new netlist its floorplan gives a strip of 305.28 um in place of 302.88 um.

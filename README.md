@@ -42,7 +42,7 @@ Closed in this round:
 
 Open:
 
-* The top's die area: 12,954,905 um2 against the outline goal of at most 12,210,000 um2, with the strip at 30% in place of the specified 58%. Four studies at 58% (wiring split, datapath by bit, each unpacker whole, units in data-flow order) left 3.2% to 18.8% of the die over routing capacity, because about 700 nets cross the middle of a 156 um strip against about 650 vertical tracks (`runs/strip_studies.rst`). The unpackers now pass their words on a chained word bus, proved equal to the earlier RTL. At 58% it cut the worst crossing to 668 nets and met both clocks at the placement estimate, but 2.5% of the die stays over capacity. The routed layout and the figures of this page predate the chained bus. The item stands in `signoff/pending`, so the top is not signed off.
+* The top's die area: 12,954,905 um2 against the outline goal of at most 12,210,000 um2, with the strip at 30% in place of the specified 58%. Four studies at 58% (wiring split, datapath by bit, each unpacker whole, units in data-flow order) left 3.2% to 18.8% of the die over routing capacity, because about 700 nets cross the middle of a 156 um strip against about 650 vertical tracks (`runs/strip_studies.rst`). The unpackers now pass their words on a chained word bus, and the partitions' read data returns on one bus ORed beside each partition, both proved equal to the earlier RTL. At 58% they cut the worst crossing to 605 nets and met both clocks at the placement estimate, but 2.6% of the die stays over capacity. The routed layout and the figures of this page predate both buses. The item stands in `signoff/pending`, so the top is not signed off.
 * Placed cells: 150,949 (4 x 30,943 + 27,177, sign-off placement figures) against the estimate of about 88,000. `TAPS` is at its smallest accepted value.
 * Not run: the kit's extra DRC rules and the density rules, which the configurations leave out for designs of over 10,000 cells.
 

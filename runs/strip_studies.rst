@@ -128,6 +128,12 @@ The change was checked as follows.
    * - sign-off lock, design and bench of the top, and of the partition with the top testbench
      - pass, 20 of 20 and 16 of 16
      - 0 pixel errors, 2 pixels a clock
+   * - partition testbench (``make partition-bench``)
+     - pass, 32 of 32
+     - the partition's RTL is unchanged
+   * - early sign-off run on the synthesized top
+     - pass, 4 checks
+     - placement not applicable to a netlist
 
 The swapped variant checked on the whole top ended without an answer after 10 minutes, with and without a reset in the job, so only the wrapper shows the check fail. Runs that pair registers by name ended without an answer at both scopes, because the reference names some registers by cell, so no figure rests on them.
 
@@ -210,7 +216,7 @@ Study 11 is ``make strip-study STUDY=chain_return STUDY_PLACE=flow/top/strip_stu
 8. Repair by sizing and pin swaps alone (displacement at most 137 um) met both clocks at the placement estimate.
 9. More Metal2 for global routing lowered its use but not the share of the die that detailed routing can fill, so the setting was not kept.
 10. With the unpackers in the south the configuration wires past them fell, but the pending slot table (189 wires from ``reg_port`` to ``slot_map``) then ran the length of the strip, and the north end rose to 718 nets.
-11. In study 8 the four partitions' read data (99 nets at the worst cut) ran to ``reg_port``, which ORed them in the north. The RTL now ORs each partition's return into one 32-bit bus in a ``read_return_stage`` beside that partition, from partition 3 to ``reg_port``. The equivalence check proved the new netlist equal to the RTL before the change (top with the partitions as black boxes) and a wrapper of ``reg_port`` and the stages equal to the old ``reg_port``, and failed at ``reg_rdata[10]`` with partition 2's stage left out of the chain. Placed freely, the stages joined ``reg_port`` through the cone search and sat in the north, so the cuts did not change (669 nets, 2.9% of the die over). Held in the east column beside their partitions' read data pins (``flow/top/strip_studies/return_regions.tcl``), the stages left one read bus along the strip, and the worst cut fell to 605 nets. The top testbench passed in the sign-off bench check at both levels on this RTL.
+11. In study 8 the four partitions' read data (99 nets at the worst cut) ran to ``reg_port``, which ORed them in the north. The RTL now ORs each partition's return into one 32-bit bus in a ``read_return_stage`` beside that partition, from partition 3 to ``reg_port``. The equivalence check proved the new netlist equal to the RTL before both buses and to the new RTL (top with the partitions as black boxes) and a wrapper of ``reg_port`` and the stages equal to the old ``reg_port``, and failed at ``reg_rdata[10]`` with partition 2's stage left out of the chain. Placed freely, the stages joined ``reg_port`` through the cone search and sat in the north, so the cuts did not change (669 nets, 2.9% of the die over). Held in the east column beside their partitions' read data pins (``flow/top/strip_studies/return_regions.tcl``), the stages left one read bus along the strip, and the worst cut fell to 605 nets. The top testbench passed in the sign-off bench check at both levels on this RTL.
 
 The cut counts of study 8:
 
@@ -243,4 +249,4 @@ The cut counts of study 11, where the read data of study 8 (``part>reg_port``) h
    read_return0>reg_port             0     0     0     0     0     0    33
    total                           427   460   503   580   605   541   258
 
-At the worst cut of study 8 (668 nets in unpacker 1) the broadcast bus, the configuration buses and the slot data take about 390 nets, the chained word about 110, and unpacker 1's own logic about 100, against about 650 tracks less the share of the pins. Study 11 took 63 of them away, but the gcells over capacity stay in unpackers 1 to 3, where each cut still carries 580 to 605 nets beside the unpackers' own pins, while unpacker 0 at 541 nets is nearly clear. Global routing at 58% therefore still leaves 2.6% of the die over capacity, with a tightest gcell of 122%, and the rest of the flow was not run on it. The default flow keeps the 30% strip, and the settings of studies 6, 7, 8 and 11 stay study settings. The routed 30% layout of the other records predates the chained bus and was not rebuilt. With the new netlist its floorplan gives a strip of 305.28 um in place of 302.88 um.
+At the worst cut of study 8 (668 nets in unpacker 1) the broadcast bus, the configuration buses and the slot data take about 390 nets, the chained word about 110, and unpacker 1's own logic about 100, against about 650 tracks less the share of the pins. Study 11 took 63 of them away, but the gcells over capacity stay in unpackers 1 to 3, where each cut still carries 580 to 605 nets beside the unpackers' own pins, while unpacker 0 at 541 nets is nearly clear. Global routing at 58% therefore still leaves 2.6% of the die over capacity, with a tightest gcell of 122%, and the rest of the flow was not run on it. The default flow keeps the 30% strip, and the settings of studies 6, 7, 8 and 11 stay study settings. The routed 30% layout of the other records predates the chained bus and was not rebuilt. With the netlist of the word bus its floorplan gave a strip of 305.28 um in place of 302.88 um.

@@ -24,10 +24,12 @@
     "rtl/scaler_partition.sv",
     "rtl/link_framer.sv",
     "rtl/slot_map.sv",
+    "rtl/word_bus_stage.sv",
     "rtl/stream_unpacker.sv",
     "rtl/word_arbiter.sv",
     "rtl/link_fifo.sv",
     "rtl/stream_demux.sv",
+    "rtl/read_return_stage.sv",
     "rtl/reg_port.sv",
     "rtl/shelduck_scl.sv"
   ],

@@ -320,6 +320,23 @@ estimate_parasitics -placement
 report_top_clock_figures tree
 report_slack_figures tree [lmap clock [all_clocks] {get_name $clock}]
 
+# port buffers
+# Setup repair takes out buffers that it finds of no use, a port buffer
+# among them, which leaves the port on logic. They are held from here on.
+set held_port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [tree_cell_kind [[lindex $iterms 0] getInst]] ne ""} {
+    [[lindex $iterms 0] getInst] setDoNotTouch 1
+    incr held_port_buffers
+  }
+}
+puts "$held_port_buffers port buffers held"
+
 # repair
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup

@@ -112,7 +112,7 @@ if {[llength $short] > 0} {
 puts "global route overflow: $overflow gcell edges short of tracks"
 
 # repair on the routes
-# Hold is padded to 0.12 ns. Extraction later reads up to 0.06 ns less at
+# Hold is padded to 0.18 ns. Extraction later reads up to 0.06 ns less at
 # the fast corner than the guides, and flat timing takes the port delays
 # from the mean arrival of the partitions' registers, about 0.1 ns ahead
 # of the strip's port registers at that corner.
@@ -121,7 +121,7 @@ report_slack_figures guides [lmap clock [all_clocks] {get_name $clock}]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup
-repair_timing -hold -hold_margin 0.12
+repair_timing -hold -hold_margin 0.18
 detailed_placement
 global_route -end_incremental
 

@@ -209,7 +209,8 @@ reset-trees: $(PARTITION_BUILD)/final.odb $(TOP_BUILD)/final.odb $(PARTITION_LIB
 # higher metal joins
 # The kit's deck counts such a diode from the first layer on, which passes
 # nets across the partitions' edges whose abstract has no antenna values.
-# The stricter copy is made at run time in the build folder.
+# The stricter copy is made at run time in the build folder. The deck
+# takes a relative report path from the GDS's folder.
 ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_DIR := build/antenna_strict
 
@@ -219,6 +220,6 @@ antenna-strict: $(TOP_BUILD)/final.gds
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECK)'|" $(ANTENNA_DECK)/antenna.drc > $(ANTENNA_DIR)/strict.drc
 	grep -q '"d" => diode' $(ANTENNA_DIR)/strict.drc
-	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$< -rd topcell=shelduck_scl \
-	  -rd report=$(ANTENNA_DIR)/shelduck_scl.lyrdb -rd threads=$(TOP_THREADS) > $(ANTENNA_DIR)/shelduck_scl.log 2>&1
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $<) -rd topcell=shelduck_scl \
+	  -rd report=$(abspath $(ANTENNA_DIR))/shelduck_scl.lyrdb -rd threads=$(TOP_THREADS) > $(ANTENNA_DIR)/shelduck_scl.log 2>&1
 	python3 scripts/count_markers.py $(ANTENNA_DIR)/shelduck_scl.lyrdb

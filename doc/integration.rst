@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Shelduck-SCL is delivered as one hard block, ``shelduck_scl``, of 2,508.96 x 5,163.48 um, which contains four copies of the hardened partition ``scaler_partition``. The chip connects only to the top's signal ports (Shelduck-SCL interface, Top ports) and to its TopMetal2 supply straps. This note gives what the chip must provide around the block and what the hand-off views hold.
+Shelduck-SCL is delivered as one hard block, ``shelduck_scl``, of 2,511.36 x 5,163.48 um, which contains four copies of the hardened partition ``scaler_partition``. The chip connects only to the top's signal ports (Shelduck-SCL interface, Top ports) and to its TopMetal2 supply straps. This note gives what the chip must provide around the block and what the hand-off views hold.
 
 Unless a figure names another run, the figures below come from the release's ``make signoff`` run on a clean clone, whose commit the run record Final sign-off and the README name. Each figure names the run that produced it.
 
@@ -41,20 +41,20 @@ The chip's clock tree balances against the arrivals below. They are the flat clo
      - Skew, fast (ns)
    * - ``lclk``
      - 4,875 registers
-     - 1.575 to 1.731
-     - 1.834
-     - 0.156
-     - 0.660 to 0.729
-     - 0.775
-     - 0.069
+     - 1.636 to 1.815
+     - 1.922
+     - 0.179
+     - 0.683 to 0.757
+     - 0.804
+     - 0.074
    * - ``cclk``
      - 15,207 registers, 28 SRAM clock pins
-     - 2.821 to 2.961
-     - 3.142
-     - 0.140
-     - 1.176 to 1.238
-     - 1.318
-     - 0.062
+     - 2.842 to 3.046
+     - 3.221
+     - 0.205
+     - 1.186 to 1.288
+     - 1.364
+     - 0.102
    * - ``pclk0`` to ``pclk3``, each
      - 1,454 registers, 3 SRAM clock pins
      - 1.284 to 1.425
@@ -64,9 +64,9 @@ The chip's clock tree balances against the arrivals below. They are the flat clo
      - 0.627
      - 0.054
 
-Every figure lies within the insertion ceilings and the 0.6 ns skew limit of the Shelduck-SCL specification, section Clock trees. At the slow corner the strip's ``cclk`` registers arrive at 2.822 to 2.922 ns, each partition's at 2.821 to 2.961 ns and the partitions' SRAM clock pins at 2.832 to 2.910 ns.
+Every figure lies within the insertion ceilings and the 0.6 ns skew limit of the Shelduck-SCL specification, section Clock trees. At the slow corner the strip's ``cclk`` registers arrive at 2.957 to 3.046 ns, each partition's at 2.842 to 2.977 ns and the partitions' SRAM clock pins at 2.852 to 2.925 ns.
 
-The top's Liberty views of the same layout (``make views``) hold the trees as minimum and maximum clock tree path tables on each clock port, which a chip's clock tree synthesis reads. At a 0 ns input transition the rising edge reads as follows. These figures differ from the flat ones, which start from the edge of the driving cell and take the midpoint of early and late arrival.
+The top's Liberty views of the same layout (``make views``) hold the trees as minimum and maximum clock tree path tables on each clock port, which a chip's clock tree synthesis reads. At a 0 ns input transition the rising edge read as follows in the views of the earlier layouts of commit ``5fe81ec``. This table was not read again from the release views, whose top clock trees differ by the changes of the strip. These figures differ from the flat ones, which start from the edge of the driving cell and take the midpoint of early and late arrival.
 
 .. list-table::
    :header-rows: 1
@@ -154,14 +154,14 @@ The specification shares the static IR-drop limit of 3% per rail as 2.0% inside 
      - 0.024% (0.291 mV)
    * - ``shelduck_scl``
      - 1.0%
-     - 0.091% (1.094 mV), at an lclk leaf buffer near the west edge
-     - 0.074% (0.893 mV)
+     - 0.080% (0.958 mV)
+     - 0.072% (0.865 mV)
    * - both levels
      - 3%
-     - 0.140%
-     - 0.098%
+     - 0.129%
+     - 0.096%
 
-The top's sign-off power check gives 120.0 mW for the workload run of the top testbench, in the functional mode at the typical corner (1.20 V, 25 C), about 100 mA from the supply. The workload carries four streams that share all 63 slots, with every output at 80 MHz and a different scale on each, lclk at 135 MHz and cclk at 100 MHz, for 274 us. Its activity comes from a zero-delay simulation of the final netlist, so glitch power is left out. Each partition counts with the 22.71 mW of its own sign-off run (5.60 mW of it in the clock network and 1.34 mW in the SRAMs), which makes 90.8 mW for the four, and the top's own cells take 29.2 mW. Power at the slow and fast corners was not measured.
+The top's sign-off power check gives 120.5 mW for the workload run of the top testbench, in the functional mode at the typical corner (1.20 V, 25 C), about 100 mA from the supply. The workload carries four streams that share all 63 slots, with every output at 80 MHz and a different scale on each, lclk at 135 MHz and cclk at 100 MHz, for 274 us. Its activity comes from a zero-delay simulation of the final netlist, so glitch power is left out. Each partition counts with the 22.71 mW of its own sign-off run (5.60 mW of it in the clock network and 1.34 mW in the SRAMs), which makes 90.8 mW for the four, and the top's own cells take 29.7 mW. Power at the slow and fast corners was not measured.
 
 Pins
 ----
@@ -199,7 +199,7 @@ The top's LEF view is the reference for every pin. Signal pins are 0.2 um wide a
      - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
      - north, over the strip
      - Metal4
-     - 39.36 to 275.52
+     - 40.80 to 276.96
      - 2.88
    * - output 0
      - ``pclk0``, ``prst0_n``, ``out0_*``
@@ -257,7 +257,7 @@ The block has 38 scan chains on ``scan_in[37:0]`` and ``scan_out[37:0]``. Each c
      - ``lclk``
      - 975 each
 
-``scan_en`` and ``test_mode`` must be held at 0 in functional use. In shift both are 1, every clock port carries the 40 ns tester clock, and the resets are held inactive. The shift constraints give every port, ``scan_in`` and ``scan_out`` included, a budget of 10 ns against the clock of its chain, with a setup uncertainty of 1.2 ns. The functional constraints time the scan ports too, with 25% of the period of the chain's clock. The top's sign-off in the release run met the shift mode with 0.243 ns of setup slack at the slow corner, on the bounded path from ``crst_n`` into the link FIFO's overflow toggle, and 0.047 ns of hold slack at the fast corner. The partition's own sign-off met it with 6.201 ns and 0.048 ns.
+``scan_en`` and ``test_mode`` must be held at 0 in functional use. In shift both are 1, every clock port carries the 40 ns tester clock, and the resets are held inactive. The shift constraints give every port, ``scan_in`` and ``scan_out`` included, a budget of 10 ns against the clock of its chain, with a setup uncertainty of 1.2 ns. The functional constraints time the scan ports too, with 25% of the period of the chain's clock. The top's sign-off in the release run met the shift mode with 0.245 ns of setup slack at the slow corner and 0.062 ns of hold slack at the fast corner. The partition's own sign-off met it with 6.201 ns and 0.048 ns.
 
 Constraints
 -----------
@@ -326,7 +326,7 @@ Views
      - top
      - layout
      - The whole block, with the partition's routed GDS in every copy and the kit's cells and SRAMs. Pin shapes are on datatype 2 of their layer and their labels on datatype 25.
-     - Metal fill. The kit's density rules were not run.
+     - Metal fill. The kit's density deck, run as a probe on the top's GDS of the earlier layouts of commit ``5fe81ec``, found Activ at 32%, Metal1 to Metal5 at 13% to 25% and TopMetal1 and TopMetal2 at 10% and 20%, against minimums of 35% and 25%. The chip's fill step must therefore fill inside the block's outline as well.
      - ``make top-gds``
    * - ``scaler_partition.gds``
      - partition
@@ -395,4 +395,4 @@ Views
      - The reference pins were chosen at the corner named, so the file of the corner being timed must be used.
      - ``make views`` (``flow/common/handoff_sdc.tcl``)
 
-There is no Liberty view of the shift mode, so scan shift at the chip level is timed from the netlists and SPEF files with the shift constraints. Every Liberty view and both SPEF files rest on the platform's single RC rule set, and the views were not compared with sign-off's own extraction. The kit's extra DRC rules and its density rules were not run on either GDS.
+There is no Liberty view of the shift mode, so scan shift at the chip level is timed from the netlists and SPEF files with the shift constraints. Every Liberty view and both SPEF files rest on the platform's single RC rule set, and the views were not compared with sign-off's own extraction. The kit's extra DRC rules were not run on either GDS, and its density rules only as the probe named above.

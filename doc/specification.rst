@@ -228,16 +228,16 @@ The layout departs from these starting figures as follows, for the reasons that 
      - Top
    * - cells, synthesized at ``TAPS`` = 3
      - 25,153
-     - 19,269
+     - 19,824
    * - die
      - 2,151.84 x 1,270.08 um
-     - 2,508.96 x 5,163.48 um
+     - 2,511.36 x 5,163.48 um
    * - own core
      - 2,136.48 x 1,254.96 um, three line buffers and two 40 um gaps wide
-     - strip of 302.88 x 5,148.36 um
+     - strip of 305.28 x 5,148.36 um
    * - utilization, start and routed
-     - 52.8% and 57.6%
-     - 58% specified; the current layout stands at 30.0% and 34.8% (see below)
+     - 52.8% and 58.0%
+     - 58% specified; the current layout stands at 30.0% and 36.5% (see below)
 
 In a partition the three line buffers stand in a row along the north edge in R0, pins facing south, flush with the core's north, west and east edges. Three macros of 685.49 um with two gaps of about 40 um make a row of 2,137 um, so the partition is at least 2,200 um wide. The two coefficient macros stand side by side along the south edge from the west corner in MX, pins facing north, spanning 1,406 um. The logic lies in the band of about 600 um between the rows (1,125 - 385 - 137 um), with the cclk units in the west under the writer and the pclk units in the east toward the output pins, including the south-east corner beside the coefficient macros. Halos are 40 um.
 
@@ -245,7 +245,7 @@ The partitions are stacked east of the strip with channels of 20 um (at most 40 
 
 At 58% the strip is about 157 um wide and has about 650 vertical tracks on Metal2 and Metal4 together, part of which the cell pins take. The broadcast word bus (about 130 wires) and the configuration buses run along the strip between the partitions and ``reg_port``: about 50 write wires and the 32-bit read return, which a stage beside each partition ORs with that partition's read data. The slot data reaches all four unpackers. The unpackers pass their words on a chained word bus: each unpacker puts its own word on the bus when ``word_arbiter`` grants it and otherwise passes on the word of the unpacker north of it, and the bus ends at the arbiter's word register south of unpacker 3. Only one 128-bit word therefore crosses each unpacker, where four words converged on the arbiter before.
 
-With both buses, the units stacked in data-flow order and the arbiter's grant logic between unpackers 1 and 2, a placement at 58% met both link and core clocks at the placement estimate, and at most 605 nets crossed the strip, against 836 before. Global routing still left 2.6% of the die over capacity, with a tightest gcell of 122% (run record Strip studies, section Chained word bus). The current layout therefore keeps a strip of 30%, which routes, and the die area of the outline at RTL freeze is not met. The two buses bring the top's synthesized netlist to 19,828 cells, and the layout figures in the table above come from the routed layout, which predates them.
+With both buses, the units stacked in data-flow order and the arbiter's grant logic between unpackers 1 and 2, a placement at 58% met both link and core clocks at the placement estimate, and at most 605 nets crossed the strip, against 836 before. Global routing still left 2.6% of the die over capacity, with a tightest gcell of 122% (run record Strip studies, section Chained word bus). The current layout therefore keeps a strip of 30%, which routes, and the die area of the outline at RTL freeze is not met. The figures in the table above come from the layout with both buses, built by the release run.
 
 Pins
 ~~~~

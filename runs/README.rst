@@ -160,3 +160,11 @@ Each row is one run that decided something. The records beside this file give th
      - 0
      - DRC and LVS pass
      - partition SIGNOFF PASS; top SIGNOFF OPEN (die area goal)
+   * - release make signoff, clean clone of 74a9998, chained word bus and read return bus (final_signoff)
+     - sign-off
+     - +3.363 partition, +0.245 top (sign-off)
+     - 0
+     - +0.048, +0.062 (sign-off); flat +0.020
+     - 0
+     - DRC and LVS pass
+     - partition SIGNOFF PASS; top SIGNOFF OPEN (die area goal); die 2,511.36 x 5,163.48 um, strip 36.5% routed

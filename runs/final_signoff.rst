@@ -65,7 +65,12 @@ Release runs
 
 .. code-block:: none
 
-   @RELEASE_VERDICTS@
+   SIGNOFF PASS scaler_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail die_area_um2: 1.2967e+07 (at most 1.221e+07) [open: 12,967,357 um2 against at most 12,210,000 ...]
+   SIGNOFF FAIL shelduck_scl (not signed off): 29 passed; failed: goals; not applicable: lock, frozen, rebuilt, faults
+
+In a release run an open pending row counts as a failure, so the top's verdict is FAIL on its die-area goal alone.
 
 Strict antenna deck
 -------------------
@@ -74,7 +79,9 @@ Strict antenna deck
 
 .. code-block:: none
 
-   @ANTENNA_RESULT@
+   31 rules, 0 markers: PASS
+
+It took 18 minutes with 3 threads.
 
 On the earlier layouts of commit ``5fe81ec`` the same deck, run by hand, found 0 markers in 31 rules in 18 minutes. Its marker count is read by ``scripts/count_markers.py``, which was seen to fail on a copy of that report with one marker added and on a missing report.
 

@@ -12,8 +12,9 @@ Release 1.0 holds the RTL of both levels at `TAPS` = 3, with the chained unpacke
 
 Its figures come from `make signoff` run in a clean clone of commit `74a9998` with an empty `build/` folder and an empty HOME (28 min 42 s, exit status 0; run record Final sign-off). The commits after it change documents, records and the strict antenna target only, so they build the same layouts.
 
-* `scaler_partition` is signed off: SIGNOFF PASS with 28 checks, and SIGNOFF PASS with `--release`.
-* `shelduck_scl` is not signed off: SIGNOFF OPEN with 28 checks passed (the levels check among them) and one open item, the die-area goal, which stands in `signoff/pending`. Its `--release` run cannot pass while that row is open; the run record Final sign-off gives its verdict.
+* `scaler_partition` is signed off: SIGNOFF PASS with 28 checks, and SIGNOFF PASS with 29 checks with `--release`.
+* `shelduck_scl` is not signed off: SIGNOFF OPEN with 28 checks passed (the levels check among them) and one open item, the die-area goal, which stands in `signoff/pending`. Its `--release` run gave SIGNOFF FAIL (29 checks passed, failed: goals), since a release run counts the open row as a failure.
+* The top GDS passed the strict antenna deck (`make antenna-strict`, 0 markers in 31 rules).
 * The project's own checks all passed in that run: flat timing, flat clocks, utilization, reset trees, scan shift through all 38 chains and the four-state reset check on the routed netlists, the partition testbench and the floorplan check.
 
 ## Targets and results

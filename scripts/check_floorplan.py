@@ -229,8 +229,9 @@ def main():
         if abs(buffer_boxes[2][2] - core[2]) > EPSILON:
             problems.append(f"{buffers[2][0]} is not on the east edge")
         gaps = [buffer_boxes[i + 1][0] - buffer_boxes[i][2] for i in range(2)]
-        if not all(MACRO_GAP[0] <= gap <= MACRO_GAP[1] for gap in gaps):
-            problems.append(f"gaps {gaps[0]:.2f} and {gaps[1]:.2f} um")
+        # the core's width comes from its aspect, so the row may be spread
+        if not all(gap >= MACRO_GAP[0] for gap in gaps):
+            problems.append(f"gaps {gaps[0]:.2f} and {gaps[1]:.2f} um, under one halo")
         checks.report("line buffers", not problems,
                       "; ".join(problems) or f"R0 along the north edge, west and east flush, gaps {gaps[0]:.2f} and {gaps[1]:.2f} um, pins south")
 

@@ -241,6 +241,23 @@ if {[check_sram_clock_arrivals tree] > 0} {
   error "SRAM clock pins arrive outside the registers' spread after the tree"
 }
 
+# port buffers
+# Setup repair takes out buffers that it finds of no use, a port buffer
+# among them, which would leave the port on logic. They are held from here on.
+set held_port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {cclk pclk}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [tree_cell_kind [[lindex $iterms 0] getInst]] ne ""} {
+    [[lindex $iterms 0] getInst] setDoNotTouch 1
+    incr held_port_buffers
+  }
+}
+puts "$held_port_buffers port buffers held"
+
 # repair
 # Hold is padded to 0.1 ns, because the SRAMs' hold times rise with the slew
 # at their inputs, which routing changes.

@@ -49,18 +49,27 @@ lassign [master_size [lindex $line_buffers 0]] buffer_width buffer_height
 lassign [master_size [lindex $coefficient_rams 0]] coefficient_width coefficient_height
 
 # core size
-# The line-buffer row sets the width, with one halo between macros so that the
-# channels hold no cells, and the synthesized area at 53% sets the height.
+# The synthesized area at 53% sets the core's area, and a 2:1 die sets its
+# row count. The width is then the fewest sites that hold that area in those
+# rows, which keeps the stack of four, and so the top's strip, as short as
+# the aspect allows.
 set utilization 0.53
-set core_width [expr {ceil((3 * $buffer_width + 2 * $macro_halo) / $site_width) * $site_width}]
-set core_height [expr {ceil(($cell_area + $macro_area) / $utilization / $core_width / $row_height) * $row_height}]
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set rows [expr {int(sqrt($core_area / 2.0) / $row_height)}]
+set core_height [expr {$rows * $row_height}]
+set core_width [expr {ceil($core_area / $core_height / $site_width - 1e-9) * $site_width}]
+set row_width [expr {3 * $buffer_width + 2 * $macro_halo}]
+if {$core_width < $row_width} {
+  error [format "core %.2f um wide does not hold the line-buffer row of %.2f um" $core_width $row_width]
+}
 set margin_x [expr {16 * $site_width}]
 set margin_y [expr {2 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 puts [format "synthesized area: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
-puts [format "core %.2f x %.2f um, die %.2f x %.2f um, starting utilization %.1f%%" \
-  $core_width $core_height $die_width $die_height \
+puts [format "core %.2f x %.2f um (%d sites, %d rows), die %.2f x %.2f um (%.3f:1), starting utilization %.1f%%" \
+  $core_width $core_height [expr {int(round($core_width / $site_width))}] $rows $die_width $die_height \
+  [expr {$die_width / $die_height}] \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \

@@ -27,7 +27,8 @@ $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/floorplan.odb $(TOP_SETTINGS) flow/top/pdn.tc
 	$(PNR) -threads $(TOP_THREADS) -log $(TOP_BUILD)/pdn.log -exit flow/top/pdn.tcl
 
 $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/pdn.odb $(TOP_SDC) $(VIEW_DIR)/scaler_partition_slow.lib $(TOP_SETTINGS) \
-    flow/top/place.tcl flow/top/scan_stitch.tcl
+    flow/top/place.tcl flow/top/scan_stitch.tcl flow/top/strip_regions.tcl flow/top/strip_order.tcl flow/top/return_regions.tcl \
+    flow/top/routing_layers.tcl
 	$(PNR) -threads $(TOP_THREADS) -log $(TOP_BUILD)/place.log -exit flow/top/place.tcl
 
 $(TOP_BUILD)/placed.def $(TOP_BUILD)/placed.v $(TOP_BUILD)/scan_chains.txt: $(TOP_BUILD)/placed.odb
@@ -39,7 +40,7 @@ TOP_TIMING := $(TOP_SDC) $(PARTITION_LIBS) flow/top/corners.tcl flow/top/clock_t
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.odb $(TOP_TIMING) $(TOP_SETTINGS) flow/top/cts.tcl
 	$(PNR) -threads $(TOP_THREADS) -log $(TOP_BUILD)/cts.log -exit flow/top/cts.tcl
 
-$(TOP_BUILD)/groute.odb: $(TOP_BUILD)/cts.odb $(TOP_TIMING) $(TOP_SETTINGS) flow/top/groute.tcl
+$(TOP_BUILD)/groute.odb: $(TOP_BUILD)/cts.odb $(TOP_TIMING) $(TOP_SETTINGS) flow/top/groute.tcl flow/top/routing_layers.tcl
 	$(PNR) -threads $(TOP_THREADS) -log $(TOP_BUILD)/groute.log -exit flow/top/groute.tcl
 
 $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/groute.odb $(TOP_TIMING) $(TOP_SETTINGS) flow/top/route.tcl
@@ -116,10 +117,11 @@ FLAT_SLACK_LIMIT ?= 0.0
 SKEW_LIMIT ?= 0.6
 # Utilization is held below a ceiling, not at the starting figures. The
 # partition starts at 53% and grows with its trees, hold and port buffers, so
-# it gets the 60% bound of the floorplan check. The strip starts at 30% since
-# it was widened for routing, and must stay below its specified 58%.
+# it gets the 60% bound of the floorplan check. The strip starts at 58% and
+# grows by about 14 points with its trees, hold buffers, port buffers and
+# partition diodes, so it gets a ceiling of 75%.
 PARTITION_UTILIZATION_LIMIT ?= 60.0
-TOP_UTILIZATION_LIMIT ?= 58.0
+TOP_UTILIZATION_LIMIT ?= 75.0
 
 .PHONY: flat-timing flat-clocks utilization
 flat-timing: $(FLAT_INPUTS) scripts/flat_timing.tcl
@@ -158,13 +160,13 @@ utilization: $(TOP_BUILD)/final.odb $(PARTITION_BUILD)/final.odb scripts/utiliza
 
 # studies of the strip at the specification's 58%, judged at global route
 # make strip-study STUDY=name [STUDY_PLACE=file] [STUDY_LAYERS=file] [STUDY_LINK_HEIGHT=um]
-#   [STUDY_REPAIR=file] [STUDY_SCAN_BESIDE=1]
+#   [STUDY_REPAIR=file]
 STUDY ?= base
 STUDY_DIR := build/strip_studies/$(STUDY)
 STUDY_ENV := TOP_BUILD=$(STUDY_DIR) STRIP_UTILIZATION=0.58 \
   $(if $(STUDY_PLACE),STRIP_STUDY_PLACE=$(STUDY_PLACE)) $(if $(STUDY_LAYERS),STRIP_STUDY_LAYERS=$(STUDY_LAYERS)) \
   $(if $(STUDY_LINK_HEIGHT),LINK_PIN_HEIGHT=$(STUDY_LINK_HEIGHT)) \
-  $(if $(STUDY_REPAIR),STRIP_STUDY_REPAIR=$(STUDY_REPAIR)) $(if $(STUDY_SCAN_BESIDE),STRIP_STUDY_SCAN_BESIDE=1)
+  $(if $(STUDY_REPAIR),STRIP_STUDY_REPAIR=$(STUDY_REPAIR))
 
 .PHONY: strip-study
 strip-study: $(TOP_BUILD)/synth.v $(PARTITION_LEF) $(PARTITION_LIBS)
@@ -174,12 +176,12 @@ strip-study: $(TOP_BUILD)/synth.v $(PARTITION_LEF) $(PARTITION_LIBS)
 	  $(STUDY_ENV) $(PNR) -threads $(TOP_THREADS) -log $(STUDY_DIR)/$$stage.log -exit flow/top/$$stage.tcl > /dev/null || exit 1; \
 	done
 	python3 scripts/strip_map.py --def $(STUDY_DIR)/placed.def --congestion $(STUDY_DIR)/place_congestion.rpt \
-	  --strip-right 180 --height 5163.48 --bands 6 --scale 0.7 --png $(STUDY_DIR)/strip.png
+	  --strip-right 220 --height 4725.0 --bands 6 --scale 0.7 --png $(STUDY_DIR)/strip.png
 	grep -E '^Metal[2-5] |GRT-9011|worst setup slack (lclk|cclk)' $(STUDY_DIR)/place.log | tail -7
 
 # The top builds its reset and test trees anew with its clock trees and
 # holds them again before detailed routing.
-$(TOP_BUILD)/cts.odb $(TOP_BUILD)/routed.odb $(TOP_BUILD)/final.odb: flow/common/reset_tree.tcl
+$(TOP_BUILD)/cts.odb $(TOP_BUILD)/groute.odb $(TOP_BUILD)/routed.odb $(TOP_BUILD)/final.odb: flow/common/reset_tree.tcl
 
 # reset and test trees of both levels, on each final database with
 # extracted wires, in both modes at both corners

@@ -15,10 +15,12 @@ set tree_near 20.0
 # flip by switching neighbours. With trunks driven by the gates themselves,
 # buf_2 cells and a drive limit of 0.25 ns, it found 26 tree nets so in its
 # estimate, the worst at 0.81 of the supply. A buffer beside every driver,
-# buf_4 at least and 0.15 ns left none.
+# buf_4 at least and 0.15 ns left none. With the strip at 58% a reset
+# passes two trees of about nine stages each between the link pins and the
+# unpackers, and a limit of 0.10 ns keeps their recovery met in both modes.
 set tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_inverters {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
-set tree_drive_limit 0.15
+set tree_drive_limit 0.10
 
 # buffers and inverters, which placement and repair use alike on wide nets
 proc tree_kind {object} {
@@ -367,7 +369,18 @@ proc build_levels {net loads label dx dy port_driven balanced} {
     set wide 0
     set next {}
     foreach group $groups {
-      if {[llength $group] > 1 && [radius $group] > $leaf_radius} {
+      # A partition pin gets a diode on its net later, so its leaf keeps a
+      # place free for it.
+      set full 0
+      if {[llength $group] >= $tree_fanout} {
+        foreach item $group {
+          set object [lindex $item 2]
+          if {![is_port $object] && [[[$object getInst] getMaster] isBlock]} {
+            set full 1
+          }
+        }
+      }
+      if {[llength $group] > 1 && ([radius $group] > $leaf_radius || $full)} {
         lappend next {*}[split_items $group 2]
         set wide 1
       } else {

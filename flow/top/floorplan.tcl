@@ -46,18 +46,20 @@ proc round_up {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
 }
 
-# The strip is sized at 30% rather than the starting 58%. At 58% (157 um)
-# global routing asked 174% of the Metal2 and 83% of the Metal4 capacity,
-# because the 128-bit word buses and the partition buses run along the
-# strip, and only its width adds vertical tracks.
-set utilization 0.30
+set utilization 0.58
 if {[info exists ::env(STRIP_UTILIZATION)]} {
   set utilization $::env(STRIP_UTILIZATION)
 }
-set channel_x [round_up 20.0 $site_width]
-set channel_y [round_up 20.0 $row_height]
+# The channel between the strip and the partitions is as wide as the 40 um
+# that channels may take, because its vertical tracks serve the buses that
+# run along the strip. The channels between the partitions hold no cells and
+# carry few wires, so they are two rows high, which shortens the stack.
+set channel_x [expr {floor(40.0 / $site_width + 1e-9) * $site_width}]
+set channel_y [expr {2 * $row_height}]
 set core_height [expr {4 * $partition_height + 3 * $channel_y}]
-set strip_width [round_up [expr {$cell_area / $utilization / $core_height}] $site_width]
+# The strip's width is rounded down to whole sites, so it starts at the
+# utilization asked for or a little above it, never below.
+set strip_width [expr {floor($cell_area / $utilization / $core_height / $site_width + 1e-9) * $site_width}]
 # A column of rows east of the partitions holds the buffers of the east
 # ports, so that each port meets its partition pin through a buffer of its
 # own, a few microns from both.
@@ -70,9 +72,9 @@ set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 puts [format "partition %.2f x %.2f um, own cells %.0f um2 after the scan swap" \
   $partition_width $partition_height $cell_area]
-puts [format "strip %.2f x %.2f um at %.1f%%, channels %.2f and %.2f um, die %.2f x %.2f um" \
+puts [format "strip %.2f x %.2f um at %.2f%%, channels %.2f and %.2f um, die %.2f x %.2f um, %.0f um2" \
   $strip_width $core_height [expr {100.0 * $cell_area / ($strip_width * $core_height)}] \
-  $channel_x $channel_y $die_width $die_height]
+  $channel_x $channel_y $die_width $die_height [expr {$die_width * $die_height}]]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]] \
@@ -152,13 +154,13 @@ set pin_length 1.0
 set pin_step 6
 
 # scan ports of the partitions' chains, found by the partition pin on their
-# net, beside their partitions in a strip study that asks for it
+# net, beside their partitions
 set partition_chains {}
 set top_chains {}
 foreach name [concat [port_bits scan_in] [port_bits scan_out]] {
   set net [[$block findBTerm $name] getNet]
   set partition_iterm ""
-  if {[info exists ::env(STRIP_STUDY_SCAN_BESIDE)] && $net ne "NULL"} {
+  if {$net ne "NULL"} {
     foreach iterm [$net getITerms] {
       if {[[[$iterm getInst] getMaster] isBlock]} {
         set partition_iterm $iterm
@@ -173,25 +175,32 @@ foreach name [concat [port_bits scan_in] [port_bits scan_out]] {
 }
 
 # west edge, north to south: core clock, link at mid height, then scan
-set link_group [concat lclk lrst_n link_valid [port_bits link_k] [port_bits link_data]]
-set core_group [list cclk crst_n]
+set link_group [concat lrst_n link_valid [port_bits link_k] [port_bits link_data]]
+set core_group [list cclk crst_n lclk]
 set scan_group [concat scan_en test_mode $top_chains]
 set group_gap 8
 check_ports [concat $core_group $link_group $scan_group]
-set link_height [expr {$die_height / 2}]
-if {[info exists ::env(LINK_PIN_HEIGHT)]} {
-  set link_height $::env(LINK_PIN_HEIGHT)
-}
-set mid_track [expr {int($link_height / $horizontal_pitch)}]
-set track [expr {$mid_track + $pin_step * ([llength $link_group] / 2 + $group_gap + [llength $core_group])}]
-foreach group [list $core_group $link_group $scan_group] {
-  foreach name $group {
+# The clocks and the core reset enter at mid-height, where their trees to
+# the ends of the strip and the four partitions are shortest. The link pins stand level with the band
+# below the register port's region, where the framer and the slot map are
+# placed, with the scan pins south of them.
+proc place_west_pins {names track} {
+  global pin_length pin_step horizontal_pitch
+  foreach name $names {
     place_pin -pin_name $name -layer Metal3 -location [list [expr {$pin_length / 2}] [expr {$track * $horizontal_pitch}]] \
       -pin_size [list $pin_length 0.2] -force_to_die_boundary
     incr track -$pin_step
   }
-  incr track [expr {-$pin_step * $group_gap}]
+  return $track
 }
+place_west_pins $core_group [expr {int($die_height / 2 / $horizontal_pitch)}]
+set link_height [expr {$die_height - 513.0}]
+if {[info exists ::env(LINK_PIN_HEIGHT)]} {
+  set link_height $::env(LINK_PIN_HEIGHT)
+}
+set track [expr {int($link_height / $horizontal_pitch) + $pin_step * [llength $link_group] / 2}]
+set track [place_west_pins $link_group $track]
+place_west_pins $scan_group [expr {$track - $pin_step * $group_gap}]
 
 # Each partition's chain ports sit level with its own scan pins, so that
 # these wires cross the strip and do not run along it.

@@ -82,18 +82,19 @@ foreach inst [$block getInsts] {
 }
 puts "$diodes partition diodes"
 global_connect
+
+# The tree nets that reach partition pins were released for the diodes, and
+# are held again through repair, which would otherwise buffer them.
+source flow/common/reset_tree.tcl
+puts "reset and test trees: [hold_trees] nets and cells held through repair"
 detailed_placement
 check_placement -verbose
 
 # layer capacity
-# Crowding Metal2, where every cell pin is reached, slows detailed routing
-# most, so the global router leaves most of Metal2 and half of Metal3 to
-# the detailed router. Signals stay below TopMetal1, which carries the grid
-# with TopMetal2.
-set_routing_layers -signal Metal1-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+# The strip at 58% needs most of Metal2 for the buses that run along it, so
+# the global router keeps only a third of it for cell pins. Signals stay
+# below TopMetal1, which carries the grid with TopMetal2.
+source flow/top/routing_layers.tcl
 
 # The router takes edges over their cut capacity while physical tracks are
 # free there, so only edges short of physical tracks count as overflow.

@@ -11,12 +11,16 @@ set_dont_use $kit_dont_use
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# first placement
-# A study of the strip's congestion places regions before the first
-# placement (runs/strip_studies.rst).
+# unit regions along the strip
+# Each unit of the data flow keeps a region of its own along the strip, so
+# that only the buses between neighbours cross it (runs/strip_studies.rst).
 if {[info exists ::env(STRIP_STUDY_PLACE)]} {
   source $::env(STRIP_STUDY_PLACE)
+} else {
+  source flow/top/strip_regions.tcl
 }
+
+# first placement
 set placement_density 0.65
 global_placement -timing_driven -density $placement_density
 
@@ -36,12 +40,27 @@ read_sdc $func_sdc
 global_placement -incremental -density $placement_density
 estimate_parasitics -placement
 repair_design -case_ports
+# The word bus crosses each unpacker in hops of about 600 um, which the
+# cells that synthesis chose drive too slowly, so they are sized up here.
+# New buffers would join no region and be legalized far from their nets, so
+# buffering is left to the later stages.
 if {[info exists ::env(STRIP_STUDY_REPAIR)]} {
   source $::env(STRIP_STUDY_REPAIR)
+} else {
+  repair_timing -setup -sequence size,swap
 }
 detailed_placement
 improve_placement
 check_placement -verbose
+
+# The unit regions guide placement alone. Tree, repair and hold buffers join
+# no region, so the regions go before those are placed beside their nets.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 foreach net {VDD VSS} {
   check_power_grid -net $net

@@ -133,8 +133,12 @@ set region_right [expr {$strip_left + round(($strip_right - $strip_left) * $stri
 set y [$core yMax]
 foreach step $strip_order {
   lassign $step kind value least
-  if {$kind eq "free"} {
-    set height [expr {round($value * $dbu)}]
+  if {$kind in {free free_area}} {
+    if {$kind eq "free"} {
+      set height [expr {round($value * $dbu)}]
+    } else {
+      set height [expr {round($value * $dbu * $dbu / ($region_right - $strip_left))}]
+    }
     puts [format "free band y %.1f to %.1f um" [expr {double($y - $height) / $dbu}] [expr {double($y) / $dbu}]]
     set y [expr {$y - $height}]
     continue

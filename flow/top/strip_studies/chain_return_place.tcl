@@ -1,2 +1,2 @@
 source flow/top/strip_studies/chain_place.tcl
-source flow/top/strip_studies/return_regions.tcl
+source flow/top/return_regions.tcl

@@ -23,4 +23,4 @@ foreach unit {unpacker0 unpacker1 unpacker2 unpacker3} {
 }
 set strip_region_share 0.85
 set site_width_dbu [expr {round($site_width * $dbu)}]
-source flow/top/strip_studies/strip_order.tcl
+source flow/top/strip_order.tcl

@@ -15,4 +15,4 @@ set strip_order {
 set strip_region_utilization 0.75
 set strip_region_share 0.85
 set site_width_dbu [expr {round($site_width * $dbu)}]
-source flow/top/strip_studies/strip_order.tcl
+source flow/top/strip_order.tcl

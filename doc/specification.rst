@@ -230,22 +230,22 @@ The layout departs from these starting figures as follows, for the reasons that 
      - 25,153
      - 19,824
    * - die
-     - 2,151.84 x 1,270.08 um
-     - 2,511.36 x 5,163.48 um
+     - 2,329.92 x 1,171.80 um (1.988:1)
+     - 2,576.16 x 4,725.00 um
    * - own core
-     - 2,136.48 x 1,254.96 um, three line buffers and two 40 um gaps wide
-     - strip of 305.28 x 5,148.36 um
+     - 2,314.56 x 1,156.68 um, 4,822 sites by 306 rows
+     - strip of 172.32 x 4,709.88 um
    * - utilization, start and routed
-     - 52.8% and 58.0%
-     - 58% specified; the current layout stands at 30.0% and 36.5% (see below)
+     - 53.0% and 58.6%
+     - 58.0% and 71.7%
 
-In a partition the three line buffers stand in a row along the north edge in R0, pins facing south, flush with the core's north, west and east edges. Three macros of 685.49 um with two gaps of about 40 um make a row of 2,137 um, so the partition is at least 2,200 um wide. The two coefficient macros stand side by side along the south edge from the west corner in MX, pins facing north, spanning 1,406 um. The logic lies in the band of about 600 um between the rows (1,125 - 385 - 137 um), with the cclk units in the west under the writer and the pclk units in the east toward the output pins, including the south-east corner beside the coefficient macros. Halos are 40 um.
+The partition's core is sized from its synthesized area at 53%. A 2:1 die sets the number of rows, and the core then takes the fewest sites that hold the area in those rows, which keeps the stack of four as short as the aspect allows. In a partition the three line buffers stand in a row along the north edge in R0, pins facing south, flush with the core's north, west and east edges, with gaps of 129 um between them. Three macros of 685.49 um with two gaps of one 40 um halo would make a row of 2,137 um, the least width of a partition. The two coefficient macros stand side by side along the south edge from the west corner in MX, pins facing north, spanning 1,406 um. The logic lies in the band of about 550 um between the rows (1,157 - 385 - 137 - 80 um), with the cclk units in the west under the writer and the pclk units in the east toward the output pins, including the south-east corner beside the coefficient macros. Halos are 40 um.
 
-The partitions are stacked east of the strip with channels of 20 um (at most 40 um), four heights of 1,125 um and three channels making 4,560 um. The die is about 2,440 x 4,620 um. In the strip the lclk units sit at mid-height beside the link pins, ``stream_demux`` at the same height drives the broadcast bus north and south, and ``reg_port`` sits at the north end under the register pins. The strip is sized at 58% starting utilization. Widening it is not a fix for congestion: if global routing of the strip overflows, the cause is fixed in the order of the datapath along the strip, the depth and storage of ``link_fifo``, the word buses between the units, or the split of the vertical wiring between Metal2 and Metal4.
+The partitions are stacked east of the strip, four heights of 1,171.80 um with three channels of two rows (7.56 um), which hold no cells and carry few wires, making 4,709.88 um. The channel between the strip and the partitions is 39.84 um, the most that a channel may take within 40 um, because its vertical tracks serve the buses that run along the strip. The die is 2,576.16 x 4,725.00 um, 12,172,356 um2. The strip is sized at 58% starting utilization, with its width rounded down to whole sites so that it never starts below 58%. Widening it is not a fix for congestion: if global routing of the strip overflows, the cause is fixed in the order of the datapath along the strip, the depth and storage of ``link_fifo``, the word buses between the units, or the split of the vertical wiring between Metal2 and Metal4.
 
-At 58% the strip is about 157 um wide and has about 650 vertical tracks on Metal2 and Metal4 together, part of which the cell pins take. The broadcast word bus (about 130 wires) and the configuration buses run along the strip between the partitions and ``reg_port``: about 50 write wires and the 32-bit read return, which a stage beside each partition ORs with that partition's read data. The slot data reaches all four unpackers. The unpackers pass their words on a chained word bus: each unpacker puts its own word on the bus when ``word_arbiter`` grants it and otherwise passes on the word of the unpacker north of it, and the bus ends at the arbiter's word register south of unpacker 3. Only one 128-bit word therefore crosses each unpacker, where four words converged on the arbiter before.
+Along the strip, from north to south, stand ``reg_port`` under the register pins, a band with the framer and ``slot_map`` beside the link pins, the four unpackers, ``word_arbiter``, ``link_fifo`` and ``stream_demux``. Each unit is placed in a region of its own sized from its cell area, so that only the buses between neighbours cross it. The regions guide the first placement alone, and the tree, repair and hold buffers are placed beside their nets afterwards.
 
-With both buses, the units stacked in data-flow order and the arbiter's grant logic between unpackers 1 and 2, a placement at 58% met both link and core clocks at the placement estimate, and at most 605 nets crossed the strip, against 836 before. Global routing still left 2.6% of the die over capacity, with a tightest gcell of 122% (run record Strip studies, section Chained word bus). The current layout therefore keeps a strip of 30%, which routes, and the die area of the outline at RTL freeze is not met. The figures in the table above come from the layout with both buses, built by the release run.
+The strip and its channel give 442 vertical tracks on each of Metal2 and Metal4. The broadcast word bus from ``stream_demux`` (about 130 wires) and the configuration buses run along the strip between the partitions and ``reg_port``: about 50 write wires and the 32-bit read return, which a stage beside each partition ORs with that partition's read data. The slot data (81 bits) reaches all four unpackers. The unpackers pass their words on a chained word bus: each unpacker puts its own word on the bus when ``word_arbiter`` grants it and otherwise passes on the word of the unpacker north of it, and the bus ends at the arbiter's word register south of unpacker 3. Only one 128-bit word therefore crosses each unpacker, where four words converged on the arbiter before. At the worst cut through the unpackers about 630 nets cross the strip, against 667 tracks that global routing may use once the layer adjustments (30% of Metal2 and 15% of Metal4 kept for cell pins) and the grid are taken off (run record Strip studies, section Release 1.1).
 
 Pins
 ~~~~
@@ -256,8 +256,8 @@ Pins
    * - Interface
      - Edge
      - Budget
-   * - link input, ``lclk``, ``lrst_n``
-     - west, middle
+   * - link input, ``lrst_n``
+     - west, 513 um below the north edge, beside the framer's band
      - input 3.3 ns
    * - register port
      - north, over the strip
@@ -265,11 +265,11 @@ Pins
    * - output N, ``pclkN``, ``prstN_n``
      - east, beside partition N
      - output 5.6 ns
-   * - ``cclk``, ``crst_n``
-     - west
+   * - ``cclk``, ``crst_n``, ``lclk``
+     - west, middle
      -
    * - scan
-     - west, south of the link
+     - west, the top's chains south of the link, each partition's level with its own scan pins
      - 25% of the period
 
 Port budgets count from the mean clock arrival at the port registers, so the insertion delay is not spent from them. Each port register must lie within 300 ps of its domain's mean arrival. Ports are driven by ``sg13g2_buf_4`` and loaded with 20 fF.
@@ -277,7 +277,7 @@ Port budgets count from the mean clock arrival at the port registers, so the ins
 Power grid
 ----------
 
-Partitions route signals on Metal1 to Metal5. Their grid is Metal1 rails, Metal5 straps across the SRAMs to reach the macros' Metal4 supply pins, and TopMetal1 stripes, which are the partition's supply pins. The top routes signals on Metal1 to Metal5, has TopMetal1 stripes over the strip and channels, and adds TopMetal2 over the whole die, joined to the partitions' TopMetal1 pins. Its supply pins are on TopMetal2. The static IR drop limit of 3% per rail is shared out as 2.0% inside a partition and 1.0% in the top, because the drops of the two levels add.
+Partitions route signals on Metal1 to Metal5. Their grid is Metal1 rails, Metal5 straps across the SRAMs to reach the macros' Metal4 supply pins, and TopMetal1 stripes, which are the partition's supply pins. The top routes signals on Metal1 to Metal5 and adds TopMetal2 over the whole die, joined to the partitions' TopMetal1 pins. No stripe stands over the strip, since the via stacks of a stripe close the vertical tracks under it. The strip's Metal1 rails run on into the channel west of the partitions, where a VDD and a VSS stripe on TopMetal1, 2.5 um wide, join them to the TopMetal2 straps, so each rail is fed from its east end. A stripe pair over the east column feeds the rails of the east ports' buffers. Its supply pins are on TopMetal2. The static IR drop limit of 3% per rail is shared out as 2.0% inside a partition and 1.0% in the top, because the drops of the two levels add.
 
 Clock trees
 -----------

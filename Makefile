@@ -146,6 +146,13 @@ views: $(HANDOFF_SDCS) $(PARTITION_LEF) $(PARTITION_LIBS) build/views/shelduck_s
 	cp constraints/*.sdc $(HANDOFF_DIR)/source_constraints/
 	@ls $(HANDOFF_DIR)
 
+# clock tree path tables of the top's Liberty views, rising edge at a 0 ns
+# input transition, as the integration notes quote them
+.PHONY: clock-paths
+clock-paths: views scripts/liberty_clock_paths.py
+	python3 scripts/liberty_clock_paths.py $(foreach corner,slow typ fast,$(corner)=$(HANDOFF_DIR)/shelduck_scl_$(corner).lib) \
+	  --clocks lclk cclk pclk0 pclk1 pclk2 pclk3
+
 # every level from a clean checkout to GDS, the sign-off command at each level, then the project's own checks
 .PHONY: signoff
 signoff: partition-gds top-gds

@@ -123,7 +123,7 @@ Data enable is fixed at 11 pclk cycles from ``raster_timing`` to the port, withi
 Resets, stop and restart
 ------------------------
 
-Every reset is active low, asserted asynchronously and released through a two-stage synchronizer in each level that has registers in its domain. A synchronizer drives one local reset register for each unit, all at the same depth, so every register of a domain leaves reset on the same edge and recovery and removal close at 80 MHz across a partition. In ``test_mode`` the synchronizers are bypassed by their reset ports.
+Every reset is active low, asserted asynchronously and released through a two-stage synchronizer in each level that has registers in its domain. A synchronizer drives one local reset register for each unit, all at the same depth, so every register of a domain within one level leaves reset on the same edge and recovery and removal close at 80 MHz across a partition. The synchronizers of the top and of the four partitions on one clock may release one edge apart, and the top takes its first register request only at the seventh cclk edge after ``crst_n`` rises, when every level has left reset. In ``test_mode`` the synchronizers are bypassed by their reset ports.
 
 The link-side stream logic (``slot_map``, the unpackers and ``word_arbiter``) is reset by the framer's synchronized ``lrst_n`` AND ``crst_n`` synchronized into lclk, and the framer by ``lrst_n`` alone. Both sides of ``link_fifo`` are reset by ``lrst_n`` AND ``crst_n``, synchronized on each side. The active slot table is copied from the pending table, which ``crst_n`` clears, so the copy must be cleared by the same reset. Otherwise a copy in the two lclk cycles in which the synchronized ARM request still stands after ``crst_n`` falls takes a cleared or partly cleared table, and the link keeps it until the next ARM is applied. An ``lrst_n`` release reaches the framer and the stream logic through one synchronizer, so they leave reset on the same lclk edge. LINK_RESET in LINK_STATUS shows the stream logic's reset, so a register access after ``crst_n`` sees the link in reset until its lclk release has crossed back, and ARM stays 0 until then.
 
@@ -241,11 +241,35 @@ The layout departs from these starting figures as follows, for the reasons that 
 
 The partition's core is sized from its synthesized area at 53%. A 2:1 die sets the number of rows, and the core then takes the fewest sites that hold the area in those rows, which keeps the stack of four as short as the aspect allows. In a partition the three line buffers stand in a row along the north edge in R0, pins facing south, flush with the core's north, west and east edges, with gaps of 129 um between them. Three macros of 685.49 um with two gaps of one 40 um halo would make a row of 2,137 um, the least width of a partition. The two coefficient macros stand side by side along the south edge from the west corner in MX, pins facing north, spanning 1,406 um. The logic lies in the band of about 550 um between the rows (1,157 - 385 - 137 - 80 um), with the cclk units in the west under the writer and the pclk units in the east toward the output pins, including the south-east corner beside the coefficient macros. Halos are 40 um.
 
-The partitions are stacked east of the strip, four heights of 1,171.80 um with three channels of two rows (7.56 um), which hold no cells and carry few wires, making 4,709.88 um. The channel between the strip and the partitions is 39.84 um, the most that a channel may take within 40 um, because its vertical tracks serve the buses that run along the strip. The die is 2,576.16 x 4,725.00 um, 12,172,356 um2. The strip is sized at 58% starting utilization, with its width rounded down to whole sites so that it never starts below 58%. Widening it is not a fix for congestion: if global routing of the strip overflows, the cause is fixed in the order of the datapath along the strip, the depth and storage of ``link_fifo``, the word buses between the units, or the split of the vertical wiring between Metal2 and Metal4.
+The partitions are stacked east of the strip, four heights of 1,171.80 um with three channels of two rows (7.56 um), which hold no cells and carry few wires, making 4,709.88 um. The channel between the strip and the partitions is 39.84 um, the most that a channel may take within 40 um, because its vertical tracks serve the buses that run along the strip. From west to east the die holds a margin of 7.68 um, the strip, the channel, the partitions, a gap of 3.36 um, a column of 15.36 um for the east ports' buffers and a margin of 7.68 um, and the partitions stand from ``u_partition0`` in the north to ``u_partition3`` in the south. The channels have no rows and take no cells. The die is 2,576.16 x 4,725.00 um, 12,172,356 um2. The strip is sized at 58% starting utilization, with its width rounded down to whole sites so that it never starts below 58%. Widening it is not a fix for congestion: if global routing of the strip overflows, the cause is fixed in the order of the datapath along the strip, the depth and storage of ``link_fifo``, the word buses between the units, or the split of the vertical wiring between Metal2 and Metal4.
 
-Along the strip, from north to south, stand ``reg_port`` under the register pins, a band with the framer and ``slot_map`` beside the link pins, the four unpackers, ``word_arbiter``, ``link_fifo`` and ``stream_demux``. Each unit is placed in a region of its own sized from its cell area, so that only the buses between neighbours cross it. The regions guide the first placement alone, and the tree, repair and hold buffers are placed beside their nets afterwards.
+Along the strip, from north to south, stand ``reg_port`` under the register pins, a band with the framer and ``slot_map`` beside the link pins, the four unpackers, ``word_arbiter``, ``link_fifo`` and ``stream_demux``. Each unit is placed in a region of its own sized from its cell area, so that only the buses between neighbours cross it. The regions guide the first placement alone, and the tree, repair and hold buffers are placed beside their nets afterwards. The regions fill 85% of the strip's width and leave its east side to those buffers and to the read return stages, which stand beside their partitions' read data pins.
 
-The strip and its channel give 442 vertical tracks on each of Metal2 and Metal4. The broadcast word bus from ``stream_demux`` (about 130 wires) and the configuration buses run along the strip between the partitions and ``reg_port``: about 50 write wires and the 32-bit read return, which a stage beside each partition ORs with that partition's read data. The slot data (81 bits) reaches all four unpackers. The unpackers pass their words on a chained word bus: each unpacker puts its own word on the bus when ``word_arbiter`` grants it and otherwise passes on the word of the unpacker north of it, and the bus ends at the arbiter's word register south of unpacker 3. Only one 128-bit word therefore crosses each unpacker, where four words converged on the arbiter before. At the worst cut through the unpackers about 630 nets cross the strip, against 667 tracks that global routing may use once the layer adjustments (30% of Metal2 and 15% of Metal4 kept for cell pins) and the grid are taken off (run record Strip studies, section Release 1.1).
+.. list-table::
+   :header-rows: 1
+
+   * - Region, north to south
+     - Rule
+     - Height in the release layout
+   * - ``reg_port``
+     - 75% of the region's area
+     - 4,432.7 to 4,717.4 um
+   * - framer and ``slot_map``, with no region of their own
+     - a free band of 67,100 um2
+     - 3,974.4 to 4,432.7 um
+   * - ``stream_unpacker0`` to ``stream_unpacker3``
+     - 66% each
+     - 1,618.8 to 3,974.4 um, about 590 um each
+   * - the arbiter's grant register, between unpackers 1 and 2
+     - 10 um
+     - 2,797.8 to 2,807.8 um
+   * - ``word_arbiter``, ``link_fifo``, ``stream_demux``
+     - 75% each
+     - 27.9 to 1,618.8 um
+
+The strip and its channel give 442 vertical tracks on each of Metal2 and Metal4. The broadcast word bus from ``stream_demux`` (about 130 wires) and the configuration buses run along the strip between the partitions and ``reg_port``: about 50 write wires and the 32-bit read return, which a stage beside each partition ORs with that partition's read data. The slot data (81 bits) reaches all four unpackers. The unpackers pass their words on a chained word bus: each unpacker puts its own word on the bus when ``word_arbiter`` grants it and otherwise passes on the word of the unpacker north of it, and the bus ends at the arbiter's word register south of unpacker 3. Only one 128-bit word therefore crosses each unpacker, where four words converged on the arbiter before. The bus holds no register. In each lclk cycle ``word_arbiter`` computes a one-hot grant from the unpackers' registered ``word_valid`` bits and its last-served register, the granted unpacker's stage selects its queue head, and ``write_word`` captures the bus at the end of the cycle, on the edge at which the unpacker pops that head. A grant therefore falls only on an unpacker that holds a word, and grants to different unpackers on successive cycles write one word each. The path from the valid registers through the grant and the four stages to ``write_word`` spans about 2,400 um of the strip and is timed in one lclk period.
+
+The read return stages hold no register either. Each ORs its partition's ``cfg_ack`` and ``cfg_rdata`` into the 33 wires that come from the stage south of it, so a partition's answer reaches ``reg_port`` in the cycle in which the partition gives it. The rules of the Shelduck-SCL interface document, section Register port, make the OR exact: ``reg_port`` forwards one request at a time and waits for its acknowledge, and a partition drives ``cfg_rdata`` to zero in every cycle but that of its acknowledge. At the worst cut through the unpackers about 630 nets cross the strip, against 667 tracks that global routing may use once the layer adjustments (30% of Metal2 and 15% of Metal4 kept for cell pins) and the grid are taken off (run record Strip studies, section Release 1.1).
 
 Pins
 ~~~~
@@ -277,7 +301,7 @@ Port budgets count from the mean clock arrival at the port registers, so the ins
 Power grid
 ----------
 
-Partitions route signals on Metal1 to Metal5. Their grid is Metal1 rails, Metal5 straps across the SRAMs to reach the macros' Metal4 supply pins, and TopMetal1 stripes, which are the partition's supply pins. The top routes signals on Metal1 to Metal5 and adds TopMetal2 over the whole die, joined to the partitions' TopMetal1 pins. No stripe stands over the strip, since the via stacks of a stripe close the vertical tracks under it. The strip's Metal1 rails run on into the channel west of the partitions, where a VDD and a VSS stripe on TopMetal1, 2.5 um wide, join them to the TopMetal2 straps, so each rail is fed from its east end. A stripe pair over the east column feeds the rails of the east ports' buffers. Its supply pins are on TopMetal2. The static IR drop limit of 3% per rail is shared out as 2.0% inside a partition and 1.0% in the top, because the drops of the two levels add.
+Partitions route signals on Metal1 to Metal5. Their grid is Metal1 rails, Metal5 straps across the SRAMs to reach the macros' Metal4 supply pins, and TopMetal1 stripes, which are the partition's supply pins. The top routes signals on Metal1 to Metal5 and adds TopMetal2 over the whole die, joined to the partitions' TopMetal1 pins. No stripe stands over the strip, since the via stacks of a stripe close the vertical tracks under it. The strip's Metal1 rails run on into the channel west of the partitions, where a VDD and a VSS stripe on TopMetal1, 2.5 um wide, join them to the TopMetal2 straps, so each rail is fed from its east end. A stripe pair over the east column feeds the rails of the east ports' buffers. Its supply pins are on TopMetal2. The static IR drop limit of 3% per rail is shared out as 2.0% inside a partition and 1.0% in the top, because the drops of the two levels add, and the strip's cells are held to the top's 1.0%. Each rail of the strip is fed from its east end alone, over about 175 um of Metal1 0.44 um wide, and carries the current of one row of cells. Sign-off measures the drop of the whole grid, and the integration notes give its figures.
 
 Clock trees
 -----------
@@ -302,7 +326,7 @@ Clock trees
      - 0.6 ns
      - top strip only
 
-cclk enters at the middle of the west edge. A placed trunk in the strip reaches the four partitions' ``cclk`` pins, which lie at the same place on each copy, and the strip's own registers are delayed to the latency that the partition views give. SRAM clock pins hang on the register tree. The trees are planned for about 4 ns of cclk insertion at every sink, which leaves 1.1 ns of the ceiling for hold fixes and repair after the tree. pclkN enters on the east edge next to its partition's ``pclk`` pin. Buffers keep the IHP fanout limit of 8, and trunk nets take a double-width, double-spacing rule. Skew and insertion are measured flat across both levels by the project's own script.
+cclk and lclk enter at the middle of the west edge. lclk reaches only the strip, whose registers lie up to about 2,400 um north and south of the pin, and is planned for about 2.0 ns of insertion against its 2.7 ns ceiling. A placed trunk in the strip reaches the four partitions' ``cclk`` pins, which lie at the same place on each copy, and the strip's own registers are delayed to the latency that the partition views give. SRAM clock pins hang on the register tree. The trees are planned for about 4 ns of cclk insertion at every sink, which leaves 1.1 ns of the ceiling for hold fixes and repair after the tree. pclkN enters on the east edge next to its partition's ``pclk`` pin. Buffers keep the IHP fanout limit of 8, and trunk nets take a double-width, double-spacing rule. Skew and insertion are measured flat across both levels by the project's own script.
 
 Scan
 ----

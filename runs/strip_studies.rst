@@ -1,7 +1,7 @@
 Strip studies
 =============
 
-The specification sizes the top's strip at 58% starting utilization and does not allow widening it to relieve congestion. The current layout has the strip at 30% (``runs/top_place.rst``), so its die of 12,955,000 um2 misses the outline goal of 12,210,000 um2. These studies placed the top at 58% (strip 156.48 um wide, die 2,362.56 x 5,163.48 um = 12,198,000 um2, inside the goal) and judged each idea at global route, from the synthesized netlist of the RTL with the link-side stream reset, with the partition views of the routed partition. Each study is one command, ``make strip-study STUDY=name`` with the settings named below, which runs the floorplan, power grid and placement stages in ``build/strip_studies/name`` and ends with the global route of the placement stage. Slacks are the placement stage's estimates at the slow corner with ideal clocks.
+The specification sizes the top's strip at 58% starting utilization and does not allow widening it to relieve congestion. The current layout has the strip at 30% (``runs/top_place.rst``), so its die of 12,955,000 um2 misses the outline goal of 12,210,000 um2. These studies placed the top at 58% (strip 156.48 um wide, die 2,362.56 x 5,163.48 um = 12,198,000 um2, inside the goal) and judged each idea at global route, from the synthesized netlist of the RTL with the link-side stream reset, with the partition views of the routed partition. Each study is one command, ``make strip-study STUDY=name`` with the settings named below, which runs the floorplan, power grid and placement stages in ``build/strip_studies/name`` and ends with the global route of the placement stage. Slacks are the placement stage's estimates at the slow corner with ideal clocks. Studies 2 to 11 routed signals on Metal1 to TopMetal1 (``flow/top/strip_studies/layers.tcl`` and ``layers_metal2.tcl``), where sign-off accepts signals only up to Metal5, since TopMetal1 carries the grid. TopMetal1 gave them about 60 vertical tracks, so their figures overstate what sign-off could accept. Study 12 in the section Release 1.1 repeats study 11 on Metal1 to Metal5 as the baseline for the later studies.
 
 Cause
 -----
@@ -250,3 +250,114 @@ The cut counts of study 11, where the read data of study 8 (``part>reg_port``) h
    total                           427   460   503   580   605   541   258
 
 At the worst cut of study 8 (668 nets in unpacker 1) the broadcast bus, the configuration buses and the slot data take about 390 nets, the chained word about 110, and unpacker 1's own logic about 100, against about 650 tracks less the share of the pins. Study 11 took 63 of them away, but the gcells over capacity stay in unpackers 1 to 3, where each cut still carries 580 to 605 nets beside the unpackers' own pins, while unpacker 0 at 541 nets is nearly clear. Global routing at 58% therefore still leaves 2.6% of the die over capacity, with a tightest gcell of 122%, and the rest of the flow was not run on it. The default flow keeps the 30% strip, and the settings of studies 6, 7, 8 and 11 stay study settings. The routed 30% layout of the other records predates the chained bus and was not rebuilt. With the netlist of the word bus its floorplan gave a strip of 305.28 um in place of 302.88 um.
+
+Release 1.1
+-----------
+
+These studies start again from study 11 with signals on Metal1 to Metal5 alone (``STUDY_LAYERS=flow/top/strip_studies/layers_metal5.tcl``, the global-route adjustments of ``layers.tcl`` without TopMetal1), on the RTL of release 1.0. Each row was judged at the global route of the placement stage, as above. ``scripts/strip_budget.tcl`` (``DB=placed.odb laypnr -exit scripts/strip_budget.tcl``) sets the nets that cross twelve horizontal cuts of the strip, by class, against the Metal2 and Metal4 tracks between the strip's west edge and the partitions. A track counts as closed where a supply wire or via on its layer lies within a row of the cut, and the open tracks are then reduced by the global router's adjustments, 30% of Metal2 and 15% of Metal4, which it keeps for cell pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 10 10 10 10 10 12
+
+   * - Study (settings)
+     - Metal2 use
+     - Metal4 use
+     - Die over 100%
+     - Tightest gcell
+     - lclk slack (ns)
+     - cclk slack (ns)
+     - Nets at the worst cut, usable tracks
+   * - 12, study 11 on Metal1 to Metal5 (``m5_chain_return``), strip 157.92 x 5,148.36 um, die 2,364.00 x 5,163.48 um
+     - 62.8%
+     - 64.4%
+     - 2.0%
+     - 121%
+     - +0.476
+     - +3.163
+     - 606, 525 (115%)
+   * - 13, partitions at 2:1 and the strip fed from its channel (``m5_outline``), strip 170.40 x 4,755.24 um, die 2,554.56 x 4,770.36 um
+     - 59.9%
+     - 63.1%
+     - 2.9%
+     - 119%
+     - +0.767
+     - +3.156
+     - 600, 598 (100%)
+   * - 14, 13 with a 39.84 um channel beside the strip and two-row channels between the partitions (``m5_channel``), strip 172.32 x 4,709.88 um, die 2,576.16 x 4,725.00 um
+     - 61.3%
+     - 65.3%
+     - 2.0%
+     - 114%
+     - +0.930
+     - +2.414
+     - 629, 667 (94%)
+   * - default flow of release 1.1, 14 with the clock pins at mid-height (``make top-place``)
+     - 60.4%
+     - 64.4%
+     - 1.8%
+     - 112%
+     - +0.796
+     - +3.242
+     - 616, 667 (92%)
+
+The global router also counts the gcell edges that exceed its adjusted capacity. Study 12 left 5,579 tracks over on 4,525 edges, study 13 1,818, study 14 10 tracks on 10 edges and the default flow 2 on 2, every one with physical tracks still free. The column Die over 100% is the router's own estimate of what detailed routing can fill, which did not follow the overflow from study 12 to study 13.
+
+12. The budget of the baseline at its worst cut (y 3,572 um, in unpacker 1):
+
+    .. code-block:: none
+
+       partition words                 127
+       register path                    85
+       slot table                      129
+       word chain                      104
+       within a unit                    64
+       ports and scan                   24
+       other                            73
+       nets crossing                   606
+       Metal2 tracks, closed, usable   371, 32, 237
+       Metal4 tracks, closed, usable   371, 32, 288
+
+    The three TopMetal1 stripes over the strip (5 um every 50 um) close 32 tracks on each layer with their via stacks from Via1 to TopVia1, nearly a tenth of them.
+
+13. The partition's core took 306 rows, from a 2:1 die, and the fewest sites that hold its area at 53% in them (4,822, for a die of 2,329.92 x 1,171.80 um, 1.988:1). The stack shortened by 393 um and the strip widened to 170.40 um at 58.14%, since its width is now rounded down to whole sites so that it never starts below 58%. The strip's rails run on into the channel by 14.40 um, where a VDD and a VSS stripe of 2.5 um on TopMetal1 join them to the TopMetal2 straps, and no stripe stands over the strip. The grid builder laid a stripe pair down the middle of the strip of its own accord, so ``flow/top/pdn.tcl`` takes every shape over the strip but the rails and the TopMetal2 straps off again (7,651 shapes). The first run of this study stopped in detailed placement (DPL-0036), because the free band of 500 um under ``reg_port`` no longer left room for the regions in the shorter strip. The band is now given as its area of 67,100 um2, the same as before. The grid then closed 11 tracks of each layer, all in the channel, and the worst cut fell to 100% of the usable tracks, but the overflow gathered in the channel where the two stripes stand (capacity 13 against 22 elsewhere, x 180 to 187 um).
+14. The channel beside the strip was widened to 39.84 um, the most that 40 um allows in whole sites, because its tracks serve the buses that run along the strip, and the channels between the partitions were cut to two rows, since they hold no cells and carry few wires. The die stays inside the goal (12,172,356 um2) and the tracks rose to 442 on each layer. Narrower channel stripes were tried: TopMetal1 has a minimum width of 1.64 um, and at that width the grid builder could not repair the short rows of the east column between the partitions (PDN-0179), so the stripes stay at 2.5 um.
+
+The budget of the default flow, at its worst cut (y 2,906 um, in unpacker 1), where the unit regions put the arbiter's grant logic between unpackers 1 and 2:
+
+.. code-block:: none
+
+   cut y (um)                 370    732   1094   1457   1819   2181   2544   2906   3268   3631   3993   4355
+   partition words            148    135    135    134    131    130    130    129    127    127    127      0
+   register path               51     79     79     81     81     81     81     88     89     89     91     91
+   slot table                   0      0      0      0      1     61    108    126    132    118    106    115
+   word chain                   0      0      0      0     74    128    118    114    121      0      0      0
+   within a unit               20     28     17     27    140     27     63     69     62    133      4     33
+   ports and scan               5     12     15     16     13     10     18     19     21     20     21      2
+   other                      188    194    201    166     77     70     82     71     59     52     13     22
+   nets crossing              412    448    447    424    517    507    600    616    611    539    362    263
+   usable tracks              667    667    667    667    667    667    667    667    667    667    667    667
+   demand / usable            62%    67%    67%    64%    78%    76%    90%    92%    92%    81%    54%    39%
+
+The register path (about 50 write wires, 33 read return wires) stays in the strip, and no change of architecture was needed. Its picture is ``runs/images/strip58_release.png``.
+
+The studies' settings became the default flow: the strip at 58%, the partitions at 2:1, the grid fed from the channel, the channels of study 14, the unit regions of study 11 (``flow/top/strip_regions.tcl``, with the free band as an area), sizing and pin swaps after the placement's design repair, each partition's scan ports level with its own scan pins, the link pins 513 um below the north edge beside the framer's band, and the global-route adjustments of 30% on Metal2 and Metal3 and 15% on Metal4 and Metal5 for every stage. The full flow then met five faults, each mended at its cause before the next run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Fault
+     - Cause and fix
+   * - ``crst_n`` tree unbalanced at the final check, one load at 13 stages against 12
+     - The tree nets that reach partition pins were released at the clock-tree stage for the partition diodes, and setup repair at global route buffered one. They are now held again once the diodes are in, through repair.
+   * - ``scan_en`` tree over the fanout limit of 8, four nets at 9
+     - A leaf of seven flops and a partition pin gets the partition diode as a ninth load. A leaf with a partition pin now keeps a place free for it.
+   * - setup at global route -3.112 ns on ``reg_rdata[12]``
+     - A hold buffer that joined no unit region was legalized about 3 mm from its net and drove 0.669 pF. The regions now end with the placement stage.
+   * - flat shift-mode recovery -1.723 ns from ``crst_n`` to the lclk reset pins
+     - With ``cclk`` and ``crst_n`` beside the link pins in the north, the ``crst_n`` tree took 12 stages to reach the partitions in the south. The clock and core-reset pins moved to mid-height, and ``lclk`` with them, whose insertion had risen to 2.736 ns against 2.7. The miss fell to -0.220 ns.
+   * - flat shift-mode recovery -0.220 ns on the same path
+     - It passes two trees of about nine stages (``crst_n``, then the lclk stream reset). The trees' drive limit went from 0.15 to 0.10 ns, so longer branches take larger buffers, and the path met. Moving ``lrst_n`` to mid-height as well was tried first and broke functional lclk recovery (-0.598 ns), because the stream reset then crossed the strip twice, so it stays with the link pins.
+
+The flow then routed with no overflow short of tracks at global route and no violation after detailed routing, and the project's flat timing, clock and utilization checks passed. The sign-off record of the release run gives the final figures.

@@ -1,4 +1,4 @@
-# scan shift and four-state reset checks in the simulator (Poppy)
+# scan shift, four-state reset and bus probe checks in the simulator (Poppy)
 SIM ?= poppy
 CHECKS_DIR := build/checks
 CHECKS_SEED ?= 1
@@ -47,7 +47,7 @@ define need_files
 	done
 endef
 
-.PHONY: scan-shift-partition scan-shift-top reset-x-partition reset-x-top
+.PHONY: scan-shift-partition scan-shift-top reset-x-partition reset-x-top bus-probe
 
 scan-shift-partition:
 	$(call need_files,$(SCAN_PARTITION_NETLIST) $(SCAN_PARTITION_CHAINS))
@@ -75,3 +75,65 @@ reset-x-top:
 	$(call run_check,$(CHECKS_DIR)/reset_top/rtl.f,reset_x_top_tb,$(CHECKS_DIR)/reset_top/rtl.log)
 	$(call reset_list,$(CHECKS_DIR)/reset_top/netlist.f,$(abspath $(RESET_TOP_NETLIST) $(RESET_PARTITION_NETLIST)),tb/checks/reset_x_top_tb.sv)
 	$(call run_check,$(CHECKS_DIR)/reset_top/netlist.f,reset_x_top_tb,$(CHECKS_DIR)/reset_top/netlist.log)
+
+# bus probes bound into the top testbench, in Poppy on the RTL with two of the bench's runs
+BUS_PROBE_DIR := $(CHECKS_DIR)/bus_probe
+BUS_PROBE_RTL ?= rtl
+BUS_PROBE_SECONDS ?= 120
+BUS_PROBE_RUNS := workload collisions
+BUS_PROBE_ARGS_workload := +test=workload
+BUS_PROBE_ARGS_collisions := +test=collisions +base=long_frame
+BUS_PROBE_SOURCES = $(patsubst rtl/%,$(BUS_PROBE_RTL)/%,$(shell python3 -c \
+  'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))'))
+BUS_PROBE_FILES = $(BUS_PROBE_SOURCES) tb/sg13g2_slgcp_1.sv $(filter %_bist.v %_ideal.v,$(CHECKS_MODELS)) \
+  tb/checks/word_bus_probe.sv tb/checks/read_return_probe.sv tb/checks/bus_probe_bind.sv
+BUS_PROBE_LINES := \
+  'word bus: [0-9]+ lclk cycles, [0-9]+ with a grant' \
+  'word bus grants to unpackers 0 to 3: [0-9]+ [0-9]+ [0-9]+ [0-9]+' \
+  'word bus back-to-back grants to different unpackers: [0-9]+' \
+  'word bus checks: [0-9]+ failures' \
+  'read return: [0-9]+ cclk cycles checked' \
+  'read return partition 0: [0-9]+ reads, [0-9]+ writes' \
+  'read return partition 1: [0-9]+ reads, [0-9]+ writes' \
+  'read return partition 2: [0-9]+ reads, [0-9]+ writes' \
+  'read return partition 3: [0-9]+ reads, [0-9]+ writes' \
+  'read return reads after an access to another partition: [0-9]+, closest -?[0-9]+ cycles after its acknowledge' \
+  'read return checks: [0-9]+ failures'
+
+define bus_probe_run
+	@echo "$(1): $(BUS_PROBE_ARGS_$(1))"
+	@timeout $(BUS_PROBE_SECONDS) $(CHECKS_SIM) -f $(BUS_PROBE_DIR)/bench.f --top shelduck_scl_tb $(BUS_PROBE_ARGS_$(1)) \
+	  > $(BUS_PROBE_DIR)/$(1).log 2>&1; echo $$? > $(BUS_PROBE_DIR)/$(1).rc
+	@grep -E '^(word bus|read return)' $(BUS_PROBE_DIR)/$(1).log | sed 's/^/  /' || true
+
+endef
+
+# A run passes only if the simulator exits 0 within its time, the testbench
+# passes, every count line is printed and both probes report no failure.
+bus-probe:
+	$(call need_files,$(BUS_PROBE_FILES))
+	@mkdir -p $(BUS_PROBE_DIR)
+	@rm -f $(BUS_PROBE_DIR)/*.rc $(BUS_PROBE_DIR)/*.log
+	@printf '%s\n' $(abspath $(BUS_PROBE_FILES)) > $(BUS_PROBE_DIR)/bench.f
+	$(foreach run,$(BUS_PROBE_RUNS),$(call bus_probe_run,$(run)))
+	@passed=0; failed=0; \
+	for run in $(BUS_PROBE_RUNS); do \
+	  log=$(BUS_PROBE_DIR)/$$run.log; \
+	  status=$$(cat $(BUS_PROBE_DIR)/$$run.rc); \
+	  reasons=(); \
+	  if [ "$$status" = 124 ]; then reasons+=("timed out after $(BUS_PROBE_SECONDS) s"); \
+	  elif [ "$$status" != 0 ]; then reasons+=("simulator exit $$status"); fi; \
+	  grep -q '^BENCH PASS$$' $$log || reasons+=("no BENCH PASS"); \
+	  for line in $(BUS_PROBE_LINES); do \
+	    grep -Eq "^$$line$$" $$log || reasons+=("no line '$$line'"); \
+	  done; \
+	  grep -Eq '^word bus checks: 0 failures$$' $$log || reasons+=("word bus probe failed"); \
+	  grep -Eq '^read return checks: 0 failures$$' $$log || reasons+=("read return probe failed"); \
+	  if [ $${#reasons[@]} -eq 0 ]; then \
+	    passed=$$((passed + 1)); echo "pass $$run"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$run, see $$log"; printf '  %s\n' "$${reasons[@]}"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

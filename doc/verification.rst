@@ -168,3 +168,8 @@ Each step is judged as follows.
      - UPDATE_PENDING clears, an UPDATE written before the reset has been taken (in the window after the UPDATE write a reset that reaches cclk first may refuse it), PIXEL_RESET reads 0, and the output shows the next frame. The other outputs are checked throughout.
 
 Cells marked not swept are open. The overflow toggle moves only when a word meets a full FIFO, which the link's word rate cannot cause at the stated clock periods, so no run exercises it. Every reset together clears both ends of every transfer in the same instant, and ``crst_n`` clears both ends of the update and status transfers at once, the pixel end through STOP, so the cycle in which they fall leaves no state behind. These cells are asserted in mid-traffic by ``reset_min`` and ``resets`` but not swept. The four partitions are copies of one block, so each pixel sweep runs on one output. ``reset_min`` starts from random register values with Verilator seed 8. Of seeds 1 to 10, seed 4 makes the write-progress assertion in ``pixel_side`` fire on the first pclk edge, because a reset that is low from time 0 reaches the unit reset registers only through clock edges in simulation.
+
+Bus probes
+----------
+
+``make bus-probe`` runs the top testbench in the four-state simulator with two probes bound into ``shelduck_scl``, for the runs ``+test=workload`` and ``+test=collisions +base=long_frame``. The word bus probe checks on every lclk cycle out of reset that ``word_pop`` is one-hot or zero, that it grants only an unpacker whose ``word_valid`` is high, that ``write_valid`` follows a grant by one cycle, and that ``write_word`` takes the granted unpacker's own word. The read return probe checks on every cclk cycle that a partition's ``cfg_rdata`` is zero outside its acknowledge, that ``reg_port`` has at most one partition request outstanding, and that the data and acknowledge at ``reg_port`` are those of the one partition that answers. A run fails on any probe failure, a missing count, a bench failure or a time-out, and the check was seen to fail with a grant moved to the next unpacker, with one stage's acknowledge tied low and with one stage left out of the chain. The counts that it prints show grants to different unpackers on successive cycles (6,750 in ``workload``, 161 in ``collisions``) and reads of one partition directly after an access to another (7 and 31, the closest 4 cclk cycles after the earlier acknowledge).

@@ -17,10 +17,10 @@ set tree_near 20.0
 # estimate, the worst at 0.81 of the supply. A buffer beside every driver,
 # buf_4 at least and 0.15 ns left none. With the strip at 58% a reset
 # passes two trees of about nine stages each between the link pins and the
-# unpackers, and a limit of 0.10 ns keeps their recovery met in both modes.
+# unpackers, and a limit of 0.07 ns keeps their recovery met in both modes.
 set tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_inverters {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
-set tree_drive_limit 0.10
+set tree_drive_limit 0.07
 
 # buffers and inverters, which placement and repair use alike on wide nets
 proc tree_kind {object} {

@@ -162,3 +162,43 @@ The plan was reviewed before design work by working concrete cases through it: o
      - low
      - The lock check runs only where the locked copy stands beside the checkout, and a clone made elsewhere reports it not applicable, which gave 28. The release run of 1.1 ran in a clone beside it, and the README quotes the counts that run printed.
      - run record Final sign-off, release 1.1
+   * - R5-5
+     - The specification did not say whether the chained word bus holds registers. With a register in each stage, grants to unpackers 0 and 1 on successive cycles would load both words into unpacker 1's stage on one edge and lose one. As a combinational chain, its path length was not stated.
+     - medium
+     - The specification now states that the bus holds no register: the grant is computed from the registered ``word_valid`` bits and the last-served register, the granted stage selects its queue head, and ``write_word`` captures the bus at the end of the same lclk cycle. The path spans about 2,400 um and is timed in one lclk period.
+     - sign-off slack check of the top (lclk met); ``make bus-probe``, which checks every grant's word in ``write_word`` and counted 6,750 back-to-back grants to different unpackers in ``workload`` and 161 in ``collisions``
+   * - R5-6
+     - A grant computed from ready flags of an earlier cycle could fall on an unpacker that had just popped its only word, so its old word would be written again and five pixels repeated.
+     - medium
+     - No change to the design: the grant comes from the registered ``word_valid`` bits in the cycle of the pop, so it cannot fall on an emptied unpacker. The specification now says so.
+     - ``make bus-probe`` (a grant only where ``word_valid`` is high, on every lclk cycle of both runs); top testbench, 0 pixel errors in every run
+   * - R5-7
+     - The specification did not give the read return's acknowledge, its latency, or how many accesses may be outstanding. With writes posted, a write to partition 3 followed by a read of partition 0 could bring both acknowledges to ``reg_port`` in one cycle.
+     - medium
+     - The specification now states that the stages hold no register and carry 33 wires (data and acknowledge), and refers to the interface document, section Register port, for one outstanding request and the partition's zero data. ``reg_port`` forwards one request at a time and waits for its acknowledge.
+     - ``make bus-probe`` (at most one partition request outstanding, on every cclk cycle; 7 and 31 reads directly after an access to another partition, the closest 4 cycles after the earlier acknowledge)
+   * - R5-8
+     - Nothing in the specification made a partition drive zero on the ORed bus when it does not answer, so a held read value would corrupt the next read of another partition.
+     - medium
+     - No change to the design: the interface document requires a partition to drive ``cfg_rdata`` to zero in every cycle but that of its acknowledge, and the partition's registers do so. The specification now refers to that rule.
+     - ``make bus-probe`` (each partition's data zero outside its acknowledge, and the data at ``reg_port`` that of the answering partition)
+   * - R5-9
+     - With the strip's rails fed from the channel alone, the specification gave no figure for their drop, nor which share of the 3% limit the strip's cells take.
+     - low
+     - The specification now holds the strip's cells to the top's 1.0% and names the rail length. The drop is measured by sign-off over the whole grid.
+     - sign-off IR check of the top in the release run (figures in the integration notes)
+   * - R5-10
+     - The margins and the east column of the die width, whether the channels take cells, and the order of the partitions were not stated.
+     - low
+     - The specification now gives the widths from west to east, states that the channels have no rows, and orders the partitions from ``u_partition0`` in the north to ``u_partition3`` in the south.
+     - specification, section Floorplan
+   * - R5-11
+     - The heights of the strip's regions, on which the link-pin position and the span of the word bus depend, and a plan for lclk, which has the tightest insertion ceiling, were not given.
+     - low
+     - The specification now gives the regions with their rules and heights, and plans lclk at about 2.0 ns of insertion from mid-height.
+     - flat clocks check (lclk insertion at the slow corner in the release run)
+   * - R5-12
+     - "Every register of a domain leaves reset on the same edge" does not hold across levels, since the top and each partition release cclk through their own synchronizers.
+     - low
+     - The specification now limits the statement to one level, states that the levels may release one edge apart, and that the top takes its first request at the seventh cclk edge, when every level has left reset.
+     - top testbench, run ``reset_min`` (a partition read held across the ``crst_n`` release)

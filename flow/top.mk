@@ -185,8 +185,8 @@ $(TOP_BUILD)/cts.odb $(TOP_BUILD)/groute.odb $(TOP_BUILD)/routed.odb $(TOP_BUILD
 
 # reset and test trees of both levels, on each final database with
 # extracted wires, in both modes at both corners
-# The stage limit is one over the deepest tree, scan_en of the partition at
-# 11 stages. A tighter figure shows the check fail, for example
+# The stage limit is two over the deepest tree, the top's cclk reset tree
+# at 10 stages. A tighter figure shows the check fail, for example
 # RESET_STAGE_LIMIT=6 or RESET_SLACK_LIMIT=1.0.
 RESET_STAGE_LIMIT ?= 12
 RESET_SLACK_LIMIT ?= 0.0

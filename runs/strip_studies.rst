@@ -361,5 +361,7 @@ The studies' settings became the default flow: the strip at 58%, the partitions 
      - It passes two trees of about nine stages (``crst_n``, then the lclk stream reset). The trees' drive limit went from 0.15 to 0.10 ns, so longer branches take larger buffers, and the path met. Moving ``lrst_n`` to mid-height as well was tried first and broke functional lclk recovery (-0.598 ns), because the stream reset then crossed the strip twice, so it stays with the link pins.
    * - sign-off shift-mode recovery -0.018 ns on the same path, in the first clean run (flat timing +0.339 ns)
      - Sign-off times the top by the partition views, so its port reference is the mean arrival of the strip's registers, 0.19 ns later than the flat one. The extracted loads of the ``crst_n`` branch were larger than the tree builder's estimate, so its ``sg13g2_buf_4`` repeaters took 0.23 to 0.26 ns each. The drive limit went to 0.07 ns. Sign-off's slack check then passed, with +0.964 ns as the worst slack of the shift mode at the slow corner, and flat shift recovery rose to +1.307 ns.
+   * - reset-tree check: the top's cclk reset tree at 18 stages, ``scan_en`` at 15 and ``test_mode`` at 13, against the project's limit of 12, in the same run
+     - The trees of the top reach from mid-height to both ends of the 4.7 mm strip and had a repeater every 400 um on every balanced branch. With the larger buffers of the new drive limit, repeaters now stand every 800 um, and the trees came to 10, 10 and 8 stages (the partition's deepest, ``scan_en``, from 11 to 7). Recovery, removal and the flat timing stayed met.
 
 The flow then routed with no overflow short of tracks at global route and no violation after detailed routing, and the project's flat timing, clock and utilization checks passed. The sign-off record of the release run gives the final figures.

@@ -2,11 +2,12 @@ set reset_pin RESET_B
 set tree_ports {scan_en test_mode}
 
 # tree shape
-# The constraints limit every fanout to 8. Branches longer than 400 um, the
-# spacing of the clock trunks, get repeaters, and a leaf cluster stays
-# within 250 um so that its wires need none.
+# The constraints limit every fanout to 8. Branches longer than 800 um get
+# repeaters, and a leaf cluster stays within 250 um so that its wires need
+# none. Repeaters every 400 um, the spacing of the clock trunks, took the
+# top's trees to 18 stages along the strip at 58%.
 set tree_fanout 8
-set tree_segment 400.0
+set tree_segment 800.0
 set tree_leaf_radius 250.0
 set tree_near 20.0
 

@@ -17,9 +17,9 @@ $(PARTITION_BUILD)/placed.odb: $(PARTITION_BUILD)/pdn.odb $(PARTITION_SDC) $(PAR
 	@if grep -E 'STA-0(363|366|367|368|471)' $(PARTITION_BUILD)/place.log $(PARTITION_BUILD)/floorplan.log; then \
 	  echo "constraints name objects that do not exist"; rm -f $@; exit 1; fi
 
-$(PARTITION_BUILD)/placed.png: $(PARTITION_BUILD)/placed.odb flow/common/picture.tcl
+$(PARTITION_BUILD)/placed.png: $(PARTITION_BUILD)/placed.odb $(PARTITION_SETTINGS) flow/partition/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PARTITION_BUILD)/placed.def PICTURE_PNG=$@ \
-	  openroad -no_splash -exit flow/common/picture.tcl
+	  openroad -no_splash -exit flow/partition/picture.tcl
 
 $(PARTITION_BUILD)/cts.odb: $(PARTITION_BUILD)/placed.odb $(PARTITION_TIMING) $(PARTITION_SETTINGS) flow/partition/cts.tcl
 	$(PNR) -threads $(PNR_THREADS) -log $(PARTITION_BUILD)/cts.log -exit flow/partition/cts.tcl

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Shelduck-SCL is delivered as one hard block, ``shelduck_scl``, of 2,511.36 x 5,163.48 um, which contains four copies of the hardened partition ``scaler_partition``. The chip connects only to the top's signal ports (Shelduck-SCL interface, Top ports) and to its TopMetal2 supply straps. This note gives what the chip must provide around the block and what the hand-off views hold.
+Shelduck-SCL is delivered as one hard block, ``shelduck_scl``, of 2,576.16 x 4,725.00 um, which contains four copies of the hardened partition ``scaler_partition``. The chip connects only to the top's signal ports (Shelduck-SCL interface, Top ports) and to its TopMetal2 supply straps. This note gives what the chip must provide around the block and what the hand-off views hold.
 
 Unless a figure names another run, the figures below come from the release's ``make signoff`` run on a clean clone, whose commit the run record Final sign-off and the README name. Each figure names the run that produced it.
 
@@ -41,32 +41,32 @@ The chip's clock tree balances against the arrivals below. They are the flat clo
      - Skew, fast (ns)
    * - ``lclk``
      - 4,875 registers
-     - 1.636 to 1.815
-     - 1.922
-     - 0.179
-     - 0.683 to 0.757
-     - 0.804
-     - 0.074
+     - 1.624 to 1.778
+     - 1.900
+     - 0.155
+     - 0.682 to 0.753
+     - 0.808
+     - 0.070
    * - ``cclk``
      - 15,207 registers, 28 SRAM clock pins
-     - 2.842 to 3.046
-     - 3.221
-     - 0.205
-     - 1.186 to 1.288
-     - 1.364
-     - 0.102
+     - 2.526 to 2.697
+     - 2.860
+     - 0.171
+     - 1.067 to 1.130
+     - 1.201
+     - 0.063
    * - ``pclk0`` to ``pclk3``, each
      - 1,454 registers, 3 SRAM clock pins
-     - 1.284 to 1.425
-     - 1.507 to 1.508
-     - 0.141
-     - 0.538 to 0.592
-     - 0.627
-     - 0.054
+     - 1.479 to 1.612
+     - 1.706
+     - 0.133
+     - 0.620 to 0.673
+     - 0.715
+     - 0.053
 
-Every figure lies within the insertion ceilings and the 0.6 ns skew limit of the Shelduck-SCL specification, section Clock trees. At the slow corner the strip's ``cclk`` registers arrive at 2.957 to 3.046 ns, each partition's at 2.842 to 2.977 ns and the partitions' SRAM clock pins at 2.852 to 2.925 ns.
+Every figure lies within the insertion ceilings and the 0.6 ns skew limit of the Shelduck-SCL specification, section Clock trees. At the slow corner the strip's ``cclk`` registers arrive at 2.526 to 2.593 ns, each partition's at 2.544 to 2.697 ns and the partitions' SRAM clock pins at 2.570 to 2.621 ns.
 
-The top's Liberty views of the same layout (``make views``) hold the trees as minimum and maximum clock tree path tables on each clock port, which a chip's clock tree synthesis reads. At a 0 ns input transition the rising edge read as follows in the views of the earlier layouts of commit ``5fe81ec``. This table was not read again from the release views, whose top clock trees differ by the changes of the strip. These figures differ from the flat ones, which start from the edge of the driving cell and take the midpoint of early and late arrival.
+The top's Liberty views of the same layout (``make views``) hold the trees as minimum and maximum clock tree path tables on each clock port, which a chip's clock tree synthesis reads. At a 0 ns input transition the rising edge reads as follows in the release views (``make clock-paths``, which reads them with ``scripts/liberty_clock_paths.py``). These figures differ from the flat ones, which start from the edge of the driving cell and take the midpoint of early and late arrival.
 
 .. list-table::
    :header-rows: 1
@@ -76,17 +76,17 @@ The top's Liberty views of the same layout (``make views``) hold the trees as mi
      - Typical (ns)
      - Fast (ns)
    * - ``lclk``
-     - 1.347 to 1.547
-     - 0.850 to 0.984
-     - 0.567 to 0.659
+     - 1.453 to 1.659
+     - 0.917 to 1.060
+     - 0.615 to 0.713
    * - ``cclk``
-     - 2.472 to 2.731
-     - 1.570 to 1.728
-     - 1.057 to 1.172
+     - 2.407 to 2.647
+     - 1.522 to 1.678
+     - 1.023 to 1.116
    * - ``pclk0`` to ``pclk3``
-     - 1.011 to 1.201
-     - 0.648 to 0.760
-     - 0.439 to 0.511
+     - 1.387 to 1.546
+     - 0.877 to 0.980
+     - 0.584 to 0.652
 
 Resets
 ------
@@ -135,9 +135,9 @@ Between steps 1 and 4 software may also change the core-side settings of partiti
 Power
 -----
 
-The block's supply pins are its own TopMetal2 straps, VDD and VSS, each 10 um wide at a pitch of 100 um for each net. They run east to west over the full width of the block and alternate, with 40 um between neighbouring VDD and VSS straps. Measured from the south-west corner of the top's LEF view, the 52 VSS straps are centred at 47.56 um plus multiples of 100 um (up to 5,147.56 um) and the 51 VDD straps at 97.56 um plus multiples of 100 um (up to 5,097.56 um). The centre of the first VSS strap lies 40 um above the core's south edge (7.56 um), the offset that the grid script sets. The LEF view obstructs every layer up to TopMetal2 over the whole outline, so the chip's grid can neither cross the block nor reach it from above. It joins the straps where they end at the west and east edges, at the same positions.
+The block's supply pins are its own TopMetal2 straps, VDD and VSS, each 10 um wide at a pitch of 100 um for each net. They run east to west over the full width of the block and alternate, with 40 um between neighbouring VDD and VSS straps. Measured from the south-west corner of the top's LEF view, the 47 VSS straps are centred at 47.56 um plus multiples of 100 um (up to 4,647.56 um) and the 47 VDD straps at 97.56 um plus multiples of 100 um (up to 4,697.56 um). The centre of the first VSS strap lies 40 um above the core's south edge (7.56 um), the offset that the grid script sets. The LEF view obstructs every layer up to TopMetal2 over the whole outline, so the chip's grid can neither cross the block nor reach it from above. It joins the straps where they end at the west and east edges, at the same positions.
 
-Below the straps the top has Metal1 rails and TopMetal1 stripes of 5 um every 100 um for each net over the strip, and one VDD and one VSS stripe over the column of port buffers east of the partitions. Each partition has Metal1 rails, Metal5 straps over its SRAMs and TopMetal1 stripes of 5 um every 100 um for each net, which are its supply pins. The top's TopMetal2 straps land on those stripes wherever they cross.
+Below the straps the top has Metal1 rails, which run on from the strip into the channel west of the partitions, one VDD and one VSS TopMetal1 stripe of 2.5 um in that channel, and one VDD and one VSS stripe over the column of port buffers east of the partitions. No stripe stands over the strip, so each of its rails is fed from its east end. Each partition has Metal1 rails, Metal5 straps over its SRAMs and TopMetal1 stripes of 5 um every 100 um for each net, which are its supply pins. The top's TopMetal2 straps land on those stripes wherever they cross.
 
 The specification shares the static IR-drop limit of 3% per rail as 2.0% inside a partition and 1.0% in the top, because the drops of the two levels add. The sign-off runs measured the following at the workload's power and the typical corner (1.20 V). Each level is fed with its supply pins held at the ideal supply, the TopMetal2 straps over their whole length at the top and the TopMetal1 stripes in the partition, and the top's run counts each partition at the power of the partition's own run. The drop in the chip's grid up to the straps, and along the straps from where the chip feeds them, is therefore not included.
 
@@ -150,18 +150,18 @@ The specification shares the static IR-drop limit of 3% per rail as 2.0% inside 
      - VSS drop
    * - ``scaler_partition``
      - 2.0%
-     - 0.049% (0.592 mV)
-     - 0.024% (0.291 mV)
+     - 0.031% (0.374 mV)
+     - 0.033% (0.395 mV)
    * - ``shelduck_scl``
      - 1.0%
-     - 0.080% (0.958 mV)
-     - 0.072% (0.865 mV)
+     - 0.418% (5.01 mV)
+     - 0.309% (3.71 mV)
    * - both levels
      - 3%
-     - 0.129%
-     - 0.096%
+     - 0.449%
+     - 0.342%
 
-The top's sign-off power check gives 120.5 mW for the workload run of the top testbench, in the functional mode at the typical corner (1.20 V, 25 C), about 100 mA from the supply. The workload carries four streams that share all 63 slots, with every output at 80 MHz and a different scale on each, lclk at 135 MHz and cclk at 100 MHz, for 274 us. Its activity comes from a zero-delay simulation of the final netlist, so glitch power is left out. Each partition counts with the 22.71 mW of its own sign-off run (5.60 mW of it in the clock network and 1.34 mW in the SRAMs), which makes 90.8 mW for the four, and the top's own cells take 29.7 mW. Power at the slow and fast corners was not measured.
+The top's drop rose from 0.080% (VDD) in release 1.0, whose stripes stood over the strip, because each rail of the strip is now fed from one end. The top's sign-off power check gives 121.8 mW for the workload run of the top testbench, in the functional mode at the typical corner (1.20 V, 25 C), about 100 mA from the supply. The workload carries four streams that share all 63 slots, with every output at 80 MHz and a different scale on each, lclk at 135 MHz and cclk at 100 MHz, for 274 us. Its activity comes from a zero-delay simulation of the final netlist, so glitch power is left out. Each partition counts with the 22.83 mW of its own sign-off run (5.70 mW of it in the clock network and 1.34 mW in the SRAMs), which makes 91.3 mW for the four, and the top's own cells take 30.5 mW. Power at the slow and fast corners was not measured.
 
 Pins
 ----
@@ -177,53 +177,59 @@ The top's LEF view is the reference for every pin. Signal pins are 0.2 um wide a
      - Layer
      - Position (um)
      - Pitch (um)
-   * - core clock
-     - ``cclk``, ``crst_n``
-     - west
+   * - clocks and core reset
+     - ``cclk``, ``crst_n``, ``lclk``
+     - west, mid-height
      - Metal3
-     - 2,700.18 and 2,697.66
+     - 2,362.50, 2,359.98 and 2,357.46
      - 2.52
    * - link input
-     - ``lclk``, ``lrst_n``, ``link_valid``, ``link_k``, ``link_data``
+     - ``lrst_n``, ``link_valid``, ``link_k``, ``link_data``
      - west
      - Metal3
-     - 2,488.50 to 2,674.98
+     - 4,121.04 to 4,305.00
      - 2.52
-   * - scan
-     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+   * - scan of the top
+     - ``scan_en``, ``test_mode``, ``scan_in[37:32]``, ``scan_out[37:32]``
      - west
      - Metal3
-     - 2,271.78 to 2,465.82
+     - 4,065.60 to 4,098.36
      - 2.52
+   * - scan of partition N
+     - ``scan_in[8N+7:8N]``, ``scan_out[8N+7:8N]``
+     - west, level with partition N's scan pins
+     - Metal3
+     - 3,746.82 to 3,778.32 (N = 0), 2,567.46 to 2,598.96, 1,388.10 to 1,419.60, 208.74 to 240.24 (N = 3)
+     - 2.52 within a partition's ports
    * - register port
      - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
      - north, over the strip
      - Metal4
-     - 40.80 to 276.96
-     - 2.88
+     - 13.92 to 171.36
+     - 1.92
    * - output 0
      - ``pclk0``, ``prst0_n``, ``out0_*``
      - east
      - Metal3
-     - 4,322.22 to 4,473.42
+     - 3,932.88 to 4,084.08
      - level with the partition's pins
    * - output 1
      - ``pclk1``, ``prst1_n``, ``out1_*``
      - east
      - Metal3
-     - 3,029.46 to 3,180.66
+     - 2,753.52 to 2,904.72
      - level with the partition's pins
    * - output 2
      - ``pclk2``, ``prst2_n``, ``out2_*``
      - east
      - Metal3
-     - 1,736.70 to 1,887.90
+     - 1,574.16 to 1,725.36
      - level with the partition's pins
    * - output 3
      - ``pclk3``, ``prst3_n``, ``out3_*``
      - east
      - Metal3
-     - 443.94 to 595.14
+     - 394.80 to 546.00
      - level with the partition's pins
 
 Output 0 is the northmost, beside ``u_partition0``. Every east port meets its partition's pin through one buffer in the column east of the partitions, and each ``pclkN`` through one ``sg13g2_buf_8`` there. The block does not read ``link_k[7:5]`` and ``reg_addr[1:0]``, but their pins must still be driven or tied.
@@ -257,7 +263,7 @@ The block has 38 scan chains on ``scan_in[37:0]`` and ``scan_out[37:0]``. Each c
      - ``lclk``
      - 975 each
 
-``scan_en`` and ``test_mode`` must be held at 0 in functional use. In shift both are 1, every clock port carries the 40 ns tester clock, and the resets are held inactive. The shift constraints give every port, ``scan_in`` and ``scan_out`` included, a budget of 10 ns against the clock of its chain, with a setup uncertainty of 1.2 ns. The functional constraints time the scan ports too, with 25% of the period of the chain's clock. The top's sign-off in the release run met the shift mode with 0.245 ns of setup slack at the slow corner and 0.062 ns of hold slack at the fast corner. The partition's own sign-off met it with 6.201 ns and 0.048 ns.
+``scan_en`` and ``test_mode`` must be held at 0 in functional use. In shift both are 1, every clock port carries the 40 ns tester clock, and the resets are held inactive. The shift constraints give every port, ``scan_in`` and ``scan_out`` included, a budget of 10 ns against the clock of its chain, with a setup uncertainty of 1.2 ns. The functional constraints time the scan ports too, with 25% of the period of the chain's clock. The top's sign-off in the release run met the shift mode with 1.206 ns of setup slack at the slow corner and 0.148 ns of hold slack at the fast corner. The partition's own sign-off met it with 6.102 ns and 0.040 ns.
 
 Constraints
 -----------
@@ -304,7 +310,7 @@ Outside the block both files assume the following:
 * The minimum input and output delay of every port is 0.
 * In the functional mode ``scan_en`` and ``test_mode`` are 0 by case analysis, and in shift they are 1.
 
-A budget counts from the mean clock arrival at the domain's registers, so the insertion delay is not spent from it. The chip's clock tree must therefore balance the block's insertion, so that the chip's launching and capturing registers see the same edge as the block's registers. The files take the reference from the procedure ``at_mean_arrival``, which they source from the sign-off installation and which a chip flow must provide when it reads them. With propagated clocks it names the clock pin of the register nearest the mean arrival, counting no register inside a hard block. While the clocks are ideal (the Tcl variable ``clock_tree_built`` is not 1), the reference is the plain clock at the port. In the top's own sign-off, which timed the partitions by their views, the reference was therefore near the mean over the strip's registers (lclk 1.627 ns and cclk 2.788 ns at the slow corner, 0.676 and 1.190 ns at the fast corner). The pixel outputs have no register at the top level, so there their 5.6 ns counted from the pclkN edge at the block port.
+A budget counts from the mean clock arrival at the domain's registers, so the insertion delay is not spent from it. The chip's clock tree must therefore balance the block's insertion, so that the chip's launching and capturing registers see the same edge as the block's registers. The files take the reference from the procedure ``at_mean_arrival``, which they source from the sign-off installation and which a chip flow must provide when it reads them. With propagated clocks it names the clock pin of the register nearest the mean arrival, counting no register inside a hard block. While the clocks are ideal (the Tcl variable ``clock_tree_built`` is not 1), the reference is the plain clock at the port. In the top's own sign-off, which timed the partitions by their views, the reference was therefore near the mean over the strip's registers (sign-off's clock arrival figures of the release run: lclk 1.761 ns and cclk 2.620 ns at the slow corner, 0.728 and 1.120 ns at the fast corner). The pixel outputs have no register at the top level, so there their 5.6 ns counted from the pclkN edge at the block port.
 
 In the functional mode a reset port has a maximum delay of one period of its domain with clock latency ignored and no hold check, which keeps every synchronizer of a domain within one cycle of the others. In shift the reset ports are timed like other inputs of their domain. Paths between clocks inside the block end on synchronizers or on data qualified by a synchronized toggle and carry their own bounds. The top's file adds the partitions' bounds between cclk and each pclk only when the Tcl variable ``flat_timing`` is 1, which a chip flow that times the block flat from its netlists must set before it reads the file.
 

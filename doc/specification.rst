@@ -237,7 +237,7 @@ The layout departs from these starting figures as follows, for the reasons that 
      - strip of 172.32 x 4,709.88 um
    * - utilization, start and routed
      - 53.0% and 58.6%
-     - 58.0% and 71.7%
+     - 58.0% and 72.4%
 
 The partition's core is sized from its synthesized area at 53%. A 2:1 die sets the number of rows, and the core then takes the fewest sites that hold the area in those rows, which keeps the stack of four as short as the aspect allows. In a partition the three line buffers stand in a row along the north edge in R0, pins facing south, flush with the core's north, west and east edges, with gaps of 129 um between them. Three macros of 685.49 um with two gaps of one 40 um halo would make a row of 2,137 um, the least width of a partition. The two coefficient macros stand side by side along the south edge from the west corner in MX, pins facing north, spanning 1,406 um. The logic lies in the band of about 550 um between the rows (1,157 - 385 - 137 - 80 um), with the cclk units in the west under the writer and the pclk units in the east toward the output pins, including the south-east corner beside the coefficient macros. Halos are 40 um.
 
@@ -269,7 +269,7 @@ Along the strip, from north to south, stand ``reg_port`` under the register pins
 
 The strip and its channel give 442 vertical tracks on each of Metal2 and Metal4. The broadcast word bus from ``stream_demux`` (about 130 wires) and the configuration buses run along the strip between the partitions and ``reg_port``: about 50 write wires and the 32-bit read return, which a stage beside each partition ORs with that partition's read data. The slot data (81 bits) reaches all four unpackers. The unpackers pass their words on a chained word bus: each unpacker puts its own word on the bus when ``word_arbiter`` grants it and otherwise passes on the word of the unpacker north of it, and the bus ends at the arbiter's word register south of unpacker 3. Only one 128-bit word therefore crosses each unpacker, where four words converged on the arbiter before. The bus holds no register. In each lclk cycle ``word_arbiter`` computes a one-hot grant from the unpackers' registered ``word_valid`` bits and its last-served register, the granted unpacker's stage selects its queue head, and ``write_word`` captures the bus at the end of the cycle, on the edge at which the unpacker pops that head. A grant therefore falls only on an unpacker that holds a word, and grants to different unpackers on successive cycles write one word each. The path from the valid registers through the grant and the four stages to ``write_word`` spans about 2,400 um of the strip and is timed in one lclk period.
 
-The read return stages hold no register either. Each ORs its partition's ``cfg_ack`` and ``cfg_rdata`` into the 33 wires that come from the stage south of it, so a partition's answer reaches ``reg_port`` in the cycle in which the partition gives it. The rules of the Shelduck-SCL interface document, section Register port, make the OR exact: ``reg_port`` forwards one request at a time and waits for its acknowledge, and a partition drives ``cfg_rdata`` to zero in every cycle but that of its acknowledge. At the worst cut through the unpackers about 630 nets cross the strip, against 667 tracks that global routing may use once the layer adjustments (30% of Metal2 and 15% of Metal4 kept for cell pins) and the grid are taken off (run record Strip studies, section Release 1.1).
+The read return stages hold no register either. Each ORs its partition's ``cfg_ack`` and ``cfg_rdata`` into the 33 wires that come from the stage south of it, so a partition's answer reaches ``reg_port`` in the cycle in which the partition gives it. The rules of the Shelduck-SCL interface document, section Register port, make the OR exact: ``reg_port`` forwards one request at a time and waits for its acknowledge, and a partition drives ``cfg_rdata`` to zero in every cycle but that of its acknowledge. At the worst cut through the unpackers about 640 nets cross the strip, against 667 tracks that global routing may use once the layer adjustments (30% of Metal2 and 15% of Metal4 kept for cell pins) and the grid are taken off (run record Strip studies, section Release 1.1).
 
 Pins
 ~~~~

@@ -292,16 +292,16 @@ These studies start again from study 11 with signals on Metal1 to Metal5 alone (
      - +0.930
      - +2.414
      - 629, 667 (94%)
-   * - default flow of release 1.1, 14 with the clock pins at mid-height (``make top-place``)
-     - 60.4%
-     - 64.4%
-     - 1.8%
-     - 112%
-     - +0.796
-     - +3.242
-     - 616, 667 (92%)
+   * - default flow of release 1.1, 14 with the clock pins at mid-height, in the release run (``make top-place``)
+     - 61.2%
+     - 65.2%
+     - 2.0%
+     - 115%
+     - +0.380
+     - +3.113
+     - 638, 667 (96%)
 
-The global router also counts the gcell edges that exceed its adjusted capacity. Study 12 left 5,579 tracks over on 4,525 edges, study 13 1,818, study 14 10 tracks on 10 edges and the default flow 2 on 2, every one with physical tracks still free. The column Die over 100% is the router's own estimate of what detailed routing can fill, which did not follow the overflow from study 12 to study 13.
+The global router also counts the gcell edges that exceed its adjusted capacity. Study 12 left 5,579 tracks over on 4,525 edges, study 13 1,818, study 14 10 tracks on 10 edges and the default flow 178 tracks on 177 edges, every one with physical tracks still free. The default flow's own global route after the clock trees left 1 edge over, and 10 after repair, with none short of tracks. The column Die over 100% is the router's own estimate of what detailed routing can fill, which did not follow the overflow from study 12 to study 13.
 
 12. The budget of the baseline at its worst cut (y 3,572 um, in unpacker 1):
 
@@ -323,21 +323,23 @@ The global router also counts the gcell edges that exceed its adjusted capacity.
 13. The partition's core took 306 rows, from a 2:1 die, and the fewest sites that hold its area at 53% in them (4,822, for a die of 2,329.92 x 1,171.80 um, 1.988:1). The stack shortened by 393 um and the strip widened to 170.40 um at 58.14%, since its width is now rounded down to whole sites so that it never starts below 58%. The strip's rails run on into the channel by 14.40 um, where a VDD and a VSS stripe of 2.5 um on TopMetal1 join them to the TopMetal2 straps, and no stripe stands over the strip. The grid builder laid a stripe pair down the middle of the strip of its own accord, so ``flow/top/pdn.tcl`` takes every shape over the strip but the rails and the TopMetal2 straps off again (7,651 shapes). The first run of this study stopped in detailed placement (DPL-0036), because the free band of 500 um under ``reg_port`` no longer left room for the regions in the shorter strip. The band is now given as its area of 67,100 um2, the same as before. The grid then closed 11 tracks of each layer, all in the channel, and the worst cut fell to 100% of the usable tracks, but the overflow gathered in the channel where the two stripes stand (capacity 13 against 22 elsewhere, x 180 to 187 um).
 14. The channel beside the strip was widened to 39.84 um, the most that 40 um allows in whole sites, because its tracks serve the buses that run along the strip, and the channels between the partitions were cut to two rows, since they hold no cells and carry few wires. The die stays inside the goal (12,172,356 um2) and the tracks rose to 442 on each layer. Narrower channel stripes were tried: TopMetal1 has a minimum width of 1.64 um, and at that width the grid builder could not repair the short rows of the east column between the partitions (PDN-0179), so the stripes stay at 2.5 um.
 
-The budget of the default flow, at its worst cut (y 2,906 um, in unpacker 1), where the unit regions put the arbiter's grant logic between unpackers 1 and 2:
+The budget of the default flow in the release run, at its worst cut (y 3,268 um, in unpacker 1):
 
 .. code-block:: none
 
    cut y (um)                 370    732   1094   1457   1819   2181   2544   2906   3268   3631   3993   4355
-   partition words            148    135    135    134    131    130    130    129    127    127    127      0
-   register path               51     79     79     81     81     81     81     88     89     89     91     91
-   slot table                   0      0      0      0      1     61    108    126    132    118    106    115
-   word chain                   0      0      0      0     74    128    118    114    121      0      0      0
-   within a unit               20     28     17     27    140     27     63     69     62    133      4     33
-   ports and scan               5     12     15     16     13     10     18     19     21     20     21      2
-   other                      188    194    201    166     77     70     82     71     59     52     13     22
-   nets crossing              412    448    447    424    517    507    600    616    611    539    362    263
+   partition words            152    142    142    141    135    132    132    130    128    127    127      0
+   register path               51     79     79     81     80     80     80     81     81     81     83     83
+   slot table                   0      0      0      1      1     69    108    127    141    142    121    131
+   word chain                   0      0      0      0     77    128    111    117    121      0      0      0
+   within a unit               24     25     24     30    142     14     73     53     59    132      2     33
+   ports and scan               8     13     15     16     15      8     16     20     30     30     22      2
+   other                      184    192    193    165     66     68     74     87     78     74     15     15
+   nets crossing              419    451    453    434    516    499    594    615    638    586    370    264
    usable tracks              667    667    667    667    667    667    667    667    667    667    667    667
-   demand / usable            62%    67%    67%    64%    78%    76%    90%    92%    92%    81%    54%    39%
+   demand / usable            63%    68%    68%    65%    77%    75%    89%    92%    96%    88%    55%    40%
+
+A run of the same flow before the last changes to the trees, whose partition views differed slightly, placed the strip with 616 nets at its worst cut (92%) and 2 edges over the adjusted capacity, so the placement moves these figures by a few percent from one set of partition views to the next.
 
 The register path (about 50 write wires, 33 read return wires) stays in the strip, and no change of architecture was needed. Its picture is ``runs/images/strip58_release.png``.
 

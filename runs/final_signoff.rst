@@ -1,6 +1,82 @@
 Final sign-off
 ==============
 
+Release 1.1
+-----------
+
+``make signoff SIGNOFF_JOBS=13`` was run in a clean clone of commit ``45208d6`` made beside the locked limits, with an empty ``build/`` folder and an empty HOME. It synthesized and built both levels to GDS, ran the whole sign-off of ``scaler_partition`` and then of ``shelduck_scl`` with ``--record``, and then the project's own checks, the bus probes among them. It took 31 minutes 17 seconds and printed no error. The lock check compared the limits and the locked testbench at both levels.
+
+.. code-block:: none
+
+   SIGNOFF PASS scaler_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS shelduck_scl: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Main figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``scaler_partition``
+     - ``shelduck_scl``
+   * - setup slack, sign-off
+     - +3.266 ns
+     - +0.772 ns
+   * - hold slack, sign-off
+     - +0.040 ns
+     - +0.148 ns
+   * - power, workload
+     - 22.83 mW
+     - 121.80 mW
+   * - static IR drop, VDD / VSS
+     - 0.031% / 0.033% (limit 2%)
+     - 0.418% / 0.309% (limit 1%)
+   * - placed cells
+     - 30,872
+     - 29,184
+   * - synthesized cells
+     - 25,153
+     - 19,824
+   * - die area
+     - 2,730,200 um2, 2,329.92 x 1,171.80 um (goal at most 2,740,000, met)
+     - 12,172,356 um2, 2,576.16 x 4,725.00 um (goal at most 12,210,000, met)
+   * - mutants caught, all and control
+     - 26 of 30 and 17 of 20
+     - 28 of 30 and 16 of 20
+   * - line and branch coverage
+     - 98.8% and 94.6%
+     - 98.6% and 95.3%
+   * - testbench time, twelve runs
+     - 24.2 s
+     - 21.9 s
+
+The project's own checks all passed: flat timing (worst setup +1.014 ns on lclk, worst hold +0.037 ns on cclk at the fast corner in both modes, recovery at least 1.656 ns and removal at least 0.273 ns), flat clocks (skew at most 0.171 ns, insertion cclk 2.860, pclk 1.706 and lclk 1.900 ns at the slow corner), utilization (partition 58.6%, strip 72.4% against ceilings of 60% and 75%), reset trees (10 stages at most), the scan shift simulation through all 38 chains of the routed netlists, the four-state reset check of the routed netlists at both levels, the partition testbench, the floorplan check and the bus probes.
+
+The first ``make signoff`` of release 1.1, on commit ``7d8cd48`` in a clean clone beside the locked limits (28 minutes 34 seconds), was not taken. ``scaler_partition`` passed (29 checks). ``shelduck_scl`` failed its slack check alone (29 passed):
+
+.. code-block:: none
+
+   FAIL  slack        47 of 48 items passed, 125 s
+           fail recovery/shift/slow_1p08V_125C: -0.018236 ns (at least 0), crst_n to u_stream_unpacker2.quad_valid$_DFF_PN0_/RESET_B; 8 of 745 endpoints miss, by 0.1344 ns in all
+   SIGNOFF FAIL shelduck_scl (not signed off): 29 passed; failed: slack; not applicable: frozen, rebuilt, faults, record
+
+and the project's reset-tree check failed, with the top's cclk reset tree at 18 stages, ``scan_en`` at 15 and ``test_mode`` at 13 against its limit of 12. Both came from the reset and test trees of the longer, narrower strip. The trees' drive limit went from 0.10 to 0.07 ns and their repeaters from every 400 um to every 800 um (run record Strip studies, section Release 1.1), and the run above followed.
+
+An earlier start of that run in a clone away from the locked limits was stopped after two minutes, since its lock check reported not applicable. That is why release 1.0's runs counted 28 checks where a clone beside the limits counts 29.
+
+Release verdicts
+~~~~~~~~~~~~~~~~
+
+RELEASE_VERDICTS
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` ran in the same clone from the routed databases, with the partition's views written one corner a session, and ``make clock-paths`` read the top's clock tree path tables from the hand-off Liberty views (integration notes, section Clocks). ``build/views/handoff`` holds the files listed in the integration notes, section Views.
+
+Release 1.0
+-----------
+
 ``make signoff SIGNOFF_JOBS=13`` was run in a clean clone of commit ``74a9998`` with an empty ``build/`` folder and an empty HOME. It synthesized and built both levels to GDS, ran the whole sign-off of ``scaler_partition`` and then of ``shelduck_scl`` with ``--record``, and then the project's own checks. It took 28 minutes 42 seconds and ended with exit status 0. The clone has no copy of the locked limits beside it, so the lock check was not applicable there; CI compares the lock.
 
 .. code-block:: none
@@ -51,15 +127,15 @@ Main figures:
 
 The project's own checks all passed: flat timing (worst setup +1.734 ns on lclk, worst hold +0.020 ns on cclk at the fast corner in both modes, recovery at least 0.545 ns and removal at least 0.151 ns), flat clocks (skew at most 0.205 ns, insertion cclk 3.221, pclk 1.507 and lclk 1.922 ns at the slow corner), utilization (partition 58.0%, strip 36.5%), reset trees, the scan shift simulation through all 38 chains of the routed netlists, the four-state reset check of the routed netlists at both levels, the partition testbench and the floorplan check.
 
-The figures in ``runs/signoff.csv`` were written by this run. Not run: the kit's extra DRC rules (``decks.extra_rules = false``).
+The figures in ``runs/signoff.csv`` were written by this run and are now those of release 1.1. Not run: the kit's extra DRC rules (``decks.extra_rules = false``).
 
 Earlier run of the same RTL
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first ``make signoff`` with the chained word bus and the read return bus, on commit ``72faf0c`` in a clean clone, ended with exit status 2 and was not taken. The top's electrical check failed (``port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[32]``), because setup repair after the clock trees had taken out that port's buffer as of no use. The top's flow now holds every port buffer from the tree stage on (444 held). A second run on commit ``aafb267`` passed every sign-off check except the open goal, but flat timing missed hold at the fast corner by 0.005 ns on ``reg_wdata[23]`` into ``u_reg_port.wdata_q[23]``, where the top's own timing had +0.061 ns. The difference is the reference of the port budgets: flat timing takes it from the mean arrival of every cclk register, the partitions' included, which lies ahead of the strip's. Global route's hold margin was raised from 0.12 to 0.18 ns, which covers that offset and the loss to extraction that the flow's comment names. Flat hold then came to +0.020 ns, with 2,594 hold buffers at global route against 1,625.
 
 Release runs
-------------
+~~~~~~~~~~~~
 
 ``signoff run signoff/scaler_partition.toml --release`` and then ``signoff run signoff/shelduck_scl.toml --release`` were run on the same clone and layouts, each with its own ``--out`` folder:
 
@@ -73,7 +149,7 @@ Release runs
 In a release run an open pending row counts as a failure, so the top's verdict is FAIL on its die-area goal alone.
 
 Strict antenna deck
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 ``make antenna-strict`` ran the kit's antenna deck without credit for diodes that only a higher metal joins on the top's GDS of this run, with the partitions' GDS inside:
 
@@ -86,6 +162,6 @@ It took 18 minutes with 3 threads.
 On the earlier layouts of commit ``5fe81ec`` the same deck, run by hand, found 0 markers in 31 rules in 18 minutes. Its marker count is read by ``scripts/count_markers.py``, which was seen to fail on a copy of that report with one marker added and on a missing report.
 
 Density probe
--------------
+~~~~~~~~~~~~~
 
-The kit's density deck (``run_drc.py --density_only``) was run once on the top's GDS of commit ``5fe81ec`` as a probe, in 40 minutes. The block has no metal fill, so it fails: Activ 32.1%, GatPoly 22.5%, Metal1 24.8%, Metal2 16.6%, Metal3 18.9%, Metal4 19.0%, Metal5 13.0%, TopMetal1 9.8% and TopMetal2 20.0% of the die, against minimums of 35% (Activ and Metal1 to Metal5) and 25% (TopMetal1 and TopMetal2), with 290 markers, most of them window densities. It was not run on the release layouts, whose wiring differs only in the strip.
+The kit's density deck (``run_drc.py --density_only``) was run once on the top's GDS of commit ``5fe81ec`` as a probe, in 40 minutes. The block has no metal fill, so it fails: Activ 32.1%, GatPoly 22.5%, Metal1 24.8%, Metal2 16.6%, Metal3 18.9%, Metal4 19.0%, Metal5 13.0%, TopMetal1 9.8% and TopMetal2 20.0% of the die, against minimums of 35% (Activ and Metal1 to Metal5) and 25% (TopMetal1 and TopMetal2), with 290 markers, most of them window densities. It was not run on the layouts of release 1.0, whose wiring differs only in the strip, nor on those of release 1.1.

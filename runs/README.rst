@@ -168,3 +168,27 @@ Each row is one run that decided something. The records beside this file give th
      - 0
      - DRC and LVS pass
      - partition SIGNOFF PASS; top SIGNOFF OPEN (die area goal); die 2,511.36 x 5,163.48 um, strip 36.5% routed
+   * - strip studies 12 to 14 at 58% on Metal1 to Metal5: baseline, partitions at 2:1 with the strip fed from its channel, then the 40 um channel (strip_studies)
+     - global route
+     - +0.476, +0.767, +0.930 (lclk, estimate)
+     - 
+     - 
+     - 5,579, 1,818 and 10 tracks over the adjusted capacity, none short of tracks; worst cut 606, 600 and 629 nets against 525, 598 and 667 usable tracks
+     - 
+     - dies 2,364.00 x 5,163.48, 2,554.56 x 4,770.36 and 2,576.16 x 4,725.00 um
+   * - release 1.1 make signoff, clean clone of 7d8cd48 (final_signoff)
+     - sign-off
+     - -0.018 top, shift-mode recovery (sign-off); partition +3.27
+     - -0.134 (8 endpoints)
+     - 
+     - 0 short of tracks
+     - DRC and LVS pass
+     - partition SIGNOFF PASS; top SIGNOFF FAIL on slack alone; reset-tree check failed (18 stages against 12)
+   * - release 1.1 make signoff, clean clone of 45208d6 (final_signoff)
+     - sign-off
+     - +3.266 partition, +0.772 top (sign-off); flat +1.014
+     - 0
+     - +0.040, +0.148 (sign-off); flat +0.037
+     - 0 short of tracks
+     - DRC and LVS pass
+     - partition SIGNOFF PASS (29); top SIGNOFF PASS (30); die 2,576.16 x 4,725.00 um, strip 58.04% at the start, 72.4% routed

@@ -78,7 +78,7 @@ Partition budgets
 
 The partition's budgets are not given by the specification. They are derived from the top's plan, in which the strip registers ``in_*`` and ``cfg_*`` before they leave it, registers the returns in ``reg_port``, and passes the pixel outputs, scan ports and resets straight to its own ports.
 
-The word and request inputs are launched by a strip register and cross at most half the strip to the farthest partition, about 1.9 mm from ``stream_demux`` in the middle of the 4,620 um strip. At roughly 0.5 ns/mm for a buffered Metal4 wire at the slow corner, with 0.45 ns of clock-to-output and 0.3 ns for a strip register that lies late within its domain's skew, the top spends about 1.7 ns. The budget is 4.0 ns, which leaves the partition 5.7 ns from pin to first register after uncertainty. The partition registers these inputs at once, so its own paths need less than 2 ns even with the fanout of ``in_valid``.
+The word and request inputs are launched by a strip register. ``stream_demux`` stands at the south end of the 4,710 um strip, so the words to ``u_partition0`` cross about 4.0 mm of it. At roughly 0.5 ns/mm for a buffered Metal4 wire at the slow corner, with 0.45 ns of clock-to-output and 0.3 ns for a strip register that lies late within its domain's skew, the top spends about 2.8 ns there. The budget is 4.0 ns, which leaves the partition 5.7 ns from pin to first register after uncertainty. The partition registers these inputs at once, so its own paths need less than 2 ns even with the fanout of ``in_valid``.
 
 ``cfg_ack`` and ``cfg_rdata`` are ORed into the return bus, which runs up to 4.6 mm to ``reg_port`` at the north end. About 2.3 ns of wire, 0.5 ns of OR gates and setup leave the top near 3.2 ns, so the output budget is 5.0 ns. The partition then keeps 4.7 ns for clock-to-output and the pin buffer.
 

@@ -67,7 +67,14 @@ An earlier start of that run in a clone away from the locked limits was stopped 
 Release verdicts
 ~~~~~~~~~~~~~~~~
 
-RELEASE_VERDICTS
+``signoff run signoff/scaler_partition.toml --release`` and then ``signoff run signoff/shelduck_scl.toml --release`` were run on the same clone and layouts, each with its own ``--out`` folder, in 11 min 34 s and 17 min 21 s:
+
+.. code-block:: none
+
+   SIGNOFF PASS scaler_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS shelduck_scl: 31 passed; not applicable: frozen, rebuilt, faults
+
+A release run adds the record check's comparison to the checks of the ordinary run, so it counts one more at each level. The pending list is empty, so nothing was open.
 
 Hand-off views
 ~~~~~~~~~~~~~~

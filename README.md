@@ -23,7 +23,7 @@ Its figures come from `make signoff` run in a clean clone of commit `45208d6` be
 
 * `scaler_partition` is signed off: SIGNOFF PASS with 29 checks passed.
 * `shelduck_scl` is signed off: SIGNOFF PASS with 30 checks passed, the die-area goal among them (12,172,356 um2 against at most 12,210,000).
-* RELEASE_LINE
+* `signoff run --release` passed on both levels: SIGNOFF PASS with 30 checks passed for `scaler_partition` and 31 for `shelduck_scl`.
 * The project's own checks all passed in that run: flat timing, flat clocks, utilization, reset trees, scan shift through all 38 chains and the four-state reset check on the routed netlists, the partition testbench, the floorplan check and the bus probes.
 * `make views` rebuilt the hand-off views from the new layouts in the same clone.
 

@@ -320,7 +320,7 @@ The global router also counts the gcell edges that exceed its adjusted capacity.
 
     The three TopMetal1 stripes over the strip (5 um every 50 um) close 32 tracks on each layer with their via stacks from Via1 to TopVia1, nearly a tenth of them.
 
-13. The partition's core took 306 rows, from a 2:1 die, and the fewest sites that hold its area at 53% in them (4,822, for a die of 2,329.92 x 1,171.80 um, 1.988:1). The stack shortened by 393 um and the strip widened to 170.40 um at 58.14%, since its width is now rounded down to whole sites so that it never starts below 58%. The strip's rails run on into the channel by 14.40 um, where a VDD and a VSS stripe of 2.5 um on TopMetal1 join them to the TopMetal2 straps, and no stripe stands over the strip. The grid builder laid a stripe pair down the middle of the strip of its own accord, so ``flow/top/pdn.tcl`` takes every shape over the strip but the rails and the TopMetal2 straps off again (7,651 shapes). The first run of this study stopped in detailed placement (DPL-0036), because the free band of 500 um under ``reg_port`` no longer left room for the regions in the shorter strip. The band is now given as its area of 67,100 um2, the same as before. The grid then closed 11 tracks of each layer, all in the channel, and the worst cut fell to 100% of the usable tracks, but the overflow gathered in the channel where the two stripes stand (capacity 13 against 22 elsewhere, x 180 to 187 um).
+13. The partition's core took 306 rows, from a 2:1 die, and the fewest sites that hold its area at 53% in them (4,822, for a die of 2,329.92 x 1,171.80 um, 1.988:1). The line buffers then stand 129.05 um apart, so the partition's floorplan check now asks for gaps of at least one halo in place of 38 to 42 um. It was seen to fail (``gaps 20.00 and 238.09 um, under one halo``) on a copy of the placed DEF with the middle line buffer moved west. The partition passed its own sign-off at this outline. The stack shortened by 393 um and the strip widened to 170.40 um at 58.14%, since its width is now rounded down to whole sites so that it never starts below 58%. The strip's rails run on into the channel by 14.40 um, where a VDD and a VSS stripe of 2.5 um on TopMetal1 join them to the TopMetal2 straps, and no stripe stands over the strip. The grid builder laid a stripe pair down the middle of the strip of its own accord, so ``flow/top/pdn.tcl`` takes every shape over the strip but the rails and the TopMetal2 straps off again (7,651 shapes). The first run of this study stopped in detailed placement (DPL-0036), because the free band of 500 um under ``reg_port`` no longer left room for the regions in the shorter strip. The band is now given as its area of 67,100 um2, the same as before. The grid then closed 11 tracks of each layer, all in the channel, and the worst cut fell to 100% of the usable tracks, but the overflow gathered in the channel where the two stripes stand (capacity 13 against 22 elsewhere, x 180 to 187 um).
 14. The channel beside the strip was widened to 39.84 um, the most that 40 um allows in whole sites, because its tracks serve the buses that run along the strip, and the channels between the partitions were cut to two rows, since they hold no cells and carry few wires. The die stays inside the goal (12,172,356 um2) and the tracks rose to 442 on each layer. Narrower channel stripes were tried: TopMetal1 has a minimum width of 1.64 um, and at that width the grid builder could not repair the short rows of the east column between the partitions (PDN-0179), so the stripes stay at 2.5 um.
 
 The budget of the default flow in the release run, at its worst cut (y 3,268 um, in unpacker 1):

@@ -19,7 +19,7 @@ Release 1.1 takes the top to the specification's outline. The strip starts at th
 * Bus probes (`make bus-probe`) check the chained word bus and the read return bus in the top testbench.
 * The specification, design review (fourth round, R5-5 to R5-12), integration notes and run records were brought up to date.
 
-Its figures come from `make signoff` run in a clean clone of commit `45208d6` beside the locked limits, with an empty `build/` folder and an empty HOME (31 min 17 s; run record Final sign-off, section Release 1.1). The commits after it change documents, records, pictures and the partition's placed-picture target only, so they build the same layouts.
+Its figures come from `make signoff` run in a clean clone of commit `45208d6` beside the locked limits, with an empty `build/` folder and an empty HOME (31 min 17 s; run record Final sign-off, section Release 1.1). The commits after it change documents, records, pictures and the partition's placed-picture target (with the picture script that it no longer uses) only, so they build the same layouts.
 
 * `scaler_partition` is signed off: SIGNOFF PASS with 29 checks passed.
 * `shelduck_scl` is signed off: SIGNOFF PASS with 30 checks passed, the die-area goal among them (12,172,356 um2 against at most 12,210,000).

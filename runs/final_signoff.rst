@@ -81,6 +81,15 @@ Hand-off views
 
 ``make views`` ran in the same clone from the routed databases, with the partition's views written one corner a session, and ``make clock-paths`` read the top's clock tree path tables from the hand-off Liberty views (integration notes, section Clocks). ``build/views/handoff`` holds the files listed in the integration notes, section Views.
 
+Strict antenna deck
+~~~~~~~~~~~~~~~~~~~
+
+``make antenna-strict`` ran in the same clone on the top's GDS of this run, with the partitions' GDS inside, in 16 min 54 s with 8 threads:
+
+.. code-block:: none
+
+   31 rules, 0 markers: PASS
+
 Release 1.0
 -----------
 

@@ -26,6 +26,7 @@ Its figures come from `make signoff` run in a clean clone of commit `45208d6` be
 * `signoff run --release` passed on both levels: SIGNOFF PASS with 30 checks passed for `scaler_partition` and 31 for `shelduck_scl`.
 * The project's own checks all passed in that run: flat timing, flat clocks, utilization, reset trees, scan shift through all 38 chains and the four-state reset check on the routed netlists, the partition testbench, the floorplan check and the bus probes.
 * `make views` rebuilt the hand-off views from the new layouts in the same clone.
+* The top GDS passed the strict antenna deck (`make antenna-strict` in the same clone, 0 markers in 31 rules).
 
 ## Release 1.0
 
@@ -84,7 +85,6 @@ Open:
 * Placed cells: 152,672 against the estimate of about 88,000. `TAPS` is at its smallest accepted value.
 * Metal fill: the block carries none. The kit's density deck, run as a probe on the top GDS of release 1.0's earlier layouts, found every metal under its minimum density, so the chip's fill step must fill inside the outline. It was not run on the layouts of release 1.1.
 * Not run: the kit's extra DRC rules, which the configurations leave out for designs of over 10,000 cells.
-* ANTENNA_LINE
 * The strip routes with little margin: at the worst cut of the unpackers 638 nets cross against 667 tracks that global routing may use, and global routing at the placement stage takes 178 tracks beyond its adjusted capacity, all within the physical tracks. Detailed routing finished with no violation.
 
 ## RTL freeze and outline

@@ -173,3 +173,23 @@ Bus probes
 ----------
 
 ``make bus-probe`` runs the top testbench in the four-state simulator with two probes bound into ``shelduck_scl``, for the runs ``+test=workload`` and ``+test=collisions +base=long_frame``. The word bus probe checks on every lclk cycle out of reset that ``word_pop`` is one-hot or zero, that it grants only an unpacker whose ``word_valid`` is high, that ``write_valid`` follows a grant by one cycle, and that ``write_word`` takes the granted unpacker's own word. The read return probe checks on every cclk cycle that a partition's ``cfg_rdata`` is zero outside its acknowledge, that ``reg_port`` has at most one partition request outstanding, and that the data and acknowledge at ``reg_port`` are those of the one partition that answers. A run fails on any probe failure, a missing count, a bench failure or a time-out, and the check was seen to fail with a grant moved to the next unpacker, with one stage's acknowledge tied low and with one stage left out of the chain. The counts that it prints show grants to different unpackers on successive cycles (6,750 in ``workload``, 161 in ``collisions``) and reads of one partition directly after an access to another (7 and 31, the closest 4 cclk cycles after the earlier acknowledge).
+
+Mutants and error cases
+-----------------------
+
+The mutants check of the release 1.1 run left survivors at both levels, and its coverage left error paths that no run reached. Each survivor below is answered by a stimulus or a check in a named run, or by an equivalence argument. Each new check was applied to a scratch copy of the RTL with its mutant in place, where it failed with the message given, and passed on the design.
+
+Error and status cases
+~~~~~~~~~~~~~~~~~~~~~~
+
+Resets and test mode
+~~~~~~~~~~~~~~~~~~~~
+
+Horizontal scaler stall and products
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read-phase loop branches
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Frame lock and settings
+~~~~~~~~~~~~~~~~~~~~~~~

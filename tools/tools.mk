@@ -43,3 +43,12 @@ define prove_equivalence
 	cd $$(realpath $(2)) && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; \
 	  tail -n 5 equiv.log; exit $$status
 endef
+
+# vertical routing budget of the top's strip, from a placed or routed database
+# make strip-budget [BUDGET_DB=file] [BUDGET_CUTS=n]
+BUDGET_DB ?= build/shelduck_scl/placed.odb
+BUDGET_CUTS ?= 12
+.PHONY: strip-budget
+strip-budget: scripts/strip_budget.tcl
+	@if [ ! -f $(BUDGET_DB) ]; then echo "failed: $(BUDGET_DB) is missing, so the budget cannot run"; exit 1; fi
+	DB=$(BUDGET_DB) CUTS=$(BUDGET_CUTS) $(PNR) -threads $(PNR_THREADS) -exit scripts/strip_budget.tcl

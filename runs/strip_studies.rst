@@ -254,7 +254,7 @@ At the worst cut of study 8 (668 nets in unpacker 1) the broadcast bus, the conf
 Release 1.1
 -----------
 
-These studies start again from study 11 with signals on Metal1 to Metal5 alone (``STUDY_LAYERS=flow/top/strip_studies/layers_metal5.tcl``, the global-route adjustments of ``layers.tcl`` without TopMetal1), on the RTL of release 1.0. Each row was judged at the global route of the placement stage, as above. ``scripts/strip_budget.tcl`` (``DB=placed.odb laypnr -exit scripts/strip_budget.tcl``) sets the nets that cross twelve horizontal cuts of the strip, by class, against the Metal2 and Metal4 tracks between the strip's west edge and the partitions. A track counts as closed where a supply wire or via on its layer lies within a row of the cut, and the open tracks are then reduced by the global router's adjustments, 30% of Metal2 and 15% of Metal4, which it keeps for cell pins.
+These studies start again from study 11 with signals on Metal1 to Metal5 alone (``STUDY_LAYERS=flow/top/strip_studies/layers_metal5.tcl``, the global-route adjustments of ``layers.tcl`` without TopMetal1), on the RTL of release 1.0. Each row was judged at the global route of the placement stage, as above. ``make strip-budget`` (``scripts/strip_budget.tcl``, on ``build/shelduck_scl/placed.odb`` unless ``BUDGET_DB`` names another database) sets the nets that cross twelve horizontal cuts of the strip, by class, against the Metal2 and Metal4 tracks between the strip's west edge and the partitions. A track counts as closed where a supply wire or via on its layer lies within a row of the cut, and the open tracks are then reduced by the global router's adjustments, 30% of Metal2 and 15% of Metal4, which it keeps for cell pins.
 
 .. list-table::
    :header-rows: 1

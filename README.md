@@ -114,6 +114,7 @@ It runs the reference model's tests, the partition testbench (32 runs), sign-off
 | `make reset-trees` | stages, insertion, spread, recovery and removal of every reset and test tree at both levels |
 | `make antenna-strict` | the top GDS against the kit's antenna deck with no credit for diodes that only a higher metal joins |
 | `make strip-study STUDY=...` | a placement of the top at 58% judged at global route, with other settings (`runs/strip_studies.rst`) |
+| `make strip-budget` | nets crossing twelve cuts of the top's strip, by class, against the tracks that global routing may use (`BUDGET_DB` names the database, placed by default) |
 | `make views` | hand-off views under `build/views/`: GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF, SDC of both modes |
 | `make clock-paths` | the top's clock tree path tables, read from the hand-off Liberty views |
 | `make bus-probe` | the top testbench with probes on the chained word bus and the read return bus |

@@ -225,3 +225,28 @@ antenna-strict: $(TOP_BUILD)/final.gds
 	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $<) -rd topcell=shelduck_scl \
 	  -rd report=$(abspath $(ANTENNA_DIR))/shelduck_scl.lyrdb -rd threads=$(TOP_THREADS) > $(ANTENNA_DIR)/shelduck_scl.log 2>&1
 	python3 scripts/count_markers.py $(ANTENNA_DIR)/shelduck_scl.lyrdb
+
+# the kit's density deck on the top GDS, as a probe: the block carries no
+# fill, so the layers are expected under their minimums. The target fails
+# only when the deck gives no numeric density for one of the layers.
+DENSITY_DIR ?= build/density_probe
+DENSITY_LAYERS := Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
+DENSITY_GDS ?= $(TOP_BUILD)/final.gds
+
+.PHONY: density-probe
+density-probe:
+	@if [ ! -f $(DENSITY_GDS) ]; then echo "failed: $(DENSITY_GDS) is missing, so the probe cannot run"; exit 1; fi
+	rm -rf $(DENSITY_DIR); mkdir -p $(DENSITY_DIR)
+	python3 $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(abspath $(DENSITY_GDS)) \
+	  --topcell=shelduck_scl --density_only --density_thr=$(TOP_THREADS) --run_dir=$(abspath $(DENSITY_DIR)) \
+	  > $(DENSITY_DIR)/run.log 2>&1 || true
+	@status=0; \
+	for layer in $(DENSITY_LAYERS); do \
+	  line=$$(grep -h -E "[: ]$$layer +Density % =" $(DENSITY_DIR)/*.log | head -n 1 | sed -E 's/.*: ([A-Za-z0-9]+ +Density)/\1/'); \
+	  if echo "$$line" | grep -Eq "Density % = +[0-9]+\.[0-9]+%"; then echo "$$line"; \
+	  else echo "failed: no density of $$layer in $(DENSITY_DIR) ($$line)"; status=1; fi; \
+	done; \
+	for report in $(DENSITY_DIR)/*.lyrdb; do \
+	  if [ -f $$report ]; then python3 scripts/count_markers.py $$report | tail -n 1; fi; \
+	done; \
+	exit $$status

@@ -113,6 +113,7 @@ It runs the reference model's tests, the partition testbench (32 runs), sign-off
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, and the own checks: flat timing, clocks and utilization, reset trees, scan shift, four-state reset, the partition testbench, the floorplan check and the bus probes |
 | `make reset-trees` | stages, insertion, spread, recovery and removal of every reset and test tree at both levels |
 | `make antenna-strict` | the top GDS against the kit's antenna deck with no credit for diodes that only a higher metal joins |
+| `make density-probe` | the kit's density deck on the top GDS as a probe, with the density of each layer (the block carries no fill) |
 | `make strip-study STUDY=...` | a placement of the top at 58% judged at global route, with other settings (`runs/strip_studies.rst`) |
 | `make strip-budget` | nets crossing twelve cuts of the top's strip, by class, against the tracks that global routing may use (`BUDGET_DB` names the database, placed by default) |
 | `make views` | hand-off views under `build/views/`: GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF, SDC of both modes |

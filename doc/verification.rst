@@ -193,3 +193,46 @@ Read-phase loop branches
 
 Frame lock and settings
 ~~~~~~~~~~~~~~~~~~~~~~~
+
+Both restart runs end with a phase on partition 0, after the restarts and the cut line of the run, and every output must show correct frames again at its end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Run
+     - Failing message
+   * - partition, all modules, draw 18: ``rtl/clock_gate.sv:8``, the enable of ``u_pixel_side.u_settings.u_derive_gate`` stuck at 1
+     - ``restart``, outputs 0 and 2
+     - ``774590000 check failed: output 0: SETTING_INVALID read 1 in read 6 after STOP was cleared with a valid shadow set``
+   * - partition, all modules, draw 34: ``rtl/partition_registers.sv:316``, ``lock_next`` stuck at 0 in the shadow copy
+     - ``restart``, outputs 0 and 2
+     - ``735140000 check failed: output 0 STATUS a frame after LOCK.next was set with the picture before the next source frame: address 1004 read 00000004, expected 00000040 under mask 00000060``
+   * - partition, control logic, draw 102: ``rtl/pixel_gearbox.sv:150``, ``word_sof`` stuck at 1 as the condition that loads ``frame_hinit``
+     - ``restart``, outputs 1 and 3, cut line
+     - ``847069000 check failed: output 0: HINIT written after the first word of source frame 19 changed 680 pixel pairs of that frame``
+   * - top, all modules, draw 9: ``rtl/pixel_side.sv:228``, bit 19 of the constant in ``source_progress <= '0`` inverted, in ``u_partition2``
+     - none
+     - equivalent within the processing rules, see below
+
+The partition mutants were applied to every partition of the scratch copy, and the failing message names partition 0 in each case.
+
+The messages are those of the sign-off build of the bench on its own seed, and each run passed on the design. The phases lengthen the first restart run from 642 us to 848 us of simulated time and the second from 766 us to 929 us, about 0.8 s of simulation at the bench's usual rate.
+
+Derived settings (draw 18). The derived set of ``pixel_settings`` (the last cycle of a line, the frame limits, the active and picture lines, and SETTING_INVALID) is clocked one cycle after each load of the shadow set. With its clock gate held open it is also clocked between the release of the pixel reset and the first load, while the loaded set still holds its reset value of zero. A VSTEP of 0 then drives SETTING_INVALID to 1 for three pclk cycles. The raster does not start before the load, so the pulse is seen only in STATUS, for about 24 cclk cycles at 12.5 MHz and 4 at 80 MHz, and no run read STATUS in that time. The phase stops output 0, writes the ``restart_12m5`` raster and UPDATE while STOP is set, clears STOP and reads STATUS back to back until six reads after UPDATE_PENDING has cleared. SETTING_INVALID describes the loaded setting and resets to 0, and the shadow set is valid, so every read must return it clear. The output must then show correct frames at 12.5 MHz.
+
+LOCK.next (draw 34). LOCK.next only makes the read-phase loop wait for a source frame that starts after the output frame start. Every case that a run uses has LOCK.next = 0, and with a setting derived for LOCK.next = 1 the loop never decides while it waits, so a shadow bit stuck at 0 changed nothing that a run could see. The phase sets LOCK.next on output 0's running ``restart_80m`` raster, whose lock falls about one source line after the source frame start and whose last picture line is decided about 8 us before the next source frame starts. The processing rules (section Frame lock) then hold every decision of the frame, and a frame with a held decision sets RATE_MISMATCH at its end (section Vertical scaling and the read-phase loop). A frame after the update, STATUS must read RATE_MISMATCH set and SETTING_INVALID clear, and the next frame must carry the border colour in every DE cycle.
+
+Horizontal start (draw 102). The gearbox takes the core-side settings with a frame's first word, and the scaler copies them when it starts the frame's first line, a few cycles later. With the mutant HINIT is taken again with every later word, and the scaler uses it only at that start, so the mutant differs only when HINIT changes after the first word and a second word is taken before the scaler starts. Words of a ``restart_80m`` line arrive about 30 cclk cycles apart, and no run wrote HINIT while a stream ran. The phase cuts line 0 of one source frame after six groups, so that the frame's second word (pixels 5 to 7) follows the first on the stream's next slot. It writes HINIT with bit 15 inverted 7 cclk cycles after the link carries the first word and restores it 1 us later. Core-side settings are taken at the next source frame start (interface document, section Partition registers), so the frame must keep the old HINIT. The cut changes source line 0 and with it picture lines 0 and 1, and active lines 2 to 23 are compared with the expected frame. The delay was chosen in the four-state simulator: on bench seed 1 the design took a write at 4 cycles or less into the frame and the mutant took one at up to 8, and at 7 cycles the design passed and the mutant failed on bench seeds 1 to 11.
+
+Progress clamp (draw 9). ``source_progress`` is P, the words of the current source frame written so far, which the lock compares with LOCK_WORDS and the read-phase loop with its window thresholds and the frame size. The mutated constant is not its reset value but the value taken when the synchronized write count lies below the captured frame origin, which the RTL reads as 0 and the mutant as 2\ :sup:`19`. The pixel side captures the origin two pclk cycles after it sees the frame toggle, when the decoded count already holds every word written before the frame start. The count can therefore fall below the origin only in three cases:
+
+* a second source frame starts within the five pclk cycles of the crossing, which needs a source frame shorter than five pclk cycles, while the lock settings need one of at least V_TOTAL.min + 1 output lines of at least 4 cycles;
+* the pixel clock pauses, without a reset, inside those five cycles for at least a source frame;
+* after a pixel reset, before the first source frame start, once the free-running count has passed 2\ :sup:`21` words, which takes at least 21 ms of traffic.
+
+The processing rules define P as the count minus the origin, modulo 2\ :sup:`22`, and say nothing of a count below the origin, so none of these cases yields a check. In the second the difference is the lock of the first frame after the pause, which the rules leave to converge over the next frames, and in the third it is the picture of a frame that starts without a lock. The condition is asserted instead: ``tb/checks/lock_assertions.sv``, bound into ``pixel_side``, fails on any pclk cycle at which the difference is negative once the crossing has settled after a reset. It reported no failure in any of the twelve runs of the bench list in the four-state simulator, and failed with the subtraction made one word short:
+
+.. code-block:: none
+
+   ERROR: tb/checks/lock_assertions.sv:22: shelduck_scl_tb.dut.u_partition0.u_pixel_side.u_lock_assertions: source progress 1 words below the frame origin

@@ -185,6 +185,57 @@ Error and status cases
 Resets and test mode
 ~~~~~~~~~~~~~~~~~~~~
 
+``resets`` ends with a test mode phase, with ``test_mode`` at 1 and ``scan_en`` at 0. In test mode every reset is taken from its port alone (Shelduck-SCL specification, section Resets, stop and restart). The two synchronizer stages and the unit reset register leave the reset path, STOP no longer reaches the pixel domain, and the register port, whose first request after ``crst_n`` otherwise waits for two synchronizer edges and four settling edges, takes it two edges sooner. The bench drives ``test_mode`` from a signal that is 0 in every other phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Checked
+   * - ``prst0_n`` released on a falling pclk edge, in the functional mode and then in test mode
+     - PIXEL_RESET reads 1 while the port is low. The first hsync comes exactly 3 pclk edges sooner in test mode (53 and 50 edges after the release), and output 0 then shows a correct frame.
+   * - STOP of output 1 set in test mode
+     - PIXEL_RESET reads 0 and output 1 shows the next source frame correctly.
+   * - ``lrst_n`` for 4 lclk cycles in test mode
+     - LINK_RESET reads 0 four cclk cycles after the release, ARM reads 0, and every output shows the next frame once the table is armed again.
+   * - ``crst_n`` for 4 cclk cycles in test mode, every ``prstN_n`` held low across it
+     - An ID read held across the release is answered at the fifth rising edge. CONTROL reads 1, and once the pixel ports are released every output reads PIXEL_RESET 0 and SETTING_INVALID 1, because its pixel domain has left reset with STOP set and loaded the cleared shadow set.
+   * - ``test_mode`` back to 0, then every reset together
+     - PIXEL_RESET reads 1 on every output, since STOP reaches the pixel domains again. After every reset and a new setup, every output shows two correct frames and LINK_STATUS reads aligned, out of reset and without FIFO_OVERFLOW.
+
+The pixel resets are held across ``crst_n`` in test mode because a pixel domain that keeps running while the write count restarts fails the write-progress assertion in ``pixel_side``. The interface document allows ``crst_n`` alone in test mode, so the limits of test mode should say that ``crst_n`` must be applied with every ``prstN_n`` there. The phase reaches the test mode arm of every local reset select and of ``reset_sync`` at both levels (``coefficient_bank``, ``horizontal_scaler``, ``input_buffer``, ``line_writer``, ``partition_registers``, ``pixel_gearbox``, ``pixel_side``, ``reset_sync`` and ``rgb_to_ycbcr``). It was seen to fail on a copy of the RTL with single-stage synchronizers that ignore ``test_mode`` and a pixel reset that takes STOP in test mode: hsync came 1 edge sooner instead of 3, PIXEL_RESET read 1 with STOP set, and the held ID read was answered at edge 6.
+
+The mutants of the release 1.1 run that concern resets are answered as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, draw
+     - Place and change
+     - Answer
+   * - partition, all 11
+     - ``pixel_gearbox.sv:115``, ``line_open`` never reset
+     - equivalent, ``gearbox_first_word_check``
+   * - partition, control 90
+     - ``horizontal_scaler.sv:416``, ``s2_start`` never reset
+     - equivalent, ``scaler_reset_edge_check``
+   * - partition, control 106
+     - ``rgb_to_ycbcr.sv:25``, ``reset_hold_n`` stuck at 1
+     - equivalent, ``ycbcr_reset_edge_check``
+   * - top, control 90
+     - ``stream_unpacker.sv:120``, ``u_stream_unpacker1.active`` never reset
+     - open
+
+The three checks are in ``tb/checks/resets_assertions.sv`` and are bound into every instance of their unit. Each must be run with all twelve runs, and fired in none of them. Each prints how many resets it judged, from one in a run with only the first reset up to 56 in ``reset_sweep``. Each was seen to fail on a copy of the RTL that breaks its condition, as given below.
+
+``line_open`` of the gearbox only decides whether a word without the start-of-line mark is loaded or dropped, and every load rewrites it. It differs from its reset value after a reset only if a word without that mark arrives before the first word with it. Only ``crst_n`` resets the gearbox, and it also clears the slot table, the unpackers and both sides of the link FIFO. An unpacker out of reset sends nothing until its stream's slots are allocated again and a BE has started a line, so the first word to reach a partition always starts a line. ``gearbox_first_word_check`` fails if a word without the mark is presented to an enabled gearbox before its first load after a reset. It fired in ``resets``, ``reset_min`` and ``reset_sweep`` on a copy in which ``active`` of every unpacker is never reset.
+
+``s2_start`` of the scaler pipeline is loaded from ``s1_start`` on every edge with ``advance`` high. ``s1_start`` is cleared by the same local reset, and ``advance`` is the line writer's ready, which is high while the writer is in reset. The mutant is a register without a reset that keeps clocking, so the first edge of any reset clears it as the reset would. A reset with no cclk edge at all is impossible, because cclk never stops and the local reset is released only on an edge. Even a stale mark would reach the writer as a line start with no words and no frame start, which writes nothing before the next frame start sets the buffer select again. ``scaler_reset_edge_check`` fails if a local reset of the scaler ends without an edge that has ``advance`` high, and fired on a copy whose writer holds ready low during its reset.
+
+``reset_hold_n`` of the colour converter resets only its three valid and mark stages, which shift on every enabled edge. It falls with ``crst_n`` and rises on the third cclk edge after the partition's synchronizer starts its release, so at least three edges fall inside every reset. On each of them the gearbox, which is held by its own register of the same kind, drives no pair and no mark, and ``front_enable`` is high because the scaler's FIFO stop flag is reset. The stages therefore hold zeros at the release whether or not the register resets them. In test mode the register is not used. ``ycbcr_reset_edge_check`` fails if a reset in the functional mode ends after fewer than three enabled edges without a pixel or mark, and fired on a copy whose scaler FIFO stop flag resets to 1, which holds ``front_enable`` low through the reset.
+
+``active`` of an unpacker, never reset, lets the unpacker take data groups as pixels after a reset until the next BS or BE of its stream. Those words carry no start-of-line mark. After ``crst_n`` the partition drops them, because its gearbox has no line open. On the copy above ``reset_min``, ``reset_sweep``, ``link_loss`` and ``act_change`` still passed. After ``lrst_n`` alone they are appended to the line that the link reset cut short in the partition, instead of the padding that the specification gives. That line belongs to a source frame received only in part, which the bench does not compare, so no run can tell the mutant apart. A check would need the expected content of the padded line and of every output picture line that reads it, which the reference model does not give, so this survivor is left open.
+
 Horizontal scaler stall and products
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

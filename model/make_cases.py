@@ -54,6 +54,15 @@ def contiguous(count, first=1):
     return table
 
 
+def spread_streams(count, streams):
+    """Spread slots for each stream, each stream one slot after the one before."""
+    table = [None] * 64
+    for index in range(count):
+        for stream in range(streams):
+            table[1 + index * 63 // count + stream] = stream
+    return table
+
+
 def single(src, out, slots, frames=5, check_from=0, **extra):
     case = {"streams": [dict(src, **out)], "slots": slots, "frames": frames,
             "check_from": check_from, "expect_status": 0}
@@ -113,6 +122,16 @@ CASES = {
     "short_frame": single(source(32, 4, 100, 75, 6),
                           output(12500, 59, 32, 4, 1, 0, 0, 64, 4, 0x4080C0),
                           spread(15), frames=5),
+    "tall_frame": single(source(8, 1024, 70, 52, 1040),
+                         output(32406, 16, 2, 1024, 1, 0, 0, 4, 1024, 0x80C040),
+                         spread(32), frames=2),
+    "few_lines": {
+        "streams": [
+            dict(source(32, 1, 250, 187, 4), **output(25000, 37, 32, 4, 0, 0, 0, 64, 2, 0x60A020)),
+            dict(source(32, 2, 250, 187, 4), **output(25000, 37, 32, 4, 0, 0, 0, 64, 4, 0x2060A0)),
+        ],
+        "slots": spread_streams(8, 2), "frames": 5, "check_from": 0, "expect_status": 0,
+    },
 }
 
 

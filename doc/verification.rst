@@ -191,5 +191,46 @@ Horizontal scaler stall and products
 Read-phase loop branches
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
+The release 1.1 coverage left two groups of branches in ``read_phase_loop`` unreached: the candidate of picture line 0 for a source of one or two lines, and three of the digit-sum codes of the modulo-3 buffer index. No case had fewer than four source lines, and the tallest source had 31 lines, so the read line index never went above 30. Two phases were added, each after the run's own checks, and each shows the streams of a new case from the reference model on the outputs of the same number, with the case's own slot table. The other outputs are stopped with their clocks and then their resets, as on an unplug. Every frame from the first lock on is compared exactly, and STATUS must show no RATE_MISMATCH, SETTING_INVALID, SOURCE_MISSING or overflow at the end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - Stimulus
+     - Branches reached
+   * - ``collisions``
+     - ``few_lines``
+     - output 0 one source line on two picture lines, output 1 two source lines on four, both from raster line 0, two correct frames each
+     - SRC_HEIGHT 1: the false arms of ``first_blend_moves`` (lines 101, 103, 116 and 147) and the else arm of line 150. SRC_HEIGHT 2: the true arm of line 150.
+   * - ``slot_map``
+     - ``tall_frame``
+     - output 0 alone, 1024 source lines of 8 pixels shown unscaled, one correct frame
+     - the read line index passes 31, 191 and 1023, the least values whose digit sums fold to 4, 5 and 6 (lines 34 to 36)
+
+Both sources are within the bounds of the processing rules, which make only a SRC_HEIGHT of 0 invalid, and 1024 lines is below the height of a 1080-line source. None of these branches therefore needs a misconfiguration. Picture line 0 starts on raster line 0 in ``few_lines``, so it is decided in the lock cycle from the values that the frame start loads, and an error in them reaches the picture. The outputs are started after the new table is applied and inside the first vertical blanking, because an output started earlier runs free at V_TOTAL.max lines and then converges on the source over several frames, as the processing rules allow, which only lengthens the run.
+
+The default item of ``modulo3`` (line 37) is unreachable for every input. The function adds the six base-4 digits of the 12-bit index (at most 18) and folds the sum once more, which gives at most 6 (3 + 3 from a digit sum of 15), never 7. All 4096 index values were enumerated, and the function returns the index modulo 3 for each. The default is kept as a defined value for the synthesis of a full case, and is proposed for exclusion from coverage.
+
+Each check is applied to a scratch copy of the RTL with one change in ``read_phase_loop.sv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Run
+     - Failing message
+   * - line 101, false arm ``10'd0`` replaced by ``line_words``
+     - ``collisions``
+     - ``check failed: output 0 did not show 2 correct frames within 104000 ns: locked 0, 19 checked, 12 border, 0 wrong``, then ``output 0 STATUS 00000044``
+   * - line 36, ``3'd6`` returns ``2'd1``
+     - ``slot_map``
+     - not yet run
+
+With the first change, picture line 0 of the one-line source is compared against a window one line too high, so the loop holds, RATE_MISMATCH is set and the output shows the border only. With the second, the last picture line of ``tall_frame`` would read source line 1023 from the wrong line buffer. Its scratch build has not been run yet, so the ``slot_map`` phase is not yet seen to fail.
+
+The phases add 33 us of simulated time to ``collisions`` and 545 us to ``slot_map``.
+
 Frame lock and settings
 ~~~~~~~~~~~~~~~~~~~~~~~

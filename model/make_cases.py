@@ -113,6 +113,12 @@ CASES = {
     "short_frame": single(source(32, 4, 100, 75, 6),
                           output(12500, 59, 32, 4, 1, 0, 0, 64, 4, 0x4080C0),
                           spread(15), frames=5),
+    "odd_taps": single(dict(source(32, 4, 100, 75, 6), hinit=0x9000),
+                       output(12500, 59, 32, 4, 1, 0, 0, 64, 4, 0x4080C0),
+                       spread(15), frames=5, pictures="short_frame"),
+    "edge_repeat": single(dict(source(32, 4, 116, 110, 7), hstep=0x10000),
+                          output(12500, 69, 64, 4, 1, 0, 0, 128, 4, 0x4080C0),
+                          spread(15), frames=5, pictures="short_frame"),
 }
 
 
@@ -177,7 +183,7 @@ def build_case(name, case, root, taps):
 
     frames = {}
     for stream, d in enumerate(derived_streams):
-        frames[stream] = source_frames(hash_seed(name, stream), case["frames"],
+        frames[stream] = source_frames(hash_seed(case.get("pictures", name), stream), case["frames"],
                                        d["src_height"], d["src_width"])
     symbols, k_flags, sources = link.make_link(frames, derived_streams, case["slots"])
     for stream, d in enumerate(derived_streams):

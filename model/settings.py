@@ -297,6 +297,10 @@ def derive(setting, slot_table, periods, taps, allow_mismatch=False):
     """Register values for one partition from its source timing, raster and scale."""
     derived = dict(setting)
     derived["hstep"], derived["hinit"] = step_and_start(setting["src_width"], setting["out_width"])
+    if setting.get("hstep") is not None:
+        derived["hstep"] = setting["hstep"]
+    if setting.get("hinit") is not None:
+        derived["hinit"] = setting["hinit"]
     derived["vstep"], derived["vinit"] = step_and_start(setting["src_height"], setting["pic_height"])
     for name in ("hstep", "vstep"):
         if not 0x4000 <= derived[name] <= 0x20000:

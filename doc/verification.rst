@@ -188,6 +188,58 @@ Resets and test mode
 Horizontal scaler stall and products
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+``act_change`` ends with two phases of its own. First every partition takes HINIT = 0x9000 from the case ``odd_taps`` at a source frame start, and every output must lock on the new pictures and show two more correct frames. Then every output is stopped, the four streams restart with the source timing of ``edge_repeat`` (116-cycle lines, 110 active) after a new ACT, and every output restarts on that case's raster of 128 pixels at unity HSTEP, again with two correct frames after lock and STATUS clear of INPUT_OVERFLOW, RATE_MISMATCH, SOURCE_MISSING and SETTING_INVALID. Both cases keep the window and lock of their own derivation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Run
+     - Result
+   * - top, all draw 6, ``horizontal_scaler.sv:524``, bit 0 of ``s3_product1[0]`` stuck at 0 in the sum of ``luma_sum1`` (``u_partition2``)
+     - ``act_change``
+     - ``BENCH FAIL 4 checks failed, first: output 0 did not show 3 correct frames within 57600 ns: locked 0, 22 checked, 0 border, 13 wrong``
+   * - top, control draw 96, ``horizontal_scaler.sv:438``, ``s2_frame`` stuck at 1 while ``advance`` is low (``u_partition2``)
+     - every run, with the stall assertion
+     - equivalent, see below
+   * - top, control draw 98, ``rgb_to_ycbcr.sv:88``, ``y_green`` of pixel 1 loaded while ``fifo_stop`` is set (``u_partition1``)
+     - ``act_change``
+     - not caught, see below
+   * - top, control draw 101, ``horizontal_scaler.sv:94``, ``fifo_stop`` never set (``u_partition3``)
+     - ``act_change``
+     - ``BENCH FAIL 8 checks failed, first: output 0 did not show 3 correct frames within 64960 ns: locked 0, 23 checked, 9 border, 2 wrong``
+
+Each mutant was applied to a scratch copy of the RTL in ``horizontal_scaler`` or ``rgb_to_ycbcr`` as a whole, so it acts in all four partitions and not only in the instance of the draw. The design passes the same run.
+
+Mutant 6 clears the low bit of the product of tap 0 and its difference for the right pixel of a pair. The bit reaches the output only when the tap is odd, the difference is odd and the luma sum is a multiple of 64. Every earlier run put the right pixels of partition 2 on phases whose tap 0 is 0 (phase 16 at a 2:1 upscale with HINIT 0, phase 24 at HSTEP 1.5 with HINIT 0.25), so the product was always even. With HINIT = 0x9000 and HSTEP 0.5 every right pixel falls on phase 2, whose tap 0 is -1, and the reference model changes 11 to 18 pixels of each frame of ``odd_taps`` under the mutant.
+
+Mutant 101 lets the pair FIFO in front of the scaler overflow. Earlier runs filled it only while the writer padded a line cut by a link reset or a cut last line (``resets``, ``reset_sweep``, ``link_loss``), in frames that no checker compares. In compared frames the scaler, which takes a pair a cycle into a window of eight pairs, never fell that far behind. The FIFO fills when the next line arrives before the current line has left the scaler. In ``edge_repeat`` the last 50 of 64 words of each line repeat the last source pixel, so they can only leave once the last pair is in, while the first words of the next line arrive within that tail. Every partition then sets ``fifo_stop`` on each line (181 to 193 cycles a run). The scaled rate stays within the specification, 128 pixels in 110 lclk cycles being 1.57 pixels a cclk cycle. The mutant loses the pairs that meet the full FIFO, and no output locks again.
+
+Mutant 96 forces ``s2_frame`` to 1 in every cycle in which the line writer stalls the scaler. It changes a port only if stage 2 then holds the start of a line that does not start a frame, because the writer reads ``out_frame_start`` only with ``out_line_start``. The writer stalls only to pad a line that ended short, and it starts padding in the fifth scaler cycle after that line's end, when stage 2 holds the decision of the third cycle. After a line ends, the scaler spends a cycle in DRAIN and one in START, and the next line's first word needs one more cycle to load its first pair, so it leaves in the fourth cycle at the earliest. Only a line of no words, with OUT_WIDTH 0, can end with its start in the third cycle, and such a line must start a frame, since the padded line of the same frame has a nonzero word count. ``tb/checks/scaler_assertions.sv`` binds a check into ``horizontal_scaler`` that fails on a writer stall with ``s2_start`` set and ``s2_frame`` clear, and prints the stalls that it saw. In all twelve runs it saw no failure, with stalls in ``restart`` with the cut line (4), ``resets`` (1), ``reset_sweep`` (48), ``act_change`` (2) and ``link_loss`` (6). With a scratch writer that drops ``ready`` one cycle in seven it fails in ``act_change``: ``writer stall with a line start in stage 2``.
+
+Mutant 98 is open. It reloads the green product of pixel 1 in the converter's first stage while the front end is stopped, so after the stop the pair behind it takes that stage's value from the newer pair held at the converter's input. In every stall that the runs produce the input register and the first stage already hold the same pair, because the last pair taken before the FIFO fills is followed by no other: the gearbox passes the two or three pairs of one word and then waits for the next word, and the converter's two stages have taken that last pair by the time the full flag is registered. The mutant needs the gearbox to take a pair on the edge at which the stop begins, which takes at least three words of the next line queued behind the full FIFO. With the link source's spread slots the words of a line arrive about 13 cclk cycles apart. Twelve variants of ``edge_repeat`` (lines of 116 to 124 cycles, HSTEP 0.375 to 0.75) stalled every partition up to 156 times a run and did not catch it. A stimulus for it needs a dense slot allocation that delivers a line's first words in one burst while the previous line is still in the scaler.
+
+Coverage
+^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Result
+   * - ``horizontal_scaler.sv:213``, else arm of ``if (advance)`` in START
+     - not reached, see below
+   * - ``horizontal_scaler.sv:216`` and ``:217``, zero-width guards
+     - unreachable, see below
+   * - ``pixel_gearbox.sv:88``, shift by one
+     - unreachable, see below
+
+The scaler stays in START for one cycle while ``advance`` is high. It is there with ``advance`` low only if the writer starts padding in that cycle, and by the argument for mutant 96 that is the fifth cycle after a short line's end, so the next line's first pair must reach the head of the pair FIFO in exactly the fourth cycle after that end. The line must end short, which in operation happens only when the link is lost or cut mid-line, and the next line's pair must then follow within four cycles of the short line's last pair. The runs that pad lines (about 60 stalls in all) never met that cycle, and no specified input places it.
+
+The guards return 0 for a zero SRC_WIDTH. A zero width is outside the bounds (an even width of at most 1920), and even then the guards cannot act: the gearbox takes the frame's width with the frame's first word and passes no pair of a frame whose width is 0, so the scaler never starts such a frame. It could see a zero width only if the gearbox had already taken a later frame's settings when the scaler starts a frame, which needs a whole source frame to sit in the pair FIFO and the converter.
+
+In the gearbox, a shift by one happens only for a single pixel, when the queue holds one pixel (``level`` 1). Nothing is left behind it (``rest`` 0), so the loop never enters the arm that moves an entry down by one.
+
 Read-phase loop branches
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

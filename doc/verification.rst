@@ -213,9 +213,9 @@ Each mutant was applied to a scratch copy of the RTL in ``horizontal_scaler`` or
 
 Mutant 6 clears the low bit of the product of tap 0 and its difference for the right pixel of a pair. The bit reaches the output only when the tap is odd, the difference is odd and the luma sum is a multiple of 64. Every earlier run put the right pixels of partition 2 on phases whose tap 0 is 0 (phase 16 at a 2:1 upscale with HINIT 0, phase 24 at HSTEP 1.5 with HINIT 0.25), so the product was always even. With HINIT = 0x9000 and HSTEP 0.5 every right pixel falls on phase 2, whose tap 0 is -1, and the reference model changes 11 to 18 pixels of each frame of ``odd_taps`` under the mutant.
 
-Mutant 101 lets the pair FIFO in front of the scaler overflow. Earlier runs filled it only while the writer padded a line cut by a link reset or a cut last line (``resets``, ``reset_sweep``, ``link_loss``), in frames that no checker compares. In compared frames the scaler, which takes a pair a cycle into a window of eight pairs, never fell that far behind. The FIFO fills when the next line arrives before the current line has left the scaler. In ``edge_repeat`` the last 50 of 64 words of each line repeat the last source pixel, so they can only leave once the last pair is in, while the first words of the next line arrive within that tail. Every partition then sets ``fifo_stop`` on each line (181 to 193 cycles a run). The scaled rate stays within the specification, 128 pixels in 110 lclk cycles being 1.57 pixels a cclk cycle. The mutant loses the pairs that meet the full FIFO, and no output locks again.
+Mutant 101 lets the pair FIFO in front of the scaler overflow. Earlier runs filled it only while the writer padded a line cut by a reset or a cut last line (``resets``, ``reset_min``, ``reset_sweep``, ``link_loss``), in frames that no checker compares. In compared frames the scaler, which takes a pair a cycle into a window of eight pairs, never fell that far behind. The FIFO fills when the next line arrives before the current line has left the scaler. In ``edge_repeat`` the last 50 of 64 words of each line repeat the last source pixel, so they can only leave once the last pair is in, while the first words of the next line arrive within that tail. Every partition then sets ``fifo_stop`` on each line (181 to 193 cycles a run). The scaled rate stays within the specification, 128 pixels in 110 lclk cycles being 1.57 pixels a cclk cycle. The mutant loses the pairs that meet the full FIFO, and no output locks again.
 
-Mutant 96 forces ``s2_frame`` to 1 in every cycle in which the line writer stalls the scaler. It changes a port only if stage 2 then holds the start of a line that does not start a frame, because the writer reads ``out_frame_start`` only with ``out_line_start``. The writer stalls only to pad a line that ended short, and it starts padding in the fifth scaler cycle after that line's end, when stage 2 holds the decision of the third cycle. After a line ends, the scaler spends a cycle in DRAIN and one in START, and the next line's first word needs one more cycle to load its first pair, so it leaves in the fourth cycle at the earliest. Only a line of no words, with OUT_WIDTH 0, can end with its start in the third cycle, and such a line must start a frame, since the padded line of the same frame has a nonzero word count. ``tb/checks/scaler_assertions.sv`` binds a check into ``horizontal_scaler`` that fails on a writer stall with ``s2_start`` set and ``s2_frame`` clear, and prints the stalls that it saw. In all twelve runs it saw no failure, with stalls in ``restart`` with the cut line (4), ``resets`` (1), ``reset_sweep`` (48), ``act_change`` (2) and ``link_loss`` (6). With a scratch writer that drops ``ready`` one cycle in seven it fails in ``act_change``: ``writer stall with a line start in stage 2``.
+Mutant 96 forces ``s2_frame`` to 1 in every cycle in which the line writer stalls the scaler. It changes a port only if stage 2 then holds the start of a line that does not start a frame, because the writer reads ``out_frame_start`` only with ``out_line_start``. The writer stalls only to pad a line that ended short, and it starts padding in the fifth scaler cycle after that line's end, when stage 2 holds the decision of the third cycle. After a line ends, the scaler spends a cycle in DRAIN and one in START, and the next line's first word needs one more cycle to load its first pair, so it leaves in the fourth cycle at the earliest. Only a line of no words, with OUT_WIDTH 0, can end with its start in the third cycle, and such a line must start a frame, since the padded line of the same frame has a nonzero word count. ``tb/checks/scaler_assertions.sv`` binds a check into ``horizontal_scaler`` that fails on a writer stall with ``s2_start`` set and ``s2_frame`` clear, and prints the stalls that it saw. In all twelve runs it saw no failure, with stalls in ``restart`` with the cut line (4), ``resets`` (1), ``reset_min`` (88), ``reset_sweep`` (48), ``act_change`` (2) and ``link_loss`` (6). It judges nothing before the reset has acted, because ``reset_min`` starts from random register values. With a scratch writer that drops ``ready`` one cycle in seven it fails in ``act_change``: ``writer stall with a line start in stage 2``.
 
 Mutant 98 is open. It reloads the green product of pixel 1 in the converter's first stage while the front end is stopped, so after the stop the pair behind it takes that stage's value from the newer pair held at the converter's input. In every stall that the runs produce the input register and the first stage already hold the same pair, because the last pair taken before the FIFO fills is followed by no other: the gearbox passes the two or three pairs of one word and then waits for the next word, and the converter's two stages have taken that last pair by the time the full flag is registered. The mutant needs the gearbox to take a pair on the edge at which the stop begins, which takes at least three words of the next line queued behind the full FIFO. With the link source's spread slots the words of a line arrive about 13 cclk cycles apart. Twelve variants of ``edge_repeat`` (lines of 116 to 124 cycles, HSTEP 0.375 to 0.75) stalled every partition up to 156 times a run and did not catch it. A stimulus for it needs a dense slot allocation that delivers a line's first words in one burst while the previous line is still in the scaler.
 
@@ -234,7 +234,7 @@ Coverage
    * - ``pixel_gearbox.sv:88``, shift by one
      - unreachable, see below
 
-The scaler stays in START for one cycle while ``advance`` is high. It is there with ``advance`` low only if the writer starts padding in that cycle, and by the argument for mutant 96 that is the fifth cycle after a short line's end, so the next line's first pair must reach the head of the pair FIFO in exactly the fourth cycle after that end. The line must end short, which in operation happens only when the link is lost or cut mid-line, and the next line's pair must then follow within four cycles of the short line's last pair. The runs that pad lines (about 60 stalls in all) never met that cycle, and no specified input places it.
+The scaler stays in START for one cycle while ``advance`` is high. It is there with ``advance`` low only if the writer starts padding in that cycle, and by the argument for mutant 96 that is the fifth cycle after a short line's end, so the next line's first pair must reach the head of the pair FIFO in exactly the fourth cycle after that end. The line must end short, which in operation happens only when the link is lost or cut mid-line, and the next line's pair must then follow within four cycles of the short line's last pair. The runs that pad lines (149 stalls in all) never met that cycle, and no specified input places it.
 
 The guards return 0 for a zero SRC_WIDTH. A zero width is outside the bounds (an even width of at most 1920), and even then the guards cannot act: the gearbox takes the frame's width with the frame's first word and passes no pair of a frame whose width is 0, so the scaler never starts such a frame. It could see a zero width only if the gearbox had already taken a later frame's settings when the scaler starts a frame, which needs a whole source frame to sit in the pair FIFO and the converter.
 

@@ -182,6 +182,69 @@ The mutants check of the release 1.1 run left survivors at both levels, and its 
 Error and status cases
 ~~~~~~~~~~~~~~~~~~~~~~
 
+Every status and error bit of the interface document is set, read and cleared by some run. The table names the run that does each, and whether the outputs that the bit does not concern are compared meanwhile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Set, read and cleared in
+     - Other outputs compared
+   * - LINK_STATUS.LINK_RESET
+     - ``link_loss`` (1 while the link is lost, 0 after it returned), ``resets``
+     - no, every output depends on the link
+   * - LINK_STATUS.ALIGNED
+     - ``link_loss`` (0 while lost and after SR without K, 1 after the return), ``resets``
+     - no, every output depends on the link
+   * - LINK_STATUS.FIFO_OVERFLOW
+     - ``link_loss``, with cclk slowed (error injection)
+     - no, every output loses words
+   * - ACT_CONTROL.WRITE_REFUSED
+     - ``collisions``
+     - yes, all four
+   * - STATUS.UPDATE_PENDING, UPDATE_REFUSED
+     - ``collisions``
+     - yes
+   * - STATUS.ACTIVE_BANK, SWAP_PENDING, COEF_DROPPED
+     - ``bank_swap``, ``collisions``
+     - yes
+   * - STATUS.SETTING_INVALID
+     - ``settings`` on all outputs, ``bank_swap`` on output 3 alone (H_TOTAL 3)
+     - yes in ``bank_swap``
+   * - STATUS.RATE_MISMATCH
+     - ``bank_swap`` on output 2 alone (WINDOW 0)
+     - yes
+   * - STATUS.SOURCE_MISSING
+     - ``link_loss`` on all outputs, and on output 1 alone with stream 1 paused in its vertical blanking
+     - yes for the pause
+   * - STATUS.PIXEL_RESET
+     - every run at bring-up, ``restart`` (1 while stopped), ``reset_sweep`` (0 after the reset)
+     - yes in ``restart``
+   * - STATUS.INPUT_OVERFLOW
+     - ``bank_swap`` on partition 0, with OUT_WIDTH 1920 (misconfiguration)
+     - yes
+
+Both overflows are out of reach within the specification, so their runs inject the error, as follows.
+
+* Link FIFO overflow (``link_loss``). The cclk period is set to 50 ns, five times the specified period, for 4 us while every output is held. The FIFO is then read at 20 M words/s against the link's 38 M words/s of ``short_frame``, so it fills and drops words. FIFO_OVERFLOW must read 1 while cclk is slow and after it is back at 10 ns, must stay 1 after a write of 0x3, and must read 0 after a write of 0x4. Each partition's INPUT_OVERFLOW is then cleared by a write of bit 9, because the draining FIFO can deliver a burst of one stream's words. Every output must show the next frame, and LINK_STATUS must read aligned, out of reset and without overflow.
+* Input overflow (``bank_swap``). OUT_WIDTH of partition 0 is written with 1920 for one source frame, against a source width of 32 pixels and so far beyond the scale factor of 4. Every scaled line then ends after 32 words and the writer pads it for 928 cclk cycles, in which the front end stops while the source keeps sending. The buffer fills and drops words until a frame start with the restored OUT_WIDTH is kept, about 46 us. STATUS is read and bit 9 cleared in a loop. The flag must be seen, must never stay clear for more than 6 us between two sightings (on the design the widest gap is 2.58 us, a vertical blanking and the refill after a line), must stay set after a write of 0x1FF and must read 0 after the overflow has ended. This is done four times, and outputs 1 to 3 are compared throughout.
+
+The mutants check drew one survivor in this group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Run
+     - Failing message
+   * - partition, all-draw 8, ``rtl/input_buffer.sv:45``, ``write_pointer[2]`` stuck at 0 in ``write_pointer[2:0] == read_pointer[2:0]`` (the logic of ``full``)
+     - ``+test=bank_swap +base=short_frame``
+     - ``check failed: INPUT_OVERFLOW never set with OUT_WIDTH 1920, episode 0``
+
+The mutant changes ``full`` only when the buffer holds eight words, and then only when bit 2 of the read pointer is 1. Within the bounds of the specification the buffer holds about four words at most, so no run filled it and no run ever set INPUT_OVERFLOW. With the misconfiguration the buffer stays full through each padded line. The read pointer is the count of words taken modulo 16, and on this run the first three episodes find bit 2 at 1 in their padded lines, so the mutant writes over the stored words instead of dropping and never sets the flag. The fourth episode finds it at 0 and behaves as the design does.
+
+The overflow paths that coverage left open are reached by these runs: ``link_fifo`` lines 168 to 171 (the overflow toggle and the pending drop) and ``reg_port`` lines 239 to 241 (FIFO_OVERFLOW set and cleared) by ``link_loss``, and ``partition_registers`` lines 364 to 367 (INPUT_OVERFLOW set and cleared) by ``bank_swap`` and ``link_loss``.
+
 Resets and test mode
 ~~~~~~~~~~~~~~~~~~~~
 

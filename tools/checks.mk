@@ -137,3 +137,23 @@ bus-probe:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# bound assertions of the mutant equivalence arguments, in Poppy on the RTL with every run of the bench
+ASSERT_DIR := $(CHECKS_DIR)/assertions
+ASSERT_SECONDS ?= 300
+ASSERT_JOBS ?= 3
+ASSERT_FILES = $(BUS_PROBE_SOURCES) tb/sg13g2_slgcp_1.sv $(filter %_bist.v %_ideal.v,$(CHECKS_MODELS)) \
+  $(wildcard tb/checks/*_assertions.sv)
+
+.PHONY: bench-assertions
+bench-assertions:
+	$(call need_files,$(ASSERT_FILES) scripts/assertion_logs.py)
+	@rm -rf $(ASSERT_DIR); mkdir -p $(ASSERT_DIR)
+	@printf '%s\n' $(abspath $(ASSERT_FILES)) > $(ASSERT_DIR)/bench.f
+	@python3 -c 'import json; [print(" ".join(a.split())) for a in json.load(open("design.json"))["bench"]["plusargs"]]' \
+	  | awk '{ printf "%02d %s\n", NR, $$0 }' > $(ASSERT_DIR)/runs.txt
+	@while read -r number args; do echo "$$number $$args"; done < $(ASSERT_DIR)/runs.txt
+	@cat $(ASSERT_DIR)/runs.txt | xargs -P $(ASSERT_JOBS) -L 1 sh -c \
+	  'timeout $(ASSERT_SECONDS) $(CHECKS_SIM) -f $(ASSERT_DIR)/bench.f --top shelduck_scl_tb "$$@" +period_ns=10 \
+	    > $(ASSERT_DIR)/run_$$0.log 2>&1 || echo "simulator exit $$? in run $$0" >> $(ASSERT_DIR)/run_$$0.log' 
+	python3 scripts/assertion_logs.py $(ASSERT_DIR)/run_*.log

@@ -119,6 +119,7 @@ It runs the reference model's tests, the partition testbench (32 runs), sign-off
 | `make views` | hand-off views under `build/views/`: GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF, SDC of both modes |
 | `make clock-paths` | the top's clock tree path tables, read from the hand-off Liberty views |
 | `make bus-probe` | the top testbench with probes on the chained word bus and the read return bus |
+| `make bench-assertions` | every run of the top testbench in the simulator with the bound assertions on which the mutant equivalence arguments of the verification plan rest |
 
 `build/` may be a link to a folder elsewhere; everything in it is rebuilt from the committed files.
 

@@ -115,7 +115,7 @@ Every reset is active low, asserted asynchronously and released through a two-st
 
 No port accepts a transfer while the logic behind it is in reset. ``reg_ack`` stays low until the synchronized release of ``crst_n``, the link input is ignored during ``lrst_n``, and an output in reset drives its pixels, DE and syncs low.
 
-The pixel domain of output N is reset by ``prstN_n`` AND (NOT STOP OR ``test_mode``), combined ahead of its reset synchronizer. STOP is a cclk register whose reset value is 1, so after ``crst_n`` every output is held in reset until software has loaded a raster and cleared STOP. In ``test_mode`` every synchronizer passes its reset port straight through, and STOP no longer reaches the pixel domain, so scan shift and capture are controlled from the reset ports alone.
+The pixel domain of output N is reset by ``prstN_n`` AND (NOT STOP OR ``test_mode``), combined ahead of its reset synchronizer. STOP is a cclk register whose reset value is 1, so after ``crst_n`` every output is held in reset until software has loaded a raster and cleared STOP. In ``test_mode`` every synchronizer passes its reset port straight through, and STOP no longer reaches the pixel domain, so scan shift and capture are controlled from the reset ports alone. In test mode ``crst_n`` must be applied together with every ``prstN_n``, since a pixel domain that keeps running while the core side's write count restarts sees its source progress fall.
 
 After ``crst_n`` no slot is allocated and every output is stopped. To start the link side, software writes SLOT_TABLE, waits until LINK_RESET in LINK_STATUS reads 0 and then sets ARM, and the next ACT applies the table. LINK_RESET falls only once the lclk release has crossed back to cclk, so it needs a running lclk, and an ARM written while it reads 1 stays 0. After ``lrst_n`` alone the pending table is kept, and software sets ARM again once LINK_RESET reads 0. Each output is started by steps 3 to 5 of the sequence below.
 

@@ -177,7 +177,55 @@ Bus probes
 Mutants and error cases
 -----------------------
 
-The mutants check of the release 1.1 run left survivors at both levels, and its coverage left error paths that no run reached. Each survivor below is answered by a stimulus or a check in a named run, or by an equivalence argument. Each new check was applied to a scratch copy of the RTL with its mutant in place, where it failed with the message given, and passed on the design.
+The mutants check of the release 1.1 run left survivors at both levels, and its coverage left error paths that no run reached. Each survivor below is answered by a stimulus or a check in a named run, by an equivalence argument with a bound assertion, or is listed as open with what a test for it would need. Each new check was applied to a scratch copy of the RTL with its mutant in place, where it failed with the message given, and passed on the design. The draw depends only on the RTL, which did not change, so the release 1.2 run drew the same mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, draw
+     - Mutant
+     - Answer
+   * - partition, all 8
+     - ``input_buffer.sv:45``, ``write_pointer[2]`` stuck at 0 in ``full``
+     - caught by ``bank_swap`` (input overflow injection)
+   * - partition, all 11
+     - ``pixel_gearbox.sv:115``, ``line_open`` never reset
+     - equivalent, assertion ``gearbox_first_word_check``
+   * - partition, all 18
+     - ``clock_gate.sv:8``, enable of ``u_derive_gate`` stuck at 1
+     - caught by ``restart +outputs=5``
+   * - partition, all 34
+     - ``partition_registers.sv:316``, ``lock_next`` stuck at 0 under ``copy_shadow``
+     - caught by ``restart +outputs=5``
+   * - partition, control 90
+     - ``horizontal_scaler.sv:416``, ``s2_start`` never reset
+     - equivalent, assertion ``scaler_reset_edge_check``
+   * - partition, control 102
+     - ``pixel_gearbox.sv:150``, ``word_sof`` stuck at 1 for ``frame_hinit``
+     - caught by ``restart +outputs=a +cut_line``
+   * - partition, control 106
+     - ``rgb_to_ycbcr.sv:25``, ``reset_hold_n`` stuck at 1
+     - equivalent, assertion ``ycbcr_reset_edge_check``
+   * - top, all 6
+     - ``horizontal_scaler.sv:524``, bit 0 of ``s3_product1[t]`` stuck at 0
+     - caught by ``act_change`` (``odd_taps``)
+   * - top, all 9
+     - ``pixel_side.sv:228``, bit 19 of the clamp of ``source_progress`` inverted
+     - equivalent within the specified sequences, assertion ``lock_assertions``
+   * - top, control 90
+     - ``stream_unpacker.sv:120``, ``u_stream_unpacker1.active`` never reset
+     - open
+   * - top, control 96
+     - ``horizontal_scaler.sv:438``, ``s2_frame`` stuck at 1 under ``advance``
+     - equivalent, assertion ``scaler_stall_assertions``
+   * - top, control 98
+     - ``rgb_to_ycbcr.sv:88``, ``fifo_stop`` stuck at 0 as the enable of ``y_green``
+     - open
+   * - top, control 101
+     - ``horizontal_scaler.sv:94``, ``fifo_count_next == FIFO_DEPTH`` stuck at 0
+     - caught by ``act_change`` (``edge_repeat``)
+
+The assertions are bound into the RTL units by the files ``tb/checks/*_assertions.sv``, outside the bench, which must not reach into the design. ``make bench-assertions`` runs all twelve runs of the bench list in the four-state simulator with them, and fails on a run that does not pass, on an assertion that fires, and on an assertion that judged nothing in any run.
 
 Error and status cases
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -289,7 +337,7 @@ The mutants of the release 1.1 run that concern resets are answered as follows.
      - ``stream_unpacker.sv:120``, ``u_stream_unpacker1.active`` never reset
      - open
 
-The three checks are in ``tb/checks/resets_assertions.sv`` and are bound into every instance of their unit. Each must be run with all twelve runs, and fired in none of them. Each prints how many resets it judged, from one in a run with only the first reset up to 56 in ``reset_sweep``. Each was seen to fail on a copy of the RTL that breaks its condition, as given below.
+The three checks are in ``tb/checks/resets_assertions.sv`` and are bound into every instance of their unit. ``make bench-assertions`` runs them with all twelve runs, and they fired in none of them. Each prints how many resets it judged, from one in a run with only the first reset up to 56 in ``reset_sweep``. Each was seen to fail on a copy of the RTL that breaks its condition, as given below.
 
 ``line_open`` of the gearbox only decides whether a word without the start-of-line mark is loaded or dropped, and every load rewrites it. It differs from its reset value after a reset only if a word without that mark arrives before the first word with it. Only ``crst_n`` resets the gearbox, and it also clears the slot table, the unpackers and both sides of the link FIFO. An unpacker out of reset sends nothing until its stream's slots are allocated again and a BE has started a line, so the first word to reach a partition always starts a line. ``gearbox_first_word_check`` fails if a word without the mark is presented to an enabled gearbox before its first load after a reset. It fired in ``resets``, ``reset_min`` and ``reset_sweep`` on a copy in which ``active`` of every unpacker is never reset.
 
@@ -377,7 +425,7 @@ The release 1.1 coverage left two groups of branches in ``read_phase_loop`` unre
 
 Both sources are within the bounds of the processing rules, which make only a SRC_HEIGHT of 0 invalid, and 1024 lines is below the height of a 1080-line source. None of these branches therefore needs a misconfiguration. Picture line 0 starts on raster line 0 in ``few_lines``, so it is decided in the lock cycle from the values that the frame start loads, and an error in them reaches the picture. The outputs are started after the new table is applied and inside the first vertical blanking, because an output started earlier runs free at V_TOTAL.max lines and then converges on the source over several frames, as the processing rules allow, which only lengthens the run.
 
-The default item of ``modulo3`` (line 37) is unreachable for every input. The function adds the six base-4 digits of the 12-bit index (at most 18) and folds the sum once more, which gives at most 6 (3 + 3 from a digit sum of 15), never 7. All 4096 index values were enumerated, and the function returns the index modulo 3 for each. The default is kept as a defined value for the synthesis of a full case, and is proposed for exclusion from coverage.
+The default item of ``modulo3`` (line 37) is unreachable for every input. The function adds the six base-4 digits of the 12-bit index (at most 18) and folds the sum once more, which gives at most 6 (3 + 3 from a digit sum of 15), never 7. All 4096 index values were enumerated, and the function returns the index modulo 3 for each. The default is kept as a defined value for the synthesis of a full case. It stays in the coverage report as an uncovered branch with this reason, and the sign-off configuration excludes nothing.
 
 Each check is applied to a scratch copy of the RTL with one change in ``read_phase_loop.sv``.
 
@@ -392,9 +440,9 @@ Each check is applied to a scratch copy of the RTL with one change in ``read_pha
      - ``check failed: output 0 did not show 2 correct frames within 104000 ns: locked 0, 19 checked, 12 border, 0 wrong``, then ``output 0 STATUS 00000044``
    * - line 36, ``3'd6`` returns ``2'd1``
      - ``slot_map``
-     - not yet run
+     - ``BENCH FAIL 1 checks failed, first: watchdog expired at 4000000 ns``, in the four-state simulator
 
-With the first change, picture line 0 of the one-line source is compared against a window one line too high, so the loop holds, RATE_MISMATCH is set and the output shows the border only. With the second, the last picture line of ``tall_frame`` would read source line 1023 from the wrong line buffer. Its scratch build has not been run yet, so the ``slot_map`` phase is not yet seen to fail.
+With the first change, picture line 0 of the one-line source is compared against a window one line too high, so the loop holds, RATE_MISMATCH is set and the output shows the border only. With the second, the last picture line of ``tall_frame`` would read source line 1023 from the wrong line buffer. With that change the output never shows a correct frame of the 1024-line source, and the run reaches its watchdog. This one was run in the four-state simulator with the bench's seed 1, because the Verilator build of that scratch copy had not compiled after 25 minutes. The design passes the same run in both simulators.
 
 The phases add 33 us of simulated time to ``collisions`` and 545 us to ``slot_map``.
 

@@ -287,7 +287,7 @@ The mutants of the release 1.1 run that concern resets are answered as follows.
      - equivalent, ``ycbcr_reset_edge_check``
    * - top, control 90
      - ``stream_unpacker.sv:120``, ``u_stream_unpacker1.active`` never reset
-     - open
+     - caught by ``+test=link_loss +base=short_frame``
 
 The three checks are in ``tb/checks/resets_assertions.sv`` and are bound into every instance of their unit. Each must be run with all twelve runs, and fired in none of them. Each prints how many resets it judged, from one in a run with only the first reset up to 56 in ``reset_sweep``. Each was seen to fail on a copy of the RTL that breaks its condition, as given below.
 
@@ -297,7 +297,19 @@ The three checks are in ``tb/checks/resets_assertions.sv`` and are bound into ev
 
 ``reset_hold_n`` of the colour converter resets only its three valid and mark stages, which shift on every enabled edge. It falls with ``crst_n`` and rises on the third cclk edge after the partition's synchronizer starts its release, so at least three edges fall inside every reset. On each of them the gearbox, which is held by its own register of the same kind, drives no pair and no mark, and ``front_enable`` is high because the scaler's FIFO stop flag is reset. The stages therefore hold zeros at the release whether or not the register resets them. In test mode the register is not used. ``ycbcr_reset_edge_check`` fails if a reset in the functional mode ends after fewer than three enabled edges without a pixel or mark, and fired on a copy whose scaler FIFO stop flag resets to 1, which holds ``front_enable`` low through the reset.
 
-``active`` of an unpacker, never reset, lets the unpacker take data groups as pixels after a reset until the next BS or BE of its stream. Those words carry no start-of-line mark. After ``crst_n`` the partition drops them, because its gearbox has no line open. On the copy above ``reset_min``, ``reset_sweep``, ``link_loss`` and ``act_change`` still passed. After ``lrst_n`` alone they are appended to the line that the link reset cut short in the partition, instead of the padding that the specification gives. That line belongs to a source frame received only in part, which the bench does not compare, so no run can tell the mutant apart. A check would need the expected content of the padded line and of every output picture line that reads it, which the reference model does not give, so this survivor is left open.
+``active`` of an unpacker, never reset, lets the unpacker take data groups as pixels after a reset until the next BS or BE of its stream. Those words carry no start-of-line mark. After ``crst_n`` the partition drops them, because its gearbox has no line open. On the copy above ``reset_min``, ``reset_sweep``, ``link_loss`` and ``act_change`` still passed. After ``lrst_n`` alone they are appended to the line that the link reset cut short in the partition, in place of the padding that the processing rules give (section Line writing). That line belongs to a source frame received only in part, which no run compared, because the bench holds the output checkers through every link outage.
+
+``link_loss`` therefore ends with a phase that shows such a line. ``lrst_n`` falls for 4 lclk cycles once 12 groups (16 pixels) of line 0 of a source frame of stream 1 have been sent, SR follows, and ARM is written and ACT sent so that the table is applied while line 1 is sent. Line 2 then closes line 0, and output 1 locks on that frame and shows line 0 as its first picture line, about 1.6 us after line 2 began. With ``short_frame`` (HSTEP 0.5, VSTEP 1, VINIT 0) pair j of that picture line is word j of line 0 alone, and it needs source pixels beyond j, so every pair from 16 on must be a padding word. A zero word converts to (0, 84, 0), so each of those pairs must read 0x005400005400 at the port. On the design the padding starts at pair 8. The mutant was applied to every unpacker of a scratch copy of the RTL, and the run was made in the four-state simulator with the bench's seed 1, because a Verilator build of the bench took about half an hour on the loaded machine. The design passes the run in both simulators. The phase fails if the picture line comes more than three source lines after line 2 began, which is the case when the frame missed its lock. The outputs are then released and must show a correct frame, with STATUS clear of RATE_MISMATCH, SOURCE_MISSING and SETTING_INVALID.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Run
+     - Failing message
+   * - top, control 90, ``rtl/stream_unpacker.sv:120``, ``active`` not reset
+     - ``+test=link_loss +base=short_frame``
+     - ``check failed: output 1 pair 16 of line 0, cut after 16 source pixels, is 0cde8207d97d, expected the padding 005400005400``, in the four-state simulator
 
 Horizontal scaler stall and products
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

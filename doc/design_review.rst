@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the area, timing and power budgets. Each finding below was shown with a failing case, and the plan was fixed where a fix is listed. A second round of cases on the plan (R2 rows) was taken into the specification before the units concerned were written. A third round (R3-1 to R3-4) was taken on the signed-off design, and the specification change that R3-1 needed was reviewed on its own from the requirements and the changed text (R3-5 to R3-8). The last column names the test or run that covers the finding, or says that none exists yet. Rows R4-1 and R4-2 record the chained word bus and the read return bus, changes of the architecture made after the third round, with the cases that called for them and their checks. Rows R5-1 to R5-4 are findings on release 1.0. A fourth round (R5-5 to R5-12) was taken on the two buses and on the floorplan of release 1.1, from the requirements and the changed specification alone.
+The plan was reviewed before design work by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the area, timing and power budgets. Each finding below was shown with a failing case, and the plan was fixed where a fix is listed. A second round of cases on the plan (R2 rows) was taken into the specification before the units concerned were written. A third round (R3-1 to R3-4) was taken on the signed-off design, and the specification change that R3-1 needed was reviewed on its own from the requirements and the changed text (R3-5 to R3-8). The last column names the test or run that covers the finding, or says that none exists yet. Rows R4-1 and R4-2 record the chained word bus and the read return bus, changes of the architecture made after the third round, with the cases that called for them and their checks. Rows R5-1 to R5-4 are findings on release 1.0. A fourth round (R5-5 to R5-12) was taken on the two buses and on the floorplan of release 1.1, from the requirements and the changed specification alone. Rows R6-1 to R6-3 are findings on release 1.1, and R6-4 to R6-7 came from the test work of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +202,38 @@ The plan was reviewed before design work by working concrete cases through it: o
      - low
      - The specification now limits the statement to one level, states that the levels may release one edge apart, and that the top takes its first request at the seventh cclk edge, when every level has left reset.
      - top testbench, run ``reset_min`` (a partition read held across the ``crst_n`` release)
+   * - R6-1
+     - The run record Strip studies, section Release 1.1, quoted the router's own command line for the strip budget, where tool commands belong in the tool folder.
+     - low
+     - The budget has a make target in the tool include (``make strip-budget``, database chosen by ``BUDGET_DB``), and the record names the target.
+     - ``make strip-budget`` on the placed top of release 1.1 printed the record's table again (638 nets against 667 usable tracks at y 3,268 um); it fails on a missing database
+   * - R6-2
+     - The integration notes gave the chip's fill step the layer densities of the layouts of ``5fe81ec``.
+     - low
+     - The kit's density deck was run as a probe on the top GDS of the release 1.2 run (``make density-probe``), and the integration notes give its per-layer figures, stating that the block carries no fill.
+     - ``make density-probe`` in the release 1.2 clone (run record Final sign-off, section Release 1.2)
+   * - R6-3
+     - The fourth review round was taken without the Style and Tools paragraphs of the requirements and without the registry rules in its instructions.
+     - low
+     - Every review and test task of release 1.2 carried both paragraphs and the registry rules in full.
+     - the test work of release 1.2 (verification plan, section Mutants and error cases)
+   * - R6-4
+     - In test mode only the port resets a pixel domain, so ``crst_n`` alone restarts the core side's write count under a running pixel domain, and the write-progress assertion in ``pixel_side`` stops the simulation. The documents allowed ``crst_n`` alone in test mode.
+     - low
+     - No change to the design. The integration notes now require ``crst_n`` to be applied together with every ``prstN_n`` in test mode, which is how scan is operated. The test mode phase of ``resets`` holds the pixel resets across ``crst_n``, and ``crst_n`` alone in test mode is not run.
+     - top testbench, run ``resets`` (test mode phase)
+   * - R6-5
+     - The processing rules defined source progress as the count minus the origin modulo 2\ :sup:`22`, while the design reads a count below the origin as a progress of 0.
+     - low
+     - No change to the design. The processing rules now state the clamp. The count lies below the origin only in sequences outside the specification, and a bound assertion checks that it never does in any run.
+     - ``make bench-assertions`` (``lock_assertions``, 0 failures in all twelve runs)
+   * - R6-6
+     - The horizontal scaler takes the gearbox's frame settings when it starts a frame's first line. A source frame small enough to sit whole in the pair FIFO and the converter would let the gearbox take the next frame's settings first.
+     - low
+     - Not changed and not exercised: no case has a source frame that small, and no run was built for it.
+     - none
+   * - R6-7
+     - A surviving mutant of the top (control draw 98) has no test: the converter stage reloaded in a stall changes a pixel only when three words of the next line queue behind a full pair FIFO, which no run produces.
+     - low
+     - Open. The verification plan, section Mutants and error cases, says what a test for it needs.
+     - none

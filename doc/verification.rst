@@ -44,10 +44,10 @@ Generated runs bring the block up in the same order. Every reset is applied, the
      - the recorded link of four streams at four scales, sustained, with the throughput figure
    * - ``restart`` (outputs 0 and 2, then 1 and 3)
      - ``restart_80m``
-     - each output stopped mid-frame in three orders and restarted at 12.5, 40 and 80 MHz, while the others stay exact, and in the second run a last source line cut short, so that the pairs of the last three lines are decided after the frame is complete
+     - each output stopped mid-frame in three orders and restarted at 12.5, 40 and 80 MHz, while the others stay exact, and in the second run a last source line cut short, so that the pairs of the last three lines are decided after the frame is complete. Both then check SETTING_INVALID across a STOP release and LOCK.next, and the second an HINIT written after a frame's first word
    * - ``resets``
      - ``short_frame``
-     - each reset alone in mid-traffic at 8 cycles, and three reads held from inside ``crst_n`` across its release
+     - each reset alone in mid-traffic at 8 cycles, and three reads held from inside ``crst_n`` across its release, then every reset in test mode
    * - ``reset_min``
      - ``short_frame``, random start
      - each reset alone at its minimum, the update, ARM and apply handshakes swept, every reset together, and ``crst_n`` at its minimum with lclk at 81 MHz (``+low_lclk_ns=12.346``)
@@ -56,19 +56,19 @@ Generated runs bring the block up in the same order. Every reset is applied, the
      - resets swept across the link FIFO, its start and the frame start's crossing into pclk
    * - ``act_change``
      - ``short_frame``
-     - the table rearranged by ACT, ACT with nothing armed, ACT without K on one lane, gaps in ``link_valid``
+     - the table rearranged by ACT, ACT with nothing armed, ACT without K on one lane, gaps in ``link_valid``, then odd first taps (``odd_taps``) and the scaler's stall (``edge_repeat``)
    * - ``link_loss``
      - ``short_frame``
-     - ``lclk`` stopped in ``lrst_n``, border frames, SR without K on one lane, ARM while ``lclk`` is stopped, a last line cut short
+     - ``lclk`` stopped in ``lrst_n``, border frames, SR without K on one lane, ARM while ``lclk`` is stopped, a last line cut short, then a link FIFO overflow with cclk slowed, SOURCE_MISSING on one output, and a line cut by ``lrst_n`` whose padding is checked
    * - ``bank_swap``
      - ``short_frame``
-     - coefficient banks read back, swapped, written while active or pending
+     - coefficient banks read back, swapped, written while active or pending, then an input overflow from a misconfigured OUT_WIDTH, RATE_MISMATCH and SETTING_INVALID on one output each
    * - ``collisions``
      - ``long_frame``
-     - UPDATE while pending, a coefficient write to the active bank, a table write while armed, UPDATE while stopped, back-to-back requests
+     - UPDATE while pending, a coefficient write to the active bank, a table write while armed, UPDATE while stopped, back-to-back requests, then sources of one and two lines (``few_lines``)
    * - ``slot_map``
      - ``restart_80m``
-     - four streams that finish words in the same two link cycles
+     - four streams that finish words in the same two link cycles, then a 1024-line source (``tall_frame``)
    * - ``settings``
      - ``ratio_1080to720``
      - every setting bit written both ways, staging without UPDATE, UPDATE of the border, an invalid H_TOTAL
@@ -167,7 +167,7 @@ Each step is judged as follows.
    * - ``prstN_n``
      - UPDATE_PENDING clears, an UPDATE written before the reset has been taken (in the window after the UPDATE write a reset that reaches cclk first may refuse it), PIXEL_RESET reads 0, and the output shows the next frame. The other outputs are checked throughout.
 
-Cells marked not swept are open. The overflow toggle moves only when a word meets a full FIFO, which the link's word rate cannot cause at the stated clock periods, so no run exercises it. Every reset together clears both ends of every transfer in the same instant, and ``crst_n`` clears both ends of the update and status transfers at once, the pixel end through STOP, so the cycle in which they fall leaves no state behind. These cells are asserted in mid-traffic by ``reset_min`` and ``resets`` but not swept. The four partitions are copies of one block, so each pixel sweep runs on one output. ``reset_min`` starts from random register values with Verilator seed 8. Of seeds 1 to 10, seed 4 makes the write-progress assertion in ``pixel_side`` fire on the first pclk edge, because a reset that is low from time 0 reaches the unit reset registers only through clock edges in simulation.
+Cells marked not swept are open. The overflow toggle moves only when a word meets a full FIFO, which the link's word rate cannot cause at the stated clock periods. Only the error injection of ``link_loss`` (section Error and status cases) moves it, and no reset is swept across it. Every reset together clears both ends of every transfer in the same instant, and ``crst_n`` clears both ends of the update and status transfers at once, the pixel end through STOP, so the cycle in which they fall leaves no state behind. These cells are asserted in mid-traffic by ``reset_min`` and ``resets`` but not swept. The four partitions are copies of one block, so each pixel sweep runs on one output. ``reset_min`` starts from random register values with Verilator seed 8. Of seeds 1 to 10, seed 4 makes the write-progress assertion in ``pixel_side`` fire on the first pclk edge, because a reset that is low from time 0 reaches the unit reset registers only through clock edges in simulation.
 
 Bus probes
 ----------
@@ -214,7 +214,7 @@ The mutants check of the release 1.1 run left survivors at both levels, and its 
      - equivalent within the specified sequences, assertion ``lock_assertions``
    * - top, control 90
      - ``stream_unpacker.sv:120``, ``u_stream_unpacker1.active`` never reset
-     - open
+     - caught by ``link_loss`` (padding of a line cut by the link reset)
    * - top, control 96
      - ``horizontal_scaler.sv:438``, ``s2_frame`` stuck at 1 under ``advance``
      - equivalent, assertion ``scaler_stall_assertions``

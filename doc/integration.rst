@@ -332,7 +332,7 @@ Views
      - top
      - layout
      - The whole block, with the partition's routed GDS in every copy and the kit's cells and SRAMs. Pin shapes are on datatype 2 of their layer and their labels on datatype 25.
-     - Metal fill. The kit's density deck, run as a probe on the top's GDS of the earlier layouts of commit ``5fe81ec``, found Activ at 32%, Metal1 to Metal5 at 13% to 25% and TopMetal1 and TopMetal2 at 10% and 20%, against minimums of 35% and 25%. The chip's fill step must therefore fill inside the block's outline as well.
+     - Metal fill. The block carries no fill. The kit's density deck, run as a probe on the top's GDS of release 1.2 (the layouts of release 1.1), found Activ at 32.2%, GatPoly at 21.2%, Metal1 at 25.8%, Metal2 at 17.8%, Metal3 at 20.3%, Metal4 at 20.2%, Metal5 at 13.9%, TopMetal1 at 9.3% and TopMetal2 at 19.9% of the die, against minimums of 35% (Activ and Metal1 to Metal5), 15% (GatPoly) and 25% (TopMetal1 and TopMetal2). The chip's fill step must therefore fill inside the block's outline as well.
      - ``make top-gds``
    * - ``scaler_partition.gds``
      - partition

@@ -192,3 +192,11 @@ Each row is one run that decided something. The records beside this file give th
      - 0 short of tracks
      - DRC and LVS pass
      - partition SIGNOFF PASS (29); top SIGNOFF PASS (30); die 2,576.16 x 4,725.00 um, strip 58.04% at the start, 72.4% routed
+   * - release 1.2 make signoff, clean clone of 766e8ea (final_signoff)
+     - sign-off
+     - +3.266 partition, +0.772 top (sign-off); flat +1.014
+     - 0
+     - +0.040, +0.148 (sign-off); flat +0.037
+     - 0 short of tracks
+     - DRC and LVS pass
+     - partition SIGNOFF PASS (29, 30 with --release); top SIGNOFF PASS (30, 31 with --release); layouts identical to release 1.1; mutants 29/30 and 18/20 partition, 29/30 and 17/20 top (18/20 on ccf2a56)

@@ -1,6 +1,79 @@
 Final sign-off
 ==============
 
+Release 1.2
+-----------
+
+``make signoff SIGNOFF_JOBS=13`` was run in a clean clone of commit ``766e8ea`` made beside the locked limits, with an empty ``build/`` folder and an empty HOME. It took 32 minutes 38 seconds and printed no error. The RTL, constraints and flow are those of release 1.1, and the GDS, DEF and netlist of both levels came out with the same checksums as in the release 1.1 run, so every layout figure of release 1.1 stands. The testbench was the one of the test work of release 1.2.
+
+.. code-block:: none
+
+   SIGNOFF PASS scaler_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS shelduck_scl: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``scaler_partition``
+     - ``shelduck_scl``
+   * - setup and hold slack, sign-off
+     - +3.266 ns and +0.040 ns
+     - +0.772 ns and +0.148 ns
+   * - static IR drop, worst rail
+     - 0.033%
+     - 0.418%
+   * - mutants caught, all and control
+     - 29 of 30 and 18 of 20 (26 and 17 in release 1.1)
+     - 29 of 30 and 17 of 20 (28 and 16 in release 1.1)
+   * - line and branch coverage
+     - 99.75% and 98.93% (98.83% and 94.64%)
+     - 99.82% and 99.19% (98.60% and 95.31%)
+   * - testbench time, twelve runs
+     - 30.0 s
+     - 34.2 s
+
+The survivors were, over all modules, partition 11 (``line_open`` never reset) and top 9 (the progress clamp), and in control logic partition 90 and 106 and top 90, 96 and 98. All but top 90 and 98 have an equivalence argument and a bound assertion in the verification plan, section Mutants and error cases. Top 90 is caught by the ``link_loss`` phase that came after this run (commit ``cf28dc0``); top 98 is open. The project's own checks all passed with the same figures as in release 1.1, and ``make bench-assertions`` passed all twelve runs with 2,133,460 pclk cycles of source progress, 368 first words, 484 scaler resets, 480 converter resets and 161 writer stalls judged.
+
+Release verdicts
+~~~~~~~~~~~~~~~~
+
+``signoff run signoff/scaler_partition.toml --release`` and then ``signoff run signoff/shelduck_scl.toml --release`` were run on the same clone and layouts, each with its own ``--out`` folder, in 12 min 56 s and 16 min 23 s:
+
+.. code-block:: none
+
+   SIGNOFF PASS scaler_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS shelduck_scl: 31 passed; not applicable: frozen, rebuilt, faults
+
+Function checks of the final testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``.ci/run`` in a clean clone of commit ``ccf2a56``, with an empty HOME, ran the function checks of both levels on the final testbench (``--only lock,design,bench,coverage,mutants``). The partition's figures were those above. The top caught 29 of 30 over all modules and 18 of 20 in control logic, with survivors 9 (all), 96 and 98 (control):
+
+.. code-block:: none
+
+   mutants all 96.667 % (at least 85), 29 of 30 caught (3 others proved equivalent)
+   mutants control 90 % (at least 70), 18 of 20 caught (0 others proved equivalent, 1 set aside)
+
+The bench took 35.2 s at the partition level and 28.8 s at the top there, with the release runs and the density probe on the same machine.
+
+Density probe
+~~~~~~~~~~~~~
+
+``make density-probe`` ran the kit's density deck on the top GDS of this run, with the partitions inside, in 39 minutes with 8 threads. The block carries no fill, so every layer but GatPoly is under its minimum, with 265 markers in 20 rules. The figures equal those of the same probe on the release 1.1 GDS, which has the same checksum.
+
+.. code-block:: none
+
+   Activ      Density % = 32.20%  [Min = 35.00%,  Max = 55.00%]
+   GatPoly    Density % = 21.15%  [Min = 15.00%]
+   Metal1     Density % = 25.82%  [Min = 35.00%,  Max = 60.00%]
+   Metal2     Density % = 17.79%  [Min = 35.00%,  Max = 60.00%]
+   Metal3     Density % = 20.30%  [Min = 35.00%,  Max = 60.00%]
+   Metal4     Density % = 20.22%  [Min = 35.00%,  Max = 60.00%]
+   Metal5     Density % = 13.89%  [Min = 35.00%,  Max = 60.00%]
+   TopMetal1  Density % =  9.33%  [Min = 25.00%,  Max = 70.00%]
+   TopMetal2  Density % = 19.89%  [Min = 25.00%,  Max = 70.00%]
+
 Release 1.1
 -----------
 

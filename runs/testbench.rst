@@ -302,3 +302,78 @@ These were seen while the bench was changed. None is fixed here.
 * A source frame that starts while a partition's core-side settings are being written takes some of them and not others. On ``restart_80m`` the output then ran border frames with RATE_MISMATCH for 17 source frames before its lock converged. This follows the specification (core-side settings are taken at the next source frame start, and a late lock is made up by the difference between the source frame and V_TOTAL.min lines in each frame), so the bench now writes the partitions before it arms the table. The integration notes do not yet state that order.
 * The write-progress assertion in ``pixel_side`` fires from some random starts (Verilator seed 4) on the first pclk edge, as noted above. Hardware resets the unit registers by level, so this concerns simulation only.
 
+Release 1.2
+-----------
+
+The test work of release 1.2 appended phases to seven runs and kept the count at twelve. The table gives each run's simulated time and the Verilator wall time that the top's sign-off bench check reported, in the release 1.1 run (commit ``45208d6``) and the release 1.2 run (commit ``766e8ea``). The release 1.2 run shared the machine with the partition's sign-off checks, so its wall times are inflated: ``settings``, which did not change, took 2.15 s before and 4.44 s after. The phase of ``link_loss`` that checks the padding of a line cut by ``lrst_n`` came after that run and adds 26 us of simulated time (0.05 to 0.12 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated, 1.1
+     - Simulated, 1.2
+     - Wall, 1.1 (s)
+     - Wall, 1.2 (s)
+   * - ``workload``
+     - 274us
+     - 274us
+     - 0.982
+     - 1.168
+   * - ``restart (outputs 0 and 2)``
+     - 642us
+     - 848us
+     - 1.513
+     - 3.786
+   * - ``restart (outputs 1 and 3, cut line)``
+     - 766us
+     - 929us
+     - 1.761
+     - 3.249
+   * - ``resets``
+     - 155us
+     - 226us
+     - 0.427
+     - 0.800
+   * - ``reset_min``
+     - 1ms
+     - 1ms
+     - 5.622
+     - 4.698
+   * - ``reset_sweep``
+     - 2ms
+     - 2ms
+     - 3.540
+     - 5.474
+   * - ``act_change``
+     - 66us
+     - 111us
+     - 0.247
+     - 0.545
+   * - ``link_loss``
+     - 150us
+     - 222us
+     - 0.383
+     - 1.161
+   * - ``bank_swap``
+     - 128us
+     - 475us
+     - 0.291
+     - 1.935
+   * - ``collisions``
+     - 1ms
+     - 1ms
+     - 3.665
+     - 6.431
+   * - ``slot_map``
+     - 535us
+     - 1ms
+     - 1.349
+     - 2.310
+   * - ``settings``
+     - 1ms
+     - 1ms
+     - 2.153
+     - 4.442
+
+Verilator prints simulated time in whole units, so the entries in milliseconds are coarse. Sign-off's ``rtl_simulation_s`` was 21.9 s and 34.2 s for the top and 24.2 s and 30.0 s for the partition level, against the 40 s allowed. The ``slot_map`` phase holds the 1,024-line source and cannot be much shorter, because the read line must pass 1023.

@@ -6,6 +6,35 @@ Shelduck-SCL is the four-output stream scaler and compositor of a docking-splitt
 
 The specification is in `doc/` (reStructuredText): `specification.rst` (the plan with its floorplan and clocking), `interface.rst` (ports, registers, word formats, resets), `processing.rst` (the bit-exact processing rules, read-phase loop and frame lock), `design_review.rst`, `verification.rst`, `constraints.rst` and `integration.rst` (clocks, resets and clock stop, power, pins, scan, constraints and views).
 
+## Release 1.2
+
+Release 1.2 is test work. The RTL, the constraints and the flow are those of release 1.1, and the testbench gained stimulus and checks for the mutants that the release 1.1 run left alive and for the error paths that its coverage left unreached, all written from the specification, the interface document and the processing rules (verification plan, section Mutants and error cases). What changed:
+
+* Twelve runs still make up the bench, and seven of them end with new phases: a link FIFO overflow with cclk slowed and an input overflow from a misconfigured OUT_WIDTH, each status bit set, read and cleared on one output while the others are compared, every reset in test mode, a line cut by `lrst_n` whose zero padding is checked at the port, odd first taps and the horizontal scaler's stall, sources of one, two and 1,024 lines, LOCK.next, SETTING_INVALID across a STOP release and an HINIT written after a frame's first word.
+* Four new cases from the reference model (`few_lines`, `tall_frame`, `odd_taps` and `edge_repeat`), committed with their generator.
+* Five survivors that no input allowed by the specification can tell apart at the ports have an equivalence argument, and the conditions that the arguments rest on are bound assertions, run with all twelve runs by `make bench-assertions` (in `make signoff`).
+* The strip's routing budget has a make target (`make strip-budget`), and the kit's density deck runs as a probe (`make density-probe`).
+* The processing rules state how source progress treats a count below the frame origin, and the integration notes require `crst_n` with every `prstN_n` in test mode (review rows R6-1 to R6-7).
+
+Its sign-off figures come from `make signoff` run in a clean clone of commit `766e8ea` beside the locked limits, with an empty `build/` folder and an empty HOME (32 min 38 s; run record Final sign-off, section Release 1.2). The layouts came out byte for byte as in release 1.1: the GDS, DEF and netlist of both levels have the same checksums. The commits after `766e8ea` add the `link_loss` phase that catches the unpacker survivor and change documents only, and CI ran the function checks on commit `ccf2a56`, a clean clone with an empty HOME: the same coverage, the same partition figures, and the top's control draw at 18 of 20 with survivors 96 (equivalent) and 98 (open).
+
+* `scaler_partition` is signed off: SIGNOFF PASS with 29 checks passed.
+* `shelduck_scl` is signed off: SIGNOFF PASS with 30 checks passed.
+* `signoff run --release` passed on both levels in the same clone: SIGNOFF PASS with 30 checks passed for `scaler_partition` and 31 for `shelduck_scl`.
+* The project's own checks all passed in that run: flat timing, flat clocks, utilization, reset trees, scan shift through all 38 chains, the four-state reset check, the partition testbench, the floorplan check, the bus probes and the bench assertions. Their figures are those of release 1.1.
+
+| Figure | Release 1.1 (`45208d6`) | Release 1.2 (`766e8ea`) |
+|---|---|---|
+| mutants caught, partition, all / control | 26 of 30 / 17 of 20 | 29 of 30 / 18 of 20 |
+| mutants caught, top, all / control | 28 of 30 / 16 of 20 | 29 of 30 / 17 of 20, and 18 of 20 with the `link_loss` phase of `ccf2a56` |
+| line coverage, partition / top | 98.83% / 98.60% (1,178 of 1,192 / 1,616 of 1,639) | 99.75% / 99.82% (1,189 of 1,192 / 1,636 of 1,639) |
+| branch coverage, partition / top | 94.64% / 95.31% (441 of 466 / 589 of 618) | 98.93% / 99.19% (461 of 466 / 613 of 618) |
+| top testbench, twelve runs, partition / top sign-off | 24.2 s / 21.9 s | 30.0 s / 34.2 s, on a machine loaded by the parallel checks |
+
+The survivors of the release 1.2 draw, which is the draw of release 1.1 because the RTL did not change, are all in the verification plan's survivor table. Caught by a new check: partition 8, 18, 34 and 102, top 6, 90 (control) and 101. Equivalent, with an argument and a bound assertion: partition 11, 90 and 106, top 9 and 96. Open: top control 98, a converter stage reloaded during the scaler's stall, which changes a pixel only when three words of the next line queue behind a full pair FIFO. No run produces that, and twelve variants of the stall case did not. No new test found a fault in the design, so `signoff/pending` stays empty.
+
+Still uncovered, each with its reason in the verification plan: the `advance` else arm of the horizontal scaler's START state (needs the next line's first pair exactly four cycles after a short line ends, which no run reached), its zero-width guards (the gearbox never passes a pair of a zero-width frame), the gearbox's shift-by-one arm (a single pixel leaves nothing to move) and the `modulo3` default of the read-phase loop (the folded digit sum never reaches 7). The sign-off configurations exclude nothing from coverage.
+
 ## Release 1.1
 
 Release 1.1 takes the top to the specification's outline. The strip starts at the specified 58% and routes with signals on Metal1 to Metal5, each partition is about 2:1 (2,329.92 x 1,171.80 um), and both levels are signed off. What changed from release 1.0:
@@ -41,7 +70,7 @@ It is commit `6072df9`. Its figures come from `make signoff` run in a clean clon
 
 ## Targets and results
 
-Figures of release 1.1, from its release run. Slow corner is 1.08 V, 125 C with 5% OCV; hold also at the fast corner. The runs named have records in `runs/`.
+Figures of release 1.1, from its release run, whose layouts release 1.2 rebuilt unchanged; the bench, coverage and mutant rows are those of release 1.2. Slow corner is 1.08 V, 125 C with 5% OCV; hold also at the fast corner. The runs named have records in `runs/`.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -60,10 +89,18 @@ Figures of release 1.1, from its release run. Slow corner is 1.08 V, 125 C with 
 | starting utilization, partition / strip | 53% / 58% | 53.0% / 58.04% at the floorplan; 58.6% / 72.4% routed | floorplan logs, utilization |
 | channels | at most 40 um | 39.84 um beside the strip, 7.56 um between partitions | floorplan log |
 | placed cells (estimate) | about 88,000 | 152,672 (4 x 30,872 + 29,184, sign-off placement figures) at TAPS 3 | final sign-off |
-| top testbench time, all runs | 40 s | 21.9 s for twelve runs in the top's sign-off bench check, 24.2 s in the partition's | final sign-off |
-| mutants caught, all / control | recorded | partition 26 of 30 / 17 of 20, top 28 of 30 / 16 of 20 | final sign-off |
+| top testbench time, all runs | 40 s | 34.2 s for twelve runs in the top's sign-off bench check, 30.0 s in the partition's, on a machine loaded by the parallel checks (21.9 s and 24.2 s in release 1.1) | release 1.2 sign-off |
+| mutants caught, all / control | recorded | partition 29 of 30 / 18 of 20, top 29 of 30 / 18 of 20 | release 1.2 sign-off, and CI of `ccf2a56` for the top's control draw |
+| line / branch coverage | 90% / 90% | partition 99.75% / 98.93%, top 99.82% / 99.19% | release 1.2 sign-off |
 
 ## Status
+
+Closed in release 1.2:
+
+* A test or an equivalence argument with a bound assertion for every survivor of the release 1.1 mutants check but one (verification plan, section Mutants and error cases).
+* Every status and error bit of the interface document set, read and cleared by a run, the two overflows by error injection, with the other outputs compared meanwhile.
+* Coverage of the error paths, the read-phase loop's branches and the `test_mode` arms of the local resets. What remains uncovered has its reason in the verification plan.
+* The strip budget as a make target (review R6-1), the density probe on the release layouts (R6-2), and the review rows R6-3 to R6-7.
 
 Closed in release 1.1:
 
@@ -83,7 +120,9 @@ Closed in release 1.0:
 Open:
 
 * Placed cells: 152,672 against the estimate of about 88,000. `TAPS` is at its smallest accepted value.
-* Metal fill: the block carries none. The kit's density deck, run as a probe on the top GDS of release 1.0's earlier layouts, found every metal under its minimum density, so the chip's fill step must fill inside the outline. It was not run on the layouts of release 1.1.
+* Metal fill: the block carries none. The kit's density deck, run as a probe on the top GDS of the release 1.2 run (`make density-probe`), found Activ at 32.2%, Metal1 to Metal5 at 13.9% to 25.8%, TopMetal1 at 9.3% and TopMetal2 at 19.9%, against minimums of 35% and 25%, so the chip's fill step must fill inside the outline.
+* One surviving mutant of the top has no test: control draw 98, a converter stage reloaded during the horizontal scaler's stall (review R6-7).
+* Test mode with `crst_n` alone is not run: the integration notes require every `prstN_n` with it (review R6-4).
 * Not run: the kit's extra DRC rules, which the configurations leave out for designs of over 10,000 cells.
 * The strip routes with little margin: at the worst cut of the unpackers 638 nets cross against 667 tracks that global routing may use, and global routing at the placement stage takes 178 tracks beyond its adjusted capacity, all within the physical tracks. Detailed routing finished with no violation.
 

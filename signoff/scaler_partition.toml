@@ -91,4 +91,4 @@ input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
 [decks]
-extra_rules = false
+extra_rules = true

@@ -153,6 +153,24 @@ module partition_tb;
   bit           vsync_leads;
   int           disrupted_frames [$];
 
+  // long run
+  localparam int COUNT_RANGE = 1 << 22;
+  localparam int HALF_COUNT = 1 << 21;
+  logic [21:0]  count_highest = '0;
+  logic [21:0]  count_previous = '0;
+  logic [21:0]  decoded_previous = '0;
+  int           decoded_settle = 0;
+  int           count_wraps = 0;
+  int           decoded_wraps = 0;
+  int           wrap_frames [$];
+  int           restart_number = 0;
+  int           restart_first_source = -1;
+  int           restart_first_correct = -1;
+  int           restarts_upper = 0;
+  int           restarts_lower = 0;
+  int           restart_most_frames = 0;
+  int           restart_exact [int];
+
   // results
   int           errors = 0;
   int           frames_checked = 0;
@@ -679,6 +697,16 @@ module partition_tb;
       frames_checked++;
     else
       frames_settling++;
+
+    // a restarted output is compared whole from the first source frame after the restart
+    if (restart_first_source >= 0 && restart_first_correct < 0 && frame_source >= restart_first_source
+        && frame_source < total_frames) begin
+      if (checked ? (matched >= 0 && timing == "")
+                  : (compare_frame(confirmed_id, content, 0, first) == 0 && timing_error(confirmed_id) == "")) begin
+        restart_first_correct = frame_source;
+        restart_exact[frame_source] = restart_number;
+      end
+    end
     $display("%0t: output frame %0d, source frame %0d, %s, setting %0d%s, %0d line-buffer read faults", $realtime,
              output_frames - 1, frame_source, checked ? "checked" : "settling", matched,
              (matched >= 0 && timing == "") ? " matches" : " FAILS", u_line_buffer_monitor.read_violations);
@@ -1110,6 +1138,148 @@ module partition_tb;
     $display("source frame %0d will be cut, frame %0d must be whole", cut_frame, cut_frame + 1);
   endtask
 
+  // long run
+  // The write count runs free modulo 2^22. The run crosses its wrap twice, with the output running and
+  // compared at the first, and restarts the output twice in each half of the count.
+  always @(posedge cclk) begin
+    logic [21:0] count;
+
+    if (crst_n === 1'b1 && run_name == "long_run") begin
+      count = dut.u_line_writer.write_count;
+      if (count > count_highest)
+        count_highest <= count;
+      if (count < count_previous) begin
+        count_wraps++;
+        wrap_frames.push_back(u_line_buffer_monitor.source_frames - 1);
+        $display("%0t: long run: write count wrapped from %0d to %0d, %0d words into source frame %0d", $realtime,
+                 count_previous, count, u_line_buffer_monitor.words_written - u_line_buffer_monitor.frame_first_word,
+                 u_line_buffer_monitor.source_frames - 1);
+      end
+      count_previous <= count;
+    end
+  end
+
+  // the count as the pixel domain decodes it, judged once its synchronizer has refilled after a reset
+  always @(posedge pclk) begin
+    logic [21:0] decoded;
+
+    if (pixel_reset !== 1'b0 || run_name != "long_run") begin
+      decoded_settle <= 0;
+    end else begin
+      decoded = dut.u_pixel_side.write_count_sync;
+      if (decoded_settle < 8) begin
+        decoded_settle <= decoded_settle + 1;
+      end else if (decoded < decoded_previous) begin
+        decoded_wraps++;
+        $display("%0t: long run: the pixel domain decoded the wrap from %0d to %0d", $realtime, decoded_previous, decoded);
+      end
+      decoded_previous <= decoded;
+    end
+  end
+
+  // STOP set about a source frame ahead, pclk stopped meanwhile if asked, STOP cleared at a given word
+  task automatic long_restart(int clear_words, bit clock_stop);
+    int frame_words;
+    int first_after;
+    int stop_frame;
+    int frames_to_correct;
+    logic [21:0] count;
+    logic [31:0] status;
+
+    frame_words = words_per_line * src_height;
+    wait (u_line_buffer_monitor.words_written >= clear_words - frame_words + $urandom_range(frame_words / 2) || source_done);
+    if (source_done)
+      return;
+    restart_number++;
+    stop_set = 1;
+    write_reg(CONTROL_ADDR, STOP);
+    stop_frame = sof_driven - 1;
+    $display("%0t: long run: restart %0d: STOP set in source frame %0d, write count %0d", $realtime, restart_number,
+             stop_frame, dut.u_line_writer.write_count);
+    if (clock_stop) begin
+      repeat (8) @(posedge pclk);
+      pclk_enable = 0;
+    end
+
+    wait (u_line_buffer_monitor.words_written >= clear_words || source_done);
+    if (source_done)
+      return;
+    if (clock_stop) begin
+      pclk_enable = 1;
+      repeat ($urandom_range(200, 20)) @(posedge cclk);
+    end
+    stop_set = 0;
+    write_reg(CONTROL_ADDR, 32'h0);
+    count = dut.u_line_writer.write_count;
+    first_after = sof_driven;
+    for (int frame = stop_frame; frame <= first_after + 1; frame++)
+      disrupted_frames.push_back(frame);
+    restart_first_source = first_after;
+    restart_first_correct = -1;
+    if (count >= HALF_COUNT)
+      restarts_upper++;
+    else
+      restarts_lower++;
+    $display("%0t: long run: restart %0d: STOP cleared with the write count at %0d (%s half)%s, next source frame %0d",
+             $realtime, restart_number, count, (count >= HALF_COUNT) ? "upper" : "lower",
+             clock_stop ? ", pclk stopped meanwhile" : "", first_after);
+    poll_pending(pclk_to_cclk(4 * v_total_max * h_total), 1);
+
+    // frames from the third source frame on are checked, and the first exact one is sought from the first
+    wait (restart_first_correct >= 0 || sof_driven >= first_after + 5 || source_done);
+    if (restart_first_correct < 0) begin
+      fail($sformatf("restart %0d: no correct frame of source frames %0d to %0d", restart_number, first_after, first_after + 3));
+      frames_to_correct = -1;
+    end else begin
+      frames_to_correct = restart_first_correct - first_after + 1;
+      if (frames_to_correct > restart_most_frames)
+        restart_most_frames = frames_to_correct;
+      if (frames_to_correct > 3)
+        fail($sformatf("restart %0d: the first correct frame shows source frame %0d, %0d source frames after the restart",
+                       restart_number, restart_first_correct, frames_to_correct));
+    end
+    read_status(status);
+    if (status[RATE_MISMATCH] || status[SOURCE_MISSING] || status[SETTING_INVALID] || status[PIXEL_RESET])
+      fail($sformatf("restart %0d: STATUS %h after the first correct frame", restart_number, status));
+    $display("%0t: long run: restart %0d: write count %0d at the release, first correct frame of source frame %0d, source frames to it: %0d",
+             $realtime, restart_number, count, restart_first_correct, frames_to_correct);
+    restart_first_source = -1;
+  endtask
+
+  // restarts below and above 2^21 words, one just after the first wrap, and one just before the second
+  // wrap so that the first source frame after it holds the wrap
+  task automatic long_run();
+    int frame_words;
+    int wrap_frame;
+
+    frame_words = words_per_line * src_height;
+    wrap_frame = 2 * COUNT_RANGE / frame_words;
+    wait_source_frames(check_from + 2);
+    long_restart(COUNT_RANGE / 5, 0);
+    long_restart(COUNT_RANGE * 3 / 5, 1);
+    long_restart(COUNT_RANGE + COUNT_RANGE / 64, 1);
+    long_restart((wrap_frame - 1) * frame_words + frame_words * 2 / 5, 0);
+  endtask
+
+  // counts reached and whether each wrap was compared
+  task automatic long_run_report();
+    string state;
+
+    $display("long run: %0d words written, %0d source frames, highest write count %0d, %0d wraps of the write count, %0d decoded in the pixel domain",
+             u_line_buffer_monitor.words_written, u_line_buffer_monitor.source_frames, count_highest, count_wraps, decoded_wraps);
+    foreach (wrap_frames[i]) begin
+      if (wrap_frames[i] < total_frames && frame_is_checked(wrap_frames[i]) && shown_count[wrap_frames[i]] == 1)
+        state = "compared exactly with the output running";
+      else if (restart_exact.exists(wrap_frames[i]))
+        state = $sformatf("compared exactly as the first correct frame of restart %0d", restart_exact[wrap_frames[i]]);
+      else
+        state = "not compared";
+      $display("long run: wrap %0d in source frame %0d, %s", i + 1, wrap_frames[i], state);
+    end
+    $display("long run: %0d restarts with the write count in its upper half, %0d in its lower half, at most %0d source frames to a correct frame",
+             restarts_upper, restarts_lower, restart_most_frames);
+  endtask
+
   // run
   initial begin
     realtime raster_start;
@@ -1133,7 +1303,7 @@ module partition_tb;
     pclk_phase_ps = $urandom_range(pclk_ps - 1);
     total_frames = frames;
     if (!$value$plusargs("frames=%d", total_frames))
-      total_frames = frames;
+      total_frames = (run_name == "long_run") ? 2 * COUNT_RANGE / (words_per_line * src_height) + 6 : frames;
     shown_count = new[total_frames];
     $display("run %s, pclk phase %0d ps", run_name, pclk_phase_ps);
 
@@ -1196,6 +1366,7 @@ module partition_tb;
       "picture": ;
       "settings": settings_run();
       "stop_update": stop_update_run();
+      "long_run": long_run();
       default: fail({"unknown run ", run_name});
     endcase
 
@@ -1230,6 +1401,8 @@ module partition_tb;
 
     $display("%0t: run %s case %s: %0d frames checked, %0d settling, %0d write count cycles checked, %0d errors",
              $realtime, run_name, case_dir, frames_checked, frames_settling, u_write_count_checker.checked_cycles, errors);
+    if (run_name == "long_run")
+      long_run_report();
     if (errors == 0)
       $display("RUN PASSED");
     else

@@ -8,12 +8,15 @@ module write_count_checker (
 );
 
   localparam logic [21:0] HALF_RANGE = 22'h200000;
+  localparam int REFILL_EDGES = 6;
 
   logic        core_reset_seen;
   logic        previous_valid;
   logic [21:0] previous_count;
   logic [21:0] written;
   logic        either_reset;
+  int          refill;
+  logic        count_valid;
   int          checked_cycles;
   int          failures;
 
@@ -28,15 +31,27 @@ module write_count_checker (
   assign either_reset = !crst_n || pixel_reset || core_reset_seen;
   assign written = 22'(words_written);
 
+  // The decoded count holds its reset value of 0 until the synchronizer and the decoder have
+  // refilled, five edges after the pixel reset ends. Judged earlier, a count in its upper half
+  // would look far ahead of that 0.
+  always @(posedge pclk) begin
+    if (either_reset)
+      refill <= 0;
+    else if (refill < REFILL_EDGES)
+      refill <= refill + 1;
+  end
+
+  assign count_valid = !either_reset && refill == REFILL_EDGES;
+
   always @(posedge pclk) begin
     previous_count <= write_count_sync;
-    previous_valid <= !either_reset;
-    if (!either_reset && previous_valid)
+    previous_valid <= count_valid;
+    if (count_valid && previous_valid)
       checked_cycles <= checked_cycles + 1;
   end
 
   never_decreases: assert property (
-    @(posedge pclk) disable iff (either_reset)
+    @(posedge pclk) disable iff (!count_valid)
     previous_valid |-> 22'(write_count_sync - previous_count) < HALF_RANGE
   ) else begin
     failures++;
@@ -44,7 +59,7 @@ module write_count_checker (
   end
 
   never_ahead: assert property (
-    @(posedge pclk) disable iff (either_reset)
+    @(posedge pclk) disable iff (!count_valid)
     22'(written - write_count_sync) < HALF_RANGE
   ) else begin
     failures++;
@@ -52,6 +67,7 @@ module write_count_checker (
   end
 
   initial begin
+    refill = 0;
     checked_cycles = 0;
     failures = 0;
   end

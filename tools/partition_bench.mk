@@ -82,3 +82,26 @@ ptb-$(word 1,$(1)):
 endef
 
 $(foreach r,$(PTB_RUNS),$(eval $(call PTB_RULE,$(subst :, ,$(r)))))
+
+# long run of the partition testbench in the simulator (Poppy): the write count across two wraps,
+# restarts in both halves of it, with the progress assertion bound
+LONG_RUN_DIR := build/long_run
+LONG_RUN_RTL ?= rtl
+LONG_RUN_CASE ?= downscale_half
+LONG_RUN_SEED ?= 1
+LONG_RUN_SECONDS ?= 600
+LONG_RUN_ARGS ?=
+
+.PHONY: long-run
+long-run:
+	@mkdir -p $(LONG_RUN_DIR)
+	@rm -f $(LONG_RUN_DIR)/long_run.log
+	@sed -e 's#^-y rtl$$#-y $(LONG_RUN_RTL)#' -e 's#^rtl/#$(LONG_RUN_RTL)/#' tb/partition/partition_bench.f > $(LONG_RUN_DIR)/bench.f
+	@echo "long run on $(LONG_RUN_RTL), case $(LONG_RUN_CASE), seed $(LONG_RUN_SEED) $(LONG_RUN_ARGS)"
+	@start=$$(date +%s); \
+	timeout $(LONG_RUN_SECONDS) poppy sim -f $(LONG_RUN_DIR)/bench.f tb/checks/lock_assertions.sv $(PTB_MODELS) \
+	  --top partition_tb --seed $(LONG_RUN_SEED) +case=$(PTB_CASES)/$(LONG_RUN_CASE) +run=long_run $(LONG_RUN_ARGS) \
+	  > $(LONG_RUN_DIR)/long_run.log 2>&1; \
+	status=$$?; \
+	python3 scripts/long_run_log.py $(LONG_RUN_DIR)/long_run.log --exit $$status --limit $(LONG_RUN_SECONDS) \
+	  --seconds $$(( $$(date +%s) - start ))

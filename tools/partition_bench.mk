@@ -99,7 +99,7 @@ long-run:
 	@sed -e 's#^-y rtl$$#-y $(LONG_RUN_RTL)#' -e 's#^rtl/#$(LONG_RUN_RTL)/#' tb/partition/partition_bench.f > $(LONG_RUN_DIR)/bench.f
 	@echo "long run on $(LONG_RUN_RTL), case $(LONG_RUN_CASE), seed $(LONG_RUN_SEED) $(LONG_RUN_ARGS)"
 	@start=$$(date +%s); \
-	timeout $(LONG_RUN_SECONDS) poppy sim -f $(LONG_RUN_DIR)/bench.f tb/checks/lock_assertions.sv $(PTB_MODELS) \
+	timeout $(LONG_RUN_SECONDS) poppy sim --threads 1 --build-threads 1 -f $(LONG_RUN_DIR)/bench.f tb/checks/lock_assertions.sv $(PTB_MODELS) \
 	  --top partition_tb --seed $(LONG_RUN_SEED) +case=$(PTB_CASES)/$(LONG_RUN_CASE) +run=long_run $(LONG_RUN_ARGS) \
 	  > $(LONG_RUN_DIR)/long_run.log 2>&1; \
 	status=$$?; \

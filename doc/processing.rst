@@ -50,7 +50,7 @@ Line writing
 
 The writer fills buffer k mod 3 with source line k of the frame, at addresses 0 to Wout/2 - 1. A line that ends short (the source line was short, or a new line or frame began) is padded with zero words up to Wout/2, and words beyond Wout/2 are dropped, so every line occupies exactly Wout/2 words of the count. Padding is written at one word a cclk cycle.
 
-The write count is a free-running 22-bit count of words written, which steps by one for each word and is sent to the pixel domain in Gray code through a two-stage synchronizer. At each source frame start, before the frame's first word is written, the writer saves the count in the frame origin register and then flips the frame toggle. The origin register holds until the next frame start, so the pixel domain reads it as qualified data once it sees the toggle. Source progress is the synchronized count minus the origin, modulo 2^22. A difference whose top bit is set means that the synchronized count still lies below the origin, and it is read as a progress of 0.
+The write count is a free-running 22-bit count of words written, which steps by one for each word and is sent to the pixel domain in Gray code through a two-stage synchronizer. At each source frame start, before the frame's first word is written, the writer saves the count in the frame origin register and then flips the frame toggle. The origin register holds until the next frame start, so the pixel domain reads it as qualified data once it sees the toggle. Source progress is the synchronized count minus the origin, modulo 2^22, which holds across a wrap of the count because a frame has fewer than 2^21 words. A difference whose top bit is set is read as a progress of 0. Once an origin has been taken, that means that the synchronized count still lies below it. After a pixel reset the pixel domain's origin is 0 until it sees the first source frame start, so progress is the count itself until then, or 0 with the count in its upper half, and no lock is taken from it (section Frame lock).
 
 Vertical scaling and the read-phase loop
 ----------------------------------------

@@ -1,7 +1,7 @@
 Verification plan
 =================
 
-The block is verified at the top by one self-checking testbench, ``shelduck_scl_tb``, written from the Shelduck-SCL specification, the Shelduck-SCL interface document and the Shelduck-SCL processing rules. Sign-off builds it in Verilator and runs it once for each entry of the bench list in the design description, at both levels: the partition is tested where it stands in the top. Every run must end with ``BENCH PASS``. The bench also runs in the four-state simulator, and the run record Top testbench times and reset sweeps says which runs were tried there. The partition also has a testbench of its own, run outside sign-off, which this document does not cover.
+The block is verified at the top by one self-checking testbench, ``shelduck_scl_tb``, written from the Shelduck-SCL specification, the Shelduck-SCL interface document and the Shelduck-SCL processing rules. Sign-off builds it in Verilator and runs it once for each entry of the bench list in the design description, at both levels: the partition is tested where it stands in the top. Every run must end with ``BENCH PASS``. The bench also runs in the four-state simulator, and the run record Top testbench times and reset sweeps says which runs were tried there. The partition also has a testbench of its own, run outside sign-off, and this document covers only its long run (section `Long run of the write count`_).
 
 Testbench
 ---------
@@ -174,6 +174,41 @@ Bus probes
 
 ``make bus-probe`` runs the top testbench in the four-state simulator with two probes bound into ``shelduck_scl``, for the runs ``+test=workload`` and ``+test=collisions +base=long_frame``. The word bus probe checks on every lclk cycle out of reset that ``word_pop`` is one-hot or zero, that it grants only an unpacker whose ``word_valid`` is high, that ``write_valid`` follows a grant by one cycle, and that ``write_word`` takes the granted unpacker's own word. The read return probe checks on every cclk cycle that a partition's ``cfg_rdata`` is zero outside its acknowledge, that ``reg_port`` has at most one partition request outstanding, and that the data and acknowledge at ``reg_port`` are those of the one partition that answers. A run fails on any probe failure, a missing count, a bench failure or a time-out, and the check was seen to fail with a grant moved to the next unpacker, with one stage's acknowledge tied low and with one stage left out of the chain. The counts that it prints show grants to different unpackers on successive cycles (6,750 in ``workload``, 161 in ``collisions``) and reads of one partition directly after an access to another (7 and 31, the closest 4 cclk cycles after the earlier acknowledge).
 
+Long run of the write count
+---------------------------
+
+The line writer's write count runs free modulo 2\ :sup:`22` and no pixel reset clears it, so in operation it wraps about every four source frames of 1080 lines of 1920 pixels, and an output restarts with the count anywhere in its range. No run of the top testbench writes 2\ :sup:`21` words. ``make long-run`` therefore runs the partition testbench in the four-state simulator for long enough to wrap the count twice, with ``lock_assertions`` bound. The source of the case ``downscale_half`` (1,536 words a source frame of 44.4 us, at a pclk of 25 MHz) is replayed for 5,467 source frames, and every output frame is compared with the reference model's expected frame, as in every run of the partition testbench. A frame of that case holds a whole number of lines but not a divisor of 2\ :sup:`22` words, so both wraps fall inside a frame.
+
+The output is stopped and restarted four times, each time with STOP set in mid-frame, half a source frame to a whole one ahead of its release. The source frames from the one in progress at the stop to the second after the release are not checked, every later one must be shown once and exactly, and from the first source frame after the release the run also compares every frame in full to find the first correct one. STATUS must then read clear of RATE_MISMATCH, SOURCE_MISSING, SETTING_INVALID and PIXEL_RESET.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Restart
+     - Write count at the release
+     - pclk while stopped
+     - First correct frame
+   * - 1
+     - 838,860, lower half
+     - running
+     - source frame 547, the first after the release
+   * - 2
+     - 2,516,620, upper half
+     - stopped
+     - source frame 1639, the first after the release
+   * - 3
+     - 65,548, lower half after the first wrap
+     - stopped
+     - source frame 2774, the first after the release
+   * - 4
+     - 4,192,870, upper half, 1,434 words before the second wrap
+     - running
+     - source frame 5461, the first after the release, which holds the second wrap
+
+The first wrap comes 1,024 words into source frame 2730, with the output running since restart 2 and every frame between compared, and the pixel domain decodes it 130 ns later. The second comes 512 words into source frame 5461, the first frame of restart 4, whose origin is 512 words below 2\ :sup:`22`. The run writes 8,397,312 words in 243.0 ms of simulated time, checks 5,451 output frames (8 settling) and takes 50 s on one core. The highest write count seen is 4,194,303. The run's log states each restart with its count, each wrap with its frame, and a closing line of the counts reached, and ``scripts/long_run_log.py`` judges it. The target fails when the simulation fails, times out or prints none of these lines, when the count did not wrap, when no wrap fell in a frame compared with the output running, when no restart met the upper half, or when a restart shows no correct frame within three source frames. It was seen to fail on a run cut short at 1,200 source frames (``LONG_RUN_ARGS=+frames=1200``: fewer than 2\ :sup:`22` words, no wrap and no restart in the upper half), on a time limit of 10 s (no count lines) and on a copy of the RTL whose raster may lock before a frame origin (``LONG_RUN_RTL``, 989 assertion failures). It runs in ``make ci`` and ``make signoff``.
+
+The design restarts from the first source frame after the release in both halves of the count and stays exact across both wraps. Two checks did not. The old condition of ``lock_assertions`` failed on 1,487 pclk cycles, those between the settling of the crossing and the first source frame start after restarts 2 and 4, and the partition testbench's write count checker failed 12 times at the same releases, because it judged the decoded count's reset value of 0 against an upper-half count before the synchronizer had refilled. The checker now waits six pclk edges after a reset, and the assertion is corrected as described in section `Frame lock and settings`_.
+
 Mutants and error cases
 -----------------------
 
@@ -211,7 +246,7 @@ The mutants check of the release 1.1 run left survivors at both levels, and its 
      - caught by ``act_change`` (``odd_taps``)
    * - top, all 9
      - ``pixel_side.sv:228``, bit 19 of the clamp of ``source_progress`` inverted
-     - equivalent within the specified sequences, assertion ``lock_assertions``
+     - equivalent within the specified sequences, assertion ``lock_assertions``, ``make long-run``
    * - top, control 90
      - ``stream_unpacker.sv:120``, ``u_stream_unpacker1.active`` never reset
      - caught by ``link_loss`` (padding of a line cut by the link reset)
@@ -225,7 +260,7 @@ The mutants check of the release 1.1 run left survivors at both levels, and its 
      - ``horizontal_scaler.sv:94``, ``fifo_count_next == FIFO_DEPTH`` stuck at 0
      - caught by ``act_change`` (``edge_repeat``)
 
-The assertions are bound into the RTL units by the files ``tb/checks/*_assertions.sv``, outside the bench, which must not reach into the design. ``make bench-assertions`` runs all twelve runs of the bench list in the four-state simulator with them, and fails on a run that does not pass, on an assertion that fires, and on an assertion that judged nothing in any run.
+The assertions are bound into the RTL units by the files ``tb/checks/*_assertions.sv``, outside the bench, which must not reach into the design. ``make bench-assertions`` runs all twelve runs of the bench list in the four-state simulator with them, and fails on a run that does not pass, on an assertion that fires, and on an assertion that judged nothing in any run. ``make long-run`` binds ``lock_assertions`` into its run as well.
 
 Error and status cases
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -480,7 +515,7 @@ Both restart runs end with a phase on partition 0, after the restarts and the cu
      - ``847069000 check failed: output 0: HINIT written after the first word of source frame 19 changed 680 pixel pairs of that frame``
    * - top, all modules, draw 9: ``rtl/pixel_side.sv:228``, bit 19 of the constant in ``source_progress <= '0`` inverted, in ``u_partition2``
      - none
-     - equivalent within the processing rules, see below
+     - equivalent within the processing rules, see below, and passes ``make long-run``
 
 The partition mutants were applied to every partition of the scratch copy, and the failing message names partition 0 in each case.
 
@@ -492,14 +527,66 @@ LOCK.next (draw 34). LOCK.next only makes the read-phase loop wait for a source 
 
 Horizontal start (draw 102). The gearbox takes the core-side settings with a frame's first word, and the scaler copies them when it starts the frame's first line, a few cycles later. With the mutant HINIT is taken again with every later word, and the scaler uses it only at that start, so the mutant differs only when HINIT changes after the first word and a second word is taken before the scaler starts. Words of a ``restart_80m`` line arrive about 30 cclk cycles apart, and no run wrote HINIT while a stream ran. The phase cuts line 0 of one source frame after six groups, so that the frame's second word (pixels 5 to 7) follows the first on the stream's next slot. It writes HINIT with bit 15 inverted 7 cclk cycles after the link carries the first word and restores it 1 us later. Core-side settings are taken at the next source frame start (interface document, section Partition registers), so the frame must keep the old HINIT. The cut changes source line 0 and with it picture lines 0 and 1, and active lines 2 to 23 are compared with the expected frame. The delay was chosen in the four-state simulator: on bench seed 1 the design took a write at 4 cycles or less into the frame and the mutant took one at up to 8, and at 7 cycles the design passed and the mutant failed on bench seeds 1 to 11.
 
-Progress clamp (draw 9). ``source_progress`` is P, the words of the current source frame written so far, which the lock compares with LOCK_WORDS and the read-phase loop with its window thresholds and the frame size. The mutated constant is not its reset value but the value taken when the synchronized write count lies below the captured frame origin, which the RTL reads as 0 and the mutant as 2\ :sup:`19`. The pixel side captures the origin two pclk cycles after it sees the frame toggle, when the decoded count already holds every word written before the frame start. The count can therefore fall below the origin only in three cases:
+``make hinit-margin`` measures the margin of that delay. It makes scratch copies of the testbench that differ only in the delay, from 3 to 12 cycles, and a scratch copy of the RTL under test (``HINIT_RTL``, ``rtl/`` by default) with the mutant, runs ``restart +outputs=a +cut_line`` for each delay on both, on bench seeds 1 to 11 in the four-state simulator, and prints which runs pass and which fail the HINIT check. It fails when 7 cycles do not pass on the design and kill the mutant on every seed, and when a run fails another check, times out or leaves no result. It was seen to fail on a time limit of 3 s and on the mutant given as the RTL under test. On the RTL of release 1.2 its 220 runs took 6 min 39 s, four at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench seeds
+     - Design passes from
+     - Mutant killed up to
+     - Margin of 7 cycles, earlier and later
+   * - 1, 2, 4, 7, 8, 9
+     - 5 cycles
+     - 8 cycles
+     - 2 and 1
+   * - 3, 5, 6, 10
+     - 6 cycles
+     - 8 cycles
+     - 1 and 1
+   * - 11
+     - 5 cycles
+     - 9 cycles
+     - 2 and 2
+
+Every seed passes the design from its lowest passing delay up to 12 cycles and kills the mutant from 3 cycles up to its highest killing delay. The delay therefore has one cycle of margin either way on the worst seeds. Seed 1, on which it was chosen, shows two cycles earlier and one later.
+
+Progress clamp (draw 9). ``source_progress`` is P, the words of the current source frame written so far, which the lock compares with LOCK_WORDS and the read-phase loop with its window thresholds and the frame size. The mutated constant is not its reset value but the value taken when the top bit of the difference between the synchronized write count and the captured frame origin is set, which the RTL reads as 0 and the mutant as 2\ :sup:`19`. The count and the origin are both modulo 2\ :sup:`22`, and a source frame holds at most 2,048 lines of 960 words (1,966,080 words, below 2\ :sup:`21`), so the difference is P across a wrap of the count for as long as the count does not trail the origin. The top bit is set in two kinds of cycles.
+
+Before the first source frame start after a pixel reset, the pixel domain's origin holds its reset value of 0, and the difference is the count itself. Its top bit is set whenever the count lies in its upper half, which in operation is the case at about half of all restarts, and the long run restarts there twice. The raster takes a lock only after it has seen a source frame start (processing rules, section Frame lock), and the origin is taken in the cycle that signals that start, so every output frame that starts before then starts at V_TOTAL.max lines without a lock. Its picture is not expected to be correct, and it never sets RATE_MISMATCH. The first locked frame loads the read-phase loop's candidate, thresholds and position at its start and sets the pair and phase at its first decision, so nothing that the mutant changes in this time reaches a locked frame. With the source running, a source frame starts within V_TOTAL.max lines of the raster's start, which is more than a source frame, so at the restarts of the long run no output frame started in this time.
+
+Once an origin has been taken, the top bit is set only if the count falls below it. The pixel side captures the origin two pclk cycles after it sees the frame toggle, when the decoded count already holds every word written before the frame start. The count can therefore fall below the origin only in two cases:
 
 * a second source frame starts within the five pclk cycles of the crossing, which needs a source frame shorter than five pclk cycles, while the lock settings need one of at least V_TOTAL.min + 1 output lines of at least 4 cycles;
-* the pixel clock pauses, without a reset, inside those five cycles for at least a source frame;
-* after a pixel reset, before the first source frame start, once the free-running count has passed 2\ :sup:`21` words, which takes at least 21 ms of traffic.
+* the pixel clock pauses, without a reset, inside those five cycles for at least a source frame.
 
-The processing rules define P as the count minus the origin, modulo 2\ :sup:`22`, and say nothing of a count below the origin, so none of these cases yields a check. In the second the difference is the lock of the first frame after the pause, which the rules leave to converge over the next frames, and in the third it is the picture of a frame that starts without a lock. The condition is asserted instead: ``tb/checks/lock_assertions.sv``, bound into ``pixel_side``, fails on any pclk cycle at which the difference is negative once the crossing has settled after a reset. It reported no failure in any of the twelve runs of the bench list in the four-state simulator, and failed with the subtraction made one word short:
+In the second the difference is the lock of the first frame after the pause, which the rules leave to converge over the next frames. None of these cases yields a check at the ports, so the conditions are asserted instead. ``tb/checks/lock_assertions.sv``, bound into ``pixel_side``, fails on any pclk cycle at which the top bit of the difference is set once an origin has been taken after the crossing's reset, and on any cycle before that origin in which the current output frame counts as locked. It counts the origins, the least progress seen at one, the cycles before the first origin after a reset and those of them in which the clamp acts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Cycles after an origin
+     - Least progress at an origin
+     - Cycles before the first origin
+     - Clamped
+     - Failures
+   * - the twelve runs of the bench list, four outputs each (``make bench-assertions``)
+     - 1,991,095
+     - 0 words (``link_loss``, output 0), 1 to 3 elsewhere
+     - 150,905
+     - 0
+     - 0
+   * - ``make long-run``
+     - 6,066,230
+     - 4 words
+     - 3,843
+     - 1,487
+     - 0
+
+No run of the bench list writes 2\ :sup:`21` words, so only the long run reaches the clamp. The assertion's earlier condition, a difference with its top bit set on any cycle after the crossing had settled, failed on those 1,487 cycles, which lie between the settling and the first source frame start of restarts 2 and 4. The mutant passes the long run with every compared frame exact. The assertion was seen to fail with the subtraction made one word short, in ``link_loss``, and with the raster's record of a source frame since the last lock reset to 1, in the long run cut to 700 source frames, where the restart in the lower half then locks before its first origin (989 failures):
 
 .. code-block:: none
 
-   ERROR: tb/checks/lock_assertions.sv:22: shelduck_scl_tb.dut.u_partition0.u_pixel_side.u_lock_assertions: source progress 1 words below the frame origin
+   ERROR: tb/checks/lock_assertions.sv:43: shelduck_scl_tb.dut.u_partition0.u_pixel_side.u_lock_assertions: source progress 1 words below the frame origin
+   ERROR: tb/checks/lock_assertions.sv:52: partition_tb.dut.u_pixel_side.u_lock_assertions: an output frame locked before the first frame origin after the reset

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the area, timing and power budgets. Each finding below was shown with a failing case, and the plan was fixed where a fix is listed. A second round of cases on the plan (R2 rows) was taken into the specification before the units concerned were written. A third round (R3-1 to R3-4) was taken on the signed-off design, and the specification change that R3-1 needed was reviewed on its own from the requirements and the changed text (R3-5 to R3-8). The last column names the test or run that covers the finding, or says that none exists yet. Rows R4-1 and R4-2 record the chained word bus and the read return bus, changes of the architecture made after the third round, with the cases that called for them and their checks. Rows R5-1 to R5-4 are findings on release 1.0. A fourth round (R5-5 to R5-12) was taken on the two buses and on the floorplan of release 1.1, from the requirements and the changed specification alone. Rows R6-1 to R6-3 are findings on release 1.1, and R6-4 to R6-7 came from the test work of release 1.2.
+The plan was reviewed before design work by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the area, timing and power budgets. Each finding below was shown with a failing case, and the plan was fixed where a fix is listed. A second round of cases on the plan (R2 rows) was taken into the specification before the units concerned were written. A third round (R3-1 to R3-4) was taken on the signed-off design, and the specification change that R3-1 needed was reviewed on its own from the requirements and the changed text (R3-5 to R3-8). The last column names the test or run that covers the finding, or says that none exists yet. Rows R4-1 and R4-2 record the chained word bus and the read return bus, changes of the architecture made after the third round, with the cases that called for them and their checks. Rows R5-1 to R5-4 are findings on release 1.0. A fourth round (R5-5 to R5-12) was taken on the two buses and on the floorplan of release 1.1, from the requirements and the changed specification alone. Rows R6-1 to R6-3 are findings on release 1.1, and R6-4 to R6-7 came from the test work of release 1.2. Row R7-1 is a finding on release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -237,3 +237,8 @@ The plan was reviewed before design work by working concrete cases through it: o
      - low
      - Open. The verification plan, section Mutants and error cases, says what a test for it needs.
      - none
+   * - R7-1
+     - The line writer's write count runs free through 2\ :sup:`22` words and no pixel reset clears it, so in operation it wraps about every four source frames at 1080 lines, and an output restarts at any count. Every bench run wrote fewer than 2\ :sup:`21` words, so no run crossed the wrap and every restart met a count in its lower half, where the origin of 0 that a pixel reset leaves gives a positive progress. The progress assertion, on which the argument for top draw 9 rests, claimed that the count never lies below the origin once the crossing has settled, and fires at the first restart in the upper half.
+     - medium
+     - No change to the design, which the long run found correct: the output stays exact across both wraps and every restart, two of them in the upper half, shows a correct frame from the first source frame after its release. The assertion now states that the count, modulo 2\ :sup:`22`, never trails an origin taken after the reset, and that no frame locks before that origin. The argument for draw 9 treats the cycles before it as frames without a lock. The partition testbench's write count checker, which failed in the same place, waits for its synchronizer to refill.
+     - ``make long-run`` (in ``make ci`` and ``make signoff``): 8,397,312 words, two wraps, restarts at counts 838,860, 2,516,620, 65,548 and 4,192,870, assertion silent where its old condition failed 1,487 times; seen to fail on a run cut short before the wrap. ``make bench-assertions`` with the corrected assertion.

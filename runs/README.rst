@@ -200,3 +200,11 @@ Each row is one run that decided something. The records beside this file give th
      - 0 short of tracks
      - DRC and LVS pass
      - partition SIGNOFF PASS (29, 30 with --release); top SIGNOFF PASS (30, 31 with --release); layouts identical to release 1.1; mutants 29/30 and 18/20 partition, 29/30 and 17/20 top (18/20 on ccf2a56)
+   * - long run of the partition testbench, the write count across two wraps (long_run)
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 8,397,312 words, restarts at counts 838,860 to 4,192,870 each correct from the first source frame; the progress assertion corrected (1,487 failures before, 0 after)

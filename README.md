@@ -141,7 +141,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the reference model's tests, the partition testbench (32 runs), sign-off's lock, design and bench checks at both levels, synthesis of both levels, the partition's flow through placement with its floorplan and scan check, equivalence of the placed partition with the RTL, and sign-off's early checks of both levels. Other targets:
+It runs the reference model's tests, the partition testbench (32 runs) and its long run, sign-off's lock, design and bench checks at both levels, synthesis of both levels, the partition's flow through placement with its floorplan and scan check, equivalence of the placed partition with the RTL, and sign-off's early checks of both levels. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -149,7 +149,7 @@ It runs the reference model's tests, the partition testbench (32 runs), sign-off
 | `make flat-timing flat-clocks utilization` | the project's own flat timing across both levels, skew and insertion with SRAM clock pins, and utilization |
 | `make scan-shift-partition scan-shift-top` | scan shift simulation through every chain |
 | `make reset-x-partition reset-x-top` | four-state simulation: no control output unknown after reset |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, and the own checks: flat timing, clocks and utilization, reset trees, scan shift, four-state reset, the partition testbench, the floorplan check and the bus probes |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, and the own checks: flat timing, clocks and utilization, reset trees, scan shift, four-state reset, the partition testbench and its long run, the floorplan check, the bus probes and the bench assertions |
 | `make reset-trees` | stages, insertion, spread, recovery and removal of every reset and test tree at both levels |
 | `make antenna-strict` | the top GDS against the kit's antenna deck with no credit for diodes that only a higher metal joins |
 | `make density-probe` | the kit's density deck on the top GDS as a probe, with the density of each layer (the block carries no fill) |
@@ -159,6 +159,8 @@ It runs the reference model's tests, the partition testbench (32 runs), sign-off
 | `make clock-paths` | the top's clock tree path tables, read from the hand-off Liberty views |
 | `make bus-probe` | the top testbench with probes on the chained word bus and the read return bus |
 | `make bench-assertions` | every run of the top testbench in the simulator with the bound assertions on which the mutant equivalence arguments of the verification plan rest |
+| `make long-run` | the partition testbench's long run in the simulator: the write count across two wraps at 2^22 words, with the output compared throughout and restarted twice in each half of the count (about a minute; `LONG_RUN_RTL` names another copy of the RTL) |
+| `make hinit-margin` | the margin of the HINIT phase of the top testbench: its delay swept from 3 to 12 cclk cycles on bench seeds 1 to 11, on the RTL (`HINIT_RTL`) and on partition control draw 102 |
 
 `build/` may be a link to a folder elsewhere; everything in it is rebuilt from the committed files.
 

@@ -1,0 +1,1 @@
+bind shelduck_scl_tb activity_dump u_activity_dump ();

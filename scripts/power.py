@@ -826,6 +826,8 @@ def load_design(args):
 def measure(args):
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
+    for stale in ("units.tsv", "instances.tsv", "annotation.txt", "report_power.txt"):
+        (out / stale).unlink(missing_ok=True)
     for path, what in ((args.top_spef, "top SPEF"), (args.partition_spef, "partition SPEF"), (args.sdc, "constraints")):
         need(path, what)
     cells, partition, top, classes = load_design(args)

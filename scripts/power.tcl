@@ -41,18 +41,25 @@ foreach copy $copies {
   read_spef -path $copy $partition_spef
 }
 
-# The constraints add the partitions' own crossing bounds when flat_timing is
-# set, and take the port budgets from the mean arrival of the tree.
+# Power needs the clocks, the port drive and load and the case analysis of
+# the constraints, not the port budgets. With clock_tree_built left at 0 the
+# budgets take no reference pin, which would need a timing update here.
 set flat_timing 1
-set ::clock_tree_built 1
+set ::clock_tree_built 0
 read_sdc $sdc
-set_propagated_clock [all_clocks]
 
 if {[string match *.saif $activity] || [string match *.saif.gz $activity]} {
   read_saif -scope $scope $activity
 } else {
   read_vcd -scope $scope $activity
 }
+
+# While a clock is defined, its network toggles at the clock's period whatever
+# the activity file says, so a stopped or gated clock would count as running.
+# The clocks are removed once the activity is read, and every pin then takes
+# its simulated toggles.
+delete_clock [all_clocks]
+
 report_activity_annotation > $out/annotation.txt
 report_activity_annotation -report_unannotated > $out/unannotated.txt
 report_power -digits 6 > $out/report_power.txt

@@ -4,6 +4,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include tools/partition_bench.mk
 include tools/checks.mk
+include tools/power.mk
 
 TAPS ?= 3
 
@@ -153,6 +154,95 @@ clock-paths: views scripts/liberty_clock_paths.py
 	python3 scripts/liberty_clock_paths.py $(foreach corner,slow typ fast,$(corner)=$(HANDOFF_DIR)/shelduck_scl_$(corner).lib) \
 	  --clocks lclk cclk pclk0 pclk1 pclk2 pclk3
 
+# power of both levels at the typical corner, from zero-delay runs of the final netlists
+# make power-table POWER_BUILD=other/build POWER_OUT=build/power/other measures another build
+POWER_BUILD ?= build
+POWER_OUT ?= build/power
+POWER_STOPPED_LIMIT ?= 10
+POWER_THREADS := 4
+POWER_PARTITION_NETLIST = $(POWER_BUILD)/scaler_partition/final.v
+POWER_TOP_NETLIST = $(POWER_BUILD)/shelduck_scl/final.v
+POWER_SPEFS = $(POWER_OUT)/spef/shelduck_scl.spef $(POWER_OUT)/spef/scaler_partition.spef
+POWER_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+POWER_LIBERTY := $(POWER_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(POWER_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_typ_1p20V_25C.lib \
+  $(POWER_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+POWER_SIGNOFF_PARTITION ?= $(POWER_BUILD)/signoff/scaler_partition/power/instances.tsv
+POWER_SIGNOFF_TOP ?= $(POWER_BUILD)/signoff/shelduck_scl/power/instances.tsv
+POWER_STOPPED := 1 2 3
+
+# bench models and the files of the gate-level runs
+POWER_SRAM_MODELS := $(filter %_bist.v %_ideal.v,$(CHECKS_MODELS))
+POWER_BENCH_MODELS := tb/shelduck_scl_tb_pkg.sv tb/link_source.sv tb/register_monitor.sv tb/output_checker.sv
+POWER_UNTRACED = $(POWER_OUT)/cells.v tb/sg13g2_slgcp_1.sv $(POWER_SRAM_MODELS) $(POWER_BENCH_MODELS)
+POWER_GATE_FILES = $(POWER_UNTRACED) $(POWER_PARTITION_NETLIST) $(POWER_TOP_NETLIST) tb/power/activity_dump.sv
+POWER_WORKLOAD_FILES = $(POWER_GATE_FILES) tb/shelduck_scl_tb.sv tb/power/workload_activity.sv
+POWER_STOPPED_FILES = $(POWER_GATE_FILES) tb/power/stopped_outputs_tb.sv
+POWER_CASES = +case_root=$(abspath tests/cases)/
+
+# The clock gate's model is the bench's, because its Liberty describes it by
+# a state table, which the conversion leaves out.
+$(POWER_OUT)/cells.v: $(firstword $(POWER_LIBERTY))
+	@mkdir -p $(dir $@)
+	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@.part"
+	@mv $@.part $@
+
+$(POWER_OUT)/spef/%.spef: $(POWER_BUILD)/%/final.odb scripts/write_spef.tcl
+	@mkdir -p $(dir $@)
+	SPEF_DB=$< SPEF_OUT=$@ $(PNR) -threads $(POWER_THREADS) -log $(POWER_OUT)/spef/$*.log -exit scripts/write_spef.tcl > /dev/null
+
+$(POWER_OUT)/workload/activity.saif: $(POWER_WORKLOAD_FILES) $(wildcard tb/shelduck_scl_tb_*.svh) $(wildcard tests/cases/workload/*)
+	@mkdir -p $(dir $@)
+	@printf '%s\n' $(abspath $(POWER_WORKLOAD_FILES)) > $(POWER_OUT)/workload/files.f
+	$(call gate_activity,$(POWER_OUT)/workload,shelduck_scl_tb,$(POWER_OUT)/workload/files.f,$(POWER_UNTRACED),+test=workload $(POWER_CASES))
+
+$(POWER_OUT)/stopped/activity.saif: $(POWER_STOPPED_FILES) $(wildcard tests/cases/workload/*)
+	@mkdir -p $(dir $@)
+	@printf '%s\n' $(abspath $(POWER_STOPPED_FILES)) > $(POWER_OUT)/stopped/files.f
+	$(call gate_activity,$(POWER_OUT)/stopped,stopped_outputs_tb,$(POWER_OUT)/stopped/files.f,$(POWER_UNTRACED),$(POWER_CASES))
+
+POWER_INPUTS = $(POWER_TOP_NETLIST) $(POWER_PARTITION_NETLIST) $(POWER_SPEFS) $(POWER_LIBERTY) \
+  constraints/shelduck_scl.func.sdc scripts/power.py scripts/power.tcl
+POWER_MEASURE = python3 scripts/power.py measure --top-netlist $(POWER_TOP_NETLIST) \
+  --partition-netlist $(POWER_PARTITION_NETLIST) --top-spef $(POWER_OUT)/spef/shelduck_scl.spef \
+  --partition-spef $(POWER_OUT)/spef/scaler_partition.spef --liberty $(POWER_LIBERTY) \
+  --sdc constraints/shelduck_scl.func.sdc --threads $(POWER_THREADS)
+
+$(POWER_OUT)/workload/units.tsv: $(POWER_OUT)/workload/activity.saif $(POWER_INPUTS)
+	$(POWER_MEASURE) --run workload --activity $< --scope shelduck_scl_tb/dut --out $(POWER_OUT)/workload
+
+$(POWER_OUT)/stopped/units.tsv: $(POWER_OUT)/stopped/activity.saif $(POWER_INPUTS)
+	$(POWER_MEASURE) --run stopped --activity $< --scope stopped_outputs_tb/dut --out $(POWER_OUT)/stopped
+
+# The stopped run passes when every stopped partition draws at most
+# POWER_STOPPED_LIMIT percent of its own power in the workload run.
+.PHONY: power-workload power-stopped power-table power-stopped-rtl
+power-workload: $(POWER_OUT)/workload/units.tsv
+
+power-stopped: $(POWER_OUT)/stopped/units.tsv $(POWER_OUT)/workload/units.tsv
+	python3 scripts/power.py check --run $(POWER_OUT)/stopped/units.tsv --workload $(POWER_OUT)/workload/units.tsv \
+	  --stopped $(POWER_STOPPED) --limit-percent $(POWER_STOPPED_LIMIT)
+
+power-table: $(POWER_OUT)/stopped/units.tsv $(POWER_OUT)/workload/units.tsv
+	python3 scripts/power.py table --top-netlist $(POWER_TOP_NETLIST) --partition-netlist $(POWER_PARTITION_NETLIST) \
+	  --liberty $(POWER_LIBERTY) --workload $(POWER_OUT)/workload/units.tsv --stopped-run $(POWER_OUT)/stopped/units.tsv \
+	  --stopped $(POWER_STOPPED) --limit-percent $(POWER_STOPPED_LIMIT) \
+	  $(if $(POWER_SIGNOFF_PARTITION),--signoff-partition $(POWER_SIGNOFF_PARTITION)) \
+	  $(if $(POWER_SIGNOFF_TOP),--signoff-top $(POWER_SIGNOFF_TOP)) \
+	  --command-line "make power-table$(if $(filter-out build,$(POWER_BUILD)), POWER_BUILD=$(POWER_BUILD))" \
+	  --out $(POWER_OUT)/table
+
+# the stopped-outputs bench on the RTL, a quick check of the bench itself
+POWER_RTL_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+POWER_RTL_FILES = $(POWER_RTL_SOURCES) tb/sg13g2_slgcp_1.sv $(POWER_SRAM_MODELS) $(POWER_BENCH_MODELS) \
+  tb/power/activity_dump.sv tb/power/stopped_outputs_tb.sv
+
+power-stopped-rtl:
+	$(call need_files,$(POWER_RTL_FILES))
+	@mkdir -p $(POWER_OUT)/rtl
+	@printf '%s\n' $(abspath $(POWER_RTL_FILES)) > $(POWER_OUT)/rtl/stopped.f
+	$(call stopped_rtl,$(POWER_OUT)/rtl/stopped.f,$(POWER_OUT)/rtl/stopped.log)
+
 # every level from a clean checkout to GDS, the sign-off command at each level, then the project's own checks
 .PHONY: signoff
 signoff: partition-gds top-gds
@@ -160,7 +250,8 @@ signoff: partition-gds top-gds
 	signoff run signoff/scaler_partition.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	signoff run signoff/shelduck_scl.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	for check in scan-shift-partition scan-shift-top reset-x-partition reset-x-top \
-	    flat-timing flat-clocks utilization reset-trees partition-bench partition-check bus-probe bench-assertions; do \
+	    flat-timing flat-clocks utilization reset-trees partition-bench partition-check bus-probe bench-assertions \
+	    power-stopped-rtl power-stopped; do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -229,7 +229,7 @@ power-table: $(POWER_OUT)/stopped/units.tsv $(POWER_OUT)/workload/units.tsv
 	  --stopped $(POWER_STOPPED) --limit-percent $(POWER_STOPPED_LIMIT) \
 	  $(if $(POWER_SIGNOFF_PARTITION),--signoff-partition $(POWER_SIGNOFF_PARTITION)) \
 	  $(if $(POWER_SIGNOFF_TOP),--signoff-top $(POWER_SIGNOFF_TOP)) \
-	  --command-line "make power-table$(if $(filter-out build,$(POWER_BUILD)), POWER_BUILD=$(POWER_BUILD))" \
+	  --command-line "make power-table POWER_BUILD=$(POWER_BUILD) POWER_OUT=$(POWER_OUT) POWER_SIGNOFF_PARTITION=$(POWER_SIGNOFF_PARTITION) POWER_SIGNOFF_TOP=$(POWER_SIGNOFF_TOP)" \
 	  --out $(POWER_OUT)/table
 
 # the stopped-outputs bench on the RTL, a quick check of the bench itself

@@ -161,7 +161,7 @@ The specification shares the static IR-drop limit of 3% per rail as 2.0% inside 
      - 0.449%
      - 0.342%
 
-The top's drop rose from 0.080% (VDD) in release 1.0, whose stripes stood over the strip, because each rail of the strip is now fed from one end. The top's sign-off power check gives 121.8 mW for the workload run of the top testbench, in the functional mode at the typical corner (1.20 V, 25 C), about 100 mA from the supply. The workload carries four streams that share all 63 slots, with every output at 80 MHz and a different scale on each, lclk at 135 MHz and cclk at 100 MHz, for 274 us. Its activity comes from a zero-delay simulation of the final netlist, so glitch power is left out. Each partition counts with the 22.83 mW of its own sign-off run (5.70 mW of it in the clock network and 1.34 mW in the SRAMs), which makes 91.3 mW for the four, and the top's own cells take 30.5 mW. Power at the slow and fast corners was not measured.
+The top's drop rose from 0.080% (VDD) in release 1.0, whose stripes stood over the strip, because each rail of the strip is now fed from one end. The top's sign-off power check gives 121.8 mW for the workload run of the top testbench, in the functional mode at the typical corner (1.20 V, 25 C), about 100 mA from the supply. The workload carries four streams that share all 63 slots, with every output at 80 MHz and a different scale on each, lclk at 135 MHz and cclk at 100 MHz, for 274 us. Its activity comes from a zero-delay simulation of the final netlist, so glitch power is left out. Each partition counts with the 22.83 mW of its own sign-off run (5.70 mW of it in the clock network and 1.34 mW in the SRAMs), which makes 91.3 mW for the four, and the top's own cells take 30.5 mW. With each copy's own activity the four partitions take 23.2, 25.9, 22.0 and 27.9 mW, because each scales its stream differently, and the block 129.9 mW (the project's power script, ``make power-table``). A partition whose output is stopped, with its pixel clock held and its stream given no slots, still draws 16.1 mW, because the core side of the partition keeps its clock (run record Power by unit and kind). Power at the slow and fast corners was not measured.
 
 Pins
 ----

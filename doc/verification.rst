@@ -174,6 +174,35 @@ Bus probes
 
 ``make bus-probe`` runs the top testbench in the four-state simulator with two probes bound into ``shelduck_scl``, for the runs ``+test=workload`` and ``+test=collisions +base=long_frame``. The word bus probe checks on every lclk cycle out of reset that ``word_pop`` is one-hot or zero, that it grants only an unpacker whose ``word_valid`` is high, that ``write_valid`` follows a grant by one cycle, and that ``write_word`` takes the granted unpacker's own word. The read return probe checks on every cclk cycle that a partition's ``cfg_rdata`` is zero outside its acknowledge, that ``reg_port`` has at most one partition request outstanding, and that the data and acknowledge at ``reg_port`` are those of the one partition that answers. A run fails on any probe failure, a missing count, a bench failure or a time-out, and the check was seen to fail with a grant moved to the next unpacker, with one stage's acknowledge tied low and with one stage left out of the chain. The counts that it prints show grants to different unpackers on successive cycles (6,750 in ``workload``, 161 in ``collisions``) and reads of one partition directly after an access to another (7 and 31, the closest 4 cclk cycles after the earlier acknowledge).
 
+Power runs
+----------
+
+The power of both levels is measured at the typical corner (1.20 V, 25 C) on the final netlists with their extracted wires, from zero-delay gate-level runs of two benches. ``make power-workload`` runs the top testbench's ``+test=workload``, ``make power-stopped`` runs ``stopped_outputs_tb``, and ``make power-table`` writes the table of both runs. They read ``build/scaler_partition/final.*`` and ``build/shelduck_scl/final.*``, or the same files of another build given by ``POWER_BUILD``, with ``POWER_OUT`` for the results (``build/power`` by default). ``make signoff`` runs ``power-stopped-rtl`` and ``power-stopped`` among its own checks.
+
+``stopped_outputs_tb`` reuses the link source, the register monitor, the output checker and the package of the top testbench. It plays back the recorded link of the ``workload`` case. After the resets, outputs 1 to 3 follow the clock-stop sequence of the integration notes: STOP is written through the register port, then their pixel clocks stop and their pixel resets are held low. The slot table keeps the 16 slots of stream 0 and leaves the 47 slots of streams 1 to 3 free, and ARM is written once LINK_RESET reads 0. Output 0 is programmed and started as in the workload run. The run passes only if output 0 shows source frames 0 to 4 exactly, with no raster error and its first lock no later than the case allows, if outputs 1 to 3 drive pixels, DE and syncs low in every cclk cycle after the stop, if their STOP reads 1 and their STATUS shows PIXEL_RESET without INPUT_OVERFLOW, and if there is no FIFO_OVERFLOW and no register protocol error. It ends at 257.6 us, against 274.3 us for the workload run. ``make power-stopped-rtl`` runs it on the RTL in the four-state simulator.
+
+The gate-level runs build the bench with both final netlists through the simulator's Verilator interface. The cells are converted from the typical Liberty, except the clock gate, whose Liberty describes it by a state table, so the bench's model of ``sg13g2_slgcp_1`` stands in. The SRAMs are the kit's models. The runs start from random register values, and a run whose bench does not end with ``BENCH PASS`` gives no activity. The SAIF file holds the toggles of every net of the netlists, and the power script gives each cell pin the toggles of its net.
+
+``scripts/power.py`` reads both netlists, the typical Liberty of the cells and the SRAMs, the functional constraints, the SAIF file and each level's SPEF, which ``scripts/write_spef.tcl`` writes from the final database. ``scripts/power.tcl`` times both levels as one netlist in OpenSTA, with the partition's SPEF read into each copy by ``read_spef -path``. While a clock is defined, OpenSTA gives its network the clock's own rate whatever the activity says, so the clocks are removed once the activity is read, and a stopped or gated clock counts with the toggles that the run gave it. The script then sorts every instance by unit and kind, by the rule in the notes of the table, and writes ``units.tsv`` for the run. A stopped partition may draw at most 10% of the power of the same partition copy in the workload run (``POWER_STOPPED_LIMIT``). ``power.py check`` takes that figure from the workload run's ``units.tsv``, or one figure for every copy from ``--workload-mw``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Result of the script
+   * - a netlist, SPEF, Liberty, constraint or activity file is missing
+     - fails and names the file
+   * - a line of the activity file, a Liberty or netlist statement or a row of the instance table cannot be parsed
+     - fails and names the file and the line
+   * - less than 95% of the pins are annotated from the activity file
+     - fails and gives the share
+   * - the analysis exits with an error, or an instance of the netlists is missing from its table or is another cell there
+     - fails
+   * - a stopped partition draws more than the limit
+     - fails and lists the partitions
+
+Each failure was seen once. On the release 1.2 layouts the stopped partitions draw 62.1%, 73.1% and 57.5% of their workload power, so ``make power-stopped`` fails there (run record Power by unit and kind). With the workload figure given as 200 mW the same run passes at 10% (8.0%) and fails at 5%. A missing top SPEF, a SAIF file with one line altered and a SAIF file without the nets of ``u_partition3`` (79.65% of the pins annotated) each failed, and so did an analysis that crashed (exit status -11) while the port budgets still took their reference pins. Power at the slow and fast corners is not measured, and glitch power is left out, because the activity comes from zero-delay runs.
+
 Mutants and error cases
 -----------------------
 

@@ -200,3 +200,11 @@ Each row is one run that decided something. The records beside this file give th
      - 0 short of tracks
      - DRC and LVS pass
      - partition SIGNOFF PASS (29, 30 with --release); top SIGNOFF PASS (30, 31 with --release); layouts identical to release 1.1; mutants 29/30 and 18/20 partition, 29/30 and 17/20 top (18/20 on ccf2a56)
+   * - power by unit and kind, release 1.2 layouts, workload and outputs 1 to 3 stopped (power)
+     - final netlists, typical corner
+     - 
+     - 
+     - 
+     - 
+     - 
+     - workload: partitions 23.18, 25.88, 21.99 and 27.94 mW, top 30.90 mW, block 129.89 mW; stopped partitions 16.08 mW each, 57.5% to 73.1% of their workload power against at most 10% (FAIL)

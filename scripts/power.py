@@ -431,6 +431,35 @@ def classify(level, cells, clock_ports):
     units = {}
 
     # clock network from the clock ports through buffers, inverters and clock gates
+    def clock_output(instance, pin):
+        cell = cells[level.cells[instance]]
+        if cell.kind == "clock_gate" and pin == cell.gate_clock:
+            return level.pins[instance].get(cell.gate_output), True
+        if cell.kind == "combinational" and cell.repeats():
+            return level.pins[instance].get(cell.outputs()[0]), True
+        return None, False
+
+    # a clock gate without hierarchy in its name belongs to the one unit that its clock reaches
+    def sink_unit(net):
+        found = set()
+        stack = [net]
+        visited = set()
+        while stack:
+            current = stack.pop()
+            if current in visited:
+                continue
+            visited.add(current)
+            for instance, pin in level.loads.get(current, []):
+                if instance == "port" or instance in level.boundary:
+                    continue
+                output, passes = clock_output(instance, pin)
+                if passes:
+                    if output:
+                        stack.append(output)
+                elif unit_of(instance):
+                    found.add(unit_of(instance))
+        return found.pop() if len(found) == 1 else None
+
     owners = {}
     queue = []
     for port in clock_ports:
@@ -448,10 +477,10 @@ def classify(level, cells, clock_ports):
                 continue
             cell = cells[level.cells[instance]]
             if cell.kind == "clock_gate" and pin == cell.gate_clock:
-                named = unit_of(instance)
+                output = level.pins[instance].get(cell.gate_output)
+                named = unit_of(instance) or (sink_unit(output) if output else None)
                 kinds[instance] = "clock"
                 owners[instance] = named or owner
-                output = level.pins[instance].get(cell.gate_output)
                 if output:
                     queue.append((output, named or owner))
             elif cell.kind == "combinational" and cell.repeats():
@@ -1082,7 +1111,8 @@ NOTES = """Kinds: clock network is every buffer, inverter and clock gate reached
 buffers, inverters and clock gates, register is every other cell with a flip-flop or latch in its
 Liberty, SRAM is the macros, and logic is the rest. Units: a cell whose name carries hierarchy
 belongs to the module instance that the name gives (``u_pixel_side`` is split into its own
-instances). A clock network cell without hierarchy belongs to the unit of the nearest clock gate
+instances). A clock gate without hierarchy belongs to the one unit whose registers its clock
+reaches, and any other clock network cell without hierarchy to the unit of the nearest clock gate
 above it, or else to the tree of its clock port. Any other cell without hierarchy belongs to the
 one unit whose registers, clock gates or SRAMs its outputs reach through combinational cells; where
 they reach none or several, to the one unit whose such cells drive its inputs; else it is

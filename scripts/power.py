@@ -1006,6 +1006,12 @@ def kind_rows(table, units, kinds, extra=None):
     return rows
 
 
+def with_totals(rows, other, units):
+    totals = [figure(sum(other.get(unit, {}).values())) for unit in units]
+    totals.append(figure(sum(sum(kinds.values()) for kinds in other.values())))
+    return [row + [total] for row, total in zip(rows, totals)]
+
+
 def table(args):
     cells, partition, top, classes = load_design(args)
     workload = read_units(args.workload)
@@ -1053,16 +1059,20 @@ def table(args):
     list_table(lines, ["Level", "Sign-off, workload (mW)", "Workload (mW)", "Outputs stopped (mW)",
                        f"Stopped against workload (limit {args.limit_percent:g}% for a stopped partition)"], rows)
 
-    # partition by unit and kind
+    # partition by unit and kind, the sign-off figures first where they are given
     reference = COPIES[0]
     shown = stopped_copies[0] if stopped_copies else COPIES[1]
     tables = [by_unit(workload, reference), by_unit(stopped, shown), by_unit(signoff, "partition")]
     units = unit_order(tables)
-    heading = ["Unit", "Sign-off total"] + [f"{kind}" for kind in KINDS] + ["total"]
-    lines.append(f"Partition copy ``{reference}`` in the workload run, by unit and kind (mW); the sign-off column "
-                 f"is the sign-off power check of the partition on the same activity.")
+    if tables[2]:
+        lines.append(f"The partition in the workload run by unit and kind (mW): the sign-off power check of the "
+                     f"partition, whose activity is that of ``{reference}``, and the script's total for ``{reference}``.")
+        lines.append("")
+        list_table(lines, ["Unit"] + [f"sign-off {kind}" for kind in KINDS] + ["sign-off total", "script total"],
+                   with_totals(kind_rows(tables[2], units, KINDS), tables[0], units))
+    lines.append(f"Partition copy ``{reference}`` in the workload run, by unit and kind (mW).")
     lines.append("")
-    list_table(lines, heading, kind_rows(tables[0], units, KINDS, tables[2]))
+    list_table(lines, ["Unit"] + KINDS + ["total"], kind_rows(tables[0], units, KINDS))
     lines.append(f"Partition copy ``{shown}`` in the run with outputs 1 to 3 stopped, by unit and kind (mW).")
     lines.append("")
     list_table(lines, ["Unit"] + KINDS + ["total"], kind_rows(tables[1], units, KINDS))
@@ -1087,15 +1097,21 @@ def table(args):
     top_tables = [by_unit(workload, "top"), by_unit(stopped, "top"), by_unit(signoff, "top")]
     top_units = unit_order(top_tables)
     top_kinds = [kind for kind in KINDS if any(kind in kinds for table in top_tables for kinds in table.values())]
+    if top_tables[2]:
+        lines.append("The top's own cells in the workload run by unit and kind (mW): the sign-off power check of the "
+                     "top, and the script's total.")
+        lines.append("")
+        list_table(lines, ["Unit"] + [f"sign-off {kind}" for kind in top_kinds] + ["sign-off total", "script total"],
+                   with_totals(kind_rows(top_tables[2], top_units, top_kinds), top_tables[0], top_units))
     rows = []
-    work_rows = kind_rows(top_tables[0], top_units, top_kinds, top_tables[2])
+    work_rows = kind_rows(top_tables[0], top_units, top_kinds)
     stop_rows = kind_rows(top_tables[1], top_units, top_kinds)
     for work_row, stop_row in zip(work_rows, stop_rows):
         rows.append(work_row + stop_row[1:])
-    lines.append("The top's own cells by unit and kind (mW): sign-off total, then the workload run and the run with "
-                 "outputs 1 to 3 stopped.")
+    lines.append("The top's own cells by unit and kind (mW), in the workload run and in the run with outputs 1 to 3 "
+                 "stopped.")
     lines.append("")
-    list_table(lines, ["Unit", "Sign-off total"] + [f"workload {kind}" for kind in top_kinds] + ["workload total"] +
+    list_table(lines, ["Unit"] + [f"workload {kind}" for kind in top_kinds] + ["workload total"] +
                [f"stopped {kind}" for kind in top_kinds] + ["stopped total"], rows)
 
     lines.append(NOTES)

@@ -935,15 +935,14 @@ def check(args):
 
 def signoff_units(args, partition, top, classes):
     runs = {}
-    if args.signoff_partition:
-        rows = read_instances(Path(args.signoff_partition))
-        totals, counts = aggregate(rows, {"partition": partition}, classes, lambda name: ("partition", "partition", name))
-        runs.update(totals)
-    if args.signoff_top:
-        rows = read_instances(Path(args.signoff_top))
-        totals, counts = aggregate(rows, {"top": top}, classes, lambda name: ("top", "top", name))
-        runs.update(totals)
-    return {key: values + [0] for key, values in runs.items()}
+    for path, level in ((args.signoff_partition, partition), (args.signoff_top, top)):
+        if not path:
+            continue
+        name = "partition" if level is partition else "top"
+        rows = read_instances(Path(path))
+        totals, counts = aggregate(rows, {name: level}, classes, lambda instance: (name, name, instance))
+        runs.update({key: values + [counts[key]] for key, values in totals.items()})
+    return runs
 
 
 def by_unit(totals, level):

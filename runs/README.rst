@@ -208,3 +208,11 @@ Each row is one run that decided something. The records beside this file give th
      - 
      - 
      - 8,397,312 words, restarts at counts 838,860 to 4,192,870 each correct from the first source frame; the progress assertion corrected (1,487 failures before, 0 after)
+   * - power by unit and kind, release 1.2 layouts, workload and outputs 1 to 3 stopped (power)
+     - final netlists, typical corner
+     - 
+     - 
+     - 
+     - 
+     - 
+     - workload: partitions 23.18, 25.88, 21.99 and 27.94 mW, top 30.90 mW, block 129.89 mW; stopped partitions 16.08 mW each, 57.5% to 73.1% of their workload power against at most 10% (FAIL)

@@ -172,25 +172,25 @@ proc check_sram_clock_arrivals {stage} {
   return $misses
 }
 
-# mean and spread of a clock's register arrivals, late at the slow corner
+# earliest and latest register arrival of a clock, late at the slow corner
 # and early at the fast one
-proc register_figures {clock} {
-  set figures {}
+proc register_bounds {clock} {
+  set bounds {}
   foreach side {max min} {
     set values [dict values [register_arrivals $clock $side]]
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
-    lappend figures $side $mean $spread
+    lappend bounds $side [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
   }
-  return $figures
+  return $bounds
 }
 
-# distance of a pin's arrival from the registers' mean in shares of their
-# spread, the larger of the two corners
-proc mean_offset {pin figures} {
-  set offset 0.0
-  foreach {side mean spread} $figures {
-    set offset [expr {max($offset, abs([clock_arrival $pin $side] - $mean) / $spread)}]
+# place of a pin's arrival in the registers' spread, 0 at its middle and 1
+# at its ends, the larger of the two corners
+proc spread_position {pin bounds} {
+  set position 0.0
+  foreach {side earliest latest} $bounds {
+    set middle [expr {($earliest + $latest) / 2.0}]
+    set half [expr {max(($latest - $earliest) / 2.0, 1e-3)}]
+    set position [expr {max($position, abs([clock_arrival $pin $side] - $middle) / $half)}]
   }
-  return $offset
+  return $position
 }

@@ -10,12 +10,16 @@ set strip_units {
   {demux u_stream_demux.*}
 }
 
+# The free band below the register port holds the framer and the slot map,
+# which belong to no unit. At 60,000 um2 it leaves the units room at the
+# south end of the shorter strip that the gated partitions give.
+
 # The grant goes from the middle of the unpacker stack, so that the valid
 # bits and the grants run half the stack, and the word bus ends at the
 # arbiter's word register south of unpacker 3. The grant region holds two
 # registers and is given a height of a few rows.
 set strip_order {
-  {unit reg_port} {free_area 67100} {unit unpacker0} {unit unpacker1} {unit grant 10} {unit unpacker2} {unit unpacker3}
+  {unit reg_port} {free_area 60000} {unit unpacker0} {unit unpacker1} {unit grant 10} {unit unpacker2} {unit unpacker3}
   {unit arbiter} {unit fifo} {unit demux}
 }
 set strip_region_utilization 0.75

@@ -1,5 +1,6 @@
 module coefficient_bank (
   input  logic        clk,
+  input  logic        core_clk,
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        reg_request,
@@ -20,10 +21,12 @@ module coefficient_bank (
   output logic [31:0] read_data1
 );
 
+  // The registers run on the core clock. The macros stay on the ungated
+  // clock, which they draw no power from while disabled.
   logic reset_hold_n;
   logic local_rst_n;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_hold_n <= 1'b0;
     end else begin
@@ -48,7 +51,7 @@ module coefficient_bank (
   assign port_read_enable = reg_request && !reg_write;
   assign port_addr = {2'b00, reg_index};
 
-  always_ff @(posedge clk or negedge local_rst_n) begin
+  always_ff @(posedge core_clk or negedge local_rst_n) begin
     if (!local_rst_n) begin
       active_bank <= 1'b0;
       swap_pending <= 1'b0;
@@ -64,7 +67,7 @@ module coefficient_bank (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (read_pending) begin
       reg_rdata <= port_rdata0;
     end
@@ -104,7 +107,7 @@ module coefficient_bank (
   );
 
   // capture flops at the macro pins
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (read_capture) begin
       read_data0 <= read_word0;
       read_data1 <= read_word1;

@@ -10,10 +10,12 @@ module coefficient_ram (
   output logic [31:0] read_data
 );
 
+  // The macro's clock draws power with A_WEN high even while A_MEN is low,
+  // so the write enable is held low outside an access.
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (port_enable),
-    .A_WEN       (port_write),
+    .A_WEN       (port_enable & port_write),
     .A_REN       (port_enable & ~port_write),
     .A_ADDR      (port_addr),
     .A_DIN       (port_wdata),

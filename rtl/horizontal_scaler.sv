@@ -4,6 +4,7 @@ module horizontal_scaler #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        advance,
   input  logic        in_valid,
   input  logic [7:0]  in_y0,
@@ -30,7 +31,8 @@ module horizontal_scaler #(
   output logic        out_line_start,
   output logic        out_frame_start,
   output logic        out_line_end,
-  output logic [9:0]  out_line_words
+  output logic [9:0]  out_line_words,
+  output logic        idle
 );
 
   localparam int BIAS = (TAPS - 1) >> 1;
@@ -95,7 +97,9 @@ module horizontal_scaler #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic input_clk;
+
+  always_ff @(posedge input_clk) begin
     if (fifo_push) begin
       fifo_entry[fifo_write_pointer] <= {in_eol, in_sol, in_sof, in_cr, in_cb, in_y1, in_y0};
     end
@@ -188,13 +192,6 @@ module horizontal_scaler #(
   always_ff @(posedge clk or negedge local_rst_n) begin
     if (!local_rst_n) begin
       state <= DRAIN;
-      width_last <= '0;
-      pair_last <= '0;
-      source_pairs <= '0;
-      line_words <= '0;
-      step_active <= 18'h10000;
-      step_double <= 19'h20000;
-      init_latched <= '0;
       received <= '0;
       line_done <= 1'b0;
       word_count <= '0;
@@ -213,13 +210,6 @@ module horizontal_scaler #(
           if (advance) begin
             state <= RUN;
             if (head_sof) begin
-              width_last <= (src_width == 11'd0) ? 11'd0 : src_width - 11'd1;
-              pair_last <= (pairs_select == 11'd0) ? 11'd0 : pairs_select - 11'd1;
-              source_pairs <= pairs_select;
-              line_words <= out_width[10:1];
-              step_active <= hstep;
-              step_double <= {hstep, 1'b0};
-              init_latched <= hinit;
               frame_start <= 1'b1;
             end
             received <= 11'd1;
@@ -254,17 +244,40 @@ module horizontal_scaler #(
     end
   end
 
+  // frame settings, taken as the frame's first line starts
+  logic pipeline_clk;
+
+  always_ff @(posedge pipeline_clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
+      width_last <= '0;
+      pair_last <= '0;
+      source_pairs <= '0;
+      line_words <= '0;
+      step_active <= 18'h10000;
+      step_double <= 19'h20000;
+      init_latched <= '0;
+    end else if (start_line && head_sof) begin
+      width_last <= (src_width == 11'd0) ? 11'd0 : src_width - 11'd1;
+      pair_last <= (pairs_select == 11'd0) ? 11'd0 : pairs_select - 11'd1;
+      source_pairs <= pairs_select;
+      line_words <= out_width[10:1];
+      step_active <= hstep;
+      step_double <= {hstep, 1'b0};
+      init_latched <= hinit;
+    end
+  end
+
   // position pipeline
   // The position registers run one pair ahead of the current pair, so the
   // clamped indices of every pair are registered before it is decided.
   // The position of the second pixel of a line is summed a cycle ahead,
   // which keeps the adder off the path from the pair fifo.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     second_position_frame <= {3'd0, hinit} + {1'b0, hstep};
     second_position_line <= {3'd0, init_latched} + {1'b0, step_active};
   end
 
-  always_ff @(posedge clk or negedge local_rst_n) begin
+  always_ff @(posedge pipeline_clk or negedge local_rst_n) begin
     if (!local_rst_n) begin
       position0 <= '0;
       position1 <= '0;
@@ -312,7 +325,7 @@ module horizontal_scaler #(
     assign tap_index1[t] = clamp_index(source1, t - BIAS, width_last);
   end
 
-  always_ff @(posedge clk or negedge local_rst_n) begin
+  always_ff @(posedge pipeline_clk or negedge local_rst_n) begin
     if (!local_rst_n) begin
       current_valid <= 1'b0;
       current_low_limit <= WINDOW_PAIRS;
@@ -325,7 +338,7 @@ module horizontal_scaler #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (shift_position) begin
       for (int t = 0; t < TAPS; t++) begin
         current_tap0[t] <= tap_index0[t][3:0];
@@ -353,7 +366,15 @@ module horizontal_scaler #(
 
   assign window_slot = (state == START) ? 3'd0 : received[2:0];
 
-  always_ff @(posedge clk) begin
+  // the pair fifo's entries and the window load only as a pair enters or leaves the fifo
+  clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (fifo_push | (fifo_pop & (state != DRAIN))),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
     if (fifo_pop && (state != DRAIN)) begin
       window_luma[{window_slot, 1'b0}] <= head[7:0];
       window_luma[{window_slot, 1'b1}] <= head[15:8];
@@ -413,6 +434,24 @@ module horizontal_scaler #(
   logic signed [13:0] s3_cb_product;
   logic signed [13:0] s3_cr_product;
 
+  // pipeline clock
+  // The frame settings, the positions, the taps and the products load only
+  // while a line starts or runs, or while a word is in the stages. The
+  // sums for a line's second position are read only as it starts, from
+  // the cycle before, which the clock reaches through START and through a
+  // pair waiting in DRAIN. Stage 2 is a function of stage 1 alone, so it
+  // holds once it has taken a word's taps. Stage 3 and the output word also
+  // take the coefficients, which the bank captures anew for the next word,
+  // so between words they hold other values than the ungated stages, but
+  // the writer reads the word only with out_word_valid.
+  clock_gate u_pipeline_gate (
+    .clk         (clk),
+    .enable      (shift_position | (state == START) | ((state == DRAIN) & head_valid)
+                  | (advance & (s1_word | s2_word | s3_word)) | ~local_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pipeline_clk)
+  );
+
   always_ff @(posedge clk or negedge local_rst_n) begin
     if (!local_rst_n) begin
       s1_word <= 1'b0;
@@ -459,7 +498,7 @@ module horizontal_scaler #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (emit) begin
       for (int t = 0; t < TAPS; t++) begin
         s1_tap0[t] <= window_luma[current_tap0[t]];
@@ -473,7 +512,7 @@ module horizontal_scaler #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (advance) begin
       for (int t = 0; t < FIELDS; t++) begin
         s2_diff0[t] <= $signed({1'b0, s1_tap0[t]}) - $signed({1'b0, s1_tap0[TAPS-1]});
@@ -491,7 +530,7 @@ module horizontal_scaler #(
 
   // The last tap is 64 minus the others, so each pixel is 64 times its
   // last tap plus the other taps times their difference to it.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (advance) begin
       for (int t = 0; t < FIELDS; t++) begin
         s3_product0[t] <= $signed(coef_data0[8*t +: 8]) * s2_diff0[t];
@@ -534,10 +573,20 @@ module horizontal_scaler #(
   assign cb_sum = $signed({2'd0, s3_cb_base, 5'd0}) + 15'(s3_cb_product) + 15'sd16;
   assign cr_sum = $signed({2'd0, s3_cr_base, 5'd0}) + 15'(s3_cr_product) + 15'sd16;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (advance) begin
       out_word <= {cr_sum[12:5], cb_sum[12:5], luma1, luma0};
     end
   end
+
+  // idle
+  // Without a new pair the scaler holds in DRAIN, or in RUN while the
+  // current pair waits for source pixels that have not arrived. line_words
+  // changes only as a line starts, and the line's end mark follows the new
+  // value down the stages' word counts, so they have settled once every
+  // mark is out.
+  assign idle = (fifo_count == 3'd0) & (state != START) & ~shift_position & ~line_end & ~frame_start
+              & ~|{s1_word, s1_start, s1_frame, s1_end, s2_word, s2_start, s2_frame, s2_end,
+                   s3_word, s3_start, s3_frame, s3_end, out_word_valid, out_line_start, out_frame_start, out_line_end};
 
 endmodule

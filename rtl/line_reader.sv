@@ -1,6 +1,7 @@
 module line_reader (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        picture_clk,
   input  logic [10:0] h_count,
   input  logic        picture_line,
   input  logic        border_only,
@@ -77,29 +78,33 @@ module line_reader (
     end
   end
 
-  // capture at the macro pins
-  always_ff @(posedge clk or negedge rst_n) begin
+  // capture at the macro pins, on the picture clock
+  always_ff @(posedge picture_clk or negedge rst_n) begin
     if (!rst_n) begin
       capture0 <= '0;
       capture1 <= '0;
       capture2 <= '0;
+    end else if (enable_stage1) begin
+      capture0 <= lb_read_data0;
+      capture1 <= lb_read_data1;
+      capture2 <= lb_read_data2;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       buffer_a_stage2 <= '0;
       buffer_b_stage2 <= '0;
       phase_stage2 <= '0;
     end else begin
-      if (enable_stage1) begin
-        capture0 <= lb_read_data0;
-        capture1 <= lb_read_data1;
-        capture2 <= lb_read_data2;
-      end
       buffer_a_stage2 <= buffer_a_stage1;
       buffer_b_stage2 <= buffer_b_stage1;
       phase_stage2 <= phase_stage1;
     end
   end
 
-  // pair select
-  always_ff @(posedge clk or negedge rst_n) begin
+  // pair select, on the picture clock
+  always_ff @(posedge picture_clk or negedge rst_n) begin
     if (!rst_n) begin
       line_a <= '0;
       line_b <= '0;

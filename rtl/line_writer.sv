@@ -14,7 +14,8 @@ module line_writer (
   output logic [31:0] lb_write_data,
   output logic [21:0] write_count_gray,
   output logic [21:0] frame_origin,
-  output logic        frame_toggle
+  output logic        frame_toggle,
+  output logic        idle
 );
 
   logic reset_hold_n;
@@ -110,5 +111,7 @@ module line_writer (
       end
     end
   end
+
+  assign idle = ~padding & (lb_write_enable == 3'b000);
 
 endmodule

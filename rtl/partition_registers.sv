@@ -2,6 +2,7 @@ module partition_registers (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        cfg_req,
   input  logic        cfg_write,
   input  logic [11:0] cfg_addr,
@@ -30,6 +31,9 @@ module partition_registers (
   input  logic        rate_mismatch,
   input  logic        source_missing,
   input  logic        in_reset,
+  input  logic        core_word,
+  input  logic        core_idle,
+  output logic        core_clk,
   output logic [10:0] h_total,
   output logic [9:0]  h_active,
   output logic [10:0] h_sync_start,
@@ -96,6 +100,7 @@ module partition_registers (
   assign pixel_reset_sync = !status_sync[5];
 
   // request capture
+  logic        access_clk;
   logic        request;
   logic        request_write;
   logic [11:2] request_addr;
@@ -105,16 +110,20 @@ module partition_registers (
   always_ff @(posedge clk or negedge local_rst_n) begin
     if (!local_rst_n) begin
       request <= 1'b0;
+    end else begin
+      request <= cfg_req;
+    end
+  end
+
+  always_ff @(posedge access_clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
       request_write <= 1'b0;
       request_addr <= '0;
       request_wdata <= '0;
-    end else begin
-      request <= cfg_req;
-      if (cfg_req) begin
-        request_write <= cfg_write;
-        request_addr <= cfg_addr[11:2];
-        request_wdata <= cfg_wdata;
-      end
+    end else if (cfg_req) begin
+      request_write <= cfg_write;
+      request_addr <= cfg_addr[11:2];
+      request_wdata <= cfg_wdata;
     end
   end
 
@@ -138,6 +147,16 @@ module partition_registers (
   assign write_control = write_access && (word_addr == 10'h000);
   assign write_status = write_access && (word_addr == 10'h001);
   assign swap_request = write_control && request_wdata[2];
+
+  // access clock
+  // The request, the settings and the shadow set load only on a register
+  // access, so they share one clock that runs for accesses alone.
+  clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (cfg_req | write_access | ~local_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
 
   // staging set
   logic [10:0] stage_h_total;
@@ -164,7 +183,7 @@ module partition_registers (
   logic        stage_lock_next;
   logic [19:0] stage_lock_delay;
 
-  always_ff @(posedge clk or negedge local_rst_n) begin
+  always_ff @(posedge access_clk or negedge local_rst_n) begin
     if (!local_rst_n) begin
       src_width <= '0;
       out_width <= '0;
@@ -288,7 +307,7 @@ module partition_registers (
   end
 
   // shadow set
-  always_ff @(posedge clk or negedge local_rst_n) begin
+  always_ff @(posedge access_clk or negedge local_rst_n) begin
     if (!local_rst_n) begin
       h_total <= '0;
       h_active <= '0;
@@ -428,5 +447,34 @@ module partition_registers (
       end
     end
   end
+
+  // core clock
+  // While STOP is set and the core side holds nothing, every register behind
+  // this gate would hold, so its clock stops. A word in the input buffer,
+  // STOP cleared, a register access up to its acknowledge, and the local
+  // reset open it. The access is followed to its acknowledge because the
+  // coefficient bank answers a read two cycles later and the scaler sums
+  // HINIT and HSTEP in the cycle after a write. A unit leaves idle only
+  // after a word, so the units' idle is taken a cycle late, which keeps
+  // their logic off the gate's enable.
+  logic core_busy;
+  logic register_access;
+
+  always_ff @(posedge clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
+      core_busy <= 1'b1;
+    end else begin
+      core_busy <= core_word | ~core_idle;
+    end
+  end
+
+  assign register_access = request | cfg_ack | (|coef_read_stage);
+
+  clock_gate u_core_gate (
+    .clk         (clk),
+    .enable      (~stop | core_word | core_busy | register_access | ~local_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (core_clk)
+  );
 
 endmodule

@@ -10,7 +10,8 @@ module picture_placer (
   output logic [47:0] out_pixel,
   output logic        out_de,
   output logic        out_hsync,
-  output logic        out_vsync
+  output logic        out_vsync,
+  output logic        picture_pending
 );
 
   localparam int DEPTH = 9;
@@ -32,6 +33,16 @@ module picture_placer (
       for (int stage = 1; stage < DEPTH; stage++) begin
         control[stage] <= control[stage-1];
       end
+    end
+  end
+
+  // A picture word is in the line reader's capture or pair select, the
+  // interpolator or the converter while its mark is in stages 0 to 7,
+  // whose delays match theirs.
+  always_comb begin
+    picture_pending = 1'b0;
+    for (int stage = 0; stage < DEPTH - 1; stage++) begin
+      picture_pending = picture_pending | control[stage][3];
     end
   end
 

@@ -2,6 +2,7 @@ module pixel_gearbox (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
+  input  logic         scan_en,
   input  logic         enable,
   input  logic [10:0]  src_width,
   input  logic [10:0]  out_width,
@@ -23,7 +24,8 @@ module pixel_gearbox (
   output logic [23:0]  pair_pixel1,
   output logic         pair_sof,
   output logic         pair_sol,
-  output logic         pair_eol
+  output logic         pair_eol,
+  output logic         idle
 );
 
   localparam int SLOTS = 7;
@@ -101,17 +103,28 @@ module pixel_gearbox (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      for (int i = 0; i < SLOTS; i++) begin
-        queue[i] <= queue_next[i];
-      end
+  // The queue, the pair registers and the frame settings move only when a
+  // pair is taken or a word is loaded.
+  logic queue_clk;
+
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      ((enable & (take | load)) | ~local_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      queue[i] <= queue_next[i];
+    end
+    if (take) begin
+      pair_pixel0 <= queue[0];
+      pair_pixel1 <= take_single ? queue[0] : queue[1];
     end
   end
 
   // line state
-  // The core settings of a frame are all taken here, with its first word,
-  // and the scaler copies them when it starts that frame.
   always_ff @(posedge clk or negedge local_rst_n) begin
     if (!local_rst_n) begin
       level <= '0;
@@ -120,11 +133,6 @@ module pixel_gearbox (
       frame_mark <= 1'b0;
       end_loaded <= 1'b0;
       pair_count <= '0;
-      pair_limit <= '0;
-      frame_src_width <= '0;
-      frame_out_width <= '0;
-      frame_hstep <= 18'h10000;
-      frame_hinit <= '0;
     end else if (enable) begin
       level <= rest + (load ? load_count : 3'd0);
 
@@ -147,14 +155,26 @@ module pixel_gearbox (
           frame_mark <= word_sof;
           pair_count <= '0;
         end
-        if (word_sof) begin
-          pair_limit <= {1'b0, src_width[10:1]} + {10'd0, src_width[0]};
-          frame_src_width <= src_width;
-          frame_out_width <= out_width;
-          frame_hstep <= hstep;
-          frame_hinit <= hinit;
-        end
       end
+    end
+  end
+
+  // frame settings
+  // The core settings of a frame are all taken here, with its first word,
+  // and the scaler copies them when it starts that frame.
+  always_ff @(posedge queue_clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
+      pair_limit <= '0;
+      frame_src_width <= '0;
+      frame_out_width <= '0;
+      frame_hstep <= 18'h10000;
+      frame_hinit <= '0;
+    end else if (load && word_sof) begin
+      pair_limit <= {1'b0, src_width[10:1]} + {10'd0, src_width[0]};
+      frame_src_width <= src_width;
+      frame_out_width <= out_width;
+      frame_hstep <= hstep;
+      frame_hinit <= hinit;
     end
   end
 
@@ -173,11 +193,7 @@ module pixel_gearbox (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (enable && take) begin
-      pair_pixel0 <= queue[0];
-      pair_pixel1 <= take_single ? queue[0] : queue[1];
-    end
-  end
+  // without a new word no pair can be taken, and none is on its way out
+  assign idle = ((level == 3'd0) | ((level == 3'd1) & ~end_loaded)) & ~pair_valid & ~pair_sof & ~pair_sol & ~pair_eol;
 
 endmodule

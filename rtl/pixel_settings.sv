@@ -28,6 +28,7 @@ module pixel_settings (
   input  logic        shadow_lock_next,
   input  logic [19:0] shadow_lock_delay,
   output logic        update_ack_toggle,
+  output logic        load_strobe,
   output logic        loaded,
   output logic        running,
   output logic        setting_invalid,
@@ -59,7 +60,6 @@ module pixel_settings (
 
   logic [1:0]  settle_count;
   logic        first_load;
-  logic        load_strobe;
   logic        derive_strobe;
   logic        load_clk;
   logic        derive_clk;

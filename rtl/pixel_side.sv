@@ -126,6 +126,9 @@ module pixel_side (
   logic [4:0]  line_phase;
   logic [31:0] blended_word;
   logic [47:0] rgb_pixel;
+  logic        settings_load;
+  logic        picture_pending;
+  logic        picture_clk;
 
   // reset
   // the stop bit is a core-clock register, so test mode masks it to keep scan shift from resetting this domain
@@ -271,6 +274,7 @@ module pixel_side (
     .shadow_lock_next    (lock_next),
     .shadow_lock_delay   (lock_delay),
     .update_ack_toggle   (update_ack_toggle),
+    .load_strobe         (settings_load),
     .loaded              (loaded),
     .running             (running),
     .setting_invalid     (setting_invalid),
@@ -341,6 +345,8 @@ module pixel_side (
   read_phase_loop u_read_phase_loop (
     .clk                (pclk),
     .rst_n              (unit_reset_n[LOOP]),
+    .scan_en            (scan_en),
+    .settings_load      (settings_load),
     .vinit              (loaded_vinit),
     .vstep              (loaded_vstep),
     .src_height         (loaded_src_height),
@@ -363,9 +369,20 @@ module pixel_side (
   // picture path
   assign border_only = setting_invalid | rate_mismatch | source_missing;
 
+  // The placer takes a converted pixel only with its picture mark, so the
+  // stages from the capture at the line buffers to the converter need their
+  // clock only while a picture word is in them.
+  clock_gate u_picture_gate (
+    .clk         (pclk),
+    .enable      (picture_pending | ~unit_reset_n[READER] | ~unit_reset_n[INTERP] | ~unit_reset_n[CONVERT]),
+    .test_enable (scan_en),
+    .gated_clk   (picture_clk)
+  );
+
   line_reader u_line_reader (
     .clk            (pclk),
     .rst_n          (unit_reset_n[READER]),
+    .picture_clk    (picture_clk),
     .h_count        (h_count),
     .picture_line   (picture_line),
     .border_only    (border_only),
@@ -386,7 +403,7 @@ module pixel_side (
   );
 
   vertical_interp u_vertical_interp (
-    .clk        (pclk),
+    .clk        (picture_clk),
     .rst_n      (unit_reset_n[INTERP]),
     .line_a     (line_a),
     .line_b     (line_b),
@@ -395,25 +412,26 @@ module pixel_side (
   );
 
   ycbcr_to_rgb u_ycbcr_to_rgb (
-    .clk   (pclk),
+    .clk   (picture_clk),
     .rst_n (unit_reset_n[CONVERT]),
     .word  (blended_word),
     .pixel (rgb_pixel)
   );
 
   picture_placer u_picture_placer (
-    .clk       (pclk),
-    .rst_n     (unit_reset_n[PLACER]),
-    .de        (raster_de),
-    .hsync     (raster_hsync),
-    .vsync     (raster_vsync),
-    .picture   (picture),
-    .pixel     (rgb_pixel),
-    .border    (loaded_border),
-    .out_pixel (out_pixel),
-    .out_de    (out_de),
-    .out_hsync (out_hsync),
-    .out_vsync (out_vsync)
+    .clk             (pclk),
+    .rst_n           (unit_reset_n[PLACER]),
+    .de              (raster_de),
+    .hsync           (raster_hsync),
+    .vsync           (raster_vsync),
+    .picture         (picture),
+    .pixel           (rgb_pixel),
+    .border          (loaded_border),
+    .out_pixel       (out_pixel),
+    .out_de          (out_de),
+    .out_hsync       (out_hsync),
+    .out_vsync       (out_vsync),
+    .picture_pending (picture_pending)
   );
 
 endmodule

@@ -1,6 +1,8 @@
 module read_phase_loop (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        settings_load,
   input  logic [15:0] vinit,
   input  logic [17:0] vstep,
   input  logic [11:0] src_height,
@@ -102,7 +104,31 @@ module read_phase_loop (
   assign first_next_safe = {15'd0, vinit} + {13'd0, vstep};
   assign first_tail = first_blend_moves ? (last_line <= 12'd2) : (last_line <= 12'd1);
 
+  // candidate clock
+  // The stages are functions of the position and the loaded settings, and
+  // each takes one cycle, so they have settled three cycles after either
+  // changes. Their clock runs in those cycles and as a frame is prepared.
+  logic [1:0] refresh_age;
+  logic       candidate_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refresh_age <= '0;
+    end else if (frame_prepare || settings_load) begin
+      refresh_age <= '0;
+    end else if (refresh_age != 2'd3) begin
+      refresh_age <= refresh_age + 2'd1;
+    end
+  end
+
+  clock_gate u_candidate_gate (
+    .clk         (clk),
+    .enable      (frame_prepare | (refresh_age != 2'd3) | (candidate_age != 2'd3) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_blend_line <= '0;
       stage1_blend_last <= 1'b0;
@@ -133,7 +159,7 @@ module read_phase_loop (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge candidate_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage2_blend_words <= '0;
       stage2_blend_last <= 1'b0;
@@ -171,7 +197,7 @@ module read_phase_loop (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge candidate_clk or negedge rst_n) begin
     if (!rst_n) begin
       threshold_low <= '0;
       threshold_high <= '0;
@@ -202,7 +228,7 @@ module read_phase_loop (
   assign origin_missing = lock_next & (frame_last | origin_wait);
 
   // words of a whole frame
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge candidate_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_words <= '0;
     end else begin

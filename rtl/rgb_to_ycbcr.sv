@@ -2,6 +2,7 @@ module rgb_to_ycbcr (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        in_valid,
   input  logic [23:0] in_pixel0,
@@ -16,7 +17,8 @@ module rgb_to_ycbcr (
   output logic [7:0]  out_cr,
   output logic        out_sof,
   output logic        out_sol,
-  output logic        out_eol
+  output logic        out_eol,
+  output logic        idle
 );
 
   logic reset_hold_n;
@@ -56,6 +58,20 @@ module rgb_to_ycbcr (
   assign out_sof = sof_stage[2];
   assign out_sol = sol_stage[2];
   assign out_eol = eol_stage[2];
+  assign idle = ~|{valid_stage, sof_stage, sol_stage, eol_stage};
+
+  // The scaler takes a converted pair only with its valid bit, so the
+  // products load for valid pairs alone. Between pairs they may keep an
+  // older pair where the ungated stage took the pixels that the gearbox
+  // drops beyond the source width.
+  logic product_clk;
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (enable & in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
 
   // per pixel matrix
   logic [7:0] y_pixel [2];
@@ -84,18 +100,16 @@ module rgb_to_ycbcr (
     logic [7:0]  red_a;
     logic [7:0]  blue_a;
 
-    always_ff @(posedge clk) begin
-      if (enable) begin
-        y_red <= ({5'd0, red} << 4) + ({5'd0, red} << 3) + ({5'd0, red} << 1) + {5'd0, red};
-        y_green <= ({8'd0, green} << 8) - ({8'd0, green} << 6) - ({8'd0, green} << 3) - {8'd0, green};
-        y_blue <= ({5'd0, blue} << 4) + ({5'd0, blue} << 1) + {5'd0, blue};
-        cb_red <= ({5'd0, red} << 5) - ({5'd0, red} << 1) - {5'd0, red};
-        cb_green <= ({7'd0, green} << 6) + ({7'd0, green} << 5) + ({7'd0, green} << 1) + {7'd0, green};
-        cr_green <= ({5'd0, green} << 5) - ({5'd0, green} << 1) - {5'd0, green};
-        cr_blue <= ({2'd0, blue} << 1) + {2'd0, blue};
-        red_a <= red;
-        blue_a <= blue;
-      end
+    always_ff @(posedge product_clk) begin
+      y_red <= ({5'd0, red} << 4) + ({5'd0, red} << 3) + ({5'd0, red} << 1) + {5'd0, red};
+      y_green <= ({8'd0, green} << 8) - ({8'd0, green} << 6) - ({8'd0, green} << 3) - {8'd0, green};
+      y_blue <= ({5'd0, blue} << 4) + ({5'd0, blue} << 1) + {5'd0, blue};
+      cb_red <= ({5'd0, red} << 5) - ({5'd0, red} << 1) - {5'd0, red};
+      cb_green <= ({7'd0, green} << 6) + ({7'd0, green} << 5) + ({7'd0, green} << 1) + {7'd0, green};
+      cr_green <= ({5'd0, green} << 5) - ({5'd0, green} << 1) - {5'd0, green};
+      cr_blue <= ({2'd0, blue} << 1) + {2'd0, blue};
+      red_a <= red;
+      blue_a <= blue;
     end
 
     // sums with rounding

@@ -86,11 +86,15 @@ module scaler_partition #(
   logic [23:0] border;
   logic        lock_next;
   logic [19:0] lock_delay;
+  logic        core_word;
+  logic        core_idle;
+  logic        core_clk;
 
   partition_registers u_registers (
     .clk               (cclk),
     .rst_n             (core_rst_n),
     .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .cfg_req           (cfg_req),
     .cfg_write         (cfg_write),
     .cfg_addr          (cfg_addr),
@@ -119,6 +123,9 @@ module scaler_partition #(
     .rate_mismatch     (rate_mismatch),
     .source_missing    (source_missing),
     .in_reset          (pixel_in_reset),
+    .core_word         (core_word),
+    .core_idle         (core_idle),
+    .core_clk          (core_clk),
     .h_total           (h_total),
     .h_active          (h_active),
     .h_sync_start      (h_sync_start),
@@ -187,10 +194,13 @@ module scaler_partition #(
   logic        pair_sol;
   logic        pair_eol;
 
+  logic        gearbox_idle;
+
   pixel_gearbox u_pixel_gearbox (
-    .clk             (cclk),
+    .clk             (core_clk),
     .rst_n           (core_rst_n),
     .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .enable          (front_enable),
     .src_width       (src_width),
     .out_width       (out_width),
@@ -212,7 +222,8 @@ module scaler_partition #(
     .pair_pixel1     (pair_pixel1),
     .pair_sof        (pair_sof),
     .pair_sol        (pair_sol),
-    .pair_eol        (pair_eol)
+    .pair_eol        (pair_eol),
+    .idle            (gearbox_idle)
   );
 
   logic       ycbcr_valid;
@@ -223,11 +234,13 @@ module scaler_partition #(
   logic       ycbcr_sof;
   logic       ycbcr_sol;
   logic       ycbcr_eol;
+  logic       converter_idle;
 
   rgb_to_ycbcr u_rgb_to_ycbcr (
-    .clk       (cclk),
+    .clk       (core_clk),
     .rst_n     (core_rst_n),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .enable    (front_enable),
     .in_valid  (pair_valid),
     .in_pixel0 (pair_pixel0),
@@ -242,7 +255,8 @@ module scaler_partition #(
     .out_cr    (ycbcr_cr),
     .out_sof   (ycbcr_sof),
     .out_sol   (ycbcr_sol),
-    .out_eol   (ycbcr_eol)
+    .out_eol   (ycbcr_eol),
+    .idle      (converter_idle)
   );
 
   // scaling
@@ -260,13 +274,15 @@ module scaler_partition #(
   logic        scaled_frame_start;
   logic        scaled_line_end;
   logic [9:0]  scaled_line_words;
+  logic        scaler_idle;
 
   horizontal_scaler #(
     .TAPS (TAPS)
   ) u_horizontal_scaler (
-    .clk              (cclk),
+    .clk              (core_clk),
     .rst_n            (core_rst_n),
     .test_mode        (test_mode),
+    .scan_en          (scan_en),
     .advance          (writer_ready),
     .in_valid         (ycbcr_valid),
     .in_y0            (ycbcr_y0),
@@ -293,11 +309,13 @@ module scaler_partition #(
     .out_line_start   (scaled_line_start),
     .out_frame_start  (scaled_frame_start),
     .out_line_end     (scaled_line_end),
-    .out_line_words   (scaled_line_words)
+    .out_line_words   (scaled_line_words),
+    .idle             (scaler_idle)
   );
 
   coefficient_bank u_coefficient_bank (
     .clk          (cclk),
+    .core_clk     (core_clk),
     .rst_n        (core_rst_n),
     .test_mode    (test_mode),
     .reg_request  (coef_request),
@@ -330,9 +348,10 @@ module scaler_partition #(
   logic [21:0] write_count_gray;
   logic [21:0] frame_origin;
   logic        frame_toggle;
+  logic        writer_idle;
 
   line_writer u_line_writer (
-    .clk              (cclk),
+    .clk              (core_clk),
     .rst_n            (core_rst_n),
     .test_mode        (test_mode),
     .ready            (writer_ready),
@@ -347,8 +366,13 @@ module scaler_partition #(
     .lb_write_data    (lb_write_data),
     .write_count_gray (write_count_gray),
     .frame_origin     (frame_origin),
-    .frame_toggle     (frame_toggle)
+    .frame_toggle     (frame_toggle),
+    .idle             (writer_idle)
   );
+
+  // core side activity for its clock gate
+  assign core_word = word_valid;
+  assign core_idle = gearbox_idle & converter_idle & scaler_idle & writer_idle;
 
   line_buffer_ram u_line_buffer0 (
     .write_clk    (cclk),

@@ -12,6 +12,8 @@ COUNTS = [
     ("scaler reset edge", r"^\S+u_horizontal_scaler\.u_reset_edge_check: (\d+) local resets checked, (\d+) failures$", 4),
     ("converter reset edge", r"^\S+u_rgb_to_ycbcr\.u_reset_edge_check: (\d+) functional resets checked, (\d+) failures$", 4),
     ("scaler stall", r"^horizontal scaler \S+: (\d+) writer stalls, (\d+) stalled cycles$", 4),
+    ("core clock quiet", r"^core clock \S+: (\d+) quiet cycles judged, (\d+) failures$", 4),
+    ("core clock wake", r"^core clock wake \S+: (\d+) cycles judged, (\d+) failures$", 4),
 ]
 
 

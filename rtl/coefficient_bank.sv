@@ -91,7 +91,8 @@ module coefficient_bank (
     .port_rdata  (port_rdata0),
     .read_enable (read_enable),
     .read_addr   (read_addr0),
-    .read_data   (read_word0)
+    .read_data   (read_word0),
+    .scan_en     (scan_en)
   );
 
   coefficient_ram u_ram1 (
@@ -103,7 +104,8 @@ module coefficient_bank (
     .port_rdata  (),
     .read_enable (read_enable),
     .read_addr   (read_addr1),
-    .read_data   (read_word1)
+    .read_data   (read_word1),
+    .scan_en     (scan_en)
   );
 
   // capture flops at the macro pins

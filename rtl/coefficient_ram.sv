@@ -7,13 +7,34 @@ module coefficient_ram (
   output logic [31:0] port_rdata,
   input  logic        read_enable,
   input  logic [7:0]  read_addr,
-  output logic [31:0] read_data
+  output logic [31:0] read_data,
+  input  logic        scan_en
 );
+
+  // port clocks
+  // Each port's clock runs only in the cycles that access it.
+  logic a_clk;
+
+  clock_gate u_a_clk_gate (
+    .clk         (clk),
+    .enable      (port_enable),
+    .test_enable (scan_en),
+    .gated_clk   (a_clk)
+  );
+
+  logic b_clk;
+
+  clock_gate u_b_clk_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (b_clk)
+  );
 
   // The macro's clock draws power with A_WEN high even while A_MEN is low,
   // so the write enable is held low outside an access.
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
-    .A_CLK       (clk),
+    .A_CLK       (a_clk),
     .A_MEN       (port_enable),
     .A_WEN       (port_enable & port_write),
     .A_REN       (port_enable & ~port_write),
@@ -30,7 +51,7 @@ module coefficient_ram (
     .A_BIST_ADDR ('0),
     .A_BIST_DIN  ('0),
     .A_BIST_BM   ('0),
-    .B_CLK       (clk),
+    .B_CLK       (b_clk),
     .B_MEN       (read_enable),
     .B_WEN       (1'b0),
     .B_REN       (read_enable),

@@ -6,11 +6,32 @@ module line_buffer_ram (
   input  logic        read_clk,
   input  logic        read_enable,
   input  logic [9:0]  read_addr,
-  output logic [31:0] read_data
+  output logic [31:0] read_data,
+  input  logic        scan_en
 );
 
+  // port clocks
+  // Each port's clock runs only in the cycles that access it.
+  logic a_clk;
+
+  clock_gate u_a_clk_gate (
+    .clk         (write_clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (a_clk)
+  );
+
+  logic b_clk;
+
+  clock_gate u_b_clk_gate (
+    .clk         (read_clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (b_clk)
+  );
+
   RM_IHPSG13_2P_1024x32_c2_bm_bist u_macro (
-    .A_CLK       (write_clk),
+    .A_CLK       (a_clk),
     .A_MEN       (write_enable),
     .A_WEN       (write_enable),
     .A_REN       (1'b0),
@@ -27,7 +48,7 @@ module line_buffer_ram (
     .A_BIST_ADDR ('0),
     .A_BIST_DIN  ('0),
     .A_BIST_BM   ('0),
-    .B_CLK       (read_clk),
+    .B_CLK       (b_clk),
     .B_MEN       (read_enable),
     .B_WEN       (1'b0),
     .B_REN       (read_enable),

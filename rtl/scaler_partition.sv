@@ -382,7 +382,8 @@ module scaler_partition #(
     .read_clk     (pclk),
     .read_enable  (lb_read_enable),
     .read_addr    (lb_read_addr),
-    .read_data    (lb_read_data0)
+    .read_data    (lb_read_data0),
+    .scan_en      (scan_en)
   );
 
   line_buffer_ram u_line_buffer1 (
@@ -393,7 +394,8 @@ module scaler_partition #(
     .read_clk     (pclk),
     .read_enable  (lb_read_enable),
     .read_addr    (lb_read_addr),
-    .read_data    (lb_read_data1)
+    .read_data    (lb_read_data1),
+    .scan_en      (scan_en)
   );
 
   line_buffer_ram u_line_buffer2 (
@@ -404,7 +406,8 @@ module scaler_partition #(
     .read_clk     (pclk),
     .read_enable  (lb_read_enable),
     .read_addr    (lb_read_addr),
-    .read_data    (lb_read_data2)
+    .read_data    (lb_read_data2),
+    .scan_en      (scan_en)
   );
 
   // pixel clock side

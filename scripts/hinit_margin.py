@@ -38,10 +38,12 @@ def mutate(gearbox):
     load = [i for i, line in enumerate(lines) if re.search(r"\bframe_hinit\s*<=\s*hinit\s*;", line)]
     if len(load) != 1:
         sys.exit(f"{len(load)} loads of frame_hinit in {gearbox}, expected 1")
-    condition = next((i for i in range(load[0], -1, -1) if re.search(r"\bif \(word_sof\)", lines[i])), None)
+    # the condition reads "if (word_sof)" alone, or "if (load && word_sof)" behind a clock gate
+    term = re.compile(r"(\bif \((?:\w+ && )?)word_sof\)")
+    condition = next((i for i in range(load[0], -1, -1) if term.search(lines[i])), None)
     if condition is None:
         sys.exit(f"no condition on word_sof above the load of frame_hinit in {gearbox}")
-    lines[condition] = lines[condition].replace("if (word_sof)", "if (1'b1)", 1)
+    lines[condition] = term.sub(r"\g<1>1'b1)", lines[condition], count=1)
     gearbox.write_text("".join(lines))
     return condition + 1
 

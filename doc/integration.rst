@@ -132,6 +132,95 @@ A mode change or an unplug of output N follows this order:
 
 Between steps 1 and 4 software may also change the core-side settings of partition N (SRC_WIDTH, OUT_WIDTH, HSTEP and HINIT) and swap its coefficient banks. These take effect at the next source frame start whatever STOP is, so a source frame that starts while they are being written takes part of the new set. Software must therefore write them only while output N is stopped, and at start-up write every partition before it clears STOP, whether the slot table is armed already or not. The link, the core side of every partition and the other outputs are not affected by any step, because a partition never stalls the link FIFO and no register access waits for a pixel clock. In the top testbench's restart runs, which stop each output mid-frame three times and restart it at 12.5, 40 and 80 MHz, the running outputs showed 0 pixel errors and every restarted output gave a correct frame after 1 source frame (bench figures of the sign-off runs of both levels).
 
+Clock gating
+------------
+
+Every gated clock in the block comes from an instance of the wrapper ``clock_gate``, a ``sg13g2_slgcp_1`` latch gate whose test enable is ``scan_en``. In shift every gate is therefore open, and every flop behind a gate shifts on the tester clock of its chain. In capture and in functional use a gate opens in a cycle only if its enable was high before the rising edge. Every enable comes from registers of the gate's own clock, inside the partition or, for ``cfg_req`` and ``in_valid``, in the top. The enables are timed through the cell's clock gating checks. A gate whose flops have an asynchronous reset is held open while that reset is asserted, so that those flops also clear from any start state in simulation. No gate changes what is seen at a port or read from a register: a gate closes only in cycles in which every register behind it would hold its value, or would take a value that nothing reads before it is loaded again.
+
+Partition
+~~~~~~~~~
+
+Each partition has 18 gates, among them the eight on the input buffer's entries and the two on the pixel-side settings, which were there before. The table gives each gate with its clock, its enable and the flops behind it, counted in the synthesized netlist of ``TAPS`` = 3 (24,120 cells, 5,134 flops). Gates under ``u_core_gate`` take the core clock as their own clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Flops
+     - Enable
+     - Registers behind it
+   * - ``u_registers.u_access_gate``
+     - cclk
+     - 689
+     - ``cfg_req``, a register write, the local reset
+     - request address, data and direction, core-side settings, staging set, shadow set
+   * - ``u_registers.u_core_gate``
+     - cclk
+     - 418
+     - see below
+     - the registers of the gearbox, the colour converter, the horizontal scaler and the line writer that no gate below covers, and every register of the coefficient bank
+   * - ``u_pixel_gearbox.u_queue_gate``
+     - core clock
+     - 282
+     - a pair taken or a word loaded, the local reset
+     - pixel queue, output pair, frame settings
+   * - ``u_rgb_to_ycbcr.u_product_gate``
+     - core clock
+     - 218
+     - a valid pair at the converter's input
+     - first stage of products
+   * - ``u_horizontal_scaler.u_input_gate``
+     - core clock
+     - 396
+     - a pair pushed into the pair FIFO, or popped into the source window
+     - pair FIFO entries, source window
+   * - ``u_horizontal_scaler.u_pipeline_gate``
+     - core clock
+     - 596
+     - the position moving, START, a pair waiting in DRAIN, a word in stages 1 to 3, the local reset
+     - frame settings, positions, current indices and phases, taps, differences, products, output word
+   * - ``u_pixel_side.u_read_phase_loop.u_candidate_gate``
+     - pclk
+     - 182
+     - a frame being prepared, the three cycles after the position or the loaded settings change, the unit reset
+     - candidate stages, window thresholds, frame size
+   * - ``u_pixel_side.u_picture_gate``
+     - pclk
+     - 460
+     - a picture word in the stages from the capture at the line buffers to the converter, the unit resets
+     - capture registers, line pair select, vertical interpolator, YCbCr to RGB converter
+   * - ``u_input_buffer.g_entry[0..7].u_clock_gate``
+     - cclk
+     - 8 x 126
+     - a word pushed into that entry
+     - input buffer entries
+   * - ``u_pixel_side.u_settings.u_load_gate``, ``u_derive_gate``
+     - pclk
+     - 295, 87
+     - a load of the shadow set, the cycle after it, the unit reset
+     - loaded and derived pixel-side settings
+
+The core clock runs the core side: the gearbox, the colour converter, the horizontal scaler, the line writer and the registers of the coefficient bank, 1,910 flops with the gates below it. It stops while all of the following hold:
+
+* STOP is set.
+* The input buffer holds no word.
+* The gearbox can take no pair without a new word, and no pair is in its output register or in the converter's stages.
+* The horizontal scaler's pair FIFO is empty and the scaler is in DRAIN, or in RUN with its current pair waiting for source pixels that have not arrived, with no word or mark in its stages.
+* The line writer is not padding and writes no word.
+* No register access is in progress, from the cycle after ``cfg_req`` to the cycle of ``cfg_ack``.
+* The local core reset has been released.
+
+In that state no register behind the gate would change: the units hold their state without a new word, and the coefficient bank changes only on a register access. A pending bank swap waits for a source frame start, which needs a word. The clock starts again on a word in the input buffer, on STOP cleared, on a register access and on ``crst_n``, in the cycle in which the condition first fails, so no word and no access waits for it. The units' own idle state enters the gate's enable one cycle late, which keeps their logic off the enable: a unit leaves idle only after a word, which opens the gate on its own. The gate therefore closes one cycle after the core side has become idle.
+
+While the core clock is stopped the partition keeps 69 cclk flops running: the register block's request, acknowledge and read data, its status synchronizers, STOP and the update handshake, the sticky status flags, its reset hold register and the core gate's busy flag, the input buffer's pointers, overflow flag and reset hold register, and the core reset synchronizer. The input buffer's entry gates and ``u_access_gate`` stay closed until a word or a register access arrives. With pclk stopped the pixel side draws no clock power at all.
+
+``crst_n`` clears the gated registers as before, since their resets are asynchronous. The gate is held open from the assertion of the core reset to the cycle after its release, so every local reset register of the core side leaves reset on the same edge as those on the ungated clock. Flops without a reset are not cleared by ``crst_n`` with or without the gate.
+
+The SRAM macros stay on the ungated clocks, the line buffers' write ports and both coefficient macros on cclk and the line buffers' read ports on pclk. A macro draws no clock power in a cycle in which its enable, write enable and read enable are all low, and each wrapper holds all three low outside an access.
+
+Software needs no change. The core clock stops only in the stopped state of the clock-stop sequence above, once the stream of that partition has no slots and its last words have been written.
+
 Power
 -----
 

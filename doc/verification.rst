@@ -174,6 +174,28 @@ Bus probes
 
 ``make bus-probe`` runs the top testbench in the four-state simulator with two probes bound into ``shelduck_scl``, for the runs ``+test=workload`` and ``+test=collisions +base=long_frame``. The word bus probe checks on every lclk cycle out of reset that ``word_pop`` is one-hot or zero, that it grants only an unpacker whose ``word_valid`` is high, that ``write_valid`` follows a grant by one cycle, and that ``write_word`` takes the granted unpacker's own word. The read return probe checks on every cclk cycle that a partition's ``cfg_rdata`` is zero outside its acknowledge, that ``reg_port`` has at most one partition request outstanding, and that the data and acknowledge at ``reg_port`` are those of the one partition that answers. A run fails on any probe failure, a missing count, a bench failure or a time-out, and the check was seen to fail with a grant moved to the next unpacker, with one stage's acknowledge tied low and with one stage left out of the chain. The counts that it prints show grants to different unpackers on successive cycles (6,750 in ``workload``, 161 in ``collisions``) and reads of one partition directly after an access to another (7 and 31, the closest 4 cclk cycles after the earlier acknowledge).
 
+Clock gating
+------------
+
+The partition's clock gates (integration notes, section Clock gating) must change nothing at the ports, so their function is checked by the benches as they are: all twelve runs of the bench list at both levels, and the 32 runs of the partition's own testbench, whose logs were compared with those of the RTL before the gates and were the same line for line. As a stress of the core clock's idle condition, a scratch copy whose core gate ignores STOP, and so stops the core clock whenever the core side is idle in running operation too, also passed all twelve runs in the four-state simulator and gave the same 32 partition logs.
+
+That no register behind a closed gate changes follows from the structure, since its clock has no edge. What the gates could get wrong is when they open and close, and for the core clock this is checked by ``core_clock_assertions`` in ``tb/checks/clock_gate_assertions.sv``, bound into every ``scaler_partition``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fails when
+     - Judged in the twelve runs
+   * - quiet
+     - the core clock rises while STOP has been set, with no word on ``in_valid`` and no ``cfg_req``, for 4,096 cclk cycles, longer than the core side takes to write and pad a line
+     - 151,200 cycles, all in ``slot_map``, where partitions 1 to 3 are stopped with their clocks and streams during the phase with a 1,024-line source (50,394 to 50,406 cycles each)
+   * - wake
+     - the core clock has no edge in a cclk cycle with a word in the input buffer, STOP cleared, a register request or acknowledge, or the core reset asserted
+     - 3,211,608 cycles
+
+Neither fired in any run. With the core gate's enable tied high in a scratch copy, ``slot_map`` failed the quiet check (``the core clock ran while STOP was set and the stream had been quiet for 4096 cycles``), and with STOP taken out of the enable all twelve runs failed the wake check (``the core clock stood still in a cycle that needed it``) while their bench still passed. The gates of single banks have no assertion of their own: each opens on the load condition of its bank, and where a bank may keep another value than the ungated one, the comment at the gate says why nothing reads it.
+
 Mutants and error cases
 -----------------------
 

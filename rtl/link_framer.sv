@@ -1,6 +1,7 @@
 module link_framer (
   input  logic        lclk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [63:0] link_data,
   input  logic [7:0]  link_k,
   input  logic        link_valid,
@@ -28,7 +29,20 @@ module link_framer (
   logic [7:0]  k_q;
   logic        valid_q;
 
-  always_ff @(posedge lclk or negedge rst_n) begin
+  // link gate
+  // While the link is idle every register here holds, apart from the symbol and index registers,
+  // which nothing reads before the next valid symbol loads them again. The gate stays open in
+  // reset, so that the registers clear from any start state in simulation as well.
+  logic link_clk;
+
+  clock_gate u_link_gate (
+    .clk         (lclk),
+    .enable      (link_valid | valid_q | frame_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (link_clk)
+  );
+
+  always_ff @(posedge link_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_q <= 1'b0;
     end else begin
@@ -36,7 +50,7 @@ module link_framer (
     end
   end
 
-  always_ff @(posedge lclk) begin
+  always_ff @(posedge link_clk) begin
     data_q <= link_data;
     k_q <= link_k;
   end
@@ -62,7 +76,7 @@ module link_framer (
   assign index_now = sr_hit ? 5'd0 : next_index;
   assign aligned_now = aligned | sr_hit;
 
-  always_ff @(posedge lclk or negedge rst_n) begin
+  always_ff @(posedge link_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_index <= 5'd0;
       aligned <= 1'b0;
@@ -81,7 +95,7 @@ module link_framer (
   end
 
   // control codes of each slot, taken from lane 0
-  always_ff @(posedge lclk or negedge rst_n) begin
+  always_ff @(posedge link_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_k <= '0;
       frame_bs <= '0;
@@ -99,7 +113,7 @@ module link_framer (
     end
   end
 
-  always_ff @(posedge lclk) begin
+  always_ff @(posedge link_clk) begin
     frame_data <= data_q;
   end
 

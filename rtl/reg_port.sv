@@ -1,6 +1,7 @@
 module reg_port (
   input  logic         cclk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         reg_req,
   input  logic         reg_write,
   input  logic [15:0]  reg_addr,
@@ -167,7 +168,19 @@ module reg_port (
   end
 
   // port and forwarding
-  always_ff @(posedge cclk or negedge rst_n) begin
+  // Between accesses every register here holds, and the gate opens with a request, while one is
+  // forwarded, and for the acknowledge and quiet cycles that follow. It stays open in reset, so
+  // that the registers clear from any start state in simulation as well.
+  logic answer_clk;
+
+  clock_gate u_answer_gate (
+    .clk         (cclk),
+    .enable      (req_q | busy | reg_ack | (quiet != 2'd0) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       quiet <= 2'd0;
@@ -216,7 +229,6 @@ module reg_port (
       write_refused <= 1'b0;
       overflow_flag <= 1'b0;
       act_count <= '0;
-      pending_table <= '0;
     end else begin
       if (!running_sync || apply_event) begin
         arm_pending <= 1'b0;
@@ -241,9 +253,26 @@ module reg_port (
       end else if (top_write && status_hit && wdata_q[2]) begin
         overflow_flag <= 1'b0;
       end
+    end
+  end
 
+  // pending table, clocked only by a table write
+  // the gate stays open in reset, so the table clears from any start state in simulation as well
+  logic table_clk;
+
+  clock_gate u_table_gate (
+    .clk         (cclk),
+    .enable      ((top_write & table_hit) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
+
+  always_ff @(posedge table_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_table <= '0;
+    end else begin
       for (int slot = 1; slot < 64; slot++) begin
-        if (top_write && table_hit && table_index == 6'(slot) && !arm_state) begin
+        if (table_index == 6'(slot) && !arm_state) begin
           pending_table[3*(slot-1) +: 3] <= wdata_q[2:0];
         end
       end

@@ -77,6 +77,10 @@ module shelduck_scl (
   assign stream_rst_n = link_rst_n & link_core_rst_n;
 
   // framing
+  // Every register from the link pins to the FIFO entries is on a gated clock, and every gate of
+  // the link pipeline has an ungated register among its enable terms. The testbench's simulator
+  // raises a gated clock one evaluation late when the bench moves lclk after a zero delay, so no
+  // gated register may load from an ungated register of the same clock.
   logic        frame_valid;
   logic [4:0]  frame_index;
   logic        frame_act;
@@ -91,6 +95,7 @@ module shelduck_scl (
   link_framer u_link_framer (
     .lclk        (lclk),
     .rst_n       (link_rst_n),
+    .scan_en     (scan_en),
     .link_data   (link_data),
     .link_k      (link_k),
     .link_valid  (link_valid),
@@ -124,6 +129,7 @@ module shelduck_scl (
   slot_map u_slot_map (
     .lclk          (lclk),
     .rst_n         (stream_rst_n),
+    .scan_en       (scan_en),
     .frame_valid   (frame_valid),
     .frame_index   (frame_index),
     .frame_act     (frame_act),
@@ -161,6 +167,7 @@ module shelduck_scl (
   ) u_stream_unpacker0 (
     .lclk         (lclk),
     .rst_n        (stream_rst_n),
+    .scan_en      (scan_en),
     .slot_valid   (slot_valid),
     .slot_data    (slot_data),
     .slot_k       (slot_k),
@@ -182,6 +189,7 @@ module shelduck_scl (
   ) u_stream_unpacker1 (
     .lclk         (lclk),
     .rst_n        (stream_rst_n),
+    .scan_en      (scan_en),
     .slot_valid   (slot_valid),
     .slot_data    (slot_data),
     .slot_k       (slot_k),
@@ -203,6 +211,7 @@ module shelduck_scl (
   ) u_stream_unpacker2 (
     .lclk         (lclk),
     .rst_n        (stream_rst_n),
+    .scan_en      (scan_en),
     .slot_valid   (slot_valid),
     .slot_data    (slot_data),
     .slot_k       (slot_k),
@@ -224,6 +233,7 @@ module shelduck_scl (
   ) u_stream_unpacker3 (
     .lclk         (lclk),
     .rst_n        (stream_rst_n),
+    .scan_en      (scan_en),
     .slot_valid   (slot_valid),
     .slot_data    (slot_data),
     .slot_k       (slot_k),
@@ -247,6 +257,7 @@ module shelduck_scl (
   word_arbiter u_word_arbiter (
     .lclk         (lclk),
     .rst_n        (stream_rst_n),
+    .scan_en      (scan_en),
     .word_valid   (word_valid),
     .bus_word     (bus_words[511:384]),
     .word_dropped (word_dropped),
@@ -289,6 +300,7 @@ module shelduck_scl (
   stream_demux u_stream_demux (
     .cclk        (cclk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .read_valid  (read_valid),
     .read_word   (read_word),
     .read_enable (read_enable),
@@ -313,6 +325,7 @@ module shelduck_scl (
   reg_port u_reg_port (
     .cclk          (cclk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .reg_req       (reg_req),
     .reg_write     (reg_write),
     .reg_addr      (reg_addr),

@@ -1,6 +1,7 @@
 module slot_map (
   input  logic         lclk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         frame_valid,
   input  logic [4:0]   frame_index,
   input  logic         frame_act,
@@ -75,18 +76,44 @@ module slot_map (
   assign arm_echo = echo_delay[2];
 
   // active table, entry 0 is the MTP header and never allocated
+  // the gate stays open in reset, so the table clears from any start state in simulation as well
   logic [191:0] active_table;
+  logic         table_clk;
 
-  always_ff @(posedge lclk or negedge rst_n) begin
+  clock_gate u_table_gate (
+    .clk         (lclk),
+    .enable      (copy | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
+
+  always_ff @(posedge table_clk or negedge rst_n) begin
     if (!rst_n) begin
       active_table <= '0;
-    end else if (copy) begin
+    end else begin
       active_table <= {pending_table, 3'b000};
     end
   end
 
   // owners of the two slots of a cycle
-  always_ff @(posedge lclk or negedge rst_n) begin
+  logic [5:0] owners;
+
+  assign owners = active_table[6*frame_index +: 6];
+
+  // slot gate
+  // An unpacker reads the slot registers only while an owner names its stream, so the gate opens
+  // for a pair with an allocated slot and once more to clear the owners after one. It stays open
+  // in reset, so that the registers clear from any start state in simulation as well.
+  logic slot_clk;
+
+  clock_gate u_slot_gate (
+    .clk         (lclk),
+    .enable      ((frame_valid & (owners[2] | owners[5])) | slot_owner0[2] | slot_owner1[2] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid <= 1'b0;
       slot_owner0 <= '0;
@@ -98,8 +125,8 @@ module slot_map (
       slot_fe <= '0;
     end else begin
       slot_valid <= frame_valid;
-      slot_owner0 <= frame_valid ? active_table[6*frame_index +: 3] : 3'b000;
-      slot_owner1 <= frame_valid ? active_table[6*frame_index+3 +: 3] : 3'b000;
+      slot_owner0 <= frame_valid ? owners[2:0] : 3'b000;
+      slot_owner1 <= frame_valid ? owners[5:3] : 3'b000;
       slot_k <= frame_k;
       slot_bs <= frame_bs;
       slot_be <= frame_be;
@@ -108,7 +135,7 @@ module slot_map (
     end
   end
 
-  always_ff @(posedge lclk) begin
+  always_ff @(posedge slot_clk) begin
     slot_data <= frame_data;
   end
 

@@ -3,6 +3,7 @@ module stream_unpacker #(
 ) (
   input  logic         lclk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         slot_valid,
   input  logic [63:0]  slot_data,
   input  logic [1:0]   slot_k,
@@ -25,6 +26,50 @@ module stream_unpacker #(
   assign mine[0] = slot_valid & (slot_owner0 == {1'b1, STREAM});
   assign mine[1] = slot_valid & (slot_owner1 == {1'b1, STREAM});
 
+  // clock gates, one for each bank
+  // Every gate stays open in reset, so that the flops clear from any start state in simulation as
+  // well, and so that every gated clock of the link pipeline depends on an ungated register.
+  logic [1:0] phase;
+  logic       quad_valid;
+  logic       line_end;
+  logic       flush_pending;
+  logic [1:0] queue_count;
+  logic       group_clk;
+  logic       quad_clk;
+  logic       word_clk;
+  logic       entry1_clk;
+
+  clock_gate u_group_gate (
+    .clk         (lclk),
+    .enable      (mine[0] | mine[1] | quad_valid | line_end | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (group_clk)
+  );
+
+  // A quad ends on a group taken in phase 2, which the walk reaches only from phase 2 or, with
+  // both groups of the cycle, from phase 1.
+  clock_gate u_quad_gate (
+    .clk         (lclk),
+    .enable      ((phase[1] & (mine[0] | mine[1])) | (phase[0] & mine[0] & mine[1]) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (quad_clk)
+  );
+
+  clock_gate u_word_gate (
+    .clk         (lclk),
+    .enable      (quad_valid | line_end | flush_pending | word_pop | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  // only a push onto a queue that is not empty writes the second entry
+  clock_gate u_entry1_gate (
+    .clk         (lclk),
+    .enable      (((quad_valid | flush_pending) & (queue_count != 2'd0)) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (entry1_clk)
+  );
+
   // group state, walked over the earlier then the later slot
   logic        active;
   logic        fill;
@@ -32,7 +77,6 @@ module stream_unpacker #(
   logic        vblank;
   logic        line_first;
   logic        frame_first;
-  logic [1:0]  phase;
   logic [31:0] red;
   logic [31:0] green;
 
@@ -117,7 +161,7 @@ module stream_unpacker #(
     end
   end
 
-  always_ff @(posedge lclk or negedge rst_n) begin
+  always_ff @(posedge group_clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       fill <= 1'b0;
@@ -137,7 +181,7 @@ module stream_unpacker #(
     end
   end
 
-  always_ff @(posedge lclk) begin
+  always_ff @(posedge group_clk) begin
     if (red_load[0]) begin
       red <= slot_data[31:0];
     end else if (red_load[1]) begin
@@ -164,13 +208,11 @@ module stream_unpacker #(
     end
   end
 
-  logic        quad_valid;
   logic        quad_sol;
   logic        quad_sof;
-  logic        line_end;
   logic [95:0] quad_pixels;
 
-  always_ff @(posedge lclk or negedge rst_n) begin
+  always_ff @(posedge group_clk or negedge rst_n) begin
     if (!rst_n) begin
       quad_valid <= 1'b0;
       quad_sol <= 1'b0;
@@ -184,7 +226,7 @@ module stream_unpacker #(
     end
   end
 
-  always_ff @(posedge lclk) begin
+  always_ff @(posedge quad_clk) begin
     if (quad_hit) begin
       quad_pixels <= quad_pixels_next;
     end
@@ -195,7 +237,6 @@ module stream_unpacker #(
   logic [2:0]   acc_count;
   logic         acc_sol;
   logic         acc_sof;
-  logic         flush_pending;
 
   logic [119:0] acc_pixels_next;
   logic [2:0]   acc_count_next;
@@ -278,7 +319,7 @@ module stream_unpacker #(
     end
   end
 
-  always_ff @(posedge lclk or negedge rst_n) begin
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_count <= 3'd0;
       acc_sol <= 1'b0;
@@ -292,7 +333,7 @@ module stream_unpacker #(
     end
   end
 
-  always_ff @(posedge lclk) begin
+  always_ff @(posedge word_clk) begin
     acc_pixels <= acc_pixels_next;
   end
 
@@ -300,7 +341,6 @@ module stream_unpacker #(
   logic [127:0] emit_word;
   logic [127:0] entry0;
   logic [127:0] entry1;
-  logic [1:0]   queue_count;
   logic         pop;
   logic         push;
 
@@ -309,7 +349,7 @@ module stream_unpacker #(
   assign push = emit_valid & ((queue_count != 2'd2) | pop);
   assign word_dropped = emit_valid & ~push;
 
-  always_ff @(posedge lclk or negedge rst_n) begin
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= 2'd0;
     end else begin
@@ -317,12 +357,15 @@ module stream_unpacker #(
     end
   end
 
-  always_ff @(posedge lclk) begin
+  always_ff @(posedge word_clk) begin
     if (push && (queue_count == 2'd0 || (queue_count == 2'd1 && pop))) begin
       entry0 <= emit_word;
     end else if (pop) begin
       entry0 <= entry1;
     end
+  end
+
+  always_ff @(posedge entry1_clk) begin
     if (push && ((queue_count == 2'd1 && !pop) || queue_count == 2'd2)) begin
       entry1 <= emit_word;
     end

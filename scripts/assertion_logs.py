@@ -12,6 +12,7 @@ COUNTS = [
     ("scaler reset edge", r"^\S+u_horizontal_scaler\.u_reset_edge_check: (\d+) local resets checked, (\d+) failures$", 4),
     ("converter reset edge", r"^\S+u_rgb_to_ycbcr\.u_reset_edge_check: (\d+) functional resets checked, (\d+) failures$", 4),
     ("scaler stall", r"^horizontal scaler \S+: (\d+) writer stalls, (\d+) stalled cycles$", 4),
+    ("unpacker gates", r"^unpacker gates \S+: (\d+) idle lclk cycles checked, (\d+) failures$", 4),
 ]
 
 

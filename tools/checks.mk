@@ -138,7 +138,8 @@ bus-probe:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# bound assertions of the mutant equivalence arguments, in Poppy on the RTL with every run of the bench
+# bound assertions of the mutant equivalence arguments and of the unpacker clock gates, in Poppy on
+# the RTL with every run of the bench
 ASSERT_DIR := $(CHECKS_DIR)/assertions
 ASSERT_SECONDS ?= 300
 ASSERT_JOBS ?= 3

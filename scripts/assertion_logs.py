@@ -14,6 +14,7 @@ COUNTS = [
     ("scaler stall", r"^horizontal scaler \S+: (\d+) writer stalls, (\d+) stalled cycles$", 4),
     ("core clock quiet", r"^core clock \S+: (\d+) quiet cycles judged, (\d+) failures$", 4),
     ("core clock wake", r"^core clock wake \S+: (\d+) cycles judged, (\d+) failures$", 4),
+    ("unpacker gates", r"^unpacker gates \S+: (\d+) idle lclk cycles checked, (\d+) failures$", 4),
 ]
 
 

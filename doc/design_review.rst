@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the area, timing and power budgets. Each finding below was shown with a failing case, and the plan was fixed where a fix is listed. A second round of cases on the plan (R2 rows) was taken into the specification before the units concerned were written. A third round (R3-1 to R3-4) was taken on the signed-off design, and the specification change that R3-1 needed was reviewed on its own from the requirements and the changed text (R3-5 to R3-8). The last column names the test or run that covers the finding, or says that none exists yet. Rows R4-1 and R4-2 record the chained word bus and the read return bus, changes of the architecture made after the third round, with the cases that called for them and their checks. Rows R5-1 to R5-4 are findings on release 1.0. A fourth round (R5-5 to R5-12) was taken on the two buses and on the floorplan of release 1.1, from the requirements and the changed specification alone. Rows R6-1 to R6-3 are findings on release 1.1, and R6-4 to R6-7 came from the test work of release 1.2. Row R7-1 is a finding on release 1.2.
+The plan was reviewed before design work by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the area, timing and power budgets. Each finding below was shown with a failing case, and the plan was fixed where a fix is listed. A second round of cases on the plan (R2 rows) was taken into the specification before the units concerned were written. A third round (R3-1 to R3-4) was taken on the signed-off design, and the specification change that R3-1 needed was reviewed on its own from the requirements and the changed text (R3-5 to R3-8). The last column names the test or run that covers the finding, or says that none exists yet. Rows R4-1 and R4-2 record the chained word bus and the read return bus, changes of the architecture made after the third round, with the cases that called for them and their checks. Rows R5-1 to R5-4 are findings on release 1.0. A fourth round (R5-5 to R5-12) was taken on the two buses and on the floorplan of release 1.1, from the requirements and the changed specification alone. Rows R6-1 to R6-3 are findings on release 1.1, and R6-4 to R6-7 came from the test work of release 1.2. Rows R7-1 to R7-3 are findings on release 1.2. The clock gating of release 1.3 changed the implementation of every unit but not its function, and no separate review round was taken on it.
 
 .. list-table::
    :header-rows: 1
@@ -242,3 +242,13 @@ The plan was reviewed before design work by working concrete cases through it: o
      - medium
      - No change to the design, which the long run found correct: the output stays exact across both wraps and every restart, two of them in the upper half, shows a correct frame from the first source frame after its release. The assertion now states that the count, modulo 2\ :sup:`22`, never trails an origin taken after the reset, and that no frame locks before that origin. The argument for draw 9 treats the cycles before it as frames without a lock. The partition testbench's write count checker, which failed in the same place, waits for its synchronizer to refill.
      - ``make long-run`` (in ``make ci`` and ``make signoff``): 8,397,312 words, two wraps, restarts at counts 838,860, 2,516,620, 65,548 and 4,192,870, assertion silent where its old condition failed 1,487 times; seen to fail on a run cut short before the wrap. ``make bench-assertions`` with the corrected assertion.
+   * - R7-2
+     - The partition's sign-off configuration left out the kit's extra DRC rules, and the top's check takes each partition as a black box, so the interior of the placed partitions had never met them.
+     - medium
+     - The partition's sign-off configuration now runs the extra rules (``decks.extra_rules = true``). The release 1.2 partition GDS gave no marker with them (862 rules, 20.5 min at four jobs), and the release 1.3 GDS is checked in every partition sign-off run. A ``--release`` run leaves them out for a design of over 10,000 cells, and the top's configuration leaves them out too. A run of the extra rules on the release 1.2 top GDS was stopped unfinished after 3 h 8 min.
+     - partition sign-off of release 1.3 (run record Final sign-off, section Release 1.3)
+   * - R7-3
+     - The phase that catches partition draw 102 writes HINIT 7 cclk cycles after a frame's first word, a delay chosen on bench seeds 1 to 11, and a gate in the path of the register writes or of the words could move its margin.
+     - low
+     - No change needed. ``make hinit-margin`` sweeps the delay from 3 to 12 cycles on seeds 1 to 11. On release 1.2 and on the gated RTL of release 1.3 it gives the same grid: the design passes from 5 or 6 cycles and the mutant is caught up to 8 or 9, so the least margin of the 7 cycles is 1 cycle each way, not the two that the phase was written with.
+     - ``make hinit-margin`` (220 runs on each RTL, verification plan, section Long run of the write count)

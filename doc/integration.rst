@@ -140,7 +140,7 @@ Every gated clock in the block comes from an instance of the wrapper ``clock_gat
 Partition
 ~~~~~~~~~
 
-Each partition has 18 gates, among them the eight on the input buffer's entries and the two on the pixel-side settings, which were there before. The table gives each gate with its clock, its enable and the flops behind it, counted in the synthesized netlist of ``TAPS`` = 3 (24,120 cells, 5,134 flops). Gates under ``u_core_gate`` take the core clock as their own clock.
+Each partition has 28 gates, among them the eight on the input buffer's entries and the two on the pixel-side settings, which were there before, and the ten on the SRAM ports described below. The table gives each gate with its clock, its enable and the flops behind it, counted in the synthesized netlist of ``TAPS`` = 3 (24,120 cells, 5,134 flops). Gates under ``u_core_gate`` take the core clock as their own clock.
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +217,9 @@ While the core clock is stopped the partition keeps 69 cclk flops running: the r
 
 ``crst_n`` clears the gated registers as before, since their resets are asynchronous. The gate is held open from the assertion of the core reset to the cycle after its release, so every local reset register of the core side leaves reset on the same edge as those on the ungated clock. Flops without a reset are not cleared by ``crst_n`` with or without the gate.
 
-The SRAM macros stay on the ungated clocks, the line buffers' write ports and both coefficient macros on cclk and the line buffers' read ports on pclk. A macro draws no clock power in a cycle in which its enable, write enable and read enable are all low, and each wrapper holds all three low outside an access.
+Each port of the five SRAM macros has a gate of its own inside its wrapper (``u_a_clk_gate``, ``u_b_clk_gate``), on the ungated clock of the port: cclk for the line buffers' write ports and both ports of the coefficient macros, pclk for the line buffers' read ports. The gate's enable is the port's access enable (the macro's A_MEN or B_MEN), so the macro's clock pin and its wire toggle only in a cycle that reads or writes a word. The macro itself draws no clock power in a cycle in which its enable, write enable and read enable are all low, and each wrapper holds all three low outside an access.
+
+The tree builder feeds each SRAM gate like a register, and the flow places the gate beside its macro pin and sizes up to two cells between them to bring the pin to the middle of the registers' spread. After routing, some SRAM pins arrive later than the latest register of their domain, by up to about 0.1 ns at the slow corner (``build/scaler_partition/sram_clocks.rpt``, and the run record Release 1.3). The specification's skew limit of 0.6 ns, which counts the SRAM pins, is met (``make flat-clocks``).
 
 Software needs no change. The core clock stops only in the stopped state of the clock-stop sequence above, once the stream of that partition has no slots and its last words have been written.
 

@@ -191,10 +191,37 @@ That no register behind a closed gate changes follows from the structure, since 
      - the core clock rises while STOP has been set, with no word on ``in_valid`` and no ``cfg_req``, for 4,096 cclk cycles, longer than the core side takes to write and pad a line
      - 151,200 cycles, all in ``slot_map``, where partitions 1 to 3 are stopped with their clocks and streams during the phase with a 1,024-line source (50,394 to 50,406 cycles each)
    * - wake
-     - the core clock has no edge in a cclk cycle with a word in the input buffer, STOP cleared, a register request or acknowledge, or the core reset asserted
-     - 3,211,608 cycles
+     - the core clock has no edge in a cclk cycle with a word in the input buffer, a pair or word in the registers of the gearbox, the converter, the scaler or the writer, STOP cleared, a register request or acknowledge, or the core reset asserted
+     - 3,220,368 cycles
 
-Neither fired in any run. With the core gate's enable tied high in a scratch copy, ``slot_map`` failed the quiet check (``the core clock ran while STOP was set and the stream had been quiet for 4096 cycles``), and with STOP taken out of the enable all twelve runs failed the wake check (``the core clock stood still in a cycle that needed it``) while their bench still passed. The gates of single banks have no assertion of their own: each opens on the load condition of its bank, and where a bank may keep another value than the ungated one, the comment at the gate says why nothing reads it.
+Neither fired in any run. With the core gate's enable tied high in a scratch copy, ``slot_map`` failed the quiet check (``the core clock ran while STOP was set and the stream had been quiet for 4096 cycles``), and with STOP taken out of the enable all twelve runs failed the wake check (``the core clock stood still in a cycle that needed it``) while their bench still passed. With the scaler's idle inverted in the core side's idle, six runs failed the wake check and ``slot_map`` the quiet check as well. The wake check reads the units' registers, not their idle outputs, so it judges the idle logic that the gate uses. The gates of single banks have no assertion of their own: each opens on the load condition of its bank, and where a bank may keep another value than the ungated one, the comment at the gate says why nothing reads it.
+
+The coverage and mutants checks of sign-off were run on this RTL. Coverage reached 99.75% of lines (1,211 of 1,214) and 98.31% of branches (466 of 474). Three branches are new against the release: the arms of ``if (advance)`` not taken in the scaler's stage 2, stage 3 and output word (``horizontal_scaler.sv`` lines 516, 534 and 577). These registers now run on the pipeline clock, which runs without ``advance`` only in START, with a pair waiting in DRAIN and in reset. The first needs the START cycle with ``advance`` low that section Coverage shows no run reaches, and a pair waits in DRAIN while the writer pads only if it reaches the head of the pair FIFO in the cycle in which padding starts, the same corner. The other uncovered items are those of the release at their new lines. The mutants check caught 27 of 30 over all modules (90%) and 15 of 20 in control logic (75%), with 2 and 1 more proved equivalent and 2 set aside as idle RAM pins. Its survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Mutant
+     - Answer
+   * - all 3
+     - ``pixel_gearbox.sv:197``, ``pair_valid`` left out of the gearbox's idle
+     - equivalent: a valid pair follows a cycle in which the gearbox took it and was not idle, and the core gate takes the units' idle a cycle late
+   * - all 11
+     - ``clock_gate.sv:8``, enable of ``u_pixel_gearbox.u_queue_gate`` stuck at 1
+     - equivalent: with the gate open the queue takes its own value, and the pair and frame registers keep their load conditions
+   * - all 20, control 91
+     - ``scaler_partition.sv:375``, the gearbox's or the scaler's idle inverted in the core side's idle
+     - caught by the wake check of ``core_clock_assertions`` (91 in six runs, and by the quiet check in ``slot_map``)
+   * - control 93
+     - ``partition_registers.sv:471``, ``cfg_ack`` stuck at 1 in the register access term
+     - the core clock never stops, caught by the quiet check in ``slot_map`` as the enable tied high above
+   * - control 90, control 108
+     - ``s2_start`` never reset, ``rgb_to_ycbcr`` ``reset_hold_n`` stuck at 1
+     - equivalent, the release's assertions ``scaler_reset_edge_check`` and ``ycbcr_reset_edge_check``
+   * - control 97
+     - ``horizontal_scaler.sv:477``, ``s1_word`` inverted while ``advance`` is low
+     - open: it acts only while the writer pads a line that ended short, in frames that no checker compares, as for the release's mutant 96
 
 Mutants and error cases
 -----------------------

@@ -10,7 +10,8 @@ module core_clock_assertions #(
   input logic in_valid,
   input logic cfg_req,
   input logic cfg_ack,
-  input logic word_valid
+  input logic word_valid,
+  input logic words_inside
 );
 
   logic   reset_seen = 1'b0;
@@ -52,10 +53,11 @@ module core_clock_assertions #(
     end
   end
 
-  // A word in the input buffer, STOP cleared, a register request and its acknowledge, and the core
-  // reset each need an edge of the core clock; the edge is looked for half a cycle later.
+  // A word in the input buffer or on its way through the units, STOP cleared, a register request and
+  // its acknowledge, and the core reset each need an edge of the core clock; the edge is looked for
+  // half a cycle later.
   always @(posedge cclk) begin
-    wake <= reset_seen && (!core_rst_n || !stop || word_valid || request_seen || cfg_ack);
+    wake <= reset_seen && (!core_rst_n || !stop || word_valid || words_inside || request_seen || cfg_ack);
   end
 
   always @(posedge core_clk) begin
@@ -83,12 +85,17 @@ module core_clock_assertions #(
 endmodule
 
 bind scaler_partition core_clock_assertions u_core_clock_assertions (
-  .cclk       (cclk),
-  .core_clk   (core_clk),
-  .core_rst_n (core_rst_n),
-  .stop       (stop),
-  .in_valid   (in_valid),
-  .cfg_req    (cfg_req),
-  .cfg_ack    (cfg_ack),
-  .word_valid (word_valid)
+  .cclk         (cclk),
+  .core_clk     (core_clk),
+  .core_rst_n   (core_rst_n),
+  .stop         (stop),
+  .in_valid     (in_valid),
+  .cfg_req      (cfg_req),
+  .cfg_ack      (cfg_ack),
+  .word_valid   (word_valid),
+
+  // pairs and words between the input buffer and the line buffers, from the units' own registers
+  .words_inside (pair_valid | (|u_rgb_to_ycbcr.valid_stage) | (u_horizontal_scaler.fifo_count != 3'd0)
+                 | u_horizontal_scaler.s1_word | u_horizontal_scaler.s2_word | u_horizontal_scaler.s3_word
+                 | scaled_word_valid | ~writer_ready | (|lb_write_enable))
 );

@@ -136,6 +136,12 @@ set_input_delay {*}$outside(cclk) -min 0.0 [get_ports crst_n]
 set_max_delay 17.407 -ignore_clock_latency -from [get_ports crst_n] -to [get_clocks lclk]
 # no hold check on a crossing into a synchronizer
 set_false_path -hold -from [get_ports crst_n] -to [get_clocks lclk]
+# In test mode crst_n also reaches the enables of the lclk clock gates, which
+# hold open in reset. In shift scan_en holds every gate open through its test
+# enable, so no enable decides an edge there, and these paths are bounded by
+# the port budget and a shift period (10 + 40 ns) in place of the synchronizer
+# crossing bound.
+set_max_delay 50.0 -ignore_clock_latency -from [get_ports crst_n] -to [get_pins */GATE]
 foreach output {0 1 2 3} {
   set_input_delay {*}$outside(pclk$output) -max 10.0 [get_ports prst${output}_n]
   set_input_delay {*}$outside(pclk$output) -min 0.0 [get_ports prst${output}_n]

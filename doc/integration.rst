@@ -223,6 +223,79 @@ The tree builder feeds each SRAM gate like a register, and the flow places the g
 
 Software needs no change. The core clock stops only in the stopped state of the clock-stop sequence above, once the stream of that partition has no slots and its last words have been written.
 
+Top level
+~~~~~~~~~
+
+The top has 39 gates. Sixteen are the entry gates of ``link_fifo``, one for each 128-bit entry, enabled by a write to that entry. The other 23 gate the top's own banks as in the table below. A gate closes only in a cycle in which every flop behind it would hold its value, or in which a flop that would change is not read before it is loaded again. Each enable is made of registers of the gate's own clock and at most a few levels of logic (at least 2.6 ns of the 7.407 ns lclk period to spare at the slow corner in the synthesis estimate). Each of the 23 is also enabled while its unit's reset is asserted, so that a bank with a reset is clocked in reset and leaves it in its reset state from any start state. With 5,232 of the top's 5,382 flops behind gates, 43 lclk and 107 cclk flops are clocked on every edge (synthesis of the top, ``make synth-top``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Bank
+     - Flops
+     - Enabled by
+   * - ``u_stream_unpackerN.u_group_gate``, each unpacker
+     - lclk
+     - walk state, red and green groups, quad and line end flags
+     - 76
+     - a slot of the cycle owned by the unpacker's stream, a quad or a line end in flight, reset
+   * - ``u_stream_unpackerN.u_quad_gate``
+     - lclk
+     - finished quad of four pixels
+     - 96
+     - an owned slot in phase 2, or both slots owned in phase 1, reset
+   * - ``u_stream_unpackerN.u_word_gate``
+     - lclk
+     - five-pixel accumulator, queue count, first queue entry
+     - 256
+     - a quad or a line end in flight, a pending flush, a pop by the arbiter, reset
+   * - ``u_stream_unpackerN.u_entry1_gate``
+     - lclk
+     - second queue entry
+     - 128
+     - a quad or a flush while the queue holds a word, reset
+   * - ``u_link_framer.u_link_gate``
+     - lclk
+     - input registers, slot pair count, alignment, framed symbols
+     - 157
+     - ``link_valid``, a valid symbol or framed pair in flight, reset
+   * - ``u_slot_map.u_slot_gate``
+     - lclk
+     - slot owners, control codes and data of the pair
+     - 81
+     - a valid pair with an allocated slot, an allocated owner to clear, reset
+   * - ``u_slot_map.u_table_gate``
+     - lclk
+     - active slot table
+     - 192
+     - the copy at the MTP boundary after ACT, reset
+   * - ``u_word_arbiter.u_write_gate``
+     - lclk
+     - round-robin grant and FIFO write word
+     - 130
+     - a word held by any unpacker, reset
+   * - ``u_stream_demux.u_word_gate``
+     - cclk
+     - word data, pixel count and marks of the broadcast bus
+     - 126
+     - a word in the link FIFO, reset
+   * - ``u_reg_port.u_answer_gate``
+     - cclk
+     - acknowledge, read data and the forwarded request
+     - 85
+     - a request, a forwarded access, an acknowledge or quiet cycle, reset
+   * - ``u_reg_port.u_table_gate``
+     - cclk
+     - pending slot table
+     - 189
+     - a write to SLOT_TABLE, reset
+
+An unpacker whose stream owns no slot therefore gets no clock edge once its last word has left. The slot registers are clocked only for slot pairs that carry an allocated slot, so with fewer streams than outputs they follow the allocated share of the MTP. The framer gate saves power only while the link is idle with lclk running, and it exists mainly so that every register between the link pins and the FIFO entries is on a gated clock (see the verification plan, section Clock gates).
+
+In the workload run the gates opened on the following share of their clock's edges, counted over the whole run in the four-state simulator: group 51 to 54%, quad 9 to 10%, word 15% and second entry under 0.2% in each unpacker, framer 91%, slot registers 91%, arbiter 26%, demux 35%, register answer 9%, and under 0.3% for the two slot tables. The block's power with these gates has not been measured yet, since that needs the routed top.
+
 Power
 -----
 

@@ -287,6 +287,24 @@ The coverage and mutants checks of sign-off were run on this RTL. Coverage reach
      - ``horizontal_scaler.sv:477``, ``s1_word`` inverted while ``advance`` is low
      - open: it acts only while the writer pads a line that ended short, in frames that no checker compares, as for the release's mutant 96
 
+Clock gates
+-----------
+
+The top's gates (integration notes, section Clock gating) must leave the function unchanged, so the twelve runs of the bench list are the check: on the gated RTL every run prints exactly the lines that it printed on the release RTL, in Verilator as sign-off builds it, and ``make bus-probe`` prints the same counts.
+
+The bench makes every clock edge from one process, which waits for the earliest next edge of the six clocks. When an lclk edge falls less than the time precision after the edge of another clock, the wait before it rounds to zero. Verilator then updates the ports' clock, but evaluates the gated clocks derived from it only after the registers on the plain clock have been loaded, so a gated register that loads from a plain register of the same clock takes its new value. A probe on the release RTL, a gate held open on each of lclk and cclk, found 2 to 52 such lclk edges in each run (6 in ``workload``) and no cclk edge after 0 ns. The release RTL is exposed only through the link FIFO entries, which load from the arbiter's word register. On a first version of the gating whose unpackers loaded from the plain slot registers, ``restart +outputs=5``, ``restart +outputs=a +cut_line``, ``reset_sweep`` and ``settings`` failed with pixel errors, and a comparison with an ungated copy of the unpacker showed a quad missed at such an edge. The gated RTL therefore keeps every register from the link pins to the FIFO entries on a gated clock, so that such an edge loads them all together from values of the previous cycle, and gives every lclk gate an ungated register among its enable terms, so that every gated clock is evaluated in the same pass. With only gated registers in the enables of the quad and second-entry gates, ``restart +outputs=5`` still missed a quad. The four-state simulator shows none of this.
+
+``tb/checks/unpacker_gate_assertions.sv`` binds one check into ``shelduck_scl`` for each unpacker. It judges every lclk cycle out of reset in which the unpacker's stream has owned no slot for four cycles, in the active table or in either slot owner, and the unpacker holds no word, and it fails on an edge of any of the unpacker's four gated clocks in the following cycle. A cycle in which the stream's reset falls is not judged, because the reset opens the gates at once. The check samples on the falling edge of lclk, half a cycle from every gated edge. ``make bench-assertions`` runs it with the other bound assertions, and it judged 1,050,215 cycles over the twelve runs with no failure, most of them before the first table is armed and in ``slot_map``, which leaves three streams without slots, ``reset_min`` and ``reset_sweep``. With the group, quad, word or second-entry gate of every unpacker held open on a scratch copy of the RTL, every run failed:
+
+.. code-block:: text
+
+   ERROR: tb/checks/unpacker_gate_assertions.sv:77: shelduck_scl_tb.dut.u_unpacker0_gate_assertions: gated clock edge in unpacker 0 while its stream owns no slot and it holds no word
+
+The coverage and mutants checks of the top on the gated RTL reached 99.82% of lines (1,643 of 1,646) and 99.19% of branches (612 of 617), and caught 27 of 30 mutants over all modules (3 more proved equivalent) and 17 of 20 in control logic (1 set aside). The changed text moved the draw. Survivors 8 (the clamp of ``source_progress``, top 9 of the release draw), 96 and 98 are answered in the survivor table below, and 32 lies in the partition. Two are new, both equivalent:
+
+* All 21, ``slot_valid`` of ``slot_map`` never reset. An unpacker reads ``slot_valid`` only together with an owner that names its stream. The owners are reset, and an owner is allocated only when it was loaded with ``frame_valid`` high, in the same edge that loads ``slot_valid`` high, so ``slot_valid`` never decides an unpacker's hit.
+* Control 93, ``quad_valid`` of an unpacker never reset. ``quad_valid`` takes ``quad_hit`` on every edge of the group gate, and the gate is open while the stream side is in reset. That reset is released through a two-stage synchronizer on lclk, so at least two lclk edges fall in every reset, and on them ``quad_hit`` is low because the owners are reset. Only a reset in test mode that spans no lclk edge could leave the flag set.
+
 Mutants and error cases
 -----------------------
 

@@ -305,6 +305,14 @@ The coverage and mutants checks of the top on the gated RTL reached 99.82% of li
 * All 21, ``slot_valid`` of ``slot_map`` never reset. An unpacker reads ``slot_valid`` only together with an owner that names its stream. The owners are reset, and an owner is allocated only when it was loaded with ``frame_valid`` high, in the same edge that loads ``slot_valid`` high, so ``slot_valid`` never decides an unpacker's hit.
 * Control 93, ``quad_valid`` of an unpacker never reset. ``quad_valid`` takes ``quad_hit`` on every edge of the group gate, and the gate is open while the stream side is in reset. That reset is released through a two-stage synchronizer on lclk, so at least two lclk edges fall in every reset, and on them ``quad_hit`` is low because the owners are reset. Only a reset in test mode that spans no lclk edge could leave the flag set.
 
+The release run (``make signoff`` on ``163b73d``, with both levels' gates and the SRAM port gates) drew again. The top caught 25 of 30 mutants over all modules (4 proved equivalent) and 17 of 20 in control logic, one short of the bar of 26, which stands open in ``tb/pending``. Its survivors:
+
+* All 13 (``idle`` of the colour converter stuck at 0), all 28 (the scaler's ``idle`` stuck at 1 in the core gate's enable) and control 105 (the gearbox gate's reset term stuck at 1) change only when a clock gate opens. 13 and 105 keep a gate open longer, which no output shows. 28 can stop the core clock while the scaler still holds work, which needs STOP set, and no run of the locked testbench shows a difference. The bound assertions' wake check was not run against it.
+* All 23 (``slot_valid`` never reset) and control 93 (``quad_valid`` never reset) are the two equivalent mutants argued above, under the numbers of this draw. The proof did not decide them within its time on the whole top.
+* All 0 (a read-phase loop candidate's age counter), all 8 (a bit of the clamp's reset value of ``source_progress``) and control 97 (the scaler's ``s2_frame`` under ``advance``) are reached by no run of the locked testbench. No test was written for them in this release.
+
+The partition's own draw in the same run caught 27 of 30 and 15 of 20, as above.
+
 Mutants and error cases
 -----------------------
 
@@ -645,7 +653,7 @@ Horizontal start (draw 102). The gearbox takes the core-side settings with a fra
      - 9 cycles
      - 2 and 2
 
-Every seed passes the design from its lowest passing delay up to 12 cycles and kills the mutant from 3 cycles up to its highest killing delay. The delay therefore has one cycle of margin either way on the worst seeds. Seed 1, on which it was chosen, shows two cycles earlier and one later.
+Every seed passes the design from its lowest passing delay up to 12 cycles and kills the mutant from 3 cycles up to its highest killing delay. The delay therefore has one cycle of margin either way on the worst seeds. Seed 1, on which it was chosen, shows two cycles earlier and one later. On the gated RTL of release 1.3 (``make hinit-margin`` on commit ``7763e48``, 220 runs, none failing to run) the grid is the same on every seed, so the clock gates moved neither edge of the margin. The margin script finds the mutant's condition there where it joins the gearbox's load enable (``if (load && word_sof)``).
 
 Progress clamp (draw 9). ``source_progress`` is P, the words of the current source frame written so far, which the lock compares with LOCK_WORDS and the read-phase loop with its window thresholds and the frame size. The mutated constant is not its reset value but the value taken when the top bit of the difference between the synchronized write count and the captured frame origin is set, which the RTL reads as 0 and the mutant as 2\ :sup:`19`. The count and the origin are both modulo 2\ :sup:`22`, and a source frame holds at most 2,048 lines of 960 words (1,966,080 words, below 2\ :sup:`21`), so the difference is P across a wrap of the count for as long as the count does not trail the origin. The top bit is set in two kinds of cycles.
 

@@ -216,3 +216,19 @@ Each row is one run that decided something. The records beside this file give th
      - 
      - 
      - workload: partitions 23.18, 25.88, 21.99 and 27.94 mW, top 30.90 mW, block 129.89 mW; stopped partitions 16.08 mW each, 57.5% to 73.1% of their workload power against at most 10% (FAIL)
+   * - partition route with SRAM ports behind their own gates, gated RTL (sram_clocks)
+     - routed
+     - +2.932 (cclk, flow)
+     - 0
+     - +0.019 (pclk, flow)
+     - 
+     - 
+     - 9 SRAM pins outside the registers' spread after routing, by up to 0.099 ns
+   * - release 1.3 make signoff, clean clone of 163b73d (final_signoff)
+     - sign-off
+     - +3.018 partition (sign-off); top -0.383 (shift, before 3320b58); flat +1.270
+     - 0 partition
+     - +0.035, +0.145 (sign-off); flat +0.019
+     - 
+     - DRC and LVS pass, partition with the extra rules
+     - partition SIGNOFF PASS (29); top SIGNOFF FAIL (slack, mutants); partition 2,718,590 um2, top 12,117,579 um2; power 11.57 and 62.02 mW

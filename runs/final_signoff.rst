@@ -1,6 +1,64 @@
 Final sign-off
 ==============
 
+Release 1.3
+-----------
+
+``make signoff SIGNOFF_JOBS=12`` was run in a clean clone of commit ``163b73d`` made beside the locked limits, with an empty ``build/`` folder and an empty HOME. It took 62 minutes 3 seconds, built both levels, and ended with status 1, because the top's sign-off failed.
+
+.. code-block:: none
+
+   SIGNOFF PASS scaler_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF FAIL shelduck_scl (not signed off): 28 passed; failed: mutants, slack; not applicable: frozen, rebuilt, faults, record
+   fail setup/shift/slow_1p08V_125C: -0.38296 ns (at least 0), crst_n to u_stream_unpacker3.u_entry1_gate.u_cell/GATE; 6 of 11517 endpoints miss, by 0.6423 ns in all
+   fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent)
+
+The slack miss lay on ``crst_n``'s test-mode paths into the enables of the unpackers' clock gates, which the shift constraints bounded by the synchronizer crossing bound of 17.407 ns. In shift ``scan_en`` holds every gate open, and commit ``3320b58`` bounds these paths by the port budget and a shift period instead. A false path there had failed the constrained check, which wants every crossing bounded. The mutants miss is listed in ``tb/pending`` (commit ``aea09ae``). The top's sign-off was then run again in the same clone on ``aea09ae``, with the layouts of the first run, and ``signoff run --release`` on the partition:
+
+.. code-block:: none
+
+   SIGNOFF OPEN shelduck_scl (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS scaler_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults      (--release)
+
+The top's second run took 27 minutes 15 seconds, the partition's release run 23 minutes. The top's worst slacks are now +1.003 ns setup (func, slow), +0.066 ns recovery (``crst_n`` into an unpacker's reset in shift, slow) and +0.145 ns hold (fast). ``--release`` was not run at the top, since a release allows nothing open.
+
+The partition's DRC ran the kit's extra rules (862 rules, no marker, 1,647 s). The project's own checks of the first run all passed:
+
+.. code-block:: none
+
+   flat timing func slow: PASS, flat timing func fast: PASS, flat timing shift slow: PASS, flat timing shift fast: PASS
+   clock slow cclk   15211 registers 28 SRAM pins, arrival 3.256 to 3.451 ns, skew 0.194 ns (limit 0.600) met, insertion 3.657 ns (limit 5.100) met
+   utilization partition 58.7% (limit 60.0%) met
+   utilization top 75.0% (limit 75.0%) met
+   stopped u_partition2: 1.034 mW, 9.6% of its workload 10.723 mW (from build/power/workload/units.tsv), limit 10.0%: pass
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``scaler_partition``
+     - ``shelduck_scl``
+   * - setup and hold slack, sign-off
+     - +3.018 ns and +0.035 ns
+     - +1.003 ns and +0.145 ns (second run; recovery +0.066 ns)
+   * - power on the workload, typical corner
+     - 11.57 mW (22.83 in release 1.2)
+     - 62.02 mW with the four partitions (121.8), 15.74 mW of its own cells (30.47)
+   * - static IR drop, worst rail
+     - 0.030%
+     - 0.315%
+   * - mutants caught, all and control
+     - 27 of 30 and 15 of 20
+     - 25 of 30 and 17 of 20
+   * - line and branch coverage
+     - 99.75% and 98.31%
+     - 99.82% and 98.56%
+   * - testbench time, twelve runs
+     - 45.9 s
+     - 52.1 s
+
+The figures in ``runs/signoff.csv`` were written by these runs. The hand-off views were rebuilt in the same clone (``make views``). The SRAM clock pins' places after routing are in ``build/scaler_partition/sram_clocks.rpt`` (run record SRAM clock pins behind gated trees). Not run on the release 1.3 GDS: the strict antenna deck, the density probe, and the top with the extra DRC rules.
+
 Release 1.2
 -----------
 

@@ -45,9 +45,16 @@ Outputs stopped
 
 A stopped partition draws 16.08 mW, 57.5% to 73.1% of its workload power against the target of 10%. Its pixel side falls to 0.01 mW, since its clock stops. Its core side keeps cclk: the cclk tree still takes 4.28 mW, the horizontal scaler's flops 4.64 mW, ``u_registers`` 3.19 mW, the colour converter and the gearbox 1.35 and 1.31 mW, the line writer 0.59 mW and the coefficient bank 0.40 mW. Only the input buffer, whose entries are clocked through clock gates, falls (from 0.53 to 0.30 mW). No word reaches the partition, so its data stands still and its logic takes 0.05 mW, and the SRAMs 0.10 mW. To meet the target, cclk must be gated at the partition's own tree while its output is stopped, and the setting and datapath flops behind gates that open only when they load, which is the clock gating of release 1.3. The top's own cells fall only from 30.90 to 29.64 mW in this run, because the link still carries all four streams and every unpacker and the lclk tree keep running.
 
-The table was made by ``make power-table`` and is the file ``power_table.rst`` beside this record, written by ``scripts/power.py`` and copied here unchanged. The release 1.3 layouts are measured with the same commands, and the stopped check stands open until then (``power-stopped`` in the sign-off pending list).
+The table was made by ``make power-table`` and is the file ``power_table.rst`` beside this record, written by ``scripts/power.py`` and copied here unchanged. The release 1.3 layouts were measured with the same commands (section Release 1.3).
 
 .. include:: power_table.rst
+
+Release 1.3
+-----------
+
+The release 1.3 layouts, from the ``make signoff`` run of ``163b73d`` (run record Final sign-off, section Release 1.3), were measured with the same commands in that clone. The workload block power fell from 129.9 to 68.6 mW with each copy's own activity, and from 121.8 to 62.0 mW by the top's sign-off power check. In a partition the registers fell from 14.76 to 7.05 mW and the clock network from 5.70 to 3.15 mW (sign-off figures), since the flops behind a closed gate pay no clock-pin power, and the SRAMs from 1.34 to 0.35 mW. In the top the unpackers fell from about 3 mW each to 0.7 to 0.9 mW and the registers from 18.49 to 6.46 mW. With outputs 1 to 3 stopped each stopped partition draws 1.034 mW, 6.4% to 9.6% of its workload power, of which 0.51 mW in registers, 0.47 mW in its clock network and 0.05 mW in logic. The check passes, and no pending row remains for it. The top's own cells draw 10.53 mW in that run (29.64 in release 1.2), since the three idle unpackers take no clock edge.
+
+.. include:: power_table_release_1_3.rst
 
 Unchecked
 ---------

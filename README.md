@@ -22,7 +22,7 @@ Its figures come from `make signoff SIGNOFF_JOBS=12` run in a clean clone of com
 
 * `scaler_partition` is signed off: SIGNOFF PASS with 29 checks passed, DRC with the extra rules among them (862 rules, no marker). `signoff run --release` passed on the partition in the same clone: SIGNOFF PASS with 30 checks passed (a release leaves the extra DRC rules out).
 * `shelduck_scl` is not signed off: its second run gave SIGNOFF OPEN with 29 checks passed and one open item, the mutants check (25 of 30 caught against 26), which stands in `tb/pending`. `signoff run --release` was not run at the top, since a release allows nothing open. The first run also failed slack in the shift mode (`crst_n` into six unpacker gate enables, -0.383 ns), which the constraint change closed.
-* The project's own checks all passed in the first run: flat timing, flat clocks, utilization, reset trees, scan shift, the four-state reset check, the partition testbench and its long run, the floorplan check, the bus probes, the bench assertions, and the stopped-outputs power check.
+* The project's own checks all passed in the first run: flat timing, flat clocks, utilization, reset trees, scan shift, the four-state reset check, the partition testbench and its long run, the floorplan check, the bus probes, the bench assertions, and the stopped-outputs power check. The clock gate assertions were committed after `163b73d` with no RTL change, and `make bench-assertions` on `9d0ab85` ran all twelve runs with them, 0 failures (core clock quiet 151,200 and wake 3,220,368 cycles, unpacker gates 1,050,215 idle cycles judged).
 
 Power at the typical corner (1.20 V, 25 C) on the workload, release 1.2 (`f0e8baf`, sign-off power checks of its layouts) against release 1.3 (the run of `163b73d`):
 

@@ -30,7 +30,14 @@ $(PARTITION_BUILD)/groute.odb: $(PARTITION_BUILD)/cts.odb $(PARTITION_TIMING) $(
 $(PARTITION_BUILD)/routed.odb: $(PARTITION_BUILD)/groute.odb $(PARTITION_TIMING) $(PARTITION_SETTINGS) flow/partition/route.tcl
 	$(PNR) -threads $(PNR_THREADS) -log $(PARTITION_BUILD)/route.log -exit flow/partition/route.tcl
 
-$(PARTITION_BUILD)/final.odb: $(PARTITION_BUILD)/routed.odb $(PARTITION_TIMING) $(PARTITION_SETTINGS) flow/partition/finish.tcl
+$(PARTITION_BUILD)/eco_sizes.txt: $(PARTITION_BUILD)/routed.odb $(PARTITION_TIMING) $(PARTITION_SETTINGS) flow/partition/eco_sizes.tcl
+	$(PNR) -threads $(PNR_THREADS) -log $(PARTITION_BUILD)/eco_sizes.log -exit flow/partition/eco_sizes.tcl
+
+$(PARTITION_BUILD)/eco.odb: $(PARTITION_BUILD)/routed.odb $(PARTITION_BUILD)/eco_sizes.txt $(PARTITION_TIMING) $(PARTITION_SETTINGS) \
+    flow/partition/eco.tcl
+	$(PNR) -threads $(PNR_THREADS) -log $(PARTITION_BUILD)/eco.log -exit flow/partition/eco.tcl
+
+$(PARTITION_BUILD)/final.odb: $(PARTITION_BUILD)/eco.odb $(PARTITION_TIMING) $(PARTITION_SETTINGS) flow/partition/finish.tcl
 	$(PNR) -threads $(PNR_THREADS) -log $(PARTITION_BUILD)/finish.log -exit flow/partition/finish.tcl
 
 $(PARTITION_BUILD)/final.def $(PARTITION_BUILD)/final.v: $(PARTITION_BUILD)/final.odb
@@ -58,13 +65,14 @@ $(PARTITION_BUILD)/routed.png: $(PARTITION_BUILD)/final.def $(PARTITION_SETTINGS
 	  openroad -no_splash -exit flow/partition/picture.tcl
 
 .PHONY: partition-floorplan partition-pdn partition-place partition-picture partition-check
-.PHONY: partition-cts partition-groute partition-route partition-final partition-gds partition-routed-picture
+.PHONY: partition-cts partition-groute partition-route partition-eco partition-final partition-gds partition-routed-picture
 partition-floorplan: $(PARTITION_BUILD)/floorplan.odb
 partition-pdn: $(PARTITION_BUILD)/pdn.odb
 partition-place: $(PARTITION_BUILD)/placed.odb
 partition-cts: $(PARTITION_BUILD)/cts.odb
 partition-groute: $(PARTITION_BUILD)/groute.odb
 partition-route: $(PARTITION_BUILD)/routed.odb
+partition-eco: $(PARTITION_BUILD)/eco.odb
 partition-final: $(PARTITION_BUILD)/final.odb
 partition-gds: $(PARTITION_BUILD)/final.gds
 
@@ -82,3 +90,4 @@ partition-check: $(PARTITION_BUILD)/placed.odb
 
 # The reset and test trees are built in placement and checked after repair and at the end.
 $(PARTITION_BUILD)/placed.odb $(PARTITION_BUILD)/cts.odb $(PARTITION_BUILD)/final.odb: flow/common/reset_tree.tcl
+$(PARTITION_BUILD)/eco_sizes.txt $(PARTITION_BUILD)/eco.odb: flow/common/reset_tree.tcl

@@ -1,7 +1,7 @@
 source flow/partition/design.tcl
 source flow/partition/clock_tree.tcl
 
-read_db $build_dir/routed.odb
+read_db $build_dir/eco.odb
 source flow/partition/corners.tcl
 set ::clock_tree_built 1
 read_sdc $func_sdc

@@ -219,7 +219,7 @@ While the core clock is stopped the partition keeps 69 cclk flops running: the r
 
 Each port of the five SRAM macros has a gate of its own inside its wrapper (``u_a_clk_gate``, ``u_b_clk_gate``), on the ungated clock of the port: cclk for the line buffers' write ports and both ports of the coefficient macros, pclk for the line buffers' read ports. The gate's enable is the port's access enable (the macro's A_MEN or B_MEN), so the macro's clock pin and its wire toggle only in a cycle that reads or writes a word. The macro itself draws no clock power in a cycle in which its enable, write enable and read enable are all low, and each wrapper holds all three low outside an access.
 
-The tree builder feeds each SRAM gate like a register, and the flow places the gate beside its macro pin and sizes up to two cells between them to bring the pin to the middle of the registers' spread. After routing, some SRAM pins arrive later than the latest register of their domain, by up to about 0.1 ns at the slow corner (``build/scaler_partition/sram_clocks.rpt``, and the run record Release 1.3). The specification's skew limit of 0.6 ns, which counts the SRAM pins, is met (``make flat-clocks``).
+The tree builder feeds each SRAM gate like a register, and the flow places the gate beside its macro pin and sizes up to two cells between them to bring the pin to the middle of the registers' spread. Routing delays the pins against the estimate, so after detailed routing an ECO stage sizes those cells again on the extracted wires, together with a leaf buffer and its parent where they serve only SRAM gates, and routes their nets again. It fails if any SRAM pin then arrives outside its registers' spread at either corner (``build/scaler_partition/sram_clocks.rpt``, and the run record SRAM clock pins behind gated trees). The specification's skew limit of 0.6 ns, which counts the SRAM pins, is judged at the top by ``make flat-clocks``.
 
 Software needs no change. The core clock stops only in the stopped state of the clock-stop sequence above, once the stream of that partition has no slots and its last words have been written.
 

@@ -223,7 +223,7 @@ Each row is one run that decided something. The records beside this file give th
      - +0.019 (pclk, flow)
      - 
      - 
-     - 9 SRAM pins outside the registers' spread after routing, by up to 0.099 ns
+     - 5 SRAM pins outside the registers' spread after routing (9 arrivals over both corners), by up to 0.099 ns from the mean
    * - release 1.3 make signoff, clean clone of 163b73d (final_signoff)
      - sign-off
      - +3.018 partition (sign-off); top -0.383 (shift, before 3320b58); flat +1.270

@@ -73,5 +73,5 @@ report_slack_figures eco
 set misses [check_sram_clock_arrivals eco]
 if {$misses > 0} {
   file delete $build_dir/eco.odb
-  error "$misses SRAM clock pins arrive outside the registers' spread after the new routes"
+  error "$misses SRAM clock arrivals, pin and corner, outside the registers' spread after the new routes"
 }

@@ -174,7 +174,7 @@ dict for {pin chain} $chains {
     [join [lmap cell $chain {[$cell getMaster] getName}] " "] [group_position [list $pin]]]
 }
 set misses_sized [check_sram_clock_arrivals sized]
-puts "$misses_sized SRAM clock pins outside the registers' spread when sized"
+puts "$misses_sized SRAM clock arrivals, pin and corner, outside the registers' spread when sized"
 
 # The extraction has changed the database, so the sizes are written out and
 # applied to the routed database in a session of its own.

@@ -37,7 +37,7 @@ with_output_to_variable sram_report {
 puts -nonewline $sram_report
 set report [open $build_dir/sram_clocks.rpt w]
 puts -nonewline $report $sram_report
-puts $report "$sram_misses SRAM clock pins outside the registers' spread"
+puts $report "$sram_misses SRAM clock arrivals, pin and corner, outside the registers' spread"
 close $report
 report_clock_skew -digits 3 > $build_dir/final_skew.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $build_dir/final_setup.rpt
@@ -52,4 +52,4 @@ if {$antenna_nets > 0} {
 if {$tree_faults > 0} {
   error "$tree_faults reset or test trees lost their balance or the fanout limit"
 }
-puts "$sram_misses SRAM clock pins arrive outside the registers' spread after routing"
+puts "$sram_misses SRAM clock arrivals, pin and corner, outside the registers' spread after routing"

@@ -3,6 +3,7 @@ module coefficient_bank (
   input  logic        core_clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        reg_request,
   input  logic        reg_write,
   input  logic [5:0]  reg_index,

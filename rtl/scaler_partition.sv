@@ -318,6 +318,7 @@ module scaler_partition #(
     .core_clk     (core_clk),
     .rst_n        (core_rst_n),
     .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .reg_request  (coef_request),
     .reg_write    (coef_write),
     .reg_index    (coef_index),

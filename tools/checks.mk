@@ -180,3 +180,20 @@ hinit-margin:
 	    > $$0.log 2>&1; echo $$? > $$0.rc' < $(HINIT_DIR)/jobs.txt
 	python3 scripts/hinit_margin.py judge --out $(HINIT_DIR) --delays $(HINIT_DELAYS) --seeds $(HINIT_SEEDS) \
 	  --limit $(HINIT_SECONDS)
+
+# RTL lint with implicit nets refused, so that a port name missing from a
+# module's port list fails instead of becoming an undriven wire
+LINT_DIR := $(CHECKS_DIR)/lint
+LINT_MODELS := tb/sg13g2_slgcp_1.sv $(filter %_bist.v %_ideal.v,$(CHECKS_MODELS))
+
+.PHONY: rtl-lint
+rtl-lint:
+	$(call need_files,$(LINT_MODELS))
+	@mkdir -p $(LINT_DIR)
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $(LINT_DIR)/rtl.f
+	@$(SIM) sim --lint-only --default-nettype none --timescale 1ns/1ps -f $(LINT_DIR)/rtl.f $(LINT_MODELS) \
+	  --top shelduck_scl > $(LINT_DIR)/lint.log 2>&1; \
+	  status=$$?; \
+	  grep -E 'error' $(LINT_DIR)/lint.log; \
+	  if [ $$status -ne 0 ] || grep -q 'error' $(LINT_DIR)/lint.log; then echo "failed: see $(LINT_DIR)/lint.log"; exit 1; fi; \
+	  echo "rtl lint: $$(wc -l < $(LINT_DIR)/rtl.f) files, no implicit net"

@@ -37,6 +37,8 @@ define prove_equivalence
 	  $(foreach parameter,$(5),-G $(parameter)) --remove-port scan_out \
 	  --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(4) > $(2)/ref.log 2>&1 \
 	  || { tail -n 20 $(2)/ref.log; exit 1; }
+	@# an undriven net would only be a don't-care to the checker, so it fails here
+	@if grep -E '^undriven ' $(2)/in/ref.findings; then echo "failed: undriven nets in the RTL"; exit 1; fi
 	python3 tools/equiv_job.py --top $(1) --netlist $(3) --folder $(2) \
 	  --stages $(6) --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) $(SLOW_LIBS)
 	@# the checker refuses paths through links, and build is one

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the area, timing and power budgets. Each finding below was shown with a failing case, and the plan was fixed where a fix is listed. A second round of cases on the plan (R2 rows) was taken into the specification before the units concerned were written. A third round (R3-1 to R3-4) was taken on the signed-off design, and the specification change that R3-1 needed was reviewed on its own from the requirements and the changed text (R3-5 to R3-8). The last column names the test or run that covers the finding, or says that none exists yet. Rows R4-1 and R4-2 record the chained word bus and the read return bus, changes of the architecture made after the third round, with the cases that called for them and their checks. Rows R5-1 to R5-4 are findings on release 1.0. A fourth round (R5-5 to R5-12) was taken on the two buses and on the floorplan of release 1.1, from the requirements and the changed specification alone. Rows R6-1 to R6-3 are findings on release 1.1, and R6-4 to R6-7 came from the test work of release 1.2. Rows R7-1 to R7-3 are findings on release 1.2. The clock gating of release 1.3 changed the implementation of every unit but not its function, and no separate review round was taken on it.
+The plan was reviewed before design work by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the area, timing and power budgets. Each finding below was shown with a failing case, and the plan was fixed where a fix is listed. A second round of cases on the plan (R2 rows) was taken into the specification before the units concerned were written. A third round (R3-1 to R3-4) was taken on the signed-off design, and the specification change that R3-1 needed was reviewed on its own from the requirements and the changed text (R3-5 to R3-8). The last column names the test or run that covers the finding, or says that none exists yet. Rows R4-1 and R4-2 record the chained word bus and the read return bus, changes of the architecture made after the third round, with the cases that called for them and their checks. Rows R5-1 to R5-4 are findings on release 1.0. A fourth round (R5-5 to R5-12) was taken on the two buses and on the floorplan of release 1.1, from the requirements and the changed specification alone. Rows R6-1 to R6-3 are findings on release 1.1, and R6-4 to R6-7 came from the test work of release 1.2. Rows R7-1 to R7-3 are findings on release 1.2. The clock gating of release 1.3 changed the implementation of every unit but not its function. A fifth round (R8-1 and R8-2) was taken on it from the requirements and the release 1.3 documents and RTL, working every gate's enable against the registers behind it through reset releases, register accesses, STOP and the stopped core clock, pixel clock stops, slot table changes, link loss and scan, and comparing both levels cycle by cycle in simulation with the ungated RTL of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -252,3 +252,13 @@ The plan was reviewed before design work by working concrete cases through it: o
      - low
      - No change needed. ``make hinit-margin`` sweeps the delay from 3 to 12 cycles on seeds 1 to 11. On release 1.2 and on the gated RTL of release 1.3 it gives the same grid: the design passes from 5 or 6 cycles and the mutant is caught up to 8 or 9, so the least margin of the 7 cycles is 1 cycle each way, not the two that the phase was written with.
      - ``make hinit-margin`` (220 runs on each RTL, verification plan, section Long run of the write count)
+   * - R8-1
+     - ``coefficient_bank`` connects ``scan_en`` to both coefficient RAM wrappers but has no port of that name, so the name is an implicit net that nothing drives, and the test enable of the four port gates of the coefficient RAMs in each partition is left open. With ``scan_en`` and ``test_mode`` at 1 and every enable low, those 16 gates of the block passed no clock edge in 64 tester cycles while the other 135 passed every edge, and in four-state simulation their clocks are unknown in the high phase of every idle cycle. Synthesis ties the pins low. The equivalence check's reference lists ``undriven u_coefficient_bank.scan_en`` among its findings, which the job then takes as a don't-care. The integration notes state that every gated clock has ``scan_en`` as its test enable.
+     - low
+     - Give ``coefficient_bank`` a ``scan_en`` input and connect it in ``scaler_partition``, which opened all 151 gates in the same simulation. Compile the RTL with the default net type set to none so that an undeclared name fails, and let the equivalence job fail on an undriven net of the reference. Function and the scan chains are not affected, because the macros are on no chain and take arbitrary accesses in shift either way.
+     - ``tb/review/clock_gate_shift_tb.sv``, every clock gate of both levels in shift (16 of 151 closed on the release 1.3 RTL, seen to fail on one gate of the top with its test enable tied low), in no make target yet
+   * - R8-2
+     - The integration notes say that every enable of the top's gates is made of registers of the gate's own clock, but ``u_link_framer.u_link_gate`` takes ``link_valid`` from the block port, so the link input's budget of 3.3 ns also ends at a clock gating check. In test mode the reset term of every gate's enable comes straight from a reset port, with no register between. The comment at the partition's core gate says that the access is followed to its acknowledge because the scaler sums HINIT and HSTEP in the cycle after a write, while that sum takes the gearbox's frame copies, which change only with a word. The acknowledge cycle is needed by the coefficient bank's drop flag: with ``cfg_ack`` taken out of the enable, a write to the active bank while stopped left ``reg_dropped`` high, and COEF_DROPPED read 1 again after its clearing write.
+     - low
+     - No change to the design. The notes should name ``link_valid`` as the one port in a gate's enable and the reset ports' paths in test mode, and the comment should give the drop flag as the reason. The release sign-off of the top met the check from ``link_valid`` to the gate with 2.335 ns of setup slack at the slow corner, against 2.488 ns to ``valid_q``.
+     - sign-off slack check of the top; ``make bench-assertions``, whose core clock wake assertion failed in every partition with ``cfg_ack`` taken out of the enable, where the top testbench's runs ``bank_swap`` and ``restart`` still passed

@@ -102,7 +102,7 @@ signoff-bench:
 
 # continuous integration
 .PHONY: ci
-ci: rtl-lint model-test partition-bench long-run signoff-bench synth-partition synth-top place-partition partition-check \
+ci: rtl-lint gate-shift model-test partition-bench long-run signoff-bench synth-partition synth-top place-partition partition-check \
     equiv-partition early-partition early-top-synth
 
 # hand-off views of both levels
@@ -249,7 +249,7 @@ signoff: partition-gds top-gds
 	@status=0; \
 	signoff run signoff/scaler_partition.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	signoff run signoff/shelduck_scl.toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	for check in rtl-lint scan-shift-partition scan-shift-top reset-x-partition reset-x-top \
+	for check in rtl-lint gate-shift scan-shift-partition scan-shift-top reset-x-partition reset-x-top \
 	    flat-timing flat-clocks utilization reset-trees partition-bench long-run partition-check bus-probe bench-assertions \
 	    power-stopped-rtl power-stopped; do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \

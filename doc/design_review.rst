@@ -256,9 +256,9 @@ The plan was reviewed before design work by working concrete cases through it: o
      - ``coefficient_bank`` connects ``scan_en`` to both coefficient RAM wrappers but has no port of that name, so the name is an implicit net that nothing drives, and the test enable of the four port gates of the coefficient RAMs in each partition is left open. With ``scan_en`` and ``test_mode`` at 1 and every enable low, those 16 gates of the block passed no clock edge in 64 tester cycles while the other 135 passed every edge, and in four-state simulation their clocks are unknown in the high phase of every idle cycle. Synthesis ties the pins low. The equivalence check's reference lists ``undriven u_coefficient_bank.scan_en`` among its findings, which the job then takes as a don't-care. The integration notes state that every gated clock has ``scan_en`` as its test enable.
      - low
      - Give ``coefficient_bank`` a ``scan_en`` input and connect it in ``scaler_partition``, which opened all 151 gates in the same simulation. Compile the RTL with the default net type set to none so that an undeclared name fails, and let the equivalence job fail on an undriven net of the reference. Function and the scan chains are not affected, because the macros are on no chain and take arbitrary accesses in shift either way.
-     - ``tb/review/clock_gate_shift_tb.sv``, every clock gate of both levels in shift (16 of 151 closed on the release 1.3 RTL, seen to fail on one gate of the top with its test enable tied low), in no make target yet
+     - fixed: ``coefficient_bank`` has the ``scan_en`` input. ``make gate-shift`` (``tb/checks/clock_gate_shift_tb.sv``, every clock gate of both levels in shift: 16 of 151 closed on the release 1.3 RTL, 151 open on the fixed RTL) and ``make rtl-lint`` (no implicit net, failed on the release 1.3 RTL) in ``make ci`` and ``make signoff``; the equivalence job now fails on an undriven net of its reference
    * - R8-2
      - The integration notes say that every enable of the top's gates is made of registers of the gate's own clock, but ``u_link_framer.u_link_gate`` takes ``link_valid`` from the block port, so the link input's budget of 3.3 ns also ends at a clock gating check. In test mode the reset term of every gate's enable comes straight from a reset port, with no register between. The comment at the partition's core gate says that the access is followed to its acknowledge because the scaler sums HINIT and HSTEP in the cycle after a write, while that sum takes the gearbox's frame copies, which change only with a word. The acknowledge cycle is needed by the coefficient bank's drop flag: with ``cfg_ack`` taken out of the enable, a write to the active bank while stopped left ``reg_dropped`` high, and COEF_DROPPED read 1 again after its clearing write.
      - low
-     - No change to the design. The notes should name ``link_valid`` as the one port in a gate's enable and the reset ports' paths in test mode, and the comment should give the drop flag as the reason. The release sign-off of the top met the check from ``link_valid`` to the gate with 2.335 ns of setup slack at the slow corner, against 2.488 ns to ``valid_q``.
+     - No change to the design. The integration notes now name ``link_valid`` as the one port in a gate's enable and the reset ports' paths in test mode, and the comment gives the drop flag as the reason. The release sign-off of the top met the check from ``link_valid`` to the gate with 2.335 ns of setup slack at the slow corner, against 2.488 ns to ``valid_q``.
      - sign-off slack check of the top; ``make bench-assertions``, whose core clock wake assertion failed in every partition with ``cfg_ack`` taken out of the enable, where the top testbench's runs ``bank_swap`` and ``restart`` still passed

@@ -135,7 +135,7 @@ Between steps 1 and 4 software may also change the core-side settings of partiti
 Clock gating
 ------------
 
-Every gated clock in the block comes from an instance of the wrapper ``clock_gate``, a ``sg13g2_slgcp_1`` latch gate whose test enable is ``scan_en``. In shift every gate is therefore open, and every flop behind a gate shifts on the tester clock of its chain. In capture and in functional use a gate opens in a cycle only if its enable was high before the rising edge. Every enable comes from registers of the gate's own clock, inside the partition or, for ``cfg_req`` and ``in_valid``, in the top. The enables are timed through the cell's clock gating checks. A gate whose flops have an asynchronous reset is held open while that reset is asserted, so that those flops also clear from any start state in simulation. No gate changes what is seen at a port or read from a register: a gate closes only in cycles in which every register behind it would hold its value, or would take a value that nothing reads before it is loaded again.
+Every gated clock in the block comes from an instance of the wrapper ``clock_gate``, a ``sg13g2_slgcp_1`` latch gate whose test enable is ``scan_en``. In shift every gate is therefore open, and every flop behind a gate shifts on the tester clock of its chain. In capture and in functional use a gate opens in a cycle only if its enable was high before the rising edge. Every enable comes from registers of the gate's own clock, inside the partition or, for ``cfg_req`` and ``in_valid``, in the top. The enables are timed through the cell's clock gating checks. A gate whose flops have an asynchronous reset is held open while that reset is asserted, so that those flops also clear from any start state in simulation. In test mode the local resets follow the reset ports directly, so that term of an enable then comes from a port with no register between. No gate changes what is seen at a port or read from a register: a gate closes only in cycles in which every register behind it would hold its value, or would take a value that nothing reads before it is loaded again.
 
 Partition
 ~~~~~~~~~
@@ -226,7 +226,7 @@ Software needs no change. The core clock stops only in the stopped state of the 
 Top level
 ~~~~~~~~~
 
-The top has 39 gates. Sixteen are the entry gates of ``link_fifo``, one for each 128-bit entry, enabled by a write to that entry. The other 23 gate the top's own banks as in the table below. A gate closes only in a cycle in which every flop behind it would hold its value, or in which a flop that would change is not read before it is loaded again. Each enable is made of registers of the gate's own clock and at most a few levels of logic (at least 2.6 ns of the 7.407 ns lclk period to spare at the slow corner in the synthesis estimate). Each of the 23 is also enabled while its unit's reset is asserted, so that a bank with a reset is clocked in reset and leaves it in its reset state from any start state. With 5,232 of the top's 5,382 flops behind gates, 43 lclk and 107 cclk flops are clocked on every edge (synthesis of the top, ``make synth-top``).
+The top has 39 gates. Sixteen are the entry gates of ``link_fifo``, one for each 128-bit entry, enabled by a write to that entry. The other 23 gate the top's own banks as in the table below. A gate closes only in a cycle in which every flop behind it would hold its value, or in which a flop that would change is not read before it is loaded again. Each enable is made of registers of the gate's own clock and at most a few levels of logic (at least 2.6 ns of the 7.407 ns lclk period to spare at the slow corner in the synthesis estimate), except that the framer's gate also takes ``link_valid`` from its port, so the link input's budget of 3.3 ns ends at that gate's clock gating check as well as at its registers. Each of the 23 is also enabled while its unit's reset is asserted, so that a bank with a reset is clocked in reset and leaves it in its reset state from any start state. With 5,232 of the top's 5,382 flops behind gates, 43 lclk and 107 cclk flops are clocked on every edge (synthesis of the top, ``make synth-top``).
 
 .. list-table::
    :header-rows: 1

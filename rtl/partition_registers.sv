@@ -453,8 +453,8 @@ module partition_registers (
   // this gate would hold, so its clock stops. A word in the input buffer,
   // STOP cleared, a register access up to its acknowledge, and the local
   // reset open it. The access is followed to its acknowledge because the
-  // coefficient bank answers a read two cycles later and the scaler sums
-  // HINIT and HSTEP in the cycle after a write. A unit leaves idle only
+  // coefficient bank answers a read two cycles later and clears or sets its
+  // drop flag in the cycle after a write. A unit leaves idle only
   // after a word, so the units' idle is taken a cycle late, which keeps
   // their logic off the gate's enable.
   logic core_busy;

@@ -197,3 +197,14 @@ rtl-lint:
 	  grep -E 'error' $(LINT_DIR)/lint.log; \
 	  if [ $$status -ne 0 ] || grep -q 'error' $(LINT_DIR)/lint.log; then echo "failed: see $(LINT_DIR)/lint.log"; exit 1; fi; \
 	  echo "rtl lint: $$(wc -l < $(LINT_DIR)/rtl.f) files, no implicit net"
+
+# every clock gate of both levels passes its clock in shift, whatever its enable
+GATE_SHIFT_DIR := $(CHECKS_DIR)/gate_shift
+
+.PHONY: gate-shift
+gate-shift:
+	$(call need_files,$(LINT_MODELS) tb/checks/clock_gate_shift_tb.sv)
+	@mkdir -p $(GATE_SHIFT_DIR)
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $(GATE_SHIFT_DIR)/bench.f
+	@printf '%s\n' $(LINT_MODELS) tb/checks/clock_gate_shift_tb.sv >> $(GATE_SHIFT_DIR)/bench.f
+	$(call run_check,$(GATE_SHIFT_DIR)/bench.f,clock_gate_shift_tb,$(GATE_SHIFT_DIR)/gate_shift.log)

@@ -15,6 +15,9 @@ COUNTS = [
     ("core clock quiet", r"^core clock \S+: (\d+) quiet cycles judged, (\d+) failures$", 4),
     ("core clock wake", r"^core clock wake \S+: (\d+) cycles judged, (\d+) failures$", 4),
     ("unpacker gates", r"^unpacker gates \S+: (\d+) idle lclk cycles checked, (\d+) failures$", 4),
+    ("gearbox hold", r"^gearbox hold \S+: (\d+) disabled cycles judged, (\d+) failures$", 4),
+    ("slot owners", r"^slot owners \S+: (\d+) allocated owner cycles judged, (\d+) failures$", 1),
+    ("quad reset edge", r"^\S+\.u_quad_reset_check: (\d+) stream resets checked, (\d+) failures$", 4),
 ]
 
 

@@ -99,3 +99,58 @@ bind scaler_partition core_clock_assertions u_core_clock_assertions (
                  | u_horizontal_scaler.s1_word | u_horizontal_scaler.s2_word | u_horizontal_scaler.s3_word
                  | scaled_word_valid | ~writer_ready | (|lb_write_enable))
 );
+
+// The registers on the gearbox's queue clock must hold over every edge on which the gearbox is not
+// enabled. Its pair and load conditions ignore the enable, so a queue clock edge in such a cycle
+// would shift out pairs that the converter never takes.
+module gearbox_hold_assertions (
+  input logic         clk,
+  input logic         local_rst_n,
+  input logic         scan_en,
+  input logic         enable,
+  input logic [167:0] queue,
+  input logic [47:0]  pair,
+  input logic [66:0]  frame_settings
+);
+
+  logic [282:0] held;
+  logic         judge = 1'b0;
+  logic         reset_between = 1'b0;
+  longint       checked = 0;
+  int           failures = 0;
+
+  always @(negedge local_rst_n) begin
+    reset_between = 1'b1;
+  end
+
+  // sampled half a cycle from the edges of the core clock, so the enable is the one of the next edge
+  always @(negedge clk) begin
+    if (judge && !reset_between && local_rst_n === 1'b1) begin
+      checked++;
+      if ({queue, pair, frame_settings} !== held) begin
+        failures++;
+        if (failures <= 10) begin
+          $error("%m: the gearbox queue, pair or frame settings changed on an edge with the gearbox disabled");
+        end
+      end
+    end
+    held = {queue, pair, frame_settings};
+    judge = (local_rst_n === 1'b1) && (scan_en === 1'b0) && (enable === 1'b0);
+    reset_between = 1'b0;
+  end
+
+  final begin
+    $display("gearbox hold %m: %0d disabled cycles judged, %0d failures", checked, failures);
+  end
+
+endmodule
+
+bind pixel_gearbox gearbox_hold_assertions u_gearbox_hold_assertions (
+  .clk            (clk),
+  .local_rst_n    (local_rst_n),
+  .scan_en        (scan_en),
+  .enable         (enable),
+  .queue          ({queue[6], queue[5], queue[4], queue[3], queue[2], queue[1], queue[0]}),
+  .pair           ({pair_pixel1, pair_pixel0}),
+  .frame_settings ({pair_limit, frame_src_width, frame_out_width, frame_hstep, frame_hinit})
+);

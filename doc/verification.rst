@@ -305,11 +305,98 @@ The coverage and mutants checks of the top on the gated RTL reached 99.82% of li
 * All 21, ``slot_valid`` of ``slot_map`` never reset. An unpacker reads ``slot_valid`` only together with an owner that names its stream. The owners are reset, and an owner is allocated only when it was loaded with ``frame_valid`` high, in the same edge that loads ``slot_valid`` high, so ``slot_valid`` never decides an unpacker's hit.
 * Control 93, ``quad_valid`` of an unpacker never reset. ``quad_valid`` takes ``quad_hit`` on every edge of the group gate, and the gate is open while the stream side is in reset. That reset is released through a two-stage synchronizer on lclk, so at least two lclk edges fall in every reset, and on them ``quad_hit`` is low because the owners are reset. Only a reset in test mode that spans no lclk edge could leave the flag set.
 
-The release run (``make signoff`` on ``163b73d``, with both levels' gates and the SRAM port gates) drew again. The top caught 25 of 30 mutants over all modules (4 proved equivalent) and 17 of 20 in control logic, one short of the bar of 26, which stands open in ``tb/pending``. Its survivors:
+The release run (``make signoff`` on ``163b73d``, with both levels' gates and the SRAM port gates) drew again. The top caught 25 of 30 mutants over all modules (4 proved equivalent) and 17 of 20 in control logic, one short of the bar of 26, which stands open in ``tb/pending``.
 
-* All 13 (``idle`` of the colour converter stuck at 0), all 28 (the scaler's ``idle`` stuck at 1 in the core gate's enable) and control 105 (the gearbox gate's reset term stuck at 1) change only when a clock gate opens. 13 and 105 keep a gate open longer, which no output shows. 28 can stop the core clock while the scaler still holds work, which needs STOP set, and no run of the locked testbench shows a difference. The bound assertions' wake check was not run against it.
-* All 23 (``slot_valid`` never reset) and control 93 (``quad_valid`` never reset) are the two equivalent mutants argued above, under the numbers of this draw. The proof did not decide them within its time on the whole top.
-* All 0 (a read-phase loop candidate's age counter), all 8 (a bit of the clamp's reset value of ``source_progress``) and control 97 (the scaler's ``s2_frame`` under ``advance``) are reached by no run of the locked testbench. No test was written for them in this release.
+Each survivor was applied by hand to the one instance that the draw names, in a scratch copy of the RTL whose modules on that instance's path are renamed copies, and ``make bench-assertions`` was run on it with every check also bound into the copies. A register that is never reset was modelled as one that loads its input on every edge, in reset too. A probe bound into the top hashed the pixels, DE and syncs of every output frame by frame, and the data of every register acknowledge. It gave the design's trace in all twelve runs for every survivor except control 105. The mutants check of sign-off runs the locked testbench alone, so none of the answers below changes its count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Mutant
+     - Answer
+   * - all 0
+     - ``read_phase_loop.sv:273``, the candidate age counts on past 3 and wraps (``u_partition3``)
+     - equivalent at the ports, caught by the loop's own assertion at line 255 in nine runs
+   * - all 8
+     - ``pixel_side.sv:231``, bit 19 of the clamp value of ``source_progress`` (``u_partition2``)
+     - equivalent within the specified sequences, ``lock_assertions``
+   * - all 13
+     - ``rgb_to_ycbcr.sv:61``, the converter's ``idle`` stuck at 0 (``u_partition2``)
+     - caught by the quiet check of ``core_clock_assertions`` in ``slot_map``
+   * - all 23
+     - ``slot_map.sv:116``, ``slot_valid`` never reset
+     - equivalent, ``slot_owner_check``
+   * - all 28
+     - ``scaler_partition.sv:375``, the scaler's ``idle`` stuck at 1 in ``core_idle`` (``u_partition3``)
+     - caught by the wake check of ``core_clock_assertions`` in four runs
+   * - control 93
+     - ``stream_unpacker.sv:215``, ``quad_valid`` never reset (``u_stream_unpacker1``)
+     - equivalent in the functional mode, ``quad_reset_edge_check``
+   * - control 97
+     - ``horizontal_scaler.sv:477``, ``s2_frame`` set while ``advance`` is low (``u_partition2``)
+     - equivalent, ``scaler_stall_assertions``
+   * - control 105
+     - ``pixel_gearbox.sv:112``, the reset term of the queue gate's enable stuck at 1, so the gate never closes (``u_partition0``)
+     - changes pixels only in frames that no checker compares, caught by ``gearbox_hold_assertions`` in six runs
+
+All 0. The age enters only the enable of the candidate gate (``read_phase_loop.sv:126``) and the assertion that every decision finds it at 3 (line 255). The stages behind the gate are functions of the position and the loaded settings. The position moves only where the age is cleared, and the settings change only on ``settings_load``, which clears ``refresh_age``, so three edges follow every change and the stages hold a fixed point when the gate closes. The wrapped age opens the gate on three cycles of four, and each extra edge loads the values that the stages already hold. The assertion failed in ``workload``, ``restart +outputs=a +cut_line``, ``resets``, ``reset_min``, ``reset_sweep``, ``act_change``, ``link_loss``, ``bank_swap`` and ``settings`` (17 to 688 times a run):
+
+.. code-block:: text
+
+   ERROR: rtl/read_phase_loop.sv:255: [ProcAssertFail] immediate assertion failed
+          Scope: shelduck_scl_tb.dut.u_partition3.u_pixel_side.u_read_phase_loop
+
+All 8. This is the mutant of the progress clamp of release 1.2 (draw 9, section Mutants and error cases). Its constant is the value that ``source_progress`` takes when the top bit of the difference is set, not its reset value. The argument and its assertion stand as given there, and ``lock_assertions`` counted no clamped cycle in the twelve runs, so the mutant is not reached by them. The long run, which reaches the clamp, was not repeated with the mutant on the gated RTL.
+
+All 13. The converter's ``idle`` enters only ``core_idle`` and through ``core_busy`` the core gate's enable (``partition_registers.sv:467`` and 475). Stuck at 0 it keeps the core clock of partition 2 running, as on the RTL before the gating. In ``slot_map`` the quiet check failed on all 50,400 cycles that it judged in that partition:
+
+.. code-block:: text
+
+   ERROR: tb/checks/clock_gate_assertions.sv:51: shelduck_scl_tb.dut.u_partition2.u_core_clock_assertions: the core clock ran while STOP was set and the stream had been quiet for 4096 cycles
+
+All 23. An unpacker reads ``slot_valid`` only in ``mine``, together with an owner that names its stream (``stream_unpacker.sv:26`` and 27). The owners are reset and are loaded on the same slot clock edge as ``slot_valid``, with an allocated value only when ``frame_valid`` is high, which loads ``slot_valid`` high as well (``slot_map.sv:127`` to 129). An allocated owner therefore always comes with ``slot_valid`` set, with or without its reset, and ``mine`` is the owner match alone. ``slot_owner_check`` asserts this condition. A bounded miter of ``slot_map`` and the four unpackers against the mutant, both from reset, found no difference in 31 steps of the formal tool (15 lclk cycles), but neither induction nor a longer run decided it, so it is no proof.
+
+All 28. With the scaler left out of ``core_idle``, the core clock can stop while STOP is set and the scaler still holds pairs or words, and their work waits for the next word or for STOP to clear. The wake check reads the scaler's registers and failed in ``restart +outputs=a +cut_line`` (5,190 cycles), ``reset_min`` (436), ``act_change`` (349) and ``collisions`` (5), while the bench passed and the port traces were the design's:
+
+.. code-block:: text
+
+   ERROR: tb/checks/clock_gate_assertions.sv:73: shelduck_scl_tb.dut.u_partition3.u_core_clock_assertions: the core clock stood still in a cycle that needed it
+
+Control 93. ``quad_valid`` takes ``quad_hit`` on every edge of the group gate, which is open in reset (``stream_unpacker.sv:44``). In the functional mode the stream reset is released through a two-stage synchronizer on lclk, so at least two group edges fall in every reset, and on them ``quad_hit`` is low because the owners are reset by the same reset. Only a reset in test mode that spans no lclk edge could leave the flag set. ``quad_reset_edge_check`` asserts the condition.
+
+Control 97. During a writer stall the mutant sets ``s2_frame``, which reaches the writer one stage later as ``out_frame_start``. The writer reads its frame mark only with a line start (``line_writer.sv:58``, 61 and 106), and ``scaler_stall_assertions`` fails if a stall holds a line start in stage 2 without the frame mark, so the forced mark arrives either without a line start or where it was set already. The stall also keeps the scaler from idle, which only keeps the core clock running. Partition 2 stalled 39 times (672 cycles) in six runs with the mutant in place, and the port traces were the design's.
+
+Control 105. The gearbox's take and load conditions leave out its enable (``pixel_gearbox.sv:63`` to 75), and the queue gate's enable supplies it. With the gate open, every core clock edge during a stop of the scaler's FIFO shifts the queue and reloads the pair pixels, so pairs are lost whenever the queue holds two pixels at a stop. The twelve runs show such stops only in ``link_loss``, while the link FIFO overflows with cclk slowed (31 cycles), and in ``bank_swap``, during the input overflows of partition 0 (16,154 cycles). The pixels of output 0 changed in one frame of the first and four of the second, all in frames that the bench does not compare. None of 12 stall cases and 32 seeds and gap settings of ``act_change`` gave a stop with two pixels in the queue, so no change of plusargs shows the mutant in a compared frame. ``gearbox_hold_assertions`` fails on it in ``resets``, ``reset_min``, ``reset_sweep``, ``act_change``, ``link_loss`` and ``bank_swap``, since a stop with a word waiting also rewrites unused queue entries:
+
+.. code-block:: text
+
+   ERROR: tb/checks/clock_gate_assertions.sv:133: shelduck_scl_tb.dut.u_partition0.u_pixel_gearbox.u_gearbox_hold_assertions: the gearbox queue, pair or frame settings changed on an edge with the gearbox disabled
+
+The three new checks are bound into every instance of their unit. ``gearbox_hold_assertions`` is in ``tb/checks/clock_gate_assertions.sv``, the other two in ``tb/checks/stream_side_assertions.sv``. Each samples on the falling edge of its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fails when
+     - Judged in the twelve runs
+   * - ``gearbox_hold_assertions``
+     - a register on the gearbox's queue clock changes over a core clock edge on which the gearbox is not enabled, out of reset and scan shift
+     - 20,965 disabled cycles, 18,884 of them in ``bank_swap``
+   * - ``slot_owner_check``
+     - an owner of the slot stage is allocated while ``slot_valid`` is low, out of reset
+     - 909,696 cycles with an allocated owner
+   * - ``quad_reset_edge_check``
+     - a reset of an unpacker ends without a group clock edge that follows a cycle in reset with ``quad_hit`` low
+     - 864 resets, the test mode phase of ``resets`` included
+
+On the design all twelve runs passed with them. ``slot_owner_check`` failed in ``act_change`` on a copy whose owners load without the ``frame_valid`` term (681 cycles), and ``quad_reset_edge_check`` failed in every run on a copy whose group gate leaves out the reset term:
+
+.. code-block:: text
+
+   ERROR: tb/checks/stream_side_assertions.sv:20: shelduck_scl_tb.dut.u_slot_map.u_slot_owner_check: a slot owner is allocated while slot_valid is low
+   ERROR: tb/checks/stream_side_assertions.sv:77: shelduck_scl_tb.dut.u_stream_unpacker0.u_quad_reset_check: an unpacker reset ended without a group clock edge that cleared quad_valid
 
 The partition's own draw in the same run caught 27 of 30 and 15 of 20, as above.
 

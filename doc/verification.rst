@@ -398,7 +398,7 @@ On the design all twelve runs passed with them. ``slot_owner_check`` failed in `
    ERROR: tb/checks/stream_side_assertions.sv:20: shelduck_scl_tb.dut.u_slot_map.u_slot_owner_check: a slot owner is allocated while slot_valid is low
    ERROR: tb/checks/stream_side_assertions.sv:77: shelduck_scl_tb.dut.u_stream_unpacker0.u_quad_reset_check: an unpacker reset ended without a group clock edge that cleared quad_valid
 
-The partition's own draw in the same run caught 27 of 30 and 15 of 20, as above.
+The partition's own draw in the same run caught 27 of 30 and 15 of 20, as above. The second release run (``make signoff`` on ``de03875``, with the ``scan_en`` input of ``coefficient_bank``) drew the same mutants at both levels with the same verdicts, the core gate's enable one line lower (``scaler_partition.sv:376``), so the answers above stand for it. ``make bench-assertions`` on the merged RTL with the three new checks ran all twelve runs with no failure.
 
 Mutants and error cases
 -----------------------

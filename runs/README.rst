@@ -232,3 +232,19 @@ Each row is one run that decided something. The records beside this file give th
      - 
      - DRC and LVS pass, partition with the extra rules
      - partition SIGNOFF PASS (29); top SIGNOFF FAIL (slack, mutants); partition 2,718,590 um2, top 12,117,579 um2; power 11.57 and 62.02 mW
+   * - partition ECO stage on the routed database of 163b73d, SRAM clock cells sized on extracted wires (sram_clocks)
+     - routed again
+     - +2.933 (cclk, flow)
+     - 0
+     - +0.037 (pclk, flow)
+     - 
+     - 0 router violations
+     - 18 cells resized, 30 nets routed again; SRAM arrivals outside the spread 9 before, 0 after
+   * - release 1.3 make signoff, clean clone of de03875, with the ECO stage and the coefficient gates' test enable (final_signoff)
+     - sign-off
+     - +2.770 partition, +1.095 top (sign-off); flat +1.223
+     - 0
+     - +0.103, +0.137 (sign-off); flat +0.062
+     - 
+     - DRC and LVS pass, partition with the extra rules; strict antenna deck 0 markers on the top
+     - partition SIGNOFF PASS (29), --release PASS (30); top SIGNOFF OPEN (mutants 25 of 30); partition 2,719,711 um2, top 12,122,101 um2; power 11.98 and 62.61 mW

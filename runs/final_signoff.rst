@@ -1,8 +1,68 @@
 Final sign-off
 ==============
 
-Release 1.3
------------
+Release 1.3, second run
+-----------------------
+
+The second release run carries three changes over ``163b73d``: the ECO stage of the partition flow that sizes the SRAM clock cells on the routed database's extraction (run record SRAM clock pins behind gated trees), the ``scan_en`` input of ``coefficient_bank``, whose four RAM port gates had an undriven test enable (review R8-1), and the new own checks ``make rtl-lint`` and ``make gate-shift``. ``make signoff SIGNOFF_JOBS=12`` was run in a clean clone of commit ``de03875`` made beside the locked limits, with an empty ``build/`` folder and an empty HOME. It took 53 minutes 13 seconds, built both levels and ended with status 0.
+
+.. code-block:: none
+
+   SIGNOFF PASS scaler_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN shelduck_scl (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+   fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent)
+
+``signoff run --release`` on the partition in the same clone took 12 minutes 6 seconds:
+
+.. code-block:: none
+
+   SIGNOFF PASS scaler_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The draws at both levels were those of the first run, with the same verdicts, so the survivor table of the verification plan (section Clock gates) stands for this run. The partition's DRC ran the kit's extra rules again with no marker. The ECO stage resized 21 cells and left no SRAM clock arrival outside its registers' spread (8 before it, on 4 pins). The project's own checks all passed:
+
+.. code-block:: none
+
+   rtl lint: 31 files, no implicit net
+   151 passed, 0 failed                                    (clock gates open in shift)
+   flat func slow setup     lclk           WNS   1.223 ns TNS    0.000 ns limit 0.000 ns met
+   flat func fast hold      cclk           WNS   0.062 ns TNS    0.000 ns limit 0.000 ns met
+   clock slow cclk   15211 registers 28 SRAM pins, arrival 2.882 to 3.051 ns, skew 0.169 ns (limit 0.600) met, insertion 3.232 ns (limit 5.100) met
+   utilization partition 58.8% (limit 60.0%) met
+   utilization top 73.4% (limit 75.0%) met
+   stopped u_partition2: 1.073 mW, 9.6% of its workload 11.121 mW (from build/power/workload/units.tsv), limit 10.0%: pass
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``scaler_partition``
+     - ``shelduck_scl``
+   * - setup and hold slack, sign-off
+     - +2.770 ns and +0.103 ns
+     - +1.095 ns and +0.137 ns; recovery +0.698 ns (``crst_n`` in shift, slow)
+   * - power on the workload, typical corner
+     - 11.98 mW: clock network 3.55, registers 7.07, logic 1.02, SRAM 0.35
+     - 62.61 mW with the four partitions, 14.70 mW of its own cells
+   * - static IR drop, worst rail
+     - 0.030%
+     - 0.319%
+   * - die
+     - 2,328.48 x 1,168.02 um (2,719,711 um2, 1.994:1)
+     - 2,573.76 x 4,709.88 um (12,122,101 um2)
+   * - placed cells
+     - 30,356
+     - 29,048
+   * - mutants caught, all and control
+     - 27 of 30 and 15 of 20
+     - 25 of 30 and 17 of 20
+   * - testbench time, twelve runs
+     - 42.6 s
+     - 41.5 s
+
+The figures in ``runs/signoff.csv`` were written by this run. The same clone then gave the strict antenna deck on the top GDS (31 rules, 0 markers), the density probe (Activ 32.23%, Metal1 to Metal5 14.01% to 25.89%, TopMetal1 9.34%, TopMetal2 19.96%, as expected with no fill) and the strip budget on the placed top (worst cut 649 nets against 664 usable tracks, 98%, at y 3,258 um, against 96% in release 1.1). The top was not run with the extra DRC rules.
+
+Release 1.3, first run
+----------------------
 
 ``make signoff SIGNOFF_JOBS=12`` was run in a clean clone of commit ``163b73d`` made beside the locked limits, with an empty ``build/`` folder and an empty HOME. It took 62 minutes 3 seconds, built both levels, and ended with status 1, because the top's sign-off failed.
 

@@ -56,6 +56,10 @@ The release 1.3 layouts, from the ``make signoff`` run of ``163b73d`` (run recor
 
 .. include:: power_table_release_1_3.rst
 
+The second release run, of ``de03875`` (run record Final sign-off, section Release 1.3, second run), has the coefficient RAM port gates' test enable connected and the SRAM clock cells sized again after routing. Measured with the same commands in its clone, the partition's sign-off figure is 11.98 mW (3.55 mW clock network, 7.07 registers, 1.02 logic, 0.35 SRAM), the top's own cells 14.70 mW and the block 62.61 mW by the top's sign-off power check, and 69.2 mW with each copy's own activity. Each stopped partition draws 1.073 mW, 6.5% to 9.6% of its workload power, and the check passes. The 0.4 mW more in the partition against the first run lies mostly in its clock network (3.15 to 3.55 mW), whose tree was built again on a new placement. The table of that run:
+
+.. include:: power_table_release_1_3_second_run.rst
+
 Unchecked
 ---------
 

@@ -12,67 +12,68 @@ Release 1.3 is power recovery. Clock gates now stand on almost every register ba
 
 * Partition: 28 clock gates (10 before), among them the core clock gate, the register block's access gate, gates on the gearbox, the colour converter, the horizontal scaler and the pixel side's picture and candidate stages, and a gate on each SRAM port enabled by its access. 69 cclk flops stay ungated.
 * Top: 39 clock gates (16 before). Each unpacker's four gates open only on its own slot hits, quads, words and pops, so an unpacker whose stream has no slots gets no clock edge once idle. The slot table, the register port, the framer, the arbiter and the demultiplexer gate their banks too.
-* The partition's tree stage places each SRAM port's gate beside its pin and tunes the pin's arrival by timing (run record SRAM clock pins behind gated trees). The strip's free band below the register port is 60,000 um2 (67,100 before), so the units fit the shorter strip of the smaller partitions.
+* The partition's tree stage places each SRAM port's gate beside its pin and tunes the pin's arrival by timing, and an ECO stage on the routed database sizes the SRAM clock cells again on the extracted wires and routes them again, so that every SRAM clock pin arrives within its registers' spread at both corners (run record SRAM clock pins behind gated trees). The strip's free band below the register port is 60,000 um2 (67,100 before), so the units fit the shorter strip of the smaller partitions.
+* A review round on the clock gating (review rows R8-1 and R8-2) found that the four coefficient RAM port gates of each partition had an undriven test enable, so they stayed closed in shift. `coefficient_bank` now has its `scan_en` input, `make gate-shift` checks that all 151 gates pass their clock in shift, `make rtl-lint` refuses implicit nets, and the equivalence job fails on an undriven net.
 * The project's own power script (`make power-workload power-stopped power-table`) measures both levels by unit and kind on the workload and on a run with outputs 1 to 3 stopped (`tb/power/stopped_outputs_tb.sv`), and fails when a stopped partition draws more than 10% of its workload power (run record Power by unit and kind).
 * The write count's wrap is covered by a long run (`make long-run`), and the progress assertion and the argument for top draw 9 were corrected from it (review R7-1). The partition's sign-off runs the kit's extra DRC rules (R7-2). The HINIT phase's margin is measured by `make hinit-margin` (R7-3).
+* Every survivor of the release draw has a bound assertion that catches it or holds the condition of its equivalence argument (verification plan, section Clock gates).
 * The shift constraints bound `crst_n`'s test-mode paths into the lclk gates' enables by the port budget and a shift period.
 * The open items stand in `tb/pending`, beside the locked testbench, in place of `signoff/pending`.
 
-Its figures come from `make signoff SIGNOFF_JOBS=12` run in a clean clone of commit `163b73d` beside the locked limits, with an empty `build/` folder and an empty HOME (62 min 3 s), and from a second run of the top's sign-off in that clone on commit `aea09ae`, which adds the shift constraint above, the pending row and documents, with the same layouts (run record Final sign-off, section Release 1.3).
+Its figures come from `make signoff SIGNOFF_JOBS=12` run in a clean clone of commit `de03875` beside the locked limits, with an empty `build/` folder and an empty HOME (53 min 13 s; run record Final sign-off, section Release 1.3, second run). A first run on `163b73d`, before the ECO stage and the test enable fix, is recorded in the same run record. The commits after `de03875` add bound assertions, the open item's wording and documents, and change no file that the layouts are built from.
 
-* `scaler_partition` is signed off: SIGNOFF PASS with 29 checks passed, DRC with the extra rules among them (862 rules, no marker). `signoff run --release` passed on the partition in the same clone: SIGNOFF PASS with 30 checks passed (a release leaves the extra DRC rules out).
-* `shelduck_scl` is not signed off: its second run gave SIGNOFF OPEN with 29 checks passed and one open item, the mutants check (25 of 30 caught against 26), which stands in `tb/pending`. `signoff run --release` was not run at the top, since a release allows nothing open. The first run also failed slack in the shift mode (`crst_n` into six unpacker gate enables, -0.383 ns), which the constraint change closed.
-* The project's own checks all passed in the first run: flat timing, flat clocks, utilization, reset trees, scan shift, the four-state reset check, the partition testbench and its long run, the floorplan check, the bus probes, the bench assertions, and the stopped-outputs power check. The clock gate assertions were committed after `163b73d` with no RTL change, and `make bench-assertions` on `9d0ab85` ran all twelve runs with them, 0 failures (core clock quiet 151,200 and wake 3,220,368 cycles, unpacker gates 1,050,215 idle cycles judged).
+* `scaler_partition` is signed off: SIGNOFF PASS with 29 checks passed, DRC with the kit's extra rules among them (no marker). `signoff run --release` passed on the partition in the same clone: SIGNOFF PASS with 30 checks passed (a release leaves the extra DRC rules out).
+* `shelduck_scl` is not signed off: SIGNOFF OPEN with 29 checks passed and one open item, the mutants check (25 of 30 caught against 26), which stands in `tb/pending`. `signoff run --release` therefore fails at the top.
+* The project's own checks all passed in that run: RTL lint, clock gates in shift, scan shift, the four-state reset check, flat timing, flat clocks, utilization, reset trees, the partition testbench and its long run, the floorplan check, the bus probes, the bench assertions and the stopped-outputs power check. In the same clone the strict antenna deck gave 0 markers on the top GDS, and the strip budget's worst cut on the placed top is 649 nets against 664 usable tracks (98%).
 
-Power at the typical corner (1.20 V, 25 C) on the workload, release 1.2 (`f0e8baf`, sign-off power checks of its layouts) against release 1.3 (the run of `163b73d`):
+Power at the typical corner (1.20 V, 25 C) on the workload, release 1.2 (`f0e8baf`, sign-off power checks of its layouts) against release 1.3 (the run of `de03875`):
 
 | Figure | Release 1.2 | Release 1.3 | Change |
 |---|---|---|---|
-| block, top's sign-off power check (four times partition 0 and the top's own cells) | 121.8 mW | 62.0 mW | -49.1% |
-| partition, its own sign-off power check | 22.83 mW | 11.57 mW | -49.3% |
-| partition by kind: clock network / registers / logic / SRAM | 5.70 / 14.76 / 1.03 / 1.34 mW | 3.15 / 7.05 / 1.02 / 0.35 mW | |
-| top's own cells, sign-off | 30.47 mW | 15.74 mW | -48.3% |
-| top by kind: clock network / registers / logic | 7.60 / 18.49 / 4.39 mW | 4.86 / 6.46 / 4.42 mW | |
-| block with each copy's own activity, own script | 129.9 mW | 68.6 mW | -47.2% |
+| block, top's sign-off power check (four times partition 0 and the top's own cells) | 121.8 mW | 62.6 mW | -48.6% |
+| partition, its own sign-off power check | 22.83 mW | 11.98 mW | -47.5% |
+| partition by kind: clock network / registers / logic / SRAM | 5.70 / 14.76 / 1.03 / 1.34 mW | 3.55 / 7.07 / 1.02 / 0.35 mW | |
+| top's own cells, sign-off | 30.47 mW | 14.70 mW | -51.8% |
+| top by kind: clock network / registers / logic | 7.60 / 18.49 / 4.39 mW | 3.93 / 6.44 / 4.33 mW | |
+| block with each copy's own activity, own script | 129.9 mW | 69.2 mW | -46.7% |
 
 With outputs 1 to 3 stopped (own script, `make power-stopped`):
 
 | Figure | Release 1.2 | Release 1.3 |
 |---|---|---|
-| each stopped partition | 16.08 mW, 57.5% to 73.1% of its workload power (fail) | 1.034 mW, 6.4% to 9.6% of its workload power (pass, bound 10%) |
-| running partition 0 | 23.29 mW | 11.96 mW |
-| top's own cells | 29.64 mW | 10.53 mW |
-| block | 101.2 mW | 25.6 mW |
+| each stopped partition | 16.08 mW, 57.5% to 73.1% of its workload power (fail) | 1.073 mW, 6.5% to 9.6% of its workload power (pass, bound 10%) |
+| running partition 0 | 23.29 mW | 12.37 mW |
+| top's own cells | 29.64 mW | 9.77 mW |
+| block | 101.2 mW | 25.4 mW |
 
-The table by unit and kind is the generated file `runs/power_table_release_1_3.rst` beside the release 1.2 table in `runs/power_table.rst`. The tightest copy, partition 2 at 9.6%, has the lowest workload power (10.72 mW), since it reads its line buffers least.
+The tables by unit and kind are the generated files `runs/power_table_release_1_3_second_run.rst` (this run) and `runs/power_table_release_1_3.rst` (the first run) beside the release 1.2 table in `runs/power_table.rst`. The tightest copy, partition 2 at 9.6%, has the lowest workload power (11.12 mW), since it reads its line buffers least.
 
 Layout and timing against release 1.2:
 
 | Figure | Release 1.2 | Release 1.3 |
 |---|---|---|
-| setup slack, sign-off, partition / top | +3.266 / +0.772 ns | +3.018 / +1.003 ns; top recovery +0.066 ns (shift, slow) |
-| hold slack, sign-off, partition / top | +0.040 / +0.148 ns | +0.035 / +0.145 ns |
-| flat setup / hold (own check) | +1.014 / +0.037 ns | +1.270 ns (lclk, func, slow), +0.274 ns on the bounded paths of the shift mode before the constraint change / +0.019 ns (pclk, fast) |
-| flat skew, slow: lclk / cclk / pclk | 0.155 / 0.171 / 0.133 ns | 0.220 / 0.194 / 0.132 ns (limit 0.6) |
-| flat insertion, slow: lclk / cclk / pclk | 1.900 / 2.860 / 1.706 ns | 2.188 / 3.657 / 1.934 ns (limits 2.7 / 5.1 / 4.6) |
-| static IR drop, worst rail, partition / top | 0.033% / 0.418% | 0.030% / 0.315% |
-| die, partition | 2,329.92 x 1,171.80 um, 2,730,200 um2 | 2,327.52 x 1,168.02 um, 2,718,590 um2 (1.993:1) |
-| die, top | 12,172,356 um2 | 2,572.80 x 4,709.88 um, 12,117,579 um2 (goal 12,210,000) |
+| setup slack, sign-off, partition / top | +3.266 / +0.772 ns | +2.770 / +1.095 ns; top recovery +0.698 ns (shift, slow) |
+| hold slack, sign-off, partition / top | +0.040 / +0.148 ns | +0.103 / +0.137 ns |
+| flat setup / hold (own check) | +1.014 / +0.037 ns | +1.223 ns (lclk, func, slow) / +0.062 ns (cclk, fast) |
+| flat skew, slow: lclk / cclk / pclk | 0.155 / 0.171 / 0.133 ns | 0.158 / 0.169 / 0.076 ns (limit 0.6), SRAM pins counted |
+| flat insertion, slow: lclk / cclk / pclk | 1.900 / 2.860 / 1.706 ns | 2.262 / 3.232 / 1.706 ns (limits 2.7 / 5.1 / 4.6) |
+| SRAM clock arrivals outside their registers' spread, partition | 0 | 0 (8 after routing, before the ECO stage) |
+| static IR drop, worst rail, partition / top | 0.033% / 0.418% | 0.030% / 0.319% |
+| die, partition | 2,329.92 x 1,171.80 um, 2,730,200 um2 | 2,328.48 x 1,168.02 um, 2,719,711 um2 (1.994:1) |
+| die, top | 12,172,356 um2 | 2,573.76 x 4,709.88 um, 12,122,101 um2 (goal 12,210,000) |
 | starting utilization, partition / strip | 53.0% / 58.04% | 53.0% / 58.04% |
-| routed utilization, partition / top (own script) | 58.6% / 72.4% | 58.7% / 75.0% (limits 60% / 75%) |
-| placed cells, partition / top | 30,872 / 29,184 | 30,216 / 29,487 |
+| routed utilization, partition / top (own script) | 58.6% / 72.4% | 58.8% / 73.4% (limits 60% / 75%) |
+| placed cells, partition / top | 30,872 / 29,184 | 30,356 / 29,048 |
 | mutants caught, partition all / control | 29 of 30 / 18 of 20 | 27 of 30 / 15 of 20 |
 | mutants caught, top all / control | 29 of 30 / 17 of 20 | 25 of 30 / 17 of 20 (bar 26 of 30) |
 | line / branch coverage, partition | 99.75% / 98.93% | 99.75% / 98.31% |
 | line / branch coverage, top | 99.82% / 99.19% | 99.82% / 98.56% |
-| top testbench time, twelve runs, partition / top sign-off | 30.0 / 34.2 s | 45.9 / 52.1 s (target 40 s) |
+| top testbench time, twelve runs, partition / top sign-off | 30.0 / 34.2 s | 42.6 / 41.5 s (target 40 s) |
 
 Open in release 1.3:
 
-* The top's mutants check: 25 of 30 caught against 26 (row in `tb/pending`). Survivors 13, 28 and 105 act only on when a clock gate opens, which no output of the locked testbench shows, and 0, 8, 23, 93 and 97 are reached by no run. The bound assertions (`make bench-assertions`) check the gates' quiet and wake conditions, but they do not count for sign-off. `signoff run --release` therefore fails at the top.
-* The testbench time rose over the target of 40 s (45.9 s and 52.1 s in the sign-off bench checks, on a machine loaded by the parallel checks); the gated RTL costs the simulator about 14% more instructions on the workload run.
-* SRAM clock pins: after routing, nine of the ten SRAM clock pins of the partition arrive later than the latest register of their domain, by up to 0.10 ns at the slow corner (`build/scaler_partition/sram_clocks.rpt`). The domain skew with the SRAM pins counted is within the limit.
-* The clock gating was not given a separate design review round.
+* The top's mutants check: 25 of 30 caught against 26 (row in `tb/pending`). Survivors 0 and 13 only open a clock gate more often, 28 only stops a partition's core clock early while STOP is set, and 8 and 23 are argued to change no port. The bound assertions (`make bench-assertions`) catch 13 and 28, hold the conditions of 8 and 23, and 0 fails the read-phase loop's own assertion, but none of these counts for sign-off, whose mutants check runs the locked testbench alone. No change of the runs' plusargs caught any of them (21 variants for 28, 44 for control 105). `signoff run --release` therefore fails at the top.
+* The testbench time is over the target of 40 s (42.6 s and 41.5 s in the sign-off bench checks, on a machine loaded by the parallel checks); the gated RTL costs the simulator about 14% more instructions on the workload run.
 * An unreachable branch of the word arbiter's grant, removed in a later branch, is not in this release's RTL.
 
 ## Release 1.2
@@ -143,24 +144,24 @@ Figures of release 1.3, from the runs in a clean clone named in its section. Slo
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| worst setup slack over every clock and mode, slow corner with OCV | 0 ns | partition +3.018 ns, top +1.003 ns (sign-off, the top timed with the partition views); flat across both levels +1.270 ns (lclk, func, slow) | final sign-off, flat timing |
-| worst hold slack, fast corner | 0 ns with 50 ps uncertainty | partition +0.035 ns, top +0.145 ns (sign-off); flat +0.019 ns (pclk, func and shift, fast) | final sign-off, flat timing |
-| recovery and removal, both modes, both corners | met | sign-off: top recovery +0.066 ns (`crst_n` in shift, slow), removal +0.311 ns; flat: at least 0.705 ns recovery (shift, slow) and 0.260 ns removal (shift, fast) | final sign-off, flat timing |
-| skew within each domain, SRAM clock pins counted | 0.6 ns | lclk 0.220, cclk 0.194, pclk 0.132 ns (slow, flat) | flat clocks |
-| insertion from the block port | cclk 5.1, pclk 4.6, lclk 2.7 ns | cclk 3.657, pclk 1.934, lclk 2.188 ns (slow, flat) | flat clocks |
+| worst setup slack over every clock and mode, slow corner with OCV | 0 ns | partition +2.770 ns, top +1.095 ns (sign-off, the top timed with the partition views); flat across both levels +1.223 ns (lclk, func, slow) | final sign-off, flat timing |
+| worst hold slack, fast corner | 0 ns with 50 ps uncertainty | partition +0.103 ns, top +0.137 ns (sign-off); flat +0.062 ns (cclk, func and shift, fast) | final sign-off, flat timing |
+| recovery and removal, both modes, both corners | met | sign-off: top recovery +0.698 ns (`crst_n` in shift, slow), removal +0.333 ns, partition removal +0.196 ns; flat: at least 1.269 ns recovery (shift, slow) and 0.202 ns removal (func, fast) | final sign-off, flat timing |
+| skew within each domain, SRAM clock pins counted | 0.6 ns | lclk 0.158, cclk 0.169, pclk 0.076 ns (slow, flat); every SRAM clock pin within its registers' spread in the partition | flat clocks, partition ECO stage |
+| insertion from the block port | cclk 5.1, pclk 4.6, lclk 2.7 ns | cclk 3.232, pclk 1.706, lclk 2.262 ns (slow, flat) | flat clocks |
 | output pixels per DE cycle, workload | at least 2.0 | 2.0 | top testbench, `+test=workload` |
 | pixel errors on running outputs, stop and restart | 0 | 0 | top testbench, restart runs |
 | source frames to a correct restarted frame | at most 3 | 1, also with the write count in its upper half and across its wrap | top testbench, restart runs; `make long-run` |
 | DE to east port | at most 12 pclk | 11 pclk, checked every cycle | partition testbench, every run |
-| static IR drop, 2.0% partition + 1.0% top | 3% per rail | partition 0.023% (VDD), 0.030% (VSS); top 0.307% (VDD), 0.315% (VSS) | final sign-off |
-| die area at RTL freeze (outline goal) | partition 2,740,000 um2, top 12,210,000 um2 | partition 2,718,590 um2 (met); top 12,117,579 um2 (met) | final sign-off |
-| partition aspect | about 2:1 | 1.993:1 (2,327.52 x 1,168.02 um) | final sign-off |
-| starting utilization, partition / strip | 53% / 58% | 53.0% / 58.04% at the floorplan; 58.7% / 75.0% routed | floorplan logs, utilization |
+| static IR drop, 2.0% partition + 1.0% top | 3% per rail | partition 0.021% (VDD), 0.030% (VSS); top 0.319% (VDD), 0.296% (VSS) | final sign-off |
+| die area at RTL freeze (outline goal) | partition 2,740,000 um2, top 12,210,000 um2 | partition 2,719,711 um2 (met); top 12,122,101 um2 (met) | final sign-off |
+| partition aspect | about 2:1 | 1.994:1 (2,328.48 x 1,168.02 um) | final sign-off |
+| starting utilization, partition / strip | 53% / 58% | 53.0% / 58.04% at the floorplan; 58.8% / 73.4% routed | floorplan logs, utilization |
 | channels | at most 40 um | 39.84 um beside the strip, 7.56 um between partitions | floorplan log |
-| placed cells (estimate) | about 88,000 | 150,351 (4 x 30,216 + 29,487, sign-off placement figures) at TAPS 3 | final sign-off |
-| power, workload, typical corner (release 1.3 target: 10% below release 1.2) | block at most 109.6 mW, partition at most 20.55 mW | block 62.0 mW, partition 11.57 mW (top's and partition's sign-off power checks) | final sign-off |
-| power of a stopped partition (release 1.3 target) | at most 10% of its workload power | 1.034 mW, 6.4% to 9.6% | `make power-stopped` |
-| top testbench time, all runs | 40 s | 52.1 s for twelve runs in the top's sign-off bench check, 45.9 s in the partition's, on a machine loaded by the parallel checks (missed) | final sign-off |
+| placed cells (estimate) | about 88,000 | 150,472 (4 x 30,356 + 29,048, sign-off placement figures) at TAPS 3 | final sign-off |
+| power, workload, typical corner (release 1.3 target: 10% below release 1.2) | block at most 109.6 mW, partition at most 20.55 mW | block 62.6 mW, partition 11.98 mW (top's and partition's sign-off power checks) | final sign-off |
+| power of a stopped partition (release 1.3 target) | at most 10% of its workload power | 1.073 mW, 6.5% to 9.6% | `make power-stopped` |
+| top testbench time, all runs | 40 s | 41.5 s for twelve runs in the top's sign-off bench check, 42.6 s in the partition's, on a machine loaded by the parallel checks (missed) | final sign-off |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | partition 27 of 30 / 15 of 20; top 25 of 30 (missed) / 17 of 20 | final sign-off |
 | line / branch coverage | 90% / 90% | partition 99.75% / 98.31%, top 99.82% / 98.56% | final sign-off |
 
@@ -168,7 +169,11 @@ Figures of release 1.3, from the runs in a clean clone named in its section. Slo
 
 Closed in release 1.3:
 
-* Power recovery: the workload block power 49% lower by the top's sign-off power check, the partition's 49% lower, and each stopped partition at 6.4% to 9.6% of its workload power, with the power table by unit and kind before and after (run record Power by unit and kind).
+* Power recovery: the workload block power 48.6% lower by the top's sign-off power check, the partition's 47.5% lower, and each stopped partition at 6.5% to 9.6% of its workload power, with the power table by unit and kind before and after (run record Power by unit and kind).
+* Every SRAM clock pin of the partition within its registers' spread at both corners after routing, by the ECO stage on the routed database (run record SRAM clock pins behind gated trees).
+* A review round on the clock gating (R8-1, R8-2): the coefficient RAM port gates' test enable fixed, with `make gate-shift`, `make rtl-lint` and the equivalence job's undriven-net check to keep it so, and the integration notes corrected.
+* A check or an equivalence argument with a bound assertion for every survivor of the release draw (verification plan, section Clock gates).
+* The strict antenna deck (0 markers), the density probe and the strip budget run on the release 1.3 layouts.
 * The write count's wrap and restarts in its upper half (review R7-1), the kit's extra DRC rules in the partition's sign-off (R7-2), and the HINIT phase's margin (R7-3), which the clock gating left at 1 cycle each way.
 
 Closed in release 1.2:
@@ -196,23 +201,22 @@ Closed in release 1.0:
 Open:
 
 * The top's mutants check: 25 of 30 caught against 26, so the top gives SIGNOFF OPEN and `--release` fails there (section Release 1.3).
-* Top testbench time over 40 s since the clock gating.
-* SRAM clock pins of the partition after routing up to 0.10 ns later than the latest register of their domain, within the skew limit.
-* Placed cells: 150,351 against the estimate of about 88,000. `TAPS` is at its smallest accepted value.
-* Metal fill: the block carries none. The kit's density deck, run as a probe on the top GDS of release 1.2 (`make density-probe`), found Activ at 32.2% and the metals at 9.3% to 25.8%, against minimums of 35% and 25%, so the chip's fill step must fill inside the outline. The probe was not run on the release 1.3 GDS.
+* Top testbench time over 40 s since the clock gating (42.6 s and 41.5 s).
+* Placed cells: 150,472 against the estimate of about 88,000. `TAPS` is at its smallest accepted value.
+* Metal fill: the block carries none. The kit's density deck, run as a probe on the top GDS of release 1.2 (`make density-probe`), found Activ at 32.2% and the metals at 9.3% to 25.8%, against minimums of 35% and 25%, so the chip's fill step must fill inside the outline. On the release 1.3 GDS it found Activ at 32.23% and the metals at 9.34% to 25.89%.
 * The kit's extra DRC rules run in the partition's sign-off only; the top's check leaves them out, and a run of them on the release 1.2 top GDS was stopped unfinished after 3 h 8 min. `--release` leaves them out at both levels.
 * One surviving mutant of release 1.2's top draw had no test (review R6-7); the draw of release 1.3 is a new one.
 * Test mode with `crst_n` alone is not run: the integration notes require every `prstN_n` with it (review R6-4).
-* The strip routes with little margin; its budget was not measured again on the release 1.3 placement (`make strip-budget`).
+* The strip routes with little margin: on the release 1.3 placement its worst cut takes 98% of the usable tracks (649 nets against 664, `make strip-budget`), against 96% in release 1.1.
 
 ## RTL freeze and outline
 
-RTL freeze was declared at commit `5ddfcf8`. The link-side stream reset, the chained word bus and the read return bus are RTL changes after freeze. The first was reviewed from the requirements and the changed text, and the two buses in the fourth review round (R5-5 to R5-12), which needed no RTL change. The clock gating of release 1.3 changed the implementation of most units after freeze and not their function, and had no separate review round. The testbench, coverage, mutants and equivalence ran again on the final RTL in the release run. The outline of each level, from the release 1.3 layouts:
+RTL freeze was declared at commit `5ddfcf8`. The link-side stream reset, the chained word bus and the read return bus are RTL changes after freeze. The first was reviewed from the requirements and the changed text, and the two buses in the fourth review round (R5-5 to R5-12), which needed no RTL change. The clock gating of release 1.3 changed the implementation of most units after freeze and not their function, and had a review round of its own (R8-1 and R8-2). The testbench, coverage, mutants and equivalence ran again on the final RTL in the release run. The outline of each level, from the release 1.3 layouts:
 
 | Level | Die (um) | Own core (um) | Utilization of the own core |
 |---|---|---|---|
-| `scaler_partition` | 2,327.52 x 1,168.02 (2.719 mm2) | 2,312.16 x 1,152.90 (2.666 mm2) | 53.0% at the start, 58.7% routed |
-| `shelduck_scl` | 2,572.80 x 4,709.88 (12.118 mm2) | strip 171.36 x 4,694.76 (0.804 mm2) | 58.04% at the start, 75.0% routed |
+| `scaler_partition` | 2,328.48 x 1,168.02 (2.720 mm2) | 2,313.12 x 1,152.90 (2.667 mm2) | 53.0% at the start, 58.8% routed |
+| `shelduck_scl` | 2,573.76 x 4,709.88 (12.122 mm2) | strip 171.36 x 4,694.76 (0.804 mm2) | 58.04% at the start, 73.4% routed |
 
 ## Build and test
 
@@ -220,7 +224,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the reference model's tests, the partition testbench (32 runs) and its long run, sign-off's lock, design and bench checks at both levels, synthesis of both levels, the partition's flow through placement with its floorplan and scan check, equivalence of the placed partition with the RTL, and sign-off's early checks of both levels. Other targets:
+It runs the RTL lint and the clock gate shift check, the reference model's tests, the partition testbench (32 runs) and its long run, sign-off's lock, design and bench checks at both levels, synthesis of both levels, the partition's flow through placement with its floorplan and scan check, equivalence of the placed partition with the RTL, and sign-off's early checks of both levels. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -228,7 +232,7 @@ It runs the reference model's tests, the partition testbench (32 runs) and its l
 | `make flat-timing flat-clocks utilization` | the project's own flat timing across both levels, skew and insertion with SRAM clock pins, and utilization |
 | `make scan-shift-partition scan-shift-top` | scan shift simulation through every chain |
 | `make reset-x-partition reset-x-top` | four-state simulation: no control output unknown after reset |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, and the own checks: flat timing, clocks and utilization, reset trees, scan shift, four-state reset, the partition testbench and its long run, the floorplan check, the bus probes, the bench assertions and the stopped-outputs power check |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, and the own checks: RTL lint, clock gates in shift, flat timing, clocks and utilization, reset trees, scan shift, four-state reset, the partition testbench and its long run, the floorplan check, the bus probes, the bench assertions and the stopped-outputs power check |
 | `make reset-trees` | stages, insertion, spread, recovery and removal of every reset and test tree at both levels |
 | `make antenna-strict` | the top GDS against the kit's antenna deck with no credit for diodes that only a higher metal joins |
 | `make density-probe` | the kit's density deck on the top GDS as a probe, with the density of each layer (the block carries no fill) |
@@ -237,6 +241,8 @@ It runs the reference model's tests, the partition testbench (32 runs) and its l
 | `make views` | hand-off views under `build/views/`: GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF, SDC of both modes |
 | `make clock-paths` | the top's clock tree path tables, read from the hand-off Liberty views |
 | `make bus-probe` | the top testbench with probes on the chained word bus and the read return bus |
+| `make rtl-lint` | the RTL read with implicit nets refused, so that a name missing from a port list fails |
+| `make gate-shift` | every clock gate of both levels must pass its clock in shift whatever its enable |
 | `make bench-assertions` | every run of the top testbench in the simulator with the bound assertions on which the mutant equivalence arguments of the verification plan rest |
 | `make long-run` | the partition testbench's long run in the simulator: the write count across two wraps at 2^22 words, with the output compared throughout and restarted twice in each half of the count (about a minute; `LONG_RUN_RTL` names another copy of the RTL) |
 | `make power-workload`, `make power-stopped`, `make power-table` | the project's own power script at the typical corner on the final netlists with their wires: the workload run and the run with outputs 1 to 3 stopped at gate level, the check that a stopped partition draws at most 10% of its workload power, and the table by unit and kind (`POWER_BUILD` names another build) |

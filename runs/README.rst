@@ -247,4 +247,4 @@ Each row is one run that decided something. The records beside this file give th
      - +0.103, +0.137 (sign-off); flat +0.062
      - 
      - DRC and LVS pass, partition with the extra rules; strict antenna deck 0 markers on the top
-     - partition SIGNOFF PASS (29), --release PASS (30); top SIGNOFF OPEN (mutants 25 of 30); partition 2,719,711 um2, top 12,122,101 um2; power 11.98 and 62.61 mW
+     - partition SIGNOFF PASS (29), --release PASS (30); top SIGNOFF OPEN (mutants 25 of 30), --release FAIL (mutants); partition 2,719,711 um2, top 12,122,101 um2; power 11.98 and 62.61 mW

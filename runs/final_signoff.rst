@@ -12,11 +12,17 @@ The second release run carries three changes over ``163b73d``: the ECO stage of 
    SIGNOFF OPEN shelduck_scl (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
    fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent)
 
-``signoff run --release`` on the partition in the same clone took 12 minutes 6 seconds:
+``signoff run --release`` took 12 minutes 6 seconds on the partition in the same clone:
 
 .. code-block:: none
 
    SIGNOFF PASS scaler_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+and at the top in 15 minutes 5 seconds, where the open item counts as a failure:
+
+.. code-block:: none
+
+   SIGNOFF FAIL shelduck_scl (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
 
 The draws at both levels were those of the first run, with the same verdicts, so the survivor table of the verification plan (section Clock gates) stands for this run. The partition's DRC ran the kit's extra rules again with no marker. The ECO stage resized 21 cells and left no SRAM clock arrival outside its registers' spread (8 before it, on 4 pins). The project's own checks all passed:
 

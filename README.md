@@ -23,7 +23,7 @@ Release 1.3 is power recovery. Clock gates now stand on almost every register ba
 Its figures come from `make signoff SIGNOFF_JOBS=12` run in a clean clone of commit `de03875` beside the locked limits, with an empty `build/` folder and an empty HOME (53 min 13 s; run record Final sign-off, section Release 1.3, second run). A first run on `163b73d`, before the ECO stage and the test enable fix, is recorded in the same run record. The commits after `de03875` add bound assertions, the open item's wording and documents, and change no file that the layouts are built from.
 
 * `scaler_partition` is signed off: SIGNOFF PASS with 29 checks passed, DRC with the kit's extra rules among them (no marker). `signoff run --release` passed on the partition in the same clone: SIGNOFF PASS with 30 checks passed (a release leaves the extra DRC rules out).
-* `shelduck_scl` is not signed off: SIGNOFF OPEN with 29 checks passed and one open item, the mutants check (25 of 30 caught against 26), which stands in `tb/pending`. `signoff run --release` therefore fails at the top.
+* `shelduck_scl` is not signed off: SIGNOFF OPEN with 29 checks passed and one open item, the mutants check (25 of 30 caught against 26), which stands in `tb/pending`. `signoff run --release` at the top in the same clone gave SIGNOFF FAIL with 30 checks passed and the mutants check failed, since a release allows nothing open.
 * The project's own checks all passed in that run: RTL lint, clock gates in shift, scan shift, the four-state reset check, flat timing, flat clocks, utilization, reset trees, the partition testbench and its long run, the floorplan check, the bus probes, the bench assertions and the stopped-outputs power check. In the same clone the strict antenna deck gave 0 markers on the top GDS, and the strip budget's worst cut on the placed top is 649 nets against 664 usable tracks (98%).
 
 Power at the typical corner (1.20 V, 25 C) on the workload, release 1.2 (`f0e8baf`, sign-off power checks of its layouts) against release 1.3 (the run of `de03875`):

@@ -72,7 +72,7 @@ Layout and timing against release 1.2:
 
 Open in release 1.3:
 
-* The top's mutants check: 25 of 30 caught against 26 (row in `tb/pending`). Survivors 0 and 13 only open a clock gate more often, 28 only stops a partition's core clock early while STOP is set, and 8 and 23 are argued to change no port. The bound assertions (`make bench-assertions`) catch 13 and 28, hold the conditions of 8 and 23, and 0 fails the read-phase loop's own assertion, but none of these counts for sign-off, whose mutants check runs the locked testbench alone. No change of the runs' plusargs caught any of them (21 variants for 28, 44 for control 105). `signoff run --release` therefore fails at the top.
+* The top's mutants check: 25 of 30 caught against 26 (row in `tb/pending`). Survivors 0 and 13 only open a clock gate more often, 28 only stops a partition's core clock early while STOP is set, and 8 and 23 are argued to change no port. The bound assertions (`make bench-assertions`) catch 13 and 28, hold the conditions of 8 and 23, and 0 fails the read-phase loop's own assertion, but none of these counts for sign-off, whose mutants check runs the locked testbench alone. No change of the runs' plusargs caught 28 (21 variants), nor control survivor 105 (44 variants), which changes pixels only in frames that the testbench does not compare. `signoff run --release` therefore fails at the top.
 * The testbench time is over the target of 40 s (42.6 s and 41.5 s in the sign-off bench checks, on a machine loaded by the parallel checks); the gated RTL costs the simulator about 14% more instructions on the workload run.
 * An unreachable branch of the word arbiter's grant, removed in a later branch, is not in this release's RTL.
 

@@ -78,3 +78,6 @@ scheme = "other"
 from = ["crst_n", "prst*_n"]
 to = ["u_partition*.crst_n", "u_partition*.prst_n"]
 reason = "the raw resets go to the hardened partitions, which synchronize them inside; the partition's own sign-off checks those synchronizers"
+
+[decks]
+extra_rules = true

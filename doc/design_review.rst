@@ -245,8 +245,8 @@ The plan was reviewed before design work by working concrete cases through it: o
    * - R7-2
      - The partition's sign-off configuration left out the kit's extra DRC rules, and the top's check takes each partition as a black box, so the interior of the placed partitions had never met them.
      - medium
-     - The partition's sign-off configuration now runs the extra rules (``decks.extra_rules = true``). The release 1.2 partition GDS gave no marker with them (862 rules, 20.5 min at four jobs), and the release 1.3 GDS is checked in every partition sign-off run. A ``--release`` run leaves them out for a design of over 10,000 cells, and the top's configuration leaves them out too. A run of the extra rules on the release 1.2 top GDS was stopped unfinished after 3 h 8 min.
-     - partition sign-off of release 1.3 (run record Final sign-off, section Release 1.3)
+     - The partition's sign-off configuration now runs the extra rules (``decks.extra_rules = true``). The release 1.2 partition GDS gave no marker with them (862 rules, 20.5 min at four jobs), and the release 1.3 GDS is checked in every partition sign-off run. A ``--release`` run leaves them out for a design of over 10,000 cells. The top's configuration now runs them too, and the release 1.3 top GDS gave no marker with them (862 rules, 747 s at twelve jobs). An earlier run of them on the release 1.2 top GDS had been stopped unfinished after 3 h 8 min.
+     - partition sign-off of release 1.3 and the top's DRC check on its GDS (run record Final sign-off, section Release 1.3, second run)
    * - R7-3
      - The phase that catches partition draw 102 writes HINIT 7 cclk cycles after a frame's first word, a delay chosen on bench seeds 1 to 11, and a gate in the path of the register writes or of the words could move its margin.
      - low

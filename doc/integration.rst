@@ -565,4 +565,4 @@ Views
      - The reference pins were chosen at the corner named, so the file of the corner being timed must be used.
      - ``make views`` (``flow/common/handoff_sdc.tcl``)
 
-There is no Liberty view of the shift mode, so scan shift at the chip level is timed from the netlists and SPEF files with the shift constraints. Every Liberty view and both SPEF files rest on the platform's single RC rule set, and the views were not compared with sign-off's own extraction. The kit's extra DRC rules were not run on either GDS, and its density rules only as the probe named above.
+There is no Liberty view of the shift mode, so scan shift at the chip level is timed from the netlists and SPEF files with the shift constraints. Every Liberty view and both SPEF files rest on the platform's single RC rule set, and the views were not compared with sign-off's own extraction. Both GDS files met the kit's extra DRC rules with no marker, each in its own level's DRC check, and the kit's density rules ran only as the probe named above.

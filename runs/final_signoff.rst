@@ -65,7 +65,7 @@ The draws at both levels were those of the first run, with the same verdicts, so
      - 42.6 s
      - 41.5 s
 
-The figures in ``runs/signoff.csv`` were written by this run, and the hand-off views were rebuilt in the same clone (``make views``). The same clone then gave the strict antenna deck on the top GDS (31 rules, 0 markers), the density probe (Activ 32.23%, Metal1 to Metal5 14.01% to 25.89%, TopMetal1 9.34%, TopMetal2 19.96%, as expected with no fill) and the strip budget on the placed top (worst cut 649 nets against 664 usable tracks, 98%, at y 3,258 um, against 96% in release 1.1). The top was not run with the extra DRC rules.
+The figures in ``runs/signoff.csv`` were written by this run, and the hand-off views were rebuilt in the same clone (``make views``). The same clone then gave the strict antenna deck on the top GDS (31 rules, 0 markers), the density probe (Activ 32.23%, Metal1 to Metal5 14.01% to 25.89%, TopMetal1 9.34%, TopMetal2 19.96%, as expected with no fill) and the strip budget on the placed top (worst cut 649 nets against 664 usable tracks, 98%, at y 3,258 um, against 96% in release 1.1). The top's configuration then gained ``decks.extra_rules = true``, as the partition's has, and ``signoff run signoff/shelduck_scl.toml --only drc -j 12`` on the same clone and GDS ran the kit's main and extra rules (862 rules) with no marker in 747 s. The partitions are black boxes in that check, and their interior met the same 862 rules with no marker in the partition's sign-off of this run, on the same partition GDS.
 
 Release 1.3, first run
 ----------------------

@@ -377,3 +377,58 @@ The test work of release 1.2 appended phases to seven runs and kept the count at
      - 4.442
 
 Verilator prints simulated time in whole units, so the entries in milliseconds are coarse. Sign-off's ``rtl_simulation_s`` was 21.9 s and 34.2 s for the top and 24.2 s and 30.0 s for the partition level, against the 40 s allowed. The ``slot_map`` phase holds the 1,024-line source and cannot be much shorter, because the read line must pass 1023.
+
+Release 1.3
+-----------
+
+The clock gating of release 1.3 left the bench and its simulated times unchanged, but the sum of the runs' CPU times rose over the 40 s allowed: 41.5 s in the top's sign-off bench check and 42.6 s in the partition's, in the release run of ``de03875``, which shared the machine with the other checks. On an otherwise idle machine, ``signoff run signoff/shelduck_scl.toml --only bench`` on commit ``42645e1`` (the same RTL and bench) gave 45.0 s with its default job count and 47 s at ``-j 4``, and the partition's configuration gave 49 s, so the miss is not an effect of load.
+
+To separate the RTL from the bench, the locked bench was built with the sign-off build command against the RTL of release 1.2 (``f0e8baf``) and against the gated RTL (``42645e1``), and each run was executed with both builds in turn on the same machine. Every run passed with both. CPU times as Verilator reports them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL of release 1.2 (s)
+     - Gated RTL (s)
+   * - ``workload``
+     - 0.857
+     - 1.473
+   * - ``restart`` outputs 0 and 2
+     - 2.264
+     - 4.740
+   * - ``restart`` outputs 1 and 3, cut line
+     - 2.405
+     - 3.712
+   * - ``resets``
+     - 0.543
+     - 0.865
+   * - ``reset_min``
+     - 4.020
+     - 5.126
+   * - ``reset_sweep``
+     - 3.517
+     - 5.501
+   * - ``act_change``
+     - 0.353
+     - 0.638
+   * - ``link_loss``
+     - 1.137
+     - 1.348
+   * - ``bank_swap``
+     - 1.784
+     - 2.955
+   * - ``collisions``
+     - 3.794
+     - 8.312
+   * - ``slot_map``
+     - 3.619
+     - 5.990
+   * - ``settings``
+     - 2.465
+     - 4.712
+   * - all twelve
+     - 26.8
+     - 45.4
+
+The gated RTL takes 1.70 times the CPU of the ungated one for the same simulated time. A profile of ``reset_min`` on the gated build spends its time in the simulator's trigger evaluation and active region, spread over many generated functions, and the active region's trigger vector grew from 5 to 9 words of 64 triggers, because every gated clock is a trigger of its own (151 gates in the block, 56 before). No build option of the sign-off bench is the project's, the locked bench cannot be shortened, and removing gates would undo the power target of this release, so the miss stays open with these figures. The README's earlier figure of about 14% more instructions on the workload run was not measured again here. In CPU time that run takes 1.72 times as long.

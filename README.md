@@ -15,7 +15,7 @@ Release 1.3 is power recovery. Clock gates now stand on almost every register ba
 * The partition's tree stage places each SRAM port's gate beside its pin and tunes the pin's arrival by timing, and an ECO stage on the routed database sizes the SRAM clock cells again on the extracted wires and routes them again, so that every SRAM clock pin arrives within its registers' spread at both corners (run record SRAM clock pins behind gated trees). The strip's free band below the register port is 60,000 um2 (67,100 before), so the units fit the shorter strip of the smaller partitions.
 * A review round on the clock gating (review rows R8-1 and R8-2) found that the four coefficient RAM port gates of each partition had an undriven test enable, so they stayed closed in shift. `coefficient_bank` now has its `scan_en` input, `make gate-shift` checks that all 151 gates pass their clock in shift, `make rtl-lint` refuses implicit nets, and the equivalence job fails on an undriven net.
 * The project's own power script (`make power-workload power-stopped power-table`) measures both levels by unit and kind on the workload and on a run with outputs 1 to 3 stopped (`tb/power/stopped_outputs_tb.sv`), and fails when a stopped partition draws more than 10% of its workload power (run record Power by unit and kind).
-* The write count's wrap is covered by a long run (`make long-run`), and the progress assertion and the argument for top draw 9 were corrected from it (review R7-1). The partition's sign-off runs the kit's extra DRC rules (R7-2). The HINIT phase's margin is measured by `make hinit-margin` (R7-3).
+* The write count's wrap is covered by a long run (`make long-run`), and the progress assertion and the argument for top draw 9 were corrected from it (review R7-1). Both levels' sign-off configurations run the kit's extra DRC rules, and both release 1.3 GDS files met them with no marker (R7-2). The HINIT phase's margin is measured by `make hinit-margin` (R7-3).
 * Every survivor of the release draw has a bound assertion that catches it or holds the condition of its equivalence argument (verification plan, section Clock gates).
 * The shift constraints bound `crst_n`'s test-mode paths into the lclk gates' enables by the port budget and a shift period.
 * The open items stand in `tb/pending`, beside the locked testbench, in place of `signoff/pending`.
@@ -24,7 +24,7 @@ Its figures come from `make signoff SIGNOFF_JOBS=12` run in a clean clone of com
 
 * `scaler_partition` is signed off: SIGNOFF PASS with 29 checks passed, DRC with the kit's extra rules among them (no marker). `signoff run --release` passed on the partition in the same clone: SIGNOFF PASS with 30 checks passed (a release leaves the extra DRC rules out).
 * `shelduck_scl` is not signed off: SIGNOFF OPEN with 29 checks passed and one open item, the mutants check (25 of 30 caught against 26), which stands in `tb/pending`. `signoff run --release` at the top in the same clone gave SIGNOFF FAIL with 30 checks passed and the mutants check failed, since a release allows nothing open.
-* The project's own checks all passed in that run: RTL lint, clock gates in shift, scan shift, the four-state reset check, flat timing, flat clocks, utilization, reset trees, the partition testbench and its long run, the floorplan check, the bus probes, the bench assertions and the stopped-outputs power check. In the same clone the strict antenna deck gave 0 markers on the top GDS, and the strip budget's worst cut on the placed top is 649 nets against 664 usable tracks (98%).
+* The project's own checks all passed in that run: RTL lint, clock gates in shift, scan shift, the four-state reset check, flat timing, flat clocks, utilization, reset trees, the partition testbench and its long run, the floorplan check, the bus probes, the bench assertions and the stopped-outputs power check. In the same clone the strict antenna deck gave 0 markers on the top GDS, the top's DRC check with the kit's extra rules, which its configuration runs since, gave no marker (862 rules, 747 s, `signoff run signoff/shelduck_scl.toml --only drc`), and the strip budget's worst cut on the placed top is 649 nets against 664 usable tracks (98%).
 
 Power at the typical corner (1.20 V, 25 C) on the workload, release 1.2 (`f0e8baf`, sign-off power checks of its layouts) against release 1.3 (the run of `de03875`):
 
@@ -73,7 +73,7 @@ Layout and timing against release 1.2:
 Open in release 1.3:
 
 * The top's mutants check: 25 of 30 caught against 26 (row in `tb/pending`). Survivors 0 and 13 only open a clock gate more often, 28 only stops a partition's core clock early while STOP is set, and 8 and 23 are argued to change no port. The bound assertions (`make bench-assertions`) catch 13 and 28, hold the conditions of 8 and 23, and 0 fails the read-phase loop's own assertion, but none of these counts for sign-off, whose mutants check runs the locked testbench alone. No change of the runs' plusargs caught 28 (21 variants), nor control survivor 105 (44 variants), which changes pixels only in frames that the testbench does not compare. `signoff run --release` therefore fails at the top.
-* The testbench time is over the target of 40 s (42.6 s and 41.5 s in the sign-off bench checks, on a machine loaded by the parallel checks); the gated RTL costs the simulator about 14% more instructions on the workload run.
+* The testbench time is over the target of 40 s: 42.6 s and 41.5 s in the sign-off bench checks of the release run, and 45.0 s for the top on an idle machine. The same locked bench took 26.8 s on the RTL of release 1.2 and 45.4 s on the gated RTL, run for run on one machine, because each gated clock is a trigger of its own in the simulator (run record Top testbench times and reset sweeps, section Release 1.3).
 * An unreachable branch of the word arbiter's grant, removed in a later branch, is not in this release's RTL.
 
 ## Release 1.2
@@ -161,7 +161,7 @@ Figures of release 1.3, from the runs in a clean clone named in its section. Slo
 | placed cells (estimate) | about 88,000 | 150,472 (4 x 30,356 + 29,048, sign-off placement figures) at TAPS 3 | final sign-off |
 | power, workload, typical corner (release 1.3 target: 10% below release 1.2) | block at most 109.6 mW, partition at most 20.55 mW | block 62.6 mW, partition 11.98 mW (top's and partition's sign-off power checks) | final sign-off |
 | power of a stopped partition (release 1.3 target) | at most 10% of its workload power | 1.073 mW, 6.5% to 9.6% | `make power-stopped` |
-| top testbench time, all runs | 40 s | 41.5 s for twelve runs in the top's sign-off bench check, 42.6 s in the partition's, on a machine loaded by the parallel checks (missed) | final sign-off |
+| top testbench time, all runs | 40 s | 41.5 s for twelve runs in the top's sign-off bench check, 42.6 s in the partition's, on a machine loaded by the parallel checks; 45.0 s for the top alone on an idle machine (missed) | final sign-off; `signoff run --only bench` on `42645e1` |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | partition 27 of 30 / 15 of 20; top 25 of 30 (missed) / 17 of 20 | final sign-off |
 | line / branch coverage | 90% / 90% | partition 99.75% / 98.31%, top 99.82% / 98.56% | final sign-off |
 
@@ -174,7 +174,7 @@ Closed in release 1.3:
 * A review round on the clock gating (R8-1, R8-2): the coefficient RAM port gates' test enable fixed, with `make gate-shift`, `make rtl-lint` and the equivalence job's undriven-net check to keep it so, and the integration notes corrected.
 * A check or an equivalence argument with a bound assertion for every survivor of the release draw (verification plan, section Clock gates).
 * The strict antenna deck (0 markers), the density probe and the strip budget run on the release 1.3 layouts.
-* The write count's wrap and restarts in its upper half (review R7-1), the kit's extra DRC rules in the partition's sign-off (R7-2), and the HINIT phase's margin (R7-3), which the clock gating left at 1 cycle each way.
+* The write count's wrap and restarts in its upper half (review R7-1), the kit's extra DRC rules in both levels' sign-off with no marker on either release 1.3 GDS (R7-2), and the HINIT phase's margin (R7-3), which the clock gating left at 1 cycle each way.
 
 Closed in release 1.2:
 
@@ -201,10 +201,10 @@ Closed in release 1.0:
 Open:
 
 * The top's mutants check: 25 of 30 caught against 26, so the top gives SIGNOFF OPEN and `--release` fails there (section Release 1.3).
-* Top testbench time over 40 s since the clock gating (42.6 s and 41.5 s).
+* Top testbench time over 40 s since the clock gating (42.6 s and 41.5 s in the release run, 45.0 s on an idle machine), which costs the simulator 1.70 times the CPU of the ungated RTL on the same bench.
 * Placed cells: 150,472 against the estimate of about 88,000. `TAPS` is at its smallest accepted value.
 * Metal fill: the block carries none. The kit's density deck, run as a probe on the top GDS of release 1.2 (`make density-probe`), found Activ at 32.2% and the metals at 9.3% to 25.8%, against minimums of 35% and 25%, so the chip's fill step must fill inside the outline. On the release 1.3 GDS it found Activ at 32.23% and the metals at 9.34% to 25.89%.
-* The kit's extra DRC rules run in the partition's sign-off only; the top's check leaves them out, and a run of them on the release 1.2 top GDS was stopped unfinished after 3 h 8 min. `--release` leaves them out at both levels.
+* `--release` leaves the kit's extra DRC rules out at both levels, as sign-off does for a design of over 10,000 cells. Both levels' plain sign-off runs them.
 * One surviving mutant of release 1.2's top draw had no test (review R6-7); the draw of release 1.3 is a new one.
 * Test mode with `crst_n` alone is not run: the integration notes require every `prstN_n` with it (review R6-4).
 * The strip routes with little margin: on the release 1.3 placement its worst cut takes 98% of the usable tracks (649 nets against 664, `make strip-budget`), against 96% in release 1.1.

@@ -248,3 +248,11 @@ Each row is one run that decided something. The records beside this file give th
      - 
      - DRC and LVS pass, partition with the extra rules; strict antenna deck 0 markers on the top
      - partition SIGNOFF PASS (29), --release PASS (30); top SIGNOFF OPEN (mutants 25 of 30), --release FAIL (mutants); partition 2,719,711 um2, top 12,122,101 um2; power 11.98 and 62.61 mW
+   * - release 1.3 make signoff, clean clone of 7cc1852, top configuration with the extra DRC rules (final_signoff)
+     - sign-off
+     - +2.770 partition, +1.095 top (sign-off); flat +1.223
+     - 0
+     - +0.103, +0.137 (sign-off); flat +0.062
+     - 
+     - DRC and LVS pass, both levels with the extra rules (862 rules, no marker)
+     - GDS checksums of the de03875 run at both levels; partition SIGNOFF PASS (29), --release PASS (30); top SIGNOFF OPEN (mutants 25 of 30), --release FAIL (mutants)

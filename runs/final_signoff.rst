@@ -1,6 +1,27 @@
 Final sign-off
 ==============
 
+Release 1.3, third run
+----------------------
+
+The third run checks the top's configuration with the kit's extra DRC rules and that the release rebuilds from a later commit. ``make signoff SIGNOFF_JOBS=12`` was run in a clean clone of commit ``7cc1852`` beside the locked limits, with an empty ``build/`` folder and an empty HOME. It took 52 minutes 30 seconds and ended with status 0.
+
+.. code-block:: none
+
+   SIGNOFF PASS scaler_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN shelduck_scl (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+
+The GDS files of both levels came out with the checksums of the second run (partition ``0c326067...``, top ``62c21b24...``), and ``make signoff``'s record step left ``runs/signoff.csv`` unchanged, so every layout, timing and power figure of the second run stands. Both levels' DRC checks ran the main and extra rules (862 rules) with no marker, in 1,312 s for the partition and 915 s for the top, whose partitions are black boxes there. The mutant draws and counts were those of the second run (partition 27 of 30 and 15 of 20, top 25 of 30 and 17 of 20). At the partition, three mutants were caught by other runs or were caught in place of hung, or the reverse, which follows from the order in which parallel runs end. The sum of the bench's CPU times was 44.0 s at the partition and 39.8 s at the top. Every own check passed, including the stopped-outputs power check (each stopped partition 1.073 mW, block 25.36 mW).
+
+``signoff run --release`` in the same clone gave, in 13 minutes 9 seconds and 16 minutes 18 seconds:
+
+.. code-block:: none
+
+   SIGNOFF PASS scaler_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL shelduck_scl (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+
+A release run leaves the extra DRC rules out at both levels.
+
 Release 1.3, second run
 -----------------------
 

@@ -381,7 +381,7 @@ Verilator prints simulated time in whole units, so the entries in milliseconds a
 Release 1.3
 -----------
 
-The clock gating of release 1.3 left the bench and its simulated times unchanged, but the sum of the runs' CPU times rose over the 40 s allowed: 41.5 s in the top's sign-off bench check and 42.6 s in the partition's, in the release run of ``de03875``, which shared the machine with the other checks. On an otherwise idle machine, ``signoff run signoff/shelduck_scl.toml --only bench`` on commit ``42645e1`` (the same RTL and bench) gave 45.0 s with its default job count and 47 s at ``-j 4``, and the partition's configuration gave 49 s, so the miss is not an effect of load.
+The clock gating of release 1.3 left the bench and its simulated times unchanged, but the sum of the runs' CPU times rose over the 40 s allowed: 41.5 s in the top's sign-off bench check and 42.6 s in the partition's, in the release run of ``de03875``, which shared the machine with the other checks. On an otherwise idle machine, ``signoff run signoff/shelduck_scl.toml --only bench`` on commit ``42645e1`` (the same RTL and bench) gave 45.0 s with its default job count and 47 s at ``-j 4``, and the partition's configuration gave 49 s. From these single runs the earlier text concluded that the miss was not an effect of load. The repeats in section `Repeats of the same builds`_ qualify that: on the same machine, idle, repeats of one build differ by up to a fifth in their sum and by up to 60% in a single run, and the sum of the least times of the gated RTL is 33.0 s.
 
 To separate the RTL from the bench, the locked bench was built with the sign-off build command against the RTL of release 1.2 (``f0e8baf``) and against the gated RTL (``42645e1``), and each run was executed with both builds in turn on the same machine. Every run passed with both. CPU times as Verilator reports them:
 
@@ -432,3 +432,51 @@ To separate the RTL from the bench, the locked bench was built with the sign-off
      - 45.4
 
 The gated RTL takes 1.70 times the CPU of the ungated one for the same simulated time. A profile of ``reset_min`` on the gated build spends its time in the simulator's trigger evaluation and active region, spread over many generated functions, and the active region's trigger vector grew from 5 to 9 words of 64 triggers, because every gated clock is a trigger of its own (151 gates in the block, 56 before). No build option of the sign-off bench is the project's, the locked bench cannot be shortened, and removing gates would undo the power target of this release, so the miss stays open with these figures. The README's earlier figure of about 14% more instructions on the workload run was not measured again here. In CPU time that run takes 1.72 times as long.
+
+Repeats of the same builds
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench check's figure is the sum of the CPU times that Verilator prints at the end of the twelve runs, each run once. ``scripts/bench_repeat.py`` repeats every run of a sign-off bench folder from the ``.cmd`` file beside its log, one run at a time, and gives each run's least and greatest CPU time over the repeats. It exits 1 when a run fails or its time cannot be read; it was seen to do so on an empty folder and on a command whose binary is missing. ``scripts/bench_gate_variants.sh`` copies the project outside the repository, holds groups of the partition's clock gates open in the copy (a gate then passes its clock unchanged), builds and runs the locked bench there with ``signoff run signoff/shelduck_scl.toml --only bench -j 4``, and repeats the runs five times with ``bench_repeat.py``. Both were run on 2026-12-25 on the RTL of ``c5ac6e3``, which is that of release 1.3, on an otherwise idle machine. The release 1.2 row comes from the same two steps in a scratch worktree that held the ``rtl/`` folder and ``design.json`` of ``f0e8baf``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Sum of least times (s)
+     - Sum of greatest times (s)
+     - Sign-off's figure for the same build (s)
+     - Runs that fail
+   * - release 1.2 (``f0e8baf``)
+     - 22.2
+     - 27.2
+     - 29.7
+     - none
+   * - release 1.3, as it is
+     - 33.0
+     - 38.7
+     - 36.5
+     - none
+   * - core clock gate held open
+     - 32.3
+     - 41.8
+     - 38.3
+     - none
+   * - unit gates held open: access, scaler input and pipeline, gearbox queue, converter product, settings load and derive, picture, candidate
+     - 28.9
+     - 32.9
+     - 37.4
+     - ``restart`` outputs 0 and 2, ``settings``
+   * - SRAM port gates held open (the macros keep their own enables)
+     - 29.9
+     - 34.0
+     - 31.8
+     - none
+   * - unit and SRAM port gates held open
+     - 26.8
+     - 30.2
+     - 27.8
+     - ``restart`` outputs 0 and 2, ``settings``
+
+A single ``signoff run signoff/shelduck_scl.toml --only bench -j 1`` of the release 1.3 RTL on the same day reported 42.4 s, and five repeats of its build gave 32.9 s as the sum of the least times and 40.0 s as the sum of the greatest; one of its runs, ``workload``, took 0.97 to 1.56 s in five repeats outside those. On the least times, the gated RTL takes 1.49 times the CPU of release 1.2 (the 1.70 above came from single runs). The sign-off figure has been above and below 40 s for the same RTL: 36.5 s and 42.4 s on 2026-12-25, 39.8 s in the third release run, 41.5 s in the second.
+
+Of the 10.8 s that the gating added to the least times, the core clock gate accounts for under 1 s, the unit gates for 4.1 s and the SRAM port gates for 3.1 s, 6.2 s together; the top's gates could not be measured this way, since registers there rely on them as their only enable and every run then fails. Holding a gate open in the RTL is not a design change that this release can make: the unit gates carry the enables of their registers, so two runs fail without them, and the SRAM port gates are what keeps the SRAM clock pins still in a stopped partition, whose line buffer write ports and coefficient RAMs are clocked by the ungated cclk. Without them those pins would take every cclk edge while the output is stopped, and the tightest copy's bound of 10% leaves 0.04 mW (1.073 mW against 1.112 mW), which they would very likely use up; that was reasoned from the figures and not measured. The change that would keep both the function and the power is to write the unit banks with register enables on the plain clock and let synthesis insert their clock gates (gatesyn's ``set_clock_gating``). By the unit row that saves at most about 4 s of the least times. It changes ten RTL files of the partition, the synthesis, scan and equivalence steps and both layouts, and draws the mutants of both levels again, so it was not made in release 1.3, and the testbench time stays open.

@@ -73,7 +73,7 @@ Layout and timing against release 1.2:
 Open in release 1.3:
 
 * The top's mutants check: 25 of 30 caught against 26 (row in `tb/pending`). Survivors 0 and 13 only open a clock gate more often, 28 only stops a partition's core clock early while STOP is set, and 8 and 23 are argued to change no port. The bound assertions (`make bench-assertions`) catch 13 and 28, hold the conditions of 8 and 23, and 0 fails the read-phase loop's own assertion, but none of these counts for sign-off, whose mutants check runs the locked testbench alone. No change of the runs' plusargs caught 28 (21 variants), nor control survivor 105 (44 variants), which changes pixels only in frames that the testbench does not compare. `signoff run --release` therefore fails at the top.
-* The testbench time is over the target of 40 s: 42.6 s and 41.5 s in the sign-off bench checks of the release run, 44.0 s and 39.8 s in the third run, and 45.0 s for the top on an idle machine. The same locked bench took 26.8 s on the RTL of release 1.2 and 45.4 s on the gated RTL, run for run on one machine, because each gated clock is a trigger of its own in the simulator (run record Top testbench times and reset sweeps, section Release 1.3).
+* The testbench time is over the target of 40 s in most sign-off runs: 42.6 s and 41.5 s in the sign-off bench checks of the release run, 44.0 s and 39.8 s in the third run, and 36.5 s to 47 s in single `--only bench` runs of the same RTL on an idle machine. Five repeats of each run of one such build gave 33.0 s as the sum of the least times and 38.7 s as the sum of the greatest, against 22.2 s and 27.2 s on the RTL of release 1.2, so the gating costs the simulator 1.49 times the CPU (each gated clock is a trigger of its own) and the machine moves the figure by up to a fifth. With groups of gates held open in a scratch copy, the partition's unit gates account for 4.1 s and its SRAM port gates for 3.1 s. The SRAM port gates keep a stopped partition within its power bound, and the unit gates carry their registers' enables; moving the latter into synthesis would save about 4 s but changes both layouts and the mutant draw, and was not done (run record Top testbench times and reset sweeps, section Release 1.3, `scripts/bench_repeat.py`, `scripts/bench_gate_variants.sh`).
 * An unreachable branch of the word arbiter's grant, removed in a later branch, is not in this release's RTL.
 
 ## Release 1.2
@@ -161,7 +161,7 @@ Figures of release 1.3, from the runs in a clean clone named in its section. Slo
 | placed cells (estimate) | about 88,000 | 150,472 (4 x 30,356 + 29,048, sign-off placement figures) at TAPS 3 | final sign-off |
 | power, workload, typical corner (release 1.3 target: 10% below release 1.2) | block at most 109.6 mW, partition at most 20.55 mW | block 62.6 mW, partition 11.98 mW (top's and partition's sign-off power checks) | final sign-off |
 | power of a stopped partition (release 1.3 target) | at most 10% of its workload power | 1.073 mW, 6.5% to 9.6% | `make power-stopped` |
-| top testbench time, all runs | 40 s | 41.5 s for twelve runs in the top's sign-off bench check, 42.6 s in the partition's, on a machine loaded by the parallel checks (39.8 s and 44.0 s in the third run); 45.0 s for the top alone on an idle machine (missed) | final sign-off; `signoff run --only bench` on `42645e1` |
+| top testbench time, all runs | 40 s | 41.5 s for twelve runs in the top's sign-off bench check, 42.6 s in the partition's, on a machine loaded by the parallel checks (39.8 s and 44.0 s in the third run); 36.5 s to 47 s for the top alone on an idle machine; 33.0 s as the sum of each run's least time over five repeats (missed in most runs) | final sign-off; `signoff run --only bench` on `42645e1` and `c5ac6e3`; `scripts/bench_gate_variants.sh` on `c5ac6e3` |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | partition 27 of 30 / 15 of 20; top 25 of 30 (missed) / 17 of 20 | final sign-off |
 | line / branch coverage | 90% / 90% | partition 99.75% / 98.31%, top 99.82% / 98.56% | final sign-off |
 
@@ -201,7 +201,7 @@ Closed in release 1.0:
 Open:
 
 * The top's mutants check: 25 of 30 caught against 26, so the top gives SIGNOFF OPEN and `--release` fails there (section Release 1.3).
-* Top testbench time over 40 s since the clock gating (42.6 s and 41.5 s in the release run, 45.0 s on an idle machine), which costs the simulator 1.70 times the CPU of the ungated RTL on the same bench.
+* Top testbench time over 40 s in most sign-off runs since the clock gating (42.6 s and 41.5 s in the release run, 36.5 s to 47 s on an idle machine, 33.0 s as the sum of least times over five repeats), which costs the simulator 1.49 times the CPU of the ungated RTL on the same bench.
 * Placed cells: 150,472 against the estimate of about 88,000. `TAPS` is at its smallest accepted value.
 * Metal fill: the block carries none. The kit's density deck, run as a probe on the top GDS of release 1.2 (`make density-probe`), found Activ at 32.2% and the metals at 9.3% to 25.8%, against minimums of 35% and 25%, so the chip's fill step must fill inside the outline. On the release 1.3 GDS it found Activ at 32.23% and the metals at 9.34% to 25.89%.
 * `--release` leaves the kit's extra DRC rules out at both levels, as sign-off does for a design of over 10,000 cells. Both levels' plain sign-off runs them.

@@ -20,7 +20,7 @@ Release 1.3 is power recovery. Clock gates now stand on almost every register ba
 * The shift constraints bound `crst_n`'s test-mode paths into the lclk gates' enables by the port budget and a shift period.
 * The open items stand in `tb/pending`, beside the locked testbench, in place of `signoff/pending`.
 
-Its figures come from `make signoff SIGNOFF_JOBS=12` run in a clean clone of commit `de03875` beside the locked limits, with an empty `build/` folder and an empty HOME (53 min 13 s; run record Final sign-off, section Release 1.3, second run). A first run on `163b73d`, before the ECO stage and the test enable fix, is recorded in the same run record. The commits after `de03875` add bound assertions, the open item's wording and documents, and change no file that the layouts are built from. A third run, `make signoff SIGNOFF_JOBS=12` on a clean clone of `7cc1852` (52 min 30 s), rebuilt both GDS files with the same checksums and left `runs/signoff.csv` unchanged, with the same verdicts at both levels and in `--release`; its top DRC check ran the kit's extra rules (run record Final sign-off, section Release 1.3, third run). CI (`.ci/run`) passed on a clean clone of `121ac03` with an empty HOME in 18 min 34 s, with the top's mutants check open through its row.
+Its figures come from `make signoff SIGNOFF_JOBS=12` run in a clean clone of commit `de03875` beside the locked limits, with an empty `build/` folder and an empty HOME (53 min 13 s; run record Final sign-off, section Release 1.3, second run). A first run on `163b73d`, before the ECO stage and the test enable fix, is recorded in the same run record. The commits after `de03875` add bound assertions, the open item's wording and documents, and change no file that the layouts are built from. A third run, `make signoff SIGNOFF_JOBS=12` on a clean clone of `7cc1852` (52 min 30 s), rebuilt both GDS files with the same checksums and left `runs/signoff.csv` unchanged, with the same verdicts at both levels and in `--release`; its top DRC check ran the kit's extra rules (run record Final sign-off, section Release 1.3, third run). CI (`.ci/run`) passed on a clean clone of `121ac03` with an empty HOME in 18 min 34 s, with the top's mutants check open through its row, and ran to its end with no failed step on a clean clone of `9e2d3cb` (the testbench time measurements) in 16 min 22 s, with the same verdicts; the top's bench check there noted 46 s for the runs.
 
 * `scaler_partition` is signed off: SIGNOFF PASS with 29 checks passed, DRC with the kit's extra rules among them (no marker). `signoff run --release` passed on the partition in the same clone: SIGNOFF PASS with 30 checks passed (a release leaves the extra DRC rules out).
 * `shelduck_scl` is not signed off: SIGNOFF OPEN with 29 checks passed and one open item, the mutants check (25 of 30 caught against 26), which stands in `tb/pending`. `signoff run --release` at the top in the same clone gave SIGNOFF FAIL with 30 checks passed and the mutants check failed, since a release allows nothing open.

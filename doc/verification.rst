@@ -28,6 +28,12 @@ An output checker compares each output frame with every source frame of the case
 
 Every run ends by requiring no raster error and no pixel error after lock on any output, no register protocol error, no line that the link source could not start in time and at least one compared frame. Between resets the bench checks that an output in reset drives its pixels, DE and syncs low.
 
+A failed check ends the run: the bench prints the check and the BENCH FAIL line and stops. The counts that the end of a run judges (raster errors, pixel errors after lock, register protocol errors and link lines started late) fail the run at the first cclk edge after they become nonzero. Waits that can see an output miss for good end there too. An output started at bring-up must show its second correct frame within five source frames, which are the three within which the specification gives a correct frame after STOP is cleared and the two frames themselves. The ``workload`` run fails once a source frame has passed after the recording ended without every output showing its last source frame. The UPDATE steps of ``collisions`` must end within six source frames.
+
+Each run has a watchdog of 1.5 times its simulated time on the design (``+watchdog_ns`` overrides it), so that a design that stops making progress fails well inside the CPU time that the sign-off mutants check allows a run, even on a loaded machine. The watchdog must never fire on the design.
+
+The sweeps of ``crst_n`` and of every reset together hold the pclk of each output that the reset has stopped, because nothing is shown while STOP is set and the specification lets a stopped output's clock stop (section Stop and restart of an output). The clock runs again 8 cycles before STOP is cleared. Test mode is excluded, since STOP does not hold a pixel domain there.
+
 Runs
 ----
 

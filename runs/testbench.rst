@@ -480,3 +480,140 @@ The bench check's figure is the sum of the CPU times that Verilator prints at th
 A single ``signoff run signoff/shelduck_scl.toml --only bench -j 1`` of the release 1.3 RTL on the same day reported 42.4 s, and five repeats of its build gave 32.9 s as the sum of the least times and 40.0 s as the sum of the greatest; one of its runs, ``workload``, took 0.97 to 1.56 s in five repeats outside those. On the least times, the gated RTL takes 1.49 times the CPU of release 1.2 (the 1.70 above came from single runs). The sign-off figure has been above and below 40 s for the same RTL: 36.5 s and 42.4 s on 2026-12-25, 39.8 s in the third release run, 41.5 s in the second.
 
 Of the 10.8 s that the gating added to the least times, the core clock gate accounts for under 1 s, the unit gates for 4.1 s and the SRAM port gates for 3.1 s, 6.2 s together; the top's gates could not be measured this way, since registers there rely on them as their only enable and every run then fails. Holding a gate open in the RTL is not a design change that this release can make: the unit gates carry the enables of their registers, so two runs fail without them, and the SRAM port gates are what keeps the SRAM clock pins still in a stopped partition, whose line buffer write ports and coefficient RAMs are clocked by the ungated cclk. Without them those pins would take every cclk edge while the output is stopped, and the tightest copy's bound of 10% leaves 0.04 mW (1.073 mW against 1.112 mW), which they would very likely use up; that was reasoned from the figures and not measured. The change that would keep both the function and the power is to write the unit banks with register enables on the plain clock and let synthesis insert their clock gates (gatesyn's ``set_clock_gating``). By the unit row that saves at most about 4 s of the least times. It changes ten RTL files of the partition, the synthesis, scan and equivalence steps and both layouts, and draws the mutants of both levels again, so it was not made in release 1.3, and the testbench time stays open.
+
+Release 1.4
+-----------
+
+Sign-off's bench check sums the CPU times of the twelve runs, each run once, against the 40 s of the design description. For the release 1.3 bench (commit ``510f80c``) it reported 32.5 s on an idle machine, and three repeats of that build gave 32.5 s as the sum of the least times (``scripts/bench_repeat.py``). The mutants check of the release 1.3 sign-off run counted a run that exceeded its CPU limit as hung, which counts as caught, and four partition mutants were caught only by a time-out or by the watchdog, then at 4 ms for every run:
+
+* draw 30 (``raster_timing.sv:123``, a bit of ``v_count`` stuck at 0 while the raster is stopped), run ``slot_map``: hung.
+* draw 5 (``line_reader.sv:46``, ``buffer_b_stage0[0]`` stuck at 0), run ``workload``: hung in the release draw, and in the normal draw caught at 2 ms after 18.9 s by the wait for the last source frame. Outputs 1 to 3 are never correct.
+* draw 100 of the control draw (``line_writer.sv:106``, the frame start condition of the line count inverted), run ``slot_map``: the watchdog after 31.3 s, against a limit of 32 s.
+* draw 2 (``read_phase_loop.sv:205``, bit 3 of the window sum inverted), run ``collisions``: the watchdog after 35.1 s, because the bring-up wait allowed 72 source frames of ``long_frame`` (11.4 ms) for a lock.
+
+A profile of the twelve runs (the simulated time of each phase and of each wait, from a build with a timestamp at the end of every wait task) showed that nearly all of the simulated time goes to what a check requires: locks and the frames after them, the steps of the sweeps and the restarts. The only wait longer than its check needs was the border window of ``settings``. A ``perf`` profile of ``settings`` spends its time in the simulator's trigger evaluation and active region, spread over many generated functions, so the cost follows the number of clock edges rather than the bench's own processes.
+
+Changes
+~~~~~~~
+
+* A failed check ends the run with its BENCH FAIL line. Raster and pixel errors, register protocol errors and link lines started late fail the run at the first cclk edge after they are counted, instead of at its end.
+* The wait for the workload's last source frame ends a source frame after the recording ended (308 us from the start of the wait, against 250 us on the design). The bring-up wait of the generated runs allows five source frames instead of the convergence bound. The UPDATE steps of ``collisions`` are bounded by six source frames instead of 2 ms.
+* Each run's watchdog is 1.5 times its simulated time on the design, instead of 4 ms for every run.
+* The crst_n and every-reset sweeps of ``reset_min`` and ``reset_sweep`` stop the pclk of each stopped output until STOP is cleared. When all four pclks stop, about a fifth of the time steps of ``short_frame`` go (lclk gives 270 edges a microsecond, cclk 200 and the four pclks together 160, of which 40 fall on cclk edges).
+* The border-only check of the invalid H_TOTAL in ``settings`` covers 600 pclk cycles instead of 3,000. On the design the invalid raster started 47 frames in the 3,000 cycles (a frame of about 64 cycles, from lines of 3 cycles), so the window still holds nine. The check of LOCK.next keeps 3,000 cycles, which is less than one frame of ``restart_80m``.
+
+Holding the clocks during bring-up as well was tried and dropped. It moved the later timing of ``reset_min`` so that after every reset together output 0 locked on a frame and showed the next one with 192 pixel errors (``1318555000 check failed: output 0: 192 pixel errors after frame lock``). That step arms the table again without holding the outputs for two source frames, as ``link_back`` does after a link outage, so a frame from before the outage can give a false lock. The step was left as it is.
+
+Times
+~~~~~
+
+CPU times are the least of three repeats by ``scripts/bench_repeat.py``, taken back to back on the same loaded machine, of the top's sign-off bench folders of ``510f80c`` (before) and ``b6ff0bc`` (after). Simulated times are from the logs of the same folders. Both levels pass ``--only bench`` on ``b6ff0bc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated before (us)
+     - Simulated after (us)
+     - CPU before (s)
+     - CPU after (s)
+   * - ``workload``
+     - 274
+     - 274
+     - 0.98
+     - 1.00
+   * - ``restart`` outputs 0 and 2
+     - 848
+     - 848
+     - 3.42
+     - 3.31
+   * - ``restart`` outputs 1 and 3, cut line
+     - 929
+     - 929
+     - 3.51
+     - 3.41
+   * - ``resets``
+     - 226
+     - 226
+     - 0.79
+     - 0.77
+   * - ``reset_min``
+     - 1,352
+     - 1,352
+     - 4.68
+     - 4.28
+   * - ``reset_sweep``
+     - 1,501
+     - 1,501
+     - 5.60
+     - 4.78
+   * - ``act_change``
+     - 111
+     - 111
+     - 0.40
+     - 0.40
+   * - ``link_loss``
+     - 248
+     - 248
+     - 0.93
+     - 0.83
+   * - ``bank_swap``
+     - 475
+     - 475
+     - 1.74
+     - 1.70
+   * - ``collisions``
+     - 1,488
+     - 1,488
+     - 4.74
+     - 4.59
+   * - ``slot_map``
+     - 1,080
+     - 1,080
+     - 3.30
+     - 3.72
+   * - ``settings``
+     - 1,320
+     - 1,128
+     - 3.55
+     - 3.00
+   * - all runs
+     - 9,852
+     - 9,660
+     - 33.6
+     - 31.8
+
+The same builds gave 32.5 s before on an idle machine and 31.3 s after on the loaded one (``062161e``, which differs from ``b6ff0bc`` only in the watchdog of ``settings``). ``slot_map`` took 3.23 s in that set, so its 3.72 s above is load. The saving is 1.2 to 1.8 s, from ``settings`` (0.5 s) and the held clocks of ``reset_min`` (0.3 to 0.4 s) and ``reset_sweep`` (0.4 to 0.8 s). Sign-off's own figure for the after folder was 40.1 s on the loaded machine, so the bench still exceeds the 40 s of the design description under load, and the 28 s aimed for is not reached. What remains is time that checks need: each shorter wait that was found would have dropped compared frames (the two frames after the restart of output 3 in ``collisions``, the frame after each bring-up lock) or changed a stimulus that a figure or a mutant rests on (the stopped time of the restarts, the four input overflow episodes of ``bank_swap``, the ``long_frame`` raster of ``collisions``).
+
+Mutants
+~~~~~~~
+
+``signoff run signoff/shelduck_scl.toml --only mutants -j 4`` and the same for ``signoff/scaler_partition.toml`` were run on ``b6ff0bc``. ``--release`` cannot be combined with ``--only`` (``SIGNOFF ERROR: a release runs every check: drop --only``), so the release draw was not run. Its ``mutated.v`` is identical to the normal draw's, and its ``mutants.csv`` lists the same mutants with the same run commands, so the partition run covers it.
+
+At the top every mutant has the verdict and the catching run of release 1.3 (25 of 30 and 17 of 20 caught, the same survivors), no run hung and none was caught by the watchdog. At the partition one verdict changed (draw 30), and three catches moved from a late wait or the watchdog to an earlier check. No other verdict or catching run changed at either level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Release 1.3
+     - Release 1.4
+   * - 30, ``slot_map``
+     - hung
+     - caught: ``462805000 check failed: output 0: 3 raster errors``, 3.3 s
+   * - 5, ``workload`` (hung in the release draw)
+     - caught at 2 ms, 18.9 s
+     - caught: ``output 1 did not reach source frame 4``, at 332 us, 4.7 s on a machine running at 70 us/s
+   * - 2, ``collisions``
+     - watchdog at 4 ms, 35.1 s
+     - caught: ``output 0 did not show 2 correct frames within 855360 ns``, at 880 us, 7.6 s
+   * - 100, ``slot_map``
+     - watchdog at 4 ms, 31.3 s
+     - watchdog at 1.635 ms, 9.9 s
+
+The partition check passes with 27 of 30 and 15 of 20 caught, as before when the hung run counted, and no run hung. Draw 100 is the one mutant still caught by the watchdog. It stops the lock of ``tall_frame``, whose source frame lasts 539 us, and the specification gives a restarted output three source frames to a correct frame, so a bound from it would end the wait at about 2.7 ms, after the watchdog of ``slot_map`` (1.635 ms).
+
+Not checked
+~~~~~~~~~~~
+
+The gate-level runs (gatesim) were not run on the changed bench, and the bound of the UPDATE steps of ``collisions`` has not been seen to fail. The bring-up bound of five source frames and the shorter watchdogs were seen to hold on the RTL only, with the random start of ``reset_min``. ``make power-stopped-rtl`` passes with the changed bench, whose shared files (package, link source, register monitor, output checker) are unchanged, and the stimulus of ``workload`` is unchanged.

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""Margin of the HINIT phase of the top testbench (run restart +outputs=a +cut_line), which writes HINIT
-a fixed number of cclk cycles after the link carries a frame's first word. The phase must pass on the
-design and kill partition control draw 102 (word_sof stuck at 1 where the gearbox loads frame_hinit).
+"""Margin of the HINIT sweep of the top testbench (run restart +outputs=a +cut_line), which writes HINIT
+a set number of cclk cycles after the link carries the first word of each of a few source frames. The
+sweep must pass on the design and kill partition control draw 102 (word_sof stuck at 1 where the
+gearbox loads frame_hinit).
 
-prepare: scratch copies of the testbench with the delay replaced, one for each delay, a scratch copy of
-the RTL with the mutant, and a job list of every run. judge: the result of every run and the margin of
-the bench's own delay on every seed."""
+prepare: scratch copies of the testbench with the whole sweep shifted, one for each offset, a scratch
+copy of the RTL with the mutant, and a job list of every run. judge: the result of every run, the
+frames that failed, and how far the bench's own sweep can move on every seed."""
 import argparse
 import json
 import pathlib
@@ -13,22 +14,24 @@ import re
 import shutil
 import sys
 
-BENCH_DELAY = 7
-DELAY_LINE = re.compile(r"^(\s*)repeat \((\d+)\) @\(negedge cclk\);\s*$")
-HINIT_FAIL = "check failed: output 0: HINIT written after the first word of source frame"
+BENCH_SWEEP = [6, 7, 8]
+SWEEP_LINE = re.compile(r"^(\s*)int delays \[(\d+)\] = '\{([0-9, ]+)\};\s*$")
+HINIT_FAIL = re.compile(r"check failed: output 0: HINIT written (\d+) cycles after the first word of source frame (\d+)")
 
 
-def phase_line(lines):
-    """Index of the delay line of hinit_after_first_word, which must be found exactly once."""
+def sweep_line(lines):
+    """Index of the delay list of hinit_after_first_word, which must be found exactly once."""
     start = [i for i, line in enumerate(lines) if "task automatic hinit_after_first_word" in line]
     if len(start) != 1:
         sys.exit("the HINIT phase is not found in the testbench")
     end = next(i for i in range(start[0], len(lines)) if lines[i].strip() == "endtask")
-    found = [i for i in range(start[0], end) if DELAY_LINE.match(lines[i])]
+    found = [i for i in range(start[0], end) if SWEEP_LINE.match(lines[i])]
     if len(found) != 1:
-        sys.exit(f"{len(found)} delay lines in the HINIT phase, expected 1")
-    if int(DELAY_LINE.match(lines[found[0]]).group(2)) != BENCH_DELAY:
-        sys.exit(f"the HINIT phase waits {DELAY_LINE.match(lines[found[0]]).group(2)} cycles, not {BENCH_DELAY}")
+        sys.exit(f"{len(found)} delay lists in the HINIT phase, expected 1")
+    match = SWEEP_LINE.match(lines[found[0]])
+    delays = [int(value) for value in match.group(3).split(",")]
+    if delays != BENCH_SWEEP or int(match.group(2)) != len(delays):
+        sys.exit(f"the HINIT phase sweeps {match.group(3).strip()} cycles, not {', '.join(map(str, BENCH_SWEEP))}")
     return found[0]
 
 
@@ -62,108 +65,119 @@ def prepare(args):
     line = mutate(variants["mutant"] / "pixel_gearbox.sv")
     print(f"mutant: pixel_gearbox.sv:{line}, word_sof stuck at 1 where frame_hinit is loaded")
 
-    # one testbench for each delay, its includes beside it
+    # one testbench for each offset of the sweep, its includes beside it
     bench = pathlib.Path("tb/shelduck_scl_tb.sv")
     lock = pathlib.Path("tb/shelduck_scl_tb_lock.svh")
     lines = lock.read_text().splitlines(keepends=True)
-    index = phase_line(lines)
-    for delay in args.delays:
-        folder = out / f"bench_{delay}"
+    index = sweep_line(lines)
+    for offset in args.offsets:
+        folder = out / f"bench_{offset}"
         folder.mkdir()
         for include in bench.parent.glob("shelduck_scl_tb_*.svh"):
             shutil.copy(include, folder / include.name)
         shutil.copy(bench, folder / bench.name)
         changed = list(lines)
-        indent = DELAY_LINE.match(changed[index]).group(1)
-        changed[index] = f"{indent}repeat ({delay}) @(negedge cclk);\n"
+        indent = SWEEP_LINE.match(changed[index]).group(1)
+        delays = ", ".join(str(delay + offset) for delay in BENCH_SWEEP)
+        changed[index] = f"{indent}int delays [{len(BENCH_SWEEP)}] = '{{{delays}}};\n"
         (folder / lock.name).write_text("".join(changed))
 
     # file lists and jobs
     jobs = []
     for variant, source in variants.items():
-        for delay in args.delays:
+        for offset in args.offsets:
             files = [str(source / pathlib.Path(name).name) for name in design["files"]]
             for name in design["bench"]["files"]:
-                path = out / f"bench_{delay}" / bench.name if pathlib.Path(name) == bench else pathlib.Path(name).resolve()
+                path = out / f"bench_{offset}" / bench.name if pathlib.Path(name) == bench else pathlib.Path(name).resolve()
                 files.append(str(path))
             files += [str(pathlib.Path(name).resolve()) for name in args.extra]
-            listing = out / f"{variant}_{delay}.f"
+            listing = out / f"{variant}_{offset}.f"
             listing.write_text("\n".join(files) + "\n")
             for seed in args.seeds:
-                jobs.append(f"{out / f'{variant}_{delay}_seed{seed}'} {listing} {seed}")
+                jobs.append(f"{out / f'{variant}_{offset}_seed{seed}'} {listing} {seed}")
     (out / "jobs.txt").write_text("\n".join(jobs) + "\n")
-    print(f"{len(jobs)} runs: design and mutant, delays {args.delays[0]} to {args.delays[-1]}, seeds {args.seeds[0]} to {args.seeds[-1]}")
+    print(f"{len(jobs)} runs: design and mutant, sweep {BENCH_SWEEP} shifted by {args.offsets[0]} to {args.offsets[-1]}, "
+          f"seeds {args.seeds[0]} to {args.seeds[-1]}")
     return 0
 
 
-def verdict(out, name, limit):
-    """pass, hinit (the phase's own failure), fail (any other), time (time-out) or none (no result)"""
+def verdict(out, name):
+    """pass, hinit (the sweep's own failure) or fail, time, none, with the delays whose frames failed"""
     log = out / f"{name}.log"
     rc = out / f"{name}.rc"
     if not log.exists() or not rc.exists():
-        return "none"
+        return "none", []
     status = rc.read_text().strip()
     lines = log.read_text(errors="replace").splitlines()
     if status == "124":
-        return "time"
-    if any(HINIT_FAIL in line for line in lines):
-        first = next(line for line in lines if "check failed" in line)
-        return "hinit" if HINIT_FAIL in first else "fail"
+        return "time", []
+    failed = [int(match.group(1)) for match in map(HINIT_FAIL.search, lines) if match]
+    checks = [line for line in lines if "check failed" in line]
+    if checks:
+        return ("hinit" if len(failed) == len(checks) else "fail"), failed
     if status == "0" and "BENCH PASS" in lines:
-        return "pass"
-    return "fail" if any(line.startswith("BENCH FAIL") for line in lines) else "none"
+        return "pass", []
+    return ("fail" if any(line.startswith("BENCH FAIL") for line in lines) else "none"), []
 
 
 def judge(args):
     out = pathlib.Path(args.out).resolve()
     marks = {"pass": ".", "hinit": "H", "fail": "F", "time": "T", "none": "?"}
-    results = {(variant, delay, seed): verdict(out, f"{variant}_{delay}_seed{seed}", args.limit)
-               for variant in ("design", "mutant") for delay in args.delays for seed in args.seeds}
+    results = {}
+    frames = {}
+    for variant in ("design", "mutant"):
+        for offset in args.offsets:
+            for seed in args.seeds:
+                results[(variant, offset, seed)], frames[(variant, offset, seed)] = \
+                    verdict(out, f"{variant}_{offset}_seed{seed}")
     problems = []
-    if BENCH_DELAY not in args.delays:
-        problems.append(f"the bench's delay of {BENCH_DELAY} cycles is not among the delays")
+    if 0 not in args.offsets:
+        problems.append("the bench's own sweep (offset 0) is not among the offsets")
 
+    print(f"sweep {BENCH_SWEEP} shifted by each offset in cclk cycles")
     print("design (. passes, H fails the HINIT check, F fails otherwise, T timed out, ? no result)")
-    print("  seed  " + " ".join(f"{delay:>3}" for delay in args.delays))
+    print("  seed  " + " ".join(f"{offset:>3}" for offset in args.offsets))
     for seed in args.seeds:
-        print(f"  {seed:>4}  " + " ".join(f"{marks[results[('design', d, seed)]]:>3}" for d in args.delays))
+        print(f"  {seed:>4}  " + " ".join(f"{marks[results[('design', o, seed)]]:>3}" for o in args.offsets))
     print("mutant (H killed by the HINIT check, . survives)")
-    print("  seed  " + " ".join(f"{delay:>3}" for delay in args.delays))
+    print("  seed  " + " ".join(f"{offset:>3}" for offset in args.offsets))
     for seed in args.seeds:
-        print(f"  {seed:>4}  " + " ".join(f"{marks[results[('mutant', d, seed)]]:>3}" for d in args.delays))
+        print(f"  {seed:>4}  " + " ".join(f"{marks[results[('mutant', o, seed)]]:>3}" for o in args.offsets))
 
     for key, result in results.items():
         if result in ("fail", "time", "none"):
-            problems.append(f"{key[0]}, delay {key[1]}, seed {key[2]}: {dict(fail='failed another check', time='timed out', none='no result')[result]}")
+            problems.append(f"{key[0]}, offset {key[1]}, seed {key[2]}: "
+                            f"{dict(fail='failed another check', time='timed out', none='no result')[result]}")
 
-    # margin of the bench's delay: how much earlier the design still passes, how much later the mutant still dies
-    below = []
-    above = []
-    print(f"margin of the delay of {BENCH_DELAY} cycles")
-    print("  seed  design passes from  mutant killed up to  below  above")
+    # how far the sweep moves: earlier until a frame reaches the design, later until no frame kills the mutant
+    earlier = []
+    later = []
+    print(f"margin of the sweep {BENCH_SWEEP}")
+    print("  seed  design passes from  mutant killed up to  earlier  later  frames killing the mutant")
     for seed in args.seeds:
-        low = BENCH_DELAY
-        while low - 1 in args.delays and results[("design", low - 1, seed)] == "pass":
+        low = 0
+        while low - 1 in args.offsets and results[("design", low - 1, seed)] == "pass":
             low -= 1
-        high = BENCH_DELAY
-        while high + 1 in args.delays and results[("mutant", high + 1, seed)] == "hinit":
+        high = 0
+        while high + 1 in args.offsets and results[("mutant", high + 1, seed)] == "hinit":
             high += 1
-        works = results[("design", BENCH_DELAY, seed)] == "pass" and results[("mutant", BENCH_DELAY, seed)] == "hinit"
+        works = results[("design", 0, seed)] == "pass" and results[("mutant", 0, seed)] == "hinit"
         if not works:
-            problems.append(f"seed {seed}: the delay of {BENCH_DELAY} cycles does not pass the design and kill the mutant")
-            print(f"  {seed:>4}  {'-':>18}  {'-':>19}  {'-':>5}  {'-':>5}")
+            problems.append(f"seed {seed}: the sweep {BENCH_SWEEP} does not pass the design and kill the mutant")
+            print(f"  {seed:>4}  {'-':>18}  {'-':>19}  {'-':>7}  {'-':>5}  -")
             continue
-        low_text = f"{'<=' if low == args.delays[0] else ''}{low}"
-        high_text = f"{'>=' if high == args.delays[-1] else ''}{high}"
-        below.append((BENCH_DELAY - low, low == args.delays[0]))
-        above.append((high - BENCH_DELAY, high == args.delays[-1]))
-        print(f"  {seed:>4}  {low_text:>18}  {high_text:>19}  {BENCH_DELAY - low:>5}  {high - BENCH_DELAY:>5}")
-    if below and above:
-        least_below = min(below)
-        least_above = min(above)
+        low_text = f"{'<=' if low == args.offsets[0] else ''}{low:+d}"
+        high_text = f"{'>=' if high == args.offsets[-1] else ''}{high:+d}"
+        earlier.append((-low, low == args.offsets[0]))
+        later.append((high, high == args.offsets[-1]))
+        killing = " ".join(str(delay) for delay in frames[("mutant", 0, seed)])
+        print(f"  {seed:>4}  {low_text:>18}  {high_text:>19}  {-low:>7}  {high:>5}  {killing}")
+    if earlier and later:
+        least_earlier = min(earlier)
+        least_later = min(later)
         print(f"least margin over seeds {args.seeds[0]} to {args.seeds[-1]}, in cclk cycles: "
-              f"{'at least ' if least_below[1] else ''}{least_below[0]} earlier, "
-              f"{'at least ' if least_above[1] else ''}{least_above[0]} later")
+              f"{'at least ' if least_earlier[1] else ''}{least_earlier[0]} earlier, "
+              f"{'at least ' if least_later[1] else ''}{least_later[0]} later")
     for problem in problems:
         print(f"FAIL {problem}")
     print(f"{len(results)} runs, {len(problems)} problems")
@@ -175,12 +189,11 @@ def main():
     parser.add_argument("step", choices=["prepare", "judge"])
     parser.add_argument("--out", required=True)
     parser.add_argument("--rtl", default="rtl")
-    parser.add_argument("--delays", type=int, nargs="+", required=True)
+    parser.add_argument("--offsets", type=int, nargs="+", required=True)
     parser.add_argument("--seeds", type=int, nargs="+", required=True)
     parser.add_argument("--extra", nargs="*", default=[], help="further files of every run, such as memory models")
-    parser.add_argument("--limit", type=int, default=0)
     args = parser.parse_args()
-    args.delays = sorted(args.delays)
+    args.offsets = sorted(args.offsets)
     args.seeds = sorted(args.seeds)
     return prepare(args) if args.step == "prepare" else judge(args)
 

@@ -159,11 +159,11 @@ bench-assertions:
 	    > $(ASSERT_DIR)/run_$$0.log 2>&1 || echo "simulator exit $$? in run $$0" >> $(ASSERT_DIR)/run_$$0.log' 
 	python3 scripts/assertion_logs.py $(ASSERT_DIR)/run_*.log
 
-# margin of the HINIT phase of the top testbench, in Poppy on the RTL and on partition control draw 102,
-# with the phase's delay after a frame's first word swept on scratch copies of the testbench
+# margin of the HINIT sweep of the top testbench, in Poppy on the RTL and on partition control draw 102,
+# with the sweep's delays after each frame's first word shifted on scratch copies of the testbench
 HINIT_DIR := $(CHECKS_DIR)/hinit_margin
 HINIT_RTL ?= rtl
-HINIT_DELAYS ?= 3 4 5 6 7 8 9 10 11 12
+HINIT_OFFSETS ?= -3 -2 -1 0 1 2 3 4
 HINIT_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11
 HINIT_JOBS ?= 4
 HINIT_SECONDS ?= 300
@@ -174,12 +174,11 @@ HINIT_MODELS = tb/sg13g2_slgcp_1.sv $(filter %_bist.v %_ideal.v,$(CHECKS_MODELS)
 hinit-margin:
 	$(call need_files,$(HINIT_MODELS) scripts/hinit_margin.py)
 	python3 scripts/hinit_margin.py prepare --out $(HINIT_DIR) --rtl $(HINIT_RTL) \
-	  --delays $(HINIT_DELAYS) --seeds $(HINIT_SEEDS) --extra $(HINIT_MODELS)
+	  --offsets $(HINIT_OFFSETS) --seeds $(HINIT_SEEDS) --extra $(HINIT_MODELS)
 	@xargs -P $(HINIT_JOBS) -L 1 sh -c \
 	  'timeout $(HINIT_SECONDS) $(HINIT_SIM) -f $$1 --top shelduck_scl_tb +test=restart +outputs=a +cut_line +period_ns=10 +seed=$$2 \
 	    > $$0.log 2>&1; echo $$? > $$0.rc' < $(HINIT_DIR)/jobs.txt
-	python3 scripts/hinit_margin.py judge --out $(HINIT_DIR) --delays $(HINIT_DELAYS) --seeds $(HINIT_SEEDS) \
-	  --limit $(HINIT_SECONDS)
+	python3 scripts/hinit_margin.py judge --out $(HINIT_DIR) --offsets $(HINIT_OFFSETS) --seeds $(HINIT_SEEDS)
 
 # RTL lint with implicit nets refused, so that a port name missing from a
 # module's port list fails instead of becoming an undriven wire

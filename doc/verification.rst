@@ -703,22 +703,26 @@ Both restart runs end with a phase on partition 0, after the restarts and the cu
      - ``735140000 check failed: output 0 STATUS a frame after LOCK.next was set with the picture before the next source frame: address 1004 read 00000004, expected 00000040 under mask 00000060``
    * - partition, control logic, draw 102: ``rtl/pixel_gearbox.sv:150``, ``word_sof`` stuck at 1 as the condition that loads ``frame_hinit``
      - ``restart``, outputs 1 and 3, cut line
-     - ``847069000 check failed: output 0: HINIT written after the first word of source frame 19 changed 680 pixel pairs of that frame``
+     - ``847069000 check failed: output 0: HINIT written 6 cycles after the first word of source frame 19 changed 680 pixel pairs of that frame``
    * - top, all modules, draw 9: ``rtl/pixel_side.sv:228``, bit 19 of the constant in ``source_progress <= '0`` inverted, in ``u_partition2``
      - none
      - equivalent within the processing rules, see below, and passes ``make long-run``
 
 The partition mutants were applied to every partition of the scratch copy, and the failing message names partition 0 in each case.
 
-The messages are those of the sign-off build of the bench on its own seed, and each run passed on the design. The phases lengthen the first restart run from 642 us to 848 us of simulated time and the second from 766 us to 929 us, about 0.8 s of simulation at the bench's usual rate.
+The messages are those of the sign-off build of the bench on its own seed, and each run passed on the design. The phases lengthen the first restart run from 642 us to 848 us of simulated time and the second from 766 us to 1,010 us, about 1 s of simulation at the bench's usual rate.
 
 Derived settings (draw 18). The derived set of ``pixel_settings`` (the last cycle of a line, the frame limits, the active and picture lines, and SETTING_INVALID) is clocked one cycle after each load of the shadow set. With its clock gate held open it is also clocked between the release of the pixel reset and the first load, while the loaded set still holds its reset value of zero. A VSTEP of 0 then drives SETTING_INVALID to 1 for three pclk cycles. The raster does not start before the load, so the pulse is seen only in STATUS, for about 24 cclk cycles at 12.5 MHz and 4 at 80 MHz, and no run read STATUS in that time. The phase stops output 0, writes the ``restart_12m5`` raster and UPDATE while STOP is set, clears STOP and reads STATUS back to back until six reads after UPDATE_PENDING has cleared. SETTING_INVALID describes the loaded setting and resets to 0, and the shadow set is valid, so every read must return it clear. The output must then show correct frames at 12.5 MHz.
 
 LOCK.next (draw 34). LOCK.next only makes the read-phase loop wait for a source frame that starts after the output frame start. Every case that a run uses has LOCK.next = 0, and with a setting derived for LOCK.next = 1 the loop never decides while it waits, so a shadow bit stuck at 0 changed nothing that a run could see. The phase sets LOCK.next on output 0's running ``restart_80m`` raster, whose lock falls about one source line after the source frame start and whose last picture line is decided about 8 us before the next source frame starts. The processing rules (section Frame lock) then hold every decision of the frame, and a frame with a held decision sets RATE_MISMATCH at its end (section Vertical scaling and the read-phase loop). A frame after the update, STATUS must read RATE_MISMATCH set and SETTING_INVALID clear, and the next frame must carry the border colour in every DE cycle.
 
-Horizontal start (draw 102). The gearbox takes the core-side settings with a frame's first word, and the scaler copies them when it starts the frame's first line, a few cycles later. With the mutant HINIT is taken again with every later word, and the scaler uses it only at that start, so the mutant differs only when HINIT changes after the first word and a second word is taken before the scaler starts. Words of a ``restart_80m`` line arrive about 30 cclk cycles apart, and no run wrote HINIT while a stream ran. The phase cuts line 0 of one source frame after six groups, so that the frame's second word (pixels 5 to 7) follows the first on the stream's next slot. It writes HINIT with bit 15 inverted 7 cclk cycles after the link carries the first word and restores it 1 us later. Core-side settings are taken at the next source frame start (interface document, section Partition registers), so the frame must keep the old HINIT. The cut changes source line 0 and with it picture lines 0 and 1, and active lines 2 to 23 are compared with the expected frame. The delay was chosen in the four-state simulator: on bench seed 1 the design took a write at 4 cycles or less into the frame and the mutant took one at up to 8, and at 7 cycles the design passed and the mutant failed on bench seeds 1 to 11.
+Horizontal start (draw 102). The gearbox takes the core-side settings with a frame's first word, and the scaler copies them when it starts the frame's first line, a few cycles later. With the mutant HINIT is taken again with every later word, and the scaler uses it only at that start, so the mutant differs only when HINIT changes after the first word and a second word is taken before the scaler starts. Words of a ``restart_80m`` line arrive about 30 cclk cycles apart, and no run wrote HINIT while a stream ran. The phase therefore cuts line 0 of a source frame after six groups, so that the frame's second word (pixels 5 to 7) follows the first on the stream's next slot.
 
-``make hinit-margin`` measures the margin of that delay. It makes scratch copies of the testbench that differ only in the delay, from 3 to 12 cycles, and a scratch copy of the RTL under test (``HINIT_RTL``, ``rtl/`` by default) with the mutant, runs ``restart +outputs=a +cut_line`` for each delay on both, on bench seeds 1 to 11 in the four-state simulator, and prints which runs pass and which fail the HINIT check. It fails when 7 cycles do not pass on the design and kill the mutant on every seed, and when a run fails another check, times out or leaves no result. It was seen to fail on a time limit of 3 s and on the mutant given as the RTL under test. On the RTL of release 1.2 its 220 runs took 6 min 39 s, four at a time:
+Core-side settings are taken at the next source frame start (interface document, section Partition registers), so a write that lands after that start must not reach the frame. Neither document gives the cycle. On the link the frame starts with the BE that opens its first line, but the core side sees the start only with the frame's first word (``in_sof`` at the partition port), and no latency from the link to the partition is specified. The earliest point to which the testbench can hold the design is therefore the partition's take of the first word, and the nearest event at the ports is the link cycle that carries that word. In the four-state simulator the take followed that cycle by 88 to 98 ns in every source frame of the run (21 to 24 frames on each of bench seeds 1 to 11). A write is raised on a falling cclk edge and lands in HINIT on the rising edge 4.5 cycles later. A write raised 6 cycles after the link cycle therefore lands after the take at any phase of the two clocks, while one raised 5 cycles after it lands before the take at about half of the phases. The window ends when the gearbox takes the second word, which came 3 to 5 cycles after the first in the cut frames measured, while the scaler started each frame 7 cycles after the first. The mutant differed up to a write raised 8 cycles after the link cycle at every phase seen, and up to 9 cycles at some.
+
+The phase sweeps that window, one delay per source frame. It cuts three successive source frames and writes HINIT with bit 15 inverted 6, 7 and 8 cycles after the link carries each frame's first word, and restores it 1 us later. Each output frame locked by a cut frame is compared with the expected frame from active line 2 on, because the cut changes source line 0 and with it picture lines 0 and 1. Every swept frame must keep the old HINIT. A process of its own compares each frame while the next one is cut. The sweep adds two source frames to the run (81.7 us). In the sign-off build the run's least CPU time over five repeats went from 4.06 s to 4.57 s, on a loaded machine on which repeats of one build spread by up to 75%. On the mutant all three frames fail, in the four-state simulator and in a build made with the sign-off commands from a scratch copy of the RTL.
+
+``make hinit-margin`` measures how far the sweep can move. It makes scratch copies of the testbench in which every delay of the sweep is shifted by the same offset, from -3 to 4 cycles, and a scratch copy of the RTL under test (``HINIT_RTL``, ``rtl/`` by default) with the mutant. It runs ``restart +outputs=a +cut_line`` for each offset on both, on bench seeds 1 to 11 in the four-state simulator, and prints which runs pass, which fail the HINIT check and at which delays. It fails when the unshifted sweep does not pass on the design and kill the mutant on every seed, and when a run fails another check, times out or leaves no result. It was seen to fail on a time limit of 2 s, and it stops on the mutant given as the RTL under test, in which it finds no condition to mutate. Its 176 runs took 2 min 38 s, four at a time:
 
 .. list-table::
    :header-rows: 1
@@ -726,21 +730,21 @@ Horizontal start (draw 102). The gearbox takes the core-side settings with a fra
    * - Bench seeds
      - Design passes from
      - Mutant killed up to
-     - Margin of 7 cycles, earlier and later
+     - Margin of the sweep, earlier and later
    * - 1, 2, 4, 7, 8, 9
-     - 5 cycles
-     - 8 cycles
-     - 2 and 1
+     - offset -1 (5, 6 and 7 cycles)
+     - offset +2 (8, 9 and 10 cycles)
+     - 1 and 2
    * - 3, 5, 6, 10
-     - 6 cycles
-     - 8 cycles
-     - 1 and 1
+     - offset 0 (6, 7 and 8 cycles)
+     - offset +2
+     - 0 and 2
    * - 11
-     - 5 cycles
-     - 9 cycles
-     - 2 and 2
+     - offset -1
+     - offset +3 (9, 10 and 11 cycles)
+     - 1 and 3
 
-Every seed passes the design from its lowest passing delay up to 12 cycles and kills the mutant from 3 cycles up to its highest killing delay. The delay therefore has one cycle of margin either way on the worst seeds. Seed 1, on which it was chosen, shows two cycles earlier and one later. On the gated RTL of release 1.3 (``make hinit-margin`` on commit ``7763e48``, 220 runs, none failing to run) the grid is the same on every seed, so the clock gates moved neither edge of the margin. The margin script finds the mutant's condition there where it joins the gearbox's load enable (``if (load && word_sof)``).
+Every seed passes the design from its lowest passing offset up to 4 and kills the mutant from -3 up to its highest killing offset. On seeds 3, 5, 6 and 10 the design fails at offset -1 in the first frame, whose write is raised 5 cycles after the link cycle and lands before the take at that frame's phase. The sweep starts at the start of the window, so it has no margin earlier on those seeds. A design that took the first word a cycle later at such a phase would fail the phase, although the documents would allow it. Later, the mutant is still caught with the sweep moved by 2 cycles on every seed, where the single delay of 7 cycles had 1 on the worst seeds. On the RTL of release 1.2 and on the gated RTL of release 1.3 that delay passed the design from 5 or 6 cycles and killed the mutant up to 8 or 9 (220 runs each), the same edges as the sweep's.
 
 Progress clamp (draw 9). ``source_progress`` is P, the words of the current source frame written so far, which the lock compares with LOCK_WORDS and the read-phase loop with its window thresholds and the frame size. The mutated constant is not its reset value but the value taken when the top bit of the difference between the synchronized write count and the captured frame origin is set, which the RTL reads as 0 and the mutant as 2\ :sup:`19`. The count and the origin are both modulo 2\ :sup:`22`, and a source frame holds at most 2,048 lines of 960 words (1,966,080 words, below 2\ :sup:`21`), so the difference is P across a wrap of the count for as long as the count does not trail the origin. The top bit is set in two kinds of cycles.
 

@@ -247,7 +247,7 @@ It runs the RTL lint and the clock gate shift check, the reference model's tests
 | `make long-run` | the partition testbench's long run in the simulator: the write count across two wraps at 2^22 words, with the output compared throughout and restarted twice in each half of the count (about a minute; `LONG_RUN_RTL` names another copy of the RTL) |
 | `make power-workload`, `make power-stopped`, `make power-table` | the project's own power script at the typical corner on the final netlists with their wires: the workload run and the run with outputs 1 to 3 stopped at gate level, the check that a stopped partition draws at most 10% of its workload power, and the table by unit and kind (`POWER_BUILD` names another build) |
 | `make power-stopped-rtl` | the stopped-outputs bench on the RTL |
-| `make hinit-margin` | the margin of the HINIT phase of the top testbench: its delay swept from 3 to 12 cclk cycles on bench seeds 1 to 11, on the RTL (`HINIT_RTL`) and on partition control draw 102 |
+| `make hinit-margin` | the margin of the HINIT sweep of the top testbench: its three delays shifted together from -3 to 4 cclk cycles on bench seeds 1 to 11, on the RTL (`HINIT_RTL`) and on partition control draw 102 |
 
 `build/` may be a link to a folder elsewhere; everything in it is rebuilt from the committed files.
 

@@ -722,7 +722,7 @@ Core-side settings are taken at the next source frame start (interface document,
 
 The phase sweeps that window, one delay per source frame. It cuts three successive source frames and writes HINIT with bit 15 inverted 6, 7 and 8 cycles after the link carries each frame's first word, and restores it 1 us later. Each output frame locked by a cut frame is compared with the expected frame from active line 2 on, because the cut changes source line 0 and with it picture lines 0 and 1. Every swept frame must keep the old HINIT. A process of its own compares each frame while the next one is cut. The sweep adds two source frames to the run (81.7 us). In the sign-off build the run's least CPU time over five repeats went from 4.06 s to 4.57 s, on a loaded machine on which repeats of one build spread by up to 75%. On the mutant all three frames fail, in the four-state simulator and in a build made with the sign-off commands from a scratch copy of the RTL.
 
-``make hinit-margin`` measures how far the sweep can move. It makes scratch copies of the testbench in which every delay of the sweep is shifted by the same offset, from -3 to 4 cycles, and a scratch copy of the RTL under test (``HINIT_RTL``, ``rtl/`` by default) with the mutant. It runs ``restart +outputs=a +cut_line`` for each offset on both, on bench seeds 1 to 11 in the four-state simulator, and prints which runs pass, which fail the HINIT check and at which delays. It fails when the unshifted sweep does not pass on the design and kill the mutant on every seed, and when a run fails another check, times out or leaves no result. It was seen to fail on a time limit of 2 s, and it stops on the mutant given as the RTL under test, in which it finds no condition to mutate. Its 176 runs took 2 min 38 s, four at a time:
+``make hinit-margin`` measures how far the sweep can move. It makes scratch copies of the testbench in which every delay of the sweep is shifted by the same offset, from -3 to 4 cycles, and a scratch copy of the RTL under test (``HINIT_RTL``, ``rtl/`` by default) with the mutant. It runs ``restart +outputs=a +cut_line`` for each offset on both, on bench seeds 1 to 11 in the four-state simulator, and prints which runs pass, which fail the HINIT check and at which delays. It fails when the unshifted sweep does not pass on the design and kill the mutant on every seed, and when a run fails another check, times out or leaves no result. It was seen to fail on a time limit of 2 s, and it stops on the mutant given as the RTL under test, in which it finds no condition to mutate. Its 176 runs took 5 min 45 s, two at a time, because each run keeps about 1.7 cores busy:
 
 .. list-table::
    :header-rows: 1

@@ -16,9 +16,9 @@ Testbench
    * - ``link_source``
      - the main link: either a recorded link of a case, or MST streams generated from a case's source pictures with the four-lane pixel mapping, fill, SR and ACT headers, line timers and cut lines
    * - ``register_monitor``
-     - the register port protocol: one acknowledge for each request, a request held until it is answered, ``reg_rdata`` zero outside ``reg_ack``, no ``reg_ack`` during ``crst_n`` and an answer within 8 cycles, with up to 5 more for a request raised before the port takes requests after ``crst_n`` (see `Register port after crst_n`_)
+     - the register port protocol: one acknowledge for each request, a request held until it is answered, ``reg_rdata`` zero outside ``reg_ack``, no ``reg_ack`` during ``crst_n`` and an answer within 8 cycles, with up to 5 more for a request raised before the port takes requests after ``crst_n`` (see `Register port after crst_n`_), and the data of every read against the values that the writes and resets define (see `Register values`_)
    * - ``output_checker``, one for each output
-     - raster timing against the loaded setting and every active pixel against the reference model's expected frames
+     - raster timing against the loaded setting, every active pixel against the reference model's expected frames, and pixels low with DE low in every pclk cycle from its first enable on
    * - ``shelduck_scl_tb_pkg``
      - register map, reset values and sizes
 
@@ -26,7 +26,7 @@ The reference model writes every case (source pictures, link, register writes an
 
 An output checker compares each output frame with every source frame of the case and locks on the first one that matches exactly. From then on each frame must show the next source frame, and every pixel that differs counts as an error. A checker does not lock on a frame that started after V_TOTAL.max lines, because such a frame starts without a lock and its picture is not expected to be correct. While the bench holds an output it does not lock at all. A link outage holds every output until two source frames have started after the table is armed again, since a frame shown in the meantime may be a whole one from before the outage. Raster timing is checked in every frame, locked or not.
 
-Every run ends by requiring no raster error and no pixel error after lock on any output, no register protocol error, no line that the link source could not start in time and at least one compared frame. Between resets the bench checks that an output in reset drives its pixels, DE and syncs low.
+Every run ends by requiring no raster error and no pixel error after lock on any output, no register protocol error or wrong read data, no line that the link source could not start in time and at least one compared frame. Between resets the bench checks that an output in reset drives its pixels, DE and syncs low.
 
 Runs
 ----
@@ -59,7 +59,7 @@ Generated runs bring the block up in the same order. Every reset is applied, the
      - the table rearranged by ACT, ACT with nothing armed, ACT without K on one lane, gaps in ``link_valid``, then odd first taps (``odd_taps``) and the scaler's stall (``edge_repeat``)
    * - ``link_loss``
      - ``short_frame``
-     - ``lclk`` stopped in ``lrst_n``, border frames, SR without K on one lane, ARM while ``lclk`` is stopped, a last line cut short, then a link FIFO overflow with cclk slowed, SOURCE_MISSING on one output, and a line cut by ``lrst_n`` whose padding is checked
+     - ``lclk`` stopped in ``lrst_n``, border frames, SR without K on one lane, ARM while ``lclk`` is stopped, a last line cut short, then a link FIFO overflow with cclk slowed, SOURCE_MISSING on one output, and a line cut by ``lrst_n`` whose padding and following picture lines are checked
    * - ``bank_swap``
      - ``short_frame``
      - coefficient banks read back, swapped, written while active or pending, then an input overflow from a misconfigured OUT_WIDTH, RATE_MISMATCH and SETTING_INVALID on one output each
@@ -93,6 +93,97 @@ Each ``crst_n`` of ``resets`` and of ``reset_min`` is three pulses, each with on
      - exactly 5 later than the steady-state read (the take at edge 7 is 5 cycles late, which is also the most allowed), and its reset value 1
    * - COEF[1][0] of partition 0
      - exactly 5 later than the steady-state read, with the same data. This is the slowest access, so it meets the monitor's bound exactly.
+
+Register values
+---------------
+
+The register monitor keeps the value of every register that the writes and resets define, and judges the data of every read acknowledge against it, so every read that a run makes is checked, whatever the run reads it for. ``crst_n`` sets the copy to the reset values of the interface document (section Register port). Where a value depends on the link, a pixel domain or an injected error, which the monitor does not see, it judges only what the interface document fixes from the port alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Judged at each read
+   * - ID
+     - 0x5CA1_0001
+   * - LINK_STATUS
+     - bits 31:3 zero. FIFO_OVERFLOW, once read as 1, stays 1 until a one is written to it.
+   * - ACT_CONTROL
+     - bits 31:2 zero. ARM is 0 after ``crst_n`` and after it has read 0, until a one is written to it. WRITE_REFUSED is 0 until a SLOT_TABLE write arrives while ARM may be 1, and once read as 1 stays 1 until a one is written to it.
+   * - ACT_COUNT
+     - bits 31:8 zero, 0 after ``crst_n``. Between two reads it rises by no more than the writes of ARM in between, plus one if ARM could still be 1 at the earlier read, and without them it stays unchanged.
+   * - SLOT_TABLE[i]
+     - bits 31:3 zero, entry 0 reads 0. An entry written while ARM reads 0 reads the written value. A write while ARM may be 1 is dropped or taken, so the entry is then taken from its next read.
+   * - CONTROL
+     - STOP as last written (1 after ``crst_n``), every other bit 0
+   * - STATUS
+     - bits 31:10 zero. UPDATE_REFUSED is 0 until an UPDATE is written with STOP 0 before or after the write, and COEF_DROPPED until a coefficient write to the active bank or while a swap may be pending, which sets it. A W1C flag read as 1 stays 1 until a one is written to it. ACTIVE_BANK is the bank last read with SWAP_PENDING 0, and SWAP_PENDING is 0, until SWAP is written.
+   * - SRC_WIDTH to LOCK
+     - the last value written within the implemented bits, the reset value after ``crst_n``, and 0 in the gaps
+   * - COEF[b][p]
+     - after a write to the inactive bank with no swap pending, the written word, and after a read, the word read, until the next write. The reset value is undefined, so a word is not judged after ``crst_n`` until it has been written or read.
+   * - unmapped addresses of both windows and from 0x5000
+     - 0
+
+LINK_RESET, ALIGNED, UPDATE_PENDING, SETTING_INVALID, RATE_MISMATCH, SOURCE_MISSING, PIXEL_RESET and the rise of INPUT_OVERFLOW follow the link, the pixel domains and the injected errors. The runs read them where their values are defined (section `Error and status cases`_). A wrong read counts as a register protocol error and fails the run.
+
+Besides the reads of the runs themselves, the bench reads the registers back at the points below. The workload run has no read-back, so that its stimulus and activity stay those of the power figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Point
+     - Registers read
+   * - every run but ``workload``
+     - the end of the run
+     - ID, LINK_STATUS, ACT_CONTROL, ACT_COUNT, the 64 SLOT_TABLE entries, and CONTROL, STATUS and the 28 words from SRC_WIDTH to LOCK of each partition. ``bank_swap`` and ``collisions`` also read the 64 coefficient words of each partition.
+   * - ``restart``
+     - each stop, after the next mode's setting is written and before the pixel clock returns (stopped in two of the three orders)
+     - CONTROL, STATUS and the words from SRC_WIDTH to LOCK of the stopped partition
+   * - ``link_loss``
+     - the table rewritten with ``lrst_n`` low and lclk stopped
+     - ID, LINK_STATUS, ACT_CONTROL, ACT_COUNT and the 64 SLOT_TABLE entries
+
+In the runs with a read-back the monitor judged 367 (``slot_map``) to 5,271 (``bank_swap``) reads, and none was wrong on the design at either level. It was seen to fail on three mutants of the top's draw, each also caught by other checks of its run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Run
+     - Message
+   * - all 6, ``partition_registers.sv:221``, the write of H_TOTAL dropped (``u_partition1``)
+     - ``act_change``
+     - ``register port: read of 2040 returned 00000000, expected 00000045 under mask ffffffff (setting as last written)``
+   * - all 9, ``reg_port.sv:275``, bit 0 of the pending table index inverted
+     - ``act_change``
+     - ``register port: read of 01e8 returned 00000004, expected 00000005 under mask 00000007 (SLOT_TABLE entry as last written)``
+   * - all 20, ``read_return_stage.sv:11``, an acknowledge of the read return chain inverted
+     - ``act_change``
+     - ``register port: read of 1000 returned 00000000, expected 00000001 under mask ffffffff (CONTROL)``
+
+Blank cycles
+------------
+
+The interface document (section Pixel output) gives ``out_pixel`` as low outside active video and in reset. The output checker judges it in every pclk cycle with DE low, from the first time its output is enabled to the end of the run, whether the checker is enabled, held or off and whether the output is running, stopped or in reset. This replaces the checker's earlier test, which judged only frames that it had synchronized to. Syncs and DE depend on the loaded raster, which the checker knows only while it is enabled, so they are judged there as before, and the bench's check of an output in reset or stopped still samples pixels, DE and syncs in every cclk cycle, which at a pclk of at most 80 MHz meets every pclk cycle. On a scratch copy of the RTL whose picture placer keeps the last pixels after DE falls, which also held the line writer fault of the next section, every run failed with raster errors such as:
+
+.. code-block:: text
+
+   output 0: pixels 203040203040 outside active video (line 1, cycle 64)
+
+Frames around the error injections
+----------------------------------
+
+The link reset early in line 0 of ``link_loss`` (section `Resets and test mode`_) leaves a frame whose pictures the processing rules define. Partition 1 writes line 0 from the pixels that reached it and pads it with zero words, writes source lines 2 and 3 as its lines 1 and 2, and never writes its line 3. With ``short_frame`` (VSTEP 1, VINIT 0, four source lines in a picture that fills the active area) picture line 1 then shows source line 2. Lines 2 and 3 need line 3 of the partition's frame, so the read-phase loop finds D below the window and holds, and both repeat line 1 (processing rules, section Vertical scaling and the read-phase loop). The phase compares these three lines with active line 2 of the source frame's expected picture and fails if the case has another vertical setting. On the design they match. On a scratch copy of the RTL whose line writer, once it has padded a line, writes every later line of the frame one word short, the phase failed with
+
+.. code-block:: text
+
+   check failed: output 1 picture line 1 after the cut line 0 of source frame 35: pair 31 is a640dba640db, expected fffe2afffe2a from source line 2
+
+and no other check of ``link_loss`` caught that fault. The HINIT phase of ``restart +outputs=a +cut_line``, whose cut first line is padded too, caught it as well.
+
+The frames shown during the link FIFO overflow and the input overflows stay uncompared. Which words meet a full FIFO or input buffer depends on the cycle in which it fills, which the interface document does not fix at the ports, so the pictures made from them are not defined. Their raster timing and blank cycles are judged as in every frame.
 
 Lower link rate
 ---------------
@@ -285,7 +376,7 @@ The coverage and mutants checks of sign-off were run on this RTL. Coverage reach
      - equivalent, the release's assertions ``scaler_reset_edge_check`` and ``ycbcr_reset_edge_check``
    * - control 97
      - ``horizontal_scaler.sv:477``, ``s1_word`` inverted while ``advance`` is low
-     - open: it acts only while the writer pads a line that ended short, in frames that no checker compares, as for the release's mutant 96
+     - open: it acts only while the writer pads a line that ended short, as for the release's mutant 96. The lines after the padded line of ``link_loss`` are compared (section `Frames around the error injections`_), and the mutant leaves them as they are on the design.
 
 Clock gates
 -----------
@@ -399,6 +490,26 @@ On the design all twelve runs passed with them. ``slot_owner_check`` failed in `
    ERROR: tb/checks/stream_side_assertions.sv:77: shelduck_scl_tb.dut.u_stream_unpacker0.u_quad_reset_check: an unpacker reset ended without a group clock edge that cleared quad_valid
 
 The partition's own draw in the same run caught 27 of 30 and 15 of 20, as above. The second release run (``make signoff`` on ``de03875``, with the ``scan_en`` input of ``coefficient_bank``) drew the same mutants at both levels with the same verdicts, the core gate's enable one line lower (``scaler_partition.sv:376``), so the answers above stand for it. ``make bench-assertions`` on the merged RTL with the three new checks ran all twelve runs with no failure.
+
+The port checks of sections `Register values`_, `Blank cycles`_ and `Frames around the error injections`_ were then added to the bench. On commit ``a0062e0`` the bench check of both levels passed, ``make bench-assertions`` ran all twelve runs in the four-state simulator with no failure, and the mutants check of both levels was run. It drew the same mutants as the release run, 54 at the top and 55 in the partition, and gave each the same verdict: 25 of 30 and 17 of 20 at the top, 27 of 30 and 15 of 20 in the partition. For a few caught mutants another run now fails first, and the partition's all 30, listed as hung, now fails on the watchdog. No caught mutant survived, and no survivor was caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivors
+     - Why the port checks do not see them
+   * - top all 0, 13 and 28, partition all 3, 11 and 20, control 91 and 93
+     - they change only when a clock gate opens, and the registers behind it keep or reload their own values, so no read and no pixel changes. The port traces above showed this for the top's.
+   * - top all 8
+     - only the long run reaches the clamp
+   * - top all 23, control 93 and 97, partition control 90 and 108
+     - equivalent in the functional mode by the arguments above, with the same port traces as the design
+   * - top control 105
+     - it changes pixels only in the frames of the two overflows, which are not defined at the ports and stay uncompared
+   * - partition control 97
+     - it acts only while the writer pads a line. The padding of the cut line in ``link_loss`` lasts 24 cclk cycles, and with the mutant switched on in the mutants check's own build that run printed the design's log line for line with ``+verbose``, picture lines 1 to 3 included, which fits a flag inverted in each of an even number of stalled cycles
+
+So the top's count stays one short of its bar.
 
 Mutants and error cases
 -----------------------

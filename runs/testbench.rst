@@ -480,3 +480,52 @@ The bench check's figure is the sum of the CPU times that Verilator prints at th
 A single ``signoff run signoff/shelduck_scl.toml --only bench -j 1`` of the release 1.3 RTL on the same day reported 42.4 s, and five repeats of its build gave 32.9 s as the sum of the least times and 40.0 s as the sum of the greatest; one of its runs, ``workload``, took 0.97 to 1.56 s in five repeats outside those. On the least times, the gated RTL takes 1.49 times the CPU of release 1.2 (the 1.70 above came from single runs). The sign-off figure has been above and below 40 s for the same RTL: 36.5 s and 42.4 s on 2026-12-25, 39.8 s in the third release run, 41.5 s in the second.
 
 Of the 10.8 s that the gating added to the least times, the core clock gate accounts for under 1 s, the unit gates for 4.1 s and the SRAM port gates for 3.1 s, 6.2 s together; the top's gates could not be measured this way, since registers there rely on them as their only enable and every run then fails. Holding a gate open in the RTL is not a design change that this release can make: the unit gates carry the enables of their registers, so two runs fail without them, and the SRAM port gates are what keeps the SRAM clock pins still in a stopped partition, whose line buffer write ports and coefficient RAMs are clocked by the ungated cclk. Without them those pins would take every cclk edge while the output is stopped, and the tightest copy's bound of 10% leaves 0.04 mW (1.073 mW against 1.112 mW), which they would very likely use up; that was reasoned from the figures and not measured. The change that would keep both the function and the power is to write the unit banks with register enables on the plain clock and let synthesis insert their clock gates (gatesyn's ``set_clock_gating``). By the unit row that saves at most about 4 s of the least times. It changes ten RTL files of the partition, the synthesis, scan and equivalence steps and both layouts, and draws the mutants of both levels again, so it was not made in release 1.3, and the testbench time stays open.
+
+Port checks
+-----------
+
+The register value model, the blank cycle check, the read-back points and the compared lines after the cut line 0 (verification plan, sections Register values, Blank cycles and Frames around the error injections) lengthen the runs by their reads and, in ``link_loss``, by the three compared lines. The simulated end times come from the same builds, ``510f80c`` before and ``a0062e0`` after, with every run passing in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - End before (us)
+     - End after (us)
+     - Added (us)
+   * - ``workload``
+     - 274.3
+     - 274.3
+     - 0
+   * - ``bank_swap``, ``collisions`` (coefficient words read back)
+     - 475.1, 1488.0
+     - 504.9, 1517.7
+     - 29.7 each
+   * - ``link_loss``
+     - 248.3
+     - 263.9
+     - 15.7
+   * - the other eight runs
+     - 110.9 to 1501.2
+     - 120.2 to 1510.4
+     - 9.2 each
+
+That is 149 us in all, or about 0.5 s at the runs' rate of 270 to 300 us of simulated time a second. The CPU times could not resolve it. Three repeats of each build with ``scripts/bench_repeat.py``, on a machine shared with other jobs (load about 4.7), gave these sums:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Sum of least times (s)
+     - Sum of greatest times (s)
+     - Sign-off's figure for the same build (s)
+   * - ``510f80c``
+     - 36.2
+     - 44.8
+     - 40.3
+   * - ``a0062e0``
+     - 35.7
+     - 40.9
+     - 35.3
+
+The repeats of one build differ by more than the added time, as in section `Repeats of the same builds`_, so the cost stays the estimate from the simulated time.

@@ -617,3 +617,52 @@ Not checked
 ~~~~~~~~~~~
 
 The gate-level runs (gatesim) were not run on the changed bench, and the bound of the UPDATE steps of ``collisions`` has not been seen to fail. The bring-up bound of five source frames and the shorter watchdogs were seen to hold on the RTL only, with the random start of ``reset_min``. ``make power-stopped-rtl`` passes with the changed bench, whose shared files (package, link source, register monitor, output checker) are unchanged, and the stimulus of ``workload`` is unchanged.
+
+Port checks
+~~~~~~~~~~~
+
+The register value model, the blank cycle check, the read-back points and the compared lines after the cut line 0 (verification plan, sections Register values, Blank cycles and Frames around the error injections) lengthen the runs by their reads and, in ``link_loss``, by the three compared lines. The simulated end times come from the same builds, ``510f80c`` before and ``a0062e0`` after, with every run passing in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - End before (us)
+     - End after (us)
+     - Added (us)
+   * - ``workload``
+     - 274.3
+     - 274.3
+     - 0
+   * - ``bank_swap``, ``collisions`` (coefficient words read back)
+     - 475.1, 1488.0
+     - 504.9, 1517.7
+     - 29.7 each
+   * - ``link_loss``
+     - 248.3
+     - 263.9
+     - 15.7
+   * - the other eight runs
+     - 110.9 to 1501.2
+     - 120.2 to 1510.4
+     - 9.2 each
+
+That is 149 us in all, or about 0.5 s at the runs' rate of 270 to 300 us of simulated time a second. The CPU times could not resolve it. Three repeats of each build with ``scripts/bench_repeat.py``, on a machine shared with other jobs (load about 4.7), gave these sums:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Sum of least times (s)
+     - Sum of greatest times (s)
+     - Sign-off's figure for the same build (s)
+   * - ``510f80c``
+     - 36.2
+     - 44.8
+     - 40.3
+   * - ``a0062e0``
+     - 35.7
+     - 40.9
+     - 35.3
+
+The repeats of one build differ by more than the added time, as in section `Repeats of the same builds`_, so the cost stays the estimate from the simulated time.

@@ -444,7 +444,7 @@ All 0. The age enters only the enable of the candidate gate (``read_phase_loop.s
    ERROR: rtl/read_phase_loop.sv:255: [ProcAssertFail] immediate assertion failed
           Scope: shelduck_scl_tb.dut.u_partition3.u_pixel_side.u_read_phase_loop
 
-All 8. This is the mutant of the progress clamp of release 1.2 (draw 9, section Mutants and error cases). Its constant is the value that ``source_progress`` takes when the top bit of the difference is set, not its reset value. The argument and its assertion stand as given there, and ``lock_assertions`` counted no clamped cycle in the twelve runs, so the mutant is not reached by them. The long run, which reaches the clamp, was not repeated with the mutant on the gated RTL.
+All 8. This is the mutant of the progress clamp of release 1.2 (draw 9, section Mutants and error cases). Its constant is the value that ``source_progress`` takes when the top bit of the difference is set, not its reset value. The argument and its assertion stand as given there, and ``lock_assertions`` counted no clamped cycle in the twelve runs, so the mutant is not reached by them. The long run reaches the clamp, and it was repeated with the mutant on the gated RTL of release 1.3 (``make long-run LONG_RUN_RTL=`` a scratch copy of ``rtl/`` whose clamp value is 2\ :sup:`19`). It passed in 36 s, and its log was the design's line for line apart from the source path: the same 5,451 frames compared exactly, the same four restarts each correct from the first source frame after the release, 4,193,292 DE cycles at 11 pclk cycles to the port, and 1,487 clamped cycles, all before the first frame origin after restarts 2 and 4, when no output frame is locked and the loop reads no progress. The log compares every output frame and the DE latency, not every port bit in every cycle. The clamp acts only with the write count in its upper half at a pixel reset, which needs 2\ :sup:`21` words written since ``crst_n``. That is about 61 ms of simulated time at the long run's rate of words, against under 1.6 ms for the longest bench run and about 10 ms for all twelve, so no bench run can reach it within the bench's time, and the survivor stays listed with this reason.
 
 All 13. The converter's ``idle`` enters only ``core_idle`` and through ``core_busy`` the core gate's enable (``partition_registers.sv:467`` and 475). Stuck at 0 it keeps the core clock of partition 2 running, as on the RTL before the gating. In ``slot_map`` the quiet check failed on all 50,400 cycles that it judged in that partition:
 
@@ -516,6 +516,47 @@ The port checks of sections `Register values`_, `Blank cycles`_ and `Frames arou
      - it acts only while the writer pads a line. The padding of the cut line in ``link_loss`` lasts 24 cclk cycles, and with the mutant switched on in the mutants check's own build that run printed the design's log line for line with ``+verbose``, picture lines 1 to 3 included, which fits a flag inverted in each of an even number of stalled cycles
 
 So the top's count stays one short of its bar.
+
+Proofs at a larger patience
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off replaces a mutant whose proof shows that it changes no output, and a proof still undecided at its limit leaves a survivor. The mutants check was run alone at both levels with ``patience = 30`` in a scratch copy of each configuration (``signoff run ... --only mutants``, on the RTL and bench of release 1.3), against 3 at the top and the default at the partition in the release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Patience
+     - CPU limit of each proof
+     - Survivors decided
+     - Caught, all / control
+     - Check time
+   * - top
+     - 3 (release run)
+     - 20 s
+     - none of 8
+     - 25 of 30 / 17 of 20
+     - 999 s
+   * - top
+     - 30
+     - 20 s
+     - none of 8
+     - 25 of 30 / 17 of 20
+     - 536 s
+   * - partition
+     - default (release run)
+     - 20 s
+     - none of 8
+     - 27 of 30 / 15 of 20
+     - 729 s
+   * - partition
+     - 30
+     - 20 s
+     - none of 8
+     - 27 of 30 / 15 of 20
+     - 805 s
+
+Each proof's command line (``mutants/proofs/proofN.log.cmd``) carries the same CPU limit of 20 s at every patience, and the log of every survivor's proof is empty, so each was stopped at that limit before it printed a result. The time-outs of the bench runs were not lengthened either: the CPU limit of a run follows the time that the run took on the design (the partition's ``workload`` had 21 s in the release run and 16 s at patience 30). A larger patience therefore gives the proofs no more time in this version of the command, and no survivor at either level was decided by a proof. The configurations keep the patience of the release run.
 
 Mutants and error cases
 -----------------------

@@ -1,5 +1,7 @@
 include = "signoff/shelduck_scl.limits.toml"
 design = "design.json"
+# the top reads all four partitions flat (about 109,000 cells), so every tool time-out is
+# tripled; 30 was tried for the mutants check and left its 20 s proof limit unchanged
 patience = 3
 
 [files]

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the area, timing and power budgets. Each finding below was shown with a failing case, and the plan was fixed where a fix is listed. A second round of cases on the plan (R2 rows) was taken into the specification before the units concerned were written. A third round (R3-1 to R3-4) was taken on the signed-off design, and the specification change that R3-1 needed was reviewed on its own from the requirements and the changed text (R3-5 to R3-8). The last column names the test or run that covers the finding, or says that none exists yet. Rows R4-1 and R4-2 record the chained word bus and the read return bus, changes of the architecture made after the third round, with the cases that called for them and their checks. Rows R5-1 to R5-4 are findings on release 1.0. A fourth round (R5-5 to R5-12) was taken on the two buses and on the floorplan of release 1.1, from the requirements and the changed specification alone. Rows R6-1 to R6-3 are findings on release 1.1, and R6-4 to R6-7 came from the test work of release 1.2. Rows R7-1 to R7-3 are findings on release 1.2. The clock gating of release 1.3 changed the implementation of every unit but not its function. A fifth round (R8-1 and R8-2) was taken on it from the requirements and the release 1.3 documents and RTL, working every gate's enable against the registers behind it through reset releases, register accesses, STOP and the stopped core clock, pixel clock stops, slot table changes, link loss and scan, and comparing both levels cycle by cycle in simulation with the ungated RTL of release 1.2.
+The plan was reviewed before design work by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the area, timing and power budgets. Each finding below was shown with a failing case, and the plan was fixed where a fix is listed. A second round of cases on the plan (R2 rows) was taken into the specification before the units concerned were written. A third round (R3-1 to R3-4) was taken on the signed-off design, and the specification change that R3-1 needed was reviewed on its own from the requirements and the changed text (R3-5 to R3-8). The last column names the test or run that covers the finding, or says that none exists yet. Rows R4-1 and R4-2 record the chained word bus and the read return bus, changes of the architecture made after the third round, with the cases that called for them and their checks. Rows R5-1 to R5-4 are findings on release 1.0. A fourth round (R5-5 to R5-12) was taken on the two buses and on the floorplan of release 1.1, from the requirements and the changed specification alone. Rows R6-1 to R6-3 are findings on release 1.1, and R6-4 to R6-7 came from the test work of release 1.2. Rows R7-1 to R7-3 are findings on release 1.2. The clock gating of release 1.3 changed the implementation of every unit but not its function. A fifth round (R8-1 and R8-2) was taken on it from the requirements and the release 1.3 documents and RTL, working every gate's enable against the registers behind it through reset releases, register accesses, STOP and the stopped core clock, pixel clock stops, slot table changes, link loss and scan, and comparing both levels cycle by cycle in simulation with the ungated RTL of release 1.2. Rows R9-1 to R9-6 are findings on release 1.3, answered by the test work of release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -262,3 +262,33 @@ The plan was reviewed before design work by working concrete cases through it: o
      - low
      - No change to the design. The integration notes now name ``link_valid`` as the one port in a gate's enable and the reset ports' paths in test mode, and the comment gives the drop flag as the reason. The release sign-off of the top met the check from ``link_valid`` to the gate with 2.335 ns of setup slack at the slow corner, against 2.488 ns to ``valid_q``.
      - sign-off slack check of the top; ``make bench-assertions``, whose core clock wake assertion failed in every partition with ``cfg_ack`` taken out of the enable, where the top testbench's runs ``bank_swap`` and ``restart`` still passed
+   * - R9-1
+     - The top's mutants check caught 25 of 30 over all modules against 26, so the top was not signed off. The survivors were answered with bound assertions, which the check does not count.
+     - high
+     - No change to the design. The bench gained checks of every port in every cycle that the interface document defines (pixels with DE low, stopped outputs, ``reg_rdata`` outside its acknowledge), a model of every register read and read-back passes, and the lines after a cut line 0. None of them sees the five survivors, which change no port: 0, 13 and 28 change only when a clock gate opens or closes, 23 is equivalent, and 8 acts only with the write count in its upper half. The mutants check alone at a patience of 30 decided no survivor at either level, because each proof kept its CPU limit of 20 s. The miss stays open after three attempts, with its row in ``tb/pending``.
+     - mutants check of both levels (verification plan, section Clock gates, subsection Proofs at a larger patience); ``make bench-assertions``
+   * - R9-2
+     - The bench took 36.5 s to 47 s against the 40 s of the design description, and the release run's partition check counted some mutants as caught by a run that exceeded its CPU limit.
+     - medium
+     - Every mutant counted as hung in the release 1.3 runs was a design failure that the bench reported late: partition draw 30 (raster errors, then the watchdog at 4 ms in ``slot_map``) and draw 5 of the release draw (outputs 1 to 3 never correct in ``workload``, reported at 2 ms). A failed check now ends its run, errors fail when counted, the waits after a bring-up and the UPDATE steps are bounded by source frames, and each run's watchdog is 1.5 times its simulated time. No mutant was counted as hung afterwards. The border window of ``settings`` was shortened and the reset sweeps hold the clocks of stopped outputs, which took the sum of least times from 33.6 s to 31.8 s. The remaining time is spent in locks, compared frames and sweep steps, and the simulator's cost follows the clock edges of the gated RTL, so the figure stays open where it exceeds 40 s.
+     - run record Top testbench times and reset sweeps, section Release 1.4; the bench check of the release run
+   * - R9-3
+     - The argument for top draw 8 (the clamp constant of ``source_progress``) rested on runs that never reached the clamp.
+     - medium
+     - ``make long-run`` was run with the mutant on a scratch copy of the gated RTL. It reached the clamp on 1,487 cycles and gave the design's log line for line, every frame exact, so the argument stands. The clamp needs 2\ :sup:`21` words since ``crst_n``, about 61 ms of simulation, so no bench run can reach it and the survivor stays listed with that reason.
+     - ``make long-run`` with the mutant (verification plan, section Clock gates)
+   * - R9-4
+     - The HINIT phase wrote HINIT at a single delay of 7 cclk cycles after a frame's first word, with one cycle of margin each way.
+     - low
+     - The phase sweeps the write over 6, 7 and 8 cycles in three cut frames. The window runs from the partition's take of the first word, 88 to 98 ns after the link carries it, which a write raised 6 cycles after the link cycle always follows, to the take of the second word. ``make hinit-margin`` shifts the whole sweep from -3 to +4 cycles: the design passes from offset -1 or 0 and the mutant is killed up to +2 or +3 on seeds 1 to 11.
+     - ``make hinit-margin``; ``restart +outputs=a +cut_line``
+   * - R9-5
+     - The strip's worst cut takes 649 of 664 usable tracks (98%).
+     - low
+     - No change in this release, which changes no net. Any later change that adds nets to the strip runs ``make strip-budget`` on its placed top before it goes to routing.
+     - ``make strip-budget``
+   * - R9-6
+     - The README gave a CI run without its exit status.
+     - low
+     - Every CI run that the README cites gives its exit status and time.
+     - README

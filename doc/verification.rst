@@ -269,7 +269,7 @@ Cells marked not swept are open. The overflow toggle moves only when a word meet
 Bus probes
 ----------
 
-``make bus-probe`` runs the top testbench in the four-state simulator with two probes bound into ``shelduck_scl``, for the runs ``+test=workload`` and ``+test=collisions +base=long_frame``. The word bus probe checks on every lclk cycle out of reset that ``word_pop`` is one-hot or zero, that it grants only an unpacker whose ``word_valid`` is high, that ``write_valid`` follows a grant by one cycle, and that ``write_word`` takes the granted unpacker's own word. The read return probe checks on every cclk cycle that a partition's ``cfg_rdata`` is zero outside its acknowledge, that ``reg_port`` has at most one partition request outstanding, and that the data and acknowledge at ``reg_port`` are those of the one partition that answers. A run fails on any probe failure, a missing count, a bench failure or a time-out, and the check was seen to fail with a grant moved to the next unpacker, with one stage's acknowledge tied low and with one stage left out of the chain. The counts that it prints show grants to different unpackers on successive cycles (6,750 in ``workload``, 161 in ``collisions``) and reads of one partition directly after an access to another (7 and 31, the closest 4 cclk cycles after the earlier acknowledge).
+``make bus-probe`` runs the top testbench in the four-state simulator with two probes bound into ``shelduck_scl``, for the runs ``+test=workload`` and ``+test=collisions +base=long_frame``. The word bus probe checks on every lclk cycle out of reset that ``word_pop`` is one-hot or zero, that it grants only an unpacker whose ``word_valid`` is high, that ``write_valid`` follows a grant by one cycle, and that ``write_word`` takes the granted unpacker's own word. The read return probe checks on every cclk cycle that a partition's ``cfg_rdata`` is zero outside its acknowledge, that ``reg_port`` has at most one partition request outstanding, and that the data and acknowledge at ``reg_port`` are those of the one partition that answers. A run fails on any probe failure, a missing count, a bench failure or a time-out, and the check was seen to fail with a grant moved to the next unpacker, with one stage's acknowledge tied low and with one stage left out of the chain. The counts that it prints show grants to different unpackers on successive cycles (6,750 in ``workload``, 161 in ``collisions``) and reads of one partition directly after an access to another (7 and 37 with the read-back passes of release 1.4, 31 before, the closest 4 cclk cycles after the earlier acknowledge).
 
 Long run of the write count
 ---------------------------
@@ -497,7 +497,7 @@ On the design all twelve runs passed with them. ``slot_owner_check`` failed in `
 
 The partition's own draw in the same run caught 27 of 30 and 15 of 20, as above. The second release run (``make signoff`` on ``de03875``, with the ``scan_en`` input of ``coefficient_bank``) drew the same mutants at both levels with the same verdicts, the core gate's enable one line lower (``scaler_partition.sv:376``), so the answers above stand for it. ``make bench-assertions`` on the merged RTL with the three new checks ran all twelve runs with no failure.
 
-The port checks of sections `Register values`_, `Blank cycles`_ and `Frames around the error injections`_ were then added to the bench. On commit ``a0062e0`` the bench check of both levels passed, ``make bench-assertions`` ran all twelve runs in the four-state simulator with no failure, and the mutants check of both levels was run. It drew the same mutants as the release run, 54 at the top and 55 in the partition, and gave each the same verdict: 25 of 30 and 17 of 20 at the top, 27 of 30 and 15 of 20 in the partition. For a few caught mutants another run now fails first, and the partition's all 30, listed as hung, now fails on the watchdog. No caught mutant survived, and no survivor was caught:
+The port checks of sections `Register values`_, `Blank cycles`_ and `Frames around the error injections`_ were then added to the bench. On commit ``a0062e0`` the bench check of both levels passed, ``make bench-assertions`` ran all twelve runs in the four-state simulator with no failure, and the mutants check of both levels was run. It drew the same mutants as the release run, 54 at the top and 55 in the partition, and gave each the same verdict: 25 of 30 and 17 of 20 at the top, 27 of 30 and 15 of 20 in the partition. For a few caught mutants another run now fails first, and the partition's all 30, listed as hung, failed on the watchdog on that commit. With the failed checks that end a run (section Testbench), it fails on its first raster errors, and the release 1.4 sign-off run (``make signoff`` on ``16cd526``) gave the same counts at both levels with no mutant counted as hung. No caught mutant survived, and no survivor was caught:
 
 .. list-table::
    :header-rows: 1

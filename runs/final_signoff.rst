@@ -1,6 +1,50 @@
 Final sign-off
 ==============
 
+Release 1.4
+-----------
+
+Release 1.4 changes the testbench, its records and the top's open row, and no file that the layouts are built from. ``make signoff SIGNOFF_JOBS=12`` was run in a clean clone of commit ``16cd526`` beside the locked limits, with an empty ``build/`` folder and an empty HOME. It took 53 minutes 18 seconds. Its exit status was not captured, and no step of the target printed a failure.
+
+.. code-block:: none
+
+   SIGNOFF PASS scaler_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN shelduck_scl (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+
+The GDS, DEF and routed netlist of both levels came out with the checksums of the release 1.3 runs (partition GDS ``0c326067...``, top GDS ``62c21b24...``), and the record step left ``runs/signoff.csv`` unchanged, so every layout, timing and power figure of release 1.3 stands and the hand-off views were not rebuilt. The sign-off power checks gave 11.98 mW for the partition and 62.61 mW for the block, and ``make power-stopped`` 1.073 mW for each stopped partition (6.5% to 9.6% of its workload power) and 25.36 mW for the block, the figures of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``scaler_partition``
+     - ``shelduck_scl``
+   * - bench, twelve runs (sign-off's sum of CPU times)
+     - 38.9 s
+     - 40.6 s, with the note that over 40 s makes the gate-level and mutant runs slow
+   * - gate-level runs
+     - 24 of 24
+     - 24 of 24
+   * - line and branch coverage
+     - 99.75% and 98.31%
+     - 99.82% and 98.56%
+   * - mutants caught, all and control
+     - 27 of 30 and 15 of 20, none hung (806 s)
+     - 25 of 30 (bar 26, open) and 17 of 20, none hung (1,020 s)
+
+Against the release 1.3 runs, every mutant of both draws kept its verdict except partition draw 30, which was counted as hung and now fails ``slot_map`` on its first raster errors. The project's own checks all passed in the same run: RTL lint, clock gates in shift (151 of 151), scan shift through the partition's 8 chains and the top's 38, the four-state reset checks, flat timing, flat clocks, utilization, reset trees, the partition testbench (32 runs) and its long run, the floorplan check, the bus probes, the bench assertions (12 runs, 0 failures) and the stopped-outputs power checks.
+
+``signoff run --release`` in the same clone gave:
+
+.. code-block:: none
+
+   SIGNOFF PASS scaler_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL shelduck_scl (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+
+The two release runs took 21 minutes 54 seconds and 28 minutes 12 seconds. They ran side by side with each other and with ``make power-workload power-table``, and the partition's bench check noted 45 s for its runs there, against 38.9 s in the sign-off run. Their mutant draws and verdicts equal those of the sign-off run. A release run leaves the extra DRC rules out at both levels.
+
+``make power-workload power-table`` in the same clone wrote a power table equal line for line to ``runs/power_table_release_1_3_second_run.rst``, so no new table was committed.
+
 Release 1.3, third run
 ----------------------
 

@@ -6,6 +6,59 @@ Shelduck-SCL is the four-output stream scaler and compositor of a docking-splitt
 
 The specification is in `doc/` (reStructuredText): `specification.rst` (the plan with its floorplan and clocking), `interface.rst` (ports, registers, word formats, resets), `processing.rst` (the bit-exact processing rules, read-phase loop and frame lock), `design_review.rst`, `verification.rst`, `constraints.rst` and `integration.rst` (clocks, resets and clock stop, power, pins, scan, constraints and views).
 
+## Release 1.4
+
+Release 1.4 is test work. The RTL, the constraints and the flow are those of release 1.3, and the layouts of both levels came out byte for byte the same (GDS, DEF and netlist checksums), so the hand-off views, timing, power and layout figures of release 1.3 stand. What changed is the testbench and its records:
+
+* A failed check now ends its run with its BENCH FAIL line, errors fail the run when they are counted, the waits after a bring-up and the UPDATE steps are bounded in source frames, and each run's watchdog is 1.5 times its simulated time on the design. Every mutant that the release 1.3 checks counted as hung was a design failure reported late, and each now fails its run inside its time limit (run record Top testbench times and reset sweeps, section Release 1.4).
+* The sweeps of `reset_min` and `reset_sweep` stop the pixel clocks of stopped outputs, and the border window of `settings` is shorter.
+* New port checks, written from the interface document and the processing rules: every register read is judged against the writes and resets since `crst_n`, every register is read back at the end of each run (the workload aside), while an output is stopped and while the link is lost, pixels with DE low are judged in every pclk cycle, also while an output is stopped or in reset, and the lines after a cut line 0 are compared in `link_loss` (verification plan, sections Register values, Blank cycles and Frames around the error injections).
+* The HINIT phase sweeps its write over 6, 7 and 8 cclk cycles after a frame's first word in three frames, the window that the processing rules allow, and `make hinit-margin` shifts the whole sweep (review R9-4).
+* The mutants check was run alone at a patience of 30 at both levels, and the long run was repeated with top draw 8 in place (verification plan, section Clock gates).
+* Review rows R9-1 to R9-6 record the findings on release 1.3 and their answers.
+
+The word arbiter's unreachable grant branch (`word_arbiter.sv:59`, the one uncovered branch of that unit) stays in the RTL. Removing it would change the top's RTL, and with it the top's synthesis, layout and every top figure, in a release whose layouts were to stay those of release 1.3, while the branch costs one branch of coverage (98.56% against the 90% required).
+
+Its figures come from `make signoff SIGNOFF_JOBS=12` run in a clean clone of commit `16cd526` beside the locked limits, with an empty `build/` folder and an empty HOME (53 min 18 s; its exit status was not captured, and no step printed a failure; run record Final sign-off, section Release 1.4). The commits after it change documents only.
+
+* `scaler_partition` is signed off: SIGNOFF PASS with 29 checks passed, the kit's extra DRC rules among them. `signoff run --release` on the partition in the same clone: SIGNOFF PASS with 30 checks passed (21 min 54 s).
+* `shelduck_scl` is not signed off: SIGNOFF OPEN with 29 checks passed and one open item, the mutants check (25 of 30 caught against 26), which stands in `tb/pending`. `signoff run --release` at the top in the same clone: SIGNOFF FAIL with 30 checks passed and the mutants check failed (28 min 12 s), since a release allows nothing open.
+* The project's own checks all passed in that run: RTL lint, clock gates in shift, scan shift, the four-state reset checks, flat timing, flat clocks, utilization, reset trees, the partition testbench and its long run, the floorplan check, the bus probes, the bench assertions and the stopped-outputs power checks.
+* `make power-workload power-table` in the same clone gave the power table of release 1.3 line for line (block 69.2 mW on the workload by the own script, each stopped partition 1.073 mW, 6.5% to 9.6% of its workload power), and the sign-off power checks gave 11.98 mW for the partition and 62.61 mW for the block, as in release 1.3.
+
+| Figure | Release 1.3 | Release 1.4 |
+|---|---|---|
+| mutants caught, partition, all / control | 27 of 30 / 15 of 20, one of the 27 (draw 30) counted as hung | 27 of 30 / 15 of 20, none hung |
+| mutants caught, top, all / control | 25 of 30 / 17 of 20 | 25 of 30 (bar 26, open) / 17 of 20 |
+| line / branch coverage, partition | 99.75% / 98.31% | 99.75% / 98.31% |
+| line / branch coverage, top | 99.82% / 98.56% | 99.82% / 98.56% |
+| bench time, sign-off's figure, partition / top | 42.6 / 41.5 s (second run), 44.0 / 39.8 s (third run) | 38.9 / 40.6 s (target 40 s) |
+| bench time, sum of least CPU times over three repeats | 33.6 s | 31.8 s before the port checks and the HINIT sweep, which add 231 us of simulated time (about 0.8 s) |
+| gate-level runs, partition / top | 24 of 24 / 24 of 24 | 24 of 24 / 24 of 24 |
+
+The mutants check drew the same mutants at both levels, since the RTL did not change. Each survivor was applied to the runs of the new bench and answered in this order: a port check, the command's proof at a larger patience, and else its argument and bound assertion (verification plan, section Clock gates).
+
+| Survivor (top) | Answer |
+|---|---|
+| all 0, candidate age of the read-phase loop wraps (`u_partition3`) | changes only when the candidate gate opens, and each extra edge loads the values the stages hold; no port check sees it; proof undecided; the loop's own assertion fails in nine runs |
+| all 8, clamp value of `source_progress` (`u_partition2`) | acts only with the write count in its upper half at a pixel reset, before any frame locks; the long run with the mutant gave the design's log line for line with 1,487 clamped cycles; reaching the clamp needs about 61 ms of simulation, so no bench run can; `lock_assertions` |
+| all 13, the converter's `idle` stuck at 0 (`u_partition2`) | keeps the core clock running while the output is stopped, and every register behind it holds; no port check sees it; proof undecided; the quiet check of `core_clock_assertions` fails in `slot_map` |
+| all 23, `slot_valid` of `slot_map` never reset | equivalent, since an owner is allocated only together with `slot_valid`; proof undecided; `slot_owner_check` |
+| all 28, the scaler's idle left out of the core side's idle (`u_partition3`) | stops the core clock while STOP is set and the scaler still holds work, which resumes with the next word or the release; the port traces were the design's; proof undecided; the wake check of `core_clock_assertions` fails in four runs |
+| control 93, 97, 105 | as in release 1.3 (the control bar of 14 of 20 is met); 105 changes pixels only in the frames of the two overflows, which the interface document leaves undefined at the ports |
+
+The partition's survivors (all 3, 11 and 20, control 90, 91, 93, 97 and 108) are those of release 1.3, with the same answers and no new catch.
+
+Patience and proofs: the top's configuration keeps a patience of 3 (its comment gives the reason), the partition's the default. At a patience of 30 the mutants check decided no survivor at either level: each proof ran under the same CPU limit of 20 s as at 3 and at the default, and each survivor's proof log is empty. The check took 536 s at the top and 805 s at the partition.
+
+Open in release 1.4:
+
+* The top's mutants check: 25 of 30 caught against 26, after three attempts (the plusargs variants of release 1.3, the port checks of this release, and the proofs at a larger patience). The five survivors above limit it. `signoff run --release` therefore fails at the top.
+* The testbench time at the top: 40.6 s in sign-off's bench check of the release run against 40 s (38.9 s at the partition). What remains of the runs is spent in locks, compared frames and sweep steps, and the simulator's cost follows the clock edges of the gated RTL, which this release does not change.
+* The word arbiter's unreachable branch, kept as above.
+* Placed cells 150,472 against the estimate of 88,000, and no metal fill (left to the chip), as in release 1.3.
+
+
 ## Release 1.3
 
 Release 1.3 is power recovery. Clock gates now stand on almost every register bank of both levels, and each partition's core clock stops while its output is stopped and its stream is idle, with the register block left running (integration notes, section Clock gating). The function is unchanged: the locked testbench, the partition testbench, its long run and the bound assertions pass on the gated RTL. What changed:
@@ -20,7 +73,7 @@ Release 1.3 is power recovery. Clock gates now stand on almost every register ba
 * The shift constraints bound `crst_n`'s test-mode paths into the lclk gates' enables by the port budget and a shift period.
 * The open items stand in `tb/pending`, beside the locked testbench, in place of `signoff/pending`.
 
-Its figures come from `make signoff SIGNOFF_JOBS=12` run in a clean clone of commit `de03875` beside the locked limits, with an empty `build/` folder and an empty HOME (53 min 13 s; run record Final sign-off, section Release 1.3, second run). A first run on `163b73d`, before the ECO stage and the test enable fix, is recorded in the same run record. The commits after `de03875` add bound assertions, the open item's wording and documents, and change no file that the layouts are built from. A third run, `make signoff SIGNOFF_JOBS=12` on a clean clone of `7cc1852` (52 min 30 s), rebuilt both GDS files with the same checksums and left `runs/signoff.csv` unchanged, with the same verdicts at both levels and in `--release`; its top DRC check ran the kit's extra rules (run record Final sign-off, section Release 1.3, third run). CI (`.ci/run`) passed on a clean clone of `121ac03` with an empty HOME in 18 min 34 s, with the top's mutants check open through its row, and ran to its end with no failed step on a clean clone of `9e2d3cb` (the testbench time measurements) in 16 min 22 s, with the same verdicts; the top's bench check there noted 46 s for the runs.
+Its figures come from `make signoff SIGNOFF_JOBS=12` run in a clean clone of commit `de03875` beside the locked limits, with an empty `build/` folder and an empty HOME (53 min 13 s; run record Final sign-off, section Release 1.3, second run). A first run on `163b73d`, before the ECO stage and the test enable fix, is recorded in the same run record. The commits after `de03875` add bound assertions, the open item's wording and documents, and change no file that the layouts are built from. A third run, `make signoff SIGNOFF_JOBS=12` on a clean clone of `7cc1852` (52 min 30 s), rebuilt both GDS files with the same checksums and left `runs/signoff.csv` unchanged, with the same verdicts at both levels and in `--release`; its top DRC check ran the kit's extra rules (run record Final sign-off, section Release 1.3, third run). CI (`.ci/run`) passed on a clean clone of `121ac03` with an empty HOME in 18 min 34 s, with the top's mutants check open through its row, and ran to its end with no failed step on a clean clone of `9e2d3cb` (the testbench time measurements) in 16 min 22 s, with the same verdicts; the top's bench check there noted 46 s for the runs. The exit status of neither run was recorded. The CI of the landing of `510f80c` passed in 979 s.
 
 * `scaler_partition` is signed off: SIGNOFF PASS with 29 checks passed, DRC with the kit's extra rules among them (no marker). `signoff run --release` passed on the partition in the same clone: SIGNOFF PASS with 30 checks passed (a release leaves the extra DRC rules out).
 * `shelduck_scl` is not signed off: SIGNOFF OPEN with 29 checks passed and one open item, the mutants check (25 of 30 caught against 26), which stands in `tb/pending`. `signoff run --release` at the top in the same clone gave SIGNOFF FAIL with 30 checks passed and the mutants check failed, since a release allows nothing open.
@@ -140,7 +193,7 @@ It is commit `6072df9`. Its figures come from `make signoff` run in a clean clon
 
 ## Targets and results
 
-Figures of release 1.3, from the runs in a clean clone named in its section. Slow corner is 1.08 V, 125 C with 5% OCV; hold also at the fast corner. The runs named have records in `runs/`.
+Figures of release 1.4, from the runs in a clean clone named in its section; its layouts are those of release 1.3, so the layout, timing and power figures are the same. Slow corner is 1.08 V, 125 C with 5% OCV; hold also at the fast corner. The runs named have records in `runs/`.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -161,11 +214,19 @@ Figures of release 1.3, from the runs in a clean clone named in its section. Slo
 | placed cells (estimate) | about 88,000 | 150,472 (4 x 30,356 + 29,048, sign-off placement figures) at TAPS 3 | final sign-off |
 | power, workload, typical corner (release 1.3 target: 10% below release 1.2) | block at most 109.6 mW, partition at most 20.55 mW | block 62.6 mW, partition 11.98 mW (top's and partition's sign-off power checks) | final sign-off |
 | power of a stopped partition (release 1.3 target) | at most 10% of its workload power | 1.073 mW, 6.5% to 9.6% | `make power-stopped` |
-| top testbench time, all runs | 40 s | 41.5 s for twelve runs in the top's sign-off bench check, 42.6 s in the partition's, on a machine loaded by the parallel checks (39.8 s and 44.0 s in the third run); 36.5 s to 47 s for the top alone on an idle machine; 33.0 s as the sum of each run's least time over five repeats (missed in most runs) | final sign-off; `signoff run --only bench` on `42645e1` and `c5ac6e3`; `scripts/bench_gate_variants.sh` on `c5ac6e3` |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | partition 27 of 30 / 15 of 20; top 25 of 30 (missed) / 17 of 20 | final sign-off |
-| line / branch coverage | 90% / 90% | partition 99.75% / 98.31%, top 99.82% / 98.56% | final sign-off |
+| top testbench time, all runs | 40 s | 40.6 s for twelve runs in the top's sign-off bench check and 38.9 s in the partition's, on a machine loaded by the parallel checks (missed at the top); 31.8 s as the sum of each run's least time over three repeats before the port checks and the HINIT sweep, which add about 0.8 s | final sign-off of release 1.4; `scripts/bench_repeat.py` (run record Top testbench times and reset sweeps, section Release 1.4) |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | partition 27 of 30 / 15 of 20, none hung; top 25 of 30 (missed) / 17 of 20 | final sign-off of release 1.4 |
+| line / branch coverage | 90% / 90% | partition 99.75% / 98.31%, top 99.82% / 98.56% | final sign-off of release 1.4 |
 
 ## Status
+
+Closed in release 1.4:
+
+* Every mutant that the release 1.3 checks counted as hung now fails its run on a check within its time limit, and no mutant of either level is counted as hung (review R9-2).
+* Port checks of every register read and of the blank and stopped cycles of every output, register read-back in every run but the workload, and the lines after a cut line 0 compared (R9-1).
+* The long run with top draw 8 in place, which gave the design's log (R9-3), and the HINIT sweep across its window (R9-4).
+* The proofs of the mutants check at a patience of 30 at both levels, which decided no survivor (R9-1).
+* The review rows R9-5 and R9-6.
 
 Closed in release 1.3:
 

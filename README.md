@@ -58,6 +58,7 @@ Open in release 1.4:
 * The word arbiter's unreachable branch, kept as above.
 * Placed cells 150,472 against the estimate of 88,000, and no metal fill (left to the chip), as in release 1.3.
 
+CI (`.ci/run`) ran on a clean clone of `dbfb4f9` with an empty HOME and ended with exit status 0 after 1,125 s (18 min 45 s). Its function checks gave the verdicts of the release run, with the top's mutants check open through its row, and its bench checks noted 42 s for the runs at the partition and 46 s at the top, on the machine that its parallel checks loaded.
 
 ## Release 1.3
 

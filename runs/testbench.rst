@@ -616,7 +616,7 @@ The partition check passes with 27 of 30 and 15 of 20 caught, as before when the
 Not checked
 ~~~~~~~~~~~
 
-The gate-level runs (gatesim) were not run on the changed bench, and the bound of the UPDATE steps of ``collisions`` has not been seen to fail. The bring-up bound of five source frames and the shorter watchdogs were seen to hold on the RTL only, with the random start of ``reset_min``. ``make power-stopped-rtl`` passes with the changed bench, whose shared files (package, link source, register monitor, output checker) are unchanged, and the stimulus of ``workload`` is unchanged.
+The bound of the UPDATE steps of ``collisions`` has not been seen to fail. When this section's changes were made, the bring-up bound of five source frames and the shorter watchdogs had been seen to hold on the RTL only, with the random start of ``reset_min``. The release 1.4 sign-off run (``make signoff`` on ``16cd526``, with the port checks and the HINIT sweep merged) then passed the gate-level runs of both levels (24 of 24 each, on the synthesized and final netlists from random starts), and ``make power-stopped-rtl`` and ``make power-stopped`` passed there. The stimulus of ``workload`` is unchanged: its run ends at 274,270 ns as before, and the power table of that run equals the one of release 1.3.
 
 Port checks
 ~~~~~~~~~~~

@@ -53,6 +53,7 @@ synth-top: $(TOP_DIR)/synth.v
 # floorplan, power grid, scan and placement of the partition
 include flow/flow.mk
 include flow/top.mk
+include flow/eco.mk
 
 .PHONY: place-partition
 place-partition: $(PARTITION_DIR)/placed.odb

@@ -15,13 +15,13 @@ CHECKS_MODELS := $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 CHECKS_SIM := $(SIM) sim -nospecify --threads 4 --timescale 1ns/1ps --seed $(CHECKS_SEED)
 
 # netlists under check: the routed ones, other stages by override on the command line
-SCAN_PARTITION_NETLIST ?= build/scaler_partition/final.v
-SCAN_PARTITION_CHAINS ?= build/scaler_partition/scan_chains.txt
-SCAN_TOP_NETLIST ?= build/shelduck_scl/final.v
-SCAN_TOP_CHAINS ?= build/shelduck_scl/scan_chains.txt
-RESET_RTL ?= rtl
-RESET_PARTITION_NETLIST ?= build/scaler_partition/final.v
-RESET_TOP_NETLIST ?= build/shelduck_scl/final.v
+SCAN_PARTITION_NETLIST ?= $(RELEASE_BUILD)/scaler_partition/final.v
+SCAN_PARTITION_CHAINS ?= $(RELEASE_BUILD)/scaler_partition/scan_chains.txt
+SCAN_TOP_NETLIST ?= $(RELEASE_BUILD)/shelduck_scl/final.v
+SCAN_TOP_CHAINS ?= $(RELEASE_BUILD)/shelduck_scl/scan_chains.txt
+RESET_RTL ?= $(RELEASE_SRC)/rtl
+RESET_PARTITION_NETLIST ?= $(RELEASE_BUILD)/scaler_partition/final.v
+RESET_TOP_NETLIST ?= $(RELEASE_BUILD)/shelduck_scl/final.v
 
 # a simulation that must end with "N passed, 0 failed": $(1) file list,
 # $(2) bench, $(3) log
@@ -64,29 +64,29 @@ scan-shift-top:
 
 reset-x-partition:
 	$(call need_files,$(RESET_PARTITION_NETLIST))
-	$(call reset_list,$(CHECKS_DIR)/reset_partition/rtl.f,-y $(abspath $(RESET_RTL)) +libext+.sv $(abspath $(RESET_RTL)/scaler_partition.sv),tb/checks/reset_x_partition_tb.sv)
+	$(call reset_list,$(CHECKS_DIR)/reset_partition/rtl.f,-y $(abspath $(RESET_RTL)) +libext+.sv $(abspath $(RESET_RTL)/scaler_partition.sv),$(RELEASE_SRC)/tb/checks/reset_x_partition_tb.sv)
 	$(call run_check,$(CHECKS_DIR)/reset_partition/rtl.f,reset_x_partition_tb,$(CHECKS_DIR)/reset_partition/rtl.log)
-	$(call reset_list,$(CHECKS_DIR)/reset_partition/netlist.f,$(abspath $(RESET_PARTITION_NETLIST)),tb/checks/reset_x_partition_tb.sv)
+	$(call reset_list,$(CHECKS_DIR)/reset_partition/netlist.f,$(abspath $(RESET_PARTITION_NETLIST)),$(RELEASE_SRC)/tb/checks/reset_x_partition_tb.sv)
 	$(call run_check,$(CHECKS_DIR)/reset_partition/netlist.f,reset_x_partition_tb,$(CHECKS_DIR)/reset_partition/netlist.log)
 
 reset-x-top:
 	$(call need_files,$(RESET_TOP_NETLIST) $(RESET_PARTITION_NETLIST))
-	$(call reset_list,$(CHECKS_DIR)/reset_top/rtl.f,-y $(abspath $(RESET_RTL)) +libext+.sv $(abspath $(RESET_RTL)/shelduck_scl.sv),tb/checks/reset_x_top_tb.sv)
+	$(call reset_list,$(CHECKS_DIR)/reset_top/rtl.f,-y $(abspath $(RESET_RTL)) +libext+.sv $(abspath $(RESET_RTL)/shelduck_scl.sv),$(RELEASE_SRC)/tb/checks/reset_x_top_tb.sv)
 	$(call run_check,$(CHECKS_DIR)/reset_top/rtl.f,reset_x_top_tb,$(CHECKS_DIR)/reset_top/rtl.log)
-	$(call reset_list,$(CHECKS_DIR)/reset_top/netlist.f,$(abspath $(RESET_TOP_NETLIST) $(RESET_PARTITION_NETLIST)),tb/checks/reset_x_top_tb.sv)
+	$(call reset_list,$(CHECKS_DIR)/reset_top/netlist.f,$(abspath $(RESET_TOP_NETLIST) $(RESET_PARTITION_NETLIST)),$(RELEASE_SRC)/tb/checks/reset_x_top_tb.sv)
 	$(call run_check,$(CHECKS_DIR)/reset_top/netlist.f,reset_x_top_tb,$(CHECKS_DIR)/reset_top/netlist.log)
 
 # bus probes bound into the top testbench, in Poppy on the RTL with two of the bench's runs
 BUS_PROBE_DIR := $(CHECKS_DIR)/bus_probe
-BUS_PROBE_RTL ?= rtl
+BUS_PROBE_RTL ?= $(RELEASE_SRC)/rtl
 BUS_PROBE_SECONDS ?= 120
 BUS_PROBE_RUNS := workload collisions
 BUS_PROBE_ARGS_workload := +test=workload
 BUS_PROBE_ARGS_collisions := +test=collisions +base=long_frame
-BUS_PROBE_SOURCES = $(patsubst rtl/%,$(BUS_PROBE_RTL)/%,$(shell python3 -c \
-  'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))'))
-BUS_PROBE_FILES = $(BUS_PROBE_SOURCES) tb/sg13g2_slgcp_1.sv $(filter %_bist.v %_ideal.v,$(CHECKS_MODELS)) \
-  tb/checks/word_bus_probe.sv tb/checks/read_return_probe.sv tb/checks/bus_probe_bind.sv
+BUS_PROBE_SOURCES = $(patsubst tb/%,$(RELEASE_SRC)/tb/%,$(patsubst rtl/%,$(BUS_PROBE_RTL)/%,$(shell python3 -c \
+  'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')))
+BUS_PROBE_FILES = $(BUS_PROBE_SOURCES) $(RELEASE_SRC)/tb/sg13g2_slgcp_1.sv $(filter %_bist.v %_ideal.v,$(CHECKS_MODELS)) \
+  $(RELEASE_SRC)/tb/checks/word_bus_probe.sv $(RELEASE_SRC)/tb/checks/read_return_probe.sv $(RELEASE_SRC)/tb/checks/bus_probe_bind.sv
 BUS_PROBE_LINES := \
   'word bus: [0-9]+ lclk cycles, [0-9]+ with a grant' \
   'word bus grants to unpackers 0 to 3: [0-9]+ [0-9]+ [0-9]+ [0-9]+' \
@@ -143,8 +143,8 @@ bus-probe:
 ASSERT_DIR := $(CHECKS_DIR)/assertions
 ASSERT_SECONDS ?= 300
 ASSERT_JOBS ?= 3
-ASSERT_FILES = $(BUS_PROBE_SOURCES) tb/sg13g2_slgcp_1.sv $(filter %_bist.v %_ideal.v,$(CHECKS_MODELS)) \
-  $(wildcard tb/checks/*_assertions.sv)
+ASSERT_FILES = $(BUS_PROBE_SOURCES) $(RELEASE_SRC)/tb/sg13g2_slgcp_1.sv $(filter %_bist.v %_ideal.v,$(CHECKS_MODELS)) \
+  $(wildcard $(RELEASE_SRC)/tb/checks/*_assertions.sv)
 
 .PHONY: bench-assertions
 bench-assertions:
@@ -162,13 +162,13 @@ bench-assertions:
 # margin of the HINIT sweep of the top testbench, in Poppy on the RTL and on partition control draw 102,
 # with the sweep's delays after each frame's first word shifted on scratch copies of the testbench
 HINIT_DIR := $(CHECKS_DIR)/hinit_margin
-HINIT_RTL ?= rtl
+HINIT_RTL ?= $(RELEASE_SRC)/rtl
 HINIT_OFFSETS ?= -3 -2 -1 0 1 2 3 4
 HINIT_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11
 HINIT_JOBS ?= 2
 HINIT_SECONDS ?= 300
 HINIT_SIM := $(SIM) sim -nospecify --threads 1 --build-threads 1 --timescale 1ns/1ps --seed $(CHECKS_SEED)
-HINIT_MODELS = tb/sg13g2_slgcp_1.sv $(filter %_bist.v %_ideal.v,$(CHECKS_MODELS))
+HINIT_MODELS = $(RELEASE_SRC)/tb/sg13g2_slgcp_1.sv $(filter %_bist.v %_ideal.v,$(CHECKS_MODELS))
 
 .PHONY: hinit-margin
 hinit-margin:
@@ -183,13 +183,13 @@ hinit-margin:
 # RTL lint with implicit nets refused, so that a port name missing from a
 # module's port list fails instead of becoming an undriven wire
 LINT_DIR := $(CHECKS_DIR)/lint
-LINT_MODELS := tb/sg13g2_slgcp_1.sv $(filter %_bist.v %_ideal.v,$(CHECKS_MODELS))
+LINT_MODELS := $(RELEASE_SRC)/tb/sg13g2_slgcp_1.sv $(filter %_bist.v %_ideal.v,$(CHECKS_MODELS))
 
 .PHONY: rtl-lint
 rtl-lint:
 	$(call need_files,$(LINT_MODELS))
 	@mkdir -p $(LINT_DIR)
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $(LINT_DIR)/rtl.f
+	@python3 -c 'import json; print("\n".join("$(RELEASE_SRC)/" + f for f in json.load(open("design.json"))["files"]))' > $(LINT_DIR)/rtl.f
 	@$(SIM) sim --lint-only --default-nettype none --timescale 1ns/1ps -f $(LINT_DIR)/rtl.f $(LINT_MODELS) \
 	  --top shelduck_scl > $(LINT_DIR)/lint.log 2>&1; \
 	  status=$$?; \
@@ -202,8 +202,8 @@ GATE_SHIFT_DIR := $(CHECKS_DIR)/gate_shift
 
 .PHONY: gate-shift
 gate-shift:
-	$(call need_files,$(LINT_MODELS) tb/checks/clock_gate_shift_tb.sv)
+	$(call need_files,$(LINT_MODELS) $(RELEASE_SRC)/tb/checks/clock_gate_shift_tb.sv)
 	@mkdir -p $(GATE_SHIFT_DIR)
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $(GATE_SHIFT_DIR)/bench.f
-	@printf '%s\n' $(LINT_MODELS) tb/checks/clock_gate_shift_tb.sv >> $(GATE_SHIFT_DIR)/bench.f
+	@python3 -c 'import json; print("\n".join("$(RELEASE_SRC)/" + f for f in json.load(open("design.json"))["files"]))' > $(GATE_SHIFT_DIR)/bench.f
+	@printf '%s\n' $(LINT_MODELS) $(RELEASE_SRC)/tb/checks/clock_gate_shift_tb.sv >> $(GATE_SHIFT_DIR)/bench.f
 	$(call run_check,$(GATE_SHIFT_DIR)/bench.f,clock_gate_shift_tb,$(GATE_SHIFT_DIR)/gate_shift.log)

@@ -1,4 +1,5 @@
-# partition testbench runs in the simulator (Poppy)
+# partition testbench runs in the simulator (Poppy), on the release sources
+RELEASE_SRC ?= build/eco/src
 PTB_DIR := build/ptb
 PTB_CASES := tests/cases
 PTB_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -58,6 +59,10 @@ PTB_NAMES := $(foreach r,$(PTB_RUNS),$(word 1,$(subst :, ,$(r))))
 .PHONY: partition-bench ptb-all
 partition-bench:
 	@rm -f $(addprefix $(PTB_DIR)/,$(addsuffix .rc,$(PTB_NAMES)))
+	@mkdir -p $(PTB_DIR)
+	@sed -e 's#^-y rtl$$#-y $(RELEASE_SRC)/rtl#' -e 's#^rtl/#$(RELEASE_SRC)/rtl/#' -e 's#^tb/#$(RELEASE_SRC)/tb/#' \
+	  $(RELEASE_SRC)/tb/partition/partition_bench.f > $(PTB_DIR)/bench.f
+	@echo "partition testbench on $(RELEASE_SRC)"
 	@$(MAKE) --no-print-directory -f tools/partition_bench.mk -j$(PTB_JOBS) ptb-all
 	@passed=0; failed=0; \
 	for run in $(PTB_NAMES); do \
@@ -76,7 +81,7 @@ define PTB_RULE
 .PHONY: ptb-$(word 1,$(1))
 ptb-$(word 1,$(1)):
 	@mkdir -p $(PTB_DIR)
-	@timeout $(PTB_RUN_SECONDS) poppy sim -f tb/partition/partition_bench.f $(PTB_MODELS) --top partition_tb \
+	@timeout $(PTB_RUN_SECONDS) poppy sim -f $(PTB_DIR)/bench.f $(PTB_MODELS) --top partition_tb \
 	  --seed $$$$(($(word 4,$(1)) + $$(PTB_SEED_OFFSET))) +case=$(PTB_CASES)/$(word 2,$(1)) +run=$(word 3,$(1)) $$(PTB_EXTRA_$(word 1,$(1))) \
 	  > $(PTB_DIR)/$(word 1,$(1)).log 2>&1; echo $$$$? > $(PTB_DIR)/$(word 1,$(1)).rc
 endef
@@ -86,7 +91,7 @@ $(foreach r,$(PTB_RUNS),$(eval $(call PTB_RULE,$(subst :, ,$(r)))))
 # long run of the partition testbench in the simulator (Poppy): the write count across two wraps,
 # restarts in both halves of it, with the progress assertion bound
 LONG_RUN_DIR := build/long_run
-LONG_RUN_RTL ?= rtl
+LONG_RUN_RTL ?= $(RELEASE_SRC)/rtl
 LONG_RUN_CASE ?= downscale_half
 LONG_RUN_SEED ?= 1
 LONG_RUN_SECONDS ?= 600
@@ -96,10 +101,11 @@ LONG_RUN_ARGS ?=
 long-run:
 	@mkdir -p $(LONG_RUN_DIR)
 	@rm -f $(LONG_RUN_DIR)/long_run.log
-	@sed -e 's#^-y rtl$$#-y $(LONG_RUN_RTL)#' -e 's#^rtl/#$(LONG_RUN_RTL)/#' tb/partition/partition_bench.f > $(LONG_RUN_DIR)/bench.f
+	@sed -e 's#^-y rtl$$#-y $(LONG_RUN_RTL)#' -e 's#^rtl/#$(LONG_RUN_RTL)/#' -e 's#^tb/#$(RELEASE_SRC)/tb/#' \
+	  $(RELEASE_SRC)/tb/partition/partition_bench.f > $(LONG_RUN_DIR)/bench.f
 	@echo "long run on $(LONG_RUN_RTL), case $(LONG_RUN_CASE), seed $(LONG_RUN_SEED) $(LONG_RUN_ARGS)"
 	@start=$$(date +%s); \
-	timeout $(LONG_RUN_SECONDS) poppy sim --threads 1 --build-threads 1 -f $(LONG_RUN_DIR)/bench.f tb/checks/lock_assertions.sv $(PTB_MODELS) \
+	timeout $(LONG_RUN_SECONDS) poppy sim --threads 1 --build-threads 1 -f $(LONG_RUN_DIR)/bench.f $(RELEASE_SRC)/tb/checks/lock_assertions.sv $(PTB_MODELS) \
 	  --top partition_tb --seed $(LONG_RUN_SEED) +case=$(PTB_CASES)/$(LONG_RUN_CASE) +run=long_run $(LONG_RUN_ARGS) \
 	  > $(LONG_RUN_DIR)/long_run.log 2>&1; \
 	status=$$?; \

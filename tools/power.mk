@@ -16,7 +16,7 @@ define gate_activity
 	@mkdir -p $(1)
 	@{ echo '`verilator_config'; for file in $(abspath $(4)); do echo "tracing_off -file \"$$file\""; done; } > $(1)/trace.vlt
 	@echo "building $(2) for $(1)"
-	@$(SIM) verilate $(POWER_SIM_OPTIONS) -j $(POWER_SIM_BUILD_JOBS) -I$(abspath tb) --top-module $(2) \
+	@$(SIM) verilate $(POWER_SIM_OPTIONS) -j $(POWER_SIM_BUILD_JOBS) -I$(abspath $(RELEASE_SRC)/tb) --top-module $(2) \
 	  --Mdir $(1)/obj -o bench $(abspath $(1))/trace.vlt -f $(3) > $(1)/build.log 2>&1 \
 	  || { tail -n 20 $(1)/build.log; echo "failed: the gate-level bench of $(1) did not build"; exit 1; }
 	@echo "running $(2) $(5)"

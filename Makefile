@@ -1,6 +1,13 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 
+# The release is the base of release 1.4, built from rtl/ by the flow below,
+# with the functional ECO of release 1.5 on its routed databases. Its
+# sources are the patched copy in build/eco/src and its databases are in
+# build/eco, so the checks and views below read those.
+RELEASE_BUILD := build/eco
+RELEASE_SRC := build/eco/src
+
 include tools/tools.mk
 include tools/partition_bench.mk
 include tools/checks.mk
@@ -92,60 +99,82 @@ early-top-synth: $(TOP_DIR)/synth.v
 model-test:
 	python3 model/test_model.py
 
-# sign-off's function checks that need only the sources
+# sign-off's function checks that need only the sources, on the release
 # coverage joined at RTL freeze, mutants once the testbench passed
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 12
 .PHONY: signoff-bench
-signoff-bench:
-	signoff run signoff/scaler_partition.toml -j $(SIGNOFF_JOBS) --only $(SIGNOFF_FUNCTION) --out build/signoff/ci_scaler_partition
-	signoff run signoff/shelduck_scl.toml -j $(SIGNOFF_JOBS) --only $(SIGNOFF_FUNCTION) --out build/signoff/ci_shelduck_scl
+signoff-bench: eco-sources
+	signoff run signoff/scaler_partition_eco.toml -j $(SIGNOFF_JOBS) --only $(SIGNOFF_FUNCTION) --out build/signoff/ci_scaler_partition
+	signoff run signoff/shelduck_scl_eco.toml -j $(SIGNOFF_JOBS) --only $(SIGNOFF_FUNCTION) --out build/signoff/ci_shelduck_scl
+
+# constraints of the changed RTL, on its synthesized netlists
+.PHONY: early-eco-synth
+early-eco-synth: $(ECO_PARTITION_DIR)/synth.v $(ECO_TOP_DIR)/synth.v
+	signoff run signoff/scaler_partition_eco.toml --early $(ECO_PARTITION_DIR)/synth.v --out build/signoff/scaler_partition.eco_early
+	signoff run signoff/shelduck_scl_eco.toml --early $(ECO_TOP_DIR)/synth.v --out build/signoff/shelduck_scl.eco_early
 
 # continuous integration
+# The base is placed and proved as in release 1.4, and the release's
+# sources, the base with the ECO's patches, are tested and synthesized.
 .PHONY: ci
-ci: rtl-lint gate-shift model-test partition-bench long-run signoff-bench synth-partition synth-top place-partition partition-check \
-    equiv-partition early-partition early-top-synth
+ci: eco-sources rtl-lint gate-shift model-test partition-bench long-run signoff-bench synth-partition synth-top place-partition \
+    partition-check equiv-partition early-partition early-eco-synth
 
-# hand-off views of both levels
-HANDOFF_DIR := build/views/handoff
-TOP_VIEW_INPUTS := $(TOP_DIR)/final.odb $(PARTITION_LIBS) flow/top/abstract.tcl flow/top/design.tcl flow/common/kit.tcl
+# hand-off views of both levels, from the release databases
+RELEASE_VIEW_DIR := $(RELEASE_BUILD)/views
+RELEASE_PARTITION_DIR := $(RELEASE_BUILD)/scaler_partition
+RELEASE_TOP_DIR := $(RELEASE_BUILD)/shelduck_scl
+RELEASE_SDC_DIR := $(RELEASE_SRC)/constraints
+RELEASE_PARTITION_LEF := $(RELEASE_VIEW_DIR)/scaler_partition.lef
+RELEASE_PARTITION_LIBS := $(foreach corner,slow typ fast,$(RELEASE_VIEW_DIR)/scaler_partition_$(corner).lib)
+HANDOFF_DIR := $(RELEASE_VIEW_DIR)/handoff
+TOP_VIEW_ENV := TOP_BUILD=$(RELEASE_TOP_DIR) TOP_VIEW_DIR=$(RELEASE_VIEW_DIR) TOP_SDC=$(RELEASE_SDC_DIR)/shelduck_scl.func.sdc \
+  ABSTRACT_DIR=$(RELEASE_VIEW_DIR)
+TOP_VIEW_INPUTS := $(RELEASE_TOP_DIR)/final.odb $(RELEASE_PARTITION_LIBS) flow/top/abstract.tcl flow/top/design.tcl \
+  flow/common/kit.tcl $(RELEASE_SRC)/applied
 
-build/views/shelduck_scl.lef: $(TOP_VIEW_INPUTS)
-	ABSTRACT_VIEW=lef $(PNR) -threads $(PNR_THREADS) -log build/views/top_abstract_lef.log -exit flow/top/abstract.tcl
+$(RELEASE_VIEW_DIR)/shelduck_scl.lef: $(TOP_VIEW_INPUTS)
+	$(TOP_VIEW_ENV) ABSTRACT_VIEW=lef $(PNR) -threads $(PNR_THREADS) -log $(RELEASE_VIEW_DIR)/top_abstract_lef.log \
+	  -exit flow/top/abstract.tcl
 
-build/views/shelduck_scl_%.lib: $(TOP_VIEW_INPUTS) constraints/shelduck_scl.func.sdc
-	ABSTRACT_VIEW=$* $(PNR) -threads $(PNR_THREADS) -log build/views/top_abstract_$*.log -exit flow/top/abstract.tcl
+$(RELEASE_VIEW_DIR)/shelduck_scl_%.lib: $(TOP_VIEW_INPUTS)
+	$(TOP_VIEW_ENV) ABSTRACT_VIEW=$* $(PNR) -threads $(PNR_THREADS) -log $(RELEASE_VIEW_DIR)/top_abstract_$*.log \
+	  -exit flow/top/abstract.tcl
 
 # constraints with the port budgets resolved against the routed trees, one
 # file for each level, mode and corner
 HANDOFF_SDCS := $(foreach level,scaler_partition shelduck_scl,$(foreach mode,func shift,$(foreach corner,slow fast,\
   $(HANDOFF_DIR)/$(level).$(mode).$(corner).sdc)))
 
-$(HANDOFF_DIR)/scaler_partition.%.sdc: $(PARTITION_DIR)/final.odb constraints/scaler_partition.func.sdc \
-    constraints/scaler_partition.shift.sdc flow/common/handoff_sdc.tcl
+$(HANDOFF_DIR)/scaler_partition.%.sdc: $(RELEASE_PARTITION_DIR)/final.odb $(RELEASE_SRC)/applied flow/common/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF_DIR)
 	HANDOFF_LEVEL=partition HANDOFF_MODE=$(word 1,$(subst ., ,$*)) HANDOFF_CORNER=$(word 2,$(subst ., ,$*)) HANDOFF_SDC=$@ \
-	  $(PNR) -threads $(PNR_THREADS) -log $(VIEW_DIR)/handoff_scaler_partition.$*.log -exit flow/common/handoff_sdc.tcl > /dev/null
+	  HANDOFF_DB=$< HANDOFF_SOURCE_DIR=$(RELEASE_SDC_DIR) \
+	  $(PNR) -threads $(PNR_THREADS) -log $(HANDOFF_DIR)/scaler_partition.$*.log -exit flow/common/handoff_sdc.tcl > /dev/null
 
-$(HANDOFF_DIR)/shelduck_scl.%.sdc: $(TOP_DIR)/final.odb $(PARTITION_LIBS) constraints/shelduck_scl.func.sdc \
-    constraints/shelduck_scl.shift.sdc flow/common/handoff_sdc.tcl
+$(HANDOFF_DIR)/shelduck_scl.%.sdc: $(RELEASE_TOP_DIR)/final.odb $(RELEASE_PARTITION_LIBS) $(RELEASE_SRC)/applied \
+    flow/common/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF_DIR)
 	HANDOFF_LEVEL=top HANDOFF_MODE=$(word 1,$(subst ., ,$*)) HANDOFF_CORNER=$(word 2,$(subst ., ,$*)) HANDOFF_SDC=$@ \
-	  $(PNR) -threads $(PNR_THREADS) -log $(VIEW_DIR)/handoff_shelduck_scl.$*.log -exit flow/common/handoff_sdc.tcl > /dev/null
+	  HANDOFF_DB=$< HANDOFF_SOURCE_DIR=$(RELEASE_SDC_DIR) TOP_VIEW_DIR=$(RELEASE_VIEW_DIR) \
+	  $(PNR) -threads $(PNR_THREADS) -log $(HANDOFF_DIR)/shelduck_scl.$*.log -exit flow/common/handoff_sdc.tcl > /dev/null
 
 .PHONY: views
-views: $(HANDOFF_SDCS) $(PARTITION_LEF) $(PARTITION_LIBS) build/views/shelduck_scl.lef \
-    $(foreach corner,slow typ fast,build/views/shelduck_scl_$(corner).lib) \
-    $(PARTITION_DIR)/final.gds $(TOP_DIR)/final.gds $(PARTITION_DIR)/final.v $(TOP_DIR)/final.v $(FLAT_SPEFS)
+views: $(HANDOFF_SDCS) $(RELEASE_PARTITION_LEF) $(RELEASE_PARTITION_LIBS) $(RELEASE_VIEW_DIR)/shelduck_scl.lef \
+    $(foreach corner,slow typ fast,$(RELEASE_VIEW_DIR)/shelduck_scl_$(corner).lib) \
+    $(RELEASE_PARTITION_DIR)/final.gds $(RELEASE_TOP_DIR)/final.gds $(RELEASE_PARTITION_DIR)/final.v $(RELEASE_TOP_DIR)/final.v \
+    $(FLAT_SPEFS)
 	@mkdir -p $(HANDOFF_DIR)
-	cp $(PARTITION_DIR)/final.gds $(HANDOFF_DIR)/scaler_partition.gds
-	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/shelduck_scl.gds
-	cp $(PARTITION_DIR)/final.v $(HANDOFF_DIR)/scaler_partition.v
-	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/shelduck_scl.v
+	cp $(RELEASE_PARTITION_DIR)/final.gds $(HANDOFF_DIR)/scaler_partition.gds
+	cp $(RELEASE_TOP_DIR)/final.gds $(HANDOFF_DIR)/shelduck_scl.gds
+	cp $(RELEASE_PARTITION_DIR)/final.v $(HANDOFF_DIR)/scaler_partition.v
+	cp $(RELEASE_TOP_DIR)/final.v $(HANDOFF_DIR)/shelduck_scl.v
 	cp $(FLAT_SPEFS) $(HANDOFF_DIR)/
-	cp $(PARTITION_LEF) $(PARTITION_LIBS) build/views/shelduck_scl.lef build/views/shelduck_scl_*.lib $(HANDOFF_DIR)/
+	cp $(RELEASE_PARTITION_LEF) $(RELEASE_PARTITION_LIBS) $(RELEASE_VIEW_DIR)/shelduck_scl.lef \
+	  $(RELEASE_VIEW_DIR)/shelduck_scl_*.lib $(HANDOFF_DIR)/
 	mkdir -p $(HANDOFF_DIR)/source_constraints
-	cp constraints/*.sdc $(HANDOFF_DIR)/source_constraints/
+	cp $(RELEASE_SDC_DIR)/*.sdc $(HANDOFF_DIR)/source_constraints/
 	@ls $(HANDOFF_DIR)
 
 # clock tree path tables of the top's Liberty views, rising edge at a 0 ns
@@ -157,7 +186,7 @@ clock-paths: views scripts/liberty_clock_paths.py
 
 # power of both levels at the typical corner, from zero-delay runs of the final netlists
 # make power-table POWER_BUILD=other/build POWER_OUT=build/power/other measures another build
-POWER_BUILD ?= build
+POWER_BUILD ?= $(RELEASE_BUILD)
 POWER_OUT ?= build/power
 POWER_STOPPED_LIMIT ?= 10
 POWER_THREADS := 4
@@ -168,17 +197,17 @@ POWER_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 POWER_LIBERTY := $(POWER_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(POWER_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_typ_1p20V_25C.lib \
   $(POWER_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
-POWER_SIGNOFF_PARTITION ?= $(POWER_BUILD)/signoff/scaler_partition/power/instances.tsv
-POWER_SIGNOFF_TOP ?= $(POWER_BUILD)/signoff/shelduck_scl/power/instances.tsv
+POWER_SIGNOFF_PARTITION ?= build/signoff/scaler_partition/power/instances.tsv
+POWER_SIGNOFF_TOP ?= build/signoff/shelduck_scl/power/instances.tsv
 POWER_STOPPED := 1 2 3
 
 # bench models and the files of the gate-level runs
 POWER_SRAM_MODELS := $(filter %_bist.v %_ideal.v,$(CHECKS_MODELS))
-POWER_BENCH_MODELS := tb/shelduck_scl_tb_pkg.sv tb/link_source.sv tb/register_monitor.sv tb/output_checker.sv
-POWER_UNTRACED = $(POWER_OUT)/cells.v tb/sg13g2_slgcp_1.sv $(POWER_SRAM_MODELS) $(POWER_BENCH_MODELS)
-POWER_GATE_FILES = $(POWER_UNTRACED) $(POWER_PARTITION_NETLIST) $(POWER_TOP_NETLIST) tb/power/activity_dump.sv
-POWER_WORKLOAD_FILES = $(POWER_GATE_FILES) tb/shelduck_scl_tb.sv tb/power/workload_activity.sv
-POWER_STOPPED_FILES = $(POWER_GATE_FILES) tb/power/stopped_outputs_tb.sv
+POWER_BENCH_MODELS := $(RELEASE_SRC)/tb/shelduck_scl_tb_pkg.sv $(RELEASE_SRC)/tb/link_source.sv $(RELEASE_SRC)/tb/register_monitor.sv $(RELEASE_SRC)/tb/output_checker.sv
+POWER_UNTRACED = $(POWER_OUT)/cells.v $(RELEASE_SRC)/tb/sg13g2_slgcp_1.sv $(POWER_SRAM_MODELS) $(POWER_BENCH_MODELS)
+POWER_GATE_FILES = $(POWER_UNTRACED) $(POWER_PARTITION_NETLIST) $(POWER_TOP_NETLIST) $(RELEASE_SRC)/tb/power/activity_dump.sv
+POWER_WORKLOAD_FILES = $(POWER_GATE_FILES) $(RELEASE_SRC)/tb/shelduck_scl_tb.sv $(RELEASE_SRC)/tb/power/workload_activity.sv
+POWER_STOPPED_FILES = $(POWER_GATE_FILES) $(RELEASE_SRC)/tb/power/stopped_outputs_tb.sv
 POWER_CASES = +case_root=$(abspath tests/cases)/
 
 # The clock gate's model is the bench's, because its Liberty describes it by
@@ -192,7 +221,7 @@ $(POWER_OUT)/spef/%.spef: $(POWER_BUILD)/%/final.odb scripts/write_spef.tcl
 	@mkdir -p $(dir $@)
 	SPEF_DB=$< SPEF_OUT=$@ $(PNR) -threads $(POWER_THREADS) -log $(POWER_OUT)/spef/$*.log -exit scripts/write_spef.tcl > /dev/null
 
-$(POWER_OUT)/workload/activity.saif: $(POWER_WORKLOAD_FILES) $(wildcard tb/shelduck_scl_tb_*.svh) $(wildcard tests/cases/workload/*)
+$(POWER_OUT)/workload/activity.saif: $(POWER_WORKLOAD_FILES) $(wildcard $(RELEASE_SRC)/tb/shelduck_scl_tb_*.svh) $(wildcard tests/cases/workload/*)
 	@mkdir -p $(dir $@)
 	@printf '%s\n' $(abspath $(POWER_WORKLOAD_FILES)) > $(POWER_OUT)/workload/files.f
 	$(call gate_activity,$(POWER_OUT)/workload,shelduck_scl_tb,$(POWER_OUT)/workload/files.f,$(POWER_UNTRACED),+test=workload $(POWER_CASES))
@@ -203,11 +232,11 @@ $(POWER_OUT)/stopped/activity.saif: $(POWER_STOPPED_FILES) $(wildcard tests/case
 	$(call gate_activity,$(POWER_OUT)/stopped,stopped_outputs_tb,$(POWER_OUT)/stopped/files.f,$(POWER_UNTRACED),$(POWER_CASES))
 
 POWER_INPUTS = $(POWER_TOP_NETLIST) $(POWER_PARTITION_NETLIST) $(POWER_SPEFS) $(POWER_LIBERTY) \
-  constraints/shelduck_scl.func.sdc scripts/power.py scripts/power.tcl
+  $(RELEASE_SRC)/constraints/shelduck_scl.func.sdc scripts/power.py scripts/power.tcl
 POWER_MEASURE = python3 scripts/power.py measure --top-netlist $(POWER_TOP_NETLIST) \
   --partition-netlist $(POWER_PARTITION_NETLIST) --top-spef $(POWER_OUT)/spef/shelduck_scl.spef \
   --partition-spef $(POWER_OUT)/spef/scaler_partition.spef --liberty $(POWER_LIBERTY) \
-  --sdc constraints/shelduck_scl.func.sdc --threads $(POWER_THREADS)
+  --sdc $(RELEASE_SRC)/constraints/shelduck_scl.func.sdc --threads $(POWER_THREADS)
 
 $(POWER_OUT)/workload/units.tsv: $(POWER_OUT)/workload/activity.saif $(POWER_INPUTS)
 	$(POWER_MEASURE) --run workload --activity $< --scope shelduck_scl_tb/dut --out $(POWER_OUT)/workload
@@ -234,9 +263,9 @@ power-table: $(POWER_OUT)/stopped/units.tsv $(POWER_OUT)/workload/units.tsv
 	  --out $(POWER_OUT)/table
 
 # the stopped-outputs bench on the RTL, a quick check of the bench itself
-POWER_RTL_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-POWER_RTL_FILES = $(POWER_RTL_SOURCES) tb/sg13g2_slgcp_1.sv $(POWER_SRAM_MODELS) $(POWER_BENCH_MODELS) \
-  tb/power/activity_dump.sv tb/power/stopped_outputs_tb.sv
+POWER_RTL_SOURCES = $(addprefix $(RELEASE_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+POWER_RTL_FILES = $(POWER_RTL_SOURCES) $(RELEASE_SRC)/tb/sg13g2_slgcp_1.sv $(POWER_SRAM_MODELS) $(POWER_BENCH_MODELS) \
+  $(RELEASE_SRC)/tb/power/activity_dump.sv $(RELEASE_SRC)/tb/power/stopped_outputs_tb.sv
 
 power-stopped-rtl:
 	$(call need_files,$(POWER_RTL_FILES))
@@ -244,15 +273,38 @@ power-stopped-rtl:
 	@printf '%s\n' $(abspath $(POWER_RTL_FILES)) > $(POWER_OUT)/rtl/stopped.f
 	$(call stopped_rtl,$(POWER_OUT)/rtl/stopped.f,$(POWER_OUT)/rtl/stopped.log)
 
-# every level from a clean checkout to GDS, the sign-off command at each level, then the project's own checks
+# the release 1.4 layouts that the ECO starts from
+# eco/base.sha256 holds the checksums of the release 1.4 run. The base must
+# come out with them, since the ECO's frozen checks compare against it.
+BASE_SUMS ?= eco/base.sha256
+
+.PHONY: base-checksums
+base-checksums: $(PARTITION_DIR)/final.gds $(TOP_DIR)/final.gds $(PARTITION_DIR)/final.def $(TOP_DIR)/final.def \
+    $(PARTITION_DIR)/final.v $(TOP_DIR)/final.v
+	@grep -v '^#' $(BASE_SUMS) | sha256sum --check --strict - || { echo "failed: the base differs from $(BASE_SUMS)"; exit 1; }
+
+# every level from a clean checkout to GDS: the base, its checksums and the
+# ECO at each level, then the sign-off command on the ECO'd levels and the
+# project's own checks
 .PHONY: signoff
-signoff: partition-gds top-gds
+signoff: partition-gds top-gds base-checksums eco-partition-gds eco-top-gds
 	@status=0; \
-	signoff run signoff/scaler_partition.toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	signoff run signoff/shelduck_scl.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run signoff/scaler_partition_eco.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/scaler_partition || status=1; \
+	signoff run signoff/shelduck_scl_eco.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/shelduck_scl || status=1; \
 	for check in rtl-lint gate-shift scan-shift-partition scan-shift-top reset-x-partition reset-x-top \
 	    flat-timing flat-clocks utilization reset-trees partition-bench long-run partition-check bus-probe bench-assertions \
 	    power-stopped-rtl power-stopped; do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \
+	exit $$status
+
+# the release run, with its exit status and time written beside its log
+.PHONY: release-run
+release-run:
+	@mkdir -p build
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory signoff SIGNOFF_JOBS=$(SIGNOFF_JOBS) 2>&1 | tee build/release_run.log; \
+	status=$${PIPESTATUS[0]}; \
+	echo "release run: exit status $$status after $$(( $$(date +%s) - start )) s, commit $$(git rev-parse --short HEAD)" \
+	  | tee build/release_run.status; \
 	exit $$status

@@ -16,6 +16,7 @@ $(ECO_SRC)/applied.stamp: $(ECO_PATCHES) $(ECO_SOURCE_FILES) FORCE
 	$(call content_stamp,)
 
 $(ECO_SRC)/applied: $(ECO_SRC)/applied.stamp
+	@if [ -z "$(ECO_PATCHES)" ]; then echo "failed: no patch in eco/"; exit 1; fi
 	rm -rf $(ECO_SRC).new
 	mkdir -p $(ECO_SRC).new
 	cp -r rtl constraints tb $(ECO_SRC).new/
@@ -28,6 +29,10 @@ $(ECO_SRC)/applied: $(ECO_SRC)/applied.stamp
 # the patches change files and add none
 ECO_ALL_RTL := $(addprefix $(ECO_SRC)/,$(ALL_RTL))
 ECO_PARTITION_RTL := $(addprefix $(ECO_SRC)/,$(PARTITION_RTL))
+
+# the files of the copy come with it
+$(ECO_SRC)/rtl/% $(ECO_SRC)/tb/% $(ECO_SRC)/constraints/%: $(ECO_SRC)/applied
+	@test -f $@
 
 .PHONY: eco-sources
 eco-sources: $(ECO_SRC)/applied

@@ -93,21 +93,22 @@ top-routed-picture: $(TOP_BUILD)/routed.png
 	mkdir -p doc/images
 	cp $< doc/images/shelduck_scl_routed.png
 
-# flat measurements across both levels
+# flat measurements across both levels, on the release databases
 # The partition's netlist and parasitics stand in every copy, so paths and
 # clock arrivals are timed through the partitions' own gates and wires.
-FLAT_DIR := build/flat
+FLAT_DIR := $(RELEASE_BUILD)/flat
 FLAT_THREADS := 4
 FLAT_SPEFS := $(FLAT_DIR)/shelduck_scl.spef $(FLAT_DIR)/scaler_partition.spef
-FLAT_INPUTS := $(TOP_BUILD)/final.v $(PARTITION_BUILD)/final.v $(FLAT_SPEFS)
-FLAT_ENV := FLAT_TOP_NETLIST=$(TOP_BUILD)/final.v FLAT_PARTITION_NETLIST=$(PARTITION_BUILD)/final.v \
-  FLAT_TOP_SPEF=$(FLAT_DIR)/shelduck_scl.spef FLAT_PARTITION_SPEF=$(FLAT_DIR)/scaler_partition.spef
+FLAT_INPUTS := $(RELEASE_BUILD)/shelduck_scl/final.v $(RELEASE_BUILD)/scaler_partition/final.v $(FLAT_SPEFS)
+FLAT_ENV := FLAT_TOP_NETLIST=$(RELEASE_BUILD)/shelduck_scl/final.v FLAT_PARTITION_NETLIST=$(RELEASE_BUILD)/scaler_partition/final.v \
+  FLAT_TOP_SPEF=$(FLAT_DIR)/shelduck_scl.spef FLAT_PARTITION_SPEF=$(FLAT_DIR)/scaler_partition.spef \
+  CONSTRAINTS_DIR=$(RELEASE_SRC)/constraints
 
-$(FLAT_DIR)/shelduck_scl.spef: $(TOP_BUILD)/final.odb scripts/write_spef.tcl
+$(FLAT_DIR)/shelduck_scl.spef: $(RELEASE_BUILD)/shelduck_scl/final.odb scripts/write_spef.tcl
 	@mkdir -p $(FLAT_DIR)
 	SPEF_DB=$< SPEF_OUT=$@ $(PNR) -threads $(FLAT_THREADS) -log $(FLAT_DIR)/spef_top.log -exit scripts/write_spef.tcl > /dev/null
 
-$(FLAT_DIR)/scaler_partition.spef: $(PARTITION_BUILD)/final.odb scripts/write_spef.tcl
+$(FLAT_DIR)/scaler_partition.spef: $(RELEASE_BUILD)/scaler_partition/final.odb scripts/write_spef.tcl
 	@mkdir -p $(FLAT_DIR)
 	SPEF_DB=$< SPEF_OUT=$@ $(PNR) -threads $(FLAT_THREADS) -log $(FLAT_DIR)/spef_partition.log -exit scripts/write_spef.tcl > /dev/null
 
@@ -145,11 +146,11 @@ flat-clocks: $(FLAT_INPUTS) scripts/clock_figures.tcl
 	done; \
 	exit $$status
 
-utilization: $(TOP_BUILD)/final.odb $(PARTITION_BUILD)/final.odb scripts/utilization.tcl
+utilization: $(RELEASE_BUILD)/shelduck_scl/final.odb $(RELEASE_BUILD)/scaler_partition/final.odb scripts/utilization.tcl
 	@status=0; \
 	for level in partition top; do \
-	  if [ $$level = top ]; then db=$(TOP_BUILD)/final.odb; limit=$(TOP_UTILIZATION_LIMIT); \
-	  else db=$(PARTITION_BUILD)/final.odb; limit=$(PARTITION_UTILIZATION_LIMIT); fi; \
+	  if [ $$level = top ]; then db=$(RELEASE_BUILD)/shelduck_scl/final.odb; limit=$(TOP_UTILIZATION_LIMIT); \
+	  else db=$(RELEASE_BUILD)/scaler_partition/final.odb; limit=$(PARTITION_UTILIZATION_LIMIT); fi; \
 	  log=$(FLAT_DIR)/utilization_$$level.log; \
 	  mkdir -p $(FLAT_DIR); \
 	  UTIL_LEVEL=$$level UTIL_DB=$$db UTIL_LIMIT=$$limit \
@@ -192,14 +193,14 @@ RESET_STAGE_LIMIT ?= 12
 RESET_SLACK_LIMIT ?= 0.0
 
 .PHONY: reset-trees
-reset-trees: $(PARTITION_BUILD)/final.odb $(TOP_BUILD)/final.odb $(PARTITION_LIBS) scripts/reset_trees.tcl \
+reset-trees: $(RELEASE_BUILD)/scaler_partition/final.odb $(RELEASE_BUILD)/shelduck_scl/final.odb $(RELEASE_BUILD)/views/scaler_partition_slow.lib $(RELEASE_BUILD)/views/scaler_partition_fast.lib scripts/reset_trees.tcl \
     flow/common/reset_tree.tcl
 	@mkdir -p $(FLAT_DIR)
 	@status=0; \
 	for level in partition top; do for mode in func shift; do for corner in slow fast; do \
-	  if [ $$level = top ]; then db=$(TOP_BUILD)/final.odb; else db=$(PARTITION_BUILD)/final.odb; fi; \
+	  if [ $$level = top ]; then db=$(RELEASE_BUILD)/shelduck_scl/final.odb; else db=$(RELEASE_BUILD)/scaler_partition/final.odb; fi; \
 	  log=$(FLAT_DIR)/reset_trees_$${level}_$${mode}_$${corner}.log; \
-	  RESET_LEVEL=$$level RESET_DB=$$db RESET_MODE=$$mode RESET_CORNER=$$corner RESET_VIEW_DIR=$(VIEW_DIR) \
+	  RESET_LEVEL=$$level RESET_DB=$$db RESET_MODE=$$mode RESET_CORNER=$$corner RESET_VIEW_DIR=$(RELEASE_BUILD)/views CONSTRAINTS_DIR=$(RELEASE_SRC)/constraints \
 	    RESET_STAGE_LIMIT=$(RESET_STAGE_LIMIT) RESET_SLACK_LIMIT=$(RESET_SLACK_LIMIT) \
 	    $(PNR) -threads $(FLAT_THREADS) -log $$log -exit scripts/reset_trees.tcl > /dev/null 2>&1 || status=1; \
 	  grep -E '^(reset |  from |  recovery |domain |test |Error)' $$log \
@@ -217,7 +218,7 @@ ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_DIR := build/antenna_strict
 
 .PHONY: antenna-strict
-antenna-strict: $(TOP_BUILD)/final.gds
+antenna-strict: $(RELEASE_BUILD)/shelduck_scl/final.gds
 	mkdir -p $(ANTENNA_DIR)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECK)'|" $(ANTENNA_DECK)/antenna.drc > $(ANTENNA_DIR)/strict.drc
@@ -231,7 +232,7 @@ antenna-strict: $(TOP_BUILD)/final.gds
 # only when the deck gives no numeric density for one of the layers.
 DENSITY_DIR ?= build/density_probe
 DENSITY_LAYERS := Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
-DENSITY_GDS ?= $(TOP_BUILD)/final.gds
+DENSITY_GDS ?= $(RELEASE_BUILD)/shelduck_scl/final.gds
 
 .PHONY: density-probe
 density-probe:

@@ -11,6 +11,9 @@ if {$level eq "top"} {
 } else {
   set database build/scaler_partition/final.odb
 }
+if {[info exists ::env(HANDOFF_DB)]} {
+  set database $::env(HANDOFF_DB)
+}
 read_db $database
 
 set corner_libs {
@@ -27,7 +30,11 @@ if {$level eq "top"} {
 }
 
 set ::clock_tree_built 1
-read_sdc constraints/$design.$mode.sdc
+set source_sdc constraints/$design.$mode.sdc
+if {[info exists ::env(HANDOFF_SOURCE_DIR)]} {
+  set source_sdc $::env(HANDOFF_SOURCE_DIR)/$design.$mode.sdc
+}
+read_sdc $source_sdc
 source $kit_platform/setRC.tcl
 extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules -for_timing
 

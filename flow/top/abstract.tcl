@@ -2,6 +2,9 @@ source flow/top/design.tcl
 
 set view $::env(ABSTRACT_VIEW)
 set out_dir build/views
+if {[info exists ::env(ABSTRACT_DIR)]} {
+  set out_dir $::env(ABSTRACT_DIR)
+}
 file mkdir $out_dir
 
 read_db $build_dir/final.odb

@@ -9,6 +9,12 @@ set func_sdc constraints/shelduck_scl.func.sdc
 if {[info exists ::env(TOP_BUILD)]} {
   set build_dir $::env(TOP_BUILD)
 }
+if {[info exists ::env(TOP_VIEW_DIR)]} {
+  set view_dir $::env(TOP_VIEW_DIR)
+}
+if {[info exists ::env(TOP_SDC)]} {
+  set func_sdc $::env(TOP_SDC)
+}
 file mkdir $build_dir
 
 source flow/common/kit.tcl

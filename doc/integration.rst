@@ -296,6 +296,15 @@ An unpacker whose stream owns no slot therefore gets no clock edge once its last
 
 In the workload run the gates opened on the following share of their clock's edges, counted over the whole run in the four-state simulator: group 51 to 54%, quad 9 to 10%, word 15% and second entry under 0.2% in each unpacker, framer 91%, slot registers 91%, arbiter 26%, demux 35%, register answer 9%, and under 0.3% for the two slot tables. The block's power with these gates has not been measured yet, since that needs the routed top.
 
+Interrupt
+---------
+
+``reg_irq`` is an active-high level on cclk, driven straight from a register and low while ``crst_n`` is low. It is high while a cause is pending with its enable set, at the top or in a partition, so the chip's interrupt controller must take it as a level. After ``crst_n`` every enable is 0 and ``reg_irq`` stays low, so a driver written without the interrupt sees the block unchanged.
+
+A handler reads the top's IRQ_ACTIVE, which holds the enabled pending causes. Bits 0, 1 and 4 are event flags, cleared by writing 1 to the same bits of IRQ_PENDING. Bits 2 and 3 are FIFO_OVERFLOW and WRITE_REFUSED, cleared where they always were, in LINK_STATUS and ACT_CONTROL. Bit 8 + N is partition N's request. For it the handler reads that partition's IRQ_ACTIVE and clears its causes in the partition, and the top's bit falls by itself. ``reg_irq`` falls at most two cclk edges after the acknowledge of the write that clears or disables the last enabled cause, and a read issued after that acknowledge already sees the new state, so the handler can return as soon as IRQ_ACTIVE reads 0. Latencies and causes are listed in the interface document, section Interrupt.
+
+The pin and its budget are given under Pins and Constraints. In shift ``reg_irq`` follows its scan flop and has the shift budget of every other output.
+
 Power
 -----
 

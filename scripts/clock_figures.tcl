@@ -45,7 +45,11 @@ foreach copy {u_partition0 u_partition1 u_partition2 u_partition3} {
 
 set flat_timing 1
 set ::clock_tree_built 1
-read_sdc constraints/shelduck_scl.func.sdc
+set constraints_dir constraints
+if {[info exists ::env(CONSTRAINTS_DIR)]} {
+  set constraints_dir $::env(CONSTRAINTS_DIR)
+}
+read_sdc $constraints_dir/shelduck_scl.func.sdc
 set_propagated_clock [all_clocks]
 
 # sinks by the clock that reaches them, SRAM clock pins included

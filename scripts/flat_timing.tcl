@@ -49,7 +49,11 @@ foreach copy $copies {
 # is set, and take the port budgets from the mean arrival of the tree.
 set flat_timing 1
 set ::clock_tree_built 1
-read_sdc constraints/shelduck_scl.$mode.sdc
+set constraints_dir constraints
+if {[info exists ::env(CONSTRAINTS_DIR)]} {
+  set constraints_dir $::env(CONSTRAINTS_DIR)
+}
+read_sdc $constraints_dir/shelduck_scl.$mode.sdc
 set_propagated_clock [all_clocks]
 
 # worst slack of each path group, and the total of the failing ends

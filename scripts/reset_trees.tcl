@@ -32,7 +32,11 @@ if {$level eq "top"} {
 read_db $::env(RESET_DB)
 
 set ::clock_tree_built 1
-read_sdc constraints/$design.$mode.sdc
+set constraints_dir constraints
+if {[info exists ::env(CONSTRAINTS_DIR)]} {
+  set constraints_dir $::env(CONSTRAINTS_DIR)
+}
+read_sdc $constraints_dir/$design.$mode.sdc
 set_propagated_clock [all_clocks]
 source $kit_platform/setRC.tcl
 extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules -for_timing

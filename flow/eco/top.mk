@@ -52,14 +52,13 @@ $(ECO_TOP_DIR)/scan_chains.txt $(ECO_TOP_DIR)/touched_nets.txt: $(ECO_TOP_DIR)/p
 	@test -f $@
 
 # routing budget of the strip on the patched layout
-# The base strip routed clean with its worst cut at 649 of 664 usable
-# tracks (98%). The three new nets that cross it leave that about where it
-# was. The stage stops above 99%, so that the router keeps at least six
-# free tracks there for its detours.
-STRIP_BUDGET_LIMIT ?= 99
+# The base's final layout gives its worst cut 615 nets against 664 usable
+# tracks (93%). The base routed clean from a placed layout with 649 nets
+# there (97.7%), so the patched layout stops above that demand.
+STRIP_BUDGET_LIMIT ?= 97.7
 
 $(ECO_TOP_DIR)/strip_budget.txt: $(ECO_TOP_DIR)/patched.odb scripts/strip_budget.tcl
-	$(MAKE) --no-print-directory strip-budget BUDGET_DB=$< > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+	$(MAKE) --no-print-directory strip-budget BUDGET_DB=$< PNR_THREADS=$(ECO_TOP_THREADS) > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
 	grep -E '^(strip x|cut y|nets crossing|usable tracks|demand|worst cut)' $@.log
 	@worst=$$(grep '^worst cut' $@.log | sed -E 's/.*: ([0-9]+) nets against ([0-9]+) usable.*/\1 \2/'); \
 	  set -- $$worst; test -n "$$2" || { echo "failed: no worst cut in $@.log"; exit 1; }; \

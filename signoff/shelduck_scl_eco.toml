@@ -88,5 +88,5 @@ extra_rules = true
 [frozen]
 start = "build/shelduck_scl/final.def"
 keep = ["placement", "outline", "pins", "pin_order"]
-except = ["reg_irq", "FILLER_*"]
-reason = "reg_irq is the new output on the north edge, east of reg_rdata[31]; the fill comes out before the new cells are placed and goes back into the free sites after routing"
+except = ["reg_irq"]
+reason = "reg_irq is the new output on the north edge, east of reg_rdata[31]"

@@ -148,16 +148,12 @@ puts "$fillers fillers removed"
 
 # functional patch
 # Copied fan-in cones of the changed registers, and the gates that lose
-# their last load swept out. The patch script takes each partition's new
+# their last load swept out below. The patch script takes each partition's new
 # output from a net of its own, as the base netlist given to it shows.
 foreach inst $partitions {
   [$inst findITerm cfg_irq] connect [odb::dbNet_create $block eco_[$inst getName]_irq]
 }
 source $build_dir/patch.tcl
-eco_finish_patch
-set new_insts [lmap inst [$block getInsts] {expr {[dict exists $base_insts [$inst getName]] ? [continue] : $inst}}]
-set new_flops [lmap inst $new_insts {expr {[$inst findITerm CLK] ne "NULL" ? $inst : [continue]}}]
-puts "patch: [llength $new_insts] new cells, [llength $new_flops] of them flops, [expr {[dict size $base_insts] - $fillers - ([llength [$block getInsts]] - [llength $new_insts])}] base cells removed"
 
 # reg_irq port
 # The new output takes the next track east of the last register pin on the
@@ -186,25 +182,131 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-set irq_port [$block findBTerm reg_irq]
-if {$irq_port eq "NULL"} {
-  error "the patch adds no port reg_irq"
+if {[llength $eco_ports] != 1 || [lindex $eco_ports 0 0] ne "reg_irq"} {
+  error "the patch adds the ports {$eco_ports}, where reg_irq alone was expected"
 }
+set irq_net [eco_new_net reg_irq]
+set irq_port [odb::dbBTerm_create $irq_net reg_irq]
+$irq_port setIoType OUTPUT
+$irq_port setSigType SIGNAL
 set pin_y [expr {([$last_box yMin] + [$last_box yMax]) / 2}]
 place_pin -pin_name reg_irq -layer $pin_layer -location [list [um $irq_x] [um $pin_y]] \
   -pin_size [list [um $pin_width] [um $pin_length]] -force_to_die_boundary
 [lindex [$irq_port getBPins] 0] setPlacementStatus FIRM
 puts [format "reg_irq on %s at x %.2f um, %.2f um east of %s" $pin_layer [um $irq_x] [um $pin_pitch] $last_name]
 
+# Like every switching port, reg_irq is driven through a buffer beside its
+# pin, of the size that drives reg_ack.
+set template [[eco_driver [[$block findBTerm reg_ack] getNet]] getInst]
+set port_buffer [eco_new_inst eco_reg_irq_buffer [[$template getMaster] getName]]
+eco_attach $port_buffer [[[input_iterm $template] getMTerm] getName] [eco_find_net [lindex $eco_ports 0 1]]
+eco_attach $port_buffer [[[output_iterm $template] getMTerm] getName] $irq_net
+
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
+
+# old cones out
+# The old cones go before the new pins choose their base nets, so that
+# those nets regain the room that their old loads took under the fanout
+# limit. Meanwhile each pending pin holds the first net of its group, so
+# that every group keeps a net, and nets that the sweep took leave the
+# groups.
+set held_pins {}
+foreach choice $eco_choices {
+  lassign $choice name pin id
+  set iterm [[eco_inst $name] findITerm $pin]
+  $iterm connect [lindex [dict get $eco_groups $id] 0]
+  lappend held_pins $iterm
+}
+set group_names [dict map {id nets} $eco_groups {lmap net $nets {$net getName}}]
+eco_sweep
+foreach iterm $held_pins {
+  $iterm disconnect
+}
+set eco_groups [dict map {id names} $group_names {
+  lmap name $names {
+    set net [$block findNet $name]
+    expr {$net eq "NULL" ? [continue] : $net}
+  }
+}]
+
+# base nets of the new pins
+# Each pending pin takes the nearest base net of its group, signal nets
+# before held or tree nets. Where a net has no room under the fanout limit
+# for all the new pins that take it, one new buffer on it drives them, so
+# that the net gains a single load. Over eight new pins share a buffer
+# each eight. A net with no room even for that takes the pins and is
+# reported, for repair to buffer.
+proc choose_base_nets {} {
+  set demand [dict create]
+  foreach choice $::eco_choices {
+    lassign $choice name pin id
+    set here [eco_xy [eco_inst $name]]
+    set best ""
+    foreach net [dict get $::eco_groups $id] {
+      set rank [expr {[$net isDoNotTouch] || [$net getSigType] ne "SIGNAL" ? 1 : 0}]
+      set distance [eco_distance $here [eco_driver_xy $net]]
+      if {$best eq "" || $rank < [lindex $best 0] || ($rank == [lindex $best 0] && $distance < [lindex $best 1])} {
+        set best [list $rank $distance $net]
+      }
+    }
+    dict lappend demand [[lindex $best 2] getName] [list $name $pin]
+  }
+  set buffered 0
+  dict for {net_name pins} $demand {
+    set net [eco_find_net $net_name]
+    set room [expr {$::eco_fanout - [eco_load_count $net]}]
+    if {[llength $pins] <= $room} {
+      foreach entry $pins {
+        eco_attach [eco_inst [lindex $entry 0]] [lindex $entry 1] $net
+      }
+      continue
+    }
+    set buffers [expr {int(ceil([llength $pins] / double($::eco_fanout)))}]
+    if {$buffers > $room} {
+      puts "note: [llength $pins] new pins take $net_name beyond the fanout limit"
+      foreach entry $pins {
+        eco_attach [eco_inst [lindex $entry 0]] [lindex $entry 1] $net
+      }
+      continue
+    }
+    for {set index 0} {$index < $buffers} {incr index} {
+      set name eco_fanout_[regsub -all {[^A-Za-z0-9]+} $net_name _]_$index
+      set buffer [eco_new_inst $name sg13g2_buf_4]
+      eco_attach $buffer A $net
+      set output [eco_new_net ${name}_net]
+      eco_attach $buffer X $output
+      foreach entry [lrange $pins [expr {$index * $::eco_fanout}] [expr {($index + 1) * $::eco_fanout - 1}]] {
+        eco_attach [eco_inst [lindex $entry 0]] [lindex $entry 1] $output
+      }
+      incr buffered
+    }
+  }
+  set ::eco_choices {}
+  puts "[dict size $demand] base nets taken by new pins, $buffered of them through a new buffer"
+}
+
+# places beside the connections, the port buffer beside its pin
+# A new load joins a net whose driver lies within the reach, or else a new
+# branch of its tree.
+set eco_reach [expr {int(60 * $dbu)}]
+eco_spread 8
+choose_base_nets
+eco_spread 8
+set tree_row_boxes [lmap row [$block getRows] {
+  set box [$row getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMax] - 1}]
+}]
+$port_buffer setLocation {*}[snap_to_rows $irq_x [expr {[$core yMax] - 2 * $dbu}]]
+set new_flops [lmap name $eco_registers {eco_inst $name}]
+puts "patch: [llength $eco_cells] new cells, [llength $new_flops] of them flops, [llength $eco_removed] base cells removed"
 
 # scan flops
 # Each new flop takes its scan twin in place by the base flow's rule: the
 # same pins with SCD and SCE added, the same drive where there is one, else
 # the smallest. The base rule reads one corner's library, so it is not
-# sourced here, where two are loaded.
+# sourced here, where two are loaded. The scan enable joins its tree below.
 proc library_pins {lib_cell} {
   return [lsort [lmap pin [get_lib_pins -of_objects $lib_cell] {
     expr {[get_property $pin direction] eq "internal" ? [continue] : [get_name $pin]}
@@ -218,7 +320,6 @@ foreach lib_cell [get_lib_cells */sg13g2_*] {
       [get_property $lib_cell area]]
   }
 }
-set scan_enable [[$block findBTerm scan_en] getNet]
 set new_flop_names [lmap inst $new_flops {$inst getName}]
 set swapped {}
 foreach flop $new_flops {
@@ -257,7 +358,6 @@ foreach flop $new_flops {
   foreach {pin net} $connections {
     [$flop findITerm $pin] connect $net
   }
-  [$flop findITerm SCE] connect $scan_enable
   $flop setLocation {*}$location
   $flop setPlacementStatus $status
   lappend swapped "$master_name -> [lindex $best 0]"
@@ -266,13 +366,6 @@ set new_flops [lmap name $new_flop_names {$block findInst $name}]
 foreach entry [lsort -unique $swapped] {
   puts "scan swap: $entry, [llength [lsearch -all -exact $swapped $entry]] flops"
 }
-
-# output port buffer
-# Like every switching port, reg_irq is driven through a buffer beside its
-# pin.
-set port_buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_ports reg_irq] \
-  -location [list [um $irq_x] [um [expr {[$core yMax] - 2 * $dbu}]]] -buffer_name eco_port_buffer -net_name eco_port_net]
-set port_buffer [$block findInst [get_name $port_buffer]]
 
 # partition antennas
 # Each gate that a partition's new output drives gets a diode beside it, as
@@ -289,18 +382,17 @@ foreach inst $partitions {
       continue
     }
     lassign [$load getAvgXY] - x y
-    set diode [odb::dbInst_create $block $diode_master eco_partition_diode_[llength $diodes]]
+    set diode [eco_new_inst eco_partition_diode_[llength $diodes] [$diode_master getName]]
     $diode setLocation [expr {min(max($x, $strip_left), $strip_right - [$diode_master getWidth])}] $y
     $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect $net
+    eco_attach $diode A $net
     lappend diodes $diode
   }
 }
 puts "[llength $diodes] partition diodes"
 
 # supplies of the new cells, by the base grid's rules
-set new_insts [lmap inst [$block getInsts] {expr {[dict exists $base_insts [$inst getName]] ? [continue] : $inst}}]
-foreach master [lsort -unique [lmap inst $new_insts {[$inst getMaster] getName}]] {
+foreach master [lsort -unique [lmap name $eco_cells {[[eco_inst $name] getMaster] getName}]] {
   foreach mterm [[$db findMaster $master] getMTerms] {
     dict set supply_pins [$mterm getName] [$mterm getSigType]
   }
@@ -363,7 +455,7 @@ set tree_row_boxes [lmap row [$block getRows] {
   list [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMax] - 1}]
 }]
 set eco_tree_cells {}
-set load_cost [expr {20 * $dbu}]
+set load_cost [expr {40 * $dbu}]
 set leaf_reach [expr {40 * $dbu}]
 set branch_reach [expr {$tree_segment * $dbu}]
 proc net_fanout {net} {
@@ -426,7 +518,7 @@ proc attach_to_tree {iterm} {
   }
   set leaves [lsort -integer -index 1 [dict values $leaves]]
 
-  # Each load already on a leaf counts as 20 um of distance, so that new
+  # Each load already on a leaf counts as 40 um of distance, so that new
   # loads spread over the leaves near by rather than slow down one. A leaf
   # within the near reach is taken first. Beyond it a new leaf beside the
   # pin, on the parent of the nearest leaf, gives a shorter leaf wire, since
@@ -537,6 +629,7 @@ proc add_branch {net count model point} {
     $inst setLocation [lindex [snap_to_rows $x $y] 0] [lindex [snap_to_rows $x $y] 1]
     $inst setPlacementStatus PLACED
     lappend eco_tree_cells $inst
+    lappend ::eco_cells [$inst getName]
     set input $output
   }
   return $input
@@ -566,6 +659,17 @@ proc nearest_clock_leaf {flop} {
   }
   return $neighbour
 }
+# The tree pins wait on the nets that the patch names for them, until
+# they join a leaf below.
+foreach join $eco_joins {
+  lassign $join kind name pin net
+  [[eco_inst $name] findITerm $pin] connect $net
+}
+set scan_root [[$block findBTerm scan_en] getNet]
+foreach flop $new_flops {
+  [$flop findITerm SCE] connect $scan_root
+}
+
 foreach flop $new_flops {
   lassign [nearest_clock_leaf $flop] leaf gap
   if {$gap > $leaf_radius} {
@@ -674,15 +778,15 @@ foreach net [$block getNets] {
     lappend touched $name
   }
 }
-foreach inst $new_insts {
-  foreach iterm [$inst getITerms] {
+foreach name $eco_cells {
+  foreach iterm [[eco_inst $name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       lappend touched [$net getName]
     }
   }
 }
-set touched [lsort -unique $touched]
+set touched [lsort -unique [concat $touched [dict keys $eco_touched]]]
 set touched_file [open $build_dir/touched_nets.txt w]
 puts $touched_file [join $touched "\n"]
 close $touched_file
@@ -730,4 +834,6 @@ if {$misses > 0} {
   error "$misses cclk arrivals outside the base's, see the lines above"
 }
 
+eco_write_list $build_dir/removed_cells.txt [lsort $eco_removed]
+eco_write_list $build_dir/added_cells.txt [lsort $eco_cells]
 write_db $build_dir/patched.odb

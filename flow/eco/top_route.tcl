@@ -91,7 +91,15 @@ foreach net [$block getNets] {
 set rerouted_file [open $build_dir/rerouted_nets.txt w]
 puts $rerouted_file [join $rerouted "\n"]
 close $rerouted_file
-puts "[llength $rerouted] untouched nets rerouted, list in $build_dir/rerouted_nets.txt"
+set clock_nets [dict create]
+foreach port {cclk lclk pclk0 pclk1 pclk2 pclk3} {
+  foreach net [concat {*}[clock_tree_nets $port]] {
+    dict set clock_nets [$net getName] 1
+  }
+}
+set rerouted_clocks [lmap name $rerouted {expr {[dict exists $clock_nets $name] ? $name : [continue]}}]
+puts "[llength $rerouted] untouched nets rerouted, [llength $rerouted_clocks] of them clock nets\
+  ([join $rerouted_clocks {, }]), list in $build_dir/rerouted_nets.txt"
 
 foreach inst $held {
   $inst setPlacementStatus PLACED

@@ -2,6 +2,9 @@ source flow/partition/design.tcl
 
 set view $::env(ABSTRACT_VIEW)
 set view_dir build/views
+if {[info exists ::env(ABSTRACT_DIR)]} {
+  set view_dir $::env(ABSTRACT_DIR)
+}
 file mkdir $view_dir
 
 read_db $::env(PARTITION_DB)

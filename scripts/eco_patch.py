@@ -361,16 +361,79 @@ def tcl_word(text):
     return "{" + text + "}"
 
 
+# wires
+
+def def_wires(path):
+    """Routing of each signal net of a DEF file, as its text without spaces."""
+    wires = {}
+    in_nets = False
+    name = None
+    parts = []
+    for line in open(path):
+        words = line.split()
+        if words[:1] == ["NETS"]:
+            in_nets = True
+            continue
+        if words[:2] == ["END", "NETS"]:
+            break
+        if not in_nets or not words:
+            continue
+        if words[0] == "-":
+            name = words[1]
+            parts = []
+        elif name is not None:
+            parts.append(" ".join(words))
+        if name is not None and line.rstrip().endswith(";"):
+            text = " ".join(parts)
+            start = text.find("+ ROUTED")
+            wires[name] = text[start:] if start >= 0 else ""
+            name = None
+    return wires
+
+
+def compare_wires(base_path, eco_path, routed_path, report_path):
+    base = def_wires(base_path)
+    eco = def_wires(eco_path)
+    routed = set()
+    if routed_path:
+        routed = set(open(routed_path).read().split())
+    kept = sorted(set(base) & set(eco))
+    changed = [net for net in kept if base[net] != eco[net]]
+    moved = [net for net in changed if net not in routed]
+    lines = [
+        f"nets in the base: {len(base)}, in the ECO: {len(eco)}",
+        f"nets removed: {len(set(base) - set(eco))}, added: {len(set(eco) - set(base))}",
+        f"nets of both with other wires: {len(changed)}",
+        f"of which routed on purpose: {len(changed) - len(moved)}",
+        f"of which moved by the router alone: {len(moved)}",
+    ]
+    lines.extend(f"  {net}" for net in moved)
+    with open(report_path, "w") as output:
+        output.write("\n".join(lines) + "\n")
+    print("\n".join(lines[:5]))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--base", required=True, help="netlist of the routed database")
-    parser.add_argument("--new", required=True, help="synthesized netlist of the new RTL")
-    parser.add_argument("--liberty", action="append", required=True)
+    parser.add_argument("--base", help="netlist of the routed database")
+    parser.add_argument("--new", help="synthesized netlist of the new RTL")
+    parser.add_argument("--liberty", action="append", default=[])
     parser.add_argument("--changed", action="append", default=[],
                         help="existing registers whose function changed, * as wildcard")
-    parser.add_argument("--output", required=True, help="patch script for the database")
+    parser.add_argument("--output", help="patch script for the database")
+    parser.add_argument("--compare-wires", nargs=2, metavar=("BASE_DEF", "ECO_DEF"),
+                        help="count the nets whose wires changed between two DEF files instead")
+    parser.add_argument("--routed", help="with --compare-wires, nets that the ECO routed on purpose")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
+    if arguments.compare_wires:
+        compare_wires(*arguments.compare_wires, arguments.routed, arguments.report)
+        return
+    for option in ("base", "new", "output"):
+        if getattr(arguments, option) is None:
+            parser.error(f"--{option} is required")
+    if not arguments.liberty:
+        parser.error("--liberty is required")
 
     cells = {}
     for path in arguments.liberty:

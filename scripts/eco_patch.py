@@ -84,11 +84,19 @@ class Function:
     def __init__(self, text):
         expression = text.replace("!", " not ").replace("*", " and ").replace("+", " or ")
         expression = expression.replace("^", " != ")
+        self.text = text
         self.pins = sorted(set(re.findall(r"[A-Za-z_]\w*", text)) - {"not", "and", "or"})
         self.code = compile(expression.strip(), text, "eval")
 
     def __call__(self, values):
         return bool(eval(self.code, {}, values))
+
+    def bitwise(self, values, full):
+        """The function on truth tables held as integers."""
+        if not hasattr(self, "bitwise_code"):
+            expression = self.text.replace("!", "~").replace("*", " & ").replace("+", " | ")
+            self.bitwise_code = compile(expression.strip(), self.text, "eval")
+        return eval(self.bitwise_code, {"full": full}, values) & full
 
 
 # verilog
@@ -313,37 +321,117 @@ class Signatures:
         return self.negate(sig) if inverted else sig
 
 
+SMALL_SUPPORT = 12
+
+
+def patterns(count):
+    """Truth tables of the variables of a function of count inputs."""
+    rows = 1 << count
+    return [sum(1 << row for row in range(rows) if row >> index & 1) for index in range(count)]
+
+
+PATTERNS = {count: patterns(count) for count in range(SMALL_SUPPORT + 1)}
+
+
 def net_signatures(netlist, signatures, leaf_name):
     """Signature of every net, with registers, macros, clock gates and ports
-    as leaves named by leaf_name."""
+    as leaves named by leaf_name. A net whose function depends on few
+    leaves is known by its truth table over them, so that any structure
+    that computes it matches; above that size the structure decides."""
     result = {}
-    inverters = {}
+    supports = {}
+
+    def leaf(net, sig):
+        result[net] = sig
+        supports[net] = frozenset([sig])
+        return sig
+
+    def table(net, order, memo):
+        """Truth table of a net over the leaves in order."""
+        if net in memo:
+            return memo[net]
+        sig = result[net]
+        if sig in order:
+            value = PATTERNS[len(order)][order.index(sig)]
+        elif supports[net] == frozenset([sig]):
+            # a leaf that the function does not depend on
+            value = 0
+        elif net.startswith("1'b"):
+            value = (1 << (1 << len(order))) - 1 if net.endswith("1") else 0
+        else:
+            name, pin = netlist.drivers[net]
+            master, pins = netlist.instances[name]
+            if master == "assign":
+                value = table(pins["A"], order, memo)
+            else:
+                function = signatures.function(master, pin)
+                values = {p: table(pins[p], order, memo) for p in function.pins}
+                value = function.bitwise(values, (1 << (1 << len(order))) - 1)
+        memo[net] = value
+        return value
+
+    def functional(net, support):
+        order = sorted(support)
+        truth = table(net, order, {})
+        rows = 1 << len(order)
+        full = (1 << rows) - 1
+        kept = []
+        for index, pattern in enumerate(PATTERNS[len(order)]):
+            step = 1 << index
+            low = full & ~pattern
+            if ((truth >> step) & low) != (truth & low):
+                kept.append(order[index])
+        if len(kept) < len(order):
+            order = kept
+            truth = table(net, order, {}) if order else (truth & 1) * 1
+        if not order:
+            return signatures.node(("const", truth & 1))
+        if len(order) == 1:
+            return order[0] if truth == 2 else signatures.negate(order[0])
+        full = (1 << (1 << len(order))) - 1
+        if truth & 1:
+            return signatures.negate(signatures.node(("table", tuple(order), truth ^ full)))
+        return signatures.node(("table", tuple(order), truth))
 
     def sig_of(net):
         if net in result:
             return result[net]
         if net.startswith("1'b"):
             result[net] = signatures.node(("const", int(net[-1])))
+            supports[net] = frozenset()
             return result[net]
         driver = netlist.drivers.get(net)
         if driver is None:
-            sig = signatures.node(("undriven", net))
-        elif driver[0] == "port":
-            sig = signatures.node(("port", net))
-        else:
-            name, pin = driver
-            master, pins = netlist.instances[name]
-            if master == "assign":
-                sig = sig_of(pins["A"])
-            elif netlist.is_sequential(name) or not netlist.cells[master]["pins"][pin][1]:
-                sig = signatures.node(("leaf", leaf_name(name), pin))
+            return leaf(net, signatures.node(("undriven", net)))
+        if driver[0] == "port":
+            return leaf(net, signatures.node(("port", net)))
+        name, pin = driver
+        master, pins = netlist.instances[name]
+        if master == "assign":
+            sig = sig_of(pins["A"])
+            result[net] = sig
+            supports[net] = supports[pins["A"]]
+            return sig
+        if netlist.is_sequential(name) or not netlist.cells[master]["pins"][pin][1]:
+            return leaf(net, signatures.node(("leaf", leaf_name(name), pin)))
+        function = signatures.function(master, pin)
+        inputs = {}
+        support = frozenset()
+        for p in function.pins:
+            if p in pins:
+                inputs[p] = sig_of(pins[p])
+                part = supports[pins[p]]
             else:
-                function = signatures.function(master, pin)
-                inputs = {p: sig_of(pins[p]) if p in pins else signatures.node(("open", name, p))
-                          for p in function.pins}
-                sig = signatures.gate(master, pin, inputs)
-        result[net] = sig
-        return sig
+                inputs[p] = signatures.node(("open", name, p))
+                part = None
+            support = None if part is None or support is None else support | part
+        if support is not None and len(support) > SMALL_SUPPORT:
+            support = None
+        result[net] = signatures.gate(master, pin, inputs)
+        supports[net] = support
+        if support is not None and len(support) > 1:
+            result[net] = functional(net, support)
+        return result[net]
 
     for net in list(netlist.drivers) + list(netlist.loads):
         sig_of(net)

@@ -1,5 +1,9 @@
 set eco_fanout 8
 
+# A new clock leaf drives a few flops, and its input loads a branch that
+# base flops share, so it is a small buffer whatever the leaf beside it is.
+set eco_clock_leaf sg13g2_buf_4
+
 # records of the patch
 set eco_cells {}
 set eco_registers {}
@@ -345,7 +349,7 @@ proc eco_drives_registers {net} {
 # that depth. Where none has room, a copy of the
 # nearest net's driver is hung on the nearest net with room one level up,
 # beside that driver. An empty reach takes the nearest net at any distance.
-proc eco_tree_slot {tree depth inverted point reach label} {
+proc eco_tree_slot {tree depth inverted point reach label {master ""}} {
   set nearest ""
   set candidates {}
   foreach entry $tree {
@@ -381,8 +385,11 @@ proc eco_tree_slot {tree depth inverted point reach label} {
   set kind [tree_kind $template]
   set parent_inverted [expr {$kind eq "inv" ? !$inverted : $inverted}]
   lassign [eco_tree_slot $tree [expr {$depth - 1}] $parent_inverted [eco_xy $template] {} $label] parent tree
+  if {$master eq "" || $kind ne "buf"} {
+    set master [[$template getMaster] getName]
+  }
   set index [llength $::eco_cells]
-  set cell [eco_new_inst eco_${label}_tree_$index [[$template getMaster] getName]]
+  set cell [eco_new_inst eco_${label}_tree_$index $master]
   set net [eco_new_net eco_${label}_tree_${index}_net]
   $net setSigType [[lindex $nearest 1] getSigType]
   eco_attach $cell [[[input_iterm $template] getMTerm] getName] $parent
@@ -396,7 +403,7 @@ proc eco_tree_slot {tree depth inverted point reach label} {
   if {[[lindex $nearest 1] isDoNotTouch]} {
     $net setDoNotTouch 1
   }
-  puts "new $label branch [$cell getName] ([[$template getMaster] getName]) at depth $depth beside [$template getName]"
+  puts "new $label branch [$cell getName] ($master) at depth $depth beside [$template getName]"
   lappend tree [list $net $depth $inverted]
   return [list $net $tree]
 }
@@ -412,7 +419,7 @@ proc eco_net_depth {tree net} {
 
 # Each new flop joins a tree at the depth of the nearest net that drives
 # registers, on a net with room.
-proc eco_join_tree {kind root inst pin inverted reach} {
+proc eco_join_tree {kind root inst pin inverted reach {leaf_master ""}} {
   set tree [eco_tree_nets $root]
   set here [eco_xy $inst]
   set nearest ""
@@ -430,7 +437,7 @@ proc eco_join_tree {kind root inst pin inverted reach} {
     error "no leaf in the $kind tree of [$root getName]"
   }
   set label [string map {clock clock reset reset test scan} $kind]
-  lassign [eco_tree_slot $tree [lindex $nearest 1] $inverted $here $reach $label] net tree
+  lassign [eco_tree_slot $tree [lindex $nearest 1] $inverted $here $reach $label $leaf_master] net tree
   eco_attach $inst $pin $net
   return [lindex $nearest 1]
 }
@@ -440,7 +447,7 @@ proc eco_join_trees {reach} {
     lassign $join kind name pin net
     set inst [eco_inst $name]
     if {$kind eq "clock"} {
-      set depth [eco_join_tree clock $net $inst $pin 0 $reach]
+      set depth [eco_join_tree clock $net $inst $pin 0 $reach $::eco_clock_leaf]
     } else {
       set root [tree_root $net]
       set inverted [lindex [eco_net_depth [eco_tree_nets $root] $net] 1]
@@ -563,6 +570,47 @@ proc eco_add_output {port net_name neighbours} {
   set buffer [eco_new_inst eco_${port}_buffer [[$template getMaster] getName]]
   eco_attach $buffer [[[input_iterm $template] getMTerm] getName] [eco_find_net $net_name]
   eco_attach $buffer [[[output_iterm $template] getMTerm] getName] $port_net
+}
+
+# Runs a repair command on the new logic alone: every base cell and every
+# net that the patch did not touch is held while it runs. Cells that the
+# repair adds or resizes join the new cells, and their nets are routed.
+proc eco_repair {command} {
+  set block [eco_block]
+  set held {}
+  foreach net [$block getNets] {
+    if {![$net isDoNotTouch] && ![dict exists $::eco_touched [$net getName]]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    if {![$inst isDoNotTouch] && [$inst getName] ni $::eco_cells} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  uplevel #0 $command
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    if {$name ni $::eco_cells} {
+      lappend ::eco_cells $name
+    }
+    foreach iterm [$inst getITerms] {
+      eco_touch [$iterm getNet]
+    }
+    incr changed
+  }
+  return $changed
 }
 
 # legal places for the new cells alone

@@ -51,6 +51,16 @@ source flow/common/scan_swap.tcl
 $scan_root setDoNotTouch 1
 eco_join_trees $eco_reach
 
+# The copied gates keep the sizes that synthesis gave them, which left
+# layout to buffer their fanout, so their nets are repaired for slew,
+# capacitance and fanout as placement repairs the base's.
+read_sdc $func_sdc
+source $kit_platform/setRC.tcl
+set_dont_use $kit_dont_use
+estimate_parasitics -placement
+set repaired [eco_repair {repair_design -slew_margin 10 -cap_margin 10}]
+puts "repair of the new nets: $repaired cells added or resized"
+
 eco_legalize
 foreach name $eco_cells {
   set inst [$block findInst $name]

@@ -69,15 +69,23 @@ report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -dig
 
 # Setup and hold are repaired on the extracted wires. Every cell that the
 # repair adds or resizes has its nets routed again.
-repair_timing -setup
-repair_timing -hold
+# The base cells and the nets that the patch left alone are held, so that
+# only the new logic is resized and buffered.
+set source [open $eco_dir/added_cells.txt]
+set eco_cells [split [string trim [read $source]] \n]
+close $source
+foreach name $touched {
+  dict set eco_touched $name 1
+}
+set repaired [eco_repair {repair_timing -setup -setup_margin 0.5}]
+incr repaired [eco_repair {repair_timing -hold}]
+puts "timing repair: $repaired cells added or resized"
 set changed {}
+set repair_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [[$inst getMaster] getName]} {
-    if {$name ni $eco_cells} {
-      lappend eco_cells $name
-    }
+    lappend repair_cells $name
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL"} {
         lappend changed [[$iterm getNet] getName]
@@ -86,7 +94,9 @@ foreach inst [$block getInsts] {
   }
 }
 set changed [lsort -unique $changed]
+eco_write_list $eco_dir/repair_cells.txt $repair_cells
 if {[llength $changed] > 0} {
+  set eco_cells $repair_cells
   eco_legalize
   global_connect
   route_nets $changed repair

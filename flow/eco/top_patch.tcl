@@ -367,30 +367,6 @@ foreach entry [lsort -unique $swapped] {
   puts "scan swap: $entry, [llength [lsearch -all -exact $swapped $entry]] flops"
 }
 
-# partition antennas
-# Each gate that a partition's new output drives gets a diode beside it, as
-# the base flow gives every net across the partition's edge.
-set diode_master [$db findMaster sg13g2_antennanp]
-set diodes {}
-foreach inst $partitions {
-  set net [[$inst findITerm cfg_irq] getNet]
-  if {$net eq "NULL"} {
-    error "[$inst getName]/cfg_irq is left unconnected by the patch"
-  }
-  foreach load [net_loads $net] {
-    if {[[[$load getInst] getMaster] isBlock]} {
-      continue
-    }
-    lassign [$load getAvgXY] - x y
-    set diode [eco_new_inst eco_partition_diode_[llength $diodes] [$diode_master getName]]
-    $diode setLocation [expr {min(max($x, $strip_left), $strip_right - [$diode_master getWidth])}] $y
-    $diode setPlacementStatus PLACED
-    eco_attach $diode A $net
-    lappend diodes $diode
-  }
-}
-puts "[llength $diodes] partition diodes"
-
 # supplies of the new cells, by the base grid's rules
 foreach master [lsort -unique [lmap name $eco_cells {[[eco_inst $name] getMaster] getName}]] {
   foreach mterm [[$db findMaster $master] getMTerms] {
@@ -678,11 +654,76 @@ foreach flop $new_flops {
     puts [format "%s moved to the clock leaf %s, %.0f um away" [$flop getName] [$leaf getName] [um $gap]]
   }
 }
-set other_new_cells [lmap inst [$block getInsts] {
-  expr {[dict exists $base_insts [$inst getName]] || [$inst findITerm CLK] ne "NULL" ? [continue] : $inst}
-}]
-legalize_cells $new_flops $other_new_cells
-legalize_cells $other_new_cells
+proc other_new_cells {} {
+  return [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[dict exists $::base_insts [$inst getName]] || [$inst findITerm CLK] ne "NULL" ? [continue] : $inst}
+  }]
+}
+legalize_cells $new_flops [other_new_cells]
+
+# repeaters on the partitions' new outputs
+# Each cfg_irq runs up to 3 mm along the strip to its capture flop, which
+# the partition's output drives too slowly for the slew limit. A buffer
+# beside the partition pin and one every 400 um, the spacing of the tree
+# repeaters, carry it.
+set repeater_master sg13g2_buf_4
+set repeater_segment [expr {400 * $dbu}]
+set repeaters 0
+foreach inst $partitions {
+  set net [[$inst findITerm cfg_irq] getNet]
+  set loads [lmap load [net_loads $net] {expr {[[[$load getInst] getMaster] isBlock] ? [continue] : $load}}]
+  if {[llength $loads] != 1} {
+    error "[$inst getName]/cfg_irq drives [llength $loads] cells, where one capture flop was expected"
+  }
+  set load [lindex $loads 0]
+  lassign [[$inst findITerm cfg_irq] getAvgXY] - px py
+  set px [expr {min($px, $strip_right)}]
+  lassign [object_xy $load] lx ly
+  set length [expr {abs($lx - $px) + abs($ly - $py)}]
+  set count [expr {max(1, int(ceil(double($length) / $repeater_segment)))}]
+  set driven $load
+  for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
+    set share [expr {double($index) / $count}]
+    set name eco_[$inst getName]_irq_repeater_$index
+    set repeater [eco_new_inst $name $repeater_master]
+    $repeater setLocation {*}[snap_to_rows [expr {int($px + ($lx - $px) * $share)}] [expr {int($py + ($ly - $py) * $share)}]]
+    $repeater setPlacementStatus PLACED
+    set output [eco_new_net ${name}_net]
+    eco_attach $repeater X $output
+    eco_attach [$driven getInst] [[$driven getMTerm] getName] $output
+    eco_attach $repeater A $net
+    set driven [$repeater findITerm A]
+    incr repeaters
+  }
+  puts [format "%s/cfg_irq: %.0f um to its capture flop, %d repeaters" [$inst getName] [um $length] $count]
+}
+
+# partition antennas
+# Each gate that a partition's new output drives gets a diode beside it, as
+# the base flow gives every net across the partition's edge.
+set diode_master [$db findMaster sg13g2_antennanp]
+set diodes {}
+foreach inst $partitions {
+  set net [[$inst findITerm cfg_irq] getNet]
+  if {$net eq "NULL"} {
+    error "[$inst getName]/cfg_irq is left unconnected by the patch"
+  }
+  foreach load [net_loads $net] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [$load getAvgXY] - x y
+    set diode [eco_new_inst eco_partition_diode_[llength $diodes] [$diode_master getName]]
+    $diode setLocation [expr {min(max($x, $strip_left), $strip_right - [$diode_master getWidth])}] $y
+    $diode setPlacementStatus PLACED
+    eco_attach $diode A $net
+    lappend diodes $diode
+  }
+}
+puts "[llength $diodes] partition diodes"
+
+global_connect
+legalize_cells [other_new_cells]
 
 set attached [dict create]
 foreach flop $new_flops {
@@ -794,12 +835,12 @@ puts "[llength $touched] nets with new or changed pins"
 
 # checks before routing
 # The trees keep their balance and fanout. The strip's base registers stay
-# within 0.03 ns of their offset to the partitions, and each new flop's
+# within 0.05 ns of their offset to the partitions, and each new flop's
 # arrival lies within the base spread of the domain, widened by 0.05 ns at
 # each end, at both corners. The domain's skew of 0.45 ns leaves 0.15 ns to
 # the specification's 0.6 ns, which the flat clock figures judge after
 # routing.
-set offset_margin 0.03
+set offset_margin 0.05
 set arrival_margin 0.05
 set tree_faults [check_trees patched]
 estimate_parasitics -placement

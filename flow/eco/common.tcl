@@ -14,6 +14,7 @@ set eco_joins {}
 set eco_sweeps {}
 set eco_ports {}
 set eco_removed {}
+set eco_pinned {}
 
 proc eco_block {} {
   return [ord::get_db_block]
@@ -146,10 +147,6 @@ proc eco_output_port {port net} {
 # places
 
 proc eco_xy {object} {
-  if {[string match "*dbBTerm*" $object]} {
-    set box [$object getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
   set box [$object getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -205,6 +202,9 @@ proc eco_spread {rounds} {
   }
   for {set round 0} {$round < $rounds} {incr round} {
     foreach name $::eco_cells {
+      if {$name in $::eco_pinned} {
+        continue
+      }
       set inst [eco_inst $name]
       set points {}
       foreach iterm [$inst getITerms] {
@@ -455,10 +455,12 @@ proc eco_join_trees {reach} {
     }
     puts "$name/$pin joins the $kind tree at depth $depth"
   }
+  # scan_en is held in both timed modes and shifts at a quarter of the
+  # clock, so its leaves may reach three times as far
   set scan_root [[[eco_block] findBTerm scan_en] getNet]
   foreach name $::eco_registers {
     set inst [eco_inst $name]
-    set depth [eco_join_tree test $scan_root $inst SCE 0 $reach]
+    set depth [eco_join_tree test $scan_root $inst SCE 0 [expr {3 * $reach}]]
     puts "$name/SCE joins the scan_en tree at depth $depth"
   }
 }
@@ -526,7 +528,7 @@ proc eco_sweep {} {
 
 # A new output takes a pin on the same edge, layer and track pitch as the
 # ports named by neighbours, one step past the last of them, and a buffer
-# of the same size as theirs.
+# of the same size as theirs beside the pin, as their buffers stand.
 proc eco_add_output {port net_name neighbours} {
   set block [eco_block]
   set pins {}
@@ -570,6 +572,9 @@ proc eco_add_output {port net_name neighbours} {
   set buffer [eco_new_inst eco_${port}_buffer [[$template getMaster] getName]]
   eco_attach $buffer [[[input_iterm $template] getMTerm] getName] [eco_find_net $net_name]
   eco_attach $buffer [[[output_iterm $template] getMTerm] getName] $port_net
+  $buffer setLocation [lindex [$template getLocation] 0] $y
+  $buffer setPlacementStatus PLACED
+  lappend ::eco_pinned [$buffer getName]
 }
 
 # Runs a repair command on the new logic alone: every base cell and every

@@ -58,7 +58,7 @@ read_sdc $func_sdc
 source $kit_platform/setRC.tcl
 set_dont_use $kit_dont_use
 estimate_parasitics -placement
-set repaired [eco_repair {repair_design -slew_margin 10 -cap_margin 10}]
+set repaired [eco_repair {repair_design -slew_margin 50 -cap_margin 30}]
 puts "repair of the new nets: $repaired cells added or resized"
 
 eco_legalize

@@ -77,7 +77,7 @@ close $source
 foreach name $touched {
   dict set eco_touched $name 1
 }
-set repaired [eco_repair {repair_timing -setup -setup_margin 0.5}]
+set repaired [eco_repair {repair_timing -setup}]
 incr repaired [eco_repair {repair_timing -hold}]
 puts "timing repair: $repaired cells added or resized"
 set changed {}

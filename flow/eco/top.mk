@@ -113,13 +113,16 @@ eco-top-gds: $(ECO_TOP_DIR)/final.gds
 # The base flow's flat timing, clock figures and reset tree checks run on
 # the ECO'd databases, views and constraints. They are called with the
 # ECO's folders in place of the base's, and -o keeps that call from
-# building either level's layout with the base flow's rules.
+# building either level's layout with the base flow's rules. Since -o also
+# takes the layouts as old, the parasitics are removed first and always
+# extracted anew.
 ECO_FLAT_DIR := $(ECO_DIR)/flat
 ECO_FLAT_LAYOUTS := $(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.v $(ECO_PARTITION_DIR)/final.odb \
   $(ECO_PARTITION_DIR)/final.v $(ECO_PARTITION_LIBS)
 
 .PHONY: eco-flat-checks
 eco-flat-checks: $(ECO_FLAT_LAYOUTS)
+	rm -f $(ECO_FLAT_DIR)/shelduck_scl.spef $(ECO_FLAT_DIR)/scaler_partition.spef
 	$(MAKE) --no-print-directory flat-timing flat-clocks reset-trees TOP_BUILD=$(ECO_TOP_DIR) \
 	  PARTITION_BUILD=$(ECO_PARTITION_DIR) VIEW_DIR=$(ECO_VIEW_DIR) FLAT_DIR=$(ECO_FLAT_DIR) \
 	  CONSTRAINTS_DIR=$(ECO_SRC)/constraints $(foreach file,$(ECO_FLAT_LAYOUTS),-o $(file))

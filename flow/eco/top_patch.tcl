@@ -611,9 +611,11 @@ proc add_branch {net count model point} {
   return $input
 }
 
-# A new flop far from every clock leaf of its depth moves to the nearest
-# one before the new cells are legalized, since the strip's cclk registers
-# stand in a few places only. The flops are legalized first, so that they
+# A new flop stands at the middle of its loads, so that a long wire into it
+# comes from a partition pin, which gets repeaters below, and never from
+# its own weak output. One far from every clock leaf of its depth then
+# moves to the nearest one before the new cells are legalized, since the
+# strip's cclk registers stand in a few places only. The flops are legalized first, so that they
 # take the free sites nearest their leaves, and the tree pins join from the
 # legal places.
 proc nearest_clock_leaf {flop} {
@@ -647,6 +649,12 @@ foreach flop $new_flops {
 }
 
 foreach flop $new_flops {
+  set points [lmap load [net_loads [output_net $flop]] {
+    expr {[[$load getInst] getPlacementStatus] eq "NONE" ? [continue] : [object_xy $load]}
+  }]
+  if {[llength $points] > 0} {
+    $flop setLocation {*}[snap_to_rows {*}[centroid $points]]
+  }
   lassign [nearest_clock_leaf $flop] leaf gap
   if {$gap > $leaf_radius} {
     lassign [object_xy [tree_driver $leaf]] x y
@@ -835,13 +843,12 @@ puts "[llength $touched] nets with new or changed pins"
 
 # checks before routing
 # The trees keep their balance and fanout. The strip's base registers stay
-# within 0.05 ns of their offset to the partitions, and each new flop's
-# arrival lies within the base spread of the domain, widened by 0.05 ns at
-# each end, at both corners. The domain's skew of 0.45 ns leaves 0.15 ns to
-# the specification's 0.6 ns, which the flat clock figures judge after
-# routing.
+# within 0.05 ns of their offset to the partitions, and the spread of cclk
+# over the base registers of both levels and the new flops stays within
+# 0.5 ns at both corners. That keeps 0.1 ns of the specification's 0.6 ns
+# skew for the routed wires, which the flat clock figures judge.
 set offset_margin 0.05
-set arrival_margin 0.05
+set skew_bound 0.5
 set tree_faults [check_trees patched]
 estimate_parasitics -placement
 set figures [strip_figures]
@@ -853,18 +860,22 @@ if {abs([dict get $figures offset] - [dict get $base_figures offset]) > $offset_
   incr misses
 }
 foreach corner {slow fast} {
-  lassign [dict get $base_figures $corner] earliest latest
-  puts [format "%s base cclk registers of both levels: arrival %.3f to %.3f ns" $corner $earliest $latest]
+  lassign [dict get $figures $corner] earliest latest
+  lassign [dict get $base_figures $corner] base_earliest base_latest
   foreach iterm [lindex [strip_registers] 1] {
     set arrival [clock_arrival [iterm_name $iterm] cclk $corner]
-    set verdict within
-    if {$arrival < $earliest - $arrival_margin || $arrival > $latest + $arrival_margin} {
-      set verdict OUTSIDE
-      incr misses
-    }
-    puts [format "%s %s: cclk arrival %.3f ns, %+.3f ns from the base's latest, %s the margin" $corner \
-      [iterm_name $iterm] $arrival [expr {$arrival - $latest}] $verdict]
+    puts [format "%s %s: cclk arrival %.3f ns, %+.3f ns from the base's latest" $corner [iterm_name $iterm] \
+      $arrival [expr {$arrival - $base_latest}]]
+    set earliest [expr {min($earliest, $arrival)}]
+    set latest [expr {max($latest, $arrival)}]
   }
+  set verdict within
+  if {$latest - $earliest > $skew_bound} {
+    set verdict OVER
+    incr misses
+  }
+  puts [format "%s cclk registers of both levels: base %.3f to %.3f ns, patched %.3f to %.3f ns, spread %.3f ns, %s %.2f ns" \
+    $corner $base_earliest $base_latest $earliest $latest [expr {$latest - $earliest}] $verdict $skew_bound]
 }
 report_top_clock_figures patched
 
@@ -872,7 +883,7 @@ if {$tree_faults > 0} {
   error "$tree_faults reset or test trees lost their balance or the fanout limit"
 }
 if {$misses > 0} {
-  error "$misses cclk arrivals outside the base's, see the lines above"
+  error "$misses cclk figures off their bounds, see the lines above"
 }
 
 eco_write_list $build_dir/removed_cells.txt [lsort $eco_removed]

@@ -1,13 +1,4 @@
 #!/usr/bin/env python3
-"""Functional patch of a routed netlist from a new synthesized netlist.
-
-The changed registers' fan-in cones of the new netlist are copied into the
-base netlist. A net of the new netlist whose function the base already has,
-through the same cells and registers with buffers, inverter pairs and sizes
-aside, is taken from the base instead of copied. The result is a Tcl script
-of calls to the procs in flow/eco/common.tcl.
-"""
-
 import argparse
 import itertools
 import re
@@ -502,7 +493,7 @@ def compare_wires(base_path, eco_path, routed_path, report_path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Copies the changed registers' cones of a new netlist into a routed one.")
     parser.add_argument("--base", help="netlist of the routed database")
     parser.add_argument("--new", help="synthesized netlist of the new RTL")
     parser.add_argument("--liberty", action="append", default=[])
@@ -689,7 +680,8 @@ def main():
         lines.append(f"eco_output_port {tcl_word(port)} {target[1]}")
         ports_added.append(port)
 
-    # registers not listed whose next state differs in structure
+    # registers not listed whose next state the signatures cannot match; the
+    # equivalence check decides them
     others = []
     for name, instance in new_registers.items():
         if name in added or name in listed:
@@ -706,7 +698,7 @@ def main():
     report.append(f"ports added: {' '.join(ports_added) or 'none'}")
     report.append(f"gates copied: {cell_count}")
     report.append(f"base nets reused: {len(reused)}")
-    report.append(f"other registers whose inputs differ in structure: {len(others)}")
+    report.append(f"registers not listed whose inputs the base matches in neither structure nor truth table: {len(others)}")
     report.extend(f"  {name}" for name in others[:50])
 
     with open(arguments.output, "w") as output:

@@ -87,7 +87,8 @@ $(ECO_VIEW_DIR)/scaler_partition_%.lib: $(ECO_ABSTRACT_INPUTS) $(ECO_PARTITION_S
 	@mkdir -p $(ECO_VIEW_DIR)
 	ABSTRACT_VIEW=$* $(ECO_ABSTRACT_RUN) -log $(ECO_VIEW_DIR)/abstract_$*.log -exit flow/partition/abstract.tcl > /dev/null
 
-.PHONY: eco-partition-patch eco-partition-route eco-partition-final eco-partition-gds eco-partition-views
+.PHONY: eco-partition eco-partition-patch eco-partition-route eco-partition-final eco-partition-gds eco-partition-views
+eco-partition: eco-partition-final eco-partition-gds eco-partition-views
 eco-partition-patch: $(ECO_PARTITION_DIR)/patched.odb
 eco-partition-route: $(ECO_PARTITION_DIR)/routed.odb
 eco-partition-final: $(ECO_PARTITION_DIR)/final.odb $(ECO_PARTITION_DIR)/rerouted.txt

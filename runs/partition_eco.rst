@@ -1,0 +1,99 @@
+Partition functional ECO, release 1.5
+=====================================
+
+Release 1.5 adds the interrupt output ``cfg_irq`` to ``scaler_partition`` as a functional ECO on the routed and signed-off layout of release 1.4. The new RTL adds 19 flops to ``u_registers``, all on the free-running ``cclk``, and new read values to ``cfg_rdata``. Every other register keeps its next-state function. The ECO starts from ``build/scaler_partition/final.odb`` and is built by ``make eco-partition``, which runs the patch, route and finish stages, the GDS and the abstract and timing views in ``build/eco/views``. With four threads the three layout stages took 25 s, and a second run from the same patch gave the same ``final.def`` byte for byte.
+
+Patch
+-----
+
+The new RTL is synthesized as the base was, and the patch script compares that netlist with the base's ``final.v``. Registers match by name. The changed registers are the 19 flops that the base lacks and the 32 bits of ``u_registers.cfg_rdata``, which the make rule lists. The script copies the fan-in cone of each changed register into the database, but takes a base net wherever one computes the same function. Two nets count as equal when they compute the same truth table over the same registers, ports and constants, for nets with up to 12 such leaves, and when they are built from equal nets by cells of the same function above that size. Buffers, inverter pairs and cell sizes do not count. For 23 of the 32 ``cfg_rdata`` bits the base's next-state function equals the new one, and those bits are left alone.
+
+The first version matched by structure alone. It copied 444 gates and left 404 base gates dead, because synthesis had built the read multiplexer of the new RTL differently throughout. The copied gates kept the sizes of synthesis, which leaves the fanout of wide nets to layout. Sign-off then failed on the copied logic:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 19 items passed
+           fail fanout/func/slow_1p08V_125C: 16 pins over; worst eco_cell_45/Y 28 (at most 8), eco_cell_118/Y 24 (at most 8)
+           fail slew/func/slow_1p08V_125C: 6 pins over; worst eco_cell_169/B2 3.226 ns (at most 2.507)
+   FAIL  slack        41 of 42 items passed
+           fail setup/func/slow_1p08V_125C: -0.56501 ns (at least 0), u_registers.request_addr[5]$_DFFE_PP0P_/Q to u_registers.cfg_rdata[14]$_DFF_PP0_/D
+
+Matching nets of few leaves by their truth table took the copy to 119 gates and the dead gates to 67. The nets of the new logic are then repaired for slew, capacitance and fanout with every base cell and untouched net held. A slew margin of 10% left the copied read cone 1.30 ns of setup slack at sign-off, and 50% gave 1.48 ns with 31 buffers and resized gates.
+
+Placement, trees and scan
+-------------------------
+
+Each new cell is placed at the middle of the drivers and pins it connects to, and base nets with the needed function are chosen by the nearest driver with room under the fanout limit of 8. The fill is taken out, every base cell is locked, the new cells are legalized into free sites, and the base cells are released. No base cell moved.
+
+Each new flop joins the ``cclk`` tree, its reset tree and the ``scan_en`` tree at the depth of the nearest net that drives registers, on a net with room or on a new branch beside the nearest one. The trees gained 5 clock leaves, 8 reset branches, 6 ``scan_en`` branches and one inverter on a repair tree that was full. A new clock leaf is a ``sg13g2_buf_4`` whatever the leaf beside it is. Copies of the ``sg13g2_buf_16`` leaves loaded a ``sg13g2_buf_2`` branch that base flops share and made them 120 ps later, against 25 ps with the smaller leaf. The reset and test trees keep their balance and the fanout limit (``check_trees``), and every SRAM clock pin stays within its registers' spread on the patched database (``check_sram_clock_arrivals``), before anything is routed.
+
+The flops take their scan twins (``sg13g2_sdfrbpq_1``) and enter the ``cclk`` chains ahead of the nearest chain flop. Chains 0 to 5 now hold 612, 613, 615, 615, 618 and 622 flops. The shift simulation of all eight chains passed on the final netlist with the new chain list, and failed with the base's list (19 flops in no chain):
+
+.. code-block:: text
+
+   make scan-shift-partition SCAN_PARTITION_NETLIST=build/eco/scaler_partition/final.v \
+     SCAN_PARTITION_CHAINS=build/eco/scaler_partition/scan_chains.txt
+   8 passed, 0 failed
+
+``cfg_irq`` sits on the west edge on Metal3 at 251.58 um, one track step (2.1 um) below ``cfg_rdata[31]``, in the gap ahead of the scan pins, and its output buffer stands beside the pin as the others do.
+
+Routing and repair
+------------------
+
+The 373 nets that gained or lost pins lost their wires and were routed incrementally, with no router violation left. On the extracted wires, setup needed no repair and hold took 4 buffers, after which 7 nets were routed again. Fill then went back to the base's places where these stayed free (75,057 of 75,398 cells), and new fill closed the gaps.
+
+Of the base nets that remain, 241 have other wires than before. 182 of them were routed on purpose, and the router moved the other 59 (list in ``build/eco/scaler_partition/rerouted.txt``), among them 4 clock leaf nets and 10 nets of the reset and test trees. The sign-off command counts 502 rerouted nets, which takes in the 194 new nets and the 67 removed ones.
+
+Sign-off
+--------
+
+``signoff run signoff/scaler_partition_eco.toml --only frozen,equiv,rtl,structure,slack,electrical,clocks,routing,placement,antenna -j 4`` passed every check it ran. ``equiv`` proved the ECO's netlist equal to the new synthesized netlist with ``scan_en`` at 0, and ``rtl`` compared it with the new RTL, 65 of 17,118 points resting on random cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5 ECO
+   * - Setup, func, slow (ns)
+     - 2.770
+     - 1.475
+   * - Setup, func, fast (ns)
+     - 4.238
+     - 4.237
+   * - Setup, shift, slow (ns)
+     - 5.904
+     - 5.891
+   * - Setup, shift, fast (ns)
+     - 8.310
+     - 8.306
+   * - Hold, func, slow (ns)
+     - 0.323
+     - 0.318
+   * - Hold, func, fast (ns)
+     - 0.103
+     - 0.066
+   * - Hold, shift, slow (ns)
+     - 0.323
+     - 0.318
+   * - Hold, shift, fast (ns)
+     - 0.103
+     - 0.066
+   * - cclk skew (ns)
+     - 0.096
+     - 0.208
+   * - Cells added, removed, resized, moved
+     -
+     - 194, 67, 0, 0
+   * - Cell area (um2)
+     - 582,745
+     - 585,149
+   * - Wire length (um)
+     - 1,759,297
+     - 1,793,915
+
+The worst setup path runs from ``request_addr[5]`` through the base's address decode into the copied read cone of ``cfg_rdata[3]``. The worst hold path at the fast corner is the new scan path from ``u_registers.settle[0]`` to ``u_horizontal_scaler.line_words[0]``, whose clock comes through two clock gates.
+
+The ``[frozen]`` table keeps placement, outline, pins and pin order against the base's ``final.def``. Its exceptions are ``cfg_irq``, ``cfg_rdata[31]`` (the pin order names the neighbour of the new pin as the change) and the 67 removed gates. The placement check does not compare fill, so the fill cells that gave way need no entry. A ``FILLER_*`` entry matched no change and failed the check.
+
+Not run here: the testbench, coverage, mutants, crossings, DRC, LVS, power and IR drop, and the remaining sign-off checks. The abstract and timing views in ``build/eco/views`` were written from the final database, one corner a session.

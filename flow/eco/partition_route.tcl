@@ -78,7 +78,7 @@ foreach name $touched {
   dict set eco_touched $name 1
 }
 set repaired [eco_repair {repair_timing -setup}]
-incr repaired [eco_repair {repair_timing -hold}]
+incr repaired [eco_repair {repair_timing -hold -hold_margin 0.05}]
 puts "timing repair: $repaired cells added or resized"
 set changed {}
 set repair_cells {}

@@ -763,7 +763,7 @@ foreach line $chain_text {
     continue
   }
   if {[string match "chain *" $line]} {
-    lappend chains [list [lrange $line 1 4] {}]
+    lappend chains [list [lrange $line 1 5] {}]
     continue
   }
   set entry [lindex $chains end]
@@ -804,7 +804,7 @@ foreach flop $new_flops {
   set order [linsert $order $index [$flop getName]]
 }
 lset chains $chain_index 1 $order
-lset chains $chain_index 0 3 [llength $order]
+lset chains $chain_index 0 4 [llength $order]
 set chain_file [open $build_dir/scan_chains.txt w]
 puts $chain_file [lindex $chain_text 0]
 foreach chain $chains {

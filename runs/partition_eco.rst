@@ -40,9 +40,9 @@ The flops take their scan twins (``sg13g2_sdfrbpq_1``) and enter the ``cclk`` ch
 Routing and repair
 ------------------
 
-The 373 nets that gained or lost pins lost their wires and were routed incrementally, with no router violation left. On the extracted wires, setup needed no repair and hold took 4 buffers, after which 7 nets were routed again. Fill then went back to the base's places where these stayed free (75,057 of 75,398 cells), and new fill closed the gaps.
+The 373 nets that gained or lost pins lost their wires and were routed incrementally, with no router violation left. On the extracted wires, setup needed no repair. Hold is repaired to 0.05 ns on the new logic, which took 15 buffers, after which 24 nets were routed again. Without that margin 4 buffers sufficed, but the new scan path from ``u_registers.settle[0]`` into ``u_horizontal_scaler.line_words[0]``, whose clock comes through two clock gates, kept 0.066 ns of hold at the fast corner at sign-off, against 0.103 ns in the base. Fill then went back to the base's places where these stayed free (75,047 of 75,398 cells), and new fill closed the gaps.
 
-Of the base nets that remain, 241 have other wires than before. 182 of them were routed on purpose, and the router moved the other 59 (list in ``build/eco/scaler_partition/rerouted.txt``), among them 4 clock leaf nets and 10 nets of the reset and test trees. The sign-off command counts 502 rerouted nets, which takes in the 194 new nets and the 67 removed ones.
+Of the base nets that remain, 241 have other wires than before. 182 of them were routed on purpose, and the router moved the other 59 (list in ``build/eco/scaler_partition/rerouted.txt``), among them 3 clock leaf nets and 11 nets of the reset and test trees. The sign-off command counts 513 rerouted nets, which takes in the 205 new nets and the 67 removed ones.
 
 Sign-off
 --------
@@ -57,7 +57,7 @@ Sign-off
      - Release 1.5 ECO
    * - Setup, func, slow (ns)
      - 2.770
-     - 1.475
+     - 1.473
    * - Setup, func, fast (ns)
      - 4.238
      - 4.237
@@ -69,30 +69,33 @@ Sign-off
      - 8.306
    * - Hold, func, slow (ns)
      - 0.323
-     - 0.318
+     - 0.319
    * - Hold, func, fast (ns)
      - 0.103
-     - 0.066
+     - 0.100
    * - Hold, shift, slow (ns)
      - 0.323
-     - 0.318
+     - 0.319
    * - Hold, shift, fast (ns)
      - 0.103
-     - 0.066
-   * - cclk skew (ns)
+     - 0.100
+   * - Clock skew (ns)
      - 0.096
      - 0.208
+   * - Largest clock slew, typical (ps)
+     - 66
+     - 103
    * - Cells added, removed, resized, moved
      -
-     - 194, 67, 0, 0
+     - 205, 67, 0, 0
    * - Cell area (um2)
      - 582,745
-     - 585,149
+     - 585,237
    * - Wire length (um)
      - 1,759,297
-     - 1,793,915
+     - 1,793,998
 
-The worst setup path runs from ``request_addr[5]`` through the base's address decode into the copied read cone of ``cfg_rdata[3]``. The worst hold path at the fast corner is the new scan path from ``u_registers.settle[0]`` to ``u_horizontal_scaler.line_words[0]``, whose clock comes through two clock gates.
+The worst setup path runs from ``request_addr[5]`` through the base's address decode into the copied read cone of ``cfg_rdata[3]``. The worst hold path at the fast corner is the new settle count, from ``u_registers.settle[0]`` to ``settle[1]``. The clock skew figure doubled because the new flops come last. On the flow's own extraction the registers' latest arrival at the slow corner went from 1.961 to 2.094 ns, with the mean at 1.913 and 1.916 ns, and the latest are new flops up to 300 um from their new leaf. The largest clock slew, 103 ps at ``u_registers.swap_done_enable``, is that of a new ``sg13g2_buf_4`` leaf (limit 150 ps). Port registers stay within 0.064 ns of their mean arrival in the functional mode (limit 0.5 ns).
 
 The ``[frozen]`` table keeps placement, outline, pins and pin order against the base's ``final.def``. Its exceptions are ``cfg_irq``, ``cfg_rdata[31]`` (the pin order names the neighbour of the new pin as the change) and the 67 removed gates. The placement check does not compare fill, so the fill cells that gave way need no entry. A ``FILLER_*`` entry matched no change and failed the check.
 

@@ -14,9 +14,10 @@ set_dont_use $kit_dont_use
 set block [ord::get_db_block]
 
 # SRAM clocks on the patched trees, before any routing
-# The base met this check on extracted wires, and estimates put its pclk
-# pins outside as well, so the wires that stand are extracted and the new
-# branches count with their pins alone.
+# The base met this check on extracted wires. On estimated wires the pclk
+# pins, which the ECO does not touch, fell outside their spread, so the
+# wires that stand are extracted and the new branches count with their
+# pins alone.
 extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules -for_timing
 set misses [check_sram_clock_arrivals patched]
 if {$misses > 0} {

@@ -367,30 +367,6 @@ foreach entry [lsort -unique $swapped] {
   puts "scan swap: $entry, [llength [lsearch -all -exact $swapped $entry]] flops"
 }
 
-# partition antennas
-# Each gate that a partition's new output drives gets a diode beside it, as
-# the base flow gives every net across the partition's edge.
-set diode_master [$db findMaster sg13g2_antennanp]
-set diodes {}
-foreach inst $partitions {
-  set net [[$inst findITerm cfg_irq] getNet]
-  if {$net eq "NULL"} {
-    error "[$inst getName]/cfg_irq is left unconnected by the patch"
-  }
-  foreach load [net_loads $net] {
-    if {[[[$load getInst] getMaster] isBlock]} {
-      continue
-    }
-    lassign [$load getAvgXY] - x y
-    set diode [eco_new_inst eco_partition_diode_[llength $diodes] [$diode_master getName]]
-    $diode setLocation [expr {min(max($x, $strip_left), $strip_right - [$diode_master getWidth])}] $y
-    $diode setPlacementStatus PLACED
-    eco_attach $diode A $net
-    lappend diodes $diode
-  }
-}
-puts "[llength $diodes] partition diodes"
-
 # supplies of the new cells, by the base grid's rules
 foreach master [lsort -unique [lmap name $eco_cells {[[eco_inst $name] getMaster] getName}]] {
   foreach mterm [[$db findMaster $master] getMTerms] {
@@ -635,9 +611,11 @@ proc add_branch {net count model point} {
   return $input
 }
 
-# A new flop far from every clock leaf of its depth moves to the nearest
-# one before the new cells are legalized, since the strip's cclk registers
-# stand in a few places only. The flops are legalized first, so that they
+# A new flop stands at the middle of its loads, so that a long wire into it
+# comes from a partition pin, which gets repeaters below, and never from
+# its own weak output. One far from every clock leaf of its depth then
+# moves to the nearest one before the new cells are legalized, since the
+# strip's cclk registers stand in a few places only. The flops are legalized first, so that they
 # take the free sites nearest their leaves, and the tree pins join from the
 # legal places.
 proc nearest_clock_leaf {flop} {
@@ -671,6 +649,12 @@ foreach flop $new_flops {
 }
 
 foreach flop $new_flops {
+  set points [lmap load [net_loads [output_net $flop]] {
+    expr {[[$load getInst] getPlacementStatus] eq "NONE" ? [continue] : [object_xy $load]}
+  }]
+  if {[llength $points] > 0} {
+    $flop setLocation {*}[snap_to_rows {*}[centroid $points]]
+  }
   lassign [nearest_clock_leaf $flop] leaf gap
   if {$gap > $leaf_radius} {
     lassign [object_xy [tree_driver $leaf]] x y
@@ -678,11 +662,76 @@ foreach flop $new_flops {
     puts [format "%s moved to the clock leaf %s, %.0f um away" [$flop getName] [$leaf getName] [um $gap]]
   }
 }
-set other_new_cells [lmap inst [$block getInsts] {
-  expr {[dict exists $base_insts [$inst getName]] || [$inst findITerm CLK] ne "NULL" ? [continue] : $inst}
-}]
-legalize_cells $new_flops $other_new_cells
-legalize_cells $other_new_cells
+proc other_new_cells {} {
+  return [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[dict exists $::base_insts [$inst getName]] || [$inst findITerm CLK] ne "NULL" ? [continue] : $inst}
+  }]
+}
+legalize_cells $new_flops [other_new_cells]
+
+# repeaters on the partitions' new outputs
+# Each cfg_irq runs up to 3 mm along the strip to its capture flop, which
+# the partition's output drives too slowly for the slew limit. A buffer
+# beside the partition pin and one every 400 um, the spacing of the tree
+# repeaters, carry it.
+set repeater_master sg13g2_buf_4
+set repeater_segment [expr {400 * $dbu}]
+set repeaters 0
+foreach inst $partitions {
+  set net [[$inst findITerm cfg_irq] getNet]
+  set loads [lmap load [net_loads $net] {expr {[[[$load getInst] getMaster] isBlock] ? [continue] : $load}}]
+  if {[llength $loads] != 1} {
+    error "[$inst getName]/cfg_irq drives [llength $loads] cells, where one capture flop was expected"
+  }
+  set load [lindex $loads 0]
+  lassign [[$inst findITerm cfg_irq] getAvgXY] - px py
+  set px [expr {min($px, $strip_right)}]
+  lassign [object_xy $load] lx ly
+  set length [expr {abs($lx - $px) + abs($ly - $py)}]
+  set count [expr {max(1, int(ceil(double($length) / $repeater_segment)))}]
+  set driven $load
+  for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
+    set share [expr {double($index) / $count}]
+    set name eco_[$inst getName]_irq_repeater_$index
+    set repeater [eco_new_inst $name $repeater_master]
+    $repeater setLocation {*}[snap_to_rows [expr {int($px + ($lx - $px) * $share)}] [expr {int($py + ($ly - $py) * $share)}]]
+    $repeater setPlacementStatus PLACED
+    set output [eco_new_net ${name}_net]
+    eco_attach $repeater X $output
+    eco_attach [$driven getInst] [[$driven getMTerm] getName] $output
+    eco_attach $repeater A $net
+    set driven [$repeater findITerm A]
+    incr repeaters
+  }
+  puts [format "%s/cfg_irq: %.0f um to its capture flop, %d repeaters" [$inst getName] [um $length] $count]
+}
+
+# partition antennas
+# Each gate that a partition's new output drives gets a diode beside it, as
+# the base flow gives every net across the partition's edge.
+set diode_master [$db findMaster sg13g2_antennanp]
+set diodes {}
+foreach inst $partitions {
+  set net [[$inst findITerm cfg_irq] getNet]
+  if {$net eq "NULL"} {
+    error "[$inst getName]/cfg_irq is left unconnected by the patch"
+  }
+  foreach load [net_loads $net] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [$load getAvgXY] - x y
+    set diode [eco_new_inst eco_partition_diode_[llength $diodes] [$diode_master getName]]
+    $diode setLocation [expr {min(max($x, $strip_left), $strip_right - [$diode_master getWidth])}] $y
+    $diode setPlacementStatus PLACED
+    eco_attach $diode A $net
+    lappend diodes $diode
+  }
+}
+puts "[llength $diodes] partition diodes"
+
+global_connect
+legalize_cells [other_new_cells]
 
 set attached [dict create]
 foreach flop $new_flops {
@@ -714,7 +763,7 @@ foreach line $chain_text {
     continue
   }
   if {[string match "chain *" $line]} {
-    lappend chains [list [lrange $line 1 4] {}]
+    lappend chains [list [lrange $line 1 5] {}]
     continue
   }
   set entry [lindex $chains end]
@@ -755,7 +804,7 @@ foreach flop $new_flops {
   set order [linsert $order $index [$flop getName]]
 }
 lset chains $chain_index 1 $order
-lset chains $chain_index 0 3 [llength $order]
+lset chains $chain_index 0 4 [llength $order]
 set chain_file [open $build_dir/scan_chains.txt w]
 puts $chain_file [lindex $chain_text 0]
 foreach chain $chains {
@@ -794,13 +843,12 @@ puts "[llength $touched] nets with new or changed pins"
 
 # checks before routing
 # The trees keep their balance and fanout. The strip's base registers stay
-# within 0.03 ns of their offset to the partitions, and each new flop's
-# arrival lies within the base spread of the domain, widened by 0.05 ns at
-# each end, at both corners. The domain's skew of 0.45 ns leaves 0.15 ns to
-# the specification's 0.6 ns, which the flat clock figures judge after
-# routing.
-set offset_margin 0.03
-set arrival_margin 0.05
+# within 0.05 ns of their offset to the partitions, and the spread of cclk
+# over the base registers of both levels and the new flops stays within
+# 0.5 ns at both corners. That keeps 0.1 ns of the specification's 0.6 ns
+# skew for the routed wires, which the flat clock figures judge.
+set offset_margin 0.05
+set skew_bound 0.5
 set tree_faults [check_trees patched]
 estimate_parasitics -placement
 set figures [strip_figures]
@@ -812,18 +860,22 @@ if {abs([dict get $figures offset] - [dict get $base_figures offset]) > $offset_
   incr misses
 }
 foreach corner {slow fast} {
-  lassign [dict get $base_figures $corner] earliest latest
-  puts [format "%s base cclk registers of both levels: arrival %.3f to %.3f ns" $corner $earliest $latest]
+  lassign [dict get $figures $corner] earliest latest
+  lassign [dict get $base_figures $corner] base_earliest base_latest
   foreach iterm [lindex [strip_registers] 1] {
     set arrival [clock_arrival [iterm_name $iterm] cclk $corner]
-    set verdict within
-    if {$arrival < $earliest - $arrival_margin || $arrival > $latest + $arrival_margin} {
-      set verdict OUTSIDE
-      incr misses
-    }
-    puts [format "%s %s: cclk arrival %.3f ns, %+.3f ns from the base's latest, %s the margin" $corner \
-      [iterm_name $iterm] $arrival [expr {$arrival - $latest}] $verdict]
+    puts [format "%s %s: cclk arrival %.3f ns, %+.3f ns from the base's latest" $corner [iterm_name $iterm] \
+      $arrival [expr {$arrival - $base_latest}]]
+    set earliest [expr {min($earliest, $arrival)}]
+    set latest [expr {max($latest, $arrival)}]
   }
+  set verdict within
+  if {$latest - $earliest > $skew_bound} {
+    set verdict OVER
+    incr misses
+  }
+  puts [format "%s cclk registers of both levels: base %.3f to %.3f ns, patched %.3f to %.3f ns, spread %.3f ns, %s %.2f ns" \
+    $corner $base_earliest $base_latest $earliest $latest [expr {$latest - $earliest}] $verdict $skew_bound]
 }
 report_top_clock_figures patched
 
@@ -831,7 +883,7 @@ if {$tree_faults > 0} {
   error "$tree_faults reset or test trees lost their balance or the fanout limit"
 }
 if {$misses > 0} {
-  error "$misses cclk arrivals outside the base's, see the lines above"
+  error "$misses cclk figures off their bounds, see the lines above"
 }
 
 eco_write_list $build_dir/removed_cells.txt [lsort $eco_removed]

@@ -38,16 +38,16 @@ $(ECO_SRC)/rtl/% $(ECO_SRC)/tb/% $(ECO_SRC)/constraints/%: $(ECO_SRC)/applied
 eco-sources: $(ECO_SRC)/applied
 
 # synthesis of the changed RTL, which becomes each level's files.synth
-$(ECO_PARTITION_DIR)/synth.stamp: $(ECO_SRC)/applied.stamp tools/synth.tcl FORCE
+$(ECO_PARTITION_DIR)/synth.stamp: $(ECO_PARTITION_RTL) $(ECO_SRC)/constraints/scaler_partition.func.sdc tools/synth.tcl FORCE
 	$(call content_stamp,"$(SYNTH_VERSION)" TAPS=$(TAPS) threads=$(SYNTH_THREADS))
 
-$(ECO_PARTITION_DIR)/synth.v: $(ECO_PARTITION_DIR)/synth.stamp $(ECO_SRC)/applied
+$(ECO_PARTITION_DIR)/synth.v: $(ECO_PARTITION_DIR)/synth.stamp
 	$(call synthesize,scaler_partition,$(ECO_PARTITION_DIR),$(ECO_SRC)/constraints/scaler_partition.func.sdc,$(ECO_PARTITION_RTL),TAPS=$(TAPS),)
 
-$(ECO_TOP_DIR)/synth.stamp: $(ECO_SRC)/applied.stamp tools/synth.tcl FORCE
+$(ECO_TOP_DIR)/synth.stamp: $(ECO_ALL_RTL) $(ECO_SRC)/constraints/shelduck_scl.func.sdc tools/synth.tcl FORCE
 	$(call content_stamp,"$(SYNTH_VERSION)" threads=$(SYNTH_THREADS))
 
-$(ECO_TOP_DIR)/synth.v: $(ECO_TOP_DIR)/synth.stamp $(ECO_SRC)/applied
+$(ECO_TOP_DIR)/synth.v: $(ECO_TOP_DIR)/synth.stamp
 	$(call synthesize,shelduck_scl,$(ECO_TOP_DIR),$(ECO_SRC)/constraints/shelduck_scl.func.sdc,$(ECO_ALL_RTL),,scaler_partition)
 
 .PHONY: eco-synth-partition eco-synth-top
@@ -56,3 +56,14 @@ eco-synth-top: $(ECO_TOP_DIR)/synth.v
 
 -include flow/eco/partition.mk
 -include flow/eco/top.mk
+
+# pictures of the ECO'd layouts, with the cells that the ECO added marked
+ECO_PICTURE = QT_QPA_PLATFORM=offscreen python3 scripts/eco_picture.py
+
+.PHONY: eco-pictures
+eco-pictures: $(ECO_PARTITION_DIR)/final.gds $(ECO_TOP_DIR)/final.gds scripts/eco_picture.py
+	mkdir -p doc/images
+	$(ECO_PICTURE) --gds $(ECO_PARTITION_DIR)/final.gds --def $(ECO_PARTITION_DIR)/final.def \
+	  --added $(ECO_PARTITION_DIR)/added_cells.txt --lef $(PARTITION_LEFS) --png doc/images/scaler_partition_eco.png --width 1200
+	$(ECO_PICTURE) --gds $(ECO_TOP_DIR)/final.gds --def $(ECO_TOP_DIR)/final.def \
+	  --added $(ECO_TOP_DIR)/added_cells.txt --lef $(PARTITION_LEFS) --png doc/images/shelduck_scl_eco.png --width 600 --mark 10

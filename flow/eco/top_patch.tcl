@@ -432,6 +432,7 @@ set tree_row_boxes [lmap row [$block getRows] {
 }]
 set eco_tree_cells {}
 set load_cost [expr {40 * $dbu}]
+set leaf_sizes [dict create]
 set leaf_reach [expr {40 * $dbu}]
 set branch_reach [expr {$tree_segment * $dbu}]
 proc net_fanout {net} {
@@ -445,7 +446,7 @@ proc pin_kind {iterm} {
   return [list [[$iterm getMTerm] getName] [expr {[$inst findITerm Q] ne "NULL"}]]
 }
 proc attach_to_tree {iterm} {
-  global block db leaf_radius leaf_reach tree_fanout eco_tree_cells base_insts load_cost branch_reach
+  global block db leaf_radius leaf_reach tree_fanout eco_tree_cells base_insts load_cost branch_reach leaf_sizes
   set net [$iterm getNet]
   set root [tree_root $net]
   lassign [tree_walk $root] sinks
@@ -497,57 +498,75 @@ proc attach_to_tree {iterm} {
   # Each load already on a leaf counts as 40 um of distance, so that new
   # loads spread over the leaves near by rather than slow down one. A leaf
   # within the near reach is taken first. Beyond it a new leaf beside the
-  # pin, on the parent of the nearest leaf, gives a shorter leaf wire, since
-  # the legal places of new cells can lie 100 um and more from the leaves.
+  # pin, on the parent of the nearest leaf, or else a new branch of the same
+  # stage count from the nearest net higher up with room within a repeater
+  # segment, gives a short leaf wire, since the legal places of new cells
+  # can lie 100 um and more from the leaves. A far leaf of the base, whose
+  # own registers a long new wire would delay, is the last choice.
   if {[llength $leaves] == 0} {
     error "no leaf of [$root getName] at depth $depth"
   }
-  foreach reach [list $leaf_reach $leaf_radius] {
-    set best ""
-    foreach entry $leaves {
-      lassign $entry leaf gap
-      if {$gap > $reach} {
-        break
+  # A base net of a clock tree takes new loads only up to the largest fanout
+  # that a base net of its level and driver size has, so that no net gets
+  # slower than the slowest of its kind (a sg13g2_buf_1 leaf that drives
+  # one synchronizer stays so, and so does its parent). The reset and scan
+  # enable trees, whose cells were sized to their loads, take up to the
+  # fanout limit. New leaves take the
+  # largest size of the base leaves at their depth, since they stand beside
+  # new flops that the legal places keep apart from the base leaves.
+  set levels [tree_levels $root]
+  if {![dict exists $leaf_sizes [$root getName]]} {
+    set sizes [dict create]
+    dict for {name entry} $levels {
+      lassign $entry net level inverted
+      set driver [tree_driver $net]
+      if {$driver eq "NULL" || [is_port $driver] || ![dict exists $base_insts [[$driver getInst] getName]]} {
+        continue
       }
-      set fanout [net_fanout $leaf]
-      set cost [expr {$gap + $fanout * $load_cost}]
-      if {$fanout < $tree_fanout && ($best eq "" || $cost < [lindex $best 1])} {
-        set best [list $leaf $cost]
+      set key "$level $inverted [[[$driver getInst] getMaster] getName]"
+      set fanout [net_fanout $net]
+      if {![dict exists $sizes $key] || [dict get $sizes $key] < $fanout} {
+        dict set sizes $key $fanout
       }
     }
-    if {$best ne ""} {
-      set leaf [lindex $best 0]
-      $iterm connect $leaf
-      return [list [$leaf getName] $depth existing]
-    }
-    if {$reach == $leaf_radius} {
-      break
-    }
-    foreach entry $leaves {
-      lassign $entry leaf gap
-      if {$gap > $leaf_radius} {
-        break
-      }
-      set driver [tree_driver $leaf]
-      set parent [[input_iterm [$driver getInst]] getNet]
-      if {[net_fanout $parent] < $tree_fanout} {
-        set new_leaf [add_branch $parent 1 [$driver getInst] $here]
-        $iterm connect $new_leaf
-        return [list [$new_leaf getName] $depth new]
-      }
+    dict set leaf_sizes [$root getName] $sizes
+  }
+  set common ""
+  foreach key [dict keys [dict get $leaf_sizes [$root getName]] "$depth $polarity *"] {
+    set master [lindex $key 2]
+    if {$common eq "" || [[$db findMaster $master] getWidth] > [[$db findMaster $common] getWidth]} {
+      set common $master
     }
   }
-  set model [[tree_driver [lindex $leaves 0 0]] getInst]
+  set sizes [dict create]
+  if {[[$iterm getMTerm] getName] eq "CLK"} {
+    set sizes [dict get $leaf_sizes [$root getName]]
+  }
 
-  # Where every parent near by is full, a new branch of the same stage
-  # count starts from the nearest net higher up that has room within a
-  # repeater segment, and its buffers stand beside the new pin.
-  set levels [tree_levels $root]
+  set leaf [best_leaf $leaves $leaf_reach $sizes $depth $polarity]
+  if {$leaf ne ""} {
+    $iterm connect $leaf
+    return [list [$leaf getName] $depth existing]
+  }
+  foreach entry $leaves {
+    lassign $entry leaf gap
+    if {$gap > $leaf_radius} {
+      break
+    }
+    set driver [tree_driver $leaf]
+    set parent [[input_iterm [$driver getInst]] getNet]
+    if {[net_fanout $parent] < [net_room $parent $sizes [expr {$depth - 1}] $polarity]} {
+      set new_leaf [add_branch $parent 1 $common $here]
+      $iterm connect $new_leaf
+      return [list [$new_leaf getName] $depth new]
+    }
+  }
   for {set up 2} {$up <= $depth} {incr up} {
     set best ""
     dict for {name entry} $levels {
       lassign $entry net level inverted
-      if {$level != $depth - $up || $inverted != $polarity || [net_fanout $net] >= $tree_fanout} {
+      if {$level != $depth - $up || $inverted != $polarity
+          || [net_fanout $net] >= [net_room $net $sizes $level $inverted]} {
         continue
       }
       set driver [tree_driver $net]
@@ -557,12 +576,46 @@ proc attach_to_tree {iterm} {
       }
     }
     if {$best ne ""} {
-      set new_leaf [add_branch [lindex $best 0] $up $model $here]
+      set new_leaf [add_branch [lindex $best 0] $up $common $here]
       $iterm connect $new_leaf
       return [list [$new_leaf getName] $depth "new branch of $up"]
     }
   }
+  set leaf [best_leaf $leaves $leaf_radius $sizes $depth $polarity]
+  if {$leaf ne ""} {
+    $iterm connect $leaf
+    return [list [$leaf getName] $depth "existing far"]
+  }
   error "no net of the tree of [$root getName] has room for [iterm_name $iterm]"
+}
+
+# room of a tree net under the fanout limit and the largest fanout of the
+# base nets of its level and driver size
+proc net_room {net sizes level inverted} {
+  global tree_fanout
+  set key "$level $inverted [[[[tree_driver $net] getInst] getMaster] getName]"
+  if {[dict exists $sizes $key]} {
+    return [expr {min($tree_fanout, [dict get $sizes $key])}]
+  }
+  return $tree_fanout
+}
+
+# the leaf within a reach with room and the least distance and load
+proc best_leaf {leaves reach sizes depth inverted} {
+  global load_cost
+  set best ""
+  foreach entry $leaves {
+    lassign $entry leaf gap
+    if {$gap > $reach} {
+      break
+    }
+    set fanout [net_fanout $leaf]
+    set cost [expr {$gap + $fanout * $load_cost}]
+    if {$fanout < [net_room $leaf $sizes $depth $inverted] && ($best eq "" || $cost < [lindex $best 1])} {
+      set best [list $leaf $cost]
+    }
+  }
+  return [lindex $best 0]
 }
 
 # nets of a tree with their stage and polarity
@@ -590,15 +643,15 @@ proc tree_levels {root} {
   return $levels
 }
 
-# a chain of count buffers of the model's size from a tree net, the last
-# one driving a new leaf net, placed at a point
-proc add_branch {net count model point} {
+# a chain of count buffers of a size from a tree net, the last one driving a
+# new leaf net, placed at a point
+proc add_branch {net count master point} {
   global block eco_tree_cells
   set input $net
   lassign $point x y
   for {set index 0} {$index < $count} {incr index} {
     set name "eco_tree_[llength $eco_tree_cells]"
-    set inst [odb::dbInst_create $block [$model getMaster] ${name}_buffer]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
     set output [odb::dbNet_create $block $name]
     [input_iterm $inst] connect $input
     [output_iterm $inst] connect $output

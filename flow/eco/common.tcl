@@ -346,9 +346,9 @@ proc eco_drives_registers {net} {
 
 # A net of the tree at a depth and polarity with room for one more load
 # near a point, within the reach or little further than the nearest net of
-# that depth. Where none has room, a copy of the
-# nearest net's driver is hung on the nearest net with room one level up,
-# beside that driver. An empty reach takes the nearest net at any distance.
+# that depth. Where none has room, a copy of the nearest net's driver is
+# hung on the nearest net with room one level up, beside that driver. An
+# empty reach takes the nearest net at any distance.
 proc eco_tree_slot {tree depth inverted point reach label {master ""}} {
   set nearest ""
   set candidates {}

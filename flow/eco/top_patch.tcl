@@ -512,8 +512,8 @@ proc attach_to_tree {iterm} {
   # one synchronizer stays so, and so does its parent). The reset and scan
   # enable trees, whose cells were sized to their loads, take up to the
   # fanout limit. New leaves take the
-  # largest size of the base leaves at their depth, since they stand beside
-  # new flops that the legal places keep apart from the base leaves.
+  # size that drives most base leaves at their depth, and stand beside the
+  # new flops, which the legal places keep apart from the base leaves.
   set levels [tree_levels $root]
   if {![dict exists $leaf_sizes [$root getName]]} {
     set sizes [dict create]
@@ -531,13 +531,14 @@ proc attach_to_tree {iterm} {
     }
     dict set leaf_sizes [$root getName] $sizes
   }
-  set common ""
-  foreach key [dict keys [dict get $leaf_sizes [$root getName]] "$depth $polarity *"] {
-    set master [lindex $key 2]
-    if {$common eq "" || [[$db findMaster $master] getWidth] > [[$db findMaster $common] getWidth]} {
-      set common $master
+  set counts [dict create]
+  foreach entry $leaves {
+    set driver [[tree_driver [lindex $entry 0]] getInst]
+    if {[dict exists $base_insts [$driver getName]]} {
+      dict incr counts [[$driver getMaster] getName]
     }
   }
+  set common [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
   set sizes [dict create]
   if {[[$iterm getMTerm] getName] eq "CLK"} {
     set sizes [dict get $leaf_sizes [$root getName]]

@@ -89,29 +89,14 @@ extra_rules = true
 start = "build/shelduck_scl/final.def"
 keep = ["placement", "outline", "pins", "pin_order"]
 except = [
-  "reg_irq", "_13780_", "_13781_", "_13783_", "_13784_", "_13785_", "_13786_", "_13787_", "_13788_",
-  "_13789_", "_13790_", "_13791_", "_13792_", "_13795_", "_13797_", "_13798_", "_13801_", "_13803_",
-  "_13804_", "_13805_", "_13807_", "_13808_", "_13809_", "_13810_", "_13811_", "_13812_", "_13813_",
-  "_13814_", "_13815_", "_13816_", "_13817_", "_13818_", "_13819_", "_13821_", "_13822_", "_13823_",
-  "_13824_", "_13825_", "_13826_", "_13827_", "_13828_", "_13829_", "_13830_", "_13831_", "_13832_",
-  "_13833_", "_13834_", "_13837_", "_13838_", "_13839_", "_13840_", "_13841_", "_13842_", "_13844_",
-  "_13845_", "_13847_", "_13848_", "_13850_", "_13853_", "_13854_", "_13855_", "_13856_", "_13857_",
-  "_13858_", "_13859_", "_13860_", "_13861_", "_13862_", "_13863_", "_13864_", "_13865_", "_13866_",
-  "_13867_", "_13868_", "_13869_", "_13870_", "_13871_", "_13872_", "_13874_", "_13875_", "_13880_",
-  "_13892_", "_13893_", "_13894_", "_13895_", "_13901_", "_13902_", "_13903_", "_13909_", "_13910_",
-  "_13911_", "_13912_", "_13913_", "_13914_", "_13915_", "_13916_", "_13917_", "_13918_", "_13919_",
-  "_13920_", "_13921_", "_13922_", "_13923_", "_13924_", "_13925_", "_13926_", "_13928_", "_13930_",
-  "_13931_", "_13932_", "_13933_", "_13934_", "_13935_", "_13936_", "_13937_", "_13938_", "_13939_",
-  "_13940_", "_13941_", "_13942_", "_13943_", "_13944_", "_13945_", "_13946_", "_13947_", "_13948_",
-  "_13950_", "_13951_", "_13952_", "_13953_", "_13954_", "_13955_", "_13956_", "_13957_", "_13958_",
-  "_13959_", "_13960_", "_13961_", "_13962_", "_13963_", "_13965_", "_13967_", "_13968_", "_13969_",
-  "_13970_", "_13971_", "_13972_", "_13973_", "_13974_", "_13975_", "_13976_", "_13977_", "_13978_",
-  "_13979_", "_13980_", "_13981_", "_13982_", "_13983_", "_13984_", "_13985_", "_13986_", "_13987_",
-  "_13988_", "_13989_", "_13990_", "_13991_", "_13992_", "_13993_", "_13994_", "_13995_", "_13996_",
-  "_13997_", "_13998_", "_13999_", "_14000_", "_14001_", "_14003_", "_14004_", "_14005_", "_14006_",
-  "_14007_", "_14008_", "_14009_", "_14010_", "_14011_", "_14012_", "_14013_", "_14014_", "_14015_",
-  "_14016_", "_14017_", "_14018_", "_14019_", "_14022_", "_14023_", "_14024_", "_14025_", "_14026_",
-  "_14027_", "_14029_", "_14031_", "_14032_", "_14033_", "_14046_", "_14047_", "_14049_", "_14051_",
-  "_25892_", "_25894_", "_25897_", "_25900_", "rebuffer6945"
+  "reg_irq", "_13834_", "_13837_", "_13840_", "_13842_", "_13844_", "_13845_", "_13847_", "_13848_",
+  "_13861_", "_13872_", "_13874_", "_13875_", "_13892_", "_13894_", "_13895_", "_13902_", "_13903_",
+  "_13909_", "_13910_", "_13919_", "_13921_", "_13933_", "_13950_", "_13951_", "_13952_", "_13953_",
+  "_13954_", "_13955_", "_13956_", "_13957_", "_13958_", "_13959_", "_13960_", "_13961_", "_13962_",
+  "_13963_", "_13971_", "_13973_", "_13974_", "_13979_", "_13982_", "_13984_", "_13985_", "_13998_",
+  "_14000_", "_14001_", "_14003_", "_14004_", "_14005_", "_14006_", "_14007_", "_14008_", "_14009_",
+  "_14010_", "_14011_", "_14012_", "_14013_", "_14014_", "_14016_", "_14017_", "_14018_", "_14019_",
+  "_14029_", "_14031_", "_14032_", "_14033_", "_14046_", "_14047_", "_14049_", "_14051_", "_25892_",
+  "_25894_", "_25897_", "_25900_"
 ]
 reason = "reg_irq is the new output on the north edge, east of reg_rdata[31]. The other cells are the gates of the old fan-in cones of reg_rdata that the copied cones replace, removed once they drove nothing (build/eco/shelduck_scl/removed_cells.txt)"

@@ -24,9 +24,9 @@ $(ECO_TOP_DIR)/synth_flat.v: $(ECO_TOP_DIR)/synth_flat.stamp
 
 $(ECO_TOP_DIR)/base.v: $(TOP_BUILD)/final.v
 	@mkdir -p $(dir $@)
-	sed -E -e 's/^( scaler_partition (u_partition[0-9]+) \()/\1.cfg_irq(eco_\2_irq),\n    /' \
-	  -e '/^endmodule/i\ assign eco_u_partition0_irq_load = eco_u_partition0_irq;\n assign eco_u_partition1_irq_load = eco_u_partition1_irq;\n assign eco_u_partition2_irq_load = eco_u_partition2_irq;\n assign eco_u_partition3_irq_load = eco_u_partition3_irq;' \
-	  $< > $@.new
+	sed -E -e 's/^( scaler_partition (u_partition[0-9]+) \()/\1.cfg_irq(eco_\2_irq),\n    /' -e '/^endmodule/d' $< > $@.new
+	for index in 0 1 2 3; do echo " assign eco_u_partition$${index}_irq_load = eco_u_partition$${index}_irq;"; done >> $@.new
+	echo endmodule >> $@.new
 	test $$(grep -c 'cfg_irq(eco_u_partition' $@.new) -eq 4
 	mv $@.new $@
 

@@ -74,8 +74,8 @@ set core [$block getCoreArea]
 # partitions' registers at the slow corner. The offset between them, and
 # the spread of cclk over the strip's registers, gated ones too, and the
 # partitions' registers as their views give them, are measured on the same
-# estimates before and after the patch, over the base registers alone. The base is measured
-# under its own constraints, which define the same clocks.
+# estimates before and after the patch, over the base registers alone. The
+# base is measured under its own constraints, which define the same clocks.
 set ::clock_tree_built 1
 read_sdc $base_sdc
 set slow_view $view_dir/${partition_master}_slow.lib
@@ -148,8 +148,8 @@ puts "$fillers fillers removed"
 
 # functional patch
 # Copied fan-in cones of the changed registers, and the gates that lose
-# their last load swept out below. The patch script takes each partition's new
-# output from a net of its own, as the base netlist given to it shows.
+# their last load swept out below. The patch script takes each partition's
+# new output from a net of its own, as the base netlist given to it shows.
 foreach inst $partitions {
   [$inst findITerm cfg_irq] connect [odb::dbNet_create $block eco_[$inst getName]_irq]
 }
@@ -288,9 +288,6 @@ proc choose_base_nets {} {
 }
 
 # places beside the connections, the port buffer beside its pin
-# A new load joins a net whose driver lies within the reach, or else a new
-# branch of its tree.
-set eco_reach [expr {int(60 * $dbu)}]
 eco_spread 8
 choose_base_nets
 eco_spread 8
@@ -384,8 +381,8 @@ global_connect
 
 # legal places
 # Every other cell is locked while the given cells are legalized, and
-# placed again after, so no base cell moves.
-# Cells set aside take no part and keep their places for a later round.
+# placed again after, so no base cell moves. Cells set aside take no part
+# and keep their places for a later round.
 proc legalize_cells {cells {aside {}}} {
   set block [ord::get_db_block]
   set moving [dict create]
@@ -421,15 +418,9 @@ proc legalize_cells {cells {aside {}}} {
 
 # tree leaves
 # A new pin joins the tree of the net that the patch gave it, at the depth
-# and polarity of the nearest load of the same kind, on the nearest leaf at
-# that depth with room below the fanout limit. Where no leaf within the
-# leaf radius has room, a new leaf buffer of the neighbour leaf's size is
-# placed beside that leaf, on its parent's net.
+# and polarity of the nearest base load of the same kind, on a leaf at that
+# depth with room or a new leaf beside it.
 set leaf_radius [expr {$tree_leaf_radius * $dbu}]
-set tree_row_boxes [lmap row [$block getRows] {
-  set box [$row getBBox]
-  list [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMax] - 1}]
-}]
 set eco_tree_cells {}
 set load_cost [expr {40 * $dbu}]
 set leaf_sizes [dict create]
@@ -506,14 +497,14 @@ proc attach_to_tree {iterm} {
   if {[llength $leaves] == 0} {
     error "no leaf of [$root getName] at depth $depth"
   }
+
   # A base net of a clock tree takes new loads only up to the largest fanout
   # that a base net of its level and driver size has, so that no net gets
   # slower than the slowest of its kind (a sg13g2_buf_1 leaf that drives
   # one synchronizer stays so, and so does its parent). The reset and scan
   # enable trees, whose cells were sized to their loads, take up to the
-  # fanout limit. New leaves take the
-  # size that drives most base leaves at their depth, and stand beside the
-  # new flops, which the legal places keep apart from the base leaves.
+  # fanout limit. New leaves take the size that drives most base leaves at
+  # their depth.
   set levels [tree_levels $root]
   if {![dict exists $leaf_sizes [$root getName]]} {
     set sizes [dict create]
@@ -656,7 +647,7 @@ proc add_branch {net count master point} {
     set output [odb::dbNet_create $block $name]
     [input_iterm $inst] connect $input
     [output_iterm $inst] connect $output
-    $inst setLocation [lindex [snap_to_rows $x $y] 0] [lindex [snap_to_rows $x $y] 1]
+    $inst setLocation {*}[snap_to_rows $x $y]
     $inst setPlacementStatus PLACED
     lappend eco_tree_cells $inst
     lappend ::eco_cells [$inst getName]
@@ -669,9 +660,9 @@ proc add_branch {net count master point} {
 # comes from a partition pin, which gets repeaters below, and never from
 # its own weak output. One far from every clock leaf of its depth then
 # moves to the nearest one before the new cells are legalized, since the
-# strip's cclk registers stand in a few places only. The flops are legalized first, so that they
-# take the free sites nearest their leaves, and the tree pins join from the
-# legal places.
+# strip's cclk registers stand in a few places only. The flops are
+# legalized first, so that they take the free sites nearest their leaves,
+# and the tree pins join from the legal places.
 proc nearest_clock_leaf {flop} {
   set iterm [$flop findITerm CLK]
   set root [tree_root [$iterm getNet]]
@@ -691,8 +682,9 @@ proc nearest_clock_leaf {flop} {
   }
   return $neighbour
 }
-# The tree pins wait on the nets that the patch names for them, until
-# they join a leaf below.
+
+# The tree pins wait on the nets that the patch names for them, until they
+# join a leaf below.
 foreach join $eco_joins {
   lassign $join kind name pin net
   [[eco_inst $name] findITerm $pin] connect $net
@@ -716,6 +708,7 @@ foreach flop $new_flops {
     puts [format "%s moved to the clock leaf %s, %.0f um away" [$flop getName] [$leaf getName] [um $gap]]
   }
 }
+
 proc other_new_cells {} {
   return [lmap inst [[ord::get_db_block] getInsts] {
     expr {[dict exists $::base_insts [$inst getName]] || [$inst findITerm CLK] ne "NULL" ? [continue] : $inst}
@@ -730,7 +723,6 @@ legalize_cells $new_flops [other_new_cells]
 # repeaters, carry it.
 set repeater_master sg13g2_buf_4
 set repeater_segment [expr {400 * $dbu}]
-set repeaters 0
 foreach inst $partitions {
   set net [[$inst findITerm cfg_irq] getNet]
   set loads [lmap load [net_loads $net] {expr {[[[$load getInst] getMaster] isBlock] ? [continue] : $load}}]
@@ -748,14 +740,15 @@ foreach inst $partitions {
     set share [expr {double($index) / $count}]
     set name eco_[$inst getName]_irq_repeater_$index
     set repeater [eco_new_inst $name $repeater_master]
-    $repeater setLocation {*}[snap_to_rows [expr {int($px + ($lx - $px) * $share)}] [expr {int($py + ($ly - $py) * $share)}]]
+    set x [expr {int($px + ($lx - $px) * $share)}]
+    set y [expr {int($py + ($ly - $py) * $share)}]
+    $repeater setLocation {*}[snap_to_rows $x $y]
     $repeater setPlacementStatus PLACED
     set output [eco_new_net ${name}_net]
     eco_attach $repeater X $output
     eco_attach [$driven getInst] [[$driven getMTerm] getName] $output
     eco_attach $repeater A $net
     set driven [$repeater findITerm A]
-    incr repeaters
   }
   puts [format "%s/cfg_irq: %.0f um to its capture flop, %d repeaters" [$inst getName] [um $length] $count]
 }

@@ -23,7 +23,7 @@ The top's ECO session reads the base's final DEF against the partition's new abs
      - 74
    * - repeaters on ``cfg_irq`` (partitions 0 to 3: 875, 1,429, 2,612 and 3,942 um)
      - 3, 4, 7 and 10
-   * - new cells in all, with tree buffers, diodes and the port buffer
+   * - new cells of the patch stage, with tree buffers, diodes and the port buffer
      - 257
 
 ``reg_irq`` takes the next track east of ``reg_rdata[31]`` on Metal4 (x 172.80 um, 1.92 um pitch), with a ``sg13g2_buf_4`` beside it as every switching port has. Each new flop took its scan twin (``sg13g2_sdfrbpq_1``) and went into the top's cclk chain between the two flops where it adds the least wire, so that chain 32 now holds 526 flops. ``build/eco/shelduck_scl/scan_chains.txt`` is written with the new order.
@@ -85,7 +85,7 @@ Sign-off
    PASS  routing      6 of 6 items passed, 152 s
    PASS  clocks       16 of 16 items passed, 209 s
 
-Frozen gave 263 cells added, 74 removed, none resized or moved, and 969 nets rerouted against the release 1.4 DEF. The except list names the new pin and the 74 swept gates. Equivalence proves the ECO'd netlist equal to the new synthesized netlist, with ``scan_en`` held at 0.
+Frozen gave 263 cells added (the patch stage's and the repair's on extracted wires), 74 removed, none resized or moved, and 969 nets rerouted against the release 1.4 DEF, the 438 whose pins changed among them. The except list names the new pin and the 74 swept gates. Equivalence proves the ECO'd netlist equal to the new synthesized netlist, with ``scan_en`` held at 0.
 
 .. list-table::
    :header-rows: 1

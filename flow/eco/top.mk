@@ -1,11 +1,13 @@
 # functional ECO of the top on its release 1.4 layout
 ECO_TOP_THREADS := 4
-ECO_PARTITION_LEF := $(ECO_VIEW_DIR)/scaler_partition.lef
-ECO_PARTITION_LIBS := $(foreach corner,slow typ fast,$(ECO_VIEW_DIR)/scaler_partition_$(corner).lib)
 ECO_TOP_SETTINGS := flow/eco/top_design.tcl $(TOP_SETTINGS) flow/top/corners.tcl flow/top/clock_tree.tcl \
   flow/common/reset_tree.tcl
 ECO_TOP_SDC := $(ECO_SRC)/constraints/shelduck_scl.func.sdc
+ECO_TOP_SHIFT_SDC := $(ECO_SRC)/constraints/shelduck_scl.shift.sdc
 ECO_TOP_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ECO_VIEW_DIR)/scaler_partition_slow.lib
+
+$(ECO_TOP_SDC) $(ECO_TOP_SHIFT_SDC): $(ECO_SRC)/applied
+	@test -f $@
 
 # existing registers whose next state the new RTL changes; the new
 # registers are found by name
@@ -121,7 +123,7 @@ ECO_FLAT_LAYOUTS := $(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.v $(ECO_PARTIT
   $(ECO_PARTITION_DIR)/final.v $(ECO_PARTITION_LIBS)
 
 .PHONY: eco-flat-checks
-eco-flat-checks: $(ECO_FLAT_LAYOUTS)
+eco-flat-checks: $(ECO_FLAT_LAYOUTS) $(ECO_TOP_SDC) $(ECO_TOP_SHIFT_SDC)
 	rm -f $(ECO_FLAT_DIR)/shelduck_scl.spef $(ECO_FLAT_DIR)/scaler_partition.spef
 	$(MAKE) --no-print-directory flat-timing flat-clocks reset-trees TOP_BUILD=$(ECO_TOP_DIR) \
 	  PARTITION_BUILD=$(ECO_PARTITION_DIR) VIEW_DIR=$(ECO_VIEW_DIR) FLAT_DIR=$(ECO_FLAT_DIR) \

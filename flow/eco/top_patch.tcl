@@ -74,8 +74,8 @@ set core [$block getCoreArea]
 # partitions' registers at the slow corner. The offset between them, and
 # the spread of cclk over the strip's registers, gated ones too, and the
 # partitions' registers as their views give them, are measured on the same
-# estimates before and after the patch, over the base registers alone. The base is measured
-# under its own constraints, which define the same clocks.
+# estimates before and after the patch, over the base registers alone. The
+# base is measured under its own constraints, which define the same clocks.
 set ::clock_tree_built 1
 read_sdc $base_sdc
 set slow_view $view_dir/${partition_master}_slow.lib
@@ -148,8 +148,8 @@ puts "$fillers fillers removed"
 
 # functional patch
 # Copied fan-in cones of the changed registers, and the gates that lose
-# their last load swept out below. The patch script takes each partition's new
-# output from a net of its own, as the base netlist given to it shows.
+# their last load swept out below. The patch script takes each partition's
+# new output from a net of its own, as the base netlist given to it shows.
 foreach inst $partitions {
   [$inst findITerm cfg_irq] connect [odb::dbNet_create $block eco_[$inst getName]_irq]
 }
@@ -288,9 +288,6 @@ proc choose_base_nets {} {
 }
 
 # places beside the connections, the port buffer beside its pin
-# A new load joins a net whose driver lies within the reach, or else a new
-# branch of its tree.
-set eco_reach [expr {int(60 * $dbu)}]
 eco_spread 8
 choose_base_nets
 eco_spread 8
@@ -384,8 +381,8 @@ global_connect
 
 # legal places
 # Every other cell is locked while the given cells are legalized, and
-# placed again after, so no base cell moves.
-# Cells set aside take no part and keep their places for a later round.
+# placed again after, so no base cell moves. Cells set aside take no part
+# and keep their places for a later round.
 proc legalize_cells {cells {aside {}}} {
   set block [ord::get_db_block]
   set moving [dict create]
@@ -421,17 +418,12 @@ proc legalize_cells {cells {aside {}}} {
 
 # tree leaves
 # A new pin joins the tree of the net that the patch gave it, at the depth
-# and polarity of the nearest load of the same kind, on the nearest leaf at
-# that depth with room below the fanout limit. Where no leaf within the
-# leaf radius has room, a new leaf buffer of the neighbour leaf's size is
-# placed beside that leaf, on its parent's net.
+# and polarity of the nearest base load of the same kind, on a leaf at that
+# depth with room or a new leaf beside it.
 set leaf_radius [expr {$tree_leaf_radius * $dbu}]
-set tree_row_boxes [lmap row [$block getRows] {
-  set box [$row getBBox]
-  list [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMax] - 1}]
-}]
 set eco_tree_cells {}
 set load_cost [expr {40 * $dbu}]
+set leaf_sizes [dict create]
 set leaf_reach [expr {40 * $dbu}]
 set branch_reach [expr {$tree_segment * $dbu}]
 proc net_fanout {net} {
@@ -445,7 +437,7 @@ proc pin_kind {iterm} {
   return [list [[$iterm getMTerm] getName] [expr {[$inst findITerm Q] ne "NULL"}]]
 }
 proc attach_to_tree {iterm} {
-  global block db leaf_radius leaf_reach tree_fanout eco_tree_cells base_insts load_cost branch_reach
+  global block db leaf_radius leaf_reach tree_fanout eco_tree_cells base_insts load_cost branch_reach leaf_sizes
   set net [$iterm getNet]
   set root [tree_root $net]
   lassign [tree_walk $root] sinks
@@ -497,57 +489,76 @@ proc attach_to_tree {iterm} {
   # Each load already on a leaf counts as 40 um of distance, so that new
   # loads spread over the leaves near by rather than slow down one. A leaf
   # within the near reach is taken first. Beyond it a new leaf beside the
-  # pin, on the parent of the nearest leaf, gives a shorter leaf wire, since
-  # the legal places of new cells can lie 100 um and more from the leaves.
+  # pin, on the parent of the nearest leaf, or else a new branch of the same
+  # stage count from the nearest net higher up with room within a repeater
+  # segment, gives a short leaf wire, since the legal places of new cells
+  # can lie 100 um and more from the leaves. A far leaf of the base, whose
+  # own registers a long new wire would delay, is the last choice.
   if {[llength $leaves] == 0} {
     error "no leaf of [$root getName] at depth $depth"
   }
-  foreach reach [list $leaf_reach $leaf_radius] {
-    set best ""
-    foreach entry $leaves {
-      lassign $entry leaf gap
-      if {$gap > $reach} {
-        break
+
+  # A base net of a clock tree takes new loads only up to the largest fanout
+  # that a base net of its level and driver size has, so that no net gets
+  # slower than the slowest of its kind (a sg13g2_buf_1 leaf that drives
+  # one synchronizer stays so, and so does its parent). The reset and scan
+  # enable trees, whose cells were sized to their loads, take up to the
+  # fanout limit. New leaves take the size that drives most base leaves at
+  # their depth.
+  set levels [tree_levels $root]
+  if {![dict exists $leaf_sizes [$root getName]]} {
+    set sizes [dict create]
+    dict for {name entry} $levels {
+      lassign $entry net level inverted
+      set driver [tree_driver $net]
+      if {$driver eq "NULL" || [is_port $driver] || ![dict exists $base_insts [[$driver getInst] getName]]} {
+        continue
       }
-      set fanout [net_fanout $leaf]
-      set cost [expr {$gap + $fanout * $load_cost}]
-      if {$fanout < $tree_fanout && ($best eq "" || $cost < [lindex $best 1])} {
-        set best [list $leaf $cost]
+      set key "$level $inverted [[[$driver getInst] getMaster] getName]"
+      set fanout [net_fanout $net]
+      if {![dict exists $sizes $key] || [dict get $sizes $key] < $fanout} {
+        dict set sizes $key $fanout
       }
     }
-    if {$best ne ""} {
-      set leaf [lindex $best 0]
-      $iterm connect $leaf
-      return [list [$leaf getName] $depth existing]
-    }
-    if {$reach == $leaf_radius} {
-      break
-    }
-    foreach entry $leaves {
-      lassign $entry leaf gap
-      if {$gap > $leaf_radius} {
-        break
-      }
-      set driver [tree_driver $leaf]
-      set parent [[input_iterm [$driver getInst]] getNet]
-      if {[net_fanout $parent] < $tree_fanout} {
-        set new_leaf [add_branch $parent 1 [$driver getInst] $here]
-        $iterm connect $new_leaf
-        return [list [$new_leaf getName] $depth new]
-      }
+    dict set leaf_sizes [$root getName] $sizes
+  }
+  set counts [dict create]
+  foreach entry $leaves {
+    set driver [[tree_driver [lindex $entry 0]] getInst]
+    if {[dict exists $base_insts [$driver getName]]} {
+      dict incr counts [[$driver getMaster] getName]
     }
   }
-  set model [[tree_driver [lindex $leaves 0 0]] getInst]
+  set common [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
+  set sizes [dict create]
+  if {[[$iterm getMTerm] getName] eq "CLK"} {
+    set sizes [dict get $leaf_sizes [$root getName]]
+  }
 
-  # Where every parent near by is full, a new branch of the same stage
-  # count starts from the nearest net higher up that has room within a
-  # repeater segment, and its buffers stand beside the new pin.
-  set levels [tree_levels $root]
+  set leaf [best_leaf $leaves $leaf_reach $sizes $depth $polarity]
+  if {$leaf ne ""} {
+    $iterm connect $leaf
+    return [list [$leaf getName] $depth existing]
+  }
+  foreach entry $leaves {
+    lassign $entry leaf gap
+    if {$gap > $leaf_radius} {
+      break
+    }
+    set driver [tree_driver $leaf]
+    set parent [[input_iterm [$driver getInst]] getNet]
+    if {[net_fanout $parent] < [net_room $parent $sizes [expr {$depth - 1}] $polarity]} {
+      set new_leaf [add_branch $parent 1 $common $here]
+      $iterm connect $new_leaf
+      return [list [$new_leaf getName] $depth new]
+    }
+  }
   for {set up 2} {$up <= $depth} {incr up} {
     set best ""
     dict for {name entry} $levels {
       lassign $entry net level inverted
-      if {$level != $depth - $up || $inverted != $polarity || [net_fanout $net] >= $tree_fanout} {
+      if {$level != $depth - $up || $inverted != $polarity
+          || [net_fanout $net] >= [net_room $net $sizes $level $inverted]} {
         continue
       }
       set driver [tree_driver $net]
@@ -557,12 +568,46 @@ proc attach_to_tree {iterm} {
       }
     }
     if {$best ne ""} {
-      set new_leaf [add_branch [lindex $best 0] $up $model $here]
+      set new_leaf [add_branch [lindex $best 0] $up $common $here]
       $iterm connect $new_leaf
       return [list [$new_leaf getName] $depth "new branch of $up"]
     }
   }
+  set leaf [best_leaf $leaves $leaf_radius $sizes $depth $polarity]
+  if {$leaf ne ""} {
+    $iterm connect $leaf
+    return [list [$leaf getName] $depth "existing far"]
+  }
   error "no net of the tree of [$root getName] has room for [iterm_name $iterm]"
+}
+
+# room of a tree net under the fanout limit and the largest fanout of the
+# base nets of its level and driver size
+proc net_room {net sizes level inverted} {
+  global tree_fanout
+  set key "$level $inverted [[[[tree_driver $net] getInst] getMaster] getName]"
+  if {[dict exists $sizes $key]} {
+    return [expr {min($tree_fanout, [dict get $sizes $key])}]
+  }
+  return $tree_fanout
+}
+
+# the leaf within a reach with room and the least distance and load
+proc best_leaf {leaves reach sizes depth inverted} {
+  global load_cost
+  set best ""
+  foreach entry $leaves {
+    lassign $entry leaf gap
+    if {$gap > $reach} {
+      break
+    }
+    set fanout [net_fanout $leaf]
+    set cost [expr {$gap + $fanout * $load_cost}]
+    if {$fanout < [net_room $leaf $sizes $depth $inverted] && ($best eq "" || $cost < [lindex $best 1])} {
+      set best [list $leaf $cost]
+    }
+  }
+  return [lindex $best 0]
 }
 
 # nets of a tree with their stage and polarity
@@ -590,19 +635,19 @@ proc tree_levels {root} {
   return $levels
 }
 
-# a chain of count buffers of the model's size from a tree net, the last
-# one driving a new leaf net, placed at a point
-proc add_branch {net count model point} {
+# a chain of count buffers of a size from a tree net, the last one driving a
+# new leaf net, placed at a point
+proc add_branch {net count master point} {
   global block eco_tree_cells
   set input $net
   lassign $point x y
   for {set index 0} {$index < $count} {incr index} {
     set name "eco_tree_[llength $eco_tree_cells]"
-    set inst [odb::dbInst_create $block [$model getMaster] ${name}_buffer]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
     set output [odb::dbNet_create $block $name]
     [input_iterm $inst] connect $input
     [output_iterm $inst] connect $output
-    $inst setLocation [lindex [snap_to_rows $x $y] 0] [lindex [snap_to_rows $x $y] 1]
+    $inst setLocation {*}[snap_to_rows $x $y]
     $inst setPlacementStatus PLACED
     lappend eco_tree_cells $inst
     lappend ::eco_cells [$inst getName]
@@ -615,9 +660,9 @@ proc add_branch {net count model point} {
 # comes from a partition pin, which gets repeaters below, and never from
 # its own weak output. One far from every clock leaf of its depth then
 # moves to the nearest one before the new cells are legalized, since the
-# strip's cclk registers stand in a few places only. The flops are legalized first, so that they
-# take the free sites nearest their leaves, and the tree pins join from the
-# legal places.
+# strip's cclk registers stand in a few places only. The flops are
+# legalized first, so that they take the free sites nearest their leaves,
+# and the tree pins join from the legal places.
 proc nearest_clock_leaf {flop} {
   set iterm [$flop findITerm CLK]
   set root [tree_root [$iterm getNet]]
@@ -637,8 +682,9 @@ proc nearest_clock_leaf {flop} {
   }
   return $neighbour
 }
-# The tree pins wait on the nets that the patch names for them, until
-# they join a leaf below.
+
+# The tree pins wait on the nets that the patch names for them, until they
+# join a leaf below.
 foreach join $eco_joins {
   lassign $join kind name pin net
   [[eco_inst $name] findITerm $pin] connect $net
@@ -662,6 +708,7 @@ foreach flop $new_flops {
     puts [format "%s moved to the clock leaf %s, %.0f um away" [$flop getName] [$leaf getName] [um $gap]]
   }
 }
+
 proc other_new_cells {} {
   return [lmap inst [[ord::get_db_block] getInsts] {
     expr {[dict exists $::base_insts [$inst getName]] || [$inst findITerm CLK] ne "NULL" ? [continue] : $inst}
@@ -676,7 +723,6 @@ legalize_cells $new_flops [other_new_cells]
 # repeaters, carry it.
 set repeater_master sg13g2_buf_4
 set repeater_segment [expr {400 * $dbu}]
-set repeaters 0
 foreach inst $partitions {
   set net [[$inst findITerm cfg_irq] getNet]
   set loads [lmap load [net_loads $net] {expr {[[[$load getInst] getMaster] isBlock] ? [continue] : $load}}]
@@ -694,14 +740,15 @@ foreach inst $partitions {
     set share [expr {double($index) / $count}]
     set name eco_[$inst getName]_irq_repeater_$index
     set repeater [eco_new_inst $name $repeater_master]
-    $repeater setLocation {*}[snap_to_rows [expr {int($px + ($lx - $px) * $share)}] [expr {int($py + ($ly - $py) * $share)}]]
+    set x [expr {int($px + ($lx - $px) * $share)}]
+    set y [expr {int($py + ($ly - $py) * $share)}]
+    $repeater setLocation {*}[snap_to_rows $x $y]
     $repeater setPlacementStatus PLACED
     set output [eco_new_net ${name}_net]
     eco_attach $repeater X $output
     eco_attach [$driven getInst] [[$driven getMTerm] getName] $output
     eco_attach $repeater A $net
     set driven [$repeater findITerm A]
-    incr repeaters
   }
   puts [format "%s/cfg_irq: %.0f um to its capture flop, %d repeaters" [$inst getName] [um $length] $count]
 }

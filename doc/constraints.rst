@@ -54,7 +54,7 @@ A budget is the delay outside the block, counted from the mean clock arrival at 
      - cclk
      - 5.0 ns in
      - 10 ns in
-   * - ``reg_ack``, ``reg_rdata``
+   * - ``reg_ack``, ``reg_rdata``, ``reg_irq``
      - cclk
      - 5.0 ns out
      - 10 ns out
@@ -80,7 +80,7 @@ The partition's budgets are not given by the specification. They are derived fro
 
 The word and request inputs are launched by a strip register. ``stream_demux`` stands at the south end of the 4,710 um strip, so the words to ``u_partition0`` cross about 4.0 mm of it. At roughly 0.5 ns/mm for a buffered Metal4 wire at the slow corner, with 0.45 ns of clock-to-output and 0.3 ns for a strip register that lies late within its domain's skew, the top spends about 2.8 ns there. The budget is 4.0 ns, which leaves the partition 5.7 ns from pin to first register after uncertainty. The partition registers these inputs at once, so its own paths need less than 2 ns even with the fanout of ``in_valid``.
 
-``cfg_ack`` and ``cfg_rdata`` are ORed into the return bus, which runs up to 4.6 mm to ``reg_port`` at the north end. About 2.3 ns of wire, 0.5 ns of OR gates and setup leave the top near 3.2 ns, so the output budget is 5.0 ns. The partition then keeps 4.7 ns for clock-to-output and the pin buffer.
+``cfg_ack`` and ``cfg_rdata`` are ORed into the return bus, which runs up to 4.6 mm to ``reg_port`` at the north end. About 2.3 ns of wire, 0.5 ns of OR gates and setup leave the top near 3.2 ns, so the output budget is 5.0 ns. The partition then keeps 4.7 ns for clock-to-output and the pin buffer. ``cfg_irq`` has the same budget. It is not ORed but runs on its own up to 3.9 mm to its capture register in ``reg_port``, repeated every 400 um, which costs the top less than the return bus does.
 
 The pixel outputs cross only the channel to the top's east ports and the top's port buffer, about 0.4 ns. The partition's output budget is the top's 5.6 ns plus that, 6.0 ns, which leaves 6.1 ns for the port register's clock-to-output.
 
@@ -101,7 +101,7 @@ The scan ports run unregistered between the top's ports, south of the link input
      - cclk
      - 4.0 ns in
      - 20 ns in
-   * - ``cfg_ack``, ``cfg_rdata``
+   * - ``cfg_ack``, ``cfg_rdata``, ``cfg_irq``
      - cclk
      - 5.0 ns out
      - 20 ns out

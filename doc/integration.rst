@@ -380,6 +380,12 @@ The top's LEF view is the reference for every pin. Signal pins are 0.2 um wide a
      - Metal4
      - 13.92 to 171.36
      - 1.92
+   * - interrupt
+     - ``reg_irq``
+     - north, east of ``reg_rdata[31]``
+     - Metal4
+     - 172.80
+     - 
    * - output 0
      - ``pclk0``, ``prst0_n``, ``out0_*``
      - east
@@ -458,7 +464,7 @@ The top is timed with ``constraints/shelduck_scl.func.sdc`` in functional use an
      - ``cclk``
      - 5.0 ns in
      - 10 ns in
-   * - ``reg_ack``, ``reg_rdata``
+   * - ``reg_ack``, ``reg_rdata``, ``reg_irq``
      - ``cclk``
      - 5.0 ns out
      - 10 ns out
@@ -490,7 +496,7 @@ In the functional mode a reset port has a maximum delay of one period of its dom
 Views
 -----
 
-``make views`` builds the views of both levels and copies them into ``build/views/handoff/``, with the source constraint files and the resolved constraints of each level, mode and corner. Each file was made by the target named. The slow corner is 1.08 V and 125 C, the typical 1.20 V and 25 C, and the fast 1.32 V and -40 C, with the SRAMs of the fast partition view at 1.32 V and -55 C. The partition's LEF and Liberty views are the ones that the top's floorplan, routing and sign-off read. The top's sign-off report lists them among its inputs with the checksums of the hand-off copies.
+``make views`` builds the views of both levels from the ECO'd layouts of release 1.5 and copies them into ``build/eco/views/handoff/``, with the source constraint files and the resolved constraints of each level, mode and corner. Each file was made by the target named. The slow corner is 1.08 V and 125 C, the typical 1.20 V and 25 C, and the fast 1.32 V and -40 C, with the SRAMs of the fast partition view at 1.32 V and -55 C. The partition's LEF and Liberty views are the ones that the top's floorplan, routing and sign-off read. The top's sign-off report lists them among its inputs with the checksums of the hand-off copies.
 
 .. list-table::
    :header-rows: 1
@@ -506,13 +512,13 @@ Views
      - layout
      - The whole block, with the partition's routed GDS in every copy and the kit's cells and SRAMs. Pin shapes are on datatype 2 of their layer and their labels on datatype 25.
      - Metal fill. The block carries no fill. The kit's density deck, run as a probe on the top's GDS of release 1.2 (the layouts of release 1.1), found Activ at 32.2%, GatPoly at 21.2%, Metal1 at 25.8%, Metal2 at 17.8%, Metal3 at 20.3%, Metal4 at 20.2%, Metal5 at 13.9%, TopMetal1 at 9.3% and TopMetal2 at 19.9% of the die, against minimums of 35% (Activ and Metal1 to Metal5), 15% (GatPoly) and 25% (TopMetal1 and TopMetal2). The chip's fill step must therefore fill inside the block's outline as well.
-     - ``make top-gds``
+     - ``make eco-top-gds``
    * - ``scaler_partition.gds``
      - partition
      - layout
      - One partition alone, in the same form. The top's GDS already contains it.
      - Metal fill.
-     - ``make partition-gds``
+     - ``make eco-partition-gds``
    * - ``shelduck_scl.lef``
      - top
      - abstract
@@ -522,9 +528,9 @@ Views
    * - ``scaler_partition.lef``
      - partition
      - abstract
-     - Outline, 279 signal pins on Metal3 with their antenna figures, and the supply pins on TopMetal1.
+     - Outline, 280 signal pins on Metal3 (``cfg_irq`` added on the west edge at 251.58 um) with their antenna figures, and the supply pins on TopMetal1.
      - All wiring, hidden by one obstruction from Metal1 to TopMetal1. ``cfg_addr[1:0]``, which nothing reads, carry no antenna figures.
-     - ``make partition-abstract``
+     - ``make eco-partition-views``
    * - ``shelduck_scl_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - top
      - functional, one corner a file
@@ -536,7 +542,7 @@ Views
      - functional, one corner a file
      - The same arcs, from the routed database with extracted wires and propagated clocks, so the top sees the partition's tree latency at its pins. One corner a session, so the fast view carries the fast clock to output.
      - As for the top, and the bounds between cclk and pclk.
-     - ``make partition-abstract``
+     - ``make eco-partition-views``
    * - ``shelduck_scl.v``
      - top
      - netlist

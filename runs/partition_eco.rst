@@ -99,4 +99,4 @@ The worst setup path runs from ``request_addr[5]`` through the base's address de
 
 The ``[frozen]`` table keeps placement, outline, pins and pin order against the base's ``final.def``. Its exceptions are ``cfg_irq``, ``cfg_rdata[31]`` (the pin order names the neighbour of the new pin as the change) and the 67 removed gates. The placement check does not compare fill, so the fill cells that gave way need no entry. A ``FILLER_*`` entry matched no change and failed the check.
 
-Not run here: the testbench, coverage, mutants, crossings, DRC, LVS, power and IR drop, and the remaining sign-off checks. The abstract and timing views in ``build/eco/views`` were written from the final database, one corner a session.
+Three more runs on the same layout passed ``lock``, ``design``, ``size``, ``grid``, ``crossings``, ``macros``, ``parasitics``, ``corners``, ``constrained``, ``exceptions``, ``sdc``, ``lvs`` and ``drc`` (862 rules with the kit's extra rules, 19.6 min), and ``bench``, ``gatesim``, ``power`` and ``ir`` (12.12 mW on the workload against the base's 11.98 mW, 0.030% of static drop). The gate-level runs used the testbench of the new RTL on the ECO's netlist. ``levels`` does not apply to the partition. Not run: ``coverage``, ``mutants`` and the records of the release (``rebuilt``, ``goals``, ``faults``, ``record``). The abstract and timing views in ``build/eco/views`` were written from the final database, one corner a session.

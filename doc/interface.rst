@@ -75,6 +75,12 @@ Top ports
      - cclk
      - north
      - read data, valid with ``reg_ack``, zero otherwise
+   * - ``reg_irq``
+     - out
+     - 1
+     - cclk
+     - north
+     - interrupt request, high while an enabled cause is pending, see `Interrupt`_
    * - ``pclkN``, ``prstN_n``
      - in
      - 1
@@ -180,6 +186,12 @@ Partition ports
      - cclk
      - west
      - read data with ``cfg_ack``, zero in every other cycle
+   * - ``cfg_irq``
+     - out
+     - 1
+     - cclk
+     - west
+     - the partition's interrupt request, taken by the top into IRQ_PENDING
    * - ``scan_en``, ``test_mode``
      - in
      - 1
@@ -349,6 +361,54 @@ Top registers
      - RO
      - 0
      - armed tables applied since ``crst_n``, wrapping
+   * - 0x010
+     - IRQ_PENDING
+     - 0
+     - W1C
+     - 0
+     - LINK_DOWN: LINK_RESET rose
+   * -
+     -
+     - 1
+     - W1C
+     - 0
+     - LINK_UP: ALIGNED rose
+   * -
+     -
+     - 2
+     - RO
+     - 0
+     - FIFO_OVERFLOW of LINK_STATUS, cleared there
+   * -
+     -
+     - 3
+     - RO
+     - 0
+     - WRITE_REFUSED of ACT_CONTROL, cleared there
+   * -
+     -
+     - 4
+     - W1C
+     - 0
+     - ACT_APPLIED: ACT_COUNT counted an applied table
+   * -
+     -
+     - 11:8
+     - RO
+     - 0
+     - PARTITION: bit 8 + N is ``cfg_irq`` of partition N, cleared in the partition
+   * - 0x014
+     - IRQ_ENABLE
+     - 11:8, 4:0
+     - RW
+     - 0
+     - enables the cause at the same bit of IRQ_PENDING
+   * - 0x018
+     - IRQ_ACTIVE
+     - 11:8, 4:0
+     - RO
+     - 0
+     - IRQ_PENDING and IRQ_ENABLE
    * - 0x100 + 4 i
      - SLOT_TABLE[i]
      - 2:0
@@ -450,6 +510,48 @@ Offsets are within the partition's window. Core-side settings are taken at the n
      - W1C
      - 0
      - INPUT_OVERFLOW: a word met a full input buffer and was dropped
+   * - 0x008
+     - IRQ_PENDING
+     - 0
+     - W1C
+     - 0
+     - UPDATE_DONE: UPDATE_PENDING fell, the pixel domain loaded the shadow set
+   * -
+     -
+     - 1
+     - RO
+     - 0
+     - UPDATE_REFUSED of STATUS, cleared there
+   * -
+     -
+     - 3
+     - W1C
+     - 0
+     - SWAP_DONE: SWAP_PENDING fell, the banks were swapped
+   * -
+     -
+     - 4
+     - RO
+     - 0
+     - COEF_DROPPED of STATUS, cleared there
+   * -
+     -
+     - 5
+     - W1C
+     - 0
+     - PICTURE_LOST: SETTING_INVALID, RATE_MISMATCH or SOURCE_MISSING rose
+   * -
+     -
+     - 9
+     - RO
+     - 0
+     - INPUT_OVERFLOW of STATUS, cleared there
+   * - 0x00C
+     - IRQ_ENABLE
+     - 9, 5:3, 1:0
+     - RW
+     - 0
+     - enables the cause at the same bit of IRQ_PENDING
    * - 0x010
      - SRC_WIDTH
      - 10:0
@@ -474,6 +576,12 @@ Offsets are within the partition's window. Core-side settings are taken at the n
      - RW
      - 0
      - luma position of output pixel 0, unsigned 0.16
+   * - 0x020
+     - IRQ_ACTIVE
+     - 9, 5:3, 1:0
+     - RO
+     - 0
+     - IRQ_PENDING and IRQ_ENABLE
    * - 0x040
      - H_TOTAL
      - 10:0
@@ -592,6 +700,52 @@ Coefficient word
 ~~~~~~~~~~~~~~~~
 
 A phase word holds four signed 8-bit luma taps, tap t in bits 8t+7 to 8t, in units of 1/64. With ``TAPS`` taps, fields 0 to TAPS-2 are used and the last tap is 64 minus their sum; unused fields are ignored. Both coefficient macros hold the same two banks and are written together. A write to the active bank, or to either bank while SWAP_PENDING is set, is dropped and sets COEF_DROPPED. Reads return macro 0's word of either bank. A write never meets a scaler read of the same word, because the scaler reads only the active bank.
+
+Interrupt
+---------
+
+``reg_irq`` is high while a cause is pending in the top's IRQ_PENDING with its bit set in IRQ_ENABLE. Each partition drives ``cfg_irq`` in the same way from its own two registers, and the top takes the four lines into bits 11:8 of its IRQ_PENDING. So software reads the top's IRQ_PENDING to find the cause or the partition, and clears a partition's cause in that partition. ``reg_irq`` and ``cfg_irq`` are each driven straight from a register, which ``crst_n`` clears with every other interrupt register. No cause is enabled after reset, so software that never writes IRQ_ENABLE sees the block as it was without the interrupt.
+
+A cause bit is one of two kinds:
+
+* An event flag (W1C) is set by its event and cleared by writing 1 to its bit. An event in the cycle of the clearing write sets it again. PICTURE_LOST is set by the rise of each of its three status bits, also while another of them is already high.
+* A mirror (RO) is an existing sticky flag itself, read again at this offset. It is cleared only where it always was, by its W1C bit in LINK_STATUS, ACT_CONTROL or STATUS, and writes to it in IRQ_PENDING are ignored. The partition bits at the top are levels of the same kind, cleared in the partition.
+
+Every interrupt register is clocked by the free-running cclk. An event is therefore flagged while lclk, a pixel clock or a partition's core clock is stopped, and no flag waits for a register access.
+
+LINK_DOWN, LINK_UP, UPDATE_DONE and PICTURE_LOST follow status bits that reach cclk through two-stage synchronizers. A change of these bits is flagged one cclk edge after it shows in LINK_STATUS or STATUS, and only from the fifth rising cclk edge after the release of the register block's own reset. At the top that reset is the output of the ``crst_n`` synchronizer, released at the second edge after ``crst_n`` rises, so flags start at the seventh edge. A partition's register block is released one edge after the partition's synchronizer, at the third edge, so its flags start at the eighth, or at the ninth where the partition's synchronizer releases one edge after the top's (see Resets). So the synchronizers leaving their reset values never raise a flag. In particular ALIGNED returning to 1 after ``crst_n`` while the framer stays aligned is no LINK_UP. SWAP_DONE needs no such delay, because SWAP_PENDING is a cclk register, and is flagged one edge after SWAP_PENDING falls. ACT_APPLIED is set at the edge at which ACT_COUNT counts.
+
+Latencies are counted in rising cclk edges. A write that clears or disables the last enabled cause is acknowledged before ``reg_irq`` falls, and ``reg_irq`` is low before the next access can be acknowledged, so a read of IRQ_ACTIVE right after that write returns the new state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From the edge at which
+     - To
+     - Top cause
+     - Partition cause
+   * - a cause bit is set
+     - ``cfg_irq`` rises
+     -
+     - 1
+   * - a cause bit is set
+     - ``reg_irq`` rises
+     - 1
+     - 3
+   * - ``cfg_ack`` rises for the write that clears or disables the partition's last enabled cause
+     - ``cfg_irq`` falls
+     -
+     - 1
+   * - ``reg_ack`` rises for the write that clears or disables the last enabled cause
+     - ``reg_irq`` falls
+     - 1
+     - 2
+   * - ``reg_ack`` rises for a write that enables a pending cause
+     - ``reg_irq`` rises
+     - 1
+     - 2
+
+A partition cause passes its ``cfg_irq`` register and the top's capture register before ``reg_irq``. A read of a top interrupt register returns its value as it stood before the edge at which ``reg_ack`` rises. A partition register is read at the partition's own acknowledge, one edge earlier, so a read of a partition's IRQ_PENDING or IRQ_ACTIVE returns its value as it stood two edges before ``reg_ack`` rises, and an event flagged at the edge before ``reg_ack`` shows only in the next read. Setting or clearing bit 8 + N of the top's IRQ_ENABLE is a top write, so ``reg_irq`` follows it one edge after its acknowledge.
 
 Resets
 ------

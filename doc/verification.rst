@@ -16,7 +16,7 @@ Testbench
    * - ``link_source``
      - the main link: either a recorded link of a case, or MST streams generated from a case's source pictures with the four-lane pixel mapping, fill, SR and ACT headers, line timers and cut lines
    * - ``register_monitor``
-     - the register port protocol: one acknowledge for each request, a request held until it is answered, ``reg_rdata`` zero outside ``reg_ack``, no ``reg_ack`` during ``crst_n`` and an answer within 8 cycles, with up to 5 more for a request raised before the port takes requests after ``crst_n`` (see `Register port after crst_n`_), and the data of every read against the values that the writes and resets define (see `Register values`_)
+     - the register port protocol: one acknowledge for each request, a request held until it is answered, ``reg_rdata`` zero outside ``reg_ack``, no ``reg_ack`` during ``crst_n`` and an answer within 8 cycles, with up to 5 more for a request raised before the port takes requests after ``crst_n`` (see `Register port after crst_n`_), the data of every read against the values that the writes and resets define (see `Register values`_), and ``reg_irq`` in every cclk cycle (see `Interrupt line`_)
    * - ``output_checker``, one for each output
      - raster timing against the loaded setting, every active pixel against the reference model's expected frames, and pixels low with DE low in every pclk cycle from its first enable on
    * - ``shelduck_scl_tb_pkg``
@@ -113,7 +113,7 @@ The register monitor keeps the value of every register that the writes and reset
    * - ID
      - 0x5CA1_0001
    * - LINK_STATUS
-     - bits 31:3 zero. FIFO_OVERFLOW, once read as 1, stays 1 until a one is written to it.
+     - bits 31:3 zero. FIFO_OVERFLOW, once read as 1, stays 1 until a one is written to it, and once cleared reads 0 until the bench injects an overflow.
    * - ACT_CONTROL
      - bits 31:2 zero. ARM is 0 after ``crst_n`` and after it has read 0, until a one is written to it. WRITE_REFUSED is 0 until a SLOT_TABLE write arrives while ARM may be 1, and once read as 1 stays 1 until a one is written to it.
    * - ACT_COUNT
@@ -123,7 +123,7 @@ The register monitor keeps the value of every register that the writes and reset
    * - CONTROL
      - STOP as last written (1 after ``crst_n``), every other bit 0
    * - STATUS
-     - bits 31:10 zero. UPDATE_REFUSED is 0 until an UPDATE is written with STOP 0 before or after the write, and COEF_DROPPED until a coefficient write to the active bank or while a swap may be pending, which sets it. A W1C flag read as 1 stays 1 until a one is written to it. ACTIVE_BANK is the bank last read with SWAP_PENDING 0, and SWAP_PENDING is 0, until SWAP is written.
+     - bits 31:10 zero. UPDATE_REFUSED is 0 until an UPDATE is written with STOP 0 before or after the write, and COEF_DROPPED until a coefficient write to the active bank or while a swap may be pending, which sets it. A W1C flag read as 1 stays 1 until a one is written to it. INPUT_OVERFLOW, once cleared, reads 0 until the bench injects an overflow. ACTIVE_BANK is the bank last read with SWAP_PENDING 0, and SWAP_PENDING is 0, until SWAP is written.
    * - SRC_WIDTH to LOCK
      - the last value written within the implemented bits, the reset value after ``crst_n``, and 0 in the gaps
    * - COEF[b][p]
@@ -131,7 +131,7 @@ The register monitor keeps the value of every register that the writes and reset
    * - unmapped addresses of both windows and from 0x5000
      - 0
 
-LINK_RESET, ALIGNED, UPDATE_PENDING, SETTING_INVALID, RATE_MISMATCH, SOURCE_MISSING, PIXEL_RESET and the rise of INPUT_OVERFLOW follow the link, the pixel domains and the injected errors. The runs read them where their values are defined (section `Error and status cases`_). A wrong read counts as a register protocol error and fails the run.
+LINK_RESET, ALIGNED, UPDATE_PENDING, SETTING_INVALID, RATE_MISMATCH, SOURCE_MISSING and PIXEL_RESET follow the link and the pixel domains. The runs read them where their values are defined (section `Error and status cases`_). A wrong read counts as a register protocol error and fails the run.
 
 Besides the reads of the runs themselves, the bench reads the registers back at the points below. The workload run has no read-back, so that its stimulus and activity stay those of the power figures.
 
@@ -143,13 +143,13 @@ Besides the reads of the runs themselves, the bench reads the registers back at 
      - Registers read
    * - every run but ``workload``
      - the end of the run
-     - ID, LINK_STATUS, ACT_CONTROL, ACT_COUNT, the 64 SLOT_TABLE entries, and CONTROL, STATUS and the 28 words from SRC_WIDTH to LOCK of each partition. ``bank_swap`` and ``collisions`` also read the 64 coefficient words of each partition.
+     - ID, LINK_STATUS, ACT_CONTROL, ACT_COUNT, the three interrupt registers, the 64 SLOT_TABLE entries, and CONTROL, STATUS, the interrupt registers and the 28 words from SRC_WIDTH to LOCK of each partition. ``bank_swap`` and ``collisions`` also read the 64 coefficient words of each partition.
    * - ``restart``
      - each stop, after the next mode's setting is written and before the pixel clock returns (stopped in two of the three orders)
-     - CONTROL, STATUS and the words from SRC_WIDTH to LOCK of the stopped partition
+     - CONTROL, STATUS, the interrupt registers and the words from SRC_WIDTH to LOCK of the stopped partition
    * - ``link_loss``
      - the table rewritten with ``lrst_n`` low and lclk stopped
-     - ID, LINK_STATUS, ACT_CONTROL, ACT_COUNT and the 64 SLOT_TABLE entries
+     - ID, LINK_STATUS, ACT_CONTROL, ACT_COUNT, the three interrupt registers and the 64 SLOT_TABLE entries
 
 In the runs with a read-back the monitor judged 367 (``slot_map``) to 5,271 (``bank_swap``) reads, and none was wrong on the design at either level. It was seen to fail on three mutants of the top's draw, each also caught by other checks of its run:
 
@@ -168,6 +168,162 @@ In the runs with a read-back the monitor judged 367 (``slot_map``) to 5,271 (``b
    * - all 20, ``read_return_stage.sv:11``, an acknowledge of the read return chain inverted
      - ``act_change``
      - ``register port: read of 1000 returned 00000000, expected 00000001 under mask ffffffff (CONTROL)``
+
+Interrupt line
+--------------
+
+The register monitor judges ``reg_irq`` at every rising cclk edge of every run, the workload included, from the first ``crst_n`` on. It keeps the enables of both levels as written and, for each cause of the top and of each partition, whether it may be pending and whether it must be. Each change is applied at the edge that the interface document gives for it (section Interrupt): a cause bit reaches ``reg_irq`` 1 edge after it is set at the top and 3 edges after in a partition, and a write that clears, disables or enables a cause takes effect 1 edge after its ``reg_ack`` for a top register and 2 edges after for a partition register. The same copy judges every read of IRQ_PENDING, IRQ_ENABLE and IRQ_ACTIVE at both levels. The mirrors are the sticky flags of LINK_STATUS, ACT_CONTROL and STATUS, kept once for both offsets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fails when
+   * - reset
+     - ``reg_irq`` is not low at an edge while ``crst_n`` is low. The register clears asynchronously, so this includes the first edge after ``crst_n`` falls.
+   * - no cause
+     - ``reg_irq`` is high, or unknown, while no enabled cause may be pending
+   * - pending cause
+     - ``reg_irq`` is low while an enabled cause must be pending
+   * - fall
+     - ``reg_irq`` falls at any edge but the one that a clearing or disabling write gives, so neither early nor late
+   * - reads
+     - IRQ_ENABLE differs from the last write, a cause reads 1 with no event since it was cleared or 0 while it must be set, IRQ_ACTIVE has a bit outside IRQ_ENABLE, or a partition bit of the top reads 1 with no enabled cause of that partition that may be pending, or 0 while one must be
+
+With the enables known exactly, an enable of a pending cause must raise ``reg_irq`` at its own edge, and a clear or disable of the last one must lower it at its own edge. An event's edge is not seen at any port, so an event is judged in a window. A cause may be pending from the first cycle in which its event can come, and it must be pending once a read has shown it, or once two reads have shown the status bit that it follows change with no clear of the cause between them. A read returns the registers as they stood before its acknowledge, so the cause must then have reached ``reg_irq`` by the edge that the chain gives from there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Event can come
+     - Known pending
+   * - LINK_DOWN
+     - in the four edges after ``lrst_n`` falls: two synchronizer stages, the flag and one edge for the phase of the fall
+     - in ``reg_irq`` by the fourth edge after ``lrst_n`` falls if LINK_RESET read 0 since the last link reset, or once LINK_RESET reads 1 after 0
+   * - LINK_UP
+     - from ``lrst_n`` falling until ALIGNED reads 1
+     - ALIGNED read 0 and then 1, both after the fall has crossed to cclk
+   * - FIFO_OVERFLOW, INPUT_OVERFLOW
+     - while the bench injects an overflow
+     - read as 1
+   * - WRITE_REFUSED
+     - at a SLOT_TABLE write while ARM may be 1
+     - read as 1
+   * - ACT_APPLIED
+     - from a write of ARM until ARM reads 0
+     - ACT_COUNT changed between two reads
+   * - UPDATE_DONE
+     - from an UPDATE with STOP 0, a write that clears STOP or an edge of the output's pixel reset, until UPDATE_PENDING reads 0
+     - UPDATE_PENDING read 1 and then 0
+   * - UPDATE_REFUSED
+     - at an UPDATE with STOP 0 before or after it
+     - read as 1
+   * - SWAP_DONE
+     - from a write of SWAP until SWAP_PENDING reads 0
+     - SWAP_PENDING read 1 and then 0
+   * - COEF_DROPPED
+     - at a coefficient write to the active bank or while a swap may be pending
+     - read as 1
+   * - PICTURE_LOST
+     - from a write that clears STOP or an UPDATE with STOP 0, an edge of the pixel reset or a fall of ``lrst_n``, until the bench states that the picture is steady
+     - SETTING_INVALID, RATE_MISMATCH or SOURCE_MISSING read 0 and then 1
+
+``crst_n`` clears every cause and enable and ends every window but that of LINK_UP, which stays open while the framer has not been seen aligned, because the framer keeps its alignment through ``crst_n``. The bench tells the monitor when ``lrst_n`` falls, when a pixel reset changes and when it injects an overflow. Before it raises a picture loss on purpose it reads STATUS with SETTING_INVALID, RATE_MISMATCH and SOURCE_MISSING clear, ends the window of PICTURE_LOST and clears it. A write to the active coefficient bank is known to set COEF_DROPPED for the reads that follow, but no document gives its edge, so ``reg_irq`` is held to it once a read has shown it. On the design it rose 3 edges after the ``reg_ack`` of that write.
+
+Every cause is raised with its enable set and with it clear in a run that already makes its event. The workload writes no interrupt register, so its stimulus is unchanged and ``reg_irq`` must stay low throughout. Every other run reads the three registers of each level after reset (LINK_UP may be set there, since the link can align as soon as the resets end) and at its read-back points. The waits in the last column make no register access, so they also fail on a flag that waits for one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Enabled
+     - Disabled, then enabled where pending
+     - Waits for ``reg_irq``
+   * - ``resets``, ``reset_min``
+     - UPDATE_DONE of the pixel resets of outputs 0 and 2, LINK_DOWN of the link reset, ACT_APPLIED and UPDATE_DONE of the setup after ``crst_n``
+     - UPDATE_DONE of the pixel resets of outputs 1 and 3, LINK_UP and ACT_APPLIED of the link reset
+     - the load after a pixel reset, before the output's first hsync plus 8 cycles
+   * - ``restart``, both runs
+     - UPDATE_DONE of the first and third restart of each output, whose partition stopped its core clock while STOP held it, and PICTURE_LOST of LOCK.next
+     - UPDATE_DONE of the second restart
+     - the load after STOP is cleared, as above, and ``reg_irq`` high a frame after LOCK.next, before STATUS is read
+   * - ``reset_sweep``
+     - LINK_DOWN of the ten link resets across a link FIFO word
+     -
+     - 
+   * - ``act_change``
+     - ACT_APPLIED of the rearranged table
+     - ACT_APPLIED of the full ACT, WRITE_REFUSED of a table write between the ACTs without K
+     - ACT applied, within 100 cycles of the ACT toggle
+   * - ``link_loss``
+     - LINK_DOWN with lclk stopped, SOURCE_MISSING of outputs 0 and 1, LINK_UP, FIFO_OVERFLOW of a second overflow of 3 us, SOURCE_MISSING of output 1 alone
+     - SOURCE_MISSING of outputs 2 and 3, FIFO_OVERFLOW of the first overflow
+     - SOURCE_MISSING, ``reg_irq`` high after 3.5 source frames without the link and before STATUS is read. LINK_UP within 48 cycles of the SR toggle, and none after SR without K on one lane. The second overflow, high at its end.
+   * - ``bank_swap``
+     - SWAP_DONE of the swap back to bank 1, COEF_DROPPED of a write to the active bank, RATE_MISMATCH of output 2, INPUT_OVERFLOW in episodes 0 and 2
+     - SWAP_DONE of the other two swaps, COEF_DROPPED of a write during SWAP_PENDING, SETTING_INVALID of output 3, INPUT_OVERFLOW in episodes 1 and 3
+     - the swap, not before the link carries the frame's first word and within 26 cycles of it. INPUT_OVERFLOW, within 600 cycles of OUT_WIDTH being restored.
+   * - ``collisions``
+     - UPDATE_REFUSED of outputs 0 and 1, UPDATE_DONE of outputs 2 and 3, WRITE_REFUSED, and UPDATE_REFUSED of output 3 while stopped, which must not be raised
+     - UPDATE_REFUSED and UPDATE_DONE of the other outputs, COEF_DROPPED of partition 2
+     -
+   * - ``slot_map``
+     - COEF_DROPPED and then UPDATE_DONE of output 1, whose core clock has been stopped since its stream went quiet in ``tall_frame``
+     -
+     - COEF_DROPPED, high 7 cycles after the write. The load after STOP is cleared, as in ``restart``.
+   * - ``settings``
+     - UPDATE_DONE of the border, SETTING_INVALID of outputs 0 and 1
+     - UPDATE_DONE of the restored border, SETTING_INVALID of outputs 2 and 3
+     - the border's load, before the first DE of the loaded frame
+
+The bounds of the waits follow the chains of the interface document behind an event that the bench sees at a port. ACT and SR go out at the next MTP header after their toggles. A swap is taken when the scaler starts the frame, 7 cycles after the partition's take of the first word, which follows the link cycle by 88 to 98 ns (section `Frame lock and settings`_). A pixel domain loads its shadow set before its raster starts. On the design ``reg_irq`` rose 42 cycles after the ACT toggle, 19 after the SR toggle, 22 after the link cycle of the first word, 81 and 82 after OUT_WIDTH was restored, and before the first hsync after every pixel reset and restart (10 to 46 cycles after STOP was cleared).
+
+``resets`` and ``reset_min`` apply ``crst_n`` alone (section `Register port after crst_n`_) with LINK_UP enabled and pending, so ``reg_irq`` must fall with it. The link stays aligned through the three pulses. Then LINK_STATUS must read aligned, IRQ_PENDING of the top and of every partition must read 0, and with every cause of both levels enabled ``reg_irq`` must stay low for 20 cycles and IRQ_ACTIVE must read 0. So neither the return of ALIGNED after ``crst_n`` nor any other synchronizer leaving its reset value raises a cause.
+
+On the design every run passes, and ``reg_irq`` was judged in 27,419 (``workload``) to 151,938 (``collisions``) cclk cycles a run, 990,960 in all, high in 92,283 of them, with 325 rises, 271 of them in the input overflow episodes of ``bank_swap``. Each check was seen to fail on a scratch copy of the RTL with one fault, running the twelve runs of the bench list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Runs failed
+     - First failure
+   * - LINK_DOWN ignores its W1C
+     - 4
+     - ``resets``: ``register port: reg_irq high with no enabled cause that can be pending, enabled: top 001``
+   * - UPDATE_DONE ignores its W1C
+     - 8
+     - ``resets``: ``register port: reg_irq high with no enabled cause that can be pending, enabled: partition 0 001 top f00``
+   * - ``reg_irq`` ignores the enable of ACT_APPLIED
+     - 12
+     - ``workload``: ``register port: reg_irq high with no enabled cause that can be pending, enabled: none``, after the ACT of bring-up
+   * - ``cfg_irq`` ignores the enable of PICTURE_LOST
+     - 4
+     - ``bank_swap``: ``register port: reg_irq high with no enabled cause that can be pending, enabled: partition 2 020 top c00``, the SETTING_INVALID of output 3
+   * - the partition's interrupt registers on the gated core clock
+     - 1
+     - ``slot_map``: ``check failed: reg_irq is 0 after a write to the active bank of partition 1 with its core clock stopped``
+   * - the top's capture of ``cfg_irq`` on the gated clock of the register answer
+     - 8
+     - ``resets``: ``check failed: reg_irq did not rise within 8 cclk cycles of the first hsync of output 0 after the pixel reset of output 0``
+   * - ``reg_irq`` one edge late
+     - 11
+     - ``link_loss``: ``register port: reg_irq low with an enabled cause pending: top 001``
+   * - LINK_UP without the settle window
+     - 2
+     - ``resets``: ``register port: read of 0010 returned 00000002, expected 00000000 under mask 00000002 (IRQ_PENDING cause 1 set with no event since it was cleared)``, after ``crst_n``
+   * - ``reg_irq`` reset synchronously
+     - 2
+     - ``resets``: ``register port: reg_irq not low during crst_n``
+   * - SWAP_DONE set when SWAP_PENDING rises
+     - 1
+     - ``bank_swap``: ``check failed: reg_irq is 1 before the first word of the frame that takes the swap of partition 0``
+   * - WRITE_REFUSED left out of IRQ_PENDING
+     - 2
+     - ``collisions``: ``register port: reg_irq low with an enabled cause pending: top 008``
+
+The copy with the partition's registers on the core clock fails only where an event comes while that clock is stopped, which in these runs is the dropped write of ``slot_map``: a restart clears STOP, which starts the clock before the pixel domain can load. PICTURE_LOST raised by a second status bit while another is high, and an event in the edge of the clearing write, are not made by any run of this bench. The partition's testbench makes the first (section `Interrupt checks of the partition testbench`_).
 
 Blank cycles
 ------------
@@ -305,6 +461,148 @@ The output is stopped and restarted four times, each time with STOP set in mid-f
 The first wrap comes 1,024 words into source frame 2730, with the output running since restart 2 and every frame between compared, and the pixel domain decodes it 130 ns later. The second comes 512 words into source frame 5461, the first frame of restart 4, whose origin is 512 words below 2\ :sup:`22`. The run writes 8,397,312 words in 243.0 ms of simulated time, checks 5,451 output frames (8 settling) and takes 50 s on one core. The highest write count seen is 4,194,303. The run's log states each restart with its count, each wrap with its frame, and a closing line of the counts reached, and ``scripts/long_run_log.py`` judges it. The target fails when the simulation fails, times out or prints none of these lines, when the count did not wrap, when no wrap fell in a frame compared with the output running, when no restart met the upper half, or when a restart shows no correct frame within three source frames. It was seen to fail on a run cut short at 1,200 source frames (``LONG_RUN_ARGS=+frames=1200``: fewer than 2\ :sup:`22` words, no wrap and no restart in the upper half), on a time limit of 10 s (no count lines) and on a copy of the RTL whose raster may lock before a frame origin (``LONG_RUN_RTL``, 989 assertion failures). It runs in ``make ci`` and ``make signoff``.
 
 The design restarts from the first source frame after the release in both halves of the count and stays exact across both wraps. Two checks did not. The old condition of ``lock_assertions`` failed on 1,487 pclk cycles, those between the settling of the crossing and the first source frame start after restarts 2 and 4, and the partition testbench's write count checker failed 12 times at the same releases, because it judged the decoded count's reset value of 0 against an upper-half count before the synchronizer had refilled. The checker now waits six pclk edges after a reset, and the assertion is corrected as described in section `Frame lock and settings`_.
+
+Interrupt checks of the partition testbench
+-------------------------------------------
+
+``interrupt_monitor`` in the partition testbench judges ``cfg_irq`` in every cclk cycle of each of the 32 runs of ``make partition-bench`` against a register model of IRQ_PENDING, IRQ_ENABLE and IRQ_ACTIVE. The model takes the STATUS bits as the partition forms them for a read, and every STATUS read must return them, so it follows the status that software sees. It applies the rules of the Shelduck-SCL interface, section Interrupt:
+
+* UPDATE_DONE and SWAP_DONE are set one edge after UPDATE_PENDING or SWAP_PENDING falls, and PICTURE_LOST one edge after any of SETTING_INVALID, RATE_MISMATCH and SOURCE_MISSING rises. UPDATE_DONE and PICTURE_LOST are set only from the eighth rising cclk edge after ``crst_n`` rises.
+* UPDATE_REFUSED, COEF_DROPPED and INPUT_OVERFLOW are the STATUS flags themselves.
+* A write to IRQ_PENDING or IRQ_ENABLE takes effect at the edge at which ``cfg_ack`` rises, and an event in that edge sets its flag again.
+* ``cfg_irq`` after an edge is the OR of IRQ_PENDING and IRQ_ENABLE after the edge before. It rises one edge after a cause bit is set and falls one edge after ``cfg_ack`` rises for the write that clears or disables the last enabled cause.
+* A read of IRQ_PENDING, IRQ_ENABLE, IRQ_ACTIVE or STATUS returns the registers as they stood at the edge before its acknowledge, and reserved bits read 0.
+* ``cfg_irq`` is low 1 ps after ``crst_n`` falls and at every edge while it is low.
+
+The stimulus is added to the existing runs, whose number, cases and frame counts are unchanged. The new processes of the testbench are declared after the run, so every run keeps its random draws (pixel clock phase, source start, stop and restart choices, cut words) and checks the same frames as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Stimulus
+     - Required in the run
+   * - all
+     - After reset, with STOP set and no word sent, the three registers are read and every cause enabled with all 32 bits written. A write to the active coefficient bank is dropped, IRQ_PENDING is written with all ones, which must leave the mirror, and STATUS clears it. This is repeated with COEF_DROPPED disabled, then enabled and disabled while it is pending.
+     - COEF_DROPPED raised enabled and disabled, and ``cfg_irq`` rising once with the core clock stopped
+   * - all
+     - At the end of every output frame a service reads IRQ_ACTIVE and IRQ_PENDING, clears event flags and writes IRQ_ENABLE. The first time it clears every flag and enables every cause, later at random. It is held off while a stop run clears STOP and tests the refused UPDATE.
+     - UPDATE_DONE and SWAP_DONE raised
+   * - all but ``long_run``
+     - After the frame checks, COEF_DROPPED is raised with every cause enabled, and ``crst_n`` is held for 4 cclk cycles with ``cfg_irq`` high and the output running. Every cause is enabled at the first access after it, and IRQ_PENDING must read 0 then and 64 cycles later.
+     - no cause after ``crst_n``
+   * - ``stop_update``
+     - The cut line carries two bursts of 32 words, one a cycle, of a word from inside the line, first with INPUT_OVERFLOW disabled and then enabled. Each overflows the input buffer, is written 1 at IRQ_PENDING, which must leave it, and is cleared at STATUS. A word dropped outside a burst fails the run.
+     - INPUT_OVERFLOW raised enabled and disabled, UPDATE_REFUSED raised
+   * - ``dr2_mismatch``
+     - After the last source frame the output runs on until SOURCE_MISSING rises. PICTURE_LOST is then cleared and a VSTEP of 3.0, outside its bounds, is loaded, so SETTING_INVALID rises while SOURCE_MISSING stays high.
+     - PICTURE_LOST raised by each of its three bits, once with another bit high before and after
+
+``long_run`` leaves out the pulse of ``crst_n`` because its wrap count would take the reset write count for a wrap. It passed ``scripts/long_run_log.py`` with the figures of section `Long run of the write count`_. On commit ``03f443c`` all 32 runs pass, and each log closes with the counts below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Raised
+     - Enabled
+     - Disabled
+     - Cleared
+     - Runs
+   * - UPDATE_DONE
+     - 74
+     - 33
+     - 41
+     - 56
+     - 32
+   * - UPDATE_REFUSED
+     - 30
+     - 17
+     - 13
+     - 30
+     - 8
+   * - SWAP_DONE
+     - 32
+     - 18
+     - 14
+     - 32
+     - 32
+   * - COEF_DROPPED
+     - 96
+     - 64
+     - 32
+     - 64
+     - 32
+   * - PICTURE_LOST
+     - 10
+     - 7
+     - 3
+     - 8
+     - 6
+   * - INPUT_OVERFLOW
+     - 8
+     - 4
+     - 4
+     - 8
+     - 4
+
+Over the 32 runs ``cfg_irq`` was judged in 2,026,857 cycles and rose 167 times, 32 of them with the core clock stopped, and 898 reads of the interrupt registers were judged. A mirror counts as cleared when its STATUS flag falls, and the last COEF_DROPPED of each run is cleared by ``crst_n``. PICTURE_LOST came from RATE_MISMATCH in the two mismatch runs and the four settings runs, and from SETTING_INVALID and SOURCE_MISSING in the mismatch runs alone. No write to IRQ_PENDING met an event of the same bit in its edge, so the rule that the event wins is modelled but not exercised.
+
+Each check was seen to fail on a scratch copy of ``partition_registers`` with one fault, running the 32 runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Runs failed
+     - First failure
+   * - UPDATE_DONE ignores its W1C
+     - 32
+     - ``cfg_irq 1, expected 0 from IRQ_PENDING 00000000 and IRQ_ENABLE 0000023b one edge before``, after the first service
+   * - ``cfg_irq`` ignores IRQ_ENABLE
+     - 32
+     - ``cfg_irq 1, expected 0 from IRQ_PENDING 00000010 and IRQ_ENABLE 0000022b``, COEF_DROPPED disabled after reset
+   * - the interrupt registers clocked by the gated core clock
+     - 32
+     - ``cfg_irq 0, expected 1 from IRQ_PENDING 00000010 and IRQ_ENABLE 0000023b``, the dropped coefficient write after reset, whose flag is set after the gate has closed
+   * - ``cfg_irq`` one edge late
+     - 32
+     - ``cfg_irq 0, expected 1``, at the same write
+   * - PICTURE_LOST set by the rise of the OR of its three bits
+     - 2, ``dr2_mismatch``
+     - ``cfg_irq 0, expected 1 from IRQ_PENDING 00000020 and IRQ_ENABLE 00000020``, where SOURCE_MISSING rises at the edge at which RATE_MISMATCH falls
+   * - IRQ_ACTIVE reads IRQ_PENDING
+     - 32
+     - ``IRQ_ACTIVE reads 00000010, expected 00000000``
+   * - ``cfg_irq`` reset synchronously
+     - 32
+     - ``cfg_irq 1 while crst_n is low``
+   * - SETTING_INVALID and RATE_MISMATCH swapped in the STATUS read
+     - 6, the runs with PICTURE_LOST
+     - ``STATUS reads 00000024, the status bits that the model follows were 00000044``
+   * - the settle count left out
+     - 0
+     - none
+
+The settle count changes nothing at the partition's ports. ``crst_n`` sets STOP, which resets the pixel domain at once, and its status flops clear asynchronously, so each synchronizer's reset value equals the value that it carries after the release, and UPDATE_PENDING reads 1 through STOP. The reset at the start of every run and the pulse at its end, taken in ``dr2_mismatch`` with RATE_MISMATCH high, raised no cause on the design or on the copy without the count. The count is kept because the interface requires it, and this testbench cannot see it missing.
+
+The new checks add 2.2 us of simulated time to each run and 160 us and 209 us to the two mismatch runs. The times below are the least of three repeats of the 32 runs, four at a time with the command lines of ``make partition-bench``, alternating between the testbench before and after the change, both on the RTL of ``03f443c``. The checks cost 9% more processor time. An earlier set of repeats on a busier machine gave 29.1 s and 33.9 s (16%), and the wall time of ``make partition-bench`` itself varied from 6.1 s to 8.7 s after the change, against 5.7 s in one run before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - Simulated time
+     - Wall time
+     - Processor time
+   * - before
+     - 19.843 ms
+     - 3.81 s
+     - 29.9 s
+   * - after
+     - 20.279 ms
+     - 4.24 s
+     - 32.7 s
 
 Power runs
 ----------

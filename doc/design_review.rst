@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the area, timing and power budgets. Each finding below was shown with a failing case, and the plan was fixed where a fix is listed. A second round of cases on the plan (R2 rows) was taken into the specification before the units concerned were written. A third round (R3-1 to R3-4) was taken on the signed-off design, and the specification change that R3-1 needed was reviewed on its own from the requirements and the changed text (R3-5 to R3-8). The last column names the test or run that covers the finding, or says that none exists yet. Rows R4-1 and R4-2 record the chained word bus and the read return bus, changes of the architecture made after the third round, with the cases that called for them and their checks. Rows R5-1 to R5-4 are findings on release 1.0. A fourth round (R5-5 to R5-12) was taken on the two buses and on the floorplan of release 1.1, from the requirements and the changed specification alone. Rows R6-1 to R6-3 are findings on release 1.1, and R6-4 to R6-7 came from the test work of release 1.2. Rows R7-1 to R7-3 are findings on release 1.2. The clock gating of release 1.3 changed the implementation of every unit but not its function. A fifth round (R8-1 and R8-2) was taken on it from the requirements and the release 1.3 documents and RTL, working every gate's enable against the registers behind it through reset releases, register accesses, STOP and the stopped core clock, pixel clock stops, slot table changes, link loss and scan, and comparing both levels cycle by cycle in simulation with the ungated RTL of release 1.2. Rows R9-1 to R9-6 are findings on release 1.3, answered by the test work of release 1.4.
+The plan was reviewed before design work by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the area, timing and power budgets. Each finding below was shown with a failing case, and the plan was fixed where a fix is listed. A second round of cases on the plan (R2 rows) was taken into the specification before the units concerned were written. A third round (R3-1 to R3-4) was taken on the signed-off design, and the specification change that R3-1 needed was reviewed on its own from the requirements and the changed text (R3-5 to R3-8). The last column names the test or run that covers the finding, or says that none exists yet. Rows R4-1 and R4-2 record the chained word bus and the read return bus, changes of the architecture made after the third round, with the cases that called for them and their checks. Rows R5-1 to R5-4 are findings on release 1.0. A fourth round (R5-5 to R5-12) was taken on the two buses and on the floorplan of release 1.1, from the requirements and the changed specification alone. Rows R6-1 to R6-3 are findings on release 1.1, and R6-4 to R6-7 came from the test work of release 1.2. Rows R7-1 to R7-3 are findings on release 1.2. The clock gating of release 1.3 changed the implementation of every unit but not its function. A fifth round (R8-1 and R8-2) was taken on it from the requirements and the release 1.3 documents and RTL, working every gate's enable against the registers behind it through reset releases, register accesses, STOP and the stopped core clock, pixel clock stops, slot table changes, link loss and scan, and comparing both levels cycle by cycle in simulation with the ungated RTL of release 1.2. Rows R9-1 to R9-6 are findings on release 1.3, answered by the test work of release 1.4. Rows R10-1 to R10-4 are findings on release 1.4, and R10-5 to R10-9 came from a reading of the plan of the interrupt change of release 1.5. That change was then reviewed on its own from the requirements, the interface document, the specification and the RTL, working each cause cycle by cycle through reset releases, the settle window, clearing writes that meet an event, enable writes while a cause is pending, a stopped core clock, a stopped lclk and STOP changes, in small simulations of the register blocks (R10-10 to R10-14).
 
 .. list-table::
    :header-rows: 1
@@ -292,3 +292,73 @@ The plan was reviewed before design work by working concrete cases through it: o
      - low
      - Every CI run that the README cites gives its exit status and time.
      - README
+   * - R10-1
+     - The verification plan records that every mutant proof kept a CPU limit of 20 s at a patience of 3 and of 30, while the command's help says that patience multiplies every tool's time-out and that a survivor is a mutant still undecided after about a minute. Four of the top's five survivors (0, 13 and 28, which change only when a clock gate opens or closes, and 23, equivalent) are of the kind that the proof is said to settle.
+     - medium
+     - The proofs' command lines show the limit (``prlimit --cpu=20`` in each ``proofN.log.cmd`` of the patience 30 run). The top's row in ``tb/pending`` now starts with ``tool:`` and gives what the command does against what its help says, that it is not known whether a longer proof would decide those survivors, and that survivor 8 belongs to a long counter. The bound assertions of ``make bench-assertions`` stand in, as the README says. No proof was run again for this.
+     - ``tb/pending``; ``make bench-assertions``; the mutants check of the release 1.5 run
+   * - R10-2
+     - The exit status of the release 1.4 run was not captured.
+     - low
+     - ``make release-run`` runs ``make signoff`` and writes its exit status, time and commit to ``build/release_run.status``.
+     - ``make release-run`` (run record Final sign-off, section Release 1.5)
+   * - R10-3
+     - After a short link outage an output can show a whole frame from before the outage and then a broken one. The bench saw it when checkers locked right after the table was armed again, and in ``reset_min``, where the step that arms the table after every reset locked output 0 on such a frame and the next frame showed 192 pixel errors.
+     - low
+     - Known behavior, allowed by the processing rules since the cut line is padded, and listed among the README's open items for a later functional change. The checkers hold every output for two source frames after the table is armed again.
+     - ``link_loss`` and ``reset_min`` (run record Top testbench times)
+   * - R10-4
+     - The top's bench took 40.6 s in the release 1.4 run against the 40 s that the design description declares.
+     - low
+     - The interrupt's checks went into the existing runs. The time is recorded for release 1.5, and the item stays open in the README while it is over.
+     - bench check of the release 1.5 run; run record Top testbench times, section Release 1.5
+   * - R10-5
+     - The router also moves untouched nets beside the ones an ECO routes, the strip's worst cut among them, and FIXED wires do not hold them.
+     - medium
+     - The moves are counted. Against release 1.4 the router moved the wires of 59 untouched nets in the partition and 523 at the top, 13 of them clock nets (frozen counts 502 and 969 rerouted nets, new and removed nets included). The flat clocks, reset trees and flat timing checks on both ECO'd levels are the acceptance test, and passed.
+     - run records Partition ECO and Top ECO; ``make flat-timing flat-clocks reset-trees``
+   * - R10-6
+     - An ECO whose base is rebuilt from the current RTL or views would start from a layout other than the signed-off one.
+     - high
+     - The RTL and scripts of release 1.4 stay as they are and rebuild the base from ``rtl/``, and the change is a patch in ``eco/`` applied to a copy in ``build/eco/src``. ``make base-checksums`` holds the base's GDS, DEF and netlist of both levels to the release 1.4 checksums in ``eco/base.sha256``, and fails on a changed checksum. The ECO writes its own views in ``build/eco/views``.
+     - ``make base-checksums`` in ``make signoff``; frozen check at both levels
+   * - R10-7
+     - A new flop put on a clock tree's root, or on a full leaf, breaks the balance or the fanout limit of the trees.
+     - medium
+     - Each new flop joins the clock, reset and ``scan_en`` trees at the depth of its neighbours on a leaf with room, or on a new leaf beside one, and ``check_trees`` and the SRAM clock arrivals run on the patched database before routing. The partition gained 5 clock leaves, 8 reset and 6 ``scan_en`` branches, and the top's cclk spread over both levels stays under its 0.5 ns bound.
+     - patch stages of both levels; clocks check of both levels; ``make flat-clocks reset-trees``
+   * - R10-8
+     - Three of the four new ``cfg_irq`` nets cross the strip's worst cut, which took 649 of 664 tracks in release 1.3 (R9-5).
+     - medium
+     - ``make strip-budget`` runs on the top's patched database before routing and stops above 97.7%, the demand from which the placed base routed clean. The worst cut takes 618 of 664 tracks on the patched layout, against 615 on the base's final layout.
+     - top patch stage (run record Top ECO)
+   * - R10-9
+     - ALIGNED reads 0 after ``crst_n`` and returns to 1 about four cclk edges later while the framer stays aligned, which a cause taken from the synchronized bit would flag as an alignment.
+     - medium
+     - Causes that follow a synchronized bit count only from the fifth edge after the register block's reset release. The bench pulses ``crst_n`` with the link aligned and requires no pending cause after it.
+     - top testbench (verification plan, section Interrupt line)
+   * - R10-10
+     - The interface document said that a read returns an interrupt register as it stood before the acknowledge. A partition register is read at ``cfg_ack``, one edge before ``reg_ack``, so an event flagged at the edge before ``reg_ack`` does not show in that read.
+     - low
+     - The interface document gives both sampling points.
+     - top and partition testbenches, which model the sampling edge
+   * - R10-11
+     - The partition's settle window was given as a fixed edge count from ``crst_n``, while a partition's reset synchronizer may release one edge after the top's, which moves its first flag from the eighth edge to the ninth.
+     - low
+     - The interface document counts the window from each register block's own reset release.
+     - review simulation of the register blocks; partition testbench
+   * - R10-12
+     - The integration notes pointed to the pin and budget tables for ``reg_irq``, which did not list it, and the constraints document gave the 5.0 ns return budget for ``cfg_ack`` and ``cfg_rdata`` only.
+     - low
+     - Both tables and the budget derivation name the new ports.
+     - integration notes, sections Pins and Constraints; constraints document
+   * - R10-13
+     - The top's ECO records ran no ``rtl`` check, so nothing tied the top's ECO'd netlist to the patched RTL.
+     - low
+     - The release run runs every check at both levels, ``rtl`` among them.
+     - ``rtl`` check of the release 1.5 run at both levels
+   * - R10-14
+     - The partition's settle count cannot be seen at its ports: ``crst_n`` sets STOP, which resets the pixel domain at once, so each status synchronizer's reset value equals its real value afterwards, and a copy without the count passed all 32 partition runs.
+     - low
+     - Kept, because the count costs four flops and makes the rule hold whatever the pixel domain does after ``crst_n``. No test distinguishes it, which the verification plan states.
+     - none; verification plan, section Interrupt checks of the partition testbench

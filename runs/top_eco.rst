@@ -1,7 +1,7 @@
 Top functional ECO
 ==================
 
-Release 1.5 adds the interrupt line to the routed top of release 1.4. Nineteen flops join ``reg_port`` on the free-running cclk (the cause flags and enables, a capture flop of each partition's ``cfg_irq`` and the ``reg_irq`` flop), ``reg_rdata`` gains the three new read values, and the new output ``reg_irq`` leaves on the north edge. The change was made on the release 1.4 layout by ``make eco-top-final eco-top-gds`` and judged by ``make eco-flat-checks`` with the partition's ECO'd database and views, and by ``signoff run signoff/shelduck_scl_eco.toml --only frozen,equiv,structure,slack,electrical,clocks,routing,placement -j 4``, all with 4 threads.
+Release 1.5 adds the interrupt line to the routed top of release 1.4. Nineteen flops join ``reg_port`` on the free-running cclk (the cause flags and enables, a capture flop of each partition's ``cfg_irq`` and the ``reg_irq`` flop), ``reg_rdata`` gains the three new read values, and the new output ``reg_irq`` leaves on the north edge. The change was made on the release 1.4 layout by ``make eco-top-final eco-top-gds`` and judged by ``make eco-flat-checks`` (flat timing, flat clocks and reset trees) with the partition's ECO'd database and views, and by ``signoff run signoff/shelduck_scl_eco.toml --only frozen,equiv,structure,slack,electrical,clocks,routing,placement -j 4``, all with 4 threads.
 
 Patch
 -----
@@ -156,7 +156,7 @@ Flat checks
    clock slow cclk   15306 registers 28 SRAM pins, arrival 2.884 to 3.281 ns, skew 0.397 ns (limit 0.600) met, insertion 3.473 ns (limit 5.100) met
    reset u_reset_sync1_stage2 func slow: 380 sinks, 9 to 9 stages (limit 12, within), 227 cells, largest fanout 8
 
-The worst flat setup path now lies inside a partition, from ``u_registers.request_addr[5]`` to ``u_registers.cfg_rdata[3]``, which the partition's own ECO changed. The worst flat hold is the new output ``reg_irq``, whose data reaches the port 0.025 ns after the hold requirement, which flat timing takes from the partitions' mean clock arrival. The cclk skew over both levels grew from 0.169 ns in release 1.4 to 0.397 ns, its late end being the new flops. The shift check through all 38 top chains, with the partition's ECO'd netlist and chains, passed (``38 passed, 0 failed``). An early run of the flat checks read parasitics of an older layout, because ``-o`` took the ECO'd layout as older than them, and showed a setup miss of -2.440 ns through ``sg13g2_buf_1`` repair buffers; the parasitics are now removed before each call.
+The worst flat setup path now lies inside a partition, from ``u_registers.request_addr[5]`` to ``u_registers.cfg_rdata[3]``, which the partition's own ECO changed. The worst flat hold is the new output ``reg_irq``, whose data reaches the port 0.025 ns after the hold requirement, which flat timing takes from the partitions' mean clock arrival. The cclk skew over both levels grew from 0.169 ns in release 1.4 to 0.397 ns, its late end being the new flops. The shift check through all 38 top chains, with the partition's ECO'd netlist and chains, passed (``38 passed, 0 failed``). An early run of the flat checks read parasitics of an older layout, because the call then passed the ECO'd layouts with ``-o``, which took them as older than those parasitics, and showed a setup miss of -2.440 ns through ``sg13g2_buf_1`` repair buffers. The flat checks now read the release databases directly, so their parasitics are extracted again whenever a layout changes.
 
 Not run
 -------

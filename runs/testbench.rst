@@ -666,3 +666,144 @@ That is 149 us in all, or about 0.5 s at the runs' rate of 270 to 300 us of simu
      - 35.3
 
 The repeats of one build differ by more than the added time, as in section `Repeats of the same builds`_, so the cost stays the estimate from the simulated time.
+
+Release 1.5
+-----------
+
+The interrupt line ``reg_irq`` was added as a functional change on the release 1.4 databases, and the top testbench now judges it in every cclk cycle of every run (verification plan, section Interrupt line). The stimulus for it was added to eleven of the twelve runs, and the bench keeps its twelve runs. The workload writes no interrupt register. Its end time, 274.27 us, and its 473 register accesses are those of release 1.4, so the power figures that rest on it still hold.
+
+Simulated time
+~~~~~~~~~~~~~~
+
+Both builds run the same RTL (commit ``03f443c``, with the interrupt). The bench before the change leaves ``reg_irq`` unconnected. End times and register accesses are from the logs of the sign-off bench folders, and every run passed in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - End before (us)
+     - End after (us)
+     - Accesses before
+     - Accesses after
+   * - ``workload``
+     - 274.27
+     - 274.27
+     - 473
+     - 473
+   * - ``restart`` outputs 0 and 2
+     - 857.12
+     - 858.79
+     - 1,084
+     - 1,186
+   * - ``restart`` outputs 1 and 3, cut line
+     - 1,019.60
+     - 1,021.36
+     - 1,008
+     - 1,102
+   * - ``resets``
+     - 235.11
+     - 241.32
+     - 1,440
+     - 1,552
+   * - ``reset_min``
+     - 1,360.82
+     - 1,362.59
+     - 8,781
+     - 8,893
+   * - ``reset_sweep``
+     - 1,510.41
+     - 1,507.74
+     - 5,751
+     - 5,799
+   * - ``act_change``
+     - 120.17
+     - 122.13
+     - 972
+     - 1,012
+   * - ``link_loss``
+     - 263.94
+     - 270.51
+     - 904
+     - 985
+   * - ``bank_swap``
+     - 504.85
+     - 511.00
+     - 6,248
+     - 6,286
+   * - ``collisions``
+     - 1,517.72
+     - 1,519.46
+     - 1,135
+     - 1,205
+   * - ``slot_map``
+     - 1,089.65
+     - 1,092.58
+     - 755
+     - 801
+   * - ``settings``
+     - 1,136.85
+     - 1,139.13
+     - 3,387
+     - 3,276
+   * - all runs
+     - 9,890.5
+     - 9,920.9
+     - 31,938
+     - 32,570
+
+The 30 us added are 0.31% of the bench. The longest additions are the second link FIFO overflow of ``link_loss`` (3 us of slowed cclk and its recovery), the output restarted in ``slot_map`` and the swap of ``bank_swap`` that now waits for a frame's first word before it is written. ``settings`` makes fewer accesses because the border UPDATE waits for ``reg_irq`` instead of polling STATUS, and ``reset_sweep`` ends earlier because the reads before each link reset move the sweep against the frames.
+
+Processor time
+~~~~~~~~~~~~~~
+
+``scripts/bench_repeat.py`` was run on both folders, and then each run of both builds was repeated three times alternately, on a machine that other jobs kept at a load of 4 to 11. Sign-off's own figure is its single pass over the folder, and the two passes ran an hour and a half apart under different loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Before (s)
+     - After (s)
+   * - sign-off's figure (``--only bench``)
+     - 48.1
+     - 38.3
+   * - least of three, ``bench_repeat.py``, before then after
+     - 35.3
+     - 36.8
+   * - least of three, alternating
+     - 36.7
+     - 38.8
+
+The repeats move by more than the change, as in release 1.4, so the cost was also counted in instructions with ``valgrind --tool=callgrind``, which gives the same count for the same binary and inputs whatever the load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Instructions before
+     - Instructions after
+     - Change
+   * - ``workload``
+     - 5.946 G
+     - 5.981 G
+     - +0.58%
+   * - ``resets``
+     - 4.847 G
+     - 5.001 G
+     - +3.2%
+   * - ``restart`` outputs 0 and 2
+     - 18.668 G
+     - 19.932 G
+     - +6.8%
+
+The workload has the same stimulus in both builds, so its 0.58% is the judging of ``reg_irq`` in each of its 27,419 cclk cycles. ``resets`` grew with its simulated time (2.6%) and its 112 more accesses. In ``restart`` the register monitor's process grew by 60 M instructions (about 700 a cclk cycle) of the 1,264 M added, and the rest is spread over the simulator's trigger evaluation and event regions in the same shares as before. The simulated time grew by 0.2% only. The reads and writes before each stop move the stops and restarts against the output frames, and with them how long each output runs at 12.5, 40 and 80 MHz, but the cause was not isolated. The bench stays within the 40 s of the design description on these figures, with as little margin as before.
+
+Mutants
+~~~~~~~
+
+``signoff run signoff/shelduck_scl.toml --only mutants -j 4`` on ``e9e1354`` drew 54 mutants and gave the verdicts of release 1.4: 25 of 30 caught over all modules (4 proved equivalent) and 17 of 20 in control logic, in 927 s. One mutant fell in the new interrupt logic, control 95 (``reg_port.sv:343``, the condition of the IRQ_ENABLE write inverted), and ``act_change`` caught it. The survivors are those of release 1.4 under new numbers: all 0, 8, 13, 23 and 28, control 93, 98 and 106, and the open row of ``tb/pending`` stands as it is.
+
+Not checked
+~~~~~~~~~~~
+
+The gate-level runs of the bench, the four-state runs and the partition level were not run with this change. PICTURE_LOST raised by a second status bit while another is high, and an event in the edge of its clearing write, are made by no run of this bench.

@@ -323,6 +323,8 @@ On the design every run passes, and ``reg_irq`` was judged in 27,419 (``workload
      - 2
      - ``collisions``: ``register port: reg_irq low with an enabled cause pending: top 008``
 
+The mutants check of the top on this bench drew one mutant in the interrupt logic, control 95 (``reg_port.sv:343``, the condition of the IRQ_ENABLE write inverted), which ``act_change`` caught, and gave the counts of release 1.4 (run record Top testbench times and reset sweeps, section Release 1.5).
+
 The copy with the partition's registers on the core clock fails only where an event comes while that clock is stopped, which in these runs is the dropped write of ``slot_map``: a restart clears STOP, which starts the clock before the pixel domain can load. PICTURE_LOST raised by a second status bit while another is high, and an event in the edge of the clearing write, are not made by any run of this bench. The partition's testbench makes the first (section `Interrupt checks of the partition testbench`_).
 
 Blank cycles

@@ -152,9 +152,9 @@ Each partition has 28 gates, among them the eight on the input buffer's entries 
      - Registers behind it
    * - ``u_registers.u_access_gate``
      - cclk
-     - 689
-     - ``cfg_req``, a register write, the local reset
-     - request address, data and direction, core-side settings, staging set, shadow set
+     - 708
+     - ``cfg_req``, a register write, a change that an interrupt register would take, the local reset
+     - request address, data and direction, core-side settings, staging set, shadow set, the interrupt registers (release 1.5)
    * - ``u_registers.u_core_gate``
      - cclk
      - 418
@@ -213,7 +213,7 @@ The core clock runs the core side: the gearbox, the colour converter, the horizo
 
 In that state no register behind the gate would change: the units hold their state without a new word, and the coefficient bank changes only on a register access. A pending bank swap waits for a source frame start, which needs a word. The clock starts again on a word in the input buffer, on STOP cleared, on a register access and on ``crst_n``, in the cycle in which the condition first fails, so no word and no access waits for it. The units' own idle state enters the gate's enable one cycle late, which keeps their logic off the enable: a unit leaves idle only after a word, which opens the gate on its own. The gate therefore closes one cycle after the core side has become idle.
 
-While the core clock is stopped the partition keeps 69 cclk flops running: the register block's request, acknowledge and read data, its status synchronizers, STOP and the update handshake, the sticky status flags, its reset hold register and the core gate's busy flag, the input buffer's pointers, overflow flag and reset hold register, and the core reset synchronizer. The input buffer's entry gates and ``u_access_gate`` stay closed until a word or a register access arrives. With pclk stopped the pixel side draws no clock power at all.
+While the core clock is stopped the partition keeps 69 cclk flops running: the register block's request, acknowledge and read data, its status synchronizers, STOP and the update handshake, the sticky status flags, its reset hold register and the core gate's busy flag, the input buffer's pointers, overflow flag and reset hold register, and the core reset synchronizer. The input buffer's entry gates and ``u_access_gate`` stay closed until a word, a register access or an interrupt event arrives. With pclk stopped the pixel side draws no clock power at all.
 
 ``crst_n`` clears the gated registers as before, since their resets are asynchronous. The gate is held open from the assertion of the core reset to the cycle after its release, so every local reset register of the core side leaves reset on the same edge as those on the ungated clock. Flops without a reset are not cleared by ``crst_n`` with or without the gate.
 

@@ -711,7 +711,7 @@ A cause bit is one of two kinds:
 * An event flag (W1C) is set by its event and cleared by writing 1 to its bit. An event in the cycle of the clearing write sets it again. PICTURE_LOST is set by the rise of each of its three status bits, also while another of them is already high.
 * A mirror (RO) is an existing sticky flag itself, read again at this offset. It is cleared only where it always was, by its W1C bit in LINK_STATUS, ACT_CONTROL or STATUS, and writes to it in IRQ_PENDING are ignored. The partition bits at the top are levels of the same kind, cleared in the partition.
 
-Every interrupt register is clocked by the free-running cclk. An event is therefore flagged while lclk, a pixel clock or a partition's core clock is stopped, and no flag waits for a register access.
+The top's interrupt registers are clocked by the free-running cclk. A partition's share the gated clock of its register block, which opens for a register access and also whenever one of them would change: while the settle count runs, when a followed status bit differs from its last value, and when ``cfg_irq`` would change. An event is therefore flagged while lclk, a pixel clock or a partition's core clock is stopped, and no flag waits for a register access, while a stopped partition does not clock them.
 
 LINK_DOWN, LINK_UP, UPDATE_DONE and PICTURE_LOST follow status bits that reach cclk through two-stage synchronizers. A change of these bits is flagged one cclk edge after it shows in LINK_STATUS or STATUS, and only from the fifth rising cclk edge after the release of the register block's own reset. At the top that reset is the output of the ``crst_n`` synchronizer, released at the second edge after ``crst_n`` rises, so flags start at the seventh edge. A partition's register block is released one edge after the partition's synchronizer, at the third edge, so its flags start at the eighth, or at the ninth where the partition's synchronizer releases one edge after the top's (see Resets). So the synchronizers leaving their reset values never raise a flag. In particular ALIGNED returning to 1 after ``crst_n`` while the framer stays aligned is no LINK_UP. SWAP_DONE needs no such delay, because SWAP_PENDING is a cclk register, and is flagged one edge after SWAP_PENDING falls. ACT_APPLIED is set at the edge at which ACT_COUNT counts.
 

@@ -168,7 +168,7 @@ Software writes the pending slot table, which is held in cclk flops, and sets AR
 Interrupt
 ~~~~~~~~~
 
-The block raises ``reg_irq`` so that software need not poll LINK_STATUS, ACT_CONTROL and the four STATUS registers. Each level holds its causes in IRQ_PENDING, masks them with IRQ_ENABLE and shows the masked set in IRQ_ACTIVE. A cause is either an event flag, set by a change of the link, ACT, update, bank or picture state and cleared by writing 1, or one of the existing sticky flags read again. Each partition sends its masked request to the top on ``cfg_irq``, and the top captures the four requests as causes of its own. ``reg_irq`` and ``cfg_irq`` come straight from registers on the free-running cclk, outside every clock gate, so an event is flagged with lclk, a pixel clock or a partition's core clock stopped. Causes that follow a synchronized status bit are taken only once the synchronizers hold real values after ``crst_n``. The registers, causes and latencies are given in the interface document, section Interrupt.
+The block raises ``reg_irq`` so that software need not poll LINK_STATUS, ACT_CONTROL and the four STATUS registers. Each level holds its causes in IRQ_PENDING, masks them with IRQ_ENABLE and shows the masked set in IRQ_ACTIVE. A cause is either an event flag, set by a change of the link, ACT, update, bank or picture state and cleared by writing 1, or one of the existing sticky flags read again. Each partition sends its masked request to the top on ``cfg_irq``, and the top captures the four requests as causes of its own. ``reg_irq`` and ``cfg_irq`` come straight from registers on cclk. The top's interrupt registers run on the free-running cclk, and a partition's on the gated clock of its register block, whose gate opens for every change that they would take, so an event is flagged with lclk, a pixel clock or a partition's core clock stopped, and a stopped partition keeps its power. Causes that follow a synchronized status bit are taken only once the synchronizers hold real values after ``crst_n``. The registers, causes and latencies are given in the interface document, section Interrupt.
 
 The interrupt was added to the routed layouts of release 1.4 as a functional ECO. The RTL of release 1.4 is kept in ``rtl/``, from which the flow rebuilds the base layouts, and the change stands as a patch in ``eco/`` that is applied to a copy of the sources. The ECO stages copy the fan-in cones of the changed registers into the routed databases and leave the other cells in place (run records Partition ECO and Top ECO).
 

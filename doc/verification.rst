@@ -352,7 +352,7 @@ The frames shown during the link FIFO overflow and the input overflows stay unco
 Lower link rate
 ---------------
 
-At 81 MHz the minimum ``crst_n`` of 4 cclk cycles spans about 3.2 lclk cycles, and only the asynchronous assertion of the lclk-side synchronizer (``u_reset_sync2``) clears the stream side of the link. At the end of ``reset_min`` the link retrains: ``lrst_n`` is asserted, lclk is stopped, restarted at 12.346 ns and released, the table is armed once LINK_RESET reads 0 and ACT_COUNT must count it. After the next first word of stream 0, ``crst_n`` is held for exactly 40 ns from 0.5 ns after an lclk edge, so it spans 3 lclk edges. The link side must then be cleared and recover, judged as in the table below for ``crst_n``: ACT_COUNT and ACT_CONTROL read 0, no partition receives a source frame while no table is armed, and after the table is armed ACT_COUNT reads 1 and every partition takes its coefficient bank swap at a source frame within two source frames. LINK_STATUS must read aligned, out of reset and without FIFO_OVERFLOW before and after. The source frame of ``short_frame`` at 81 MHz (7.4 us) is longer than V_TOTAL.max lines (5.9 us), so the outputs stay stopped in this step and no picture is compared at 81 MHz.
+At 81 MHz the minimum ``crst_n`` of 4 cclk cycles spans about 3.2 lclk cycles, and only the asynchronous assertion of the lclk-side synchronizer (``u_reset_sync2``) clears the stream side of the link. At the end of ``reset_min`` the link retrains: ``lrst_n`` is asserted, lclk is stopped, restarted at 12.346 ns and released, the table is armed once LINK_STATUS reads the link out of reset and aligned, since an ACT that arrives before the framer has aligned on SR is dropped, and ACT_COUNT must count it. After the next first word of stream 0, ``crst_n`` is held for exactly 40 ns from 0.5 ns after an lclk edge, so it spans 3 lclk edges. The link side must then be cleared and recover, judged as in the table below for ``crst_n``: ACT_COUNT and ACT_CONTROL read 0, no partition receives a source frame while no table is armed, and after the table is armed ACT_COUNT reads 1 and every partition takes its coefficient bank swap at a source frame within two source frames. LINK_STATUS must read aligned, out of reset and without FIFO_OVERFLOW before and after. The source frame of ``short_frame`` at 81 MHz (7.4 us) is longer than V_TOTAL.max lines (5.9 us), so the outputs stay stopped in this step and no picture is compared at 81 MHz.
 
 Resets across clock crossings
 -----------------------------

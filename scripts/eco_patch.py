@@ -641,16 +641,22 @@ def main():
         differs = False
         for pin, net in data_pins(new, instance):
             if pin == "CLK":
-                if new_sigs[net] != signatures.node(("port", "cclk")) and name in added:
-                    raise SystemExit(f"{name} is not clocked by cclk")
-                if name in added:
+                if name in added and new_sigs[net] == signatures.node(("port", "cclk")):
                     lines.append(f"eco_join_clock {tcl_word(database_name)} {pin} cclk")
+                elif name in added:
+                    # a gated clock joins the tree below the base's gate of the same name
+                    driver = new.drivers.get(net)
+                    gate = register_name(driver[0]) if driver and driver[0] != "port" else None
+                    if gate is None or gate not in base_registers or not new.is_sequential(driver[0]):
+                        raise SystemExit(f"{name} is clocked neither by cclk nor by a gate of the base")
+                    lines.append(f"eco_join_gated_clock {tcl_word(database_name)} {pin} "
+                                 f"{tcl_word(db_name(base_registers[gate]))}")
                 continue
             if name in listed:
                 if base_sigs.get(base_pins.get(pin)) == new_sigs[net]:
                     continue
-                if pin != "D":
-                    raise SystemExit(f"{name}/{pin} changed, only D may")
+                if pin not in ("D", "GATE"):
+                    raise SystemExit(f"{name}/{pin} changed, only D or a clock gate's GATE may")
                 differs = True
                 lines.append(f"eco_sweep_after {tcl_word(database_name)} {pin}")
             if pin == "RESET_B":

@@ -99,16 +99,17 @@ start = "build/scaler_partition/final.def"
 keep = ["placement", "outline", "pins", "pin_order"]
 # cfg_irq is the new pin, and cfg_rdata[31] names the place in the order
 # where it was added. The other names are the gates of the old read data
-# cone that the new cone left without loads, removed as dead logic.
+# cone and of the access gate's old enable that the new cones left without
+# loads, removed as dead logic (build/eco/scaler_partition/removed_cells.txt).
 except = [
   "cfg_irq", "cfg_rdata[31]",
-  "_19881_", "_19893_", "_19904_", "_19905_", "_19929_", "_19930_", "_19931_", "_19941_", "_19947_",
-  "_19948_", "_19949_", "_19956_", "_19957_", "_19958_", "_19993_", "_19998_", "_19999_", "_20000_",
-  "_20005_", "_20006_", "_20008_", "_20009_", "_20016_", "_20020_", "_20021_", "_20022_", "_20027_",
-  "_20028_", "_20029_", "_20038_", "_20041_", "_20042_", "_20048_", "_20049_", "_20050_", "_20051_",
-  "_20109_", "_20113_", "_20114_", "_20115_", "_20119_", "_20120_", "_20121_", "_20181_", "_20182_",
-  "_20183_", "_20184_", "_20186_", "_20187_", "_20190_", "_20192_", "_20195_", "_20196_", "_20205_",
-  "_20206_", "_20210_", "_20211_", "_20212_", "rebuffer3683", "rebuffer3727", "rebuffer3728", "rebuffer3827",
-  "rebuffer3828", "rebuffer3830", "rebuffer3836", "rebuffer3837", "rebuffer3840",
+  "_19537_", "_19881_", "_19893_", "_19904_", "_19905_", "_19929_", "_19930_", "_19931_", "_19941_",
+  "_19947_", "_19948_", "_19949_", "_19956_", "_19957_", "_19958_", "_19993_", "_19998_", "_19999_",
+  "_20000_", "_20005_", "_20006_", "_20008_", "_20009_", "_20016_", "_20020_", "_20021_", "_20022_",
+  "_20027_", "_20028_", "_20029_", "_20038_", "_20041_", "_20042_", "_20048_", "_20049_", "_20050_",
+  "_20051_", "_20109_", "_20113_", "_20114_", "_20115_", "_20119_", "_20120_", "_20121_", "_20181_",
+  "_20182_", "_20186_", "_20187_", "_20190_", "_20192_", "_20193_", "_20194_", "_20195_", "_20196_",
+  "_20205_", "_20206_", "_20210_", "_20211_", "_20212_", "_20263_", "_20264_", "rebuffer3683", "rebuffer3727",
+  "rebuffer3728", "rebuffer3827", "rebuffer3828", "rebuffer3830", "rebuffer3836", "rebuffer3837", "rebuffer3840",
 ]
-reason = "cfg_irq is the new interrupt output on the free track below cfg_rdata[31], which the pin order then shows as its neighbour; the other cells drove only the replaced read data cone of cfg_rdata and were removed as dead logic. Fill is not compared by the placement check: it is taken out before the new cells are placed and put back wherever its sites stayed free."
+reason = "cfg_irq is the new interrupt output on the free track below cfg_rdata[31], which the pin order then shows as its neighbour; the other cells drove only the replaced read data cone of cfg_rdata or the replaced enable of the access clock gate and were removed as dead logic. Fill is not compared by the placement check: it is taken out before the new cells are placed and put back wherever its sites stayed free."

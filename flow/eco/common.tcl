@@ -129,6 +129,15 @@ proc eco_join_clock {inst pin port} {
   lappend ::eco_joins [list clock $inst $pin [[[eco_block] findBTerm $port] getNet]]
 }
 
+# a flop behind a clock gate joins the tree below that gate's output
+proc eco_join_gated_clock {inst pin gate} {
+  set output [[eco_inst $gate] findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    error "clock gate $gate drives no net"
+  }
+  lappend ::eco_joins [list clock $inst $pin [$output getNet]]
+}
+
 proc eco_join_reset {inst pin id} {
   lappend ::eco_joins [list reset $inst $pin [lindex [dict get $::eco_groups $id] 0]]
 }
@@ -513,9 +522,22 @@ proc eco_sweep {} {
         }
       }
     }
+    # a dead gate may load a tree net, which is held, so the hold is lifted
+    # while the gate goes
     foreach inst [concat $diodes [expr {$driver eq "" ? {} : [list $driver]}]] {
+      set held {}
+      foreach iterm [$inst getITerms] {
+        set input_net [$iterm getNet]
+        if {$input_net ne "NULL" && [$input_net isDoNotTouch]} {
+          lappend held $input_net
+          $input_net setDoNotTouch 0
+        }
+      }
       lappend ::eco_removed [$inst getName]
       odb::dbInst_destroy $inst
+      foreach input_net $held {
+        $input_net setDoNotTouch 1
+      }
     }
     dict unset ::eco_touched $name
     odb::dbNet_destroy $net

@@ -7,9 +7,10 @@ ECO_PARTITION_LIBERTY := $(SLOW_LIBS)
 ECO_PARTITION_RUN = ECO_BUILD=$(ECO_PARTITION_DIR) BASE_BUILD=$(PARTITION_BUILD) PARTITION_SDC=$(ECO_PARTITION_SDC) \
   $(PNR) -threads $(ECO_PARTITION_THREADS)
 
-# existing registers whose next state the new RTL changes; the new
+# existing registers whose next state the new RTL changes, and the access
+# clock gate, whose enable also opens for the interrupt registers; the new
 # registers are found by name
-ECO_PARTITION_CHANGED := u_registers.cfg_rdata[*]
+ECO_PARTITION_CHANGED := u_registers.cfg_rdata[*] u_registers.u_access_gate.u_cell
 
 $(ECO_PARTITION_SDC): $(ECO_SRC)/applied
 	@test -f $@

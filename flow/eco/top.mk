@@ -112,19 +112,8 @@ eco-top-final: $(ECO_TOP_DIR)/final.odb
 eco-top-gds: $(ECO_TOP_DIR)/final.gds
 
 # flat checks of both ECO'd levels
-# The base flow's flat timing, clock figures and reset tree checks run on
-# the ECO'd databases, views and constraints. They are called with the
-# ECO's folders in place of the base's, and -o keeps that call from
-# building either level's layout with the base flow's rules. Since -o also
-# takes the layouts as old, the parasitics are removed first and always
-# extracted anew.
-ECO_FLAT_DIR := $(ECO_DIR)/flat
-ECO_FLAT_LAYOUTS := $(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.v $(ECO_PARTITION_DIR)/final.odb \
-  $(ECO_PARTITION_DIR)/final.v $(ECO_PARTITION_LIBS)
-
+# The flat timing, clock figures and reset tree checks read the release
+# databases, views and constraints, which are the ECO's.
 .PHONY: eco-flat-checks
-eco-flat-checks: $(ECO_FLAT_LAYOUTS) $(ECO_TOP_SDC) $(ECO_TOP_SHIFT_SDC)
-	rm -f $(ECO_FLAT_DIR)/shelduck_scl.spef $(ECO_FLAT_DIR)/scaler_partition.spef
-	$(MAKE) --no-print-directory flat-timing flat-clocks reset-trees TOP_BUILD=$(ECO_TOP_DIR) \
-	  PARTITION_BUILD=$(ECO_PARTITION_DIR) VIEW_DIR=$(ECO_VIEW_DIR) FLAT_DIR=$(ECO_FLAT_DIR) \
-	  CONSTRAINTS_DIR=$(ECO_SRC)/constraints $(foreach file,$(ECO_FLAT_LAYOUTS),-o $(file))
+eco-flat-checks:
+	$(MAKE) --no-print-directory flat-timing flat-clocks reset-trees

@@ -100,3 +100,44 @@ The worst setup path runs from ``request_addr[5]`` through the base's address de
 The ``[frozen]`` table keeps placement, outline, pins and pin order against the base's ``final.def``. Its exceptions are ``cfg_irq``, ``cfg_rdata[31]`` (the pin order names the neighbour of the new pin as the change) and the 67 removed gates. The placement check does not compare fill, so the fill cells that gave way need no entry. A ``FILLER_*`` entry matched no change and failed the check.
 
 Three more runs on the same layout passed ``lock``, ``design``, ``size``, ``grid``, ``crossings``, ``macros``, ``parasitics``, ``corners``, ``constrained``, ``exceptions``, ``sdc``, ``lvs`` and ``drc`` (862 rules with the kit's extra rules, 19.6 min), and ``bench``, ``gatesim``, ``power`` and ``ir`` (12.12 mW on the workload against the base's 11.98 mW, 0.030% of static drop). The gate-level runs used the testbench of the new RTL on the ECO's netlist. ``levels`` does not apply to the partition. Not run: ``coverage``, ``mutants`` and the records of the release (``rebuilt``, ``goals``, ``faults``, ``record``). The abstract and timing views in ``build/eco/views`` were written from the final database, one corner a session.
+
+Interrupt registers behind the access gate
+------------------------------------------
+
+The first release run of the ECO above failed the stopped-outputs power check. With the 19 new flops on the free-running cclk, a stopped partition drew 1.211 mW, 10.8% of partition 2's workload power of 11.263 mW, against the limit of 10% and the 1.073 mW of release 1.4:
+
+.. code-block:: text
+
+   stopped u_partition2: 1.211 mW, 10.8% of its workload 11.263 mW (from build/power/workload/units.tsv), limit 10.0%: FAIL
+
+The increase was the clock of the new flops: 0.081 mW on their clock pins and 0.058 mW in the five new cclk leaves, against a stopped partition that otherwise clocks only 69 flops. The interrupt registers now share the clock of the register block's ``u_access_gate``, whose enable also opens while the settle count runs, when a followed status bit differs from its last value, and when ``cfg_irq`` would change. So every edge that could change one of them still comes, in every state of the other clocks, and a stopped partition gives them none. The partition testbench (32 runs) and the top testbench passed on the changed RTL.
+
+The ECO copies the gate's new enable as it copies a register's data input, and joins the new flops to the gated tree below ``u_access_gate`` at the depth of its other leaves. The old enable's OR gate loaded a reset tree net, which is held, so the sweep lifts a net's hold while a dead gate on it is removed. With these changes the stage added 218 cells and removed 70, and sign-off counted 544 rerouted nets. ``make power-stopped`` then gave 1.075 mW for each stopped partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - ECO, free-running clock
+     - ECO, access gate
+   * - Setup, func, slow (ns)
+     - 2.770
+     - 1.473
+     - 1.622
+   * - Hold, func, fast (ns)
+     - 0.103
+     - 0.100
+     - 0.103
+   * - Clock skew (ns)
+     - 0.096
+     - 0.208
+     - 0.156
+   * - Cells added, removed
+     -
+     - 205, 67
+     - 218, 70
+   * - Stopped partition (mW)
+     - 1.073
+     - 1.211
+     - 1.075

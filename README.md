@@ -1,8 +1,10 @@
 # Shelduck-SCL
 
-Shelduck-SCL is the four-output stream scaler and compositor of a docking-splitter DisplayPort MST hub, implemented in IHP SG13G2. It takes the four-lane HBR main link after the receive link layer, separates up to four MST streams, converts each to YCbCr 4:2:2, scales it horizontally (polyphase, `TAPS` = 3 luma taps, 2 chroma taps, 32 phases) and vertically through three line buffers, and places it on the native raster of its monitor with a border colour, two pixels per pixel clock. Outputs are frame-locked to their sources, since there is no frame store. The block has two levels: the top `shelduck_scl` holds the link-side logic in a strip along the west edge, and the partition `scaler_partition` is hardened once and placed four times east of it. Six clocks are mutually asynchronous: lclk (135 MHz), cclk (100 MHz) and pclk0 to pclk3 (up to 80 MHz).
+Shelduck-SCL is the four-output stream scaler and compositor of a docking-splitter DisplayPort MST hub, implemented in IHP SG13G2. It takes the four-lane HBR main link after the receive link layer, separates up to four MST streams, converts each to YCbCr 4:2:2, scales it horizontally (polyphase, `TAPS` = 3 luma taps, 2 chroma taps, 32 phases) and vertically through three line buffers, and places it on the native raster of its monitor with a border colour, two pixels per pixel clock. Outputs are frame-locked to their sources, since there is no frame store. The block has two levels: the top `shelduck_scl` holds the link-side logic in a strip along the west edge, and the partition `scaler_partition` is hardened once and placed four times east of it. Six clocks are mutually asynchronous: lclk (135 MHz), cclk (100 MHz) and pclk0 to pclk3 (up to 80 MHz). Since release 1.5 the block raises an interrupt request, `reg_irq`, for link, ACT, update, bank swap, picture and overflow events, added as a functional ECO on the signed-off layouts of release 1.4.
 
-<img src="doc/images/shelduck_scl_routed.png" alt="routed top level with the four partitions" width="195">
+<img src="doc/images/shelduck_scl_eco.png" alt="routed top level with the four partitions after the release 1.5 ECO, the cells that the ECO added marked in red" width="195">
+
+The partition's ECO is pictured in `doc/images/scaler_partition_eco.png`, and the release 1.4 layouts in `doc/images/*_routed.png`.
 
 The specification is in `doc/` (reStructuredText): `specification.rst` (the plan with its floorplan and clocking), `interface.rst` (ports, registers, word formats, resets), `processing.rst` (the bit-exact processing rules, read-phase loop and frame lock), `design_review.rst`, `verification.rst`, `constraints.rst` and `integration.rst` (clocks, resets and clock stop, power, pins, scan, constraints and views).
 
@@ -286,21 +288,26 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the RTL lint and the clock gate shift check, the reference model's tests, the partition testbench (32 runs) and its long run, sign-off's lock, design and bench checks at both levels, synthesis of both levels, the partition's flow through placement with its floorplan and scan check, equivalence of the placed partition with the RTL, and sign-off's early checks of both levels. Other targets:
+It applies the ECO's patch to a copy of the sources, runs the RTL lint and the clock gate shift check on that copy, the reference model's tests, the partition testbench (32 runs) and its long run, sign-off's lock, design, bench, coverage and mutants checks of both ECO configurations, synthesis of the base at both levels, the base partition's flow through placement with its floorplan and scan check, equivalence of the placed partition with the RTL, sign-off's early check of the base partition, and the early checks of both levels on the synthesized changed RTL. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make partition-gds`, `make top-gds` | each level from synthesis to GDS (`build/scaler_partition/`, `build/shelduck_scl/`) |
+| `make partition-gds`, `make top-gds` | the base of each level, the release 1.4 layout, from synthesis to GDS (`build/scaler_partition/`, `build/shelduck_scl/`) |
+| `make base-checksums` | the base's GDS, DEF and netlist of both levels against the release 1.4 checksums in `eco/base.sha256` |
+| `make eco-sources` | the sources with the patches of `eco/` applied, in `build/eco/src` |
+| `make eco-partition-gds`, `make eco-top-gds` | the functional ECO of each level on its routed base, to GDS (`build/eco/scaler_partition/`, `build/eco/shelduck_scl/`), with the partition's views in `build/eco/views` |
+| `make eco-pictures` | the pictures of both ECO'd levels with the added cells marked (`doc/images/*_eco.png`) |
+| `make release-run` | `make signoff` with its exit status, time and commit written to `build/release_run.status` |
 | `make flat-timing flat-clocks utilization` | the project's own flat timing across both levels, skew and insertion with SRAM clock pins, and utilization |
 | `make scan-shift-partition scan-shift-top` | scan shift simulation through every chain |
 | `make reset-x-partition reset-x-top` | four-state simulation: no control output unknown after reset |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, and the own checks: RTL lint, clock gates in shift, flat timing, clocks and utilization, reset trees, scan shift, four-state reset, the partition testbench and its long run, the floorplan check, the bus probes, the bench assertions and the stopped-outputs power check |
+| `make signoff` | every level from a clean checkout to GDS, the base and its checksums and the ECO at each level, the sign-off command on each ECO'd level, and the own checks on the release: RTL lint, clock gates in shift, flat timing, clocks and utilization, reset trees, scan shift, four-state reset, the partition testbench and its long run, the floorplan check, the bus probes, the bench assertions and the stopped-outputs power check |
 | `make reset-trees` | stages, insertion, spread, recovery and removal of every reset and test tree at both levels |
 | `make antenna-strict` | the top GDS against the kit's antenna deck with no credit for diodes that only a higher metal joins |
 | `make density-probe` | the kit's density deck on the top GDS as a probe, with the density of each layer (the block carries no fill) |
 | `make strip-study STUDY=...` | a placement of the top at 58% judged at global route, with other settings (`runs/strip_studies.rst`) |
 | `make strip-budget` | nets crossing twelve cuts of the top's strip, by class, against the tracks that global routing may use (`BUDGET_DB` names the database, placed by default) |
-| `make views` | hand-off views under `build/views/`: GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF, SDC of both modes |
+| `make views` | hand-off views of the ECO'd layouts under `build/eco/views/handoff/`: GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF, SDC of both modes |
 | `make clock-paths` | the top's clock tree path tables, read from the hand-off Liberty views |
 | `make bus-probe` | the top testbench with probes on the chained word bus and the read return bus |
 | `make rtl-lint` | the RTL read with implicit nets refused, so that a name missing from a port list fails |

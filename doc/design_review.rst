@@ -315,7 +315,7 @@ The plan was reviewed before design work by working concrete cases through it: o
    * - R10-5
      - The router also moves untouched nets beside the ones an ECO routes, the strip's worst cut among them, and FIXED wires do not hold them.
      - medium
-     - The moves are counted. Against release 1.4 the router moved the wires of 59 untouched nets in the partition and 523 at the top, 13 of them clock nets (frozen counts 502 and 969 rerouted nets, new and removed nets included). The flat clocks, reset trees and flat timing checks on both ECO'd levels are the acceptance test, and passed.
+     - The moves are counted. Against release 1.4 the router moved the wires of 58 untouched nets in the partition and 523 at the top, 13 of them clock nets (frozen counts 544 and 969 rerouted nets, new and removed nets included). The flat clocks, reset trees and flat timing checks on both ECO'd levels are the acceptance test, and passed.
      - run records Partition ECO and Top ECO; ``make flat-timing flat-clocks reset-trees``
    * - R10-6
      - An ECO whose base is rebuilt from the current RTL or views would start from a layout other than the signed-off one.
@@ -325,7 +325,7 @@ The plan was reviewed before design work by working concrete cases through it: o
    * - R10-7
      - A new flop put on a clock tree's root, or on a full leaf, breaks the balance or the fanout limit of the trees.
      - medium
-     - Each new flop joins the clock, reset and ``scan_en`` trees at the depth of its neighbours on a leaf with room, or on a new leaf beside one, and ``check_trees`` and the SRAM clock arrivals run on the patched database before routing. The partition gained 5 clock leaves, 8 reset and 6 ``scan_en`` branches, and the top's cclk spread over both levels stays under its 0.5 ns bound.
+     - Each new flop joins the clock, reset and ``scan_en`` trees at the depth of its neighbours on a leaf with room, or on a new leaf beside one, and ``check_trees`` and the SRAM clock arrivals run on the patched database before routing. The new flops of the partition joined the gated tree of its access clock and its reset and ``scan_en`` trees, and the top's cclk spread over both levels stays under its 0.5 ns bound.
      - patch stages of both levels; clocks check of both levels; ``make flat-clocks reset-trees``
    * - R10-8
      - Three of the four new ``cfg_irq`` nets cross the strip's worst cut, which took 649 of 664 tracks in release 1.3 (R9-5).

@@ -256,3 +256,35 @@ Each row is one run that decided something. The records beside this file give th
      - 
      - DRC and LVS pass, both levels with the extra rules (862 rules, no marker)
      - GDS checksums of the de03875 run at both levels; partition SIGNOFF PASS (29), --release PASS (30); top SIGNOFF OPEN (mutants 25 of 30), --release FAIL (mutants)
+   * - partition functional ECO of release 1.5 on the release 1.4 layout, first form with the interrupt registers on the free-running clock (partition_eco)
+     - routed, sign-off checks by group
+     - +1.473 (sign-off)
+     - 0
+     - +0.100 (sign-off)
+     -
+     - router 0; DRC and LVS pass
+     - 205 cells added, 67 removed, 513 nets rerouted; stopped partition 1.211 mW (10.8% of partition 2's workload, over the limit)
+   * - top functional ECO of release 1.5 on the release 1.4 layout (top_eco)
+     - routed, sign-off checks by group
+     - +0.669 (sign-off); flat +1.989
+     - 0
+     - +0.137 (sign-off); flat +0.025
+     - strip's worst cut 618 of 664 tracks before routing
+     - router 0
+     - 263 cells added, 74 removed, 969 nets rerouted
+   * - release 1.5 make release-run, clean clone of 4a20d5d (final_signoff)
+     - sign-off
+     - +1.473 partition, +0.669 top (sign-off)
+     - 0
+     - +0.100, +0.137 (sign-off)
+     -
+     - DRC and LVS pass at both levels
+     - exit status 2: partition SIGNOFF PASS, top SIGNOFF OPEN (mutants 25 of 30); power-stopped and bench-assertions failed
+   * - release 1.5 make release-run, clean clone of 18fdeb8, interrupt registers behind the access gate (final_signoff)
+     - sign-off
+     - +1.622 partition, +0.669 top (sign-off); flat +1.220
+     - 0
+     - +0.103, +0.137 (sign-off); flat +0.020
+     -
+     - DRC and LVS pass at both levels, the kit's extra rules included
+     - exit status 0 after 3,178 s; base checksums of release 1.4; partition SIGNOFF PASS (30), top SIGNOFF OPEN (mutants 25 of 30); 218 / 263 cells added, 70 / 74 removed; stopped partition 1.075 mW

@@ -1,6 +1,73 @@
 Final sign-off
 ==============
 
+Release 1.5
+-----------
+
+Release 1.5 adds the interrupt request as a functional ECO on the release 1.4 layouts. ``make release-run SIGNOFF_JOBS=12`` was run in a clean clone of commit ``18fdeb8`` beside the locked limits, with an empty ``build/`` folder and an empty HOME. It rebuilt the base of both levels, held it to the release 1.4 checksums, ran the ECO of both levels, the sign-off command on each ECO configuration and the project's own checks:
+
+.. code-block:: none
+
+   build/scaler_partition/final.gds: OK  (and the five other base files)
+   SIGNOFF PASS scaler_partition: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF OPEN shelduck_scl (not signed off): 30 passed; open: mutants; not applicable: rebuilt, faults, record
+   stopped outputs: PASS, 3 partitions within 10.0% of their workload power
+   release run: exit status 0 after 3178 s, commit 18fdeb8
+
+Every own check passed: RTL lint, the clock gate shift check, the scan shift of both levels (8 and 38 chains), the four-state reset checks (11 and 29 checks, the interrupt outputs among them), flat timing, flat clocks, utilization, the reset trees, the partition testbench (32 runs) and its long run, the floorplan check, the bus probes, the bench assertions (12 runs) and both stopped-outputs power checks. ``signoff run signoff/scaler_partition_eco.toml --release`` in the same clone: SIGNOFF PASS with 31 checks passed (18 min 26 s, exit status 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``scaler_partition``
+     - ``shelduck_scl``
+   * - cells added, removed, resized, moved (frozen)
+     - 218, 70, 0, 0
+     - 263, 74, 0, 0
+   * - nets rerouted (frozen, new and removed nets included)
+     - 544
+     - 969
+   * - setup slack, func slow / fast
+     - +1.622 / +4.174 ns (release 1.4 +2.770 / +4.238)
+     - +1.094 / +3.217 ns (+1.095 / +3.217)
+   * - setup slack, shift slow / fast
+     - +5.892 / +8.307 ns (+5.904 / +8.310)
+     - +0.669 / +4.361 ns (+0.698 / +4.372)
+   * - hold slack, func and shift, slow / fast
+     - +0.325 / +0.103 ns (+0.323 / +0.103)
+     - +0.465 / +0.137 ns (+0.483 / +0.137)
+   * - clock skew / port skew
+     - 0.156 / 0.114 ns (0.096 / 0.065)
+     - 0.304 / 0.261 ns (0.169 / 0.081)
+   * - mutants, all / control
+     - 27 of 30 / 15 of 20
+     - 25 of 30 (bar 26, open) / 17 of 20
+   * - line and branch coverage
+     - 99.76% and 98.98%
+     - 99.83% and 99.10%
+   * - bench, twelve runs (sign-off's sum of CPU times)
+     - 36.4 s
+     - 35.9 s
+   * - gate-level runs
+     - 24 of 24
+     - 24 of 24
+   * - power, sign-off workload
+     - 11.99 mW (11.98)
+     - 62.81 mW (62.61)
+   * - static IR drop
+     - 0.030%
+     - 0.319%
+   * - placed cells
+     - 30,504 (30,356)
+     - 29,241 (29,048), all levels 151,257
+
+Flat timing on the ECO'd layouts of both levels gave a worst setup slack of +1.220 ns (lclk, func, slow) and a worst hold slack of +0.020 ns (cclk, func and shift, fast), against +1.223 and +0.062 ns in release 1.4. The worst hold path is the new ``reg_irq`` output. The cclk skew over both levels is 0.396 ns at the slow corner (limit 0.6), against 0.169 ns, the new flops being its late end, and its insertion 3.473 ns (limit 5.1). ``make power-table`` in the same clone gave a stopped partition 1.075 mW, 6.5% to 9.7% of its workload power, against 1.073 mW in release 1.4 (``runs/power_table_release_1_5.rst``).
+
+The top's five survivors are those of release 1.4 (0, 8, 13, 23 and 28), and its control survivors 93, 98 and 106. The partition's survivors are 4, 11 and 20 over all modules and 90, 91, 93, 98 and 109 in control logic. No survivor lies in the interrupt logic. The interrupt mutant of the top's draw, control 95 in ``reg_port``, was caught.
+
+A first release run on commit ``4a20d5d`` exited with status 2 after 3,141 s. Both sign-off verdicts were those above, but two own checks failed. ``make power-stopped`` found a stopped partition at 1.211 mW, 10.8% of partition 2's workload power, with the partition's interrupt registers on the free-running cclk, and the four-state run of ``reset_min`` in ``make bench-assertions`` failed with ``ARM never cleared after ACT``, since its lower-rate step armed the table before the framer aligned and the ACT was dropped. The interrupt registers moved behind the access gate (run record Partition ECO, section Interrupt registers behind the access gate) and the step now waits for ALIGNED.
+
 Release 1.4
 -----------
 

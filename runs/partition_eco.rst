@@ -1,7 +1,7 @@
 Partition functional ECO, release 1.5
 =====================================
 
-Release 1.5 adds the interrupt output ``cfg_irq`` to ``scaler_partition`` as a functional ECO on the routed and signed-off layout of release 1.4. The new RTL adds 19 flops to ``u_registers``, all on the free-running ``cclk``, and new read values to ``cfg_rdata``. Every other register keeps its next-state function. The ECO starts from ``build/scaler_partition/final.odb`` and is built by ``make eco-partition``, which runs the patch, route and finish stages, the GDS and the abstract and timing views in ``build/eco/views``. With four threads the three layout stages took 25 s, and a second run from the same patch gave the same ``final.def`` byte for byte.
+Release 1.5 adds the interrupt output ``cfg_irq`` to ``scaler_partition`` as a functional ECO on the routed and signed-off layout of release 1.4. The new RTL adds 19 flops to ``u_registers`` and new read values to ``cfg_rdata``. In the first form, which the sections below up to Sign-off describe, the new flops ran on the free-running ``cclk`` and every other register kept its next-state function. In the released form they share the access clock, whose gate's enable changed too (section Interrupt registers behind the access gate). The ECO starts from ``build/scaler_partition/final.odb`` and is built by ``make eco-partition``, which runs the patch, route and finish stages, the GDS and the abstract and timing views in ``build/eco/views``. With four threads the three layout stages took 25 s, and a second run from the same patch gave the same ``final.def`` byte for byte.
 
 Patch
 -----

@@ -162,3 +162,5 @@ Not run
 -------
 
 DRC, LVS, the sign-off antenna check, the strict antenna deck on the merged GDS, IR drop, power, the testbench, crossings and the levels check were not run on the ECO'd top. The figures rest on the partition's ECO'd views as built beside this run, and change with them.
+
+The release run repeated this stage on the partition's released form, whose interrupt registers share its access clock (run record Partition ECO). The top's patch, cells and frozen figures came out the same, and with the new partition views flat timing gave +1.220 ns of setup and +0.020 ns of hold, again on ``reg_irq``, with the cclk skew over both levels at 0.396 ns (run record Final sign-off, section Release 1.5).

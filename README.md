@@ -8,6 +8,57 @@ The partition's ECO is pictured in `doc/images/scaler_partition_eco.png`, and th
 
 The specification is in `doc/` (reStructuredText): `specification.rst` (the plan with its floorplan and clocking), `interface.rst` (ports, registers, word formats, resets), `processing.rst` (the bit-exact processing rules, read-phase loop and frame lock), `design_review.rst`, `verification.rst`, `constraints.rst` and `integration.rst` (clocks, resets and clock stop, power, pins, scan, constraints and views).
 
+## Release 1.5
+
+Release 1.5 adds an interrupt request, so that software need not poll LINK_STATUS, ACT_CONTROL and the four STATUS registers. The new output `reg_irq` leaves on the north edge beside `reg_rdata[31]` and is high while a pending cause has its enable set. Each level holds its causes in IRQ_PENDING, masks them with IRQ_ENABLE and shows the masked set in IRQ_ACTIVE: at the top LINK_DOWN, LINK_UP, ACT_APPLIED and the existing FIFO_OVERFLOW and WRITE_REFUSED, in each partition UPDATE_DONE, SWAP_DONE, PICTURE_LOST and the existing UPDATE_REFUSED, COEF_DROPPED and INPUT_OVERFLOW. Each partition sends its request on the new output `cfg_irq`, which the top captures as one more cause. Every enable resets to 0 and no offset, bit or reset value of release 1.4 changed, so software written for release 1.4 runs unchanged. The interface document, section Interrupt, gives the registers, the settle rule after `crst_n` and the latencies (1 cclk edge from a top cause to `reg_irq`, 3 from a partition cause, and 1 or 2 from the acknowledge of the clearing write to its fall). The integration notes, section Interrupt, give the handler's sequence.
+
+The change was made as a functional ECO on the routed, signed-off layouts of release 1.4. The RTL and scripts of release 1.4 stay in `rtl/`, `constraints/` and `flow/`, so that make rebuilds the base, and `make base-checksums` holds its GDS, DEF and netlist at both levels to the release 1.4 checksums in `eco/base.sha256`. The RTL, constraint and testbench changes stand as `eco/interrupt.patch`, which `make eco-sources` applies to a copy in `build/eco/src`. The ECO stages (`flow/eco/`, `make eco-partition-gds eco-top-gds`) synthesize the changed RTL, copy the fan-in cones of the changed registers into the routed database, reusing base nets of the same function, sweep the dead gates, place the new cells beside their connections with every base cell locked, join the new flops to the clock, reset and `scan_en` trees at their neighbours' depth and to the nearest scan chain, check the trees before routing, route the touched nets incrementally and repair setup and hold on extracted wires. The top's stage also runs the strip budget on its patched database and stops above 97.7%. `make equiv-partition`, which CI runs, proves the base partition's placed netlist equal to the release 1.4 RTL, and sign-off's `equiv` check proves each ECO'd netlist equal to the synthesized changed RTL and its `rtl` check compares it with that RTL. Each level has its own sign-off configuration for the ECO, `signoff/scaler_partition_eco.toml` and `signoff/shelduck_scl_eco.toml`, with the locked limits and a `[frozen]` table against the release 1.4 layout. The records are in `runs/partition_eco.rst` and `runs/top_eco.rst`.
+
+| ECO figure (sign-off's frozen check) | `scaler_partition` | `shelduck_scl` |
+|---|---|---|
+| cells added, removed, resized, moved | 218, 70, 0, 0 | 263, 74, 0, 0 |
+| nets rerouted (new and removed nets included) | 544 | 969 |
+| untouched nets whose wires the router moved | 58 | 523, 13 of them clock nets |
+| new pin | `cfg_irq`, west edge, Metal3, 251.58 um | `reg_irq`, north edge, Metal4, 172.80 um |
+| strip's worst cut before routing | | 618 of 664 usable tracks (base 615, bound 649) |
+
+Worst slack by sign-off, release 1.4 against release 1.5 (ns):
+
+| Level, mode | Setup slow | Setup fast | Hold slow | Hold fast |
+|---|---|---|---|---|
+| partition, func | +2.770 / +1.622 | +4.238 / +4.174 | +0.323 / +0.325 | +0.103 / +0.103 |
+| partition, shift | +5.904 / +5.892 | +8.310 / +8.307 | +0.323 / +0.325 | +0.103 / +0.103 |
+| top, func | +1.095 / +1.094 | +3.217 / +3.217 | +0.483 / +0.465 | +0.137 / +0.137 |
+| top, shift | +0.698 / +0.669 | +4.372 / +4.361 | +0.483 / +0.465 | +0.137 / +0.137 |
+
+Flat timing across both levels on the ECO'd layouts: setup +1.220 ns, hold +0.020 ns (cclk at the fast corner, on the new `reg_irq` output), against +1.223 and +0.062 ns in release 1.4. The cclk skew over both levels grew from 0.169 to 0.396 ns (limit 0.6), its late end being the new flops.
+
+The first release run (`make release-run` in a clean clone of `4a20d5d`) gave partition SIGNOFF PASS and top SIGNOFF OPEN, and failed two of the project's own checks. With the new flops on the free-running cclk a stopped partition drew 1.211 mW, 10.8% of partition 2's workload power against the limit of 10%, so the partition's interrupt registers now share the register block's access clock, whose gate also opens for every change they would take (run record Partition ECO). And the four-state run of `reset_min` in `make bench-assertions` armed the slot table before the framer aligned at the lower link rate, so its ACT was dropped; that step now waits for ALIGNED. Both were fixed and the release run was repeated.
+
+Figures of this release come from `make release-run SIGNOFF_JOBS=12` in a clean clone of commit `18fdeb8` beside the locked limits, with an empty `build/` folder and an empty HOME. It ended with exit status 0 after 3,178 s (52 min 58 s), as `make release-run` wrote them (run record Final sign-off, section Release 1.5). The commits after it change documents and records only.
+
+* `scaler_partition`: SIGNOFF PASS with 30 checks passed, the kit's extra DRC rules and the frozen check among them. `signoff run --release` in the same clone: SIGNOFF PASS with 31 checks passed (18 min 26 s, exit status 0).
+* `shelduck_scl`: SIGNOFF OPEN with 30 checks passed and one open item, the mutants check (25 of 30 caught against 26, the survivors of release 1.4), whose row in `tb/pending` now starts with `tool:` (review R10-1). The top is not signed off. The bound assertions of `make bench-assertions` stand in for the proofs that the command cuts at 20 s of CPU time.
+* The lock check and the project's own checks: all passed, the stopped-outputs power check among them (each stopped partition 1.075 mW, 6.5% to 9.7% of its workload power).
+* The base rebuilt with the release 1.4 checksums at both levels (`make base-checksums`, six files OK).
+* CI: `.ci/run` on a clean clone of `c402198` (the code of `18fdeb8`) with an empty HOME exited with status 0 after 1,225 s (20 min 25 s), over the 20 minutes it aims at by the ECO's synthesis and early checks.
+
+| Figure | Release 1.4 | Release 1.5 |
+|---|---|---|
+| mutants caught, partition, all / control | 27 of 30 / 15 of 20 | 27 of 30 / 15 of 20; the draw moved with the changed RTL, and no survivor lies in the interrupt logic |
+| mutants caught, top, all / control | 25 of 30 / 17 of 20 | 25 of 30 (bar 26, open) / 17 of 20; the interrupt mutant of the draw (control 95) caught |
+| line / branch coverage, partition | 99.75% / 98.31% | 99.76% / 98.98% |
+| line / branch coverage, top | 99.82% / 98.56% | 99.83% / 99.10% |
+| bench time, sign-off's figure, partition / top | 38.9 / 40.6 s | 36.4 / 35.9 s (47.0 / 44.0 s in the first release run, beside other jobs) |
+| bench's simulated time, top | 9,890.5 us | 9,920.9 us; the workload's instruction count +0.58% (run record Top testbench times, section Release 1.5) |
+| gate-level runs, partition / top | 24 of 24 / 24 of 24 | 24 of 24 / 24 of 24 |
+| power, sign-off workload, partition / block | 11.98 / 62.61 mW | 11.99 / 62.81 mW |
+| stopped partition | 1.073 mW, 6.5% to 9.6% | 1.075 mW, 6.5% to 9.7% |
+| clock skew, sign-off, partition / top own | 0.096 / 0.169 ns | 0.156 / 0.304 ns |
+| placed cells, all levels | 150,472 | 151,257 |
+
+Review rows R10-1 to R10-14 record the findings on release 1.4 and on this change (R10-1 the top's open row now starts with `tool:`, R10-2 `make release-run`, R10-3 the stale and torn frame after a short link outage, R10-4 the bench time, R10-5 to R10-9 the ECO's routing moves, base, trees, strip budget and settle rule, R10-10 to R10-14 the change's own review).
+
 ## Release 1.4
 
 Release 1.4 is test work. The RTL, the constraints and the flow are those of release 1.3, and the layouts of both levels came out byte for byte the same (GDS, DEF and netlist checksums), so the hand-off views, timing, power and layout figures of release 1.3 stand. What changed is the testbench and its records:
@@ -196,32 +247,39 @@ It is commit `6072df9`. Its figures come from `make signoff` run in a clean clon
 
 ## Targets and results
 
-Figures of release 1.4, from the runs in a clean clone named in its section; its layouts are those of release 1.3, so the layout, timing and power figures are the same. Slow corner is 1.08 V, 125 C with 5% OCV; hold also at the fast corner. The runs named have records in `runs/`.
+Figures of release 1.5, from the release run of commit `18fdeb8` named in its section, on the ECO'd layouts. Slow corner is 1.08 V, 125 C with 5% OCV; hold also at the fast corner. The runs named have records in `runs/`.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| worst setup slack over every clock and mode, slow corner with OCV | 0 ns | partition +2.770 ns, top +1.095 ns (sign-off, the top timed with the partition views); flat across both levels +1.223 ns (lclk, func, slow) | final sign-off, flat timing |
-| worst hold slack, fast corner | 0 ns with 50 ps uncertainty | partition +0.103 ns, top +0.137 ns (sign-off); flat +0.062 ns (cclk, func and shift, fast) | final sign-off, flat timing |
+| worst setup slack over every clock and mode, slow corner with OCV | 0 ns | partition +1.622 ns, top +0.669 ns (shift; +1.094 ns func) (sign-off, the top timed with the partition views); flat across both levels +1.220 ns (lclk, func, slow) | final sign-off, flat timing |
+| worst hold slack, fast corner | 0 ns with 50 ps uncertainty | partition +0.103 ns, top +0.137 ns (sign-off); flat +0.020 ns (cclk, func and shift, fast, the new `reg_irq` output) | final sign-off, flat timing |
 | recovery and removal, both modes, both corners | met | sign-off: top recovery +0.698 ns (`crst_n` in shift, slow), removal +0.333 ns, partition removal +0.196 ns; flat: at least 1.269 ns recovery (shift, slow) and 0.202 ns removal (func, fast) | final sign-off, flat timing |
-| skew within each domain, SRAM clock pins counted | 0.6 ns | lclk 0.158, cclk 0.169, pclk 0.076 ns (slow, flat); every SRAM clock pin within its registers' spread in the partition | flat clocks, partition ECO stage |
-| insertion from the block port | cclk 5.1, pclk 4.6, lclk 2.7 ns | cclk 3.232, pclk 1.706, lclk 2.262 ns (slow, flat) | flat clocks |
+| skew within each domain, SRAM clock pins counted | 0.6 ns | lclk 0.157, cclk 0.396, pclk 0.076 ns (slow, flat; cclk 0.169 in release 1.4, the new flops its late end); every SRAM clock pin within its registers' spread in the partition | flat clocks, partition ECO stages |
+| insertion from the block port | cclk 5.1, pclk 4.6, lclk 2.7 ns | cclk 3.473, pclk 1.706, lclk 2.262 ns (slow, flat) | flat clocks |
 | output pixels per DE cycle, workload | at least 2.0 | 2.0 | top testbench, `+test=workload` |
 | pixel errors on running outputs, stop and restart | 0 | 0 | top testbench, restart runs |
 | source frames to a correct restarted frame | at most 3 | 1, also with the write count in its upper half and across its wrap | top testbench, restart runs; `make long-run` |
 | DE to east port | at most 12 pclk | 11 pclk, checked every cycle | partition testbench, every run |
-| static IR drop, 2.0% partition + 1.0% top | 3% per rail | partition 0.021% (VDD), 0.030% (VSS); top 0.319% (VDD), 0.296% (VSS) | final sign-off |
+| static IR drop, 2.0% partition + 1.0% top | 3% per rail | partition 0.030%, top 0.319% (worst rail) | final sign-off |
 | die area at RTL freeze (outline goal) | partition 2,740,000 um2, top 12,210,000 um2 | partition 2,719,711 um2 (met); top 12,122,101 um2 (met) | final sign-off |
 | partition aspect | about 2:1 | 1.994:1 (2,328.48 x 1,168.02 um) | final sign-off |
-| starting utilization, partition / strip | 53% / 58% | 53.0% / 58.04% at the floorplan; 58.8% / 73.4% routed | floorplan logs, utilization |
+| starting utilization, partition / strip | 53% / 58% | 53.0% / 58.04% at the floorplan; 58.9% / 73.8% routed after the ECO | floorplan logs, utilization |
 | channels | at most 40 um | 39.84 um beside the strip, 7.56 um between partitions | floorplan log |
-| placed cells (estimate) | about 88,000 | 150,472 (4 x 30,356 + 29,048, sign-off placement figures) at TAPS 3 | final sign-off |
-| power, workload, typical corner (release 1.3 target: 10% below release 1.2) | block at most 109.6 mW, partition at most 20.55 mW | block 62.6 mW, partition 11.98 mW (top's and partition's sign-off power checks) | final sign-off |
-| power of a stopped partition (release 1.3 target) | at most 10% of its workload power | 1.073 mW, 6.5% to 9.6% | `make power-stopped` |
-| top testbench time, all runs | 40 s | 40.6 s for twelve runs in the top's sign-off bench check and 38.9 s in the partition's, on a machine loaded by the parallel checks (missed at the top); 31.8 s as the sum of each run's least time over three repeats before the port checks and the HINIT sweep, which add about 0.8 s | final sign-off of release 1.4; `scripts/bench_repeat.py` (run record Top testbench times and reset sweeps, section Release 1.4) |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | partition 27 of 30 / 15 of 20, none hung; top 25 of 30 (missed) / 17 of 20 | final sign-off of release 1.4 |
-| line / branch coverage | 90% / 90% | partition 99.75% / 98.31%, top 99.82% / 98.56% | final sign-off of release 1.4 |
+| placed cells (estimate) | about 88,000 | 151,257 (4 x 30,504 + 29,241, sign-off placement figures) at TAPS 3 | final sign-off |
+| power, workload, typical corner (release 1.3 target: 10% below release 1.2) | block at most 109.6 mW, partition at most 20.55 mW | block 62.8 mW, partition 11.99 mW (top's and partition's sign-off power checks) | final sign-off |
+| power of a stopped partition (release 1.3 target, held in release 1.5) | at most 10% of its workload power | 1.075 mW, 6.5% to 9.7% | `make power-stopped` |
+| top testbench time, all runs | 40 s | 35.9 s for twelve runs in the top's sign-off bench check and 36.4 s in the partition's (47.0 and 44.0 s in the first release run beside other jobs) | final sign-off of release 1.5; run record Top testbench times, section Release 1.5 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | partition 27 of 30 / 15 of 20; top 25 of 30 (missed, row starting with `tool:`) / 17 of 20 | final sign-off of release 1.5 |
+| line / branch coverage | 90% / 90% | partition 99.76% / 98.98%, top 99.83% / 99.10% | final sign-off of release 1.5 |
 
 ## Status
+
+Closed in release 1.5:
+
+* The interrupt request at both levels, added by ECO to the routed release 1.4 layouts, with the base rebuilt to its checksums, frozen placement, outline, pins and pin order apart from the new pins, equivalence of each ECO'd netlist with the synthesized changed RTL, and every sign-off check of the partition passed.
+* Its checks in both testbenches in every cclk cycle, each seen to fail on a scratch copy with the fault it targets (verification plan, sections Interrupt line and Interrupt checks of the partition testbench), and the four-state reset checks of `reg_irq` and `cfg_irq`.
+* The stopped partition's power with the interrupt: 1.075 mW, within 10% of every partition's workload power, after the first form of the ECO had reached 10.8%.
+* The review rows R10-1 to R10-14. The top's open mutants row now names the command's proof limit (R10-1), the release run writes its exit status and time (R10-2), and the bench time was under 40 s at both levels in the release run (R10-4).
 
 Closed in release 1.4:
 
@@ -264,14 +322,16 @@ Closed in release 1.0:
 
 Open:
 
-* The top's mutants check: 25 of 30 caught against 26, so the top gives SIGNOFF OPEN and `--release` fails there (section Release 1.3).
-* Top testbench time over 40 s in most sign-off runs since the clock gating (42.6 s and 41.5 s in the release run, 36.5 s to 47 s on an idle machine, 33.0 s as the sum of least times over five repeats), which costs the simulator 1.49 times the CPU of the ungated RTL on the same bench.
-* Placed cells: 150,472 against the estimate of about 88,000. `TAPS` is at its smallest accepted value.
-* Metal fill: the block carries none. The kit's density deck, run as a probe on the top GDS of release 1.2 (`make density-probe`), found Activ at 32.2% and the metals at 9.3% to 25.8%, against minimums of 35% and 25%, so the chip's fill step must fill inside the outline. On the release 1.3 GDS it found Activ at 32.23% and the metals at 9.34% to 25.89%.
+* The top's mutants check: 25 of 30 caught against 26, so the top gives SIGNOFF OPEN and `--release` fails there. Its row in `tb/pending` starts with `tool:`: every mutant proof of the command runs under a CPU limit of 20 s whatever the patience, while its help gives about a minute and a time-out that patience multiplies, and four of the five survivors are of the kind that the proof is said to settle. `make bench-assertions` is the own check that stands in (review R10-1, verification plan, section Clock gates).
+* The bench time varies with the load beside it: 35.9 s at the top and 36.4 s at the partition in the release run, 47.0 and 44.0 s in the first release run, against 40 s.
+* After a short link outage an output can show a whole frame from before the outage and then a broken one, which the processing rules allow since the cut line is padded. The bench holds its checkers for two source frames after the table is armed again. This is known behavior, left for a later functional change (review R10-3).
+* No run of either bench makes an event in the same edge as its clearing write, or (at the top) PICTURE_LOST by a second status bit while another is high; the partition bench makes the latter. The partition's settle count cannot be seen at its ports (review R10-14).
+* The flat hold slack of cclk is +0.020 ns, on the new `reg_irq` output, and the cclk skew over both levels 0.396 ns, both within their limits.
+* Placed cells: 151,257 against the estimate of about 88,000. `TAPS` is at its smallest accepted value.
+* Metal fill: the block carries none, as in release 1.4; the chip's fill step must fill inside the outline (`make density-probe`).
 * `--release` leaves the kit's extra DRC rules out at both levels, as sign-off does for a design of over 10,000 cells. Both levels' plain sign-off runs them.
-* One surviving mutant of release 1.2's top draw had no test (review R6-7); the draw of release 1.3 is a new one.
 * Test mode with `crst_n` alone is not run: the integration notes require every `prstN_n` with it (review R6-4).
-* The strip routes with little margin: on the release 1.3 placement its worst cut takes 98% of the usable tracks (649 nets against 664, `make strip-budget`), against 96% in release 1.1.
+* The word arbiter's unreachable branch stays, as in release 1.4.
 
 ## RTL freeze and outline
 

@@ -479,7 +479,7 @@ The bench check's figure is the sum of the CPU times that Verilator prints at th
 
 A single ``signoff run signoff/shelduck_scl.toml --only bench -j 1`` of the release 1.3 RTL on the same day reported 42.4 s, and five repeats of its build gave 32.9 s as the sum of the least times and 40.0 s as the sum of the greatest; one of its runs, ``workload``, took 0.97 to 1.56 s in five repeats outside those. On the least times, the gated RTL takes 1.49 times the CPU of release 1.2 (the 1.70 above came from single runs). The sign-off figure has been above and below 40 s for the same RTL: 36.5 s and 42.4 s on 2026-12-25, 39.8 s in the third release run, 41.5 s in the second.
 
-Of the 10.8 s that the gating added to the least times, the core clock gate accounts for under 1 s, the unit gates for 4.1 s and the SRAM port gates for 3.1 s, 6.2 s together; the top's gates could not be measured this way, since registers there rely on them as their only enable and every run then fails. Holding a gate open in the RTL is not a design change that this release can make: the unit gates carry the enables of their registers, so two runs fail without them, and the SRAM port gates are what keeps the SRAM clock pins still in a stopped partition, whose line buffer write ports and coefficient RAMs are clocked by the ungated cclk. Without them those pins would take every cclk edge while the output is stopped, and the tightest copy's bound of 10% leaves 0.04 mW (1.073 mW against 1.112 mW), which they would very likely use up; that was reasoned from the figures and not measured. The change that would keep both the function and the power is to write the unit banks with register enables on the plain clock and let synthesis insert their clock gates (gatesyn's ``set_clock_gating``). By the unit row that saves at most about 4 s of the least times. It changes ten RTL files of the partition, the synthesis, scan and equivalence steps and both layouts, and draws the mutants of both levels again, so it was not made in release 1.3, and the testbench time stays open.
+Of the 10.8 s that the gating added to the least times, the core clock gate accounts for under 1 s, the unit gates for 4.1 s and the SRAM port gates for 3.1 s, 6.2 s together; the top's gates could not be measured this way, since registers there rely on them as their only enable and every run then fails. Holding a gate open in the RTL is not a design change that this release can make: the unit gates carry the enables of their registers, so two runs fail without them, and the SRAM port gates are what keeps the SRAM clock pins still in a stopped partition, whose line buffer write ports and coefficient RAMs are clocked by the ungated cclk. Without them those pins would take every cclk edge while the output is stopped, and the tightest copy's bound of 10% leaves 0.04 mW (1.073 mW against 1.112 mW), which they would very likely use up; that was reasoned from the figures and not measured. The change that would keep both the function and the power is to write the unit banks with register enables on the plain clock and let synthesis insert their clock gates (the synthesis tool's clock gating, listed in ``tools/``). By the unit row that saves at most about 4 s of the least times. It changes ten RTL files of the partition, the synthesis, scan and equivalence steps and both layouts, and draws the mutants of both levels again, so it was not made in release 1.3, and the testbench time stays open.
 
 Release 1.4
 -----------

@@ -766,4 +766,4 @@ Resets
      - 4 cycles of pclkN, or 4 cclk cycles while pclkN is stopped
      - the pixel domain of output N, which then drives its outputs low
 
-Every reset is asserted asynchronously and released through a two-stage synchronizer in each domain it clears, so a reset shorter than its minimum may leave a handshake unsettled. The length given covers the synchronizers, the link FIFO's pointer exchange and the update handshake. While a reset is low its port accepts nothing: ``reg_ack`` stays low during ``crst_n``, the link input is ignored during ``lrst_n``, and an output in reset drives its outputs low. After ``lrst_n`` rises the link input is taken from the third rising lclk edge, and the symbols of the first two edges are ignored. After ``lrst_n`` ends, the FIFO takes words only once the core side has seen the link side leave reset.
+Every reset is asserted asynchronously and released through a two-stage synchronizer in each domain it clears, so a reset shorter than its minimum may leave a handshake unsettled. ``lrst_n`` reaches the read side of ``link_fifo`` through a two-stage cclk synchronizer instead, and clears it on cclk edges, so words already in the FIFO can still reach the partitions for up to three cclk edges after ``lrst_n`` falls. The length given covers the synchronizers, the link FIFO's pointer exchange and the update handshake. While a reset is low its port accepts nothing: ``reg_ack`` stays low during ``crst_n``, the link input is ignored during ``lrst_n``, and an output in reset drives its outputs low. After ``lrst_n`` rises the link input is taken from the third rising lclk edge, and the symbols of the first two edges are ignored. After ``lrst_n`` ends, the FIFO takes words only once the core side has seen the link side leave reset.

@@ -53,7 +53,7 @@ The link FIFO's read side on lrst_n
 
 ``lrst_n`` AND ``crst_n`` drove the cclk reset synchronizer of ``link_fifo``, whose output cleared the read pointers, the write pointer's read-side synchronizer stage and the overflow detector asynchronously, while ``stream_demux`` and the register port, reset by ``crst_n`` alone, sampled ``read_valid``, ``read_word`` and ``overflow`` on every cclk edge. A fall of ``lrst_n`` shortly before a cclk edge could load a delivered or torn word, or set FIFO_OVERFLOW with no overflow.
 
-The read side is now reset by ``crst_n`` alone. ``lrst_n`` reaches it through a two-stage cclk synchronizer, whose output holds ``read_valid`` and ``overflow`` low and clears the read pointers and the overflow detector on cclk edges. The write pointer and the overflow toggle, which ``lrst_n`` clears asynchronously on the write side, pass a third cclk stage, so that the hold is in place before a pointer torn by that clear can be seen. The cost is 8 flops and one cclk of latency through the FIFO. Up to two words that the FIFO already held can still be delivered after ``lrst_n`` falls. They are whole words. The top's sign-off configuration lists the new synchronizer with its reason.
+The read side is now reset by ``crst_n`` alone. ``lrst_n`` reaches it through a two-stage cclk synchronizer, whose output holds ``read_valid`` and ``overflow`` low and clears the read pointers and the overflow detector on cclk edges. The write pointer and the overflow toggle, which ``lrst_n`` clears asynchronously on the write side, pass a third cclk stage, so that the hold is in place before a pointer torn by that clear can be seen. The cost is 8 flops and one cclk of latency through the FIFO. Words that the FIFO already held can still be delivered at the cclk edges before the hold takes effect, the first two edges after ``lrst_n`` falls, or three where the synchronizer's first stage resolves late. They are whole words. The top's sign-off configuration lists the new synchronizer with its reason.
 
 A zero-delay simulation cannot show this fault, since every register clears in the same instant, so no test in the testbench fails before the mend. The crossings report of sign-off (``signoff run signoff/shelduck_scl.toml --only crossings``) shows the change. On ``365a11b`` ``lrst_n`` reaches the cclk reset synchronizer of the read side:
 
@@ -69,7 +69,9 @@ After the mend it reaches no cclk reset pin, and the read side's reset synchroni
    func	lrst_n	asynchronous	u_link_fifo.u_sync_2ff6.stage1	cclk	synchroniser/lrst_n
    func	crst_n	asynchronous	u_link_fifo.u_reset_sync1.stage1	cclk	reset/crst_n
 
-The check passed in both runs (8 and 9 items), since it judges the structure of each crossing and leaves reset-domain crossings into running logic to the bench, as its notes say. No other register of a running domain samples logic that a reset of another domain clears asynchronously: the signals from ``lrst_n``-reset logic to the register port and from the pixel domains to the partition registers are single bits through two-stage synchronizers. The write side still clears asynchronously on ``lrst_n``, as it must while lclk is stopped, so a metastable ``write_bin`` at that instant could open an entry's clock gate. The two words that the read side can still take after the fall are already stored, and this case is not covered by a test.
+The check passed in both runs (8 and 9 items), since it judges the structure of each crossing and leaves reset-domain crossings into running logic to the bench, as its notes say. No other register of a running domain samples logic that a reset of another domain clears asynchronously: the signals from ``lrst_n``-reset logic to the register port and from the pixel domains to the partition registers are single bits through two-stage synchronizers. The write side still clears asynchronously on ``lrst_n``, as it must while lclk is stopped, so a metastable ``write_bin`` at that instant could open an entry's clock gate. The words that the read side can still take after the fall are already stored, and this case is not covered by a test.
+
+After the release run, the interface's section Resets still gave ``lrst_n`` as clearing ``link_fifo`` on both sides under the sentence that every reset is asserted asynchronously, while the specification (Resets, stop and restart) and the integration notes (Resets) already described the synchronous clear of the read side. Commit ``e52f661`` adds to the interface that ``lrst_n`` reaches the read side through a two-stage cclk synchronizer and clears it on cclk edges, so words already in the FIFO can still reach the partitions for up to three cclk edges after ``lrst_n`` falls: two edges, or three where the synchronizer's first stage resolves late. Only that document changed; the RTL, constraints and layout are those of the release run.
 
 Layout by a new run
 -------------------
